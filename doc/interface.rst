@@ -1,0 +1,529 @@
+=======================
+Ingress edge interface
+=======================
+
+The ingress edge has three interfaces, each on its own edge and clock. The link port takes
+512-bit beats on clk_core at the west edge, the crossbar port sends 1024-bit beats on
+clk_div2 at the east edge, and the register port serves table and status accesses on
+clk_div4 at the south edge. The packet format, the packet handling and the clocks are
+given in *Cisticola-FE ingress edge*, and this document gives what you see at the ports and
+registers.
+
+Every input on a divided clock is captured at the boundary by a register of its own clock,
+and every output is driven straight from a register of its own clock. ``link_ready`` comes
+from a clk_core register as well.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 10 8 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0625 GHz (941.2 ps)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - west
+     - core reset, synchronous, active low
+   * - ``link_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - beat valid
+   * - ``link_ready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - the block takes a beat at the next edge
+   * - ``link_data``
+     - in
+     - 512
+     - clk_core
+     - west
+     - beat, byte 0 in bits 7:0
+   * - ``link_start``
+     - in
+     - 1
+     - clk_core
+     - west
+     - first beat of a packet
+   * - ``link_end``
+     - in
+     - 1
+     - clk_core
+     - west
+     - last beat of a packet
+   * - ``link_bytes``
+     - in
+     - 7
+     - clk_core
+     - west
+     - valid bytes in the last beat, 1 to 64 (64 is 7'd64), ignored on other beats
+   * - ``rst_div2_n``
+     - in
+     - 1
+     - clk_div2
+     - east
+     - crossbar link reset, synchronous, active low
+   * - ``xbar_valid``
+     - out
+     - 1
+     - clk_div2
+     - east
+     - crossbar beat valid
+   * - ``xbar_data``
+     - out
+     - 1024
+     - clk_div2
+     - east
+     - beat, byte 0 in bits 7:0
+   * - ``xbar_port``
+     - out
+     - 4
+     - clk_div2
+     - east
+     - crossbar output port (first hop)
+   * - ``xbar_start``
+     - out
+     - 1
+     - clk_div2
+     - east
+     - first beat of a packet
+   * - ``xbar_end``
+     - out
+     - 1
+     - clk_div2
+     - east
+     - last beat of a packet
+   * - ``xbar_bytes``
+     - out
+     - 8
+     - clk_div2
+     - east
+     - valid bytes in the last beat, 1 to 128 (128 is 8'd128), 0 on other beats
+   * - ``xbar_credit``
+     - in
+     - 16
+     - clk_div2
+     - east
+     - bit p returns one credit for output port p in this cycle
+   * - ``xbar_phase``
+     - out
+     - 1
+     - clk_div2
+     - east
+     - toggles every clk_div2 cycle, 0 in reset
+   * - ``xbar_reset_n``
+     - out
+     - 1
+     - clk_div2
+     - east
+     - reset of the clk_div2 domain, registered, active low, for the crossbar's buffer
+   * - ``rst_div4_n``
+     - in
+     - 1
+     - clk_div4
+     - south
+     - register port reset, synchronous, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_div4
+     - south
+     - request, held until acknowledged
+   * - ``reg_write``
+     - in
+     - 1
+     - clk_div4
+     - south
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - clk_div4
+     - south
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_div4
+     - south
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_div4
+     - south
+     - acknowledge, high for one clk_div4 cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_div4
+     - south
+     - read data, valid with ``reg_ack``, 0 on a write
+   * - ``reg_phase``
+     - out
+     - 1
+     - clk_div4
+     - south
+     - toggles every clk_div4 cycle, 0 in reset
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - south
+     - test mode, both dividers pass clk_core
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - south
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - clk_core
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk_core
+     - south
+     - scan chain outputs, 0 in the RTL, where the chains are not yet stitched
+
+The budgets of every port are given in *Cisticola-FE ingress edge*, section Constraints.
+
+
+Link port
+=========
+
+A beat is taken at a clk_core edge at which ``link_valid`` and ``link_ready`` are both
+high. You may lower ``link_valid`` before a beat is taken, because the block takes only
+beats that meet ``link_ready``. A packet runs from a beat with ``link_start`` to a beat with
+``link_end``, and a 1-beat packet carries both. The beats of one packet may have gaps.
+After a core reset, the first beat you present must start a packet. The block does not
+check this framing, and its behaviour for beats that break it is not specified.
+
+A header beat can be taken in any cycle. The lookup window paces it into the next header
+slot, and a header beat taken when phase becomes even waits one cycle there.
+
+``link_ready`` is low in these cases:
+
+- from the edge after the one that first samples ``rst_core_n`` low, through the core reset
+  and until the table clear has ended,
+- while the lookup window has no free context or no free beat slot, which is how a full
+  staging buffer, a lack of crossbar credit or a crossbar link reset reaches the link,
+- for two cycles each time a flow-table register access or an overdue scrubber round takes
+  a header slot.
+
+
+Crossbar port
+=============
+
+Beats
+-----
+
+A crossbar beat is presented in every clk_div2 cycle in which ``xbar_valid`` is high.
+Crossbar beat r of a packet carries bytes 128r to 128r + 127 of the rewritten packet, and
+byte i of the beat is in bits 8i+7 to 8i. ``xbar_start`` marks the first beat and
+``xbar_end`` the last, and a 1-beat packet carries both. ``xbar_bytes`` gives the valid
+bytes of the last beat. Bytes beyond them carry no meaning. ``xbar_port`` is the same on
+every beat of a packet. ``xbar_valid`` can be low between the beats of one packet, and
+while it is low the other beat outputs carry no meaning. After a reset of the clk_div2
+domain ``xbar_valid``, ``xbar_data``, ``xbar_port``, ``xbar_start``, ``xbar_end`` and
+``xbar_bytes`` are 0 until the first beat.
+
+Credits
+-------
+
+The block keeps an 8-bit credit counter for each of the 16 output ports. A beat for port p
+is sent only while counter p holds at least 1, and each beat takes one credit. A high
+``xbar_credit[p]`` in a clk_div2 cycle returns one credit to port p. The counters are
+cleared by every reset of the clk_div2 domain and never hold more than 255, so the
+crossbar's buffer for each output port must hold at most 255 beats.
+
+Number the clk_div2 cycles so that cycle n ends at clk_div2 edge n. A credit returned in
+cycle n is captured at edge n and counted at edge n + 1. It can pay for a beat that the
+output register loads at edge n + 2, which is at the port in cycle n + 3. The read control
+commits a beat in the clk_core cycle before the clk_div2 edge that loads it, and the
+counter of its port is decremented at that edge.
+
+Link reset and xbar_reset_n
+---------------------------
+
+``xbar_reset_n`` is the reset of the block's clk_div2 domain, inverted and registered on
+clk_div2. It is low whenever the crossbar link is reset by ``rst_div2_n`` and whenever the
+core is reset, and it rises one clk_div2 cycle after the domain leaves reset. The crossbar
+must keep to this contract:
+
+- While ``xbar_reset_n`` is low, the crossbar empties its input buffer for this edge and
+  returns no credit.
+- From the first clk_div2 cycle in which ``xbar_reset_n`` is high, it returns its buffer
+  depth for each output port as credits, at most one per port and cycle, and then one
+  credit for each beat that leaves its buffer.
+- It takes every beat presented with ``xbar_valid`` high while ``xbar_reset_n`` is high.
+
+If ``rst_div2_n`` is first sampled low at clk_div2 edge D, the domain is in reset from
+D + 1, and at D + 2 the output register and the counters clear and ``xbar_reset_n`` falls.
+If ``rst_div2_n`` is first sampled high at edge F, and the core is not in reset, the domain
+leaves reset at F + 1 and ``xbar_reset_n`` rises at F + 2.
+
+``xbar_phase`` is 0 while the clk_div2 domain is in reset and toggles at every clk_div2
+edge after it.
+
+
+Register port
+=============
+
+Protocol
+--------
+
+An access goes as follows:
+
+1. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all
+   four until ``reg_ack``.
+2. The block takes the request at clk_div4 edge C, the first edge at which its boundary
+   registers show it and the block is free to take one, and runs the access in the core
+   domain.
+3. ``reg_ack`` rises at clk_div4 edge C + k and is high for exactly one clk_div4 cycle, with
+   ``reg_rdata`` valid in that cycle.
+4. After ``reg_ack`` the block takes no request until it has captured ``reg_req`` low at one
+   edge, so every access runs exactly once. Between two requests ``reg_req`` must be low at
+   one clk_div4 edge or more.
+
+====================================================  ===================
+access                                                k
+====================================================  ===================
+ROUTE, STATUS, counters, unmapped addresses           1 to 4
+FLOW                                                  1 to 12
+====================================================  ===================
+
+A flow-table access waits for a slot that no header uses in its bank, and after 8 slots it
+takes a header slot, which the bound for FLOW includes. The first access after a core reset
+waits for the table clear (see `Resets`_). No request is taken while the register port or
+the core is in reset, or while the tables are being cleared.
+
+``reg_phase`` is 0 while the clk_div4 domain is in reset and toggles at every clk_div4 edge
+after it.
+
+Register map
+------------
+
+Addresses are 16-bit word addresses, and data is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 56
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x0000 to 0x07FF
+     - ROUTE
+     - RW
+     - one word of a route row, ``reg_addr[10:2]`` destination, ``reg_addr[1]`` path,
+       ``reg_addr[0]`` word
+   * - 0x1000 to 0x11FF
+     - FLOW
+     - RW
+     - the flow entry of flow ``reg_addr[8:0]``
+   * - 0x2000
+     - STATUS
+     - RO
+     - bit 0 tables ready (the clear has ended), bit 1 crossbar link in reset, other bits 0
+   * - 0x2001
+     - PACKETS
+     - RO
+     - packets that took a sequence number
+   * - 0x2002
+     - DROP_MALFORMED
+     - RO
+     - packets dropped as malformed
+   * - 0x2003
+     - DROP_NO_PATH
+     - RO
+     - endpoint packets dropped for lack of a valid path
+   * - 0x2004
+     - DROP_LINK_RESET
+     - RO
+     - packets cut by a crossbar link reset
+   * - 0x2005
+     - SEQ_NEXT
+     - RO
+     - next sequence number in bits 23:0, other bits 0
+   * - 0x2006
+     - SEQ_RETIRE
+     - RO
+     - next sequence number to retire in bits 23:0, other bits 0
+   * - any other
+     -
+     -
+     - writes ignored, reads 0
+
+Every access is acknowledged, a write to a read-only register too, which is ignored. The
+counters are 32 bits wide, wrap, and are cleared by the core reset. Because no request is
+taken during the clear, a read of STATUS returns bit 0 set.
+
+The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
+sections Route table and Flow table. A route row is written in two words through one
+holding register for the whole table:
+
+=========  ==============  ===============  ============================================
+word       row bits        entries          on a write
+=========  ==============  ===============  ============================================
+0          31:0            0 and 1          ``reg_wdata`` goes to the holding register,
+                                            the row is unchanged
+1          63:32           2 and 3          the row is written with {``reg_wdata``,
+                                            holding register} in one cycle
+=========  ==============  ===============  ============================================
+
+A read of either word returns that word of the row in the SRAM, never the holding
+register. The holding register is cleared by the core reset, and after a reset of the
+register port alone its content is not defined. For example, a one-hop path 0 to port 5
+for destination 5 is written as 0x0000_8005 to address 0x0014 and then 0x0000_0000 to
+0x0015.
+
+
+Resets
+======
+
+After a core reset
+------------------
+
+Let E be the clk_core edge at which the core reset ends. The block then goes through these
+steps, counted in clk_core edges:
+
+==================  ===========================================================
+edge                event
+==================  ===========================================================
+E - 1               ``rst_core_n`` first sampled high
+E                   core reset ends, phase 0, the table clear begins
+E + 6               the clk_div2 domain leaves reset
+E + 8               ``xbar_reset_n`` rises, ``xbar_phase`` goes to 1
+E + 12              the clk_div4 domain leaves reset
+E + 16              ``reg_phase`` goes to 1
+E + 256             the table clear ends
+E + 272 at most     ``link_ready`` rises and register requests are taken
+==================  ===========================================================
+
+From then on ``xbar_phase`` is 1 in the clk_div2 cycles that begin with a clk_div4 edge,
+and ``reg_phase`` is 1 in every second clk_div4 cycle, starting with the one that begins at
+E + 16.
+
+Each reset alone in mid-traffic
+-------------------------------
+
+A core reset alone stops the block. ``link_ready`` falls at the edge after the one that
+first samples ``rst_core_n`` low, and a packet whose beats were only partly taken is lost.
+The clk_div2 domain enters reset within 2 clk_core cycles of that edge and the clk_div4
+domain within 4, and ``xbar_reset_n`` falls one clk_div2 cycle later. Every packet inside
+the block is lost without being counted. A register access in progress is dropped without
+an acknowledge, unless its acknowledge rises before the clk_div4 domain enters reset. The
+counters and tables read 0 afterwards.
+
+A crossbar link reset alone (``rst_div2_n``) cuts at most one packet, the one that has some
+but not all of its beats at the port when the output register clears. That packet is
+counted in DROP_LINK_RESET and retired, and the rest of it never appears. A packet whose end
+beat appeared before is complete. Every other packet waits in the staging buffer and leaves
+whole, in order, once credits return. Meanwhile the link is held off by ``link_ready`` as
+the buffer and the window fill, and STATUS bit 1 reads 1.
+
+A register port reset alone (``rst_div4_n``) drops the access in progress without an
+acknowledge. A write that has already passed to the core side completes, so after the reset
+the written entry holds either its old or its new value, and either is correct. Traffic is
+not affected.
+
+The first cycle after each reset
+--------------------------------
+
+- After a core reset, a beat presented at E is not taken, because ``link_ready`` is low
+  until the clear has ended, and it is taken once ``link_ready`` rises. A register request
+  presented at E is held and taken once the clear has ended.
+- After a crossbar link reset, or after a core reset, a credit returned in the first
+  clk_div2 cycle in which ``xbar_reset_n`` is high is counted, and the next whole packet
+  leaves as soon as its port has a credit.
+- After a register port reset, a request that is high in the first clk_div4 cycle after the
+  domain leaves reset, or that you held through the reset, is taken exactly once. A request
+  whose access the reset dropped runs again if you still hold it.
+
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as below. Where the
+order is free, either order is correct, and the result is always that of one order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - register write and a header on one route row
+     - The write takes effect in one even cycle, before ``reg_ack`` rises. A header taken
+       at the link after the edge that raises ``reg_ack`` uses the new row. For a header taken earlier the order is
+       free, but the header uses either the old row or the new row, never a mix.
+   * - route row written as two words while headers look it up
+     - The word 0 write changes nothing that a header sees. The word 1 write replaces the
+       whole row at once.
+   * - the two paths of one destination written one after the other
+     - Each path row changes alone, so a header between the two writes sees one new path
+       and one old path.
+   * - register write and headers on one flow entry
+     - The write and the headers' selections take slots in one order, and each one sees the
+       entry as the ones before it left it. A header taken after the edge that raises
+       ``reg_ack`` comes after the write. For headers taken earlier the order is free.
+   * - register read of a flow entry and headers on it
+     - The read returns the entry as every header before it in slot order left it. For
+       headers taken before ``reg_ack`` the order is free.
+   * - two headers of one flow in consecutive header slots
+     - The second selection sees the entry that the first wrote, through the bypass.
+   * - scrubber and a header or a register access on one flow entry
+     - They take slots in one order, and a later write wins. The scrubber changes no
+       selection, because it clears busy and count only on an entry that is already idle.
+   * - a packet's retirement and a later packet's selection on its flow
+     - A packet counts as retired from the clk_div2 edge that loads its last crossbar beat.
+       For a selection whose decision cycle falls within two clk_div2 cycles of that edge
+       the order is free.
+   * - credit counts and a path selection
+     - The selection compares the counts as they stand in its decision cycle, cycle 5 of
+       the stage table in *Cisticola-FE ingress edge*, section Pipeline. For credits and
+       beats that change a count within two clk_div2 cycles of that cycle the order is
+       free.
+   * - a credit return and a commit on one counter at one edge
+     - Both apply. The counter changes by the credit less the beat, and nothing is lost.
+   * - register accesses and the table clear
+     - No request is taken during the clear. A held request is taken once the clear has
+       ended.
+   * - a flow-table register access and link traffic
+     - After 8 slots of waiting, the access takes a header slot, and ``link_ready`` is low
+       for two cycles.
+   * - a counter read and the events it counts
+     - The read returns the counter at one instant between C and ``reg_ack``. For events
+       in that window the order is free.
+   * - a STATUS read and a crossbar link reset
+     - Bit 1 shows the clk_div2 domain's reset at one instant between C and ``reg_ack``.
+   * - a core reset and a register access
+     - The access is dropped without an acknowledge, and the tables are cleared.
+   * - a crossbar link reset and credits returned before it
+     - The counters are cleared, so credits returned before ``xbar_reset_n`` falls are
+       dropped with the buffer state they stood for. No credit returned after
+       ``xbar_reset_n`` rises is lost.
