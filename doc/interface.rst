@@ -247,8 +247,9 @@ byte i of the beat is in bits 8i+7 to 8i. ``xbar_start`` marks the first beat an
 bytes of the last beat. Bytes beyond them carry no meaning. ``xbar_port`` is the same on
 every beat of a packet. ``xbar_valid`` can be low between the beats of one packet, and
 while it is low the other beat outputs carry no meaning. After a reset of the clk_div2
-domain ``xbar_valid``, ``xbar_data``, ``xbar_port``, ``xbar_start``, ``xbar_end`` and
-``xbar_bytes`` are 0 until the first beat.
+domain ``xbar_valid``, ``xbar_port``, ``xbar_start``, ``xbar_end`` and ``xbar_bytes`` are 0
+until the first beat. ``xbar_data`` is not reset, because it loads the staging SRAMs'
+outputs at every clk_div2 edge, so it can hold any value while ``xbar_valid`` is low.
 
 Credits
 -------

@@ -9,6 +9,7 @@ module clock_reset (
   output logic       clk_div2,
   output logic       clk_div4,
   output logic [1:0] phase,
+  output logic       reset_request,
   output logic       reset_core,
   output logic       reset_div2,
   output logic       reset_div4
@@ -29,6 +30,7 @@ module clock_reset (
   end
 
   assign core_release = reset_core & ~core_reset_sample;
+  assign reset_request = core_reset_sample;
 
   // Count the phase, also in reset, and zero it in the first cycle after release
   always_ff @(posedge clk_core) begin

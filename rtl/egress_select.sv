@@ -82,6 +82,7 @@ module egress_select (
 
   flow_entry_t bank_merged [2];
   flow_entry_t bank_view [2];
+  flow_entry_t bank_idle [2];
   logic [1:0]  bank_read_5;
   logic [1:0]  bank_write_5;
   logic [1:0]  bank_scrub_5;
@@ -262,7 +263,8 @@ module egress_select (
     // Judge the entry for a register read or a scrubber visit
     assign unretired              = retire_seen ? unretired_next_5 : unretired_now_5;
     assign bank_live[bank]        = entry_5.busy & unretired;
-    assign bank_view[bank]        = bank_live[bank] ? entry_5 : '0;
+    assign bank_idle[bank]        = '{busy: 1'b0, path: entry_5.path, count: 6'd0, number: entry_5.number};
+    assign bank_view[bank]        = bank_live[bank] ? entry_5 : bank_idle[bank];
     assign bank_scrub_clear[bank] = bank_scrub_5[bank] & entry_5.busy & ~unretired;
 
     // Load the decision register for the write in cycle 6
@@ -281,7 +283,7 @@ module egress_select (
       end else if (bank_write_5[bank]) begin
         write_entry[bank] <= request_data;
       end else begin
-        write_entry[bank] <= '0;
+        write_entry[bank] <= bank_idle[bank];
       end
     end
   end

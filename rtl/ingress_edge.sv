@@ -43,6 +43,7 @@ module ingress_edge #(
   logic       clk_div2;
   logic       clk_div4;
   logic [1:0] phase;
+  logic       reset_request;
   logic       reset_core;
   logic       reset_div2;
   logic       reset_div4;
@@ -149,22 +150,24 @@ module ingress_edge #(
   assign scan_out = 16'd0;
 
   clock_reset u_clock_reset (
-    .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
-    .rst_div2_n (rst_div2_n),
-    .rst_div4_n (rst_div4_n),
-    .scan_mode  (scan_mode),
-    .clk_div2   (clk_div2),
-    .clk_div4   (clk_div4),
-    .phase      (phase),
-    .reset_core (reset_core),
-    .reset_div2 (reset_div2),
-    .reset_div4 (reset_div4)
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rst_div2_n    (rst_div2_n),
+    .rst_div4_n    (rst_div4_n),
+    .scan_mode     (scan_mode),
+    .clk_div2      (clk_div2),
+    .clk_div4      (clk_div4),
+    .phase         (phase),
+    .reset_request (reset_request),
+    .reset_core    (reset_core),
+    .reset_div2    (reset_div2),
+    .reset_div4    (reset_div4)
   );
 
   link_ingress u_link_ingress (
     .clk               (clk_core),
     .reset_core        (reset_core),
+    .reset_request     (reset_request),
     .phase             (phase),
     .link_valid        (link_valid),
     .link_ready        (link_ready),

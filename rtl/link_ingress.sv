@@ -3,6 +3,7 @@
 module link_ingress (
   input  logic         clk,
   input  logic         reset_core,
+  input  logic         reset_request,
   input  logic [1:0]   phase,
   input  logic         link_valid,
   output logic         link_ready,
@@ -122,8 +123,9 @@ module link_ingress (
   assign window_room = link_ready ? window_room_two : window_room_one;
   assign ready_next = tables_ready & pending_room & window_room;
 
+  // Drop link_ready on the boundary sample of the reset, so that no beat is taken once reset_core is asserted
   always_ff @(posedge clk) begin
-    if (reset_core) begin
+    if (reset_core | reset_request) begin
       link_ready <= 1'b0;
     end else begin
       link_ready <= ready_next;
