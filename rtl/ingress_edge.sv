@@ -1,7 +1,7 @@
 // Cisticola-FE ingress edge
 
 module ingress_edge #(
-  parameter int LOOKUP_CONTEXTS = 8
+  parameter int LOOKUP_CONTEXTS = 14
 ) (
   input  logic          clk_core,
   input  logic          rst_core_n,

@@ -1,0 +1,126 @@
+# Cisticola-FE ingress edge
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD := build/$(DESIGN)
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+SCAN := $(BUILD)/scan
+PLACE := $(BUILD)/place
+NETLIST := $(SYNTH)/$(DESIGN).v
+
+.PHONY: all synth floorplan scan place picture equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Keys of the stages
+# A key holds the sums of a stage's inputs and settings, and is rewritten only when they change, so a stage is
+# redone when its inputs change and not when they are merely touched.
+define stage_key
+$(BUILD)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_SETUP := flow/settings.mk flow/setup.tcl tools/tools.mk $(SDC_FILE)
+values = $(foreach name,$(1),$(name)=$($(name)))
+$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
+    $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
+$(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETUP),\
+    $(call values,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL TAP_DISTANCE)))
+$(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))
+$(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
+    $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
+$(eval $(call stage_key,equivalence,$(NETLIST) $(PLACE)/$(DESIGN).v $(RTL_FILES) $(EQUIVALENCE),\
+    $(call values,RTL_PARAMETERS)))
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(BUILD)/synth.key
+	@mkdir -p $(SYNTH)
+	@echo "synthesis: $(words $(RTL_FILES)) source files, $(RTL_PARAMETERS)"
+	SYNTH_DIR=$(SYNTH) $(SYNTHESIZE) > $(SYNTH)/log.txt 2>&1 || { tail -20 $(SYNTH)/log.txt; exit 1; }
+	@cat $(SYNTH)/results.txt
+	@scripts/count_cells.tcl $(NETLIST) $(SLVT_SHARE_MAX) > $(SYNTH)/count.txt || { cat $(SYNTH)/count.txt; exit 1; }
+	@cat $(SYNTH)/count.txt
+
+# Floorplan, power grid and pins
+floorplan: $(FLOORPLAN)/$(DESIGN).odb
+$(FLOORPLAN)/$(DESIGN).odb: $(BUILD)/floorplan.key
+	@mkdir -p $(FLOORPLAN)
+	NETLIST=$(NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	    $(LAYOUT_FLOORPLAN) flow/floorplan.tcl > $(FLOORPLAN)/log.txt 2>&1 || { tail -20 $(FLOORPLAN)/log.txt; exit 1; }
+	@grep -E "^cells|utiliz" $(FLOORPLAN)/log.txt
+$(FLOORPLAN)/$(DESIGN).def: $(FLOORPLAN)/$(DESIGN).odb
+
+# Scan flops
+scan: $(SCAN)/$(DESIGN).odb
+$(SCAN)/$(DESIGN).odb: $(BUILD)/scan.key
+	@mkdir -p $(SCAN)
+	INPUT_DB=$(FLOORPLAN)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	    $(LAYOUT_SCAN) flow/scan.tcl > $(SCAN)/log.txt 2>&1 || { tail -20 $(SCAN)/log.txt; exit 1; }
+	@grep -E "^scan flops|utiliz" $(SCAN)/log.txt
+$(SCAN)/$(DESIGN).def: $(SCAN)/$(DESIGN).odb
+
+# Global placement
+place: $(PLACE)/$(DESIGN).odb
+$(PLACE)/$(DESIGN).odb: $(BUILD)/place.key
+	@mkdir -p $(PLACE)/reports
+	INPUT_DB=$(SCAN)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    REPORT_DIR=$(PLACE)/reports $(LAYOUT_PLACE) flow/place.tcl > $(PLACE)/log.txt 2>&1 \
+	    || { tail -20 $(PLACE)/log.txt; exit 1; }
+	@cat $(PLACE)/reports/summary.txt
+	@scripts/count_cells.tcl $(PLACE)/$(DESIGN).def $(SLVT_SHARE_MAX) > $(PLACE)/reports/count.txt \
+	    || { cat $(PLACE)/reports/count.txt; exit 1; }
+	@cat $(PLACE)/reports/count.txt
+$(PLACE)/$(DESIGN).def $(PLACE)/$(DESIGN).v: $(PLACE)/$(DESIGN).odb
+
+# Layout picture, committed for the README
+picture: runs/layout_place.png
+runs/layout_place.png: $(PLACE)/$(DESIGN).def flow/picture.tcl
+	INPUT_DEF=$< OUTPUT_PICTURE=$(PLACE)/layout.png $(PICTURE) flow/picture.tcl > $(PLACE)/picture_log.txt 2>&1
+	$(REDUCE_PICTURE) $(PLACE)/layout.png -resize 480x -colors 32 $@
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/equivalence/pass
+$(BUILD)/equivalence/pass: $(BUILD)/equivalence.key
+	@rm -f $@
+	$(EQUIVALENCE) $(NETLIST) $(SYNTH)/stages $(PLACE)/$(DESIGN).v $(BUILD)/equivalence
+	@touch $@
+
+# Constraints and taps of the placed layout, by the sign-off command
+early: $(PLACE)/$(DESIGN).def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
+
+# Floorplan and scan targets, at the start and after placement
+CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(SCAN)/$(DESIGN).def $(PLACE)/$(DESIGN).def
+	CHECK_STAGE=start PLACED_DEF=$(SCAN)/$(DESIGN).def $(CHECK_FLOORPLAN) > $(BUILD)/check_start.txt 2>&1 \
+	    || { cat $(BUILD)/check_start.txt; exit 1; }
+	@grep -E "^(pass|FAIL|skip|info)|check:" $(BUILD)/check_start.txt
+	CHECK_STAGE=placed PLACED_DEF=$(PLACE)/$(DESIGN).def $(CHECK_FLOORPLAN) > $(BUILD)/check_placed.txt 2>&1 \
+	    || { cat $(BUILD)/check_placed.txt; exit 1; }
+	@grep -E "^(pass|FAIL|skip|info)|check:" $(BUILD)/check_placed.txt
+
+# The same check on a layout with planted faults must fail
+check-floorplan-bad: $(PLACE)/$(DESIGN).def
+	@if CHECK_STAGE=placed PLACED_DEF=$(PLACE)/$(DESIGN).def BAD_INPUT=tests/cases/floorplan_bad.tcl \
+	    $(CHECK_FLOORPLAN) > $(BUILD)/check_bad.txt 2>&1; then \
+	    echo "floorplan check passed a layout with planted faults"; exit 1; fi
+	@grep -E "^FAIL|check:" $(BUILD)/check_bad.txt
+	@echo "floorplan check failed on the planted faults, as it should"
+
+# Lock, design and testbench, by the sign-off command
+bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+
+# Continuous integration
+ci: bench place equivalence early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,3 @@
+# Clock tree
+
+error "the clock tree stage is not written yet; the flow ends at global placement"

@@ -1,0 +1,3 @@
+# ECO
+
+error "the ECO stage is not written yet; the flow ends at global placement"

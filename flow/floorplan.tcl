@@ -1,0 +1,152 @@
+# Floorplan
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macros snap to 0.432 um across and 2.16 um up, common multiples of the site, the row and the M4 and M5
+# track pitches, so that their pins stay on the routing tracks
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Sum the cell area with every flop as its scan twin, and the macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Size the core for the starting utilization. Taps take about 0.36% of the core at this distance.
+set tap_share 0.0036
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] 0.432]
+set core_height [snap [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] 2.16]
+set margin $::env(CORE_MARGIN)
+puts [format "cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# Make the die and the rows
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Find the macros by their masters, in name order
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    lsort -dictionary $found
+}
+set route_rams [macros_of fakeram_256x64]
+set flow_rams [macros_of fakeram7_256x32]
+set stage_rams [macros_of fakeram7_64x256]
+if {[llength $route_rams] != 4 || [llength $flow_rams] != 2 || [llength $stage_rams] != 4} {
+    error "expected 4 route, 2 flow and 4 staging SRAMs, found [llength $route_rams], [llength $flow_rams] and [llength $stage_rams]"
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+lassign [master_size fakeram_256x64] route_width table_height
+lassign [master_size fakeram7_256x32] flow_width
+lassign [master_size fakeram7_64x256] stage_width stage_height
+
+# Place the table SRAMs in the south-west corner, one bank a row: both paths of the bank (the route SRAMs are
+# named by bank, then path), then the flow SRAM of the same bank. Every pin edge is mirrored to face east,
+# towards the lookup and selection logic, across a pin-access channel.
+set channel $::env(TABLE_CHANNEL)
+set row_pitch [expr {ceil($table_height / 2.16) * 2.16}]
+foreach row {0 1} {
+    set x $core_left
+    set y [expr {$core_bottom + $row * $row_pitch}]
+    set rams [list [lindex $route_rams [expr {2 * $row}]] [lindex $route_rams [expr {2 * $row + 1}]] \
+        [lindex $flow_rams $row]]
+    foreach ram $rams width [list $route_width $route_width $flow_width] {
+        place_macro -macro_name $ram -location [list $x $y] -orientation MY
+        set x [snap [expr {$x + $width + $channel}] 0.432]
+    }
+}
+
+# Measure the table array as placed
+set table_right 0.0
+set table_top 0.0
+foreach ram [concat $route_rams $flow_rams] {
+    set box [[$block findInst $ram] getBBox]
+    set table_right [expr {max($table_right, [microns [$box xMax]])}]
+    set table_top [expr {max($table_top, [microns [$box yMax]])}]
+}
+
+# Place the staging column near the east edge, pins mirrored east into the channel of the crossbar register
+set x [snap [expr {$core_right - $::env(STAGE_CHANNEL) - $stage_width}] 0.432]
+set y [snap [expr {$core_bottom + ($core_height - 4 * $stage_height) / 2}] 2.16]
+foreach ram $stage_rams {
+    place_macro -macro_name $ram -location [list $x $y] -orientation MY
+    set y [expr {$y + $stage_height}]
+}
+
+# Fix the macros
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Block the pin-access channels between the table SRAMs, which are too narrow for tapped rows
+set halo $::env(MACRO_HALO)
+odb::dbBlockage_create $block \
+    [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($table_right * $dbu)}] [expr {round($table_top * $dbu)}]
+
+# Cut the rows round the macros and place the taps. Row pieces under 14 um, as in the channels, get no tap and
+# are dropped.
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Build the power grid
+source flow/pdn.tcl
+
+# Place the pins: link layer west above the table SRAMs, crossbar east, register port and scan south
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] {get_name $port}
+}
+set die_top [expr {$core_top + $margin}]
+set die_right [expr {$core_right + $margin}]
+set_io_pin_constraint -pin_names [port_names {link_* rst_core_n}] \
+    -region left:[expr {$table_top + $halo + 2}]-[expr {$die_top - 2}]
+set_io_pin_constraint -pin_names [port_names {xbar_* rst_div2_n}] -region right:*
+set_io_pin_constraint -pin_names [port_names {reg_* rst_div4_n scan_*}] \
+    -region bottom:[expr {$table_right + $halo + 2}]-[expr {$die_right - $::env(STAGE_CHANNEL)}]
+place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VERTICAL) \
+    -location [list [expr {($core_left + $core_right) / 2}] 0] -force_to_die_boundary
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+# Report and save
+report_design_area
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
