@@ -36,5 +36,5 @@ Run r06 repeated the flow at 14 on the RTL of commit bd28ff4::
     SLVT cells 2492, 5.2% of cells (at most 32%)
 
 Setup is met on every clock at global placement with ideal clocks, and the worst hold slack is 7.7 ps on
-clk_core before any hold repair. The core of 165.02 by 213.84 um is 1.296:1 and 5% under the plan's outline
-at 160 by 209 um per 8 contexts, because the cells came out smaller than estimated.
+clk_core before any hold repair. The core of 165.02 by 213.84 um is 1.296:1, a little larger than the plan's
+160 by 209 um, which was estimated for 8 contexts.
