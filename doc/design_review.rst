@@ -7,14 +7,23 @@ requirements and the plan alone, by reviewers who had no part in the plan. They 
 concrete cases through it and reported only faults that they could show with a failing
 case. The plan was then fixed, and *Cisticola-FE ingress edge* carries every fix. Each row
 below gives the failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Testbench runs are named by their ``+test=`` argument.
+run that covers it.
+
+Testbench runs are named by their ``+test=`` argument, and the figures they printed come
+from the sign-off command's testbench check at commit 56191bb, where ``LOOKUP_CONTEXTS``
+was 8. The Murphi models run by ``make model``. The floorplan check is
+``scripts/check_floorplan.tcl``, which ``make check-floorplan`` runs in CI. Four checks of
+the project are still being written, and a row that names one of them is not covered until
+it runs: the clock-skew report (``make check-skew``), the scan flush simulation (``make
+check-scan``), the four-state reset simulation (``make check-fourstate``) and the divided
+clock phase check in RTL and netlist simulation (``make check-phase``).
 
 Review of the plan
 ==================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 27 24
+   :widths: 5 33 9 25 28
 
    * - id
      - failing case
@@ -31,7 +40,7 @@ Review of the plan
        together, and the output register loads in the cycle after the read.
      - +test=workload and +test=mixed compare every crossbar beat with the reference model
        on the project's SRAM models, whose output changes on every enabled edge. The same
-       runs on the netlists.
+       runs on the netlists have not run yet.
    * - R2
      - Back-to-back 128-byte endpoint packets that grow by 2 to 6 bytes need two crossbar
        beats each, 4 cycles against 2, which gives 500 beats and 250 headers per 1000
@@ -40,18 +49,21 @@ Review of the plan
      - None is possible with these ports. The specification states that full rate holds
        for packets whose rewritten length fills whole crossbar beats, for example 2-beat
        packets of at most 122 bytes.
-     - +test=workload prints the three figures against their goals. +test=mixed measures
-       the rate of a mixed length distribution.
+     - +test=workload measured 1000 beats and 500 headers per 1000 cycles. +test=mixed
+       measured 840 beats and 294 headers for a mixed length distribution and checks the
+       1-beat, 128-byte push and 3-beat rows of the throughput table.
    * - R3
      - Headers that all hit flow bank 0 keep it busy in every cycle, so a register access
        to that bank never gets a slot. A register write placed between a header's read and
        write is overwritten by the header.
      - serious
      - Register accesses enter the lookup pipeline like headers, with the same compare. A
-       flow-table access takes a header slot after waiting for 8 slots.
-     - +test=flows with one flow at full rate and register reads and writes to it and its
-       bank, every access acknowledged within 12 clk_div4 cycles. The Murphi pipeline
-       model holds register writes.
+       flow-table access that has been refused 7 slots blocks a header slot and enters by
+       its 9th slot.
+     - +test=registers sends one flow at full rate and reads and writes entries of its
+       bank. Every access was acknowledged within 6 clk_div4 cycles of the request's
+       capture, and a write beside the flow's headers is ordered with them. The
+       flow_pipeline model (``make model``) holds register reads and writes.
    * - R4
      - A clk_div2 reset cleared the credit counters while the crossbar kept its state and
        never returned credits, so the head packet waited forever. Loading the buffer depth
@@ -60,19 +72,22 @@ Review of the plan
      - The crossbar link reset applies to both ends. The counters clear, the cut packet is
        dropped at both ends, counted and retired, and the crossbar returns its depth after
        the reset (from ``xbar_reset_n``, see S1).
-     - +test=link_reset asserts ``rst_div2_n`` in mid-traffic. No beat without credit, one
-       counted drop, every other packet intact and in order, and a transfer in the first
-       cycle after the reset.
+     - +test=link_reset asserts ``rst_div2_n`` twice in mid-traffic, on a streaming packet
+       and on a packet starved of credit. No beat without credit, two counted drops, every
+       other packet intact and in order, a credit in the first cycle after the reset and
+       sending again within 24 cycles. The messages model (``make model``) checks the reset.
    * - R5
      - With a 16-bit sequence, a flow idle for 65,536 packets can find its old number in the
        in-flight window and keep a path with less credit. Entries cleared to 0 hit the same
        case whenever the counters pass 0.
      - serious
      - Entries hold a busy bit and a 24-bit sequence, the clear writes them idle, and a
-       scrubber clears busy on retired entries. A flow whose last path lost its valid first
-       hop is idle.
-     - Murphi pipeline model at a small sequence width with the scrubber. +test=flows loads,
-       uses and then invalidates a route under traffic.
+       scrubber on each bank clears busy on retired entries at least once in 1,024 cycles
+       an entry. A flow whose last path lost its valid first hop is idle.
+     - The flow_pipeline model shows that an idle flow never looks busy at a 4-bit sequence
+       (6-bit with ``--full``) and fails at 3 bits. The full-size case of 2^23 packets is
+       beyond the testbench. +test=registers invalidates the path of a flow in flight
+       under traffic.
    * - R6
      - Counters decremented when a beat loads the output register lag the read control by
        one beat. With one credit left, a second beat is committed on the stale count and
@@ -81,7 +96,7 @@ Review of the plan
      - A port's counter is decremented at the clk_div2 edge at which the read control
        commits the beat.
      - The testbench's crossbar model fails on any beat without credit, in every run.
-       +test=credits holds each port at 1 and 2 credits with long packets.
+       +test=credits holds ports at 1 and 2 credits with long packets.
    * - R7
      - After power-up the route SRAMs hold random data, so a packet to an unloaded
        destination goes to a random port, and a four-state simulation drives
@@ -89,16 +104,16 @@ Review of the plan
      - moderate
      - All six table SRAMs are cleared after a core reset before ``link_ready`` rises.
        Packets to an unloaded destination are dropped and counted.
-     - The four-state reset simulation, in which no control output is unknown after reset.
-       +test=malformed sends to an unloaded destination and reads DROP_NO_PATH.
+     - ``make check-fourstate``, not written yet. +test=malformed and +test=core_reset
+       send to unloaded destinations and read DROP_NO_PATH and cleared rows.
    * - R8
      - The acknowledge leaves at clk_div4 edge E0, the master drops ``reg_req`` at E1, and
        the boundary register still shows the old request at E1, so the access runs twice.
      - moderate
      - After an acknowledge the block waits for ``reg_req`` low before it takes another
        request.
-     - +test=registers with a master that drops the request at once and one that holds it
-       longer. Every access runs exactly once.
+     - +test=registers with masters that drop the request at once and that hold it up to
+       3 cycles longer. Every access runs exactly once.
    * - R9
      - With the divider gates at the root and insertion of 350 ps and 420 ps, 70 ps of the
        80 ps crossing skew sit in the trees and almost the whole clock path is uncommon, so
@@ -107,24 +122,27 @@ Review of the plan
      - Insertion targets are upper bounds, every tree is balanced to one arrival of at
        most 350 ps, each gate ends a shared trunk near its registers, and the staging SRAM
        clocks hang on the register tree.
-     - The project's skew report at every crossing register pair after clock tree synthesis
-       and on the final layout. Sign-off slack at every crossing pair.
+     - ``make check-skew``, not written yet, after clock tree synthesis and on the final
+       layout. No clock tree has been built, so sign-off slack at the crossing pairs has
+       not been measured.
    * - R10
      - A pop needs bytes of the second link beat for its first output beat, which used the
        plan's two reserve cycles and reached 14.
      - minor
-     - The specification gives the stage table for a pop and for a 6-byte push, each within
-       14 cycles.
-     - +test=workload measures ``max_latency_cycles`` over packets that keep their length,
-       pops and 6-byte pushes entering an empty pipeline.
+     - The specification gives one stage table for every packet kind. A pop takes the
+       bytes of its second beat in the cycle in which the rewriter takes its first, so it
+       costs no extra cycle, and the bound is 12.
+     - +test=workload measured ``max_latency_cycles`` 12 over packets that keep their
+       length, 2-, 4- and 6-byte pushes and pops entering an empty pipeline at every phase.
    * - R11
      - The outline of 160 by 209 um fits 8 contexts. At 16 the cells need 62 to 67% of it.
      - minor
-     - The outline is derived from the first synthesis at the chosen context count, at 56%
+     - The floorplan script derives the outline from the synthesized netlist at 56%
        starting utilization.
-     - First synthesis cell count and area in the runs table. The floorplan script
-       computes the outline from them, and the floorplan check in CI holds the
-       utilization.
+     - Runs r01 (first synthesis, 31,908 cells at 8 contexts) and r06 (every context count
+       from 6 to 16, outline 165.02 by 213.84 um at 14). ``scripts/check_floorplan.tcl``
+       holds the utilization, outline, macros and pins in CI, and failed on a planted bad
+       layout (r03).
    * - R12
      - The platform's fakeram simulation models OR each write into the row, and the 64x256
        one is empty, so a rewritten route reads back wrong and a cleared table is not
@@ -142,7 +160,7 @@ A second reading of the fixed plan found the cases below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 27 24
+   :widths: 5 33 9 25 28
 
    * - id
      - failing case
@@ -166,26 +184,67 @@ A second reading of the fixed plan found the cases below.
      - Open. The integration rule is that the switch releases ``rst_core_n`` so that the
        first cycle after the release is its root divider's phase 0. ``xbar_phase`` and
        ``reg_phase`` let a neighbour see a mismatch.
-     - +test=phases checks the divided clocks and the phase outputs from the release on, in
-       RTL and netlist simulation. A release at a wrong offset is not tested, because the
-       block cannot see the neighbours.
+     - +test=phases releases the core reset at each of the four phase offsets and checks
+       the phase outputs from E on in RTL. ``make check-phase``, not written yet, adds the
+       divided clocks in RTL and netlist simulation. No test can show a release at a wrong
+       offset, because the block cannot see the neighbours.
    * - S3
      - A route path written as two 32-bit words was visible half old and half new to a
        header between the two writes.
      - moderate
      - Fixed by the holding register and the atomic 64-bit row write.
-     - +test=registers rewrites a route row while headers look it up. Every packet takes
-       the old row or the new row whole.
+     - +test=registers rewrites a route row ten times while 300 headers look it up. Every
+       packet takes the old row or the new row whole. +test=core_reset checks that the
+       core reset clears the holding register.
    * - S4
      - The flow entry's 6-bit count counts selections since the flow was last idle, not
        packets in flight, and can wrap.
      - moderate
      - Open. The count saturates at 63 in this design. A per-flow count of the packets not
        yet retired, which the in-flight count was meant to be, is not built.
-     - +test=flows checks the count against the model, saturation included.
+     - +test=flows checks the count as built, 40, 5 and the saturated 63. No test shows a
+       count of packets in flight, because none exists.
    * - S5
      - The staging buffer fills no faster than it drains, so half-empty crossbar beats are
        not absorbed even in a burst.
      - minor
      - Open. The sustained-rate condition stands as specified.
-     - +test=mixed measures the rate of a mixed length distribution.
+     - +test=mixed measured 840 beats per 1000 cycles for a mixed length distribution,
+       against 842 that the rule max(b, 2c) gives for the same packets.
+
+Findings of the models
+======================
+
+The Murphi models found two cases that changed the specification. The other findings of
+the models are listed in *Cisticola-FE ingress edge*, section Model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - M1
+     - Flow 0's packet A is committed on port 0 and retires, so the flow is idle while A
+       still waits in the crossbar's buffer. Port 1 then has more credit, flow 0's packet
+       B takes port 1, and the crossbar forwards B before A.
+     - moderate
+     - Open. The specification now states that a flow's order is kept at the crossbar
+       port and per path only. Keeping it beyond would need the block to follow the
+       crossbar's buffers per flow.
+     - The messages model with an added assertion at the crossbar's output, which the
+       committed model does not hold. No testbench run, because the reordering happens in
+       the crossbar.
+   * - M4
+     - A crossbar link reset empties the crossbar's buffer for this edge, so whole packets
+       that the block committed and retired before the reset are lost, and DROP_LINK_RESET
+       counts only the cut packet.
+     - moderate
+     - Stated. DROP_LINK_RESET counts only the cut packet, and the specification and the
+       integration notes state that up to the crossbar's buffer depth of whole packets can
+       be lost without a count.
+     - The messages model. +test=link_reset checks that DROP_LINK_RESET reads 2 after two
+       cuts. The loss itself happens in the crossbar and no testbench run shows it.

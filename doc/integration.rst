@@ -74,12 +74,28 @@ and returns its buffer depth for each output port once it is high.
 
 The block cuts at most one packet and counts it. The crossbar receives no end beat for that
 packet and must discard its beats. Whole packets that are still in the crossbar's buffer
-when ``xbar_reset_n`` falls are discarded with the buffer and are not counted by the block.
+when ``xbar_reset_n`` falls are discarded with the buffer and are not counted by the block,
+so a link reset can lose up to the buffer depth in beats of whole packets that no counter
+shows. Software that needs an exact count must take it from the crossbar.
 
 The crossbar's buffer for each output port holds at most 255 beats, the range of the
 block's credit counters. Full rate to a single output port needs a depth that covers the
-credit loop, which is the block's 3 clk_div2 cycles from a credit to the beat it pays for
-plus the crossbar's own time from taking a beat to returning its credit.
+credit loop. The block captures ``xbar_credit`` in a boundary register, so a credit pays
+for a beat at the port 3 clk_div2 cycles after the one in which it is returned. A crossbar
+that returns a beat's credit in the cycle after the one in which the beat is at its port
+closes the loop in 4 clk_div2 cycles and needs a depth of at least 4. Every further cycle
+that the crossbar takes to return a credit adds one to that depth.
+
+
+Order beyond the crossbar
+=========================
+
+The block keeps every flow's packets in order at its crossbar port. A flow keeps its path
+while it has packets in the block, and the block counts a packet as gone once its last
+beat is committed to the crossbar. If that packet still waits in the crossbar's buffer for
+its output port and the flow's next packet takes the other path, the crossbar can forward
+the second packet first. If the switch needs order per flow at its outputs, the crossbar
+must provide it, or routes must give each flow one path.
 
 
 Register software sequence
@@ -94,7 +110,9 @@ After a core reset, load the tables in this order:
    takes word 0 from one holding register, so never put a write of another row between the
    two. After a reset of the register port, start the row again at word 0.
 3. Leave the flow table alone unless you need to. The clear leaves every flow idle, and a
-   write of 0 makes a flow idle again.
+   write of 0 makes a flow idle again. Write a flow entry only while its flow sends no
+   packets, because a write to a flow in flight can change its path once. A read of a flow
+   that is not in flight shows busy 0 and count 0 with its last path and sequence number.
 
 A destination that you have not loaded has no valid path, and its packets are dropped and
 counted in DROP_NO_PATH. The two paths of a destination change one write at a time. A flow
@@ -161,8 +179,9 @@ SPEF            extracted parasitics for each corner
 SDC             constraints for ``func`` and ``shift``
 ==============  ================================================================
 
-The Makefile builds every view. The SRAM views are typical only, so the Liberty arcs and
-every figure that passes through an SRAM are estimates.
+The Makefile is to build every view. None is built yet, because the flow does not yet
+reach routing. The SRAM views are typical only, so the Liberty arcs and every figure that
+passes through an SRAM are estimates.
 
 
 IR drop between the levels

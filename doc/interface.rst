@@ -221,17 +221,22 @@ beats that meet ``link_ready``. A packet runs from a beat with ``link_start`` to
 After a core reset, the first beat you present must start a packet. The block does not
 check this framing, and its behaviour for beats that break it is not specified.
 
-A header beat can be taken in any cycle. The lookup window paces it into the next header
-slot, and a header beat taken when phase becomes even waits one cycle there.
+A header beat can be taken in any cycle. The ingress port offers it to the lookup
+pipeline in the next header slot, and a header beat taken at an edge at which phase
+becomes even waits one cycle there. The ingress port holds at most two headers that wait
+for a slot.
 
-``link_ready`` is low in these cases:
+``link_ready`` comes from a register, so it tells whether the block takes a beat at the next
+edge. It is low in these cases:
 
 - from the edge after the one that first samples ``rst_core_n`` low, through the core reset
-  and until the table clear has ended,
+  and the table clear, until edge E + 257 (see `After a core reset`_),
 - while the lookup window has no free context or no free beat slot, which is how a full
   staging buffer, a lack of crossbar credit or a crossbar link reset reaches the link,
-- for two cycles each time a flow-table register access or an overdue scrubber round takes
-  a header slot.
+- while two headers wait for their slots, so that back-to-back 1-beat packets are taken
+  every other cycle,
+- for two cycles each time a flow-table register access or an overdue scrubber blocks a
+  header slot, in a stream of back-to-back 2-beat packets.
 
 
 Crossbar port
@@ -260,11 +265,16 @@ is sent only while counter p holds at least 1, and each beat takes one credit. A
 cleared by every reset of the clk_div2 domain and never hold more than 255, so the
 crossbar's buffer for each output port must hold at most 255 beats.
 
-Number the clk_div2 cycles so that cycle n ends at clk_div2 edge n. A credit returned in
-cycle n is captured at edge n and counted at edge n + 1. It can pay for a beat that the
-output register loads at edge n + 2, which is at the port in cycle n + 3. The read control
-commits a beat in the clk_core cycle before the clk_div2 edge that loads it, and the
-counter of its port is decremented at that edge.
+Number the clk_div2 cycles so that cycle n ends at clk_div2 edge n. ``xbar_credit`` is
+captured by a boundary register, so a credit returned in cycle n is captured at edge n and
+counted at edge n + 1. It can pay for a beat that the output register loads at edge n + 2,
+which is at the port in cycle n + 3. The read control commits a beat in the clk_core cycle
+before the clk_div2 edge that loads it, and the counter of its port is decremented at that
+edge.
+
+If the crossbar returns a beat's credit in the cycle after the one in which the beat is at
+its port, the credit loop of a port is 4 clk_div2 cycles. One port then takes a beat in
+every clk_div2 cycle only if its buffer depth, and so its credit count, is 4 or more.
 
 Link reset and xbar_reset_n
 ---------------------------
@@ -282,9 +292,11 @@ must keep to this contract:
 - It takes every beat presented with ``xbar_valid`` high while ``xbar_reset_n`` is high.
 
 If ``rst_div2_n`` is first sampled low at clk_div2 edge D, the domain is in reset from
-D + 1, and at D + 2 the output register and the counters clear and ``xbar_reset_n`` falls.
-If ``rst_div2_n`` is first sampled high at edge F, and the core is not in reset, the domain
-leaves reset at F + 1 and ``xbar_reset_n`` rises at F + 2.
+D + 1, and at D + 2 the output register, the credit boundary register and the counters
+clear and ``xbar_reset_n`` falls. No beat is committed for an edge after D + 1, and the
+beat that the output register loads at D + 1 is presented while ``xbar_reset_n`` is still
+high. If ``rst_div2_n`` is first sampled high at edge F, and the core is not in reset, the
+domain leaves reset at F + 1 and ``xbar_reset_n`` rises at F + 2.
 
 ``xbar_phase`` is 0 while the clk_div2 domain is in reset and toggles at every clk_div2
 edge after it.
@@ -300,9 +312,9 @@ An access goes as follows:
 
 1. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all
    four until ``reg_ack``.
-2. The block takes the request at clk_div4 edge C, the first edge at which its boundary
-   registers show it and the block is free to take one, and runs the access in the core
-   domain.
+2. The boundary register captures the request at clk_div4 edge C, the first edge at which
+   ``reg_req`` is high and the block is free to take a request. The block runs the access
+   in the core domain from the next clk_core edge.
 3. ``reg_ack`` rises at clk_div4 edge C + k and is high for exactly one clk_div4 cycle, with
    ``reg_rdata`` valid in that cycle.
 4. After ``reg_ack`` the block takes no request until it has captured ``reg_req`` low at one
@@ -312,12 +324,17 @@ An access goes as follows:
 ====================================================  ===================
 access                                                k
 ====================================================  ===================
-ROUTE, STATUS, counters, unmapped addresses           1 to 4
-FLOW                                                  1 to 12
+STATUS, counters, unmapped addresses                  1
+ROUTE, read or write                                  2
+FLOW, first slot of its bank free                     2
+FLOW, longest wait behind headers                     6
 ====================================================  ===================
 
-A flow-table access waits for a slot that no header uses in its bank, and after 8 slots it
-takes a header slot, which the bound for FLOW includes. The first access after a core reset
+A flow-table access waits for a slot of its bank that no header uses. Once it has been
+refused 7 slots the next header slot is blocked, and the access enters the pipeline by its
+9th slot, so 8 refused slots of two clk_core cycles add at most 4 clk_div4 cycles. The
+testbench's registers run (+test=registers), with one flow at full rate, measured 6 in the
+sign-off command's testbench check at commit 56191bb. The first access after a core reset
 waits for the table clear (see `Resets`_). No request is taken while the register port or
 the core is in reset, or while the tables are being cleared.
 
@@ -345,7 +362,7 @@ Addresses are 16-bit word addresses, and data is 32 bits.
    * - 0x1000 to 0x11FF
      - FLOW
      - RW
-     - the flow entry of flow ``reg_addr[8:0]``
+     - the flow entry of flow ``reg_addr[8:0]``, read as idle when it is not in flight
    * - 0x2000
      - STATUS
      - RO
@@ -384,8 +401,15 @@ counters are 32 bits wide, wrap, and are cleared by the core reset. Because no r
 taken during the clear, a read of STATUS returns bit 0 set.
 
 The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
-sections Route table and Flow table. A route row is written in two words through one
-holding register for the whole table:
+sections Route table and Flow table. A FLOW write stores the 32 bits as written. A FLOW read
+returns the entry as the flow's selections and writes before it left it, but an entry that
+is not busy, or whose sequence number has retired, reads with busy 0 and count 0 and keeps
+its last path and sequence number. The scrubber writes idle entries in the same form. For
+example, an entry written as 0xBF00_00AE (busy, path 0, count 63, sequence number 174)
+reads 0x0000_00AE once packet 174 has retired. A read has no destination, so a flow whose last path has lost its first hop
+reads busy until its packets have retired.
+
+A route row is written in two words through one holding register for the whole table:
 
 =========  ==============  ===============  ============================================
 word       row bits        entries          on a write
@@ -422,7 +446,7 @@ E + 8               ``xbar_reset_n`` rises, ``xbar_phase`` goes to 1
 E + 12              the clk_div4 domain leaves reset
 E + 16              ``reg_phase`` goes to 1
 E + 256             the table clear ends
-E + 272 at most     ``link_ready`` rises and register requests are taken
+E + 257             ``link_ready`` rises and register requests are taken
 ==================  ===========================================================
 
 From then on ``xbar_phase`` is 1 in the clk_div2 cycles that begin with a clk_div4 edge,
@@ -443,9 +467,11 @@ counters and tables read 0 afterwards.
 A crossbar link reset alone (``rst_div2_n``) cuts at most one packet, the one that has some
 but not all of its beats at the port when the output register clears. That packet is
 counted in DROP_LINK_RESET and retired, and the rest of it never appears. A packet whose end
-beat appeared before is complete. Every other packet waits in the staging buffer and leaves
-whole, in order, once credits return. Meanwhile the link is held off by ``link_ready`` as
-the buffer and the window fill, and STATUS bit 1 reads 1.
+beat appeared before is complete at the port. The crossbar then empties its buffer, so such
+packets are lost in the crossbar if they have not left its buffer, and the block counts
+none of them. Every other packet waits in the staging buffer and leaves whole, in order,
+once credits return. Meanwhile the link is held off by ``link_ready`` as the buffer and the
+window fill, and STATUS bit 1 reads 1.
 
 A register port reset alone (``rst_div4_n``) drops the access in progress without an
 acknowledge. A write that has already passed to the core side completes, so after the reset
@@ -493,8 +519,9 @@ order is free, either order is correct, and the result is always that of one ord
        entry as the ones before it left it. A header taken after the edge that raises
        ``reg_ack`` comes after the write. For headers taken earlier the order is free.
    * - register read of a flow entry and headers on it
-     - The read returns the entry as every header before it in slot order left it. For
-       headers taken before ``reg_ack`` the order is free.
+     - The read returns the entry as every header before it in slot order left it, in the
+       idle form if the flow is not in flight. For headers taken before ``reg_ack`` the
+       order is free.
    * - two headers of one flow in consecutive header slots
      - The second selection sees the entry that the first wrote, through the bypass.
    * - scrubber and a header or a register access on one flow entry
@@ -515,8 +542,12 @@ order is free, either order is correct, and the result is always that of one ord
      - No request is taken during the clear. A held request is taken once the clear has
        ended.
    * - a flow-table register access and link traffic
-     - After 8 slots of waiting, the access takes a header slot, and ``link_ready`` is low
-       for two cycles.
+     - Once the access has been refused 7 slots of its bank, the next header slot is
+       blocked, and ``link_ready`` is low for two cycles. The access enters by its 9th
+       slot.
+   * - a flow-table register access and an overdue scrubber on one bank
+     - The access takes the free or blocked slot first, and the scrubber blocks a later
+       slot. Each blocked slot holds ``link_ready`` low for two cycles.
    * - a counter read and the events it counts
      - The read returns the counter at one instant between C and ``reg_ack``. For events
        in that window the order is free.

@@ -5,8 +5,13 @@ Cisticola-FE ingress edge
 The ingress edge takes packets from the link layer of one x16 port, looks up or pops
 their source route, picks one of two paths, rewrites the header and hands each packet to
 the switch crossbar at twice the width and half the rate. The switch carries 16 of these
-edges. The block is built in ASAP7 at 1.0625 GHz with about 47,000 placed cells and ten
-SRAM macros, and it is implemented and signed off flat as the module ``ingress_edge``.
+edges. The block is built in ASAP7 at 1.0625 GHz with ten SRAM macros, and it is
+implemented and signed off flat as the module ``ingress_edge``.
+
+The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 14. It is the parameter that moves
+area most, and 14 is the value whose placed cell count comes nearest the planned 47,000
+(47,940 placed cells without taps, run r06 of the runs table). The range of 6 to 16 is
+accepted.
 
 Its ports, register map and the outcome of requests that meet on one resource are given
 in *Ingress edge interface*.
@@ -194,6 +199,13 @@ Every packet that leaves path selection or the pop takes the next 24-bit packet 
 number, and the PACKETS counter counts it. The block never reorders packets. They leave at
 the crossbar port in the order in which they arrived, less the drops.
 
+Beyond the crossbar port the order of a flow is kept only while its packets share one
+path. A flow counts as in flight until its last packet's last crossbar beat is committed
+(see `Flow table`_), but that packet can still wait in the crossbar's buffer for its output
+port. If the next packet of the flow then takes the other path by credit, the crossbar can
+forward it first, so the flow is reordered at the crossbar outputs. Keeping order there
+would need the block to follow the crossbar's buffers per flow, which it does not.
+
 
 Throughput
 ==========
@@ -245,124 +257,170 @@ read, so it does not absorb such halves even in a burst.
      - 750
      - 250
 
-The testbench's workload run (+test=workload) sends back-to-back 2-beat packets of at most
-122 bytes, endpoint and transit mixed, with credit always available, and prints three
-figures. Their goals are:
+The testbench's workload run (+test=workload) sends back-to-back 2-beat packets of 65 to
+122 bytes, endpoint and transit mixed, with credit always available, and then measures the
+latency of each packet kind entering an empty pipeline. The mixed run (+test=mixed) sends a
+mixed length distribution over the same routes. Of its packets 25% are 8 to 64 bytes long,
+25% are 65 to 128, 22% are 129 to 256 and 15% are 257 to 512, and 13% take one of 14
+lengths on the 64-byte and 128-byte beat boundaries. The mixed run also checks the last
+three rows of the table above, each to within 2%.
 
-==============================  ============
-figure                          goal
-==============================  ============
-``ingress_beats_per_kcycle``    1000 or more
-``headers_per_kcycle``          500 or more
-``max_latency_cycles``          14 or less
-==============================  ============
+The figures below were printed by both runs under the sign-off command's testbench check
+at commit 56191bb, where ``LOOKUP_CONTEXTS`` was still 8. The window of each rate starts
+once the pipeline is full.
 
-The sustained rate for a mixed length distribution has not been measured yet. The mixed
-run (+test=mixed) measures it, and the figure goes in this section with the name of the
-run that made it.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 22 24
 
-Register traffic is excluded from the sustained figures. A flow-table access that has
-waited for 8 slots takes a header slot, and the scrubber takes one header slot at most
-once in 1,024 cycles (see `Scrubber`_). Each taken slot holds ``link_ready`` low for two
-cycles.
+   * - figure
+     - goal
+     - measured
+     - run
+   * - ``ingress_beats_per_kcycle``
+     - 1000 or more
+     - 1000
+     - +test=workload
+   * - ``headers_per_kcycle``
+     - 500 or more
+     - 500
+     - +test=workload
+   * - ``max_latency_cycles``
+     - 14 or less
+     - 12 (keep 12, push 12, pop 12)
+     - +test=workload
+   * - link beats per 1000 cycles, mixed lengths
+     -
+     - 840
+     - +test=mixed
+   * - headers per 1000 cycles, mixed lengths
+     -
+     - 294
+     - +test=mixed
+   * - link beats per 1000 cycles that max(b, 2c) gives for the same packets
+     -
+     - 842
+     - +test=mixed
+
+Register traffic is excluded from the sustained figures. A flow-table access that has been
+refused 7 slots of its bank blocks one header slot, and the scrubber of a bank blocks at
+most one header slot in 1,024 cycles, which happens only while every slot of that bank
+carries a header of the bank (see `Scrubber`_). Each blocked slot holds ``link_ready`` low
+for two cycles in a full-rate stream.
 
 
 Pipeline
 ========
 
-A header enters the lookup pipeline (cycle 1 of the table below) only in a cycle in which
-phase is odd (see `Clocks`_). The route and flow SRAMs are therefore read for headers in odd cycles and
-written in even cycles, and the staging SRAMs are written at clk_div2 edges and read
-between them.
+A header enters the lookup pipeline (cycle 1 of the table below) only in a header slot,
+which is a cycle in which phase is odd (see `Clocks`_). The route and flow SRAMs are
+therefore read for headers in odd cycles and written in even cycles, and the staging SRAMs
+are written at clk_div2 edges and read between them.
 
-The table counts cycles from the clk_core edge that takes the header beat at the link port
-(edge 0). The work of cycle n is registered at the edge that ends it, edge n. The latency
-of a packet is the number of clk_core cycles from edge 0 to the clk_div2 edge that puts
-its first crossbar beat on the port, for a packet that enters an empty pipeline with its
-beats back to back and credit available.
-
-The cycle numbers are those of the design and are kept in this one table. If the RTL's
-stage counts differ, the table is changed, and every kind must stay within 14 cycles.
+The table counts cycles from the clk_core cycle in which the header beat is at the link
+port and is taken, cycle 0. Cycle n ends at edge n, and the work of a stage is registered
+at the edge that ends its cycle. The latency of a packet is the number of clk_core cycles
+from edge 0 to the clk_div2 edge that loads its first crossbar beat into the output
+register, for a packet that enters an empty pipeline with its beats back to back and
+credit available. The beat is then at the port in the cycle after that edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 14 14 14
+   :widths: 70 30
 
    * - stage
-     - keeps length
-     - pop
-     - 6-byte push
-   * - ingress register, header beat written into the lookup window
+     - cycle
+   * - header beat at the link port, taken at the end of the cycle
+     - 0
+   * - ingress register, header offered to the parser, beat written into a window slot
      - 1
-     - 1
-     - 1
-   * - fields parsed, route and flow SRAM addresses registered
+   * - header fields parsed, table addresses and flow bank claim registered, beat moved to
+       the window's output register
      - 2
-     - 2
-     - 2
-   * - route and flow SRAM read (both paths of the bank, the flow entry)
+   * - route SRAMs (both paths of the bank) and flow SRAM read
      - 3
-     -
-     - 3
-   * - SRAM data registered, first-hop ports extracted
+   * - SRAM data registered, first-hop ports extracted, flow entry merged with the bypass
      - 4
-     -
-     - 4
-   * - decision registered (credit compare and flow entry with bypass, or the top entry
-       for a pop)
+   * - credit compare, in-flight test and path chosen, sequence number taken, decision
+       registered
      - 5
-     - 5
-     - 5
-   * - flow-table write, rewriter takes the header beat from the window
+   * - flow-table write, decision at the window, rewriter takes the header beat
      - 6
-     - 6
-     - 6
-   * - first output beat registered by the shifter (a pop waits for two bytes of the
-       second link beat)
-     - 7
-     - 8
+   * - byte shift with residue, first output beat registered
      - 7
    * - first output beat held in the skid register
      - 8
-     - 9
-     - 8
    * - staging write of the first row, both banks, at a clk_div2 edge
      - 9
-     - 11
-     - 9
-   * - staging read of the first row
+   * - staging read of the first row, beat committed against its port's credit
      - 10
+   * - clk_div2 output register loads the first crossbar beat
+     - 11
+   * - first crossbar beat at the port
      - 12
-     - 10
-   * - clk_div2 output register loads, first crossbar beat at the port
-     - 11
-     - 13
-     - 11
 
-A header beat taken at an edge after which phase is even waits one cycle for its slot, so
-its latency is one cycle longer than the table gives. The bound is therefore 12 cycles for
-a packet that keeps its length or grows, and 14 for a pop.
+The table holds for a packet that keeps its length, for a pop and for every push. A pop
+takes the two bytes that it needs from the second link beat in the cycle in which the
+rewriter takes its first beat, so it costs no extra cycle. The latency of these packets
+is 11 cycles.
+
+A header beat taken at an edge after which phase is even misses the next header slot. The
+ingress port holds it for one cycle, so its latency is 12 cycles. The ingress port holds up
+to two headers that wait for a slot, and it lowers ``link_ready`` so that no third one
+arrives. Back-to-back 1-beat packets and blocked header slots fill this queue. The bound is
+therefore 12 cycles for every packet kind, within the 14 of the requirements. The workload
+run measured 12 for each kind (see `Throughput`_).
 
 
 Lookup window
 =============
 
 The lookup window holds the beats of a packet until its decision is known. It has
-``LOOKUP_CONTEXTS`` contexts (8 by default, 6 to 16 accepted) and 2 x ``LOOKUP_CONTEXTS``
-beat slots of 528 bits in flops. A slot holds 512 data bits, start, end, 7 bits of byte
-count, a 4-bit context index and 3 spare bits, and each slot loads through its own clock
-gate rather than a recirculating multiplexer.
+``LOOKUP_CONTEXTS`` contexts and 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, 28 slots at
+14 contexts. A slot is 521 bits wide and holds 512 data bits, start, end and the 7-bit byte
+count. It stores no context index, because beats leave in arrival order and the window
+counts contexts in step with them. Each slot loads through its own clock gate rather than a
+recirculating multiplexer. A context table holds the 59-bit decision of each context.
 
 A context is allocated when a header beat is taken and freed when the packet's last beat
 leaves the window. Beats leave in arrival order, and a packet's beats wait until its
 decision is in the context table. A dropped packet's beats are discarded in the window.
 ``link_ready`` is low while no context or no beat slot is free.
 
-At one header every two cycles a 2-beat packet holds its context for about 8 cycles, so 4
-to 5 contexts are busy. Two slots per context cover the lookup latency for long packets.
-Each added context costs about 1,100 flops and 400 um2. The context count below which the
-header rate falls for back-to-back minimum packets has not been measured yet. The workload
-run at reduced ``LOOKUP_CONTEXTS`` gives it, and the figure goes here with its run.
+Below 6 contexts the header rate falls for back-to-back 2-beat packets. The window's own
+unit testbench, with decisions arriving 5 cycles after the header as in the table of
+`Pipeline`_, measured these rates:
+
+==================  =====================  =======================
+contexts            beats per 1000 cycles  headers per 1000 cycles
+==================  =====================  =======================
+5                   833                    416
+4                   666                    333
+==================  =====================  =======================
+
+Both rates match a context that stays busy for 12 cycles from the header's arrival to its
+reuse, so 6 contexts are the least that keep up with one header every two cycles. These are
+figures of the window's unit testbench, which is not part of the repository. The top-level
+testbench figures in `Throughput`_ were made at 8 contexts.
+
+The area grows about linearly with the context count. Run r06 took every value from 6 to
+16 through global placement on the RTL of commit 62b2492 and counted the placed cells
+without taps:
+
+=========  ============  =========  ============
+contexts   placed cells  contexts   placed cells
+=========  ============  =========  ============
+6          32,712        12         43,668
+7          34,595        13         45,433
+8          36,986        14         47,940
+9          38,107        15         49,436
+10         40,135        16         51,699
+11         41,999
+=========  ============  =========  ============
+
+Each added context costs about 2,000 placed cells and 1,106 flops, most of them in the two
+521-bit slots and their read multiplexer. Run r06 then repeated 14 contexts on the RTL of
+commit bd28ff4 and placed 48,100 cells without taps.
 
 
 Memories
@@ -402,8 +460,8 @@ Route table
 A route row is 64 bits and holds one path of one destination. Entry k is in bits
 16k+15 to 16k, for k = 0 to 3, in the hop entry format of `Packet format`_. A lookup reads
 both paths of bank destination bit 8 in one odd cycle. Register writes use even cycles and
-never wait. A register write of a route row is stored
-as a whole row in one cycle, so a lookup sees either the old row or the new row.
+never wait. A register write of a route row is stored as a whole row in one cycle, so a
+lookup sees either the old row or the new row.
 
 Flow table
 ----------
@@ -422,9 +480,15 @@ bits   field        use
 A flow is in flight when all of these hold:
 
 - busy is 1,
-- entry 0 of its last path for the packet's destination is valid,
+- entry 0 of its last path, in the route row that the same header read, is valid,
 - (sequence - retire_next) mod 2^24 is below 2^23, where retire_next is the sequence
   number of the next packet to retire.
+
+A flow whose sequence number equals retire_next therefore counts as in flight, because
+that packet is the oldest one not yet retired. The test uses retire_next as it stands in
+the decision cycle (cycle 5 of `Pipeline`_). A retirement that advances retire_next at the
+end of that cycle is seen by later decisions only, so the flow keeps its path one packet
+longer.
 
 On a selection the entry is written with busy 1, the chosen path, the packet's sequence
 number and a count of min(count + 1, 63) if the flow was in flight, or 1 if it was not. A
@@ -432,42 +496,84 @@ flow whose last path has lost its valid first hop is treated as idle, so a route
 reorder that flow once.
 
 The count tells how many packets were selected since the flow was last idle. It is not
-the number of packets still in flight. Decrementing it per retired packet would need a
-second read and write of the entry for every packet, and a flow's bank has two slots in two
-cycles, both taken by a header at full rate.
+the number of packets still in flight and is never decremented. Decrementing it per
+retired packet would need a second read and write of the entry for every packet, and a
+flow's bank has two slots in two cycles, both taken by a header at full rate.
 
-A header reads its flow bank in cycle 3 and writes it in cycle 6. The decision in cycle 5
-compares its flow with the decisions not yet written when it read the entry and takes the
-newer entry, so an update is visible to a decision one cycle later.
+An entry that is not in flight by the busy and sequence terms is idle. The scrubber writes
+an idle entry back as busy 0 and count 0 and keeps its last path and sequence number, and a
+register read shows an idle entry in the same form even before the scrubber has visited
+it. A register read has no destination, so it cannot apply the route term, and a flow whose
+last path has lost its first hop still reads busy until its packets have retired.
+
+Flow bank slots and the bypass
+------------------------------
+
+Each header slot gives each flow bank to at most one operation: a header, a register
+access or the scrubber. The operation reads the entry in cycle 3, decides in cycle 5 and
+writes in cycle 6. An endpoint header claims its bank when it is parsed, at the end of
+cycle 2, and keeps both the read and the write slot even if it is later dropped for lack
+of a valid path. A malformed header, a transit header and a header of the other bank
+leave the bank free. In a free slot a waiting register access goes first, and the
+scrubber of the bank takes the slot otherwise.
+
+Each bank has one decision register. It holds the entry that the operation of the
+previous slot of that bank writes in cycle 6, and it is valid only when that operation
+writes (a selection, a register write or a scrubber clear). The operation of the next slot
+takes the register's entry instead of the SRAM data when its row matches. One register is
+enough, because the operation two slots earlier wrote in this operation's cycle 2, before
+its read. Headers, register reads and scrubber visits use this bypass, so an update is visible
+to a decision one cycle later.
 
 Sequence and retire counters
 ----------------------------
 
 The packet sequence counter (SEQ_NEXT) gives each packet that leaves path selection or
-the pop its 24-bit number. The staging buffer is one FIFO, so packets retire in sequence
-order, each when its last crossbar beat is committed, and the retire counter (SEQ_RETIRE)
-follows them. A packet cut by a crossbar link reset is retired as well. The sequence number
-wraps after 2^24 packets, about 32 ms at one packet every two cycles.
+the pop its 24-bit number in cycle 5. The staging buffer is one FIFO, so packets retire in
+sequence order, each when its last crossbar beat is committed, and the retire counter
+(SEQ_RETIRE) follows them. A packet cut by a crossbar link reset is retired once, at the
+cut. The sequence number wraps after 2^24 packets, about 32 ms at one packet every two
+cycles.
 
 Scrubber
 --------
 
-The scrubber visits the 512 flow entries in turn in flow-bank slots that no header uses. It
-reads an entry and, if the flow is no longer in flight, writes it back with busy 0 and
-count 0, keeping the last path and the sequence number. If no free slot pair has come for
-1,024 cycles it takes one header slot. A round therefore takes at most 512 x 1,024 cycles
-(about 493 us), far less than the 2^23 packets (about 15.8 ms) after which an old sequence
-number could look unretired. The scrubber changes no selection, because it clears busy only
-on an entry that is already idle.
+Each flow bank has its own scrubber, which visits the 256 entries of the bank in turn, one
+in every slot of the bank that no header and no register access uses. It reads the entry
+with the bypass and, if the entry is busy but its sequence number has retired, writes it
+back with busy 0 and count 0, keeping the last path and the sequence number. It checks no
+route, because a visit carries no destination. A visit that finds nothing to clear does not
+write. The scrubbers stop during the table clear.
+
+If a bank's scrubber has had no slot for 509 slots, it blocks one header slot
+(``header_block``), so it visits an entry at least once in 512 slots, or 1,024 cycles. A
+header uses only one bank, so the scrubbers can fall behind only on traffic in which every
+header is an endpoint header of one bank, and then they take at most one header slot in
+1,024 cycles.
+
+A busy entry whose packets have all retired stays busy until the scrubber of its bank
+visits it, which takes at most 256 x 1,024 = 262,144 cycles (about 247 us). In that time at
+most 131,072 packets take sequence numbers, and fewer than 100 more are in the block, far
+fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
+unretired again. The scrubber changes no selection, because it clears busy only on an
+entry that is already idle.
 
 Register access to the tables
 -----------------------------
 
 A register access to a table moves through the lookup pipeline like a header, with the
 same read and write cycles and the same compare. A route access uses an even cycle and
-never waits. A flow-table access waits for a slot that no header uses in its bank, and
-after 8 such slots have passed without one it takes a header slot. A waiting register
-access takes a free slot before the scrubber does.
+never waits. A flow-table access waits for a slot of its bank that no header uses. Once it
+has been refused 7 slots, egress selection raises ``header_block`` for one even cycle, and
+the ingress port leaves the next header slot empty. The slot that this frees reaches the
+flow table two slots later, so the access enters by its 9th slot at the latest. If the
+scrubber of the bank is overdue at the same time, the access takes the freed slot and the
+scrubber blocks a later one.
+
+A register write of a flow entry is ordered with the headers of that flow by its slot, and
+the later one wins. A write to a flow that has packets in flight can make it look idle or
+busy when it is not, so its next packet can change path once or keep a path that has less
+credit. Write a flow entry only while its flow sends nothing, or accept one reordering.
 
 Staging buffer
 --------------
@@ -477,21 +583,29 @@ a new row, so a packet with an odd number of link-width beats leaves the odd hal
 last row empty. The even beat waits in a 512-bit skid register, and both banks are written
 together at a clk_div2 edge and read together between two clk_div2 edges. The output
 register loads in the cycle after the read. The start, end, byte count and port of every
-row are held in flops.
+row are held in flops. The data half of the output register loads the SRAM outputs at
+every clk_div2 edge and has no reset, so ``xbar_data`` carries no meaning while
+``xbar_valid`` is low.
 
 The read control takes rows in order. It commits a crossbar beat in the clk_core cycle
 before a clk_div2 edge, only while the counter of the beat's port holds at least 1, and the
 counter is decremented at that edge, so the next commit sees the new count. A packet whose
 port has no credit holds back every packet behind it.
 
+``xbar_credit`` is captured at the boundary by a clk_div2 register. A credit returned in
+clk_div2 cycle n is therefore counted at edge n + 1 and pays for a beat that is at the port
+in cycle n + 3. With a crossbar that returns each credit in the cycle after the one in
+which the beat is at its port, the credit loop of one port is 4 clk_div2 cycles, so full
+rate on one port needs a buffer depth of at least 4 credits.
+
 Table clear
 -----------
 
 After a core reset all six table SRAMs are cleared together, one row in every clk_core
-cycle, for 256 cycles from the first cycle after the reset. ``link_ready`` stays low and no
-register request is taken until the clear has ended. A cleared route row has no valid
-entry, so packets to a destination that software has not loaded are dropped and counted in
-DROP_NO_PATH. A cleared flow entry is idle.
+cycle, for 256 cycles from the edge at which the core reset ends. ``link_ready`` stays low
+and no register request is taken until the clear has ended. A cleared route row has no
+valid entry, so packets to a destination that software has not loaded are dropped and
+counted in DROP_NO_PATH. A cleared flow entry is idle.
 
 
 Clocks
@@ -568,15 +682,23 @@ The phase counter counts during reset, so the divided domains get the clock edge
 their synchronous resets need. The edges at which each domain leaves reset after a core
 reset are given in *Ingress edge interface*, section Resets.
 
-A core reset clears every register of the block but the phase counter, holds both divided domains in reset and
-lowers ``xbar_reset_n``, so the crossbar's buffer for this edge is reset with it. Packets in
-the block are lost, the counters read 0, and the tables are cleared once the reset ends.
+A core reset returns every control register of the block but the phase counter to its
+initial state, holds both divided domains in reset and lowers ``xbar_reset_n``, so the
+crossbar's buffer for this edge is reset with it. Data registers, such as the window slots
+and the data half of the crossbar output register, are not reset. Packets in the block are
+lost, the counters read 0, and the tables are cleared once the reset ends. ``link_ready``
+is cleared from the first of the two reset registers, so it falls at the edge at which
+reset_core is asserted, the edge after the one that first samples ``rst_core_n`` low, and
+no beat is taken once reset_core is asserted.
 
-A reset of the crossbar link (``rst_div2_n`` alone) clears the output register and the
-credit counters and lowers ``xbar_reset_n``. The packet being sent is dropped at both ends,
-its remaining rows are discarded, and it is counted in DROP_LINK_RESET and retired. Other
-packets wait in the staging buffer, and sending restarts with the next whole packet once
-credits return.
+A reset of the crossbar link (``rst_div2_n`` alone) clears the output register, the
+``xbar_credit`` boundary register and the credit counters and lowers ``xbar_reset_n``.
+Credits that the crossbar returned before then are dropped. The packet being sent, which
+has a committed beat but not its last one, is dropped at both ends, its remaining rows are
+discarded, and it is counted in DROP_LINK_RESET and retired once. Whole packets that have
+left the block but still wait in the crossbar's buffer are lost with that buffer and are
+not counted. Other packets wait in the staging buffer, and sending restarts with the next
+whole packet once credits return.
 
 A reset of the register port (``rst_div4_n`` alone) drops the access in progress without an
 acknowledge. A table write that has already passed to the core side completes. Traffic and
@@ -651,10 +773,12 @@ remain for wire and the register's setup (estimate).
 Floorplan
 =========
 
-The outline is recomputed from the first synthesis at the chosen ``LOOKUP_CONTEXTS``, at
-56% starting utilization and an aspect ratio of 1.3, taller than wide. Utilization counts
-standard cells and macros over the core area. Until the first synthesis the estimate for 8
-contexts is 9,000 um2 of standard cells with scan flops, plus the macros below.
+The floorplan script computes the outline from the synthesized netlist at 56% starting
+utilization and an aspect ratio of 1.3, taller than wide. Utilization counts standard
+cells, with every flop taken as its scan flop, and macros over the core area. The taps
+take about 0.36% of the core at a tap distance of 25 um, so the script divides by 55.64%.
+The width is then snapped to 0.432 um, the grid on which the macros stand, and the height
+to 2.16 um.
 
 .. list-table::
    :header-rows: 1
@@ -671,13 +795,13 @@ contexts is 9,000 um2 of standard cells with scan flops, plus the macros below.
      - 702.2
      - 4
      - 2,809.0
-     - R0 or MY
+     - MY
    * - fakeram7_256x32
      - 8.36 x 42.00
      - 351.1
      - 2
      - 702.2
-     - R0 or MY
+     - MY
    * - fakeram7_64x256
      - 33.25 x 46.80
      - 1,556.1
@@ -691,52 +815,77 @@ contexts is 9,000 um2 of standard cells with scan flops, plus the macros below.
      - 9,735.6
      -
 
-The core then needs (9,000 + 9,735.6) / 0.56 = 33,456 um2. At 1.3:1 the width is
-sqrt(33,456 / 1.3) = 160.4 um. Snapped to the 0.054 um site and the 0.27 um row, the core is
-160.00 um wide (2,963 sites) by 208.98 um tall (774 rows), 33,437 um2 at 56.0%. The core is
-set in from the die edge by 2.16 um on every side (8 rows, 40 sites) for the pins and the
-wires that leave them, so the die is 164.32 um by 213.30 um. North is up.
+At 14 contexts (run r06) the netlist holds 9,938.8 um2 of standard cells with scan flops.
+The core then needs (9,938.8 + 9,735.6) / 0.5564 = 35,360 um2. At 1.3:1 the width is
+sqrt(35,360 / 1.3) = 164.9 um, which snaps to 165.02 um (3,056 sites), and the height is
+1.3 x 165.02 = 214.5 um, which snaps to 213.84 um (792 rows). The core is 35,288.7 um2 at
+1.296:1, and cells and macros fill 55.8% of it, 56.1% with the taps. It is set in from the
+die edge by 2.16 um on every side for the pins and the wires that leave them, so the die is
+169.34 um by 218.16 um. After global placement, with port buffers and repairs, run r06
+reached 58% utilization.
 
-Each macro has its pins on one long side, west when unrotated, and blocks M1 to M4. The
-placement follows the data flow:
+======================  ====================  ==================  ==================
+figure                  plan's estimate, 8    r02, 8 contexts     r06, 14 contexts
+======================  ====================  ==================  ==================
+cells with scan flops   9,000 um2             7,083.7 um2         9,938.8 um2
+core                    160.00 x 208.98 um    152.50 x 198.72 um  165.02 x 213.84 um
+======================  ====================  ==================  ==================
 
-- The link pins and the ingress register take the west edge. The lookup window, the largest
-  logic, sits in the west and centre, north of the table SRAMs.
-- The six table SRAMs stand in two rows of three in the south-west. Each is unrotated or
-  mirrored so that its pin edge faces the lookup and selection logic, with a 5 um
-  pin-access channel in front of it. The group measures 2 x 16.72 + 8.36 + 3 x 5 = 56.8 um by 2 x 42 + 5 = 89 um, and at
-  least 14 um of rows stay between it and the west core edge.
-- Selection and the register port sit south-centre.
-- The rewriter sits in the centre and feeds east.
-- The four staging SRAMs form one column, 4 x 46.8 = 187.2 um tall, mirrored so that their
-  pins face east into a 20 um channel that holds the clk_div2 output register and the
-  crossbar pins. The column spans 106.75 um to 140.00 um from the west core edge and leaves
-  about 10.9 um above and below it. Write data crosses the column above M4.
+The first synthesis (run r01, 8 contexts) gave 31,908 cells, 5,997.4 um2 with plain flops.
 
-Channels narrower than 14 um carry wires only and are blocked for placement, because rows
-that short get no well taps.
+Each macro has its pins on one long side, west when unrotated, and blocks M1 to M4. Every
+macro is mirrored (MY), so that its pins face east. The placement follows the data flow:
 
-================  ==========  ===========  ================================================
-edge              pins        layers       spacing
-================  ==========  ===========  ================================================
-west (link)       524         M4, M6       209 um / 524 = 0.40 um a pin
-east (crossbar)   1,058       M4, M6       0.384 um on each layer (8 M4 or 6 M6 tracks)
-south (register,  120         M5, M7       160 um / 120 = 1.33 um a pin
-scan, clk_core)
-================  ==========  ===========  ================================================
+- The six table SRAMs stand in two rows in the south-west corner of the core, one flow
+  bank a row: the route SRAMs of path 0 and path 1 of the bank, then the flow SRAM of the
+  bank. Their pins face east, towards the lookup and selection logic, across pin-access
+  channels of 4.88 um (5 um on the 0.432 um grid). The rows are 43.2 um apart, so the array
+  measures 51.56 um by 85.20 um. The whole array, channels included, is blocked for
+  placement, because rows shorter than 14 um get no taps.
+- The link pins take the west edge above the table array. The ingress register and the
+  lookup window, the largest logic, sit in the west and centre.
+- Selection and the register port sit south-centre, and the rewriter sits in the centre
+  and feeds east.
+- The four staging SRAMs form one column, 4 x 46.8 = 187.2 um tall, centred on the core
+  height with 12.96 um below it and 13.68 um above. Their pins face east into a 19.89 um
+  channel that holds the clk_div2 output register and the crossbar pins. Write data crosses
+  the column above M4.
 
-The east edge needs 1,058 positions in 209 um, about 0.2 um a pin or four M4 tracks, so its
-pins alternate between M4 and M6. clk_core enters at the south-centre.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - edge
+     - pins
+     - layer
+     - span
+   * - west (link, ``rst_core_n``)
+     - 524
+     - M4
+     - from 4 um above the table array to 2 um below the top
+   * - east (crossbar, ``rst_div2_n``)
+     - 1,058
+     - M4
+     - the whole edge
+   * - south (register, scan, clk_core)
+     - 120
+     - M5
+     - from the table array to the east channel, clk_core at the centre
+
+The east edge holds 1,058 pins in 218.16 um, about 0.21 um or four M4 tracks a pin.
+Signals route on M2 to M7, which is within the target of M1 to M7, and M1 carries the
+rails and the cell pins.
 
 
 Power grid
 ==========
 
 The standard-cell rows get M1 and M2 rails on every row boundary. M5 straps (vertical) and
-M6 straps (horizontal) cover the core, and macro grids of M5 and M6 over the SRAMs connect
-to the macros' M4 supply pins. M8 (horizontal) and M9 (vertical) straps are the block's
-supply pins and connect to M6 through M7. M7 carries no straps, because signals route on M1
-to M7. The strap pitches stand in the power-grid script.
+M6 straps (horizontal) cover the core at a pitch of 5.4 um, and a grid of M5 straps over
+each SRAM connects its M4 supply pins to the M6 straps. M8 (horizontal) and M9 (vertical)
+straps at a pitch of 21.6 um are the block's supply pins. Because M6 and M8 both run east
+to west, sparse M7 straps at the same pitch of 21.6 um join them, and they take a small
+share of the M7 signal tracks. The strap widths stand in the power-grid script.
 
 Static IR drop is at most 3% of the supply on each rail, counted from the block's supply
 pins. The analysis uses the activity of the workload run and these macro powers:
@@ -755,4 +904,275 @@ The macro powers are estimates.
 Model checking
 ==============
 
-The flow-table pipeline and the message model are checked in Murphi by ``make model``.
+The flow-table pipeline and the messages between selection, the staging buffer, the
+crossbar port and the crossbar are model-checked in Murphi. ``make model`` runs both models
+through ``murphi/run.sh``, which generates each verifier with rumur, compiles it with
+``-O2 -mcx16`` and runs it on 4 threads. The script fails on a rumur or compiler error, on
+any error the model finds, on a cover that is never hit and on a run past 300 s. Every
+check was seen to fail once on a mutant of the model (see `Counterexamples and tests`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 14 10 16
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - flow_pipeline
+     - one bank, two flows, register wait limit 2 slots, scrubber limit 3 slots, 4-bit
+       sequence
+     - 2,096,173
+     - 26 s
+     - no error, all 5 covers hit
+   * - flow_pipeline, ``--full``
+     - register wait limit 8 slots, scrubber limit 9 slots, 6-bit sequence
+     - 18,077,984
+     - 247 s
+     - no error, all 5 covers hit
+   * - messages
+     - 3 packets of 1 or 2 beats, 2 flows, 2 paths, 2 ports of 2 credits, 3 staging rows,
+       crossbar link reset
+     - 562,318
+     - 14 s
+     - no error, traffic can drain from every state
+
+The figures come from ``murphi/run.sh --full`` on the build machine. The run at the
+register port's own wait limit of 8 slots takes about four minutes, close to the limit of
+five, so it runs only with ``--full``.
+
+Flow-table pipeline
+-------------------
+
+The model fires one rule per clk_core cycle, in odd and even cycles as in `Pipeline`_. It
+holds one flow bank with two flows, each with one destination of two paths. In every
+header slot the environment offers nothing, a header of either flow, or another packet (a
+header of the other bank or a transit packet), which takes a sequence number and leaves
+the bank free. A register read, a write of 0 or a write of a busy value to flow 0, and the
+scrubber use free slots exactly as a header does. Packets retire in order, the route valid
+bits of flow 0 change in even cycles, and the credit compare is a free choice at every
+decision, which covers every credit value.
+
+It checks the following in every state:
+
+- every decision (header, register read, scrubber) sees the entry as all earlier slots left
+  it, and in odd cycles the flow SRAM holds the same,
+- the in-flight test of a header equals the truth (the flow has packets not retired and the
+  path of the newest one is valid in this header's route read),
+- a flow with packets in flight never changes path unless its last path's first hop is
+  invalid in this header's route read,
+- the count after a selection equals the selections since the flow was last idle,
+- an idle flow never looks busy, the property of review case R5,
+- a register read returns the entry in slot order, and every register access is answered
+  within the wait limit plus 2 slots,
+- the model never deadlocks.
+
+Its five covers reach an entry still busy 5 retirements after its flow's last packet
+retired, an idle write one slot ahead of a header of its flow, a register write one slot
+behind a header on its entry, a path change after the first hop became invalid, and a
+register access that waits the longest possible time.
+
+Messages
+--------
+
+The message model has no cycle timing. Selection sends a descriptor, the staging buffer
+takes it while it has rows, the read control commits the head row only with a credit, the
+output register presents the beat to the crossbar's buffer of its port (2 beats deep), the
+crossbar drains beats and returns credits, and a retire message goes back to selection
+when a packet's last beat is committed. A crossbar link reset reaches both ends at once.
+
+A message that a state does not expect is an error: a beat to a full crossbar buffer, a
+credit to a full counter, a retire with nothing outstanding or not for the oldest packet, a
+packet that starts inside another on one port, a beat out of order or on a port other than
+its path's. The model also checks that every beat of a live packet is in exactly one place,
+that credits are conserved (counter, beats in the output register and the crossbar buffer,
+and credits on the way add up to the depth), that the packets of a flow in flight share one
+path, that a flow's packets leave the block in selection order, that the model never
+deadlocks and that traffic can drain from every state.
+
+What the models leave out
+-------------------------
+
+The flow-table model holds one bank, and the other bank appears only as free slots that
+take sequence numbers. It has two flows with one destination each, route changes and
+register accesses on flow 0 only, write values of 0 and one busy value, no credit counters,
+at most 2 packets in flight, a count that saturates at 2, and a sequence of 4 bits (6 with
+``--full``) held relative to the retire counter. Register accesses come at least 2 slots
+apart, at most one packet retires in a slot, and the SRAM's output change on writes is
+abstracted as data taken at the read. It has no core reset, no table clear, no malformed
+packets and no holding register for route writes, which it models as free changes of the
+valid bits in even cycles.
+
+The message model has no clk_div2 phase, so it does not model the counter timing of review
+case R6, and a commit needs an empty output register. The lookup window and the rewriter
+are one descriptor channel. It has no route changes, no drops other than the link reset, no
+core reset, 3 packets live at once, 2 credits a port and 3 staging rows.
+
+Decisions taken for the models
+------------------------------
+
+The models needed these decisions, which the RTL follows and this specification states in
+the sections named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - decision
+     - rule
+     - section
+   * - bypass
+     - One decision register per bank holds the previous slot's writing decision, and the
+       next slot takes it on a row match. The model compares in cycle 5, and the RTL merges
+       the register into the cycle-4 data register, with the same result.
+     - `Flow bank slots and the bypass`_
+   * - slot claim
+     - An endpoint header claims its bank's read and write slots at cycle 2, also when it
+       is dropped later for lack of a path.
+     - `Flow bank slots and the bypass`_
+   * - register access before the scrubber
+     - A waiting register access takes a free slot before the scrubber. With the scrubber
+       first while it is overdue, the register wait passed its limit.
+     - `Register access to the tables`_
+   * - scrubber clear
+     - The scrubber clears busy and count only on a busy entry whose sequence number has
+       retired, with no route check. The model writes the whole entry to 0, and the RTL
+       keeps the last path and sequence number. Both are idle, because no decision uses the
+       path or sequence number of an entry whose busy bit is 0.
+     - `Scrubber`_
+   * - oldest packet
+     - A sequence number equal to retire_next counts as in flight, and the test uses
+       retire_next as it stands in cycle 5.
+     - `Flow table`_
+   * - reads of an idle flow
+     - A register read returns the entry in slot order, but an entry that is not busy or
+       whose sequence number has retired reads as idle. The model reads it as 0, and the
+       RTL keeps the last path and sequence number, as the scrubber does.
+     - `Flow table`_
+   * - count
+     - The count is never decremented, and the scrubber writes it 0.
+     - `Flow table`_
+   * - register writes
+     - A write is ordered with headers by its slot. A write to a flow in flight can change
+       its path once.
+     - `Register access to the tables`_
+   * - route changes
+     - The in-flight test uses the route row that the same header read.
+     - `Flow table`_
+
+The margin of the sequence compare was measured at the models' size. With a scrubber limit
+of 3 slots a busy entry was at most 6 retirements old when the scrubber cleared it, inside
+the window of 8 of a 4-bit sequence. At full size the bound of `Scrubber`_ applies.
+
+Findings of the message model
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - finding
+   * - M1
+     - Order beyond the block is not kept across a path change. A flow is idle once its
+       last beat is committed, although the packet can still wait in the crossbar's
+       buffer, so the next packet can take the other port and leave the crossbar first. An
+       assertion at the crossbar's output found the trace in a variant of the model, which
+       is not kept. The specification states the rule in `Order and sequence numbers`_.
+   * - M2
+     - Credits on their way at a link reset must be dropped. After a reset, a release and a
+       second reset before the returned credits were counted, keeping them let the counter
+       exceed the buffer depth. The boundary register of ``xbar_credit`` and the counters
+       are cleared by the clk_div2 reset and take no credit while it lasts.
+   * - M3
+     - The cut packet is retired exactly once. The packet being sent is the one with a
+       committed beat whose last beat has not been committed. A packet whose last beat
+       was committed before the reset retired then and is not retired again.
+   * - M4
+     - A link reset loses packets that no counter shows. The crossbar empties its buffer
+       for this edge, so whole packets that the block committed and retired before the
+       reset are lost with it. DROP_LINK_RESET counts only the cut packet.
+   * - M5
+     - A commit without credit breaks credit conservation at once, and a crossbar port that
+       never drains stops the edge until a link reset, after which traffic drains.
+   * - M6
+     - Order at the crossbar port does not depend on the path rule, which only the check
+       that a flow's packets in flight share one path catches.
+
+Counterexamples and tests
+-------------------------
+
+Each counterexample that a model gave on a mutant is a case of the testbench, named by its
+``+test=`` run, or it is listed here as not covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - mutant and counterexample
+     - check that failed
+     - testbench
+   * - header decision without the bypass: the second of two back-to-back headers of a
+       flow reads the entry before the first one's write and takes the other path
+     - in-flight test equals the truth
+     - +test=flows reads the count of flow 60 after 40 back-to-back selections and of
+       flows 70 and 71 after bursts of 70 and 5, which a decision without the bypass gets
+       wrong. The credit swing between two decisions of the trace is not aimed at.
+   * - scrubber without the bypass: it clears a flow whose second packet is in flight
+     - scrubber takes a retired flow as busy
+     - Not covered yet. The scrubber's pointer is not visible at the ports, and no run
+       repeats the pattern of two headers and a free slot for a whole scrubber round.
+   * - register read without the bypass: a read one slot behind the header of an idle
+       flow returns the old entry
+     - register read in slot order
+     - Not covered yet. +test=registers reads flow 200 during its full-rate traffic, but it
+       checks only busy, path and a count above 0, which a read without the bypass also
+       passes.
+   * - register write outside the pipeline: a write beside a header of the flow is lost
+       or undone
+     - flow table holds every decision in slot order
+     - +test=registers writes flow 100 while its headers pass, and checks that the flow
+       moves to the written path and that the count continues from the written value.
+   * - 3-bit sequence: a retired flow's stale busy entry falls inside the window and looks
+       busy
+     - an idle flow never looks busy
+     - Not covered yet. At full size this needs 2^23 packets without a scrubber visit,
+       beyond any testbench run.
+   * - scrubber first while overdue: a register access waits past its limit
+     - register wait within its range
+     - +test=registers sends one flow at full rate and reads and writes entries of its
+       bank. Every access is acknowledged within the bound, at most 6 clk_div4 cycles
+       (``reg_ack_max_div4_cycles``). Whether an overdue scrubber meets a waiting access
+       in that run is not checked.
+   * - in-flight test without the first-hop term
+     - in-flight test equals the truth
+     - +test=registers invalidates the path that a flow in flight uses and checks that no
+       packet taken 20 cycles after the write uses it.
+   * - count not incremented
+     - count after a selection
+     - +test=flows reads the counts of flows 60, 70 and 71, saturation at 63 included.
+   * - register read never answered
+     - access answered in time
+     - Every run times out a register access that gets no acknowledge.
+   * - commit without credit (M5)
+     - credits conserved
+     - Every run, because the crossbar model fails on a beat without credit, and
+       +test=credits holds ports at 1 and 2 credits with long packets.
+   * - credits kept across a link reset (M2)
+     - credits conserved
+     - Not covered yet. +test=link_reset resets the link twice, but not within the
+       crossbar's credit return time of each other.
+   * - cut packet not retired, or retired at its first beat (M3)
+     - retire in selection order
+     - +test=link_reset cuts two packets and checks that DROP_LINK_RESET reads 2 and that
+       SEQ_RETIRE equals SEQ_NEXT afterwards. A reset just after a packet's last beat is
+       committed is not aimed at.
+   * - path always by credit (M6)
+     - packets in flight share one path
+     - +test=flows checks that a flow in flight keeps its path while that port runs out
+       of credit.
+
+The two findings that changed the specification, M1 and M4, have no testbench case,
+because the loss and the reordering happen in the crossbar. +test=link_reset shows only
+that DROP_LINK_RESET counts the cut packets and nothing else.
