@@ -8,9 +8,11 @@ SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 SCAN := $(BUILD)/scan
 PLACE := $(BUILD)/place
+STITCH := $(BUILD)/stitch
+CTS := $(BUILD)/cts
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all synth floorplan scan place picture equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.PHONY: all model synth floorplan scan place stitch cts picture equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,6 +36,11 @@ $(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(F
 $(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))
 $(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
     $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
+$(eval $(call stage_key,stitch,$(PLACE)/$(DESIGN).def flow/stitch.tcl $(FLOW_SETUP),\
+    $(call values,SCAN_CHAINS SCAN_PORT_BUFFER)))
+BACKEND_SETUP := flow/settings.mk flow/corners.tcl tools/tools.mk $(SDC_FILE)
+$(eval $(call stage_key,cts,$(STITCH)/$(DESIGN).def flow/cts.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN)))
 $(eval $(call stage_key,equivalence,$(NETLIST) $(PLACE)/$(DESIGN).v $(RTL_FILES) $(EQUIVALENCE),\
     $(call values,RTL_PARAMETERS)))
 
@@ -78,6 +85,32 @@ $(PLACE)/$(DESIGN).odb: $(BUILD)/place.key
 	@cat $(PLACE)/reports/count.txt
 $(PLACE)/$(DESIGN).def $(PLACE)/$(DESIGN).v: $(PLACE)/$(DESIGN).odb
 
+# Scan chains stitched by location
+stitch: $(STITCH)/$(DESIGN).odb
+$(STITCH)/$(DESIGN).odb: $(BUILD)/stitch.key
+	@mkdir -p $(STITCH)
+	INPUT_DB=$(PLACE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    CHAIN_LIST=$(STITCH)/chains.txt $(LAYOUT_STITCH) flow/stitch.tcl > $(STITCH)/log.txt 2>&1 \
+	    || { tail -20 $(STITCH)/log.txt; exit 1; }
+	@grep -E "^(stitch|chain)" $(STITCH)/log.txt
+$(STITCH)/$(DESIGN).def $(STITCH)/$(DESIGN).v $(STITCH)/chains.txt: $(STITCH)/$(DESIGN).odb
+
+# Macro views for the fast corner, renamed
+$(FAST_MACRO_DIR)/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed -e '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# Clock trees, port budgets after the tree, timing repair at both corners
+cts: $(CTS)/$(DESIGN).odb
+$(CTS)/$(DESIGN).odb: $(BUILD)/cts.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(CTS)/reports
+	INPUT_DB=$(STITCH)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    REPORT_DIR=$(CTS)/reports $(LAYOUT_CTS) flow/cts.tcl > $(CTS)/log.txt 2>&1 \
+	    || { tail -20 $(CTS)/log.txt; exit 1; }
+	@grep -E "^cts:" $(CTS)/log.txt | grep -v "clock on"
+	@cat $(CTS)/reports/summary.txt
+$(CTS)/$(DESIGN).def $(CTS)/$(DESIGN).v: $(CTS)/$(DESIGN).odb
+
 # Layout picture, committed for the README
 picture: runs/layout_place.png
 runs/layout_place.png: $(PLACE)/$(DESIGN).def flow/picture.tcl
@@ -116,6 +149,10 @@ check-floorplan-bad: $(PLACE)/$(DESIGN).def
 # Lock, design and testbench, by the sign-off command
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+
+# Murphi models of the flow-table pipeline and the packet messages, outside CI
+model:
+	murphi/run.sh
 
 # Continuous integration
 ci: bench place equivalence early check-floorplan check-floorplan-bad
