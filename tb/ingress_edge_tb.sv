@@ -1,0 +1,1959 @@
+// Ingress edge testbench
+
+module ingress_edge_tb;
+  import ingress_model_pkg::*;
+  import xbar_model_pkg::*;
+  import packet_gen_pkg::*;
+  import register_master_pkg::*;
+
+  // Acknowledge bounds in clk_div4 cycles from the first edge that samples reg_req: the block takes the request
+  // one edge later (C), and k is at most 4, or 12 for a flow-table access.
+  localparam int REG_ACK_BOUND = 1 + 4;
+  localparam int REG_ACK_BOUND_FLOW = 1 + 12;
+  localparam int TABLE_CLEAR_CYCLES = 256;
+  localparam int READY_AFTER_RESET = 272;
+
+  // clock and ports
+  real period_ns = 0.941176;
+  logic clk_core = 0;
+
+  logic rst_core_n = 0;
+  logic rst_div2_n = 0;
+  logic rst_div4_n = 0;
+  logic link_valid = 0;
+  logic link_ready;
+  logic [511:0] link_data = '0;
+  logic link_start = 0;
+  logic link_end = 0;
+  logic [6:0] link_bytes = '0;
+  logic xbar_valid;
+  logic [1023:0] xbar_data;
+  logic [3:0] xbar_port;
+  logic xbar_start;
+  logic xbar_end;
+  logic [7:0] xbar_bytes;
+  logic [15:0] xbar_credit = '0;
+  logic xbar_phase;
+  logic xbar_reset_n;
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_phase;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  ingress_edge dut (.*);
+
+  // Generate clk_core from +period_ns, edge times rounded to the simulator's precision
+  initial begin
+    real next_edge;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    next_edge = period_ns / 2.0;
+    forever begin
+      #(next_edge * 1ns - $realtime);
+      clk_core = ~clk_core;
+      next_edge += period_ns / 2.0;
+    end
+  end
+
+  // bench state
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  longint cycle_limit = 20000;
+  random_source random;
+  packet_generator generator;
+  reference_model model;
+  crossbar_model xbar;
+
+  // reset control: the test sets the wanted levels, the cycle process applies them
+  logic want_rst_core_n = 0;
+  logic want_rst_div2_n = 0;
+  logic want_rst_div4_n = 0;
+  bit core_in_reset = 1;
+  longint core_reset_cycle = 0;
+  longint core_release_cycle = -1;
+  longint edge_e = -1;
+  longint core_ack_limit = -1;
+  bit xbar_phase_absolute = 0;
+  bit reg_phase_absolute = 0;
+  longint div2_fall_cycle = -1;
+  longint div2_rise_cycle = -1;
+  bit xbar_quiet = 0;
+  bit xbar_quiet_reported = 0;
+  bit reg_hold_through_reset = 0;
+  longint clear_end_cycle = -1;
+  longint div2_reset_cycle = -1;
+  longint div4_reset_cycle = -1;
+  longint div4_release_cycle = -1;
+  longint phase_zero = -1;
+  longint phase_zero_pending = -1;
+  int releases = 0;
+
+  // output monitors
+  logic [1041:0] xbar_previous;
+  logic [33:0] reg_previous;
+  int xbar_phase_state = 0;
+  int reg_phase_state = 0;
+  longint xbar_phase_deadline = -1;
+  longint reg_phase_deadline = -1;
+  longint xbar_phase_first = -1;
+  longint reg_phase_first = -1;
+  longint xbar_reset_high_cycle = -1;
+  bit xbar_reset_low_seen = 0;
+  longint link_hold_until = -1;
+
+  // link driver
+  link_packet link_queue[$];
+  link_packet drive_packet = null;
+  int drive_beat = 0;
+  int drive_gap = 0;
+  int link_gap_percent = 0;
+  bit link_taken = 0;
+  longint link_beats = 0;
+  longint link_headers = 0;
+  longint first_accept_after_reset = -1;
+
+  // register master
+  register_access reg_queue[$];
+  register_access reg_current = null;
+  int reg_state = 0;
+  int reg_hold_left = 0;
+  longint reg_grace_until = -1;
+  int reg_latency_max = 0;
+
+  localparam int REG_IDLE = 0;
+  localparam int REG_WAIT = 1;
+  localparam int REG_HOLD = 2;
+  localparam int REG_LOW = 3;
+
+  // figures
+  longint max_latency = 0;
+
+  function automatic bit phase_known();
+    return phase_zero >= 0;
+  endfunction
+
+  function automatic bit div2_edge(longint c);
+    return phase_zero >= 0 && c > phase_zero && ((c - phase_zero) % 2) == 0;
+  endfunction
+
+  function automatic bit div4_edge(longint c);
+    return phase_zero >= 0 && c > phase_zero && ((c - phase_zero) % 4) == 0;
+  endfunction
+
+  function automatic int beats_of(link_packet packet);
+    return (packet.data.size() + 63) / 64;
+  endfunction
+
+  // Present beat b of a packet, with noise beyond its bytes
+  function automatic void present_beat(link_packet packet, int b);
+    int length = packet.data.size();
+    int index;
+    for (int i = 0; i < 64; i++) begin
+      index = 64 * b + i;
+      link_data[8*i +: 8] = index < length ? packet.data[index] : 8'(random.next());
+    end
+    link_start = b == 0;
+    link_end = b == beats_of(packet) - 1;
+    link_bytes = link_end ? 7'(length - 64 * b) : 7'(random.next());
+    link_valid = 1;
+  endfunction
+
+  // Link port: record the beat that the last edge took, then present the next
+  function automatic void link_step();
+    if (link_taken && drive_packet != null) begin
+      if ((core_in_reset && cycle > core_reset_cycle + 2) || cycle <= clear_end_cycle)
+        fail($sformatf("link beat taken at cycle %0d while the core is in reset or the tables are cleared", cycle));
+      if (drive_beat == 0) begin
+        drive_packet.expected = model.accept(drive_packet.data, cycle);
+        drive_packet.accept_cycle = cycle;
+        link_headers++;
+        if (first_accept_after_reset < 0)
+          first_accept_after_reset = cycle;
+      end
+      link_beats++;
+      drive_beat++;
+      if (drive_beat == beats_of(drive_packet)) begin
+        drive_packet.sent = 1;
+        drive_packet = null;
+        drive_beat = 0;
+      end
+    end
+    if ((link_taken || !link_valid) && cycle >= link_hold_until) begin
+      link_valid = 0;
+      if (drive_packet == null && link_queue.size() > 0) begin
+        drive_packet = link_queue.pop_front();
+        drive_beat = 0;
+        drive_gap = drive_packet.gap_before;
+      end
+      if (drive_packet != null) begin
+        if (drive_gap > 0)
+          drive_gap--;
+        else if (drive_beat > 0 && link_gap_percent > 0 && random.chance(link_gap_percent))
+          link_valid = 0;
+        else
+          present_beat(drive_packet, drive_beat);
+      end
+    end
+  endfunction
+
+  // Build an access from plain values: a function call as a constructor argument arrives as 0 in Verilator 5.046
+  function automatic register_access make_access(bit write, logic [15:0] address, logic [31:0] data);
+    register_access access;
+    access = new(write, address, data);
+    return access;
+  endfunction
+
+  function automatic bit is_flow_address(logic [15:0] address);
+    return address >= REG_FLOW && address < REG_FLOW + 16'h0200;
+  endfunction
+
+  // Simulators need not skip the right side of && on a null handle
+  function automatic bit waiting_access();
+    if (reg_current == null)
+      return 0;
+    return !reg_current.done;
+  endfunction
+
+  function automatic state_t state_of(link_packet packet);
+    if (packet.expected == null)
+      return ST_PENDING;
+    return packet.expected.state;
+  endfunction
+
+  // Model hooks for register accesses
+  function automatic void reg_issued(register_access access);
+    int dest = int'(access.address[10:2]);
+    int path = int'(access.address[1]);
+    if (!access.write)
+      return;
+    if (access.address < 16'h0800)
+      model.route_word_write(dest, path, int'(access.address[0]), access.data, access.issue_cycle);
+    else if (is_flow_address(access.address))
+      model.flow_write_started(int'(access.address[8:0]), access.issue_cycle);
+  endfunction
+
+  function automatic void reg_finished(register_access access, bit acked);
+    int dest = int'(access.address[10:2]);
+    int path = int'(access.address[1]);
+    if (!access.write)
+      return;
+    if (access.address < 16'h0800 && access.address[0]) begin
+      if (acked)
+        model.route_write_settled(dest, path, access.ack_cycle);
+      else
+        model.routes[dest * 2 + path].unsure();
+    end else if (is_flow_address(access.address)) begin
+      model.flow_write_settled(int'(access.address[8:0]), acked ? access.ack_cycle : cycle);
+    end
+  endfunction
+
+  function automatic void check_range(string name, longint value, longint low, longint high, int bits);
+    longint modulus = longint'(1) << bits;
+    if (value < (low % modulus) || value > (high % modulus))
+      fail($sformatf("%s reads %0d, the model expects %0d..%0d", name, value, low % modulus, high % modulus));
+  endfunction
+
+  // Check read data against the model
+  function automatic void reg_check(register_access access);
+    logic [15:0] address = access.address;
+    logic [31:0] data = access.read_data;
+    logic [63:0] row;
+    if (access.write) begin
+      if (data != 0)
+        fail($sformatf("%s acknowledged with reg_rdata 0x%08x instead of 0", access.describe(), data));
+      return;
+    end
+    if (access.check && ((data ^ access.expect_value) & access.expect_mask) != 0)
+      fail($sformatf("%s%s returned 0x%08x, expected 0x%08x under mask 0x%08x", access.describe(),
+                     access.label == "" ? "" : {" (", access.label, ")"}, data, access.expect_value,
+                     access.expect_mask));
+    if (address < 16'h0800) begin
+      route_history history = model.routes[int'(address[10:1])];
+      if (!history.pending() && history.settled[history.settled.size() - 1] != NEVER - 1) begin
+        row = history.current();
+        if (data != (address[0] ? row[63:32] : row[31:0]))
+          fail($sformatf("%s returned 0x%08x, the route row holds 0x%016x", access.describe(), data, row));
+      end
+    end else if (is_flow_address(address)) begin
+      // flow entries are compared by the test that reads them
+    end else if (address == REG_STATUS) begin
+      if (!data[0])
+        fail($sformatf("STATUS read 0x%08x at cycle %0d shows the tables not ready", data, access.ack_cycle));
+      if (data[31:2] != 0)
+        fail($sformatf("STATUS read 0x%08x has unused bits set", data));
+    end else if (address > REG_STATUS && address <= REG_SEQ_RETIRE) begin
+      if (access.check_counters) begin
+        case (address)
+          REG_PACKETS: check_range("PACKETS", longint'(data), model.packets_low, model.packets_high, 32);
+          REG_DROP_MALFORMED: check_range("DROP_MALFORMED", longint'(data), model.malformed, model.malformed, 32);
+          REG_DROP_NO_PATH: check_range("DROP_NO_PATH", longint'(data), model.no_path_low, model.no_path_high, 32);
+          REG_DROP_LINK_RESET: check_range("DROP_LINK_RESET", longint'(data), model.link_drops_low,
+                                           model.link_drops_high, 32);
+          REG_SEQ_NEXT: check_range("SEQ_NEXT", longint'(data), model.packets_low, model.packets_high, 24);
+          REG_SEQ_RETIRE: check_range("SEQ_RETIRE", longint'(data), model.retired_low, model.retired_high, 24);
+          default: ;
+        endcase
+      end
+    end else begin
+      if (data != 0)
+        fail($sformatf("%s of an unused address returned 0x%08x", access.describe(), data));
+    end
+  endfunction
+
+  // Register master, at every clk_div4 edge
+  function automatic void register_sample();
+    int limit;
+    if (reg_ack === 1'b1) begin
+      if (reg_state == REG_WAIT && reg_current != null && cycle <= reg_grace_until && !reg_current.held_through) begin
+        $display("[%0d] reg_ack of %s rose before the reset reached the register port", cycle,
+                 reg_current.describe());
+      end
+      if (reg_state == REG_WAIT && reg_current != null) begin
+        reg_current.acked = 1;
+        reg_current.done = 1;
+        reg_current.ack_cycle = cycle;
+        reg_current.read_data = reg_rdata;
+        if (clear_end_cycle >= 0 && cycle < clear_end_cycle)
+          fail($sformatf("%s acknowledged at cycle %0d during the table clear (ends at %0d)",
+                         reg_current.describe(), cycle, clear_end_cycle));
+        if (reg_current.latency() > reg_latency_max)
+          reg_latency_max = reg_current.latency();
+        reg_check(reg_current);
+        reg_finished(reg_current, 1);
+        if (reg_current.hold > 0) begin
+          reg_state = REG_HOLD;
+          reg_hold_left = reg_current.hold;
+        end else begin
+          reg_req = 0;
+          reg_state = REG_LOW;
+        end
+      end else if (cycle <= reg_grace_until) begin
+        $display("[%0d] reg_ack of an access that the register reset cut", cycle);
+      end else begin
+        fail($sformatf("reg_ack at cycle %0d with no access waiting for it (state %0d)", cycle, reg_state));
+      end
+    end else if (reg_state == REG_HOLD) begin
+      reg_hold_left--;
+      if (reg_hold_left == 0) begin
+        reg_req = 0;
+        reg_state = REG_LOW;
+      end
+    end else if (reg_state == REG_LOW) begin
+      reg_state = REG_IDLE;
+    end
+
+    // time out an access
+    if (reg_state == REG_WAIT && waiting_access() && rst_div4_n && !core_in_reset) begin
+      limit = reg_current.bound;
+      if ((cycle - reg_current.issue_cycle) / 4 == limit + 1)
+        fail($sformatf("%s issued at cycle %0d has no acknowledge within %0d clk_div4 cycles",
+                       reg_current.describe(), reg_current.issue_cycle, limit));
+    end
+
+  endfunction
+
+  // Start the next access once reg_req has been seen low
+  function automatic void register_start();
+    bit in_reset = !rst_div4_n || !rst_core_n || core_in_reset;
+    if (reg_state == REG_IDLE && (!in_reset || (reg_hold_through_reset && rst_core_n)) && reg_queue.size() > 0) begin
+      reg_current = reg_queue.pop_front();
+      reg_current.held_through = in_reset;
+      reg_req = 1;
+      reg_write = reg_current.write;
+      reg_addr = reg_current.address;
+      reg_wdata = reg_current.write ? reg_current.data : 32'(random.next());
+      reg_current.issue_cycle = cycle + 4;
+      reg_current.bound = is_flow_address(reg_current.address) ? REG_ACK_BOUND_FLOW : REG_ACK_BOUND;
+      if (core_release_cycle >= 0 && cycle + 4 < edge_e + READY_AFTER_RESET)
+        reg_current.bound += int'((edge_e + READY_AFTER_RESET - cycle - 4 + 3) / 4);
+      reg_issued(reg_current);
+      reg_state = REG_WAIT;
+    end
+  endfunction
+
+  // A reset of the register port or the core cuts the access in flight
+  function automatic void register_abort(longint grace);
+    reg_grace_until = grace;
+    if (reg_hold_through_reset && reg_state == REG_WAIT && waiting_access()) begin
+      reg_current.held_through = 1;
+      return;
+    end
+    if (reg_state == REG_WAIT && waiting_access()) begin
+      reg_current.aborted = 1;
+      reg_current.done = 1;
+      reg_finished(reg_current, 0);
+    end
+    reg_req = 0;
+    reg_state = REG_LOW;
+  endfunction
+
+  // First clk_div4 edge at or after a cycle
+  function automatic longint next_div4_edge(longint from);
+    longint c = from;
+    while (!div4_edge(c))
+      c++;
+    return c;
+  endfunction
+
+  // Outputs change only at the edges of their own clock, and the phase outputs toggle at every one
+  function automatic void phase_monitor();
+    logic [1041:0] xbar_now = {xbar_valid, xbar_data, xbar_port, xbar_start, xbar_end, xbar_bytes, xbar_phase,
+                               xbar_reset_n};
+    logic [33:0] reg_now = {reg_ack, reg_rdata, reg_phase};
+    bit xbar_toggled = xbar_now[1] !== xbar_previous[1];
+    bit reg_toggled = reg_now[0] !== reg_previous[0];
+    if (phase_known() && cycle != phase_zero && cycle > 4) begin
+      if (!div2_edge(cycle) && xbar_now !== xbar_previous)
+        fail($sformatf("crossbar outputs change at cycle %0d, a clk_core edge at which clk_div2 does not rise",
+                       cycle));
+      if (!div4_edge(cycle) && reg_now !== reg_previous)
+        fail($sformatf("register outputs change at cycle %0d, a clk_core edge at which clk_div4 does not rise",
+                       cycle));
+      if (div2_edge(cycle)) begin
+        if (xbar_toggled && xbar_phase_state == 0 && !core_in_reset && rst_div2_n) begin
+          xbar_phase_state = 1;
+          xbar_phase_first = cycle;
+          xbar_phase_deadline = -1;
+        end else if (!xbar_toggled && xbar_phase_state == 1) begin
+          fail($sformatf("xbar_phase does not toggle at the clk_div2 edge of cycle %0d", cycle));
+          xbar_phase_state = 2;
+        end
+      end
+      if (div4_edge(cycle)) begin
+        if (reg_toggled && reg_phase_state == 0 && !core_in_reset && rst_div4_n) begin
+          reg_phase_state = 1;
+          reg_phase_first = cycle;
+          reg_phase_deadline = -1;
+        end else if (!reg_toggled && reg_phase_state == 1) begin
+          fail($sformatf("reg_phase does not toggle at the clk_div4 edge of cycle %0d", cycle));
+          reg_phase_state = 2;
+        end
+      end
+      if (xbar_phase_deadline >= 0 && cycle > xbar_phase_deadline && xbar_phase_state == 0) begin
+        fail($sformatf("xbar_phase has not started toggling by cycle %0d", cycle));
+        xbar_phase_deadline = -1;
+      end
+      if (reg_phase_deadline >= 0 && cycle > reg_phase_deadline && reg_phase_state == 0) begin
+        fail($sformatf("reg_phase has not started toggling by cycle %0d", cycle));
+        reg_phase_deadline = -1;
+      end
+    end
+    xbar_previous = xbar_now;
+    reg_previous = reg_now;
+  endfunction
+
+  // No port takes a transfer while the logic behind it is in reset, and each reset takes the stated cycles
+  function automatic void reset_monitor();
+    longint since;
+    if (core_in_reset && cycle >= core_reset_cycle + 2 && link_ready !== 1'b0)
+      fail($sformatf("link_ready is not low at cycle %0d during the core reset", cycle));
+    if (!core_in_reset && edge_e >= 0 && cycle < edge_e + TABLE_CLEAR_CYCLES && link_ready !== 1'b0)
+      fail($sformatf("link_ready is high at cycle %0d before the table clear ends at %0d", cycle,
+                     edge_e + TABLE_CLEAR_CYCLES));
+    if (!core_in_reset && edge_e >= 0 && cycle == edge_e + READY_AFTER_RESET && link_ready !== 1'b1)
+      fail($sformatf("link_ready is not high at E + %0d (cycle %0d)", READY_AFTER_RESET, cycle));
+
+    // the sequence after the core reset ends at E
+    if (!core_in_reset && edge_e >= 0 && cycle >= edge_e) begin
+      since = cycle - edge_e;
+      if (xbar_phase_absolute) begin
+        if (since < 8 && (xbar_reset_n !== 1'b0 || xbar_phase !== 1'b0))
+          fail($sformatf("at E + %0d xbar_reset_n is %b and xbar_phase %b, both must be 0 until E + 8", since,
+                         xbar_reset_n, xbar_phase));
+        if (since >= 8 && xbar_reset_n !== 1'b1)
+          fail($sformatf("xbar_reset_n is not high at E + %0d", since));
+        if (since >= 8 && xbar_phase !== 1'((since % 4) < 2))
+          fail($sformatf("xbar_phase is %b at E + %0d, expected %b", xbar_phase, since, (since % 4) < 2));
+      end
+      if (reg_phase_absolute) begin
+        if (since < 16 && reg_phase !== 1'b0)
+          fail($sformatf("reg_phase is %b at E + %0d, must be 0 until E + 16", reg_phase, since));
+        if (since >= 16 && reg_phase !== 1'((since % 8) < 4))
+          fail($sformatf("reg_phase is %b at E + %0d, expected %b", reg_phase, since, (since % 8) < 4));
+      end
+    end
+
+    if (div2_edge(cycle)) begin
+      if (core_in_reset && cycle >= core_reset_cycle + 6 && xbar_reset_n !== 1'b0)
+        fail($sformatf("xbar_reset_n is not low at cycle %0d, 6 cycles after the core reset", cycle));
+      if (div2_fall_cycle >= 0 && !core_in_reset) begin
+        if (cycle < div2_fall_cycle && xbar_reset_n !== 1'b1)
+          fail($sformatf("xbar_reset_n falls at cycle %0d, before D + 2 (cycle %0d)", cycle, div2_fall_cycle));
+        if (cycle >= div2_fall_cycle && (div2_rise_cycle < 0 || cycle < div2_rise_cycle) && xbar_reset_n !== 1'b0)
+          fail($sformatf("xbar_reset_n is high at cycle %0d during the crossbar link reset (D + 2 at %0d)", cycle,
+                         div2_fall_cycle));
+        if (div2_rise_cycle >= 0 && cycle >= div2_rise_cycle && xbar_reset_n !== 1'b1)
+          fail($sformatf("xbar_reset_n is low at cycle %0d, after F + 2 (cycle %0d)", cycle, div2_rise_cycle));
+        if (div2_rise_cycle >= 0 && cycle >= div2_rise_cycle + 4)
+          div2_fall_cycle = -1;
+      end
+      if (xbar_reset_n === 1'b0)
+        xbar_reset_low_seen = 1;
+      if (xbar_reset_n === 1'b1 && xbar_reset_low_seen) begin
+        xbar_reset_high_cycle = cycle;
+        xbar_reset_low_seen = 0;
+      end
+
+      // beat outputs but xbar_data are 0 from the reset until the first beat
+      if (xbar_reset_n === 1'b0 && !xbar_quiet) begin
+        xbar_quiet = 1;
+        xbar_quiet_reported = 0;
+      end
+      if (xbar_valid === 1'b1)
+        xbar_quiet = 0;
+      if (xbar_quiet && phase_known() && !(core_in_reset && cycle < core_reset_cycle + 8) &&
+          {xbar_valid, xbar_port, xbar_start, xbar_end, xbar_bytes} !== '0 && !xbar_quiet_reported) begin
+        xbar_quiet_reported = 1;
+        fail($sformatf("crossbar beat outputs are not 0 at cycle %0d between a reset and the first beat (valid %b port %0d start %b end %b bytes %0d)",
+                       cycle, xbar_valid, xbar_port, xbar_start, xbar_end, xbar_bytes));
+      end
+    end
+    if (div4_edge(cycle) && reg_ack === 1'b1) begin
+      if ((core_in_reset && cycle > core_ack_limit) ||
+          (div4_reset_cycle >= 0 && div4_release_cycle < div4_reset_cycle && cycle > div4_reset_cycle + 8))
+        fail($sformatf("reg_ack at cycle %0d during a reset of the register port", cycle));
+    end
+  endfunction
+
+  // Apply the reset levels that the test wants, each domain's at its own clock edges
+  function automatic void reset_step();
+    if (want_rst_core_n !== rst_core_n) begin
+      rst_core_n = want_rst_core_n;
+      if (!rst_core_n) begin
+        $display("[%0d] core reset asserted", cycle);
+        core_in_reset = 1;
+        core_reset_cycle = cycle;
+        model.core_reset_started();
+        xbar_phase_absolute = 0;
+        reg_phase_absolute = 0;
+        core_ack_limit = next_div4_edge(cycle + 3);
+        // Take the beat away with the reset, and present only a new header once it has acted
+        if (drive_packet != null && drive_beat == 0)
+          link_queue.push_front(drive_packet);
+        drive_packet = null;
+        drive_beat = 0;
+        link_valid = 0;
+        link_hold_until = cycle + 4;
+        register_abort(core_ack_limit);
+        xbar_phase_state = 0;
+        reg_phase_state = 0;
+        xbar_phase_deadline = -1;
+        reg_phase_deadline = -1;
+      end else begin
+        $display("[%0d] core reset released", cycle);
+        core_in_reset = 0;
+        core_release_cycle = cycle;
+        edge_e = cycle + 2;
+        phase_zero_pending = cycle + 2;
+        clear_end_cycle = cycle + 2 + TABLE_CLEAR_CYCLES;
+        xbar_phase_absolute = 1;
+        reg_phase_absolute = 1;
+        xbar_quiet = 1;
+        div2_fall_cycle = -1;
+        div2_rise_cycle = -1;
+        first_accept_after_reset = -1;
+        xbar_reset_high_cycle = -1;
+        xbar_phase_deadline = cycle + 2 + 14;
+        reg_phase_deadline = cycle + 2 + 24;
+        model.core_reset(cycle);
+        releases++;
+      end
+    end
+    if (want_rst_div2_n !== rst_div2_n && (!phase_known() || div2_edge(cycle))) begin
+      rst_div2_n = want_rst_div2_n;
+      if (!rst_div2_n) begin
+        div2_reset_cycle = cycle;
+        xbar_phase_absolute = 0;
+        div2_fall_cycle = cycle + 6;
+        div2_rise_cycle = -1;
+        xbar_phase_state = 0;
+        xbar_phase_deadline = -1;
+        xbar_reset_high_cycle = -1;
+        if (phase_known())
+          $display("[%0d] crossbar link reset asserted", cycle);
+      end else begin
+        div2_rise_cycle = core_in_reset ? -1 : cycle + 6;
+        xbar_reset_high_cycle = -1;
+        if (phase_known()) begin
+          $display("[%0d] crossbar link reset released", cycle);
+          if (!core_in_reset)
+            xbar_phase_deadline = cycle + 16;
+        end
+      end
+    end
+    if (want_rst_div4_n !== rst_div4_n && (!phase_known() || div4_edge(cycle))) begin
+      rst_div4_n = want_rst_div4_n;
+      if (!rst_div4_n) begin
+        div4_reset_cycle = cycle;
+        reg_phase_absolute = 0;
+        reg_phase_state = 0;
+        reg_phase_deadline = -1;
+        if (phase_known()) begin
+          $display("[%0d] register port reset asserted", cycle);
+          register_abort(cycle + 8);
+        end
+      end else begin
+        div4_release_cycle = cycle;
+        if (reg_state == REG_WAIT && waiting_access())
+          if (reg_current.held_through)
+            reg_current.issue_cycle = cycle + 8;
+        if (phase_known()) begin
+          $display("[%0d] register port reset released", cycle);
+          if (!core_in_reset)
+            reg_phase_deadline = cycle + 28;
+        end
+      end
+    end
+  endfunction
+
+  // One clk_core cycle of the bench, between two rising edges
+  always @(negedge clk_core) if (!bench_finished) begin
+    cycle++;
+    model.record_credit(cycle);
+    if (phase_zero_pending >= 0 && cycle == phase_zero_pending) begin
+      phase_zero = cycle;
+      phase_zero_pending = -1;
+    end
+    phase_monitor();
+    reset_monitor();
+    link_step();
+    if (div2_edge(cycle))
+      xbar_credit = xbar.step(cycle, xbar_reset_n === 1'b1, core_in_reset || (core_release_cycle >= 0 &&
+                              cycle < core_release_cycle + 16), xbar_valid === 1'b1, xbar_data, int'(xbar_port),
+                              xbar_start === 1'b1, xbar_end === 1'b1, int'(xbar_bytes));
+    if (div4_edge(cycle) && releases > 0)
+      register_sample();
+    reset_step();
+    if (div4_edge(cycle) && releases > 0)
+      register_start();
+    link_taken = link_valid && link_ready === 1'b1;
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: test %s did not end within %0d cycles", test_name, cycle_limit));
+      finish_bench();
+    end
+    if (error_count >= error_limit) begin
+      $display("BENCH stopping after %0d errors", error_count);
+      finish_bench();
+    end
+  end
+
+  // Test helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic progress(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endtask
+
+  task automatic run(register_access access);
+    reg_queue.push_back(access);
+    while (!access.done)
+      @(posedge clk_core);
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, int hold = 0);
+    register_access access;
+    access = make_access(1, address, data);
+    access.hold = hold;
+    run(access);
+    if (!access.acked)
+      fail($sformatf("%s was cut without an acknowledge", access.describe()));
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data, input int hold = 0);
+    register_access access;
+    access = make_access(0, address, 0);
+    access.hold = hold;
+    run(access);
+    data = access.read_data;
+    if (!access.acked)
+      fail($sformatf("%s was cut without an acknowledge", access.describe()));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff,
+                            input string label = "");
+    register_access access;
+    access = make_access(0, address, 0);
+    access.expect_bits(value, mask);
+    access.label = label;
+    run(access);
+  endtask
+
+  // Read a flow entry written by the register port: the scrubber may have cleared busy and count of an idle one
+  task automatic expect_flow(int flow, logic [31:0] written, bit may_scrub, string label);
+    logic [31:0] data;
+    logic [31:0] scrubbed;
+    scrubbed = {1'b0, written[30], 6'd0, written[23:0]};
+    read_register(flow_address(flow), data);
+    if (data !== written && !(may_scrub && data === scrubbed))
+      fail($sformatf("FLOW[%0d] reads 0x%08x (%s), expected 0x%08x%s", flow, data, label, written,
+                     may_scrub ? $sformatf(" or the scrubbed 0x%08x", scrubbed) : ""));
+  endtask
+
+  task automatic load_route(int dest, int path, logic [63:0] row);
+    write_register(route_address(dest, path, 0), row[31:0]);
+    write_register(route_address(dest, path, 1), row[63:32]);
+  endtask
+
+  // Read every counter and compare it with the model, once nothing is in flight
+  task automatic check_counters(string when);
+    logic [31:0] data;
+    logic [31:0] seq_next;
+    logic [31:0] seq_retire;
+    register_access access;
+    progress({"counters ", when});
+    for (int address = REG_PACKETS; address <= REG_SEQ_RETIRE; address++) begin
+      access = make_access(0, 16'(address), 0);
+      access.check_counters = 1;
+      run(access);
+      if (address == REG_SEQ_NEXT)
+        seq_next = access.read_data;
+      if (address == REG_SEQ_RETIRE)
+        seq_retire = access.read_data;
+    end
+    if (seq_next != seq_retire)
+      fail($sformatf("%s: SEQ_RETIRE %0d differs from SEQ_NEXT %0d with nothing in flight", when, seq_retire,
+                     seq_next));
+    read_register(REG_STATUS, data);
+    if (data[1])
+      fail($sformatf("%s: STATUS 0x%08x shows the crossbar link in reset", when, data));
+  endtask
+
+  task automatic send(link_packet packet);
+    link_queue.push_back(packet);
+  endtask
+
+  task automatic wait_link_idle(int timeout = 4000);
+    longint start = cycle;
+    while (link_queue.size() > 0 || drive_packet != null) begin
+      @(posedge clk_core);
+      if (cycle - start > timeout) begin
+        fail($sformatf("link port takes no beat for %0d cycles (link_ready %b)", timeout, link_ready));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Wait until every packet sent has left the crossbar port
+  task automatic drain(string when, int timeout = 4000);
+    longint start;
+    wait_link_idle(timeout);
+    start = cycle;
+    while (model.outstanding() > 0 || xbar.busy()) begin
+      @(posedge clk_core);
+      if (cycle - start > timeout) begin
+        model.report_missing(when);
+        finish_bench();
+      end
+    end
+    cycles(24);
+    model.settle_drops();
+  endtask
+
+  task automatic wait_delivered(link_packet packet, int timeout = 2000);
+    longint start = cycle;
+    while (!packet.sent || state_of(packet) == ST_PENDING) begin
+      @(posedge clk_core);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s was not delivered within %0d cycles", packet.label, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Reset everything and wait for the table clear
+  task automatic bring_up(int offset);
+    want_rst_core_n = 0;
+    want_rst_div2_n = 0;
+    want_rst_div4_n = 0;
+    cycles(20 + offset);
+    want_rst_div2_n = 1;
+    want_rst_div4_n = 1;
+    want_rst_core_n = 1;
+    wait_tables("bring-up");
+  endtask
+
+  task automatic wait_tables(string when);
+    longint start = cycle;
+    while (link_ready !== 1'b1 || core_in_reset) begin
+      @(posedge clk_core);
+      if (cycle - start > 2 * TABLE_CLEAR_CYCLES + 200) begin
+        fail($sformatf("%s: link_ready does not rise after the core reset", when));
+        finish_bench();
+      end
+    end
+    progress($sformatf("%s: link_ready rose at cycle %0d, %0d cycles after the core reset ended", when, cycle,
+                       cycle - (core_release_cycle + 2)));
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk_core);
+    want_rst_core_n = 0;
+    cycles(length);
+    @(negedge clk_core);
+    want_rst_core_n = 1;
+    @(posedge clk_core);
+  endtask
+
+  // Standard routes: single-path destinations of each push size and two-path destinations
+  localparam int DEST_KEEP = 9'h005;
+  localparam int DEST_PUSH2 = 9'h10a;
+  localparam int DEST_PUSH4 = 9'h033;
+  localparam int DEST_PUSH6 = 9'h1f0;
+  localparam int DEST_PAIR0 = 9'h07c;
+  localparam int DEST_PAIR1 = 9'h1c7;
+
+  task automatic load_standard_routes();
+    progress("loading routes");
+    load_route(DEST_KEEP, 0, generator.route_to(1, 1));
+    load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
+    load_route(DEST_PUSH4, 0, generator.route_to(7, 3));
+    load_route(DEST_PUSH6, 0, generator.route_to(10, 4));
+    load_route(DEST_PAIR0, 0, generator.route_to(12, 2));
+    load_route(DEST_PAIR0, 1, generator.route_to(13, 4));
+    load_route(DEST_PAIR1, 0, generator.route_to(0, 3));
+    load_route(DEST_PAIR1, 1, generator.route_to(15, 1));
+  endtask
+
+  function automatic int standard_dest(int index);
+    case (index % 6)
+      0: return DEST_KEEP;
+      1: return DEST_PUSH2;
+      2: return DEST_PUSH4;
+      3: return DEST_PUSH6;
+      4: return DEST_PAIR0;
+      default: return DEST_PAIR1;
+    endcase
+  endfunction
+
+  // A packet of 65 to 122 bytes, endpoint or transit
+  function automatic link_packet full_rate_packet();
+    int length = random.range(65, 122);
+    if (random.chance(50))
+      return generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63), length);
+    return generator.transit(random.range(0, 15), random.range(1, 4), random.range(0, 511), length);
+  endfunction
+
+  // Latency of one packet into an empty pipeline
+  task automatic measure_latency(link_packet packet, string kind, int bound, inout longint worst);
+    longint latency;
+    drain({"before latency of ", kind});
+    send(packet);
+    wait_delivered(packet);
+    if (state_of(packet) != ST_DELIVERED)
+      return;
+    latency = packet.expected.first_out_cycle - packet.accept_cycle;
+    if (latency > worst)
+      worst = latency;
+    if (latency > max_latency)
+      max_latency = latency;
+    if (latency > bound)
+      fail($sformatf("%s taken at cycle %0d takes %0d cycles from the header beat to the first crossbar beat, above %0d",
+                     kind, packet.accept_cycle, latency, bound));
+  endtask
+
+  // Sustained rate over a window of the link port
+  task automatic rate_window(string prefix, int length, int packets_first, output longint headers_first,
+                             output longint headers_last);
+    longint beats0, headers0, xbar0, start;
+    longint beats, headers, xbar_beats;
+    while (link_headers < packets_first)
+      @(posedge clk_core);
+    beats0 = link_beats;
+    headers0 = link_headers;
+    xbar0 = xbar.beats_total;
+    start = cycle;
+    cycles(length);
+    beats = (link_beats - beats0) * 1000 / (cycle - start);
+    headers = (link_headers - headers0) * 1000 / (cycle - start);
+    xbar_beats = (xbar.beats_total - xbar0) * 1000 / (cycle - start);
+    headers_first = headers0;
+    headers_last = link_headers;
+    progress($sformatf("window of %0d cycles from cycle %0d: %0d link beats, %0d headers, %0d crossbar beats",
+                       cycle - start, start, link_beats - beats0, link_headers - headers0,
+                       xbar.beats_total - xbar0));
+    $display("FIGURE %singress_beats_per_kcycle %0d", prefix, beats);
+    $display("FIGURE %sheaders_per_kcycle %0d", prefix, headers);
+    $display("FIGURE %sxbar_beats_per_kcycle %0d", prefix, xbar_beats);
+    if (prefix == "") begin
+      if (beats < 1000)
+        fail($sformatf("workload takes %0d beats per 1000 cycles, below 1000", beats));
+      if (headers < 500)
+        fail($sformatf("workload takes %0d headers per 1000 cycles, below 500", headers));
+    end
+  endtask
+
+  // workload: back-to-back 2-beat packets at full rate, then the latency of each kind
+  task automatic test_workload();
+    longint worst_keep = 0, worst_push = 0, worst_pop = 0;
+    longint first_header;
+    longint last_header;
+    link_packet packet;
+    load_standard_routes();
+    progress("sending back-to-back packets of 65 to 122 bytes");
+    for (int i = 0; i < 1150; i++)
+      send(full_rate_packet());
+    rate_window("", 2000, 100, first_header, last_header);
+    drain("after the sustained window");
+
+    progress("latency of each kind into an empty pipeline");
+    for (int offset = 0; offset < 4; offset++)
+      for (int size = 0; size < 2; size++) begin
+        int length;
+        length = size == 0 ? 100 : 40;
+        packet = generator.endpoint(DEST_KEEP, 1, length);
+        packet.gap_before = offset;
+        measure_latency(packet, "keep-length endpoint packet", 12, worst_keep);
+        packet = generator.endpoint(DEST_PUSH2, 2, length);
+        packet.gap_before = offset;
+        measure_latency(packet, "2-byte push", 12, worst_push);
+        packet = generator.endpoint(DEST_PUSH4, 3, length);
+        packet.gap_before = offset;
+        measure_latency(packet, "4-byte push", 12, worst_push);
+        packet = generator.endpoint(DEST_PUSH6, 4, size == 0 ? 122 : 58);
+        packet.gap_before = offset;
+        measure_latency(packet, "6-byte push", 12, worst_push);
+        packet = generator.transit(random.range(0, 15), random.range(1, 4), 5, length);
+        packet.gap_before = offset;
+        measure_latency(packet, "pop", 14, worst_pop);
+      end
+    progress($sformatf("worst latency: keep %0d, push %0d, pop %0d cycles", worst_keep, worst_push, worst_pop));
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE latency_keep_cycles %0d", worst_keep);
+    $display("FIGURE latency_push_cycles %0d", worst_push);
+    $display("FIGURE latency_pop_cycles %0d", worst_pop);
+    check_counters("after workload");
+  endtask
+
+  // A length from a mixed distribution, some at beat boundaries
+  function automatic int mixed_length();
+    int pick = random.range(0, 99);
+    int edges[14] = '{6, 8, 58, 63, 64, 65, 122, 123, 126, 127, 128, 129, 192, 193};
+    if (pick < 25)
+      return random.range(8, 64);
+    if (pick < 50)
+      return random.range(65, 128);
+    if (pick < 72)
+      return random.range(129, 256);
+    if (pick < 87)
+      return random.range(257, 512);
+    return edges[random.range(0, 13)];
+  endfunction
+
+  function automatic link_packet mixed_packet();
+    int length = mixed_length();
+    int hops = random.range(1, 4);
+    if (random.chance(50) || length < 6 + 2 * hops)
+      return generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63), length);
+    return generator.transit(random.range(0, 15), hops, random.range(0, 511), length);
+  endfunction
+
+  // Sustained rate of packets all alike, held to the specification's throughput table
+  task automatic table_rate(string prefix, int kind, int beats_goal, int headers_goal);
+    longint beats0, headers0, start;
+    longint beats, headers;
+    link_packet packet;
+    for (int i = 0; i < 400; i++) begin
+      case (kind)
+        0: packet = random.chance(50) ? generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63),
+                                                            random.range(6, 64))
+                                      : generator.transit(random.range(0, 15), 1, random.range(0, 511),
+                                                          random.range(8, 64));
+        1: packet = generator.endpoint(random.chance(50) ? DEST_PUSH2 : DEST_PUSH6, random.range(0, 63), 128);
+        default: packet = random.chance(50) ? generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63),
+                                                                  random.range(129, 192))
+                                            : generator.transit(random.range(0, 15), random.range(1, 4),
+                                                                random.range(0, 511), random.range(129, 192));
+      endcase
+      send(packet);
+    end
+    headers0 = link_headers;
+    while (link_headers < headers0 + 40)
+      @(posedge clk_core);
+    beats0 = link_beats;
+    headers0 = link_headers;
+    start = cycle;
+    cycles(500);
+    beats = (link_beats - beats0) * 1000 / (cycle - start);
+    headers = (link_headers - headers0) * 1000 / (cycle - start);
+    $display("FIGURE %sbeats_per_kcycle %0d", prefix, beats);
+    $display("FIGURE %sheaders_per_kcycle %0d", prefix, headers);
+    if (beats * 100 < beats_goal * 98 || headers * 100 < headers_goal * 98)
+      fail($sformatf("%s packets run at %0d beats and %0d headers per 1000 cycles; the throughput table gives %0d and %0d",
+                     prefix, beats, headers, beats_goal, headers_goal));
+    drain({prefix, "rate"});
+  endtask
+
+  // Cycles that the specification's rule max(b, 2c) gives a packet on the path it took
+  function automatic longint formula_cycles(link_packet packet);
+    int length = packet.data.size();
+    int grown;
+    int b;
+    int c;
+    grown = length;
+    if (packet.expected != null)
+      if (packet.expected.kind == KIND_TRANSIT)
+        grown = length - 2;
+      else if (packet.expected.actual_path >= 0)
+        grown = length + 2 * (path_length(model.route_row(packet.expected.dest, packet.expected.actual_path)) - 1);
+    b = (length + 63) / 64;
+    c = (grown + 127) / 128;
+    return (b > 2 * c) ? b : 2 * c;
+  endfunction
+
+  // mixed: the rate for a mixed length distribution, then with gaps and slow ports
+  task automatic test_mixed();
+    longint formula = 0;
+    longint beats = 0;
+    longint first_header;
+    longint last_header;
+    link_packet packet;
+    link_packet packets[$];
+    load_standard_routes();
+    progress("sending a mixed length distribution");
+    for (int i = 0; i < 700; i++) begin
+      packet = mixed_packet();
+      packets.push_back(packet);
+      send(packet);
+    end
+    rate_window("mixed_", 1500, 50, first_header, last_header);
+    drain("after the mixed window");
+    for (longint i = first_header; i < last_header; i++) begin
+      formula += formula_cycles(packets[i]);
+      beats += (packets[i].data.size() + 63) / 64;
+    end
+    $display("FIGURE mixed_formula_beats_per_kcycle %0d", beats * 1000 / formula);
+
+    progress("rows of the throughput table: 1-beat, 128-byte with a push, 3-beat packets");
+    table_rate("onebeat_", 0, 500, 500);
+    table_rate("push128_", 1, 500, 250);
+    table_rate("threebeat_", 2, 750, 250);
+
+    progress("mixed lengths with link gaps and slow crossbar ports");
+    link_gap_percent = 20;
+    for (int p = 0; p < 16; p++)
+      xbar.drain(p, 3, 1);
+    for (int i = 0; i < 150; i++) begin
+      packet = mixed_packet();
+      packet.gap_before = random.chance(20) ? random.range(1, 6) : 0;
+      send(packet);
+    end
+    drain("after gaps and slow ports");
+    link_gap_percent = 0;
+    for (int p = 0; p < 16; p++)
+      xbar.drain(p, 0, 0);
+    check_counters("after mixed");
+  endtask
+
+  // flows: idle flows take the path with more credit, a flow in flight keeps its path
+  localparam int DEST_A = 9'h021;
+  localparam int DEST_B = 9'h122;
+  localparam int DEST_C = 9'h0c3;
+
+  task automatic congest(int port, int beats);
+    link_packet packet;
+    xbar.hold(port);
+    for (int i = 0; i < beats / 2; i++)
+      send(generator.transit(port, 1, 300 + i, 250));
+    drain($sformatf("congesting port %0d", port));
+  endtask
+
+  task automatic release_port(int port);
+    xbar.drain(port, 0, 0);
+    while (model.credit_estimate[port] < xbar.depth[port])
+      @(posedge clk_core);
+    cycles(8);
+  endtask
+
+  task automatic expect_path(link_packet packet, int path, string why);
+    wait_delivered(packet);
+    if (state_of(packet) != ST_DELIVERED)
+      return;
+    if (packet.expected.actual_path != path)
+      fail($sformatf("%s took path %0d, expected path %0d (%s)", packet.expected.describe(),
+                     packet.expected.actual_path, path, why));
+  endtask
+
+  task automatic test_flows();
+    link_packet packets[$];
+    link_packet packet;
+    logic [31:0] data;
+    longint last_seq;
+    progress("loading routes");
+    load_route(DEST_A, 0, generator.route_to(3, 3));
+    load_route(DEST_A, 1, generator.route_to(9, 2));
+    load_route(DEST_B, 0, generator.route_to(9, 1));
+    load_route(DEST_B, 1, generator.route_to(3, 4));
+    load_route(DEST_C, 0, generator.route_to(6, 2));
+    load_route(DEST_C, 1, generator.route_to(6, 3));
+    cycles(100);
+
+    progress("port 9 short of credit: idle flows take port 3");
+    congest(9, 28);
+    for (int f = 0; f < 6; f++) begin
+      packet = generator.endpoint(DEST_A, 10 + f, 100);
+      send(packet);
+      expect_path(packet, 0, "port 3 has more credit");
+      packet = generator.endpoint(DEST_B, 20 + f, 100);
+      send(packet);
+      expect_path(packet, 1, "port 3 has more credit");
+      packet = generator.endpoint(DEST_C, 30 + f, 100);
+      send(packet);
+      expect_path(packet, 0, "tie on one port");
+    end
+    cycles(40);
+    for (int f = 0; f < 3; f++) begin
+      packet = generator.endpoint(DEST_A, 10 + f, 90);
+      send(packet);
+      expect_path(packet, 0, "idle flow, port 3 has more credit");
+    end
+
+    progress("port 3 short of credit: idle flows take port 9");
+    release_port(9);
+    congest(3, 28);
+    for (int f = 0; f < 6; f++) begin
+      packet = generator.endpoint(DEST_A, 40 + f, 100);
+      send(packet);
+      expect_path(packet, 1, "port 9 has more credit");
+      packet = generator.endpoint(DEST_B, 50 + f, 100);
+      send(packet);
+      expect_path(packet, 0, "port 9 has more credit");
+    end
+    for (int f = 0; f < 3; f++) begin
+      packet = generator.endpoint(DEST_A, 10 + f, 90);
+      send(packet);
+      expect_path(packet, 1, "idle flow, port 9 has more credit now");
+    end
+
+    progress("flow 60 in flight on port 9 keeps it while port 9 runs out of credit");
+    packets.delete();
+    for (int i = 0; i < 40; i++) begin
+      packet = generator.endpoint(DEST_A, 60, random.range(70, 118));
+      packets.push_back(packet);
+      send(packet);
+    end
+    while (packets[2].expected == null)
+      @(posedge clk_core);
+    xbar.hold(9);
+    xbar.drain(3, 0, 0);
+    wait_link_idle();
+    packet = generator.endpoint(DEST_A, 61, 100);
+    send(packet);
+    wait_link_idle();
+    cycles(60);
+    read_register(flow_address(60), data);
+    last_seq = packets[39].expected.seq_low;
+    if (data !== {1'b1, 1'b1, 6'd40, 24'(last_seq)})
+      fail($sformatf("FLOW[60] reads 0x%08x while the flow is in flight on path 1, expected busy, path 1, count 40, sequence %0d",
+                     data, last_seq));
+    xbar.drain(9, 0, 0);
+    foreach (packets[i])
+      expect_path(packets[i], 1, "flow 60 is in flight on path 1");
+    expect_path(packet, 0, "idle flow 61, port 3 has more credit");
+    drain("after flow 60");
+    release_port(3);
+    release_port(9);
+
+    progress("back-to-back bursts of flows 70 and 71: the count follows every selection");
+    xbar.drain(6, 2, 0);
+    packets.delete();
+    for (int i = 0; i < 70; i++) begin
+      packet = generator.endpoint(DEST_C, 70, random.range(70, 120));
+      packets.push_back(packet);
+      send(packet);
+    end
+    for (int i = 0; i < 5; i++) begin
+      packet = generator.endpoint(DEST_C, 71, random.range(70, 120));
+      packets.push_back(packet);
+      send(packet);
+    end
+    wait_link_idle();
+    expect_register(flow_address(70), {1'b1, 1'b0, 6'd63, 24'(packets[69].expected.seq_low)}, 32'hffff_ffff,
+               "flow 70 after 70 selections in flight");
+    expect_register(flow_address(71), {1'b1, 1'b0, 6'd5, 24'(packets[74].expected.seq_low)}, 32'hffff_ffff,
+               "flow 71 after 5 selections in flight");
+    xbar.drain(6, 0, 0);
+    drain("after the bursts");
+    read_register(flow_address(70), data);
+    if (data !== {1'b1, 1'b0, 6'd63, 24'(packets[69].expected.seq_low)} &&
+        data !== {1'b0, 1'b0, 6'd0, 24'(packets[69].expected.seq_low)})
+      fail($sformatf("FLOW[70] reads 0x%08x after the flow went idle, expected path 0, sequence %0d, busy with count 63 or scrubbed",
+                     data, packets[69].expected.seq_low));
+    check_counters("after flows");
+  endtask
+
+  // credits: ports held at one and two credits with long packets
+  task automatic setup_credits();
+    xbar.depth[0] = 1;
+    xbar.depth[1] = 2;
+    xbar.depth[2] = 1;
+    xbar.drain(2, 5, 1);
+    xbar.depth[3] = 2;
+    xbar.drain(3, 5, 1);
+    xbar.depth[4] = 1;
+    xbar.drain(4, 3, 0);
+    xbar.depth[5] = 2;
+    xbar.drain(5, 2, 0);
+    xbar.depth[7] = 255;
+  endtask
+
+  task automatic test_credits();
+    link_packet packet;
+    int port;
+    load_route(DEST_KEEP, 0, generator.route_to(1, 1));
+    load_route(DEST_PAIR0, 0, generator.route_to(0, 4));
+    load_route(DEST_PAIR0, 1, generator.route_to(5, 2));
+    progress("long packets to ports with one or two credits");
+    for (int i = 0; i < 48; i++) begin
+      port = random.range(0, 5);
+      case (random.range(0, 3))
+        0: packet = generator.endpoint(DEST_KEEP, random.range(0, 15), random.range(300, 1024));
+        1: packet = generator.endpoint(DEST_PAIR0, random.range(0, 15), random.range(200, 900));
+        default: packet = generator.transit(port, random.range(1, 4), random.range(0, 31), random.range(300, 1024));
+      endcase
+      send(packet);
+    end
+    drain("after long packets", 8000);
+    progress("short packets to one-credit ports");
+    for (int i = 0; i < 40; i++)
+      send(generator.transit(random.range(0, 2) * 2, 1, i, random.range(8, 140)));
+    drain("after short packets", 4000);
+
+    progress("a port with 255 credits takes 250 beats while its buffer is held");
+    xbar.hold(7);
+    for (int i = 0; i < 25; i++)
+      send(generator.transit(7, 1, i, 1282));
+    drain("after the 255-credit burst", 4000);
+    if (model.credit_estimate[7] != 5)
+      fail($sformatf("port 7 should have 5 credits left, the bench counts %0d", model.credit_estimate[7]));
+    xbar.drain(7, 0, 0);
+    cycles(300);
+    for (int i = 0; i < 3; i++)
+      send(generator.transit(7, 1, i, 1282));
+    drain("after port 7 drained", 4000);
+    check_counters("after credits");
+  endtask
+
+  // link_reset: the crossbar link reset in mid-packet, with the crossbar reset in step
+  task automatic link_reset_pulse(int length, string when, int port = -1, int depth = 0);
+    register_access access;
+    want_rst_div2_n = 0;
+    cycles(16);
+    if (port >= 0)
+      xbar.depth[port] = depth;
+    if (length >= 40) begin
+      access = make_access(0, REG_STATUS, 0);
+      access.expect_bits(32'h3, 32'h3);
+      access.label = "crossbar link in reset";
+      run(access);
+      if (access.ack_cycle > div2_reset_cycle + 2 * length)
+        fail("the STATUS read did not end inside the crossbar link reset");
+    end
+    while (cycle < div2_reset_cycle + 2 * length)
+      @(posedge clk_core);
+    want_rst_div2_n = 1;
+    while (xbar_reset_high_cycle < 0)
+      @(posedge clk_core);
+    progress($sformatf("%s: xbar_reset_n rose at cycle %0d, first credit returned at cycle %0d", when,
+                       xbar_reset_high_cycle, xbar.first_credit_cycle));
+    if (xbar.first_credit_cycle != xbar_reset_high_cycle)
+      fail("the crossbar did not return a credit in the first cycle after xbar_reset_n rose");
+  endtask
+
+  task automatic test_link_reset();
+    link_packet packet;
+    longint restart;
+    load_route(DEST_PAIR0, 0, generator.route_to(5, 2));
+    load_route(DEST_PAIR0, 1, generator.route_to(7, 3));
+    progress("long and short packets, link reset in mid-packet");
+    for (int i = 0; i < 120; i++) begin
+      if (i % 3 == 0)
+        packet = generator.transit(2, random.range(1, 4), random.range(0, 7), random.range(800, 1024));
+      else if (i % 3 == 1)
+        packet = generator.endpoint(DEST_PAIR0, random.range(0, 7), random.range(64, 500));
+      else
+        packet = generator.transit(random.range(0, 15), 1, random.range(0, 7), random.range(8, 200));
+      send(packet);
+    end
+
+    // cut a long packet while it streams
+    while (!(xbar.active[2] && xbar.assembly[2].size() >= 128 && xbar.assembly[2].size() <= 256))
+      @(posedge clk_core);
+    link_reset_pulse(40, "streaming packet cut", 2, 4);
+    restart = xbar_reset_high_cycle;
+    while (xbar.last_beat_cycle < restart)
+      @(posedge clk_core);
+    progress($sformatf("sending restarted %0d cycles after xbar_reset_n rose", xbar.last_beat_cycle - restart));
+    if (xbar.last_beat_cycle - restart > 24)
+      fail("sending does not restart within 24 cycles after the crossbar link reset");
+
+    // cut a packet that waits for credit
+    while (!(xbar.active[2] && xbar.assembly[2].size() >= 128))
+      @(posedge clk_core);
+    xbar.hold(2);
+    cycles(40);
+    link_reset_pulse(12, "credit-starved packet cut");
+    xbar.drain(2, 0, 0);
+    drain("after the link resets", 8000);
+    if (model.link_drops_low != 2)
+      fail($sformatf("the bench cut %0d packets, expected 2", model.link_drops_low));
+    check_counters("after link resets");
+  endtask
+
+  // core_reset: the core reset alone in mid-traffic
+  task automatic test_core_reset();
+    link_packet packet;
+    link_packet first;
+    link_packet second;
+    register_access access;
+    logic [31:0] data;
+    load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
+    load_route(DEST_PAIR1, 0, generator.route_to(8, 1));
+    load_route(DEST_PAIR1, 1, generator.route_to(11, 3));
+    progress("traffic, then the core reset in mid-packet");
+    for (int i = 0; i < 80; i++) begin
+      if (i % 2 == 0)
+        packet = generator.endpoint(i % 4 == 0 ? DEST_PUSH2 : DEST_PAIR1, random.range(0, 15),
+                                    random.range(64, 600));
+      else
+        packet = generator.transit(random.range(0, 15), random.range(1, 4), random.range(0, 15),
+                                   random.range(8, 400));
+      send(packet);
+    end
+    while (model.delivered < 20 || !xbar.busy())
+      @(posedge clk_core);
+    access = make_access(0, REG_PACKETS, 0);
+    reg_queue.push_back(access);
+    cycles(3);
+
+    // hold the reset, with a beat and a request waiting for its end
+    @(negedge clk_core);
+    want_rst_core_n = 0;
+    cycles(2);
+    link_queue.delete();
+    drive_packet = null;
+    drive_beat = 0;
+    link_valid = 0;
+    first = generator.endpoint(DEST_PUSH2, 3, 100);
+    second = generator.transit(6, 2, 4, 150);
+    send(first);
+    send(second);
+    access = make_access(0, REG_STATUS, 0);
+    access.expect_bits(32'h1, 32'h3);
+    access.label = "first access after the core reset";
+    reg_queue.delete();
+    reg_queue.push_back(access);
+    cycles(16);
+    @(negedge clk_core);
+    want_rst_core_n = 1;
+    while (!access.done)
+      @(posedge clk_core);
+    progress($sformatf("first beat taken at cycle %0d, first acknowledge at cycle %0d; the clear ends at %0d",
+                       first_accept_after_reset, access.ack_cycle, clear_end_cycle));
+    if (first_accept_after_reset <= edge_e + TABLE_CLEAR_CYCLES ||
+        first_accept_after_reset > edge_e + READY_AFTER_RESET + 1)
+      fail($sformatf("the beat presented through the core reset is taken at cycle %0d, not between E + %0d and E + %0d",
+                     first_accept_after_reset, TABLE_CLEAR_CYCLES, READY_AFTER_RESET + 1));
+    wait_delivered(second);
+    drain("after the core reset");
+    if (state_of(first) != ST_DROPPED)
+      fail("the packet to an unloaded destination after the core reset was not dropped");
+
+    progress("tables and counters after the core reset");
+    expect_register(route_address(DEST_PUSH2, 0, 0), 0, 32'hffff_ffff, "cleared route row");
+    expect_register(route_address(DEST_PAIR1, 1, 1), 0, 32'hffff_ffff, "cleared route row");
+    expect_register(flow_address(3), 0, 32'hffff_ffff, "cleared flow entry");
+    expect_register(flow_address(12), 0, 32'hffff_ffff, "cleared flow entry");
+    expect_register(REG_DROP_NO_PATH, 1, 32'hffff_ffff, "unloaded destination dropped");
+    expect_register(REG_PACKETS, 1, 32'hffff_ffff, "one transit packet");
+    check_counters("after the core reset");
+
+    progress("holding register cleared by the core reset");
+    write_register(route_address(DEST_PUSH6, 1, 1), 32'h0000_8004);
+    expect_register(route_address(DEST_PUSH6, 1, 0), 0, 32'hffff_ffff, "holding register after the core reset");
+    expect_register(route_address(DEST_PUSH6, 1, 1), 32'h0000_8004, 32'hffff_ffff, "row written with word 1");
+
+    progress("reload and send again");
+    load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
+    for (int i = 0; i < 30; i++)
+      send(generator.endpoint(DEST_PUSH2, random.range(0, 15), random.range(8, 300)));
+    drain("after reloading");
+
+    progress("core reset during a register write");
+    access = make_access(1, route_address(DEST_PUSH2, 1, 1), 32'h8123_4567);
+    reg_queue.push_back(access);
+    while (reg_state != REG_WAIT)
+      @(posedge clk_core);
+    core_reset(12);
+    if (access.acked && access.ack_cycle > core_reset_cycle + 12)
+      fail("a register access was acknowledged after the core reset took effect");
+    wait_tables("second core reset");
+    expect_register(route_address(DEST_PUSH2, 1, 1), 0, 32'hffff_ffff, "cleared after the second reset");
+    check_counters("after the second core reset");
+  endtask
+
+  // reg_reset: the register port reset alone in mid-access
+  localparam int DEST_SPARE = 9'h155;
+
+  task automatic test_reg_reset();
+    register_access access;
+    logic [31:0] data;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    int latency;
+    int completed_at = -1;
+    link_packet packet;
+    load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
+    progress("background traffic");
+    for (int i = 0; i < 400; i++) begin
+      if (i % 2 == 0)
+        packet = generator.endpoint(DEST_PUSH2, random.range(0, 15), random.range(8, 200));
+      else
+        packet = generator.transit(random.range(0, 15), 1, random.range(0, 15), random.range(8, 200));
+      packet.gap_before = random.range(0, 3);
+      send(packet);
+    end
+
+    progress("register reset while a read waits for its acknowledge");
+    access = make_access(0, route_address(DEST_PUSH2, 0, 0), 0);
+    reg_queue.push_back(access);
+    while (reg_state != REG_WAIT)
+      @(posedge clk_core);
+    want_rst_div4_n = 0;
+    while (rst_div4_n)
+      @(posedge clk_core);
+    cycles(16);
+    if (access.acked)
+      progress("the read was acknowledged before the reset took effect");
+    want_rst_div4_n = 1;
+    while (!rst_div4_n)
+      @(posedge clk_core);
+    while (cycle < div4_release_cycle + 5)
+      @(posedge clk_core);
+    access = make_access(0, route_address(DEST_PUSH2, 0, 1), 0);
+    access.label = "first access after the register reset";
+    run(access);
+    progress($sformatf("access in the first cycle after the register port left reset: request sampled at cycle %0d (release at %0d), acknowledged at %0d",
+                       access.issue_cycle, div4_release_cycle, access.ack_cycle));
+    if (access.issue_cycle != div4_release_cycle + 12)
+      fail("the register access was not presented in the first clk_div4 cycle after the register port left reset");
+    if (!access.acked)
+      fail("the first access after the register reset got no acknowledge");
+
+    progress("request raised with the register reset and held through it");
+    reg_hold_through_reset = 1;
+    access = make_access(0, route_address(DEST_PUSH2, 0, 0), 0);
+    access.label = "request held through the register reset";
+    want_rst_div4_n = 0;
+    reg_queue.push_back(access);
+    while (reg_state != REG_WAIT)
+      @(posedge clk_core);
+    cycles(40);
+    if (access.acked)
+      fail("the request raised with the register reset was acknowledged during the reset");
+    want_rst_div4_n = 1;
+    while (!access.done)
+      @(posedge clk_core);
+    reg_hold_through_reset = 0;
+    progress($sformatf("held request acknowledged at cycle %0d, the register port reset released at %0d",
+                       access.ack_cycle, div4_release_cycle));
+    cycles(80);
+
+    progress("register reset while a flow-table access waits for a slot in a busy bank");
+    begin
+      logic [31:0] old_entry;
+      logic [31:0] new_entry;
+      link_packet burst[$];
+      new_entry = {1'b1, 1'b0, 6'd3, 24'h7f_0000};
+      read_register(flow_address(42), old_entry);
+      for (int i = 0; i < 120; i++) begin
+        packet = generator.endpoint(DEST_PUSH2, 40, random.range(65, 122));
+        burst.push_back(packet);
+        send(packet);
+      end
+      while (burst[10].expected == null)
+        @(posedge clk_core);
+      access = make_access(1, flow_address(42), new_entry);
+      reg_queue.push_back(access);
+      while (reg_state != REG_WAIT)
+        @(posedge clk_core);
+      want_rst_div4_n = 0;
+      cycles(24);
+      want_rst_div4_n = 1;
+      while (!rst_div4_n)
+        @(posedge clk_core);
+      cycles(12);
+      if (access.acked)
+        progress("the flow-table write was acknowledged before the reset reached the register port");
+      read_register(flow_address(42), data);
+      progress($sformatf("FLOW[42] reads 0x%08x after the cut write (old 0x%08x, new 0x%08x)", data, old_entry,
+                         new_entry));
+      if (data !== old_entry && data !== new_entry)
+        fail($sformatf("FLOW[42] reads 0x%08x after a cut write, neither old 0x%08x nor new 0x%08x", data, old_entry,
+                       new_entry));
+      wait_link_idle();
+    end
+
+    progress("write latency");
+    write_register(route_address(DEST_SPARE, 1, 0), 32'h0000_8001);
+    access = make_access(1, route_address(DEST_SPARE, 1, 1), 32'h0000_8002);
+    run(access);
+    latency = access.latency();
+    progress($sformatf("a route write is acknowledged %0d clk_div4 cycles after its request", latency));
+
+    progress("register reset at every point of a route write");
+    for (int delay = 0; delay <= latency; delay++) begin
+      longint reset_edge;
+      old_word = model.route_row(DEST_SPARE, 1) >> 32;
+      new_word = 32'h8000_0000 | 32'(delay << 8) | 32'(random.range(0, 255));
+      write_register(route_address(DEST_SPARE, 1, 0), 32'h8000_1000 | 32'(delay));
+      access = make_access(1, route_address(DEST_SPARE, 1, 1), new_word);
+      reg_queue.push_back(access);
+      while (reg_state != REG_WAIT)
+        @(posedge clk_core);
+      while (cycle < access.issue_cycle + 4 * delay)
+        @(posedge clk_core);
+      want_rst_div4_n = 0;
+      while (rst_div4_n)
+        @(posedge clk_core);
+      reset_edge = div4_reset_cycle + 12;
+      cycles(12);
+      want_rst_div4_n = 1;
+      while (!rst_div4_n)
+        @(posedge clk_core);
+      cycles(8);
+      read_register(route_address(DEST_SPARE, 1, 1), data);
+      progress($sformatf("reset %0d clk_div4 cycles into the write: %s, word reads 0x%08x (old 0x%08x, new 0x%08x)",
+                         delay, access.acked ? "acknowledged" : "no acknowledge", data, old_word, new_word));
+      if (data != old_word && data != new_word)
+        fail($sformatf("route word reads 0x%08x after a cut write, neither old nor new", data));
+      if (access.acked && data != new_word)
+        fail("an acknowledged route write was lost");
+      if (!access.acked && reset_edge >= access.issue_cycle + 4 * latency && data != new_word)
+        fail($sformatf("the route write cut at %0d clk_div4 cycles had passed to the core side but was lost", delay));
+      if (completed_at >= 0 && data != new_word)
+        fail("a later write was lost where an earlier one completed");
+      if (data == new_word && completed_at < 0)
+        completed_at = delay;
+      read_register(route_address(DEST_SPARE, 1, 0), old_word);
+      model.routes[DEST_SPARE * 2 + 1].write({data, old_word}, cycle);
+      model.routes[DEST_SPARE * 2 + 1].settle(cycle);
+    end
+    drain("after register resets");
+    check_counters("after register resets");
+  endtask
+
+  // registers: route rewrite, atomic writes under traffic, flow entries and register masters
+  localparam int DEST_R1 = 9'h00e;
+  localparam int DEST_R2 = 9'h1e1;
+  localparam int DEST_T = 9'h0e7;
+  localparam int DEST_U = 9'h1d2;
+  localparam int DEST_G = 9'h0f1;
+  localparam int DEST_S = 9'h0b4;
+
+  // Value of any address with no traffic and no flow entry written since the core reset
+  function automatic logic [31:0] quiet_value(logic [15:0] address);
+    logic [63:0] row;
+    if (address < 16'h0800) begin
+      row = model.route_row(int'(address[10:2]), int'(address[1]));
+      return address[0] ? row[63:32] : row[31:0];
+    end
+    if (address == REG_STATUS)
+      return 32'h1;
+    return 32'h0;
+  endfunction
+
+  logic [15:0] sweep_bases[3] = '{16'h0039, REG_STATUS, REG_SEQ_RETIRE};
+
+  task automatic test_registers();
+    logic [63:0] row;
+    logic [63:0] versions[2];
+    logic [31:0] data;
+    link_packet packets[$];
+    link_packet packet;
+    register_access access;
+    register_access accesses[$];
+    int path;
+    int switched;
+    int on_path1;
+    longint write_issue, write_ack;
+    logic [31:0] flow_value;
+
+    progress("route rows written and read back");
+    for (int i = 0; i < 4; i++) begin
+      int dest;
+      dest = i < 2 ? DEST_R1 + i : DEST_R2 + i;
+      for (int p = 0; p < 2; p++) begin
+        row = {random.next(), random.next()};
+        load_route(dest, p, row);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      int dest;
+      dest = i < 2 ? DEST_R1 + i : DEST_R2 + i;
+      for (int w = 0; w < 4; w++)
+        expect_register(route_address(dest, w / 2, w % 2), w % 2 ? model.route_row(dest, w / 2) >> 32 :
+                   model.route_row(dest, w / 2), 32'hffff_ffff, "route read back");
+    end
+    row = {random.next(), random.next()};
+    load_route(DEST_R1, 0, row);
+    expect_register(route_address(DEST_R1, 0, 0), row[31:0], 32'hffff_ffff, "rewritten route word 0");
+    expect_register(route_address(DEST_R1, 0, 1), row[63:32], 32'hffff_ffff, "rewritten route word 1");
+    data = model.route_row(DEST_R2 + 2, 1);
+    write_register(route_address(DEST_R2 + 2, 1, 0), 32'h1234_5678);
+    expect_register(route_address(DEST_R2 + 2, 1, 0), data, 32'hffff_ffff, "word 0 is held until word 1 is written");
+    write_register(route_address(DEST_R2 + 2, 1, 1), 32'h9abc_def0);
+    expect_register(route_address(DEST_R2 + 2, 1, 0), 32'h1234_5678, 32'hffff_ffff, "row written with word 1");
+    expect_register(route_address(DEST_R2 + 2, 1, 1), 32'h9abc_def0, 32'hffff_ffff, "row written with word 1");
+
+    progress("every address bit flipped around mapped registers");
+    foreach (sweep_bases[k])
+      for (int b = 0; b < 16; b++) begin
+        logic [15:0] address;
+        address = sweep_bases[k] ^ 16'(1 << b);
+        expect_register(address, quiet_value(address), 32'hffff_ffff, $sformatf("address bit %0d flipped", b));
+      end
+
+    progress("flow entries written and read back");
+    begin
+      logic [31:0] entries[8];
+      logic [23:0] ahead;
+      ahead = 24'h40_0000;
+      for (int i = 0; i < 8; i++) begin
+        if (i % 2 == 0)
+          entries[i] = {1'b1, 1'(i / 2), 6'(i + 1), ahead + 24'(i)};
+        else
+          entries[i] = {1'b0, 1'(i / 2), 6'd0, 24'(random.next())};
+        write_register(flow_address(16 + 37 * i), entries[i]);
+      end
+      for (int i = 0; i < 8; i++)
+        expect_flow(16 + 37 * i, entries[i], i % 2, "written with no traffic");
+      cycles(1500);
+      for (int i = 0; i < 8; i++)
+        expect_flow(16 + 37 * i, entries[i], i % 2, "1500 cycles after the write");
+    end
+
+    progress("unused addresses and read-only registers");
+    write_register(16'h0800, 32'hffff_ffff);
+    write_register(16'h1200, 32'hffff_ffff);
+    write_register(16'h3000, 32'hffff_ffff);
+    write_register(16'hffff, 32'hffff_ffff);
+    write_register(REG_PACKETS, 32'h0000_1234);
+    write_register(REG_STATUS, 32'hffff_ffff);
+    expect_register(16'h0800, 0);
+    expect_register(16'h1200, 0);
+    expect_register(16'h2007, 0);
+    expect_register(16'h3000, 0);
+    expect_register(16'hffff, 0);
+    expect_register(REG_PACKETS, 0, 32'hffff_ffff, "PACKETS is read-only");
+    expect_register(REG_STATUS, 1, 32'hffff_ffff, "STATUS is read-only");
+
+    progress("register masters that drop the request at once and that hold it");
+    for (int i = 0; i < 6; i++) begin
+      int dest;
+      dest = DEST_R1 + (i % 2);
+      row = {random.next(), random.next()};
+      access = make_access(1, route_address(dest, 1, 0), row[31:0]);
+      access.hold = i % 4;
+      reg_queue.push_back(access);
+      access = make_access(1, route_address(dest, 1, 1), row[63:32]);
+      access.hold = (i + 1) % 4;
+      reg_queue.push_back(access);
+      access = make_access(0, route_address(dest, 1, 0), 0);
+      access.hold = (i + 2) % 4;
+      access.expect_bits(row[31:0], 32'hffff_ffff);
+      reg_queue.push_back(access);
+      access = make_access(0, route_address(dest, 1, 1), 0);
+      access.hold = (i + 3) % 4;
+      access.expect_bits(row[63:32], 32'hffff_ffff);
+      run(access);
+    end
+
+    progress("route rows rewritten whole while headers look them up");
+    versions[0] = generator.route_to(10, 4);
+    versions[1] = generator.route_to(12, 4);
+    load_route(DEST_T, 0, versions[0]);
+    for (int i = 0; i < 300; i++)
+      send(generator.endpoint(DEST_T, 80 + i % 8, random.range(65, 122)));
+    for (int i = 1; i <= 10; i++) begin
+      load_route(DEST_T, 0, versions[i % 2]);
+      cycles(random.range(0, 20));
+    end
+    drain("after route rewrites");
+
+    progress("a route invalidated under traffic");
+    load_route(DEST_U, 0, generator.route_to(11, 2));
+    load_route(DEST_U, 1, generator.route_to(14, 3));
+    packets.delete();
+    for (int i = 0; i < 200; i++) begin
+      packet = generator.endpoint(DEST_U, 90, random.range(65, 122));
+      packets.push_back(packet);
+      send(packet);
+    end
+    wait_delivered(packets[10]);
+    path = packets[10].expected.actual_path;
+    if (path < 0)
+      path = 0;
+    progress($sformatf("flow 90 runs on path %0d; invalidating that path", path));
+    load_route(DEST_U, path, {48'h0, 16'h000b});
+    cycles(60);
+    progress("invalidating both paths");
+    load_route(DEST_U, 1 - path, 64'h0);
+    drain("after route invalidation");
+    foreach (packets[i])
+      if (state_of(packets[i]) == ST_DELIVERED && packets[i].accept_cycle >
+          model.routes[DEST_U * 2 + path].settled[model.routes[DEST_U * 2 + path].settled.size() - 1] + 20 &&
+          packets[i].expected.actual_path == path)
+        fail($sformatf("%s used path %0d after it was invalidated", packets[i].expected.describe(), path));
+    check_counters("after route invalidation");
+
+    progress("flow entry written while headers of that flow pass");
+    load_route(DEST_G, 0, generator.route_to(2, 2));
+    load_route(DEST_G, 1, generator.route_to(13, 2));
+    congest(13, 50);
+    packets.delete();
+    for (int i = 0; i < 60; i++) begin
+      packet = generator.endpoint(DEST_G, 100, random.range(65, 122));
+      packets.push_back(packet);
+      send(packet);
+    end
+    while (packets[20].expected == null)
+      @(posedge clk_core);
+    flow_value = {1'b1, 1'b1, 6'd5, 24'(model.packets_low + 4096)};
+    access = make_access(1, flow_address(100), flow_value);
+    run(access);
+    write_issue = access.issue_cycle;
+    write_ack = access.ack_cycle;
+    wait_link_idle();
+    cycles(40);
+    read_register(flow_address(100), data);
+    xbar.drain(13, 0, 0);
+    drain("after the flow write");
+    switched = -1;
+    on_path1 = 0;
+    foreach (packets[i]) begin
+      if (state_of(packets[i]) != ST_DELIVERED)
+        continue;
+      if (packets[i].expected.actual_path == 1) begin
+        on_path1++;
+        if (switched < 0)
+          switched = i;
+      end else if (switched >= 0) begin
+        fail($sformatf("%s went back to path 0 after the flow entry was written", packets[i].expected.describe()));
+      end
+    end
+    progress($sformatf("flow 100 written between cycles %0d and %0d; first packet on path 1 is number %0d",
+                       write_issue, write_ack, switched));
+    if (switched < 0)
+      fail("the flow entry written by the register port was lost: flow 100 never took path 1");
+    else if (packets[switched].accept_cycle < write_issue - DECISION_MAX - 8 ||
+             packets[switched].accept_cycle > write_ack + DECISION_MAX)
+      fail($sformatf("flow 100 took path 1 from the packet accepted at cycle %0d, outside the write", 
+                     packets[switched].accept_cycle));
+    if (data !== {1'b1, 1'b1, 6'(on_path1 + 5 > 63 ? 63 : on_path1 + 5), 24'(packets[59].expected.seq_low)})
+      fail($sformatf("FLOW[100] reads 0x%08x after %0d selections on the written entry, last sequence %0d", data,
+                     on_path1, packets[59].expected.seq_low));
+    release_port(13);
+
+    progress("single flow at full rate with accesses to its flow bank");
+    load_route(DEST_S, 0, generator.route_to(15, 1));
+    packets.delete();
+    for (int i = 0; i < 700; i++) begin
+      packet = generator.endpoint(DEST_S, 200, random.range(65, 122));
+      packets.push_back(packet);
+      send(packet);
+    end
+    while (link_headers < 40)
+      @(posedge clk_core);
+    reg_latency_max = 0;
+    accesses.delete();
+    for (int i = 0; i < 8; i++) begin
+      flow_value = {1'b0, 1'(i), 6'(i), 24'(random.next())};
+      write_register(flow_address(2 + 2 * i), flow_value, i % 3);
+      expect_flow(2 + 2 * i, flow_value, 1, "in the bank of a flow at full rate");
+      access = make_access(0, flow_address(200), 0);
+      run(access);
+      if (access.read_data[31] !== 1'b1 || access.read_data[30] !== 1'b0 || access.read_data[29:24] == 0)
+        fail($sformatf("FLOW[200] reads 0x%08x during its traffic, expected busy on path 0", access.read_data));
+      write_register(flow_address(201 + 2 * i), flow_value);
+      expect_flow(201 + 2 * i, flow_value, 1, "in the other bank");
+      if (i % 2 == 0)
+        expect_register(route_address(DEST_S, 0, 0), model.route_row(DEST_S, 0), 32'hffff_ffff, "route read in traffic");
+    end
+    progress($sformatf("longest acknowledge with the flow bank busy: %0d clk_div4 cycles", reg_latency_max));
+    $display("FIGURE reg_ack_max_div4_cycles %0d", reg_latency_max);
+    drain("after single-flow traffic");
+    check_counters("after registers");
+  endtask
+
+  // malformed: drops and 1-beat packets
+  localparam int DEST_M1 = 9'h011;
+  localparam int DEST_M2 = 9'h111;
+  localparam int DEST_M3 = 9'h012;
+
+  function automatic link_packet bad_header(int hops, int length, bit valid_top, string label);
+    byte unsigned header[$];
+    logic [15:0] entry;
+    header.push_back(8'((random.range(0, 31) << 3) | hops));
+    header.push_back(8'(random.next()));
+    header.push_back(8'(random.next()));
+    header.push_back(8'(random.next()));
+    header.push_back(8'(random.next()));
+    header.push_back(8'(random.next()));
+    entry = {valid_top, 11'(random.next()), 4'(random.next())};
+    header.push_back(entry[7:0]);
+    header.push_back(entry[15:8]);
+    while (header.size() > length)
+      void'(header.pop_back());
+    return generator.raw(header, length, label);
+  endfunction
+
+  task automatic test_malformed();
+    link_packet packet;
+    link_packet list[$];
+    load_route(DEST_M1, 0, generator.route_to(3, 4));
+    load_route(DEST_M2, 1, generator.route_to(12, 2));
+    progress("malformed, short, unloaded and 1-beat packets among good ones");
+    for (int hops = 5; hops <= 7; hops++) begin
+      list.push_back(bad_header(hops, 20, 1, "hop count above 4, 1 beat"));
+      list.push_back(bad_header(hops, 100, 1, "hop count above 4, 2 beats"));
+    end
+    list.push_back(bad_header(1, 7, 1, "transit shorter than its stack"));
+    list.push_back(bad_header(2, 9, 1, "transit shorter than its stack"));
+    list.push_back(bad_header(4, 13, 1, "transit shorter than its stack"));
+    list.push_back(bad_header(1, 80, 0, "transit with invalid top entry"));
+    list.push_back(bad_header(3, 30, 0, "transit with invalid top entry"));
+    for (int length = 1; length <= 5; length++)
+      list.push_back(bad_header(0, length, 1, "endpoint shorter than the header"));
+    list.push_back(generator.endpoint(DEST_M3, 7, 50));
+    list.push_back(generator.endpoint(DEST_M3, 8, 200));
+    list.push_back(generator.endpoint(DEST_M1, 9, 6));
+    list.push_back(generator.endpoint(DEST_M1, 9, 58));
+    list.push_back(generator.endpoint(DEST_M1, 9, 64));
+    list.push_back(generator.endpoint(DEST_M1, 9, 1000));
+    list.push_back(generator.endpoint(DEST_M2, 10, 40));
+    list.push_back(generator.endpoint(DEST_M2, 10, 127));
+    list.push_back(generator.transit(5, 1, 11, 8));
+    list.push_back(generator.transit(6, 4, 11, 14));
+    list.push_back(generator.transit(7, 2, 11, 64));
+    list.push_back(generator.transit(8, 3, 11, 65));
+    for (int p = 0; p < 16; p++)
+      list.push_back(generator.transit(p, random.range(1, 4), 12 + p, random.range(14, 300)));
+    for (int round = 0; round < 3; round++) begin
+      foreach (list[i]) begin
+        packet = new();
+        packet.data = list[i].data;
+        packet.label = list[i].label;
+        packet.gap_before = round == 1 ? random.range(0, 3) : 0;
+        send(packet);
+        if (random.chance(30))
+          send(generator.endpoint(DEST_M1, random.range(0, 3), random.range(6, 300)));
+      end
+      drain($sformatf("after round %0d", round));
+    end
+    check_counters("after malformed packets");
+  endtask
+
+  // phases: several core resets released at each offset of the phase counter
+  task automatic test_phases();
+    longint edge_e;
+    load_route(DEST_KEEP, 0, generator.route_to(1, 1));
+    for (int offset = 0; offset < 4; offset++) begin
+      progress($sformatf("core reset released at phase offset %0d", offset));
+      for (int i = 0; i < 10; i++)
+        send(generator.transit(random.range(0, 15), 1, i, random.range(8, 300)));
+      drain("before the reset");
+      @(negedge clk_core);
+      want_rst_core_n = 0;
+      cycles(10);
+      while ((cycle - phase_zero) % 4 != offset)
+        @(negedge clk_core);
+      want_rst_core_n = 1;
+      @(posedge clk_core);
+      edge_e = core_release_cycle + 2;
+      wait_tables($sformatf("offset %0d", offset));
+      progress($sformatf("edge E at cycle %0d: xbar_phase first toggled at E+%0d, reg_phase at E+%0d", edge_e,
+                         xbar_phase_first - edge_e, reg_phase_first - edge_e));
+      load_route(DEST_KEEP, 0, generator.route_to(1, 1));
+      for (int i = 0; i < 10; i++)
+        send(generator.endpoint(DEST_KEEP, i, random.range(8, 300)));
+      drain("after the reset");
+    end
+    progress("crossbar link reset and register reset keep the phase");
+    want_rst_div2_n = 0;
+    cycles(20);
+    want_rst_div2_n = 1;
+    cycles(40);
+    want_rst_div4_n = 0;
+    cycles(40);
+    want_rst_div4_n = 1;
+    cycles(60);
+    for (int i = 0; i < 10; i++)
+      send(generator.endpoint(DEST_KEEP, i, random.range(8, 300)));
+    drain("after the port resets");
+    check_counters("after phases");
+  endtask
+
+  // End of a run
+  task automatic finish_bench();
+    if (bench_finished)
+      return;
+    $display("FIGURE cycles %0d", cycle);
+    $display("[%0d] %s: %0d packets delivered, %0d crossbar beats, %0d errors", cycle, test_name, model.delivered,
+             xbar.beats_total, error_count);
+    $display("[%0d] %s: endpoint paths checked: %s", cycle, test_name, model.rule_summary());
+    bench_finished = 1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    begin
+      longint start_seed;
+      start_seed = seed * 7919 + test_name.len();
+      random = new(start_seed);
+    end
+    generator = new(random);
+    model = new();
+    xbar = new(model, random);
+    cycle_limit = 20000;
+    $display("[0] test %s, seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
+    if (test_name == "flows")
+      for (int p = 0; p < 16; p++)
+        xbar.depth[p] = 32;
+    if (test_name == "credits")
+      setup_credits();
+    bring_up(test_name.len() % 4);
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "flows": test_flows();
+      "credits": test_credits();
+      "link_reset": test_link_reset();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      "malformed": test_malformed();
+      "phases": test_phases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain("at the end");
+    finish_bench();
+  end
+
+endmodule
