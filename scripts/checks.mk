@@ -1,0 +1,150 @@
+# Project's own checks
+
+CHECKS := build/checks
+CHECK_DESIGN := build/$(DESIGN)
+RUN_CHECK := scripts/run_check.sh
+
+.PHONY: check-own check-own-bad check-skew check-skew-bad check-scan check-scan-bad check-fourstate \
+    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan
+
+# Every check, then every check on its bad input. Run it with make -k to see every result past a miss.
+check-own: check-skew check-scan check-fourstate check-phase check-final-cells check-final-floorplan
+check-own-bad: check-skew-bad check-scan-bad check-fourstate-bad check-phase-bad
+
+# Layouts and netlists: the final one, else the latest stage that exists. A stage that is not built yet is
+# not built here, so each check says which one it read.
+LAYOUT_STAGES := final route global_route cts stitch
+latest = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(CHECK_DESIGN)/$(stage)/$(DESIGN).$(1))))
+CLOCK_LAYOUT = $(call latest,def)
+CLOCK_SPEF = $(wildcard $(basename $(CLOCK_LAYOUT)).spef)
+LAYOUT_NETLIST = $(call latest,v)
+SYNTH_NETLIST := $(CHECK_DESIGN)/synth/$(DESIGN).v
+CHAIN_LIST := $(CHECK_DESIGN)/stitch/chains.txt
+FINAL_DEF := $(CHECK_DESIGN)/final/$(DESIGN).def
+need = @if [ -z "$(1)" ] || [ ! -f "$(1)" ]; then echo "FAIL  $(2) is missing: build it first"; exit 2; fi
+
+# Cell models
+# The kit models its cells under the RVT names only. The LVT and SLVT cells share those functions, so run-time
+# copies under their names stand in for them.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(foreach vt,R L SL,$(CHECKS)/cells/cells_$(vt).v)
+$(CHECKS)/cells/cells_%.v:
+	@mkdir -p $(@D)
+	cat $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v \
+	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+RTL_SOURCES = $(RTL_FILES) $(sort $(wildcard models/*.sv))
+NETLIST_MODELS = $(sort $(wildcard models/*.sv))
+
+# Clock skew and insertion delay, at the slow and the fast corner
+clock_skew = env CORNER=$(1) CORNER_LIBS="$(2)" LAYOUT_DEF=$(3) LAYOUT_SPEF="$(CLOCK_SPEF)" \
+    EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_OUTPUT=$(CHECKS)/skew_$(4).spef \
+    PAIRS_FILE=$(CHECKS)/skew_pairs_$(4).txt $(OPENROAD) scripts/clock_skew.tcl
+check-skew: $(FAST_MACRO_LIBS)
+	$(call need,$(CLOCK_LAYOUT),a layout)
+	@echo "clock skew of $(CLOCK_LAYOUT)"
+	@status=0; \
+	$(RUN_CHECK) $(CHECKS)/skew_slow.txt "clock skew (slow)" \
+	    $(call clock_skew,slow,$(SLOW_LIBS),$(CLOCK_LAYOUT),slow) || status=1; \
+	$(RUN_CHECK) $(CHECKS)/skew_fast.txt "clock skew (fast)" \
+	    $(call clock_skew,fast,$(FAST_LIBS),$(CLOCK_LAYOUT),fast) || status=1; \
+	exit $$status
+
+check-skew-bad:
+	$(call need,$(CLOCK_LAYOUT),a layout)
+	@echo "clock skew of $(CLOCK_LAYOUT) with tests/cases/skew_late_flop.tcl"
+	@$(RUN_CHECK) $(CHECKS)/skew_bad.txt "clock skew (slow)" env BAD_INPUT=tests/cases/skew_late_flop.tcl \
+	    $(call clock_skew,slow,$(SLOW_LIBS),$(CLOCK_LAYOUT),bad); \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the skew check did not fail on its bad input (exit $$status)"; exit 1; }
+	@echo "clock skew: failed on the bad input, as it should"
+
+# Scan chain order and shift through every chain of the layout netlist
+scan_shift = $(call simulate,scan_shift_tb,scripts/scan_shift_tb.sv $(1) $(NETLIST_MODELS),$(CELL_MODELS),,\
+    $(CHECKS)/scan_plusargs.f)
+check-scan: $(CELL_MODELS)
+	$(call need,$(CHAIN_LIST),the chain list)
+	$(call need,$(LAYOUT_NETLIST),a layout netlist)
+	@echo "scan chains of $(LAYOUT_NETLIST), listed in $(CHAIN_LIST)"
+	@$(RUN_CHECK) $(CHECKS)/scan_chains.txt "chain list" \
+	    tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(LAYOUT_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_plusargs.f
+	@$(RUN_CHECK) $(CHECKS)/scan_shift.txt "scan shift" $(call scan_shift,$(LAYOUT_NETLIST))
+
+check-scan-bad: $(CELL_MODELS)
+	$(call need,$(CHAIN_LIST),the chain list)
+	$(call need,$(LAYOUT_NETLIST),a layout netlist)
+	tclsh tests/cases/scan_list_swap.tcl $(CHAIN_LIST) $(CHECKS)/chains_swapped.txt
+	@$(RUN_CHECK) $(CHECKS)/scan_list_bad.txt "chain list" \
+	    tclsh scripts/scan_chains.tcl $(CHECKS)/chains_swapped.txt $(LAYOUT_NETLIST) $(SCAN_CHAINS) \
+	    $(CHECKS)/scan_plusargs_swapped.f; \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the chain list check did not fail on its bad input (exit $$status)"; exit 1; }
+	@echo "chain list: failed on the bad input, as it should"
+	@tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(LAYOUT_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_plusargs.f \
+	    > $(CHECKS)/scan_chains.txt || { cat $(CHECKS)/scan_chains.txt; exit 2; }
+	tclsh tests/cases/scan_break.tcl $(LAYOUT_NETLIST) $(CHAIN_LIST) $(CHECKS)/scan_broken.v
+	@$(RUN_CHECK) $(CHECKS)/scan_bad.txt "scan shift" $(call scan_shift,$(CHECKS)/scan_broken.v); \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the scan check did not fail on its bad input (exit $$status)"; exit 1; }
+	@echo "scan shift: failed on the bad input, as it should"
+
+# Four-state run from an all-X start: RTL, synthesized netlist and layout netlist
+four_state = $(call simulate,four_state_tb,scripts/four_state_tb.sv $(1),$(CELL_MODELS))
+check-fourstate: $(CELL_MODELS)
+	$(call need,$(SYNTH_NETLIST),the synthesized netlist)
+	$(call need,$(LAYOUT_NETLIST),a layout netlist)
+	@status=0; \
+	echo "four-state, RTL"; \
+	$(RUN_CHECK) $(CHECKS)/four_state_rtl.txt four-state $(call four_state,$(RTL_SOURCES)) || status=1; \
+	echo "four-state, $(SYNTH_NETLIST)"; \
+	$(RUN_CHECK) $(CHECKS)/four_state_synth.txt four-state \
+	    $(call four_state,$(SYNTH_NETLIST) $(NETLIST_MODELS)) || status=1; \
+	echo "four-state, $(LAYOUT_NETLIST)"; \
+	$(RUN_CHECK) $(CHECKS)/four_state_layout.txt four-state \
+	    $(call four_state,$(LAYOUT_NETLIST) $(NETLIST_MODELS)) || status=1; \
+	exit $$status
+
+check-fourstate-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/four_state_no_reset.sed rtl/xbar_egress.sv > $(CHECKS)/bad/xbar_egress.sv
+	@! cmp -s rtl/xbar_egress.sv $(CHECKS)/bad/xbar_egress.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
+	@$(RUN_CHECK) $(CHECKS)/four_state_bad.txt four-state \
+	    $(call four_state,$(filter-out rtl/xbar_egress.sv,$(RTL_SOURCES)) $(CHECKS)/bad/xbar_egress.sv); \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the four-state check did not fail on its bad input (exit $$status)"; exit 1; }
+	@echo "four-state: failed on the bad input, as it should"
+
+# Divided clock phase: RTL, synthesized netlist and layout netlist
+clock_phase = $(call simulate,clock_phase_tb,scripts/clock_phase_tb.sv $(1),$(CELL_MODELS),$(2))
+check-phase: $(CELL_MODELS)
+	$(call need,$(SYNTH_NETLIST),the synthesized netlist)
+	$(call need,$(LAYOUT_NETLIST),a layout netlist)
+	@status=0; \
+	echo "clock phase, RTL"; \
+	$(RUN_CHECK) $(CHECKS)/phase_rtl.txt "clock phase" $(call clock_phase,$(RTL_SOURCES)) || status=1; \
+	echo "clock phase, $(SYNTH_NETLIST)"; \
+	$(RUN_CHECK) $(CHECKS)/phase_synth.txt "clock phase" \
+	    $(call clock_phase,$(SYNTH_NETLIST) $(NETLIST_MODELS),NETLIST) || status=1; \
+	echo "clock phase, $(LAYOUT_NETLIST)"; \
+	$(RUN_CHECK) $(CHECKS)/phase_layout.txt "clock phase" \
+	    $(call clock_phase,$(LAYOUT_NETLIST) $(NETLIST_MODELS),NETLIST) || status=1; \
+	exit $$status
+
+check-phase-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/phase_offset.sed rtl/clock_reset.sv > $(CHECKS)/bad/clock_reset.sv
+	@! cmp -s rtl/clock_reset.sv $(CHECKS)/bad/clock_reset.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
+	@$(RUN_CHECK) $(CHECKS)/phase_bad.txt "clock phase" \
+	    $(call clock_phase,$(filter-out rtl/clock_reset.sv,$(RTL_SOURCES)) $(CHECKS)/bad/clock_reset.sv); \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the phase check did not fail on its bad input (exit $$status)"; exit 1; }
+	@echo "clock phase: failed on the bad input, as it should"
+
+# SLVT share, utilization and outline of the final layout, by the flow's own scripts
+check-final-cells:
+	$(call need,$(FINAL_DEF),the final layout)
+	@mkdir -p $(CHECKS)
+	scripts/count_cells.tcl $(FINAL_DEF) $(SLVT_SHARE_MAX) > $(CHECKS)/final_cells.txt \
+	    || { cat $(CHECKS)/final_cells.txt; exit 1; }
+	@cat $(CHECKS)/final_cells.txt
+
+check-final-floorplan:
+	$(call need,$(FINAL_DEF),the final layout)
+	@mkdir -p $(CHECKS)
+	CHECK_STAGE=placed PLACED_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(CHECKS)/final_floorplan.txt 2>&1 || { cat $(CHECKS)/final_floorplan.txt; exit 1; }
+	@grep -E "^(pass|FAIL|skip|info)|check:" $(CHECKS)/final_floorplan.txt
