@@ -64,7 +64,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=malformed",
-      "+test=phases"
+      "+test=phases",
+      "+test=scrubber"
     ]
   },
   "spec": "doc/specification.rst",

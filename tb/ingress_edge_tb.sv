@@ -118,6 +118,10 @@ module ingress_edge_tb;
   longint link_beats = 0;
   longint link_headers = 0;
   longint first_accept_after_reset = -1;
+  bit gap_watch = 0;
+  longint gap_last_low = -1;
+  longint gap_starts[$];
+  int gap_lengths[$];
 
   // register master
   register_access reg_queue[$];
@@ -200,6 +204,20 @@ module ingress_edge_tb;
         else
           present_beat(drive_packet, drive_beat);
       end
+    end
+  endfunction
+
+  // Record the link_ready low cycles that a test watches, a low cycle within 8 of the last joining its gap
+  function automatic void gap_step();
+    if (!gap_watch)
+      return;
+    if (link_ready !== 1'b1) begin
+      if (gap_starts.size() == 0 || cycle - gap_last_low > 8) begin
+        gap_starts.push_back(cycle);
+        gap_lengths.push_back(0);
+      end
+      gap_lengths[gap_lengths.size() - 1]++;
+      gap_last_low = cycle;
     end
   endfunction
 
@@ -624,6 +642,7 @@ module ingress_edge_tb;
     phase_monitor();
     reset_monitor();
     link_step();
+    gap_step();
     if (div2_edge(cycle))
       xbar_credit = xbar.step(cycle, xbar_reset_n === 1'b1, core_in_reset || (core_release_cycle >= 0 &&
                               cycle < core_release_cycle + 16), xbar_valid === 1'b1, xbar_data, int'(xbar_port),
@@ -1082,6 +1101,38 @@ module ingress_edge_tb;
                      packet.expected.actual_path, path, why));
   endtask
 
+  // Burst of six headers of one bank, flow under test last, and a read of that flow pushed at header number mark
+  localparam int DEST_D = 9'h0d4;
+
+  task automatic read_behind_burst(int bank, bit all_same, int mark, int flow, int gap);
+    link_packet burst[$];
+    link_packet packet;
+    register_access access;
+    logic [31:0] expected;
+    string kind;
+    kind = "five other flows of its bank and the flow";
+    if (all_same)
+      kind = "six headers of the flow";
+    for (int j = 0; j < 6; j++) begin
+      packet = generator.endpoint(DEST_D, (all_same || j == 5) ? flow : 440 + 2 * j + bank, random.range(65, 122));
+      if (j == 0)
+        packet.gap_before = gap;
+      burst.push_back(packet);
+      send(packet);
+    end
+    while (burst[mark].expected == null)
+      @(posedge clk_core);
+    access = make_access(0, flow_address(flow), 0);
+    run(access);
+    expected = {1'b1, 1'b0, all_same ? 6'd6 : 6'd1, 24'(burst[5].expected.seq_low)};
+    if (!access.acked || access.read_data !== expected)
+      fail($sformatf("FLOW[%0d] read pushed at header %0d of a burst of %s reads 0x%08x, expected 0x%08x after the last header (sequence %0d, accepted at cycle %0d, read requested at %0d)",
+                     flow, mark, kind, access.read_data, expected, burst[5].expected.seq_low, burst[5].accept_cycle,
+                     access.issue_cycle));
+    wait_link_idle();
+    cycles(20);
+  endtask
+
   task automatic test_flows();
     link_packet packets[$];
     link_packet packet;
@@ -1187,6 +1238,20 @@ module ingress_edge_tb;
         data !== {1'b0, 1'b0, 6'd0, 24'(packets[69].expected.seq_low)})
       fail($sformatf("FLOW[70] reads 0x%08x after the flow went idle, expected path 0, sequence %0d, busy with count 63 or scrubbed",
                      data, packets[69].expected.seq_low));
+
+    // A read that waits for its bank behind back-to-back headers takes the first free slot, right behind the last.
+    // Port 5 is kept without credit so that no packet of a burst retires before the read.
+    progress("flow reads that wait behind a burst of headers of their bank");
+    load_route(DEST_D, 0, generator.route_to(5, 1));
+    for (int i = 0; i < 24; i++) begin
+      if (i % 8 == 0)
+        congest(5, 32);
+      read_behind_burst(i % 2, (i / 2) % 2 == 1, (i / 4) % 6, 384 + 2 * i + i % 2, i % 4);
+      if (i % 8 == 7) begin
+        release_port(5);
+        drain("after the reads behind bursts");
+      end
+    end
     check_counters("after flows");
   endtask
 
@@ -1268,6 +1333,46 @@ module ingress_edge_tb;
       fail("the crossbar did not return a credit in the first cycle after xbar_reset_n rose");
   endtask
 
+  // Two link resets close together on a port whose buffer never drains: after the second only its depth returns
+  task automatic close_link_resets(int port, int depth, int delay);
+    longint first_rise;
+    int returned;
+    int counted;
+    xbar.hold(port);
+    xbar.depth[port] = depth;
+    want_rst_div2_n = 0;
+    while (xbar_reset_n !== 1'b0)
+      @(posedge clk_core);
+    cycles(8);
+    want_rst_div2_n = 1;
+    while (xbar_reset_high_cycle < 0)
+      @(posedge clk_core);
+    first_rise = xbar_reset_high_cycle;
+    while (cycle < first_rise + 2 * delay)
+      @(posedge clk_core);
+    want_rst_div2_n = 0;
+    while (xbar_reset_n !== 1'b0) begin
+      returned = depth - xbar.credits_owed[port];
+      counted = int'(xbar.credits_taken[port]);
+      @(posedge clk_core);
+    end
+    progress($sformatf("second link reset %0d clk_div2 cycles after xbar_reset_n rose at cycle %0d: port %0d had %0d of %0d credits returned and %0d captured",
+                       delay, first_rise, port, returned, depth, counted));
+    cycles(4);
+    want_rst_div2_n = 1;
+    while (xbar_reset_high_cycle < 0)
+      @(posedge clk_core);
+    for (int i = 0; i < depth + 2; i++)
+      send(generator.transit(port, 1, 400 + i, random.range(65, 129)));
+    wait_link_idle();
+    cycles(120);
+    if (xbar.beats_taken[port] != depth)
+      fail($sformatf("port %0d of depth %0d takes %0d beats after two link resets %0d clk_div2 cycles apart with its buffer held",
+                     port, depth, xbar.beats_taken[port], delay));
+    xbar.drain(port, 0, 0);
+    drain($sformatf("after the close link resets, delay %0d", delay));
+  endtask
+
   task automatic test_link_reset();
     link_packet packet;
     longint restart;
@@ -1306,6 +1411,11 @@ module ingress_edge_tb;
     if (model.link_drops_low != 2)
       fail($sformatf("the bench cut %0d packets, expected 2", model.link_drops_low));
     check_counters("after link resets");
+
+    progress("two link resets close together, credits of the first release on their way");
+    for (int delay = 0; delay < 6; delay++)
+      close_link_resets(11, 6, delay);
+    check_counters("after close link resets");
   endtask
 
   // core_reset: the core reset alone in mid-traffic
@@ -1315,6 +1425,10 @@ module ingress_edge_tb;
     link_packet second;
     register_access access;
     logic [31:0] data;
+    logic [31:0] flow_value;
+    longint delivered_before;
+    longint taken_edge;
+    int cleared_flows[6] = '{1, 3, 6, 254, 510, 511};
     load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
     load_route(DEST_PAIR1, 0, generator.route_to(8, 1));
     load_route(DEST_PAIR1, 1, generator.route_to(11, 3));
@@ -1398,6 +1512,77 @@ module ingress_edge_tb;
     wait_tables("second core reset");
     expect_register(route_address(DEST_PUSH2, 1, 1), 0, 32'hffff_ffff, "cleared after the second reset");
     check_counters("after the second core reset");
+    delivered_before = model.delivered;
+
+    // Hold a flow write and bank-0 headers through a core reset in bank-0 traffic, for the first cycles after the clear
+    progress("core reset in bank-0 traffic, then a flow write and bank-0 headers in their first cycles");
+    load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
+    for (int i = 0; i < 60; i++)
+      send(generator.endpoint(DEST_PUSH2, 2 * random.range(0, 40), random.range(65, 122)));
+    while (model.delivered < delivered_before + 20)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    want_rst_core_n = 0;
+    cycles(2);
+    link_queue.delete();
+    drive_packet = null;
+    drive_beat = 0;
+    link_valid = 0;
+    first = generator.endpoint(DEST_PUSH2, 0, 100);
+    second = generator.endpoint(DEST_PUSH2, 4, 90);
+    send(first);
+    send(second);
+    send(generator.transit(6, 2, 8, 150));
+    flow_value = 32'h4012_3456;
+    access = make_access(1, flow_address(2), flow_value);
+    reg_queue.delete();
+    reg_queue.push_back(access);
+    cycles(10);
+    @(negedge clk_core);
+    want_rst_core_n = 1;
+    while (!access.done)
+      @(posedge clk_core);
+    // The boundary register holds the request at the clk_div4 edge E + 256, and the core takes it at E + 257
+    taken_edge = edge_e + TABLE_CLEAR_CYCLES;
+    progress($sformatf("E at cycle %0d: first header taken at E + %0d, flow write held at E + %0d and acknowledged %0d clk_div4 cycles later",
+                       edge_e, first.accept_cycle - edge_e, taken_edge - edge_e, (access.ack_cycle - taken_edge) / 4));
+    if (!access.acked)
+      fail("the flow write held through the core reset got no acknowledge");
+    else if (access.ack_cycle < taken_edge + 4 * 2 || access.ack_cycle > taken_edge + 4 * 6)
+      fail($sformatf("the flow write held at E + %0d is acknowledged at E + %0d, not within 2 to 6 clk_div4 cycles",
+                     taken_edge - edge_e, access.ack_cycle - edge_e));
+    // link_ready rises at E + 257, so the beat is taken at the next edge
+    if (first.accept_cycle < 0)
+      fail("the bank-0 header presented through the reset is not taken");
+    else if (first.accept_cycle != edge_e + TABLE_CLEAR_CYCLES + 2)
+      fail($sformatf("the bank-0 header presented through the reset is taken at E + %0d, not at E + 258 after link_ready rose",
+                     first.accept_cycle - edge_e));
+    wait_link_idle();
+    drain("after the core reset in bank-0 traffic");
+    expect_register(flow_address(2), flow_value, 32'hffff_ffff, "flow write taken when the clear ended");
+    expect_register(flow_address(0), 0, 32'hffff_ffff, "header of flow 0 dropped for lack of a path");
+    expect_register(flow_address(4), 0, 32'hffff_ffff, "header of flow 4 dropped for lack of a path");
+    foreach (cleared_flows[i])
+      expect_register(flow_address(cleared_flows[i]), 0, 32'hffff_ffff, "cleared flow entry");
+    expect_register(REG_DROP_NO_PATH, 2, 32'hffff_ffff, "two headers to the cleared route");
+    expect_register(REG_PACKETS, 1, 32'hffff_ffff, "one transit packet after the reset");
+
+    progress("first selections of bank-0 flows after the reset");
+    load_route(DEST_PUSH2, 0, generator.route_to(4, 2));
+    first = generator.endpoint(DEST_PUSH2, 0, 110);
+    second = generator.endpoint(DEST_PUSH2, 2, 70);
+    send(first);
+    send(second);
+    wait_delivered(second);
+    drain("after the first selections");
+    expect_register(flow_address(0), {1'b0, 1'b0, 6'd0, 24'(first.expected.seq_low)}, 32'hffff_ffff,
+                    "flow 0 idle after its first packet");
+    expect_register(flow_address(2), {1'b0, 1'b0, 6'd0, 24'(second.expected.seq_low)}, 32'hffff_ffff,
+                    "written flow 2 idle after its first packet");
+    if (first.expected.seq_low != 1 || second.expected.seq_low != 2)
+      fail($sformatf("the first selections after the reset take sequence numbers %0d and %0d, expected 1 and 2",
+                     first.expected.seq_low, second.expected.seq_low));
+    check_counters("after the core reset in bank-0 traffic");
   endtask
 
   // reg_reset: the register port reset alone in mid-access
@@ -1902,6 +2087,119 @@ module ingress_edge_tb;
     check_counters("after phases");
   endtask
 
+  // scrubber: the overdue scrubber of a bank that every header uses
+  localparam int DEST_SCRUB = 9'h0a6;
+  localparam int SCRUB_PERIOD = 1024;
+  localparam int FLOW_ACK_LONGEST = 6;
+
+  bit feeding = 0;
+
+  task automatic watch_gaps(bit on);
+    if (on) begin
+      gap_starts.delete();
+      gap_lengths.delete();
+    end
+    gap_watch = on;
+  endtask
+
+  function automatic int gap_cycles();
+    int total = 0;
+    foreach (gap_lengths[i])
+      total += gap_lengths[i];
+    return total;
+  endfunction
+
+  function automatic string gap_text();
+    string text = "";
+    foreach (gap_starts[i])
+      text = {text, $sformatf(" %0d+%0d", gap_starts[i], gap_lengths[i])};
+    return text;
+  endfunction
+
+  // Keep the link busy with endpoint packets of flows 1 to 255 of bank 1
+  task automatic feed_bank_one();
+    feeding = 1;
+    fork
+      while (feeding) begin
+        if (link_queue.size() < 32)
+          send(generator.endpoint(DEST_SCRUB, 2 * random.range(0, 127) + 1, random.range(65, 122)));
+        @(posedge clk_core);
+      end
+    join_none
+  endtask
+
+  task automatic test_scrubber();
+    logic [31:0] idle_entries[8];
+    longint watch_start;
+    longint predicted;
+    longint headers_before;
+    int offsets[8] = '{-40, -32, -24, -20, -16, -12, -8, 0};
+    register_access access;
+
+    load_route(DEST_SCRUB, 0, generator.route_to(8, 1));
+    progress("idle entries of bank 1 for reads during the stream");
+    for (int i = 0; i < 8; i++) begin
+      idle_entries[i] = {1'b0, 1'(i), 6'd0, 24'(random.next())};
+      write_register(flow_address(301 + 2 * i), idle_entries[i]);
+    end
+
+    progress("endpoint headers of flow bank 1 only, back to back, for six scrubber rounds");
+    headers_before = link_headers;
+    feed_bank_one();
+    while (link_headers < headers_before + 8)
+      @(posedge clk_core);
+    watch_gaps(1);
+    watch_start = cycle;
+    cycles(6 * SCRUB_PERIOD + 200);
+    watch_gaps(0);
+    progress($sformatf("link_ready gaps (first low cycle+low cycles) from cycle %0d:%s", watch_start, gap_text()));
+    if (gap_starts.size() < 6)
+      fail($sformatf("%0d link_ready gaps in %0d cycles of bank-1 headers, expected one every %0d cycles",
+                     gap_starts.size(), cycle - watch_start, SCRUB_PERIOD));
+    else if (gap_starts[0] - watch_start > SCRUB_PERIOD)
+      fail($sformatf("the first scrubber block comes %0d cycles into the stream, later than %0d", gap_starts[0] -
+                     watch_start, SCRUB_PERIOD));
+    foreach (gap_starts[i]) begin
+      if (gap_lengths[i] != 2)
+        fail($sformatf("link_ready is low for %0d cycles around cycle %0d; a blocked header slot holds it low for 2",
+                       gap_lengths[i], gap_starts[i]));
+      if (i > 0 && gap_starts[i] - gap_starts[i - 1] != SCRUB_PERIOD)
+        fail($sformatf("scrubber blocks at cycles %0d and %0d, %0d cycles apart; an overdue scrubber blocks one slot in %0d",
+                       gap_starts[i - 1], gap_starts[i], gap_starts[i] - gap_starts[i - 1], SCRUB_PERIOD));
+    end
+    if (gap_starts.size() > 1)
+      $display("FIGURE scrub_block_interval_cycles %0d", gap_starts[1] - gap_starts[0]);
+
+    progress("flow-table reads of bank 1 that meet the overdue scrubber");
+    predicted = gap_starts.size() > 0 ? gap_starts[gap_starts.size() - 1] + SCRUB_PERIOD : cycle + 100;
+    foreach (offsets[r]) begin
+      while (cycle < predicted - 60)
+        @(posedge clk_core);
+      watch_gaps(1);
+      while (cycle < predicted + offsets[r])
+        @(posedge clk_core);
+      access = make_access(0, flow_address(301 + 2 * r), 0);
+      access.expect_bits(idle_entries[r], 32'hffff_ffff);
+      access.label = "idle entry read against the overdue scrubber";
+      run(access);
+      while (cycle < predicted + 120 || cycle < access.ack_cycle + 60)
+        @(posedge clk_core);
+      watch_gaps(0);
+      progress($sformatf("read pushed at scrubber block %0d: request at cycle %0d, acknowledged after %0d clk_div4 cycles, gaps%s",
+                         offsets[r], access.issue_cycle, access.latency(), gap_text()));
+      if (access.latency() > FLOW_ACK_LONGEST)
+        fail($sformatf("%s waits %0d clk_div4 cycles against an overdue scrubber, longest wait is %0d",
+                       access.describe(), access.latency(), FLOW_ACK_LONGEST));
+      if (gap_cycles() != 4)
+        fail($sformatf("link_ready is low for %0d cycles around a flow access and a scrubber block, expected 4 (two blocked slots):%s",
+                       gap_cycles(), gap_text()));
+      predicted = gap_starts.size() > 0 ? gap_starts[gap_starts.size() - 1] + SCRUB_PERIOD : cycle + 100;
+    end
+    feeding = 0;
+    drain("after the bank-1 stream");
+    check_counters("after scrubber");
+  endtask
+
   // End of a run
   task automatic finish_bench();
     if (bench_finished)
@@ -1931,7 +2229,7 @@ module ingress_edge_tb;
     generator = new(random);
     model = new();
     xbar = new(model, random);
-    cycle_limit = 20000;
+    cycle_limit = test_name == "scrubber" ? 40000 : 20000;
     $display("[0] test %s, seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
     if (test_name == "flows")
       for (int p = 0; p < 16; p++)
@@ -1950,6 +2248,7 @@ module ingress_edge_tb;
       "registers": test_registers();
       "malformed": test_malformed();
       "phases": test_phases();
+      "scrubber": test_scrubber();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("at the end");
