@@ -1126,9 +1126,9 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
    * - register read without the bypass: a read one slot behind the header of an idle
        flow returns the old entry
      - register read in slot order
-     - Not covered yet. +test=registers reads flow 200 during its full-rate traffic, but it
-       checks only busy, path and a count above 0, which a read without the bypass also
-       passes.
+     - +test=flows sends bursts of six back-to-back headers on one bank and reads flow F
+       one slot behind each of its headers. The read must return busy 1, path 0, the exact
+       count and the last sequence number. A read without the bypass fails it.
    * - register write outside the pipeline: a write beside a header of the flow is lost
        or undone
      - flow table holds every decision in slot order
@@ -1143,8 +1143,9 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
      - register wait within its range
      - +test=registers sends one flow at full rate and reads and writes entries of its
        bank. Every access is acknowledged within the bound, at most 6 clk_div4 cycles
-       (``reg_ack_max_div4_cycles``). Whether an overdue scrubber meets a waiting access
-       in that run is not checked.
+       (``reg_ack_max_div4_cycles``). +test=scrubber times eight flow reads from 40 cycles
+       before to the cycle of a predicted overdue block and holds each to its bound and
+       each window to two blocked slots, which a scrubber taking the slot first fails.
    * - in-flight test without the first-hop term
      - in-flight test equals the truth
      - +test=registers invalidates the path that a flow in flight uses and checks that no
@@ -1161,8 +1162,9 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
        +test=credits holds ports at 1 and 2 credits with long packets.
    * - credits kept across a link reset (M2)
      - credits conserved
-     - Not covered yet. +test=link_reset resets the link twice, but not within the
-       crossbar's credit return time of each other.
+     - +test=link_reset pulses ``rst_div2_n`` a second time 0 to 5 clk_div2 cycles after
+       ``xbar_reset_n`` rose, while some of a port's 6 credits are on their way, and checks
+       that the port then takes exactly 6 beats.
    * - cut packet not retired, or retired at its first beat (M3)
      - retire in selection order
      - +test=link_reset cuts two packets and checks that DROP_LINK_RESET reads 2 and that
