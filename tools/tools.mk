@@ -10,9 +10,26 @@ LAYOUT_HOOKS = STAGE_HOOK=tools/hooks/run_checks.tcl
 LAYOUT_FLOORPLAN = $(LAYOUT_HOOKS) RUN_CHECKS="power_grid" $(LAYOUT)
 LAYOUT_SCAN = $(LAYOUT_HOOKS) RUN_CHECKS="power_grid" $(LAYOUT)
 LAYOUT_PLACE = $(LAYOUT_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
+LAYOUT_STITCH = $(LAYOUT_HOOKS) RUN_CHECKS="placement power_grid" $(LAYOUT)
+BACKEND_HOOKS = STAGE_HOOK=tools/hooks/backend_checks.tcl
+LAYOUT_CTS = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
+LAYOUT_GLOBAL_ROUTE = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
+# Routing ends with its violations counted in its report instead of stopping at them (DRT-9910), so that the
+# ECO stage can take them on. The technology LEF's density rules on M5 and Pad (DRT-9890) get no metal fill in
+# this flow, and the kit's deck as sign-off runs it does not judge density.
+ROUTE_ALLOW = DRT-9910 DRT-9890
+LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
+LAYOUT_ECO = $(LAYOUT_ROUTE)
+LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
+MERGE_GDS = $(PYTHON_EXE)
 
 # Equivalence
 EQUIVALENCE = tools/eqcheck.sh
+
+# Simulation of the project's own checks: $(call simulate,TOP,SOURCES,CELL LIBRARIES,DEFINES,ARGUMENT FILES).
+# Cell models are read as libraries, and their timing checks are off, since the runs have no delays.
+simulate = poppy sim --threads 4 --seed 1 -nospecify --top $(1) $(addprefix +define+,$(4)) $(2) \
+    $(addprefix -v ,$(3)) $(addprefix -f ,$(5))
 
 # Open tools: checks, pictures and sign-off
 OPENROAD = openroad -no_init -no_splash -exit
