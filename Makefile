@@ -2,6 +2,7 @@
 
 include flow/settings.mk
 include tools/tools.mk
+-include scripts/checks.mk
 
 BUILD := build/$(DESIGN)
 SYNTH := $(BUILD)/synth
@@ -10,9 +11,13 @@ SCAN := $(BUILD)/scan
 PLACE := $(BUILD)/place
 STITCH := $(BUILD)/stitch
 CTS := $(BUILD)/cts
+GLOBAL_ROUTE := $(BUILD)/global_route
+ROUTE := $(BUILD)/route
+ECO := $(BUILD)/eco
+FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model synth floorplan scan place stitch cts picture equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place stitch cts global-route route eco final picture-final equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -32,7 +37,7 @@ values = $(foreach name,$(1),$(name)=$($(name)))
 $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
     $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
 $(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETUP),\
-    $(call values,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL TAP_DISTANCE)))
+    $(call values,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP TAP_DISTANCE)))
 $(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))
 $(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
     $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
@@ -41,6 +46,14 @@ $(eval $(call stage_key,stitch,$(PLACE)/$(DESIGN).def flow/stitch.tcl $(FLOW_SET
 BACKEND_SETUP := flow/settings.mk flow/corners.tcl tools/tools.mk $(SDC_FILE)
 $(eval $(call stage_key,cts,$(STITCH)/$(DESIGN).def flow/cts.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN)))
+$(eval $(call stage_key,global_route,$(CTS)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN)))
+$(eval $(call stage_key,route,$(GLOBAL_ROUTE)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,FILL_CELLS)))
+$(eval $(call stage_key,eco,$(ROUTE)/$(DESIGN).def flow/eco.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,SETUP_MARGIN HOLD_MARGIN FILL_CELLS)))
+$(eval $(call stage_key,final,$(ECO)/$(DESIGN).def flow/final.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,FILL_CELLS)))
 $(eval $(call stage_key,equivalence,$(NETLIST) $(PLACE)/$(DESIGN).v $(RTL_FILES) $(EQUIVALENCE),\
     $(call values,RTL_PARAMETERS)))
 
@@ -111,6 +124,56 @@ $(CTS)/$(DESIGN).odb: $(BUILD)/cts.key $(FAST_MACRO_LIBS)
 	@cat $(CTS)/reports/summary.txt
 $(CTS)/$(DESIGN).def $(CTS)/$(DESIGN).v: $(CTS)/$(DESIGN).odb
 
+# Global routing and repair on the global routes; overflow stops it
+global-route: $(GLOBAL_ROUTE)/$(DESIGN).odb
+$(GLOBAL_ROUTE)/$(DESIGN).odb: $(BUILD)/global_route.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(GLOBAL_ROUTE)/reports
+	ROUTE_STEP=global INPUT_DB=$(CTS)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    REPORT_DIR=$(GLOBAL_ROUTE)/reports $(LAYOUT_GLOBAL_ROUTE) flow/route.tcl > $(GLOBAL_ROUTE)/log.txt 2>&1 \
+	    || { tail -20 $(GLOBAL_ROUTE)/log.txt; exit 1; }
+	@cat $(GLOBAL_ROUTE)/reports/summary.txt
+$(GLOBAL_ROUTE)/$(DESIGN).def $(GLOBAL_ROUTE)/$(DESIGN).v: $(GLOBAL_ROUTE)/$(DESIGN).odb
+
+# Detailed routing, antenna check and fill
+route: $(ROUTE)/$(DESIGN).odb
+$(ROUTE)/$(DESIGN).odb: $(BUILD)/route.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(ROUTE)/reports
+	ROUTE_STEP=detailed INPUT_DB=$(GLOBAL_ROUTE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	    OUTPUT_NETLIST=$(@:.odb=.v) REPORT_DIR=$(ROUTE)/reports $(LAYOUT_ROUTE) flow/route.tcl > $(ROUTE)/log.txt 2>&1 \
+	    || { tail -20 $(ROUTE)/log.txt; exit 1; }
+	@cat $(ROUTE)/reports/summary.txt
+$(ROUTE)/$(DESIGN).def $(ROUTE)/$(DESIGN).v: $(ROUTE)/$(DESIGN).odb
+
+# ECO on the routed database: timing misses on extracted wires, then the router's leftovers
+eco: $(ECO)/$(DESIGN).odb
+$(ECO)/$(DESIGN).odb: $(BUILD)/eco.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(ECO)/reports
+	INPUT_DB=$(ROUTE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(ECO)/reports \
+	    $(LAYOUT_ECO) flow/eco.tcl > $(ECO)/log.txt 2>&1 || { tail -20 $(ECO)/log.txt; exit 1; }
+	@grep -E "^eco:|Violations left" $(ECO)/log.txt
+	@cat $(ECO)/reports/summary.txt
+$(ECO)/$(DESIGN).def: $(ECO)/$(DESIGN).odb
+
+# Final database, DEF, netlist and GDS
+final: $(FINAL)/$(DESIGN).gds
+$(FINAL)/$(DESIGN).def: $(BUILD)/final.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(FINAL)/reports
+	INPUT_DB=$(ECO)/$(DESIGN).odb OUTPUT_DB=$(@:.def=.odb) OUTPUT_DEF=$@ OUTPUT_NETLIST=$(@:.def=.v) \
+	    OUTPUT_SPEF=$(@:.def=.spef) REPORT_DIR=$(FINAL)/reports $(LAYOUT_FINAL) flow/final.tcl > $(FINAL)/log.txt 2>&1 \
+	    || { tail -20 $(FINAL)/log.txt; exit 1; }
+	@cat $(FINAL)/reports/summary.txt
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef: $(FINAL)/$(DESIGN).def
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/merge_gds.py
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_DEF=$< OUTPUT_GDS=$@ \
+	    $(MERGE_GDS) flow/merge_gds.py > $(FINAL)/merge_log.txt 2>&1 || { cat $(FINAL)/merge_log.txt; exit 1; }
+	@cat $(FINAL)/merge_log.txt
+
+# Picture of the routed layout, committed for the README
+picture-final: runs/layout_final.png
+runs/layout_final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	INPUT_DEF=$< OUTPUT_PICTURE=$(FINAL)/layout.png $(PICTURE) flow/picture.tcl > $(FINAL)/picture_log.txt 2>&1
+	$(REDUCE_PICTURE) $(FINAL)/layout.png -resize 480x -colors 32 $@
+
 # Layout picture, committed for the README
 picture: runs/layout_place.png
 runs/layout_place.png: $(PLACE)/$(DESIGN).def flow/picture.tcl
@@ -148,11 +211,16 @@ check-floorplan-bad: $(PLACE)/$(DESIGN).def
 
 # Lock, design and testbench, by the sign-off command
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Murphi models of the flow-table pipeline and the packet messages, outside CI
 model:
 	murphi/run.sh
+
+# Whole flow to GDS, the sign-off command and the project's own checks, outside CI
+signoff: final
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	    $(MAKE) -k check-own || status=1; exit $$status
 
 # Continuous integration
 ci: bench place equivalence early check-floorplan check-floorplan-bad

@@ -1,3 +1,192 @@
 # Clock tree
 
-error "the clock tree stage is not written yet; the flow ends at global placement"
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+proc clock_sinks {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Move each divider gate to the middle of its own registers, so that it ends a clk_core trunk shared with the
+# clk_core registers beside them
+foreach pattern {*u_div2_gate* *u_div4_gate*} {
+    set gates [lmap inst [$block getInsts] {
+        expr {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {[llength $gates] != 1} {
+        error "expected one divider gate matching $pattern, found [llength $gates]"
+    }
+    set gate [lindex $gates 0]
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [iterm_center $sink] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: [$gate getName] moved to %.2f %.2f um, the middle of its %d sinks" \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks]]
+}
+detailed_placement
+
+# Take the SRAM clock pins off clk_core. The tree builder would give them a macro tree of their own, clocked
+# ahead of the registers that they exchange data with.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+            lappend sram_clocks $iterm [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# Build the trees, with clock wires estimated on their own layer
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)
+
+# Find the leaf drivers of the clk_core register tree: cells of one input that drive flops and reach clk_core
+# through such cells alone
+proc single_input {inst} {
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+proc tree_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [single_input [$driver getInst]] eq ""} {
+            return ""
+        }
+        set net [[single_input [$driver getInst]] getNet]
+    }
+    return ""
+}
+set leaf_drivers {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [single_input [$driver getInst]] eq ""} continue
+    set flops [lmap iterm [$net getITerms] {
+        expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}]
+    if {![llength $flops] || [tree_root $net] ne $::env(CLOCK_PORT)} continue
+    lappend leaf_drivers [list [$driver getInst] {*}[iterm_center $driver]]
+}
+puts "cts: [llength $leaf_drivers] leaf drivers in the clk_core register tree"
+
+# Read a clock pin's mid arrival at the slow corner
+proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Estimate the wires from global routes, which put long clock wires on the layers that they will take. A placement
+# estimate prices them on one layer and made the SRAMs' clocks up to 120 ps later than they routed.
+proc estimate_routed {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+# Measure the registers' mid arrival at the slow corner, the aim for the SRAMs
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+estimate_routed
+with_output_to_variable text [list report_clock_latency -scenes slow -clock $::env(CLOCK_PORT)]
+regexp {\n\s*([0-9.]+)\s+([0-9.]+) latency} $text -> earliest latest
+set aim [expr {($earliest + $latest) / 2}]
+puts [format "cts: registers of $::env(CLOCK_PORT) clocked %.1f to %.1f ps, SRAMs aimed at %.1f ps" $earliest $latest $aim]
+
+# Hang each SRAM clock pin on the register tree through a strong buffer placed beside the driver of its feed, so
+# that the long wire to the SRAM loads the buffer and not the tree. Try the input of the leaf driver nearest the
+# SRAM and the levels above it, until the SRAM is no longer late, and keep the level that comes nearest the aim.
+set index 0
+foreach {iterm net} $sram_clocks {
+    lassign [iterm_center $iterm] x y
+    set best ""
+    set best_distance ""
+    foreach leaf $leaf_drivers {
+        lassign $leaf leaf_inst leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_inst
+            set best_distance $distance
+        }
+    }
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "sram_clock_buffer_$index"]
+    $driver setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+    $sram_net setSigType CLOCK
+    [$driver getFirstOutput] connect $sram_net
+    $iterm connect $sram_net
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set feed [[single_input $best] getNet]
+    set tried {}
+    while {1} {
+        set upper [$feed getFirstOutput]
+        $driver setLocation {*}[iterm_center $upper]
+        [single_input $driver] connect $feed
+        estimate_routed
+        set arrival [rise_arrival $pin]
+        lappend tried [list [expr {abs($arrival - $aim)}] $feed $arrival [llength $tried]]
+        [single_input $driver] disconnect
+        if {$arrival <= $aim || [single_input [$upper getInst]] eq ""} break
+        set above [[single_input [$upper getInst]] getNet]
+        if {[llength [$above getBTerms]]} break
+        set feed $above
+    }
+    lassign [lindex [lsort -real -index 0 $tried] 0] gap feed arrival level
+    $driver setLocation {*}[iterm_center [$feed getFirstOutput]]
+    [single_input $driver] connect $feed
+    puts [format "cts: [[$iterm getInst] getName] clocked at %.1f ps by [$driver getName] on %s, %d levels above %s" \
+        $arrival [$feed getName] [expr {$level + 1}] [$best getName]]
+    incr index
+}
+detailed_placement
+global_connect
+
+# Time the ports against the built tree. The constraints are read again, so that every port delay counts from
+# the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold at both corners in functional mode. The setup repair leaves the tree alone, so that no
+# register is clocked late on purpose.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Repair hold on the shift paths too, with the scan flops held in shift for this step alone
+set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report and save
+estimate_parasitics -placement
+report_stage $reports
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)

@@ -1,3 +1,56 @@
-# ECO
+# ECO on the routed database
 
-error "the ECO stage is not written yet; the flow ends at global placement"
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+set reports $::env(REPORT_DIR)
+
+proc count_misses {delay corner} {
+    with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -format end \
+        -group_path_count 1000000 -slack_max 0]
+    regexp -all {\(VIOLATED\)} $text
+}
+
+proc report_misses {when} {
+    set setup [count_misses max slow]
+    set hold [expr {[count_misses min slow] + [count_misses min fast]}]
+    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
+    set shift [count_misses min fast]
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    puts "eco: $when: $setup setup, $hold hold and $shift shift hold endpoints miss"
+    expr {$setup + $hold + $shift}
+}
+
+# Count the misses on the extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set misses [report_misses "routed"]
+
+# Repair them on global routes, then route the changes in detail
+if {$misses} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+}
+
+# Route again from what is left, which also takes on the violations of the first route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {$misses} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+check_placement -verbose
+
+# Save before extraction, then count again and report
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_misses "after the ECO"
+report_stage $reports

@@ -103,11 +103,14 @@ foreach ram [concat $route_rams $flow_rams] {
 }
 
 # Place the staging column near the east edge, pins mirrored east into the channel of the crossbar register
+# Leave a gap between the SRAMs, because the lowest M4 pin of an SRAM lies too close to the obstruction and supply
+# pin of one that abuts it below for the M4 spacing rule.
+set gap $::env(STAGE_GAP)
 set x [snap [expr {$core_right - $::env(STAGE_CHANNEL) - $stage_width}] 0.432]
-set y [snap [expr {$core_bottom + ($core_height - 4 * $stage_height) / 2}] 2.16]
+set y [snap [expr {$core_bottom + ($core_height - 4 * $stage_height - 3 * $gap) / 2}] 2.16]
 foreach ram $stage_rams {
     place_macro -macro_name $ram -location [list $x $y] -orientation MY
-    set y [expr {$y + $stage_height}]
+    set y [snap [expr {$y + $stage_height + $gap}] 0.27]
 }
 
 # Fix the macros

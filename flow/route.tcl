@@ -1,3 +1,54 @@
 # Routing
 
-error "the routing stage is not written yet; the flow ends at global placement"
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+if {$::env(ROUTE_STEP) eq "global"} {
+    # Route on the gcell grid. Overflow stops the run here, before any detailed routing.
+    global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+    # Repair slew, setup and hold on the global routes, as after the tree. The scan enable is freed for the slew
+    # repair, which leaves the nets of a constant alone, and sign-off holds its tree to the slew limits too.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    check_placement -verbose
+    estimate_parasitics -global_routing
+} else {
+    # Route in detail with signals on the specified layers alone
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+    # The kit's technology LEF has no antenna rules, so no antenna check or repair runs here
+
+    # Fill the gaps in the rows
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+
+# Save, before extraction, which drops the router's patches
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)
+
+# Report on the routed wires, or on the global routes
+if {$::env(ROUTE_STEP) ne "global"} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+report_stage $reports

@@ -23,6 +23,18 @@ SLOW_LIBS := $(foreach vt,$(VT_ORDER),\
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 export SLOW_LIBS += $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Fast corner for hold, with the same typical macro views. The timer refuses a second library of one name, so
+# the fast corner reads run-time copies of the macro views under names of their own.
+FAST_MACRO_DIR := build/$(DESIGN)/libs
+FAST_LIBS := $(foreach vt,$(VT_ORDER),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(FAST_MACRO_DIR)/$(macro)_fast.lib)
+export FAST_LIBS += $(FAST_MACRO_LIBS)
 export CELL_LEFS := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 export SLVT_SHARE_MAX := 32
@@ -43,6 +55,7 @@ export CORE_MARGIN := 2.16
 export MACRO_HALO := 2.0
 export TABLE_CHANNEL := 5.0
 export STAGE_CHANNEL := 20.0
+export STAGE_GAP := 2.16
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export PIN_LAYER_HORIZONTAL := M4
@@ -54,8 +67,34 @@ export MAX_ROUTING_LAYER := M7
 export SCAN_ENABLE := scan_en
 export SCAN_CHAINS := 16
 export SCAN_STITCHED := 0
+export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 # Placement
 # Repairs may size scan flops but take no new clock gate and none of the smallest cells.
 export LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*
 export PLACE_DENSITY := 0.62
+
+# Clock tree
+export CLOCK_PORT := clk_core
+# Trees are built in LVT, the flops' own threshold voltage, and their wires are estimated on M5, the middle of
+# the clock layers.
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER := M5
+export CTS_MAX_SKEW := 40
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 2
+
+# Routing
+# Clock nets start on M4, above the pin layers. Fill is plain filler cells, placed after routing, since decap
+# cells added then can break spacing to the wires.
+export MIN_CLOCK_ROUTING_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+export SLEW_MARGIN := 10
+export FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+
+# Final views
+# The SRAM macros have no layout in the kit and stay abstracts with their LEF pins in the GDS.
+export TECH_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+export GDS_ALLOW_EMPTY := fakeram.*

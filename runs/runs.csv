@@ -5,3 +5,11 @@ r03,global placement with planted faults,8,,,,,,,,,,,r03_flow_stops.rst
 r04,global placement (scan flops resizable),8,36987,7477.6,55.9 start / 57.2 placed,23.6,293.6,488.8,0.0,7.2,,not routed,r04_equivalence.rst
 r05,global placement (RTL update),8,36978,7496.0,55.9 start / 57.2 placed,60.1,81.0,426.9,0.0,7.8,0.099,not routed,
 r06,global placement,14,48100,10451.8,56 start / 58 placed,33.1,202.9,482.2,0.0,7.7,,not routed,r06_lookup_contexts.rst
+r07,final views (flow),14,62934,11838.6,61.5,117.7,178.4,350.9,0.0,4.9,3 tracks on 3 edges,9,r07_back_end.rst
+r08,sign-off (whole run on r07),14,62934,11838.8,61.5,122.5,183.2,346.2,0.0,4.4,,9,r08_signoff.rst
+r09,final views (flow),14,63434,11836.8,61.5,82.5,172.3,361.7,0.0,5.4,2 tracks on 2 edges,9,r08_signoff.rst
+r10,sign-off (whole run on r09),14,63434,11836.8,61.5,89.1,177.7,360.8,0.0,4.3,,9,r08_signoff.rst
+r11,final views (flow),14,63441,11836.9,61.5,83.4,170.5,360.9,0.0,5.4,3 tracks on 3 edges,9,r08_signoff.rst
+r12,sign-off (whole run on r11),14,63441,11836.9,61.5,90.1,175.3,363.6,0.0,4.7,,9,r08_signoff.rst
+r13,final views (flow),14,68493,12331.6,62.9,98.7,149.7,356.4,0.0,4.8,2 tracks on 2 edges,9,r13_sram_clocks.rst
+r14,sign-off (whole run on r13),14,68493,12331.6,62.9,104.9,155.6,356.9,0.0,4.1,,9,r13_sram_clocks.rst

@@ -1,0 +1,75 @@
+# Design set-up at the slow and fast corners
+
+set_thread_count $::env(THREADS)
+
+# Read the kit and the macros
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+
+# Read both corners, each with the macros' typical views
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+# Source the stage's tool hook
+if {[info exists ::env(STAGE_HOOK)]} {
+    source $::env(STAGE_HOOK)
+}
+
+# Read the previous stage's database and the constraints. Behind a built tree the port delays count from the
+# mean clock arrival, and the clocks are propagated.
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Report timing, clocks and area of a stage into its report folder
+proc report_stage {reports} {
+    report_checks -path_delay max -group_path_count 5 -format full -fields {slew capacitance fanout} > $reports/setup.txt
+    report_checks -path_delay min -group_path_count 5 -format full -scenes fast > $reports/hold_fast.txt
+    report_checks -path_delay min -group_path_count 5 -format full -scenes slow > $reports/hold_slow.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+    report_clock_latency -scenes slow > $reports/clock_latency_slow.txt
+    report_clock_latency -scenes fast > $reports/clock_latency_fast.txt
+    report_clock_skew -setup > $reports/clock_skew.txt
+    report_clock_skew -hold >> $reports/clock_skew.txt
+
+    # Sum the slack of each clock's endpoints: setup at the slow corner, hold at both
+    set summary [open $reports/summary.txt w]
+    puts $summary [format "%-10s %-6s %-5s %10s %12s %8s" clock check corner "worst ps" "total ps" failing]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        foreach delay {max min min} check {setup hold hold} corner {slow slow fast} {
+            set worst ""
+            set total 0.0
+            set failing 0
+            with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
+                -format end -group_path_count 1000000 -slack_max 0]
+            foreach line [split $text \n] {
+                if {[regexp {\s(-?[0-9.]+) \(VIOLATED\)$} $line -> slack]} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
+                -format end]
+            foreach line [split $text \n] {
+                if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
+                    set worst $slack
+                }
+            }
+            puts $summary [format "%-10s %-6s %-5s %10s %12.1f %8d" $clock $check $corner $worst $total $failing]
+        }
+    }
+    close $summary
+    report_design_area >> $reports/summary.txt
+}
