@@ -13,6 +13,11 @@ area most, and 14 is the value whose placed cell count comes nearest the planned
 (47,940 placed cells without taps, run r06 of the runs table). The range of 6 to 16 is
 accepted.
 
+The RTL is frozen at commit bd28ff4. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. At the freeze, synthesis gives 41,650 cells (20,064
+logic cells, 21,538 flops and 48 clock gates) with 8,368.7 um2 of cells and 9,735.6 um2
+of SRAMs, which fixes the outline at 56% starting utilization (see `Floorplan`_).
+
 Its ports, register map and the outcome of requests that meet on one resource are given
 in *Ingress edge interface*.
 

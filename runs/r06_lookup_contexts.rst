@@ -38,3 +38,13 @@ Run r06 repeated the flow at 14 on the RTL of commit bd28ff4::
 Setup is met on every clock at global placement with ideal clocks, and the worst hold slack is 7.7 ps on
 clk_core before any hold repair. The core of 165.02 by 213.84 um is 1.296:1, a little larger than the plan's
 160 by 209 um, which was estimated for 8 contexts.
+
+Synthesis at RTL freeze
+-----------------------
+
+The RTL is frozen at commit bd28ff4, the commit that set LOOKUP_CONTEXTS to 14. Its synthesis (``make synth``)
+fixes the outline at 56% starting utilization::
+
+    cells 41650 (logic 20064, flops 21538, clock gates 48), area 8368.7 um2
+    macros 10, area 9735.6 um2; taps 0, fill and decap 0
+    SLVT cells 381, 0.9% of cells (at most 32%)
