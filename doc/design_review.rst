@@ -13,10 +13,11 @@ Testbench runs are named by their ``+test=`` argument, and the figures they prin
 from the sign-off command's testbench check at commit 56191bb, where ``LOOKUP_CONTEXTS``
 was 8. The Murphi models run by ``make model``. The floorplan check is
 ``scripts/check_floorplan.tcl``, which ``make check-floorplan`` runs in CI. Four checks of
-the project are still being written, and a row that names one of them is not covered until
-it runs: the clock-skew report (``make check-skew``), the scan flush simulation (``make
-check-scan``), the four-state reset simulation (``make check-fourstate``) and the divided
-clock phase check in RTL and netlist simulation (``make check-phase``).
+the project cover what the sign-off command does not measure, and ``make check-own`` runs
+them on the final layout: the clock-skew report (``make check-skew``), the scan flush
+simulation (``make check-scan``), the four-state reset simulation (``make
+check-fourstate``) and the divided clock phase check in RTL and netlist simulation (``make
+check-phase``).
 
 Review of the plan
 ==================
@@ -104,8 +105,11 @@ Review of the plan
      - moderate
      - All six table SRAMs are cleared after a core reset before ``link_ready`` rises.
        Packets to an unloaded destination are dropped and counted.
-     - ``make check-fourstate``, not written yet. +test=malformed and +test=core_reset
-       send to unloaded destinations and read DROP_NO_PATH and cleared rows.
+     - ``make check-fourstate`` passes on the RTL and the synthesized netlist. On the layout
+       netlist 12 ``scan_out`` bits stay unknown in functional mode, because their chains
+       end on flops without a reset (listed in the pending list). +test=malformed and
+       +test=core_reset send to unloaded destinations and read DROP_NO_PATH and cleared
+       rows.
    * - R8
      - The acknowledge leaves at clk_div4 edge E0, the master drops ``reg_req`` at E1, and
        the boundary register still shows the old request at E1, so the access runs twice.
@@ -122,9 +126,10 @@ Review of the plan
      - Insertion targets are upper bounds, every tree is balanced to one arrival of at
        most 350 ps, each gate ends a shared trunk near its registers, and the staging SRAM
        clocks hang on the register tree.
-     - ``make check-skew``, not written yet, after clock tree synthesis and on the final
-       layout. No clock tree has been built, so sign-off slack at the crossing pairs has
-       not been measured.
+     - ``make check-skew`` on the final layout of run r15: every register pair between
+       clk_core and a divided clock lies within 35.3 ps at the slow corner and 30.2 ps at
+       the fast one, and every tree arrives by 307.5 ps. Sign-off slack is met at every
+       crossing pair (run r16).
    * - R10
      - A pop needs bytes of the second link beat for its first output beat, which used the
        plan's two reserve cycles and reached 14.
@@ -185,7 +190,7 @@ A second reading of the fixed plan found the cases below.
        first cycle after the release is its root divider's phase 0. ``xbar_phase`` and
        ``reg_phase`` let a neighbour see a mismatch.
      - +test=phases releases the core reset at each of the four phase offsets and checks
-       the phase outputs from E on in RTL. ``make check-phase``, not written yet, adds the
+       the phase outputs from E on in RTL. ``make check-phase``, which passes, adds the
        divided clocks in RTL and netlist simulation. No test can show a release at a wrong
        offset, because the block cannot see the neighbours.
    * - S3

@@ -13,3 +13,5 @@ r11,final views (flow),14,63441,11836.9,61.5,83.4,170.5,360.9,0.0,5.4,3 tracks o
 r12,sign-off (whole run on r11),14,63441,11836.9,61.5,90.1,175.3,363.6,0.0,4.7,,9,r08_signoff.rst
 r13,final views (flow),14,68493,12331.6,62.9,98.7,149.7,356.4,0.0,4.8,2 tracks on 2 edges,9,r13_sram_clocks.rst
 r14,sign-off (whole run on r13),14,68493,12331.6,62.9,104.9,155.6,356.9,0.0,4.1,,9,r13_sram_clocks.rst
+r15,final views (flow),14,66583,12097.3,62.2,102.9,156.9,354.1,0.0,4.6,2 tracks on 2 edges,0,r15_staging_gap.rst
+r16,sign-off (whole run on r15),14,66583,12097.3,62.2,106.4,,,0.0,3.8,,0,r15_staging_gap.rst
