@@ -179,9 +179,11 @@ SPEF            extracted parasitics for each corner
 SDC             constraints for ``func`` and ``shift``
 ==============  ================================================================
 
-The Makefile is to build every view. None is built yet, because the flow does not yet
-reach routing. The SRAM views are typical only, so the Liberty arcs and every figure that
-passes through an SRAM are estimates.
+``make final`` builds the GDS (standard cells merged, SRAMs as their LEF abstracts, since
+the kit has no SRAM layout), the routed netlist, its SPEF and the final
+DEF. The SDC files are ``constraints/func.sdc`` and ``constraints/shift.sdc``. The LEF
+abstract and the Liberty timing model are not built yet. The SRAM views are typical only,
+so the Liberty arcs and every figure that passes through an SRAM are estimates.
 
 
 IR drop between the levels

@@ -23,7 +23,9 @@ Open items of the design review ([doc/design_review.rst](doc/design_review.rst))
 against the neighbours after a core reset alone rests on an integration rule (S2), the flow entry's count is
 not the number of packets in flight (S4), and the staging buffer does not absorb half-empty crossbar beats in a
 burst (S5). Two mutants survive, a flow SRAM enable stuck at 1 and a reset value in the flow pipeline, and
-neither changes anything the ports can show (see the specification, section Model checking, and runs/).
+neither changes anything the ports can show (see the specification, section Model checking, and runs/). Of
+the hand-off views, the GDS, routed netlist, SPEF and SDC are built; the LEF abstract and the Liberty timing
+model are not built yet.
 
 RTL freeze: the RTL of commit bd28ff4 is frozen. After it, an RTL change needs a reason from a report, a review
 or a failing test. At freeze, synthesis gives 41,650 cells (20,064 logic cells, 21,538 flops, 48 clock gates),
