@@ -53,9 +53,9 @@ optional = true
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
-# link layer, adjacent, on clk_core
+# link layer, adjacent, and the root divider's phase strobe, on clk_core
 [[timing.port]]
-name = ["link_*", "rst_core_n", "clk_core"]
+name = ["link_*", "rst_core_n", "clk_core", "phase_zero"]
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
@@ -111,3 +111,8 @@ min = 500
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# outline at RTL freeze: core 165.02 x 213.84 um at 56% starting utilization, 1.3:1, with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 36950
