@@ -11,7 +11,7 @@ registers.
 
 Every input on a divided clock is captured at the boundary by a register of its own clock,
 and every output is driven straight from a register of its own clock. ``link_ready`` comes
-from a clk_core register as well.
+from a clk_core register as well, and ``phase_zero`` is captured by one.
 
 
 Ports
@@ -33,6 +33,13 @@ Ports
      -
      - south
      - core clock, 1.0625 GHz (941.2 ps)
+   * - ``phase_zero``
+     - in
+     - 1
+     - clk_core
+     - south
+     - high in the clk_core cycle that is phase 0 of the switch root divider, every fourth
+       cycle, beside ``clk_core``
    * - ``rst_core_n``
      - in
      - 1
@@ -128,7 +135,8 @@ Ports
      - 1
      - clk_div2
      - east
-     - toggles every clk_div2 cycle, 0 in reset
+     - 1 in the clk_div2 cycles that begin with a clk_div4 edge, 0 while
+       ``xbar_reset_n`` is low
    * - ``xbar_reset_n``
      - out
      - 1
@@ -298,8 +306,12 @@ beat that the output register loads at D + 1 is presented while ``xbar_reset_n``
 high. If ``rst_div2_n`` is first sampled high at edge F, and the core is not in reset, the
 domain leaves reset at F + 1 and ``xbar_reset_n`` rises at F + 2.
 
-``xbar_phase`` is 0 while the clk_div2 domain is in reset and toggles at every clk_div2
-edge after it.
+``xbar_phase`` is 0 while the clk_div2 domain is in reset. From the edge at which
+``xbar_reset_n`` rises it is loaded from phase bit 1 at every clk_div2 edge, so it is 1 in
+the clk_div2 cycles that begin with a clk_div4 edge and 0 in the others. It toggles in
+every clk_div2 cycle except at that first edge, where it stays 0 if that edge is not a
+clk_div4 edge. The relation holds after every reset, because the phase never moves once
+the core is out of reset.
 
 
 Register port
@@ -366,7 +378,9 @@ Addresses are 16-bit word addresses, and data is 32 bits.
    * - 0x2000
      - STATUS
      - RO
-     - bit 0 tables ready (the clear has ended), bit 1 crossbar link in reset, other bits 0
+     - bit 0 tables ready (the clear has ended), bit 1 crossbar link in reset, bit 2 phase
+       taken from ``phase_zero`` in the last core reset, bit 3 ``phase_zero`` disagreed
+       since the core reset ended (sticky), other bits 0
    * - 0x2001
      - PACKETS
      - RO
@@ -400,6 +414,12 @@ Every access is acknowledged, a write to a read-only register too, which is igno
 counters are 32 bits wide, wrap, and are cleared by the core reset. Because no request is
 taken during the clear, a read of STATUS returns bit 0 set.
 
+STATUS bits 2 and 3 follow the rules of *Cisticola-FE ingress edge*, section Phase strobe.
+Bit 3 is cleared only by a core reset, and a write does not clear it, because only a core
+reset can put the phase back in step. With the strobe running throughout, STATUS reads
+0x0000_0005 after a core reset. A strobe missing during the reset gives bit 2 = 0, and a
+strobe missing, extra or shifted after E sets bit 3.
+
 The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
 sections Route table and Flow table. A FLOW write stores the 32 bits as written. A FLOW read
 returns the entry as the flow's selections and writes before it left it, but an entry that
@@ -427,42 +447,127 @@ for destination 5 is written as 0x0000_8005 to address 0x0014 and then 0x0000_00
 0x0015.
 
 
+Phase strobe
+============
+
+Drive ``phase_zero`` high in every clk_core cycle that is phase 0 of the switch's root
+divider, and low in the other three, from a register on clk_core (0 to 376 ps after the
+edge). Call the root's phase R. The neighbours' clk_div2 rises at the edges that begin
+R = 0 and R = 2, and their clk_div4 at the edges that begin R = 0.
+
+While the core is in reset, the block takes its phase from the strobe, so it leaves reset
+in step with the root wherever you release ``rst_core_n``. From then on the phase runs free,
+and clk_div2 and clk_div4 rise at the same edges as the neighbours'. A strobe that
+disagrees afterwards only sets STATUS bit 3, and never moves or shortens a divided clock.
+No divided cycle is ever shorter than its period, in reset or out of it. The counter rules
+are given in *Cisticola-FE ingress edge*, section Phase strobe.
+
+Keep the strobe running through every core reset. If none is captured during a reset, the
+phase is left where it was, which after power-up is arbitrary, and STATUS bit 2 reads 0.
+``xbar_phase`` (see `Link reset and xbar_reset_n`_) shows the block's phase at the crossbar
+port.
+
+
 Resets
 ======
 
 After a core reset
 ------------------
 
-Let E be the clk_core edge at which the core reset ends. The block then goes through these
-steps, counted in clk_core edges:
+Let E be the clk_core edge at which the core reset ends, and let p be R in the cycle that
+begins at E. The block's phase in that cycle is also p, provided the boundary register
+captured one strobe at an edge from the one at which the core reset is asserted to E - 1. A release at offset p is a ``rst_core_n`` first sampled high at E - 1,
+which a register of the switch drives in the cycle that begins at E - 2, where R is
+p + 2 modulo 4.
 
-==================  ===========================================================
-edge                event
-==================  ===========================================================
-E - 1               ``rst_core_n`` first sampled high
-E                   core reset ends, phase 0, the table clear begins
-E + 6               the clk_div2 domain leaves reset
-E + 8               ``xbar_reset_n`` rises, ``xbar_phase`` goes to 1
-E + 12              the clk_div4 domain leaves reset
-E + 16              ``reg_phase`` goes to 1
-E + 256             the table clear ends
-E + 257             ``link_ready`` rises and register requests are taken
-==================  ===========================================================
+The clk_div2 domain leaves reset at the first clk_div2 edge after E + 4, and the clk_div4
+domain at the first clk_div4 edge after E + 8. clk_div2 edges are those at which the phase
+becomes 0 or 2, the edges E + j with p + j even, and clk_div4 edges those with p + j a
+multiple of 4. ``xbar_reset_n`` rises one clk_div2 cycle, and ``reg_phase`` first goes to
+1 one clk_div4 cycle, after its domain leaves reset. ``xbar_phase`` first goes to 1 at the
+first clk_div4 edge at or after the rise of ``xbar_reset_n``. The table clear does not
+depend on the phase. Counted in clk_core edges, these are the events for each offset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - event
+     - p = 0
+     - p = 1
+     - p = 2
+     - p = 3
+   * - ``rst_core_n`` first sampled high
+     - E - 1
+     - E - 1
+     - E - 1
+     - E - 1
+   * - core reset ends, last load of the phase from the strobe, table clear begins
+     - E
+     - E
+     - E
+     - E
+   * - clk_div2 domain leaves reset
+     - E + 6
+     - E + 5
+     - E + 6
+     - E + 5
+   * - ``xbar_reset_n`` rises
+     - E + 8
+     - E + 7
+     - E + 8
+     - E + 7
+   * - ``xbar_phase`` first goes to 1
+     - E + 8
+     - E + 7
+     - E + 10
+     - E + 9
+   * - clk_div4 domain leaves reset
+     - E + 12
+     - E + 11
+     - E + 10
+     - E + 9
+   * - ``reg_phase`` first goes to 1
+     - E + 16
+     - E + 15
+     - E + 14
+     - E + 13
+   * - table clear ends
+     - E + 256
+     - E + 256
+     - E + 256
+     - E + 256
+   * - ``link_ready`` rises and register requests are taken
+     - E + 257
+     - E + 257
+     - E + 257
+     - E + 257
+   * - ``reg_ack`` for a STATUS read held from E
+     - E + 260
+     - E + 259
+     - E + 262
+     - E + 261
+
+The last row follows from the access engine. It takes the request at E + 257, decodes it at
+E + 258, and ``reg_ack`` rises at the first clk_div4 edge after that, the first edge E + j
+with j at least 259 and p + j a multiple of 4. ``reg_rdata`` then reads 0x0000_0005.
 
 From then on ``xbar_phase`` is 1 in the clk_div2 cycles that begin with a clk_div4 edge,
 and ``reg_phase`` is 1 in every second clk_div4 cycle, starting with the one that begins at
-E + 16.
+the edge of the table.
 
 Each reset alone in mid-traffic
 -------------------------------
 
 A core reset alone stops the block. ``link_ready`` falls at the edge after the one that
 first samples ``rst_core_n`` low, and a packet whose beats were only partly taken is lost.
-The clk_div2 domain enters reset within 2 clk_core cycles of that edge and the clk_div4
-domain within 4, and ``xbar_reset_n`` falls one clk_div2 cycle later. Every packet inside
-the block is lost without being counted. A register access in progress is dropped without
-an acknowledge, unless its acknowledge rises before the clk_div4 domain enters reset. The
-counters and tables read 0 afterwards.
+With the phase in step, the clk_div2 domain enters reset within 2 clk_core cycles of that
+edge and the clk_div4 domain within 4, and ``xbar_reset_n`` falls one clk_div2 cycle later.
+When the reset's first strobe corrects the phase, after power-up or a mismatch, a divided
+edge can be skipped, and the domains enter reset within 5 and 9 cycles. Every packet
+inside the block is lost without being counted. A register access in progress is dropped
+without an acknowledge, unless its acknowledge rises before the clk_div4 domain enters
+reset. The counters, the tables and STATUS bit 3 read 0 afterwards.
 
 A crossbar link reset alone (``rst_div2_n``) cuts at most one packet, the one that has some
 but not all of its beats at the port when the output register clears. That packet is
@@ -471,19 +576,24 @@ beat appeared before is complete at the port. The crossbar then empties its buff
 packets are lost in the crossbar if they have not left its buffer, and the block counts
 none of them. Every other packet waits in the staging buffer and leaves whole, in order,
 once credits return. Meanwhile the link is held off by ``link_ready`` as the buffer and the
-window fill, and STATUS bit 1 reads 1.
+window fill, and STATUS bit 1 reads 1. The divided clocks keep running in step, and
+``xbar_phase`` has its relation to the clk_div4 edges again from the edge at which
+``xbar_reset_n`` rises.
 
 A register port reset alone (``rst_div4_n``) drops the access in progress without an
 acknowledge. A write that has already passed to the core side completes, so after the reset
 the written entry holds either its old or its new value, and either is correct. Traffic is
-not affected.
+not affected, and the divided clocks keep running in step. ``reg_phase`` is 0 in reset,
+goes to 1 one clk_div4 cycle after the domain leaves reset and toggles at every clk_div4
+edge after that, so its parity follows that release.
 
 The first cycle after each reset
 --------------------------------
 
 - After a core reset, a beat presented at E is not taken, because ``link_ready`` is low
-  until the clear has ended, and it is taken once ``link_ready`` rises. A register request
-  presented at E is held and taken once the clear has ended.
+  until the clear has ended, and it is taken at the edge after ``link_ready`` rises. A
+  register request presented at E is held and taken once the clear has ended, with the
+  acknowledge of the table in `After a core reset`_. Both hold at every offset p.
 - After a crossbar link reset, or after a core reset, a credit returned in the first
   clk_div2 cycle in which ``xbar_reset_n`` is high is counted, and the next whole packet
   leaves as soon as its port has a credit.
@@ -555,6 +665,14 @@ order is free, either order is correct, and the result is always that of one ord
      - Bit 1 shows the clk_div2 domain's reset at one instant between C and ``reg_ack``.
    * - a core reset and a register access
      - The access is dropped without an acknowledge, and the tables are cleared.
+   * - the end of a core reset and a strobe
+     - Let A be the edge at which reset_core is asserted. A strobe captured by the
+       boundary register at any edge from A to E - 1 sets the phase at the next edge. A
+       strobe captured at E or later is only compared, and sets STATUS bit 3 if it
+       disagrees.
+   * - a STATUS read and a strobe that disagrees
+     - Bit 3 is read at one instant between C and ``reg_ack``. For a disagreement in that
+       window the order is free, and the next read shows it.
    * - a crossbar link reset and credits returned before it
      - The counters are cleared, so credits returned before ``xbar_reset_n`` falls are
        dropped with the buffer state they stood for. No credit returned after

@@ -79,7 +79,8 @@ register port at the south edge loads the tables on clk_div4.
    * - clocks and resets
      - ``clock_reset``
      - core
-     - phase counter, divider clock gates, reset combining
+     - ``phase_zero`` register, phase counter and settle flag, divider clock gates, reset
+       combining, STATUS bits 2 and 3
 
 Every SRAM and clock gate stands behind a wrapper: ``sram_route`` (fakeram_256x64),
 ``sram_flow`` (fakeram7_256x32), ``sram_stage`` (fakeram7_64x256) and ``clock_gate`` (an
@@ -620,30 +621,129 @@ The block has one clock pin, clk_core, at 1.0625 GHz from the switch PLL. It mak
 (531.25 MHz) and clk_div4 (265.6 MHz) from clk_core with two clock gates, so all three
 clocks share one root. A 2-bit counter, phase, counts clk_core cycles, also during reset.
 The gate of clk_div2 is enabled by phase bit 0 and the gate of clk_div4 by phase 3, both
-decoded from the registered counter.
+decoded from registers and both held off by a settle flag (see `Phase strobe`_).
 
-A divided clock rises at a clk_core edge when the phase held before that edge enabled it.
+A divided clock rises at a clk_core edge when the enable held before that edge is high.
 clk_div2 therefore rises at every clk_core edge at which phase becomes 0 or 2, and clk_div4
 at every edge at which it becomes 0. Each divided clock is high for the high half of the
 clk_core cycle that follows its rising edge.
 
-Let E be the clk_core edge at which the core reset ends, one cycle after the edge that
-first samples ``rst_core_n`` high. At E the counter is loaded with 0 instead of counting.
+The crossbar and the fabric manager's ring run on dividers of the same root. The switch's
+root divider has its own phase R, which counts 0 to 3, and the neighbours' clk_div2 rises
+at the edges that begin R = 0 and R = 2, and their clk_div4 at the edges that begin R = 0.
+The block is in step with them when phase equals R in every clk_core cycle. Its divided
+clocks then rise at the same edges as the neighbours'.
 
-==============  =================  ====================  ====================
-clk_core edge   phase after edge   clk_div2 rises        clk_div4 rises
-==============  =================  ====================  ====================
-E               0 (forced)         if phase was 1 or 3   if phase was 3
-E + 1           1                  no                    no
-E + 2           2                  yes                   no
-E + 3           3                  no                    no
-E + 4           0                  yes                   yes
-==============  =================  ====================  ====================
+``xbar_phase`` is loaded from phase bit 1 at every clk_div2 edge, so it is 1 in the
+clk_div2 cycles that begin with a clk_div4 edge (R = 0 and 1) and shows the crossbar the
+block's phase itself. ``reg_phase`` toggles at every clk_div4 edge, because the root has no
+phase of eight cycles that it could follow.
 
-The pattern of E + 1 to E + 4 repeats from then on. The forced zero can lengthen a divided
-cycle but never shorten one. The divided clocks are in phase with the neighbours' dividers
-only if the switch releases ``rst_core_n`` at the right edge, which *Integration notes*
-states in section Clocks and the phase rule.
+Phase strobe
+------------
+
+The switch drives ``phase_zero`` high in every clk_core cycle in which R is 0 and low in the
+other three. The pin is budgeted like the link inputs (0 to 376 ps after the clk_core edge
+that begins the cycle), so it is captured by a boundary register, the strobe register, at
+every clk_core edge. The strobe register is therefore 1 in the cycles in which R is 1.
+
+The counter is updated at every clk_core edge from the values held in the cycle before it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - reset_core
+     - strobe register
+     - phase after the edge
+   * - asserted
+     - 1
+     - 2
+   * - asserted
+     - 0
+     - phase + 1, modulo 4
+   * - not asserted
+     - either
+     - phase + 1, modulo 4
+
+The loaded value is 2 because the strobe is two edges old when the load takes effect. The
+pin is high in the cycle in which R is 0, the strobe register holds it in the next cycle
+(R = 1), and the counter is loaded at the edge that ends that cycle, which begins R = 2. A
+counter that is already in step holds 1 whenever the strobe register holds 1, so the load
+changes nothing.
+
+A correction is a load at an edge before which phase was not 1. A load of 2 after a phase
+of 3 or 0 would bring the next rise of clk_div4 only 2 or 3 clk_core cycles after its last
+one. To avoid this, a correction sets the settle flag, which holds
+both gate enables low. The flag is cleared at the next edge before which phase is 3 and no
+correction is made, and it holds its value otherwise. The rise that the phase-3 cycle after
+a correction would give is therefore skipped. clk_div2 next rises at the fourth edge after
+the correcting edge and clk_div4 at the sixth, so a divided cycle is never shorter than its
+period, in reset or out of it. A correction can lengthen one cycle of each divided clock.
+
+The counter follows the strobe only while reset_core is asserted, up to and including the
+edge E at which the core reset ends (reset_core falls), one cycle after the edge that
+first samples ``rst_core_n`` high. If A is the edge at which reset_core is asserted, loads
+happen at edges A + 1 to E from strobes captured at A to E - 1. The counter leaves reset in
+step at every release offset, provided one strobe was captured in that span. From E + 1 the counter runs free, and
+the strobe is only compared with it. A disagreement sets STATUS bit 3 and never loads the
+counter or the settle flag, so no divided clock moves once the core is out of reset. The
+settle flag set by a correction at E is cleared at E + 2, before either divided domain
+leaves reset.
+
+Two STATUS bits show the strobe to software (see *Ingress edge interface*, section
+Register map). Both are clk_core registers read by the access engine with the rest of
+STATUS, so they reach ``reg_rdata`` through the same clk_core to clk_div4 path as every
+other read, without a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - bit
+     - update at each clk_core edge, from the values held before it
+   * - 2
+     - While reset_core is asserted, set if the strobe register is 1, else cleared if
+       phase is 1, else held. Held while reset_core is not asserted. It therefore reads 1
+       when the strobe due in the last root period before E was captured.
+   * - 3
+     - While reset_core is asserted, cleared. Otherwise set if the strobe register differs
+       from (phase = 1), else held. It therefore reads 1 once a strobe was missing, extra
+       or out of place after E.
+
+A strobe register value captured at edge j is compared in the cycle that begins at j, and
+a disagreement sets bit 3 at edge j + 1, two edges after the start of the pin cycle.
+
+Missing, late and extra strobes
+-------------------------------
+
+If no strobe is captured during a core reset, the counter runs free through the reset and
+the release, and the divided clocks keep their period. A block that was in step before the
+reset stays in step. After power-up it leaves reset at an arbitrary phase, bit 2 reads 0
+and bit 3 is set within four edges of E, because phase reaches 1 without a strobe. A strobe
+that is first captured at E or later is too late to move the counter and sets bit 3 unless it
+happens to agree, and bit 2 reads 0 either way. Only a core reset with the strobe running
+puts the counter back in step.
+
+A core reset shorter than one root period can end before a strobe is captured. Bit 2 then
+keeps the value that it had before the reset.
+
+A strobe that is high in consecutive cycles during reset loads 2 at every edge and keeps
+the settle flag set, so both divided clocks stop until the strobe falls or the core reset
+ends, and they restart within four edges. They never run fast. Their domains then enter
+reset at their first edge, because the core reset holds them (see `Resets`_).
+
+Phase in a four-state simulation
+--------------------------------
+
+The counter, the strobe register and the settle flag have no reset, because they must run
+during reset. In a four-state simulation they are unknown from power-up until the first
+strobe is captured during the core reset, and the divided clocks are unknown until the
+settle flag clears two edges later. A testbench must therefore drive ``phase_zero`` from a
+root divider throughout the core reset.
+
+Clock trees
+-----------
 
 Every tree is balanced to one arrival of at most 350 ps. Each gate sits at the end of a
 shared clk_core trunk next to its own domain's registers (clk_div2 in the east channel,
@@ -653,9 +753,15 @@ The staging SRAMs' clock pins hang on the register tree.
 Scan mode
 ---------
 
-With ``scan_mode`` high both gates pass clk_core, so every register runs on clk_core.
-``scan_en`` selects shift. The 16 scan chains are stitched after placement and shift at
-100 MHz. The SRAMs are not in the chains.
+With ``scan_mode`` high both gates pass clk_core, whatever phase and the settle flag hold,
+so every register runs on clk_core. ``scan_en`` selects shift. The 16 scan chains are
+stitched after placement and shift at 100 MHz. The SRAMs are not in the chains.
+
+The counter, the strobe register, the settle flag and STATUS bits 2 and 3 are in the chains,
+so shift leaves them at arbitrary values. When ``scan_mode`` falls, the divided clocks
+start at that arbitrary phase, and they never run fast because the counter and the flag
+follow the rules above. Apply a core reset with ``phase_zero`` running before functional
+use. Until then the phase is not in step and bits 2 and 3 carry no meaning.
 
 
 Resets
@@ -683,18 +789,24 @@ high, and each comes from one register of its own clock.
      - while the registered ``rst_div4_n`` is low, while reset_core is asserted, and for
        two clk_div4 cycles after it
 
-The phase counter counts during reset, so the divided domains get the clock edges that
-their synchronous resets need. The edges at which each domain leaves reset after a core
-reset are given in *Ingress edge interface*, section Resets.
+The phase counter keeps counting during reset, and follows the strobe there, so the
+divided domains get the clock edges that their synchronous resets need. The hold after a
+core reset is counted in clk_core cycles from E. The clk_div2 domain leaves reset at the
+first clk_div2 edge after E + 4, and the clk_div4 domain at the first clk_div4 edge after
+E + 8. Because the phase after E equals the root's, these edges depend on the release
+offset. No divided cycle is ever shortened, in reset either, so every register of a
+divided domain takes its reset value at a clean edge before the domain leaves reset. *Ingress edge interface*, section Resets, gives the
+edges for each offset.
 
-A core reset returns every control register of the block but the phase counter to its
-initial state, holds both divided domains in reset and lowers ``xbar_reset_n``, so the
-crossbar's buffer for this edge is reset with it. Data registers, such as the window slots
-and the data half of the crossbar output register, are not reset. Packets in the block are
-lost, the counters read 0, and the tables are cleared once the reset ends. ``link_ready``
-is cleared from the first of the two reset registers, so it falls at the edge at which
-reset_core is asserted, the edge after the one that first samples ``rst_core_n`` low, and
-no beat is taken once reset_core is asserted.
+A core reset returns every control register of the block but the phase counter, the
+strobe register, the settle flag and STATUS bit 2 to its initial state, holds both divided
+domains in reset and lowers ``xbar_reset_n``, so the crossbar's buffer for this edge is
+reset with it. Data registers, such as the window slots and the data half of the crossbar
+output register, are not reset. Packets in the block are lost, the counters read 0, STATUS
+bit 3 reads 0, and the tables are cleared once the reset ends. ``link_ready`` is cleared
+from the first of the two reset registers, so it falls at the edge at which reset_core is
+asserted, the edge after the one that first samples ``rst_core_n`` low, and no beat is taken
+once reset_core is asserted.
 
 A reset of the crossbar link (``rst_div2_n`` alone) clears the output register, the
 ``xbar_credit`` boundary register and the credit counters and lowers ``xbar_reset_n``.
@@ -708,6 +820,12 @@ whole packet once credits return.
 A reset of the register port (``rst_div4_n`` alone) drops the access in progress without an
 acknowledge. A table write that has already passed to the core side completes. Traffic and
 tables are not affected.
+
+A reset of either divided domain alone leaves the phase counter, the settle flag and both
+divided clocks untouched, because they belong to the clk_core domain. The divided clocks
+stay in step and never pause, and ``xbar_phase`` returns to its fixed relation with the
+root when ``xbar_reset_n`` rises. ``reg_phase`` restarts from 0, so its parity after a
+clk_div4 reset follows that reset's release and not the root.
 
 No port accepts a transfer while the logic behind it is in reset or the tables are being
 cleared. *Ingress edge interface* gives the cycle-level outcome at each port.
@@ -742,7 +860,7 @@ multicycle path.
    * - hold uncertainty
      - 8 ps
      - 8 ps
-   * - link ports and ``rst_core_n`` (clk_core)
+   * - link ports, ``rst_core_n`` and ``phase_zero`` (clk_core)
      - 376 ps in and out
      - 3 ns in and out (30%)
    * - crossbar ports and ``rst_div2_n`` (clk_div2)
@@ -872,10 +990,11 @@ macro is mirrored (MY), so that its pins face east. The placement follows the da
      - 1,058
      - M4
      - the whole edge
-   * - south (register, scan, clk_core)
-     - 120
+   * - south (register, scan, clk_core, ``phase_zero``)
+     - 121
      - M5
-     - from the table array to the east channel, clk_core at the centre
+     - from the table array to the east channel, clk_core at the centre with
+       ``phase_zero`` on the next free site beside it
 
 The east edge holds 1,058 pins in 218.16 um, about 0.21 um or four M4 tracks a pin.
 Signals route on M2 to M7, which is within the target of M1 to M7, and M1 carries the
