@@ -229,22 +229,28 @@ beats that meet ``link_ready``. A packet runs from a beat with ``link_start`` to
 After a core reset, the first beat you present must start a packet. The block does not
 check this framing, and its behaviour for beats that break it is not specified.
 
-A header beat can be taken in any cycle. The ingress port offers it to the lookup
-pipeline in the next header slot, and a header beat taken at an edge at which phase
-becomes even waits one cycle there. The ingress port holds at most two headers that wait
-for a slot.
+A header beat can be taken in any cycle. Headers wait for the lookup pipeline's header
+slots in a queue with one entry for each lookup context, and they are looked up in arrival
+order. A header beat taken at an edge at which phase becomes even waits one cycle. Waiting
+headers never lower ``link_ready`` by themselves, so back-to-back 1-beat packets are taken
+one every cycle until no context is free, and then as contexts free up.
 
 ``link_ready`` comes from a register, so it tells whether the block takes a beat at the next
 edge. It is low in these cases:
 
 - from the edge after the one that first samples ``rst_core_n`` low, through the core reset
   and the table clear, until edge E + 257 (see `After a core reset`_),
-- while the lookup window has no free context or no free beat slot, which is how a full
-  staging buffer, a lack of crossbar credit or a crossbar link reset reaches the link,
-- while two headers wait for their slots, so that back-to-back 1-beat packets are taken
-  every other cycle,
-- for two cycles each time a flow-table register access or an overdue scrubber blocks a
-  header slot, in a stream of back-to-back 2-beat packets.
+- while the lookup window would be left without a free beat slot or a free context by the
+  beats already let in, which is how a full staging buffer, a lack of crossbar credit or a
+  crossbar link reset reaches the link,
+- for two cycles, the blocked slot and the cycle after it, each time a flow-table register
+  access or an overdue scrubber blocks a header slot, whatever the traffic.
+
+From an empty block with credit always available, the link is taken at one beat every cycle
+until the staging buffer and the window are full, whatever the packet lengths. The bursts
+and the figures that the testbench asserts are given in *Cisticola-FE ingress edge*,
+section Bursts. The rate then falls to the crossbar's limit, max(b, 2c) cycles a packet in
+the notation of that document's section Throughput.
 
 
 Crossbar port
@@ -257,21 +263,23 @@ A crossbar beat is presented in every clk_div2 cycle in which ``xbar_valid`` is 
 Crossbar beat r of a packet carries bytes 128r to 128r + 127 of the rewritten packet, and
 byte i of the beat is in bits 8i+7 to 8i. ``xbar_start`` marks the first beat and
 ``xbar_end`` the last, and a 1-beat packet carries both. ``xbar_bytes`` gives the valid
-bytes of the last beat. Bytes beyond them carry no meaning. ``xbar_port`` is the same on
-every beat of a packet. ``xbar_valid`` can be low between the beats of one packet, and
-while it is low the other beat outputs carry no meaning. After a reset of the clk_div2
-domain ``xbar_valid``, ``xbar_port``, ``xbar_start``, ``xbar_end`` and ``xbar_bytes`` are 0
-until the first beat. ``xbar_data`` is not reset, because it loads the staging SRAMs'
-outputs at every clk_div2 edge, so it can hold any value while ``xbar_valid`` is low.
+bytes of the last beat. A last beat with ``xbar_bytes`` of 64 or less is padded, and its
+bits 1023:512 are 0. Other bytes beyond ``xbar_bytes`` carry no meaning. ``xbar_port`` is
+the same on every beat of a packet. ``xbar_valid`` can be low between the beats of one
+packet, and while it is low the other beat outputs carry no meaning. After a reset of the
+clk_div2 domain ``xbar_valid``, ``xbar_port``, ``xbar_start``, ``xbar_end`` and
+``xbar_bytes`` are 0 until the first beat. ``xbar_data`` is not reset, because it loads the
+staging SRAMs' outputs, through the swap of their halves, at every clk_div2 edge, so it can
+hold any value while ``xbar_valid`` is low.
 
 Credits
 -------
 
 The block keeps an 8-bit credit counter for each of the 16 output ports. A beat for port p
-is sent only while counter p holds at least 1, and each beat takes one credit. A high
-``xbar_credit[p]`` in a clk_div2 cycle returns one credit to port p. The counters are
-cleared by every reset of the clk_div2 domain and never hold more than 255, so the
-crossbar's buffer for each output port must hold at most 255 beats.
+is sent only while counter p holds at least 1, and each beat takes one credit, a padded
+beat too. A high ``xbar_credit[p]`` in a clk_div2 cycle returns one credit to port p. The
+counters are cleared by every reset of the clk_div2 domain and never hold more than 255,
+so the crossbar's buffer for each output port must hold at most 255 beats.
 
 Number the clk_div2 cycles so that cycle n ends at clk_div2 edge n. ``xbar_credit`` is
 captured by a boundary register, so a credit returned in cycle n is captured at edge n and
@@ -575,10 +583,10 @@ counted in DROP_LINK_RESET and retired, and the rest of it never appears. A pack
 beat appeared before is complete at the port. The crossbar then empties its buffer, so such
 packets are lost in the crossbar if they have not left its buffer, and the block counts
 none of them. Every other packet waits in the staging buffer and leaves whole, in order,
-once credits return. Meanwhile the link is held off by ``link_ready`` as the buffer and the
-window fill, and STATUS bit 1 reads 1. The divided clocks keep running in step, and
-``xbar_phase`` has its relation to the clk_div4 edges again from the edge at which
-``xbar_reset_n`` rises.
+once credits return. Meanwhile the link is taken at full rate until the staging buffer's 128
+beats and the window are full, then held off by ``link_ready``, and STATUS bit 1 reads 1. The
+divided clocks keep running in step, and ``xbar_phase`` has its relation to the clk_div4 edges
+again from the edge at which ``xbar_reset_n`` rises.
 
 A register port reset alone (``rst_div4_n``) drops the access in progress without an
 acknowledge. A write that has already passed to the core side completes, so after the reset
@@ -651,6 +659,15 @@ order is free, either order is correct, and the result is always that of one ord
    * - register accesses and the table clear
      - No request is taken during the clear. A held request is taken once the clear has
        ended.
+   * - headers of back-to-back short packets and the lookup slots
+     - Every header is taken and looked up in arrival order, one in each open header slot.
+       A header with q headers waiting ahead of it is looked up q slots, 2q cycles, later
+       than it would be alone.
+   * - a blocked header slot and waiting headers
+     - Every waiting header moves one slot later, and ``link_ready`` is low for two
+       cycles.
+   * - two packets whose beats share a staging row
+     - Nothing is seen at the ports. Each crossbar beat carries one packet, in order.
    * - a flow-table register access and link traffic
      - Once the access has been refused 7 slots of its bank, the next header slot is
        blocked, and ``link_ready`` is low for two cycles. The access enters by its 9th

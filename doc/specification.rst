@@ -27,8 +27,9 @@ Data flow
 
 A packet enters at the west edge as 512-bit beats, one per clk_core cycle. The header
 beat is parsed, the route and flow tables are read, and a path is chosen. The header
-rewriter then moves the whole packet by the size of the header change, and the staging
-buffer pairs its beats into 1024-bit rows that leave at the east edge on clk_div2. The
+rewriter then moves the whole packet by the size of the header change. The staging
+buffer stores the beats in two banks, one after the other across packet boundaries, and
+sends each packet as 1024-bit crossbar beats at the east edge on clk_div2. The
 register port at the south edge loads the tables on clk_div4.
 
 .. list-table::
@@ -42,7 +43,7 @@ register port at the south edge loads the tables on clk_div4.
    * - ingress port
      - ``link_ingress``
      - core
-     - beat register, ``link_ready``, header slot pacing
+     - beat register, ``link_ready``, header slot pacing, slot block
    * - header parser
      - ``header_parser``
      - core
@@ -50,7 +51,7 @@ register port at the south edge loads the tables on clk_div4.
    * - lookup window
      - ``lookup_window``
      - core
-     - 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, context table
+     - 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, context table, header queue
    * - route lookup
      - ``route_lookup``
      - core
@@ -67,7 +68,7 @@ register port at the south edge loads the tables on clk_div4.
    * - staging buffer
      - ``staging_buffer``
      - core
-     - four staging SRAMs, skid register, read control, row descriptors
+     - four staging SRAMs, skid register, beat descriptors, read control, half swap
    * - crossbar port
      - ``xbar_egress``
      - div2
@@ -224,9 +225,15 @@ In steady state a packet of b link beats whose rewritten length L' needs c = cei
 crossbar beats takes max(b, 2c) clk_core cycles. The block therefore sustains one beat
 every cycle and one header every two cycles for packets whose rewritten length fills whole
 128-byte crossbar beats in the time of their link beats, for example 2-beat packets of at
-most 122 bytes on any path. A packet that leaves half a crossbar beat empty costs that
-half. The staging buffer is written one row every two cycles, the rate at which it is
-read, so it does not absorb such halves even in a burst.
+most 122 bytes on any path. A packet whose last crossbar beat carries one link beat costs
+the padded half of that beat at the crossbar. In a burst the staging buffer and the lookup
+window take up the difference, so the link is taken at one beat every cycle until they are
+full (see `Bursts`_). Only then does the rate fall to the rule.
+
+For a stream of mixed lengths, the sum of max(b, 2c) over its packets is an upper bound on
+the cycles that it takes. Because the buffer lets the link run ahead of the crossbar, a mix
+can take as few as max(sum of b, sum of 2c) cycles when its link-heavy and crossbar-heavy
+packets alternate within what the buffer holds.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +280,9 @@ three rows of the table above, each to within 2%.
 
 The figures below were printed by both runs under the sign-off command's testbench check
 at commit 56191bb, where ``LOOKUP_CONTEXTS`` was still 8. The window of each rate starts
-once the pipeline is full.
+once the pipeline is full. They predate burst absorption (review case S5). With it, the
+mixed run can exceed the rule's figure, and the last three rows of the table above are
+measured only after ``link_ready`` has first fallen, as in `Bursts`_.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +321,98 @@ Register traffic is excluded from the sustained figures. A flow-table access tha
 refused 7 slots of its bank blocks one header slot, and the scrubber of a bank blocks at
 most one header slot in 1,024 cycles, which happens only while every slot of that bank
 carries a header of the bank (see `Scrubber`_). Each blocked slot holds ``link_ready`` low
-for two cycles in a full-rate stream.
+for two cycles (see `Lookup window`_).
+
+Bursts
+------
+
+From an empty block, with credit always available, you can send a burst at one beat every
+cycle. Credit is always available when the crossbar buffer of each port holds at least 4
+beats and the crossbar returns each credit in the clk_div2 cycle after the one in which
+its beat is at the port (see `Staging buffer`_). The testbench's crossbar model holds 64.
+
+The burst figure is the number of beats that the link gives before ``link_ready`` first
+falls, with ``link_valid`` high from the first beat on. Count cycles from the one in which
+the first beat is taken, cycle 0. A beat is then taken in every cycle up to the first cycle
+T in which ``link_ready`` is low, so the figure is T. Every beat taken by then has either
+been committed to the crossbar or is still held in the block, and the figure follows from a
+lower bound on each:
+
+- The staging buffer holds at least 126 beats, because it refuses a beat only with fewer
+  than two positions free and then stays within two of full (see `Staging buffer`_).
+- The lookup window holds at least 26 beats when ``link_ready`` falls for lack of slots (28
+  slots less the 2 that the registered ``link_ready`` keeps in hand). When it falls for lack
+  of contexts, it holds the beats of 12 consecutive packets, less up to b - 1 beats of the
+  oldest, which may have left, and up to b - 1 of the newest, which may not have arrived.
+- The ingress register, the window's output register, the rewriter's two registers and the
+  skid register are not counted.
+- The first crossbar beat is committed in cycle 10, or 11 when the first header misses its
+  slot (see `Pipeline`_). From then on a crossbar beat is committed in every read cycle,
+  because the buffer fills faster than it drains and its next crossbar beat is always
+  complete. By cycle T at least k = (T - 11) / 2 crossbar beats have been committed.
+
+In both bursts below the headers come no faster than one every two cycles on average, so
+packets wait in the window only for their decisions, and the window fills only after the
+staging buffer has started to refuse beats. Endpoint and transit packets alternate, and
+the endpoint flows alternate between the two flow banks, so no scrubber falls overdue.
+
+The 3-beat burst repeats 160-byte packets (b = 3). Their rewritten length is 158 to 166
+bytes, so each packet takes 3 beat positions and c = 2 crossbar beats, of 2 link beats and
+of 1. After k crossbar beats at least 1.5k - 0.5 link beats are committed, which is at
+least 0.75(T - 11) - 0.5. Twelve of these packets hold 36 - 4 = 32 beats or more in the
+window, so slots run out first and the block holds at least 126 + 26 = 152 beats. Then
+T >= 152 + 0.75(T - 11) - 0.5, so 0.25T >= 143.25 and T >= 573.
+
+The mixed burst repeats the lengths 40, 40, 40, 160, 160 and 160 bytes (b = 1, 1, 1, 3, 3,
+3), which is 12 beats and 6 headers in each period, and so exactly one header every two
+cycles. The rewritten lengths are 38 to 46 bytes (one beat, c = 1) and 158 to 166 bytes
+(three beats, c = 2). A period is 9 crossbar beats, which carry 1, 1, 1, 2, 1, 2, 1, 2 and
+1 link beats. After k crossbar beats at least 4k/3 - 1 link beats are committed, the
+worst case being the three 1-beat packets, which give 3 link beats for 4. That is at least
+(2/3)(T - 11) - 1. Any 12 consecutive packets hold exactly 24 beats, so when contexts run
+out the window holds at least 24 - 2 - 2 = 20 beats, fewer than the 26 of the slots. The
+block holds at least 126 + 20 = 146 beats. Then T >= 146 + (2/3)(T - 11) - 1, so
+T / 3 >= 137.67 and T >= 413.
+
+Once ``link_ready`` has fallen, the rate settles to the crossbar's limit of one crossbar
+beat every clk_div2 cycle, which is the rule max(b, 2c). The 3-beat burst then takes 4
+cycles a packet, 750 beats and 250 headers per 1000 cycles. The mixed burst takes 2 + 2 +
+2 + 4 + 4 + 4 = 18 cycles a period, so 12,000 / 18 = 666 beats and 333 headers per 1000
+cycles. Both send 500 crossbar beats per 1000 cycles.
+
+The testbench's burst run (+test=burst) sends each burst from an empty block after the
+routes are loaded, with enough packets to fill a rate window of 900 cycles (a whole number
+of periods of either burst) that starts 100 cycles after ``link_ready`` first falls. It
+prints and asserts these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - figure
+     - burst
+     - asserted
+   * - ``burst_beats_3beat``
+     - 3-beat
+     - 573 or more
+   * - ``burst_beats_mixed``
+     - mixed
+     - 413 or more
+   * - ``burst_settled_3beat_beats_per_kcycle``
+     - 3-beat
+     - 750, within 2%
+   * - ``burst_settled_mixed_beats_per_kcycle``
+     - mixed
+     - 666, within 2%
+   * - ``burst_settled_xbar_beats_per_kcycle``
+     - each, printed once a burst
+     - 500, within 2%
+
+The bounds leave out the pipeline registers and the phase of the first header, so a
+measured burst figure can be higher by a few tens of beats. The design before this change
+could not reach these bounds. By the same count, its ingress port, which held at most two
+waiting headers, lowered ``link_ready`` within the first period of the mixed burst, and its
+staging buffer, which started every packet on a new row, filled no faster than it drained.
 
 
 Pipeline
@@ -356,9 +456,9 @@ credit available. The beat is then at the port in the cycle after that edge.
      - 7
    * - first output beat held in the skid register
      - 8
-   * - staging write of the first row, both banks, at a clk_div2 edge
+   * - staging write of the first two beats, one to each bank, at a clk_div2 edge
      - 9
-   * - staging read of the first row, beat committed against its port's credit
+   * - staging read of the first crossbar beat, committed against its port's credit
      - 10
    * - clk_div2 output register loads the first crossbar beat
      - 11
@@ -370,12 +470,20 @@ takes the two bytes that it needs from the second link beat in the cycle in whic
 rewriter takes its first beat, so it costs no extra cycle. The latency of these packets
 is 11 cycles.
 
-A header beat taken at an edge after which phase is even misses the next header slot. The
-ingress port holds it for one cycle, so its latency is 12 cycles. The ingress port holds up
-to two headers that wait for a slot, and it lowers ``link_ready`` so that no third one
-arrives. Back-to-back 1-beat packets and blocked header slots fill this queue. The bound is
-therefore 12 cycles for every packet kind, within the 14 of the requirements. The workload
-run measured 12 for each kind (see `Throughput`_).
+A header beat taken at an edge after which phase is even misses the next header slot. It
+waits one cycle in the header queue, so its latency is 12 cycles. The bound is therefore
+12 cycles for every packet kind that enters an empty pipeline, within the 14 of the
+requirements. The workload run measured 12 for each kind (see `Throughput`_). Burst
+absorption leaves the table as it is: the first beat of a packet that enters an empty
+pipeline still reaches the staging buffer in a read cycle, waits in the skid register and
+is written with the second beat at the next clk_div2 edge.
+
+Headers that come faster than the slots, such as back-to-back 1-beat packets, wait in the
+header queue of the lookup window and are presented in arrival order, one in each open
+slot. A header with q headers ahead of it in the queue is presented q slots later than the
+table gives, so its latency is longer by 2q cycles. A blocked slot delays every waiting
+header by one more slot. These waits are contention for the lookup slot, like a port
+without credit, and the bound of 14 cycles applies to packets that enter an empty pipeline.
 
 
 Lookup window
@@ -391,7 +499,18 @@ recirculating multiplexer. A context table holds the 59-bit decision of each con
 A context is allocated when a header beat is taken and freed when the packet's last beat
 leaves the window. Beats leave in arrival order, and a packet's beats wait until its
 decision is in the context table. A dropped packet's beats are discarded in the window.
-``link_ready`` is low while no context or no beat slot is free.
+
+``link_ready`` comes from a register, so the ingress port decides in each cycle whether it
+is high in the next one. It is high only if the window still has a free slot and a free
+context after every beat that it has already let in, the beat that may be taken in the
+current cycle included. When it falls for lack of room, the window therefore holds at least
+2 x ``LOOKUP_CONTEXTS`` - 2 beats (26) or ``LOOKUP_CONTEXTS`` - 2 contexts (12), counting
+the ingress register. Waiting headers never lower ``link_ready`` by themselves.
+
+Each blocked header slot (``header_block``, see `Register access to the tables`_ and
+`Scrubber`_) lowers ``link_ready`` for two cycles, the blocked slot and the cycle after it,
+whatever the traffic. In a stream that uses every slot, this gives back the slot at once
+instead of leaving one more header waiting until the stream pauses.
 
 Below 6 contexts the header rate falls for back-to-back 2-beat packets. The window's own
 unit testbench, with decisions arriving 5 cycles after the header as in the table of
@@ -426,7 +545,41 @@ contexts   placed cells  contexts   placed cells
 
 Each added context costs about 2,000 placed cells and 1,106 flops, most of them in the two
 521-bit slots and their read multiplexer. Run r06 then repeated 14 contexts on the RTL of
-commit bd28ff4 and placed 48,100 cells without taps.
+commit bd28ff4 and placed 48,100 cells without taps. The header queue adds 34 flops and a
+clock gate a context, which no run has synthesized yet.
+
+Header queue
+------------
+
+A header beat is taken in any cycle. In the cycle in which it is in the ingress register it
+is written into a beat slot, its context is allocated, and its header fields are written
+into the header queue entry of that context. The ingress port presents the oldest waiting
+header to the parser in each header slot that is not blocked. A header that is in the
+ingress register in an open slot with no header waiting ahead of it is presented in that
+cycle straight from the ingress register, which is the timing of `Pipeline`_.
+
+An entry holds the 34 bits that the parser reads, in the layout of `Packet format`_:
+
+=========  ========================================================================
+bits       field
+=========  ========================================================================
+3:0        port of hop entry 0 (byte 6 bits 3:0)
+4          valid bit of hop entry 0 (byte 7 bit 7)
+13:5       flow ID bits 8:0
+22:14      destination ID bits 8:0
+25:23      hop count
+26         the header beat is also the packet's last beat (``link_end``)
+33:27      ``link_bytes`` of that beat
+=========  ========================================================================
+
+The queue has ``LOOKUP_CONTEXTS`` entries, 14, and entry k belongs to context k. Contexts
+are allocated in ring order and headers are presented in arrival order, so the next header
+to present is in the entry of the context that the window numbers next (``header_context``).
+The queue cannot overflow. Entry k is written when context k is allocated, and context k is
+freed only when its packet's last beat leaves the window, which needs its decision, which
+comes after its header has been presented. An entry is therefore read before it can be
+written again, and no header is taken while no context is free. The entries load through
+clock gates and are not reset. A core reset empties the queue.
 
 
 Memories
@@ -457,8 +610,8 @@ behaves this way.
    * - staging buffer
      - fakeram7_64x256
      - 4
-     - bank 0 holds even beats, bank 1 odd beats, each bank two SRAMs side by side (512
-       bits), row r = crossbar beat r
+     - beat position n (0 to 127) in bank n mod 2 at row n div 2, each bank two SRAMs
+       side by side (512 bits) with its own address
 
 Route table
 -----------
@@ -584,25 +737,160 @@ credit. Write a flow entry only while its flow sends nothing, or accept one reor
 Staging buffer
 --------------
 
-The staging buffer holds 128 beats of 512 bits as 64 rows of 1024 bits. A packet starts on
-a new row, so a packet with an odd number of link-width beats leaves the odd half of its
-last row empty. The even beat waits in a 512-bit skid register, and both banks are written
-together at a clk_div2 edge and read together between two clk_div2 edges. The output
-register loads in the cycle after the read. The start, end, byte count and port of every
-row are held in flops. The data half of the output register loads the SRAM outputs at
-every clk_div2 edge and has no reset, so ``xbar_data`` carries no meaning while
-``xbar_valid`` is low.
+The staging buffer is a ring of 128 beat positions in two banks. Position n (0 to 127) is
+in bank n mod 2 at row n div 2, and each bank is two SRAMs side by side with its own
+address. Beats take positions in the order in which they leave the rewriter, whatever
+their packets, so a packet can start in either bank and no position is left empty. A write
+pointer and a read pointer of 7 bits and a count of 0 to 128 beats follow the ring.
 
-The read control takes rows in order. It commits a crossbar beat in the clk_core cycle
-before a clk_div2 edge, only while the counter of the beat's port holds at least 1, and the
-counter is decremented at that edge, so the next commit sees the new count. A packet whose
-port has no credit holds back every packet behind it.
+Writes
+^^^^^^
+
+The SRAMs are written only at clk_div2 edges and read only at the clk_core edges between
+them. A write cycle is a cycle in which phase is odd, which ends at a clk_div2 edge, and a
+read cycle is one in which phase is even. A beat that the rewriter offers in a read cycle
+is taken into the 512-bit skid register. At the end of a write cycle the beat in the skid
+register and the beat offered in the write cycle are written, each to its own bank, with
+the free positions as below. The skid beat, when there is one, takes the position at the
+write pointer, and the offered beat the next one.
+
+=====================  ===================  ==============  ====================================
+skid register          beat offered         free positions  written at the clk_div2 edge
+=====================  ===================  ==============  ====================================
+empty                  none                 any             nothing
+empty                  beat at position n   1 or more       the offered beat
+beat at position n     none                 1 or more       the skid beat
+beat at position n     beat at n + 1        2 or more       both
+beat at position n     beat at n + 1        1               the skid beat, the offered beat waits
+beat at position n     any                  0               nothing
+=====================  ===================  ==============  ====================================
+
+The rewriter holds a beat that is not taken (``stage_ready`` low). ``stage_ready`` is high
+in a read cycle while the skid register is empty, and in a write cycle while the free
+positions outnumber the beats in the skid register. When two beats are written, bank n mod
+2 takes the skid beat at row n div 2 and the other bank takes the offered beat at row
+((n + 1) mod 128) div 2, which is the next row when n is odd. Each bank's write data
+therefore comes from the skid register or from the rewriter's output register, chosen by
+the parity of the write pointer.
+
+Once the buffer has refused a beat, and while the rewriter keeps offering beats, every
+clk_div2 edge fills it back to 128 and a read takes out at most 2, so it holds at least 126
+beats from then on.
+
+Beat descriptors
+^^^^^^^^^^^^^^^^
+
+Each position has an 11-bit descriptor in flops, written with its beat: the port (4 bits)
+and the byte count (7 bits), which is ``stage_bytes`` on a packet's last beat (1 to 64) and
+0 on every other beat. The descriptors are two arrays of 64, one a bank, read at the same
+rows as the SRAMs. No start bit is stored. A crossbar beat starts a packet when the last
+crossbar beat that the read control committed or skipped ended one, or when there has
+been none since the core reset.
+
+The descriptors take 128 x 11 = 1,408 flops, against 64 x 14 = 896 for the row descriptors
+they replace. A per-packet queue would save nothing, because 128 one-beat packets fit in
+the buffer, so it would need 128 entries of port and byte count plus an end bit for each
+position, 1,536 flops. A shorter queue would end a burst of short packets before the buffer
+is full.
+
+Reads
+^^^^^
+
+The head crossbar beat starts at the read pointer h. It is the beat at h alone when that
+beat is a packet's last, and the beats at h and h + 1 otherwise. It is complete when all
+its beats have been written. A beat written at a clk_div2 edge can be read in the read
+cycle right after that edge, because the head descriptors take it from the write.
+
+In a read cycle the read control commits the head crossbar beat when it is complete, the
+counter of its port holds at least 1, the clk_div2 domain is not in reset and no cut packet
+is being discarded. The commit reads bank h mod 2 at row h div 2 and, for a beat of two
+positions, the other bank at row ((h + 1) mod 128) div 2, which is a different row when h
+is odd. A single-position crossbar beat reads only its own bank. The read pointer moves on
+by the number of positions, and the count falls by it, at the end of the read cycle. The
+commit gives the crossbar port the descriptor fields below, in registers that load at the
+end of the read cycle.
+
+========  ==========================================================================
+field     value
+========  ==========================================================================
+port      the port of the beat at h
+start     as given under Beat descriptors
+end       1 when the crossbar beat holds a packet's last beat
+bytes     the byte count of the beat at h for a single-position crossbar beat, 64 plus
+          the byte count of the beat at h + 1 when that beat is a packet's last, else 0
+swap      h is odd
+single    the crossbar beat holds one position
+========  ==========================================================================
+
+The output register loads at the next clk_div2 edge. Its low half (bits 511:0) takes the
+beat at h and its high half the beat at h + 1. When swap is set, the low half takes bank 1
+and the high half bank 0. When single is set, the high half is 0, so the upper half of a
+padded crossbar beat always carries zeros. Each of the 1,024 bits goes through one AND-OR
+stage (AO22) whose two selects come from the swap and single registers. Both selects of the
+high half are low for a single beat, which gives the 0 without a further stage. The stage
+lies on the 1,024-bit crossing from the staging SRAMs to the clk_div2 output register (see
+`Constraints`_). Its selects also cross from clk_core registers and have the whole period.
+
+The read control takes crossbar beats in order. A packet whose port has no credit holds back
+every packet behind it, and a crossbar beat whose second position has not been written
+waits, because the crossbar port never sends half of a two-position beat.
+
+Why the read-write hazard stays out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A single-port SRAM's output changes on every enabled edge, a write included (review case
+R1). Here every read happens at a clk_core edge between clk_div2 edges, the output register
+loads at the clk_div2 edge right after it, and no SRAM operation of either bank happens at
+an edge in between, because there is none. A write at that clk_div2 edge changes the
+outputs only after it. This holds for each bank alone, so the different rows of the two
+banks change nothing. A position that a read frees can be written at the next clk_div2
+edge, and the output register still takes the old beat. The unread bank of a single
+crossbar beat is masked to 0, so its output does not matter.
+
+Credits
+^^^^^^^
+
+The read control commits a crossbar beat in the clk_core cycle before a clk_div2 edge, only
+while the counter of the beat's port holds at least 1, and the counter is decremented at
+that edge, so the next commit sees the new count. A padded crossbar beat takes one credit
+like any other.
 
 ``xbar_credit`` is captured at the boundary by a clk_div2 register. A credit returned in
 clk_div2 cycle n is therefore counted at edge n + 1 and pays for a beat that is at the port
-in cycle n + 3. With a crossbar that returns each credit in the cycle after the one in
-which the beat is at its port, the credit loop of one port is 4 clk_div2 cycles, so full
-rate on one port needs a buffer depth of at least 4 credits.
+in cycle n + 3. With a crossbar that returns each credit in the cycle after the one in which
+the beat is at its port, the credit loop of one port is 4 clk_div2 cycles, so full rate on
+one port needs a buffer depth of at least 4 credits.
+
+The data half of the output register loads the multiplexer's output at every clk_div2 edge
+and has no reset, so ``xbar_data`` carries no meaning while ``xbar_valid`` is low.
+
+Resets and the cut packet
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset clears the pointers, the count, the skid register's full flag, the packet
+being sent, the discard state and the commit registers. The SRAMs and the descriptors are
+not reset.
+
+During a reset of the clk_div2 domain alone nothing is committed, and the buffer keeps
+taking beats until it is full. The cut packet, the one with a committed crossbar beat but
+not its last, is then discarded. In each read cycle in which the head crossbar beat is
+complete, that crossbar beat is removed without a read or a commit, until the one that
+holds the cut packet's last beat has been removed. Beats of the cut packet that are still
+in the window or the rewriter are written and then removed in the same way. A packet that
+starts in the same row as the cut packet's last beat keeps its first beat and leaves whole.
+The discard does not wait for the reset to end, and sending restarts with the next whole
+packet once the domain is out of reset and its port has credit.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+- A read and a write never meet on one bank, because they use different edges.
+- A beat written at a clk_div2 edge and the read of the crossbar beat that it completes:
+  the read can be in the next read cycle.
+- A read that frees a position and a write to it at the next clk_div2 edge: the output
+  register takes the old beat, as above.
+- A full buffer and a beat in the skid register: the skid beat is written first as soon as
+  one position is free, and the offered beat waits for the next write cycle.
 
 Table clear
 -----------
@@ -811,8 +1099,8 @@ once reset_core is asserted.
 A reset of the crossbar link (``rst_div2_n`` alone) clears the output register, the
 ``xbar_credit`` boundary register and the credit counters and lowers ``xbar_reset_n``.
 Credits that the crossbar returned before then are dropped. The packet being sent, which
-has a committed beat but not its last one, is dropped at both ends, its remaining rows are
-discarded, and it is counted in DROP_LINK_RESET and retired once. Whole packets that have
+has a committed beat but not its last one, is dropped at both ends, its remaining beats
+are discarded, and it is counted in DROP_LINK_RESET and retired once. Whole packets that have
 left the block but still wait in the crossbar's buffer are lost with that buffer and are
 not counted. Other packets wait in the staging buffer, and sending restarts with the next
 whole packet once credits return.
@@ -890,7 +1178,8 @@ typical corner, and they are used at every corner. Budgets of paths that start o
 SRAM are therefore estimates. The largest of them is the 1024-bit crossing from the staging
 SRAMs to the clk_div2 output register, which has one clk_core period. After 240 ps of
 derated clock-to-output, 28.2 ps of uncertainty and up to 80 ps of skew, about 593 ps
-remain for wire and the register's setup (estimate).
+remain for the AND-OR stage that swaps and pads the halves (see `Staging buffer`_), wire
+and the register's setup (estimate). No run has timed the path with that stage yet.
 
 
 Floorplan
@@ -1129,7 +1418,10 @@ packets and no holding register for route writes, which it models as free change
 valid bits in even cycles.
 
 The message model has no clk_div2 phase, so it does not model the counter timing of review
-case R6, and a commit needs an empty output register. The lookup window and the rewriter
+case R6, and a commit needs an empty output register. Its staging rows hold the beats of
+one packet, so it does not model two packets sharing a row, which burst absorption (review
+case S5) allows. That sharing changes no message, because crossbar beats still leave in
+order and each carries one packet. The lookup window and the rewriter
 are one descriptor channel. It has no route changes, no drops other than the link reset, no
 core reset, 3 packets live at once, 2 credits a port and 3 staging rows.
 
