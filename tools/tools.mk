@@ -22,6 +22,10 @@ LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement
 LAYOUT_ECO = $(LAYOUT_ROUTE)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 MERGE_GDS = $(PYTHON_EXE)
+# Hand-off views from the final database. The layout views end on no check of their own, because the final
+# stage has made them on the same database. The timing views end on clocks and constraints.
+LAYOUT_VIEWS = $(BACKEND_HOOKS) RUN_CHECKS="" $(LAYOUT)
+LAYOUT_TIMING_VIEWS = $(BACKEND_HOOKS) RUN_CHECKS="clocked timed" $(LAYOUT)
 
 # Equivalence
 EQUIVALENCE = tools/eqcheck.sh
@@ -33,6 +37,7 @@ simulate = poppy sim --threads 4 --seed 1 -nospecify --top $(1) $(addprefix +def
 
 # Open tools: checks, pictures and sign-off
 OPENROAD = openroad -no_init -no_splash -exit
+TIMER = sta -no_init -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD)
 REDUCE_PICTURE = magick
 SIGNOFF = signoff
