@@ -3,6 +3,7 @@
 include flow/settings.mk
 include tools/tools.mk
 -include scripts/checks.mk
+-include scripts/views.mk
 
 BUILD := build/$(DESIGN)
 SYNTH := $(BUILD)/synth

@@ -1,0 +1,112 @@
+# Hand-off views
+
+VIEWS := build/$(DESIGN)/views
+VIEWS_WORK := build/$(DESIGN)/views_work
+VIEWS_FINAL := build/$(DESIGN)/final
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
+    $(VIEWS)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views check-views check-views-bad
+
+views: $(VIEW_FILES)
+	@echo "views of $(VIEWS_FINAL)/$(DESIGN).odb in $(VIEWS):"
+	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES))
+
+# Key of the views
+# The views read the final stage's outputs as they stand and never rebuild them, so a change of a stage's
+# settings does not start the flow again from here. The key holds the sums of those outputs and the scripts.
+VIEW_INPUTS = $(VIEWS_FINAL)/$(DESIGN).odb $(VIEWS_FINAL)/$(DESIGN).gds $(wildcard flow/views*.tcl) \
+    constraints/func.sdc constraints/shift.sdc flow/settings.mk tools/tools.mk
+$(VIEWS_WORK)/views.key: FORCE
+	@for file in $(VIEWS_FINAL)/$(DESIGN).odb $(VIEWS_FINAL)/$(DESIGN).gds; do \
+	    [ -f $$file ] || { echo "FAIL  $$file is missing: run make final first"; exit 2; }; done
+	@mkdir -p $(@D) $(VIEWS)
+	@md5sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# GDS, merged by the final stage
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_WORK)/views.key
+	cp $(VIEWS_FINAL)/$(DESIGN).gds $@
+
+# Abstract, netlists and parasitics
+$(VIEWS)/$(DESIGN).lef: $(VIEWS_WORK)/views.key
+	@echo "abstract, netlists and parasitics of $(VIEWS_FINAL)/$(DESIGN).odb"
+	@INPUT_DB=$(VIEWS_FINAL)/$(DESIGN).odb OUTPUT_LEF=$@ OUTPUT_NETLIST=$(VIEWS)/$(DESIGN).v \
+	    OUTPUT_PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v OUTPUT_SPEF=$(VIEWS)/$(DESIGN).spef \
+	    $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_WORK)/layout_log.txt 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/layout_log.txt; exit 1; }
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).lef
+
+# Constraints of each mode, written back with every reference resolved, then read alone by a plain timer
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(FAST_MACRO_LIBS)
+	@echo "constraints of mode $* from constraints/$*.sdc"
+	@INPUT_DB=$(VIEWS_FINAL)/$(DESIGN).odb INPUT_SPEF=$(VIEWS)/$(DESIGN).spef MODE_SDC=constraints/$*.sdc \
+	    OUTPUT_SDC=$@ $(LAYOUT_TIMING_VIEWS) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*_log.txt 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/sdc_$*_log.txt; exit 1; }
+	@status=0; $(foreach corner,$(VIEW_CORNERS),\
+	    $(call sdc_read,$@,$(corner),$*) || status=1; \
+	    echo "$(corner) corner: $$(grep -E '^(FAIL|ports:)|reads alone' $(VIEWS_WORK)/sdc_$*_$(corner)_read.txt | tr '\n' ' ')";) \
+	    [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+sdc_read = HANDOFF_SDC=$(1) HANDOFF_NETLIST=$(VIEWS)/$(DESIGN).v CORNER_LIBS="$(CORNER_LIBS_$(2))" \
+    CHECK_DIR=$(VIEWS_WORK) $(TIMER) flow/views_sdc_check.tcl > $(VIEWS_WORK)/sdc_$(3)_$(2)_read.txt 2>&1
+
+# Functional constraints for the timing model. The clock port's driving cell would go into every arc of the
+# model, and the top puts its own driver there, so this copy drops the drivers of all inputs.
+$(VIEWS_WORK)/func_model.sdc: $(VIEWS_WORK)/views.key
+	sed '/^set_driving_cell /d' constraints/func.sdc > $@
+	@[ $$(grep -c '^set_driving_cell ' constraints/func.sdc) -gt 0 ] && ! grep -q 'set_driving_cell' $@ \
+	    || { echo "FAIL  no driving cell removed from constraints/func.sdc"; rm -f $@; exit 1; }
+
+# Timing model of each corner, in a session that loads that corner alone, because with both loaded the fast
+# model takes the slow clock-to-output delays
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_WORK)/func_model.sdc $(FAST_MACRO_LIBS)
+	@echo "timing model of the $* corner"
+	@CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" INPUT_DB=$(VIEWS_FINAL)/$(DESIGN).odb \
+	    INPUT_SPEF=$(VIEWS)/$(DESIGN).spef MODEL_SDC=$(VIEWS_WORK)/func_model.sdc OUTPUT_LIB=$@ \
+	    $(LAYOUT_TIMING_VIEWS) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*_log.txt 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/liberty_$*_log.txt; exit 1; }
+
+# Read-back check: the abstract against the final DEF, and sample port arcs of each model against flat timing
+# of the same paths at its corner
+check_views = env CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" LAYOUT_DEF=$(VIEWS_FINAL)/$(DESIGN).def \
+    VIEW_LEF=$(2) VIEW_LIB=$(3) VIEW_SPEF=$(VIEWS)/$(DESIGN).spef VIEW_SDC=$(VIEWS)/$(DESIGN)_func.sdc \
+    VIEW_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_DIR=$(4) FIGURES=$(4)/flat_$(1).txt
+check_views_corner = \
+    $(RUN_CHECK) $(4)/pins_$(1).txt "view pins" \
+        $(call check_views,$(1),$(2),$(3),$(4)) CHECK_STEP=layout $(OPENROAD) scripts/check_views.tcl || status=1; \
+    $(RUN_CHECK) $(4)/timing_$(1).txt "view timing ($(1))" \
+        $(call check_views,$(1),$(2),$(3),$(4)) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
+
+check-views: $(FAST_MACRO_LIBS)
+	$(call need,$(VIEWS_FINAL)/$(DESIGN).def,the final layout)
+	@for file in $(VIEW_FILES); do [ -f $$file ] || { echo "FAIL  $$file is missing: run make views first"; exit 2; }; done
+	@mkdir -p $(VIEWS_WORK)/check
+	@echo "views of $(VIEWS) against $(VIEWS_FINAL)/$(DESIGN).def"
+	@status=0; \
+	$(foreach corner,$(VIEW_CORNERS),\
+	    $(call check_views_corner,$(corner),$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_$(corner).lib,$(VIEWS_WORK)/check)) \
+	exit $$status
+
+# The same check on damaged copies of the abstract and the fast model must fail
+BAD_VIEWS := $(VIEWS_WORK)/bad
+check-views-bad: $(FAST_MACRO_LIBS)
+	$(call need,$(VIEWS_FINAL)/$(DESIGN).def,the final layout)
+	@for file in $(VIEW_FILES); do [ -f $$file ] || { echo "FAIL  $$file is missing: run make views first"; exit 2; }; done
+	@mkdir -p $(BAD_VIEWS)
+	tclsh tests/cases/views_bad.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_fast.lib $(BAD_VIEWS)
+	@status=0; \
+	$(RUN_CHECK) $(BAD_VIEWS)/pins_fast.txt "view pins" \
+	    $(call check_views,fast,$(BAD_VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)) \
+	    CHECK_STEP=layout $(OPENROAD) scripts/check_views.tcl; \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the pin check did not fail on the damaged abstract (exit $$status)"; exit 1; }
+	@echo "view pins: failed on the damaged abstract, as it should"
+	@$(RUN_CHECK) $(BAD_VIEWS)/timing_fast.txt "view timing (fast)" \
+	    $(call check_views,fast,$(BAD_VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)) \
+	    CHECK_STEP=model $(TIMER) scripts/check_views.tcl; \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the timing check did not fail on the damaged model (exit $$status)"; exit 1; }
+	@echo "view timing: failed on the damaged model, as it should"
