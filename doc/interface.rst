@@ -345,17 +345,21 @@ An access goes as follows:
 access                                                k
 ====================================================  ===================
 STATUS, counters, unmapped addresses                  1
+FLOW_COUNT, write (ignored)                           1
 ROUTE, read or write                                  2
 FLOW, first slot of its bank free                     2
 FLOW, longest wait behind headers                     6
+FLOW_COUNT, read                                      5
 ====================================================  ===================
 
 A flow-table access waits for a slot of its bank that no header uses. Once it has been
 refused 7 slots the next header slot is blocked, and the access enters the pipeline by its
 9th slot, so 8 refused slots of two clk_core cycles add at most 4 clk_div4 cycles. The
 testbench's registers run (+test=registers), with one flow at full rate, measured 6 in the
-sign-off command's testbench check at commit 56191bb. The first access after a core reset
-waits for the table clear (see `Resets`_). No request is taken while the register port or
+sign-off command's testbench check at commit 56191bb. A FLOW_COUNT read never waits for a
+slot, and its k of 5 comes from the scan of the flow ring (*Cisticola-FE ingress edge*,
+section Count read). The first access after a core reset waits for the table clear (see
+`Resets`_). No request is taken while the register port or
 the core is in reset, or while the tables are being cleared.
 
 ``reg_phase`` is 0 while the clk_div4 domain is in reset and toggles at every clk_div4 edge
@@ -383,6 +387,10 @@ Addresses are 16-bit word addresses, and data is 32 bits.
      - FLOW
      - RW
      - the flow entry of flow ``reg_addr[8:0]``, read as idle when it is not in flight
+   * - 0x1200 to 0x13FF
+     - FLOW_COUNT
+     - RO
+     - in bits 7:0 the number of packets of flow ``reg_addr[8:0]`` in flight, other bits 0
    * - 0x2000
      - STATUS
      - RO
@@ -429,13 +437,33 @@ reset can put the phase back in step. With the strobe running throughout, STATUS
 strobe missing, extra or shifted after E sets bit 3.
 
 The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
-sections Route table and Flow table. A FLOW write stores the 32 bits as written. A FLOW read
-returns the entry as the flow's selections and writes before it left it, but an entry that
-is not busy, or whose sequence number has retired, reads with busy 0 and count 0 and keeps
-its last path and sequence number. The scrubber writes idle entries in the same form. For
-example, an entry written as 0xBF00_00AE (busy, path 0, count 63, sequence number 174)
-reads 0x0000_00AE once packet 174 has retired. A read has no destination, so a flow whose last path has lost its first hop
-reads busy until its packets have retired.
+sections Route table and Flow table. A FLOW write stores bits 31:30 and 23:0 as written and
+0 in bits 29:24. A FLOW read returns the entry as the flow's selections and writes before
+it left it, but an entry that is not busy, or whose sequence number has retired, reads with
+busy 0 and keeps its last path and sequence number. Bits 29:24 always read 0. The scrubber
+writes idle entries in the same form. For example, an entry written as 0xBF00_00AE (busy,
+path 0, sequence number 174) reads 0x8000_00AE while packet 174 is in flight and
+0x0000_00AE once it has retired. A read has no destination, so a flow whose last path has
+lost its first hop reads busy until its packets have retired.
+
+A FLOW_COUNT read returns the number of packets of the flow that have been selected and not
+yet handed to the crossbar, exact at the read's snapshot cycle S, from 0 to 146 (148 at 16
+contexts). It is 0 only when none is in flight. A packet is handed over at the clk_div2
+edge that loads its last crossbar beat into the output register, which is the edge before
+the clk_div2 cycle in which that beat, with ``xbar_end``, is at the port. A packet cut by a
+crossbar link reset is handed over at edge D + 2 (see `Link reset and xbar_reset_n`_).
+
+S is the clk_core cycle that begins five clk_core edges after the clk_div4 edge C that
+captured the request, and it ends at the clk_div2 edge six clk_core edges after C. The read
+counts a packet of its flow when both of these hold:
+
+- the header's decision cycle, cycle 5 of the stage table in *Cisticola-FE ingress edge*,
+  section Pipeline, ended at or before the edge that begins S,
+- the packet is handed over at the clk_div2 edge that ends S or later.
+
+A header of the flow whose decision cycle is S itself is not counted. The count does not
+depend on the flow entry, so FLOW and FLOW_COUNT can disagree after a FLOW write, and a
+FLOW_COUNT write is ignored.
 
 A route row is written in two words through one holding register for the whole table:
 
@@ -575,11 +603,13 @@ When the reset's first strobe corrects the phase, after power-up or a mismatch, 
 edge can be skipped, and the domains enter reset within 5 and 9 cycles. Every packet
 inside the block is lost without being counted. A register access in progress is dropped
 without an acknowledge, unless its acknowledge rises before the clk_div4 domain enters
-reset. The counters, the tables and STATUS bit 3 read 0 afterwards.
+reset. The counters, the tables, STATUS bit 3 and every FLOW_COUNT read 0 afterwards, until
+new packets are selected.
 
 A crossbar link reset alone (``rst_div2_n``) cuts at most one packet, the one that has some
 but not all of its beats at the port when the output register clears. That packet is
-counted in DROP_LINK_RESET and retired, and the rest of it never appears. A packet whose end
+counted in DROP_LINK_RESET and retired, and the rest of it never appears. It leaves the
+FLOW_COUNT of its flow at edge D + 2. A packet whose end
 beat appeared before is complete at the port. The crossbar then empties its buffer, so such
 packets are lost in the crossbar if they have not left its buffer, and the block counts
 none of them. Every other packet waits in the staging buffer and leaves whole, in order,
@@ -590,10 +620,13 @@ again from the edge at which ``xbar_reset_n`` rises.
 
 A register port reset alone (``rst_div4_n``) drops the access in progress without an
 acknowledge. A write that has already passed to the core side completes, so after the reset
-the written entry holds either its old or its new value, and either is correct. Traffic is
-not affected, and the divided clocks keep running in step. ``reg_phase`` is 0 in reset,
-goes to 1 one clk_div4 cycle after the domain leaves reset and toggles at every clk_div4
-edge after that, so its parity follows that release.
+the written entry holds either its old or its new value, and either is correct. A
+FLOW_COUNT read that has passed to the core side finishes its count there, and its result is
+discarded. The block takes the next request only after that count has ended, as it does
+after a dropped flow-table access. Traffic and counts are not affected, and the divided
+clocks keep running in step. ``reg_phase`` is 0 in reset, goes to 1 one clk_div4 cycle after
+the domain leaves reset and toggles at every clk_div4 edge after that, so its parity follows
+that release.
 
 The first cycle after each reset
 --------------------------------
@@ -601,7 +634,9 @@ The first cycle after each reset
 - After a core reset, a beat presented at E is not taken, because ``link_ready`` is low
   until the clear has ended, and it is taken at the edge after ``link_ready`` rises. A
   register request presented at E is held and taken once the clear has ended, with the
-  acknowledge of the table in `After a core reset`_. Both hold at every offset p.
+  acknowledge of the table in `After a core reset`_. Both hold at every offset p. A
+  FLOW_COUNT read taken then returns 0 for every flow, and a header taken at E + 257 is
+  counted by a read whose S begins after its decision cycle.
 - After a crossbar link reset, or after a core reset, a credit returned in the first
   clk_div2 cycle in which ``xbar_reset_n`` is high is counted, and the next whole packet
   leaves as soon as its port has a credit.
@@ -640,11 +675,24 @@ order is free, either order is correct, and the result is always that of one ord
      - The read returns the entry as every header before it in slot order left it, in the
        idle form if the flow is not in flight. For headers taken before ``reg_ack`` the
        order is free.
+   * - FLOW_COUNT read and selections of its flow
+     - The order is fixed. A selection whose decision cycle ended at or before the edge that
+       begins S is counted, and the selection of a header in the read's own slot is not.
+       The read takes no bank slot, so it never delays a header of either bank.
+   * - FLOW_COUNT read and the hand-over of a packet of its flow
+     - The order is fixed. A packet handed over at the clk_div2 edge that ends S or later is
+       counted, and one handed over earlier is not. A read of a flow whose last packet
+       leaves at the edge that ends S returns 1, and the read one slot later returns 0.
+   * - FLOW_COUNT read and a FLOW write or a scrubber clear of the flow
+     - Neither changes the count.
+   * - FLOW_COUNT read and a crossbar link reset
+     - The cut packet is counted by reads whose S ends at edge D + 2 or earlier, and by no
+       later read.
    * - two headers of one flow in consecutive header slots
      - The second selection sees the entry that the first wrote, through the bypass.
    * - scrubber and a header or a register access on one flow entry
      - They take slots in one order, and a later write wins. The scrubber changes no
-       selection, because it clears busy and count only on an entry that is already idle.
+       selection, because it clears busy only on an entry that is already idle.
    * - a packet's retirement and a later packet's selection on its flow
      - A packet counts as retired from the clk_div2 edge that loads its last crossbar beat.
        For a selection whose decision cycle falls within two clk_div2 cycles of that edge

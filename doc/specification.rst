@@ -60,7 +60,7 @@ register port at the south edge loads the tables on clk_div4.
      - ``egress_select``
      - core
      - credit compare, flow table (two SRAMs) with bypass, sequence and retire counters,
-       scrubber
+       flow ring and count read, scrubber
    * - header rewriter
      - ``header_rewriter``
      - core
@@ -632,9 +632,14 @@ bits   field        use
 =====  ===========  ==========================================================
 31     busy         the flow has been selected since it was last found idle
 30     last path    the path of the flow's last selected packet
-29:24  count        selections since the flow was last idle, saturating at 63
+29:24               always 0
 23:0   sequence     sequence number of the flow's last selected packet
 =====  ===========  ==========================================================
+
+Bits 29:24 held a count of selections in the first design. They are now written 0 by
+every selection, scrubber clear and table clear, a register write stores 0 there whatever
+``reg_wdata`` holds, and a read returns 0. The number of a flow's packets in flight is not
+kept in the entry (see `In-flight count`_).
 
 A flow is in flight when all of these hold:
 
@@ -649,20 +654,13 @@ the decision cycle (cycle 5 of `Pipeline`_). A retirement that advances retire_n
 end of that cycle is seen by later decisions only, so the flow keeps its path one packet
 longer.
 
-On a selection the entry is written with busy 1, the chosen path, the packet's sequence
-number and a count of min(count + 1, 63) if the flow was in flight, or 1 if it was not. A
-flow whose last path has lost its valid first hop is treated as idle, so a route change can
-reorder that flow once.
-
-The count tells how many packets were selected since the flow was last idle. It is not
-the number of packets still in flight and is never decremented. Decrementing it per
-retired packet would need a second read and write of the entry for every packet, and a
-flow's bank has two slots in two cycles, both taken by a header at full rate.
+On a selection the entry is written with busy 1, the chosen path and the packet's
+sequence number. A flow whose last path has lost its valid first hop is treated as idle, so
+a route change can reorder that flow once.
 
 An entry that is not in flight by the busy and sequence terms is idle. The scrubber writes
-an idle entry back as busy 0 and count 0 and keeps its last path and sequence number, and a
-register read shows an idle entry in the same form even before the scrubber has visited
-it. A register read has no destination, so it cannot apply the route term, and a flow whose
+an idle entry back as busy 0 and keeps its last path and sequence number, and a register
+read shows an idle entry in the same form even before the scrubber has visited it. A register read has no destination, so it cannot apply the route term, and a flow whose
 last path has lost its first hop still reads busy until its packets have retired.
 
 Flow bank slots and the bypass
@@ -688,11 +686,188 @@ Sequence and retire counters
 ----------------------------
 
 The packet sequence counter (SEQ_NEXT) gives each packet that leaves path selection or
-the pop its 24-bit number in cycle 5. The staging buffer is one FIFO, so packets retire in
-sequence order, each when its last crossbar beat is committed, and the retire counter
-(SEQ_RETIRE) follows them. A packet cut by a crossbar link reset is retired once, at the
-cut. The sequence number wraps after 2^24 packets, about 32 ms at one packet every two
+the pop its 24-bit number at the end of cycle 5. The staging buffer is one FIFO, so packets
+are handed to the crossbar in sequence order, and the retire counter (SEQ_RETIRE) counts
+them. The sequence number wraps after 2^24 packets, about 32 ms at one packet every two
 cycles.
+
+A packet is handed to the crossbar, or retired, at the clk_div2 edge that loads its last
+crossbar beat into the output register. The read control commits that beat in the clk_core
+cycle before the edge, and SEQ_RETIRE advances at the edge. A packet cut by a crossbar link
+reset is retired once, at the clk_div2 edge at which the output register clears (edge
+D + 2 of *Ingress edge interface*, section Link reset and xbar_reset_n). Its remaining rows
+are discarded without a further retirement. At most one packet retires at a clk_div2 edge,
+and no other edge advances SEQ_RETIRE.
+
+In-flight count
+---------------
+
+The in-flight count of a flow is the number of its packets that have been selected and not
+yet handed to the crossbar. You read it at FLOW_COUNT (see *Ingress edge interface*,
+section Register map). Path selection does not use it and keeps the in-flight test of
+`Flow table`_.
+
+The count is not kept in the flow entry. A count there would have to be decremented at
+every retirement, which needs a read and a write of the entry, and at full rate both slots
+of a bank in every header slot can be taken by headers of that bank. Egress selection
+instead keeps the flow of every packet in flight in a ring of flops, and a count read counts
+the flow's entries in it.
+
+Flow ring
+~~~~~~~~~
+
+The ring has 160 entries of 10 bits, a flow bit and the 9-bit flow ID. A packet that takes
+a sequence number writes the entry at the write pointer at the end of its cycle 5, the edge
+at which SEQ_NEXT advances. A selected packet writes flow bit 1 and its flow ID, and a
+popped packet writes flow bit 0. The retire pointer advances at every retirement, at the
+edge at which SEQ_RETIRE advances. Both pointers are 8-bit counters that count modulo 160,
+and the entries from the retire pointer up to the write pointer are the packets in flight,
+in sequence order. Each entry loads through its own clock gate, as a window slot does, and
+the entries are not reset.
+
+The pointers are separate counters rather than the low bits of the sequence number,
+because a ring of 256 entries would cost 960 more flops to save these two counters.
+
+Largest number in flight
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet takes its sequence number in cycle 5, while its header is in a context of the
+lookup window, and it keeps that context until its last beat leaves the window. From then on
+its last beat, or the flush beat that it still owes, is in one of the places below until the
+packet is handed over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - place
+     - packets at most
+   * - lookup window, one packet a context (``LOOKUP_CONTEXTS``)
+     - 14
+   * - header rewriter: one last beat in the input beat register, and one in the output
+       register or owed as a flush beat (the output register then holds that packet's
+       beat before it)
+     - 2
+   * - skid register of the staging buffer
+     - 1
+   * - staging buffer, one packet a beat place at most
+     - 128
+   * - row committed by the read control, until the clk_div2 edge that loads it
+     - 1
+   * - total
+     - 146
+
+At most ``LOOKUP_CONTEXTS`` + 132 packets are therefore in flight, 146 at 14 contexts and
+148 at 16, the top of the accepted range. The figure counts every flow and the transit
+packets together, and one flow can hold all of them. The staging row counts one packet a
+beat place, so the bound also holds when 1-beat packets fill the staging buffer one a beat.
+The count is 8 bits wide and holds up to 255, so it never wraps or saturates.
+
+The ring holds every packet in flight and leaves 12 entries spare at 16 contexts (14 at
+14), which a count read needs while it scans (see below). ``egress_select`` holds an
+assertion that the ring never holds more than ``LOOKUP_CONTEXTS`` + 132 packets, so every
+testbench run checks this bound.
+
+Count read
+~~~~~~~~~~
+
+A FLOW_COUNT read reads no SRAM, so it takes no bank slot and never waits. It enters the
+lookup pipeline in the first header slot after it reaches egress selection, beside any
+header, register access or scrubber visit of that slot. Its cycle 5 is the snapshot cycle
+S, an odd cycle that ends at a clk_div2 edge. The read returns the number of ring entries
+between the two pointers as they stand in S that hold flow bit 1 and the read's flow. A
+packet of the flow is therefore counted when both of these hold:
+
+- its header's cycle 5 came before S, so a header of the flow in the read's own slot and
+  every later one are not counted,
+- it is handed over at the clk_div2 edge that ends S or at a later edge.
+
+The last packet of a flow is counted by the read whose S ends at the edge that hands it
+over, and every read whose S begins after that edge returns 0, unless another packet of the
+flow has been selected.
+
+The count is taken serially. At the end of S the read's flow, the retire pointer (start)
+and the number of packets in flight, (write pointer - retire pointer) mod 160 (size), are
+registered. In cycle S + 1 + g, for g = 0 to 9, the scan takes entries 16g to 16g + 15 and
+adds those that lie in the window, (i - start) mod 160 below size, and hold flow bit 1 and
+the read's flow. The total is registered at the end of S + 10 and returned to the register
+port in S + 11, where a FLOW read returns its entry. Up to two more register stages may be
+added for timing, so the count reaches the register port in S + 13 at the latest, and
+FLOW_COUNT is acknowledged at k = 5 in every case (see *Ingress edge interface*, section
+Protocol). The window term must gate each entry before the adder, because entries outside
+the window are stale, and after a core reset unknown in a four-state simulation.
+
+No entry of the snapshot is overwritten before the scan reads it. The snapshot holds
+d ≤ 148 packets at positions start to start + d - 1. Later packets write positions
+start + d, start + d + 1 and on, one for each sequence number, and a sequence number is
+taken at most once in a header slot of two cycles, the first at the end of S. The first
+write that reaches position start is therefore the (160 - d + 1)th, at least the 13th,
+which comes at the end of S + 24 at the earliest. The scan reads its last entries in
+S + 10, and in S + 12 with both optional stages. Because at most 148 packets are in flight,
+a write also never reaches an entry of a packet in flight.
+
+One count read runs at a time, because the register port runs one access at a time.
+
+Writes, scrubber and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count is not writable. Only sequence numbers taken and retirements change it.
+
+- A register write of a flow entry changes the entry only. A write that makes the flow look
+  idle or busy on another path changes the path rule for its next packet but not the count,
+  which counts every packet of the flow in flight on either path.
+- A write to FLOW_COUNT is ignored.
+- The scrubber reads and clears flow entries and does not touch the ring.
+- A core reset sets both pointers to 0, so every count reads 0 until packets are selected
+  again. A count read in progress is dropped with its register access.
+- A crossbar link reset retires the cut packet once, at edge D + 2, and the retire pointer
+  advances with SEQ_RETIRE. Whole packets that the crossbar loses with its buffer were
+  handed over before the reset and are no longer counted.
+- A register port reset drops the access in progress. A count read that has reached the
+  core side still scans to its end, its result is discarded, and the register port takes
+  the next request only after that, as it does for a flow-table access.
+
+Tests of the count
+~~~~~~~~~~~~~~~~~~
+
+The testbench run +test=flow_count compares every FLOW_COUNT read with its reference
+model, which counts the packets of the flow whose decision cycle ended before S and which
+are handed over at the end of S or later. It asserts the figures below.
+
+- Build-up. One flow sends back-to-back 2-beat packets of 65 to 122 bytes to a destination
+  with one valid path, and the crossbar returns no credit for that port. The count rises
+  and settles at 79: 64 packets in the staging rows, one packet whose first beat waits in
+  the skid register and whose last beat waits in the rewriter's output register, and one
+  in each of the 14 contexts. With 1-beat packets it settles at 81: 64 staging rows, the
+  skid register, 2 in the rewriter and 14 contexts. Where the staging buffer takes a 1-beat
+  packet in every beat place, the 1-beat figure becomes 145. Every figure is at least the
+  40 of the requirement.
+- Throttled traffic. The same flow at full rate with one credit returned every 4 clk_div2
+  cycles, and FLOW_COUNT read back to back. Every read equals the reference, and no read
+  returns 0 while the reference has a packet in flight.
+- Hand-over. With the flow's packets held for lack of credit, credits are returned one at
+  a time. A credit returned in clk_div2 cycle n loads the head packet's beat at edge n + 2,
+  so the bench places S of a read so that it ends at the edge that hands over the flow's
+  last packet (the read returns 1) and, in a second pass, so that it begins after that
+  edge (the read returns 0).
+- Own slot. A read whose S is the decision cycle of a header of its flow does not count
+  that header.
+- Every FLOW_COUNT read is acknowledged at k = 5, and a FLOW_COUNT write at k = 1 changes
+  nothing.
+- Resets. After a core reset the first read returns 0. A crossbar link reset that cuts a
+  packet of the flow lowers its count by one from edge D + 2. A register port reset during
+  a count read gives no acknowledge, and the request held through the reset then runs once
+  and returns the exact count.
+
+Cost
+~~~~
+
+The ring and the count read add about 1,660 flops (1,600 in the ring, the rest in the
+pointers, the snapshot and the total), 160 clock gates and 1,300 other cells, most of them
+in the 10-way selection of 160 bits for the scan. That is about 840 um2 with scan flops,
+taken at 0.3645 um2 a scan flop and 0.2624 um2 a clock gate from the ASAP7 library (an
+estimate, not a synthesis result). The old count field saves its incrementer and six flops.
+At the frozen outline the starting utilization would rise from 55.8% to about 58.1%.
 
 Scrubber
 --------
@@ -700,7 +875,7 @@ Scrubber
 Each flow bank has its own scrubber, which visits the 256 entries of the bank in turn, one
 in every slot of the bank that no header and no register access uses. It reads the entry
 with the bypass and, if the entry is busy but its sequence number has retired, writes it
-back with busy 0 and count 0, keeping the last path and the sequence number. It checks no
+back with busy 0, keeping the last path and the sequence number. It checks no
 route, because a visit carries no destination. A visit that finds nothing to clear does not
 write. The scrubbers stop during the table clear.
 
@@ -712,8 +887,8 @@ header is an endpoint header of one bank, and then they take at most one header 
 
 A busy entry whose packets have all retired stays busy until the scrubber of its bank
 visits it, which takes at most 256 x 1,024 = 262,144 cycles (about 247 us). In that time at
-most 131,072 packets take sequence numbers, and fewer than 100 more are in the block, far
-fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
+most 131,072 packets take sequence numbers, and at most 146 more are in flight (see
+`In-flight count`_), far fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
 unretired again. The scrubber changes no selection, because it clears busy only on an
 entry that is already idle.
 
@@ -727,7 +902,8 @@ has been refused 7 slots, egress selection raises ``header_block`` for one even 
 the ingress port leaves the next header slot empty. The slot that this frees reaches the
 flow table two slots later, so the access enters by its 9th slot at the latest. If the
 scrubber of the bank is overdue at the same time, the access takes the freed slot and the
-scrubber blocks a later one.
+scrubber blocks a later one. A FLOW_COUNT read takes no bank slot and never waits (see
+`Count read`_).
 
 A register write of a flow entry is ordered with the headers of that flow by its slot, and
 the later one wins. A write to a flow that has packets in flight can make it look idle or
@@ -1335,14 +1511,14 @@ check was seen to fail once on a mutant of the model (see `Counterexamples and t
      - result
    * - flow_pipeline
      - one bank, two flows, register wait limit 2 slots, scrubber limit 3 slots, 4-bit
-       sequence
-     - 2,096,173
-     - 26 s
-     - no error, all 5 covers hit
+       sequence, count reads with a ring of 4 entries
+     - 4,570,258
+     - 70 s
+     - no error, all 9 covers hit
    * - flow_pipeline, ``--full``
-     - register wait limit 8 slots, scrubber limit 9 slots, 6-bit sequence
-     - 18,077,984
-     - 247 s
+     - register wait limit 8 slots, scrubber limit 9 slots, 6-bit sequence, no count reads
+     - 6,717,079
+     - 107 s
      - no error, all 5 covers hit
    * - messages
      - 3 packets of 1 or 2 beats, 2 flows, 2 paths, 2 ports of 2 credits, 3 staging rows,
@@ -1352,8 +1528,11 @@ check was seen to fail once on a mutant of the model (see `Counterexamples and t
      - no error, traffic can drain from every state
 
 The figures come from ``murphi/run.sh --full`` on the build machine. The run at the
-register port's own wait limit of 8 slots takes about four minutes, close to the limit of
-five, so it runs only with ``--full``.
+register port's own wait limit of 8 slots runs only with ``--full``. It leaves the count
+reads out (``COUNT_READS`` 0), because a run with them was stopped at 143 s with its
+queue still growing. A count read
+takes no bank slot and never waits, so the wait limit and the scrubber limit do not change
+what it sees.
 
 Flow-table pipeline
 -------------------
@@ -1363,7 +1542,10 @@ holds one flow bank with two flows, each with one destination of two paths. In e
 header slot the environment offers nothing, a header of either flow, or another packet (a
 header of the other bank or a transit packet), which takes a sequence number and leaves
 the bank free. A register read, a write of 0 or a write of a busy value to flow 0, and the
-scrubber use free slots exactly as a header does. Packets retire in order, the route valid
+scrubber use free slots exactly as a header does. A count read of flow 0 enters in the next
+slot beside whatever that slot carries, snapshots the ring pointers in its cycle 5 and scans
+one entry of the ring in each of the 4 following cycles, reading each entry before the
+writes at the end of its cycle. Packets retire in order, the route valid
 bits of flow 0 change in even cycles, and the credit compare is a free choice at every
 decision, which covers every credit value.
 
@@ -1375,16 +1557,21 @@ It checks the following in every state:
   path of the newest one is valid in this header's route read),
 - a flow with packets in flight never changes path unless its last path's first hop is
   invalid in this header's route read,
-- the count after a selection equals the selections since the flow was last idle,
+- a count read returns the number of the flow's packets that were selected before its
+  cycle 5 and not retired before the end of it, which the model takes from its queue of
+  packets in flight,
+- the ring holds the flow of every packet in flight, in order, between its pointers,
 - an idle flow never looks busy, the property of review case R5,
 - a register read returns the entry in slot order, and every register access is answered
   within the wait limit plus 2 slots,
 - the model never deadlocks.
 
-Its five covers reach an entry still busy 5 retirements after its flow's last packet
+Its nine covers reach an entry still busy 5 retirements after its flow's last packet
 retired, an idle write one slot ahead of a header of its flow, a register write one slot
-behind a header on its entry, a path change after the first hop became invalid, and a
-register access that waits the longest possible time.
+behind a header on its entry, a path change after the first hop became invalid, a
+register access that waits the longest possible time, a count read in the slot of a header
+of its flow, a count of 2, a packet of the snapshot that retires during the scan and a
+packet written into the ring during the scan.
 
 Messages
 --------
@@ -1410,8 +1597,12 @@ What the models leave out
 The flow-table model holds one bank, and the other bank appears only as free slots that
 take sequence numbers. It has two flows with one destination each, route changes and
 register accesses on flow 0 only, write values of 0 and one busy value, no credit counters,
-at most 2 packets in flight, a count that saturates at 2, and a sequence of 4 bits (6 with
-``--full``) held relative to the retire counter. Register accesses come at least 2 slots
+at most 2 packets in flight, a ring of 4 entries scanned one entry a cycle, and a sequence
+of 4 bits (6 with ``--full``) held relative to the retire counter. Because it admits a
+header only while fewer than 2 packets are ahead of it, new packets reach the ring too
+slowly to overwrite an entry of a snapshot during a scan, even with a ring of 3 entries or
+a scan of half the speed. The ring depth of `Count read`_ therefore rests on the arithmetic
+given there and on the assertion on the number in flight, not on the model. Register accesses come at least 2 slots
 apart, at most one packet retires in a slot, and the SRAM's output change on writes is
 abstracted as data taken at the read. It has no core reset, no table clear, no malformed
 packets and no holding register for route writes, which it models as free changes of the
@@ -1452,7 +1643,7 @@ the sections named:
        first while it is overdue, the register wait passed its limit.
      - `Register access to the tables`_
    * - scrubber clear
-     - The scrubber clears busy and count only on a busy entry whose sequence number has
+     - The scrubber clears busy only on a busy entry whose sequence number has
        retired, with no route check. The model writes the whole entry to 0, and the RTL
        keeps the last path and sequence number. Both are idle, because no decision uses the
        path or sequence number of an entry whose busy bit is 0.
@@ -1466,9 +1657,11 @@ the sections named:
        whose sequence number has retired reads as idle. The model reads it as 0, and the
        RTL keeps the last path and sequence number, as the scrubber does.
      - `Flow table`_
-   * - count
-     - The count is never decremented, and the scrubber writes it 0.
-     - `Flow table`_
+   * - count read
+     - A count read takes no bank slot, snapshots both ring pointers as they stand in its
+       cycle 5 and does not count a header of its flow in its own slot. A packet that
+       retires at the end of that cycle is counted.
+     - `Count read`_
    * - register writes
      - A write is ordered with headers by its slot. A write to a flow in flight can change
        its path once.
@@ -1532,9 +1725,11 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
    * - header decision without the bypass: the second of two back-to-back headers of a
        flow reads the entry before the first one's write and takes the other path
      - in-flight test equals the truth
-     - +test=flows reads the count of flow 60 after 40 back-to-back selections and of
-       flows 70 and 71 after bursts of 70 and 5, which a decision without the bypass gets
-       wrong. The credit swing between two decisions of the trace is not aimed at.
+     - Not covered yet. The count that used to show this trace is no longer kept in the
+       entry, and FLOW_COUNT does not depend on the bypass. +test=flows must send two
+       back-to-back headers of an idle flow whose first-hop credits tie at the first
+       decision and favour path 1 at the second, by a beat committed on the port of path 0
+       between them, and check that both packets take path 0.
    * - scrubber without the bypass: it clears a flow whose second packet is in flight
      - scrubber takes a retired flow as busy
      - Not covered yet. The scrubber's pointer is not visible at the ports, and no run
@@ -1543,13 +1738,14 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
        flow returns the old entry
      - register read in slot order
      - +test=flows sends bursts of six back-to-back headers on one bank and reads flow F
-       one slot behind each of its headers. The read must return busy 1, path 0, the exact
-       count and the last sequence number. A read without the bypass fails it.
+       one slot behind each of its headers. The read must return busy 1, path 0 and the last
+       sequence number. A read without the bypass fails it.
    * - register write outside the pipeline: a write beside a header of the flow is lost
        or undone
      - flow table holds every decision in slot order
      - +test=registers writes flow 100 while its headers pass, and checks that the flow
-       moves to the written path and that the count continues from the written value.
+       moves to the written path and that a FLOW read after its next selection returns
+       that packet's sequence number.
    * - 3-bit sequence: a retired flow's stale busy entry falls inside the window and looks
        busy
      - an idle flow never looks busy
@@ -1566,9 +1762,15 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
      - in-flight test equals the truth
      - +test=registers invalidates the path that a flow in flight uses and checks that no
        packet taken 20 cycles after the write uses it.
-   * - count not incremented
-     - count after a selection
-     - +test=flows reads the counts of flows 60, 70 and 71, saturation at 63 included.
+   * - count window one entry too wide: a count read counts the header of its flow in its
+       own slot
+     - count read equals the packets in flight
+     - +test=flow_count reads the count of a flow with a header of that flow in the read's
+       own slot and expects that header not counted.
+   * - retire pointer not advanced at a retirement
+     - ring holds every packet in flight in order
+     - +test=flow_count reads the count after the flow's last packet has been handed over
+       and expects 0, and reads mid-traffic against the reference model.
    * - register read never answered
      - access answered in time
      - Every run times out a register access that gets no acknowledge.

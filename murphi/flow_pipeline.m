@@ -5,8 +5,9 @@ const
   PATHS: 2;
   SEQ_SIZE: 16;
   SEQ_HALF: 8;
-  COUNT_MAX: 2;
   IN_FLIGHT_MAX: 2;
+  RING: 4;
+  COUNT_READS: 1;
   REGISTER_LIMIT: 2;
   REGISTER_GAP: 2;
   SCRUB_LIMIT: 3;
@@ -15,14 +16,17 @@ type
   Flow: 0..FLOWS-1;
   Path: 0..PATHS-1;
   Seq: 0..SEQ_SIZE-1;
-  Count: 0..COUNT_MAX;
   Stage: 3..5;
   Pending: 0..IN_FLIGHT_MAX;
+  RingIndex: 0..RING-1;
+  Tally: 0..RING;
+
+  -- flow FLOWS stands for a packet without a flow
+  Owner: 0..FLOWS;
 
   Entry: record
     busy: boolean;
     path: Path;
-    count: Count;
     seq: Seq;
   end;
 
@@ -36,11 +40,12 @@ type
     value: Entry;
     data: Entry;
     route: array [Path] of boolean;
+    count: boolean;
   end;
 
   -- flow FLOWS stands for a packet of the other bank or a transit packet
   Retiring: record
-    flow: 0..FLOWS;
+    flow: Owner;
     path: Path;
   end;
 
@@ -58,8 +63,22 @@ var
   retire_queue: array [0..IN_FLIGHT_MAX-1] of Retiring;
   retire_length: Pending;
 
+  -- flow of every packet from the retire pointer to the write pointer
+  ring: array [RingIndex] of Owner;
+  ring_write: RingIndex;
+  ring_retire: RingIndex;
+  counting: record
+    active: boolean;
+    flow: Flow;
+    start: RingIndex;
+    size: 0..RING-1;
+    position: RingIndex;
+    total: Tally;
+  end;
+
   request: record
     pending: boolean;
+    count: boolean;
     write: boolean;
     flow: Flow;
     value: Entry;
@@ -74,15 +93,15 @@ var
 
   -- reference state, not hardware
   reference: array [Flow] of Entry;
-  selected: array [Flow] of Count;
   tainted: array [Flow] of boolean;
+  expected: Pending;
+  beside: boolean;
 
 function idle_entry(): Entry;
 var e: Entry;
 begin
   e.busy := false;
   e.path := 0;
-  e.count := 0;
   e.seq := 0;
   return e;
 end;
@@ -92,7 +111,6 @@ var e: Entry;
 begin
   e.busy := true;
   e.path := 1;
-  e.count := 1;
   e.seq := 0;
   return e;
 end;
@@ -151,6 +169,16 @@ begin
   return n;
 end;
 
+function pipe_count(): boolean;
+begin
+  for s: Stage do
+    if !isundefined(pipe[s].count) & pipe[s].count then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function header_blocked(): boolean;
 begin
   return (request.pending & request_wait = REGISTER_LIMIT) | scrub_wait = SCRUB_LIMIT;
@@ -160,6 +188,10 @@ procedure push_retire(f: 0..FLOWS; p: Path);
 begin
   assert retire_length < IN_FLIGHT_MAX "retire queue overflow";
   retire_queue[retire_length].flow := f;
+  if COUNT_READS = 1 then
+    ring[ring_write] := f;
+    ring_write := (ring_write + 1) % RING;
+  end;
   if f = FLOWS then
     undefine retire_queue[retire_length].path;
   else
@@ -175,6 +207,9 @@ begin
   end;
   undefine retire_queue[IN_FLIGHT_MAX-1];
   retire_length := retire_length - 1;
+  if COUNT_READS = 1 then
+    ring_retire := (ring_retire + 1) % RING;
+  end;
 
   -- age every stored sequence number
   for f: Flow do
@@ -190,8 +225,79 @@ begin
   if decided.valid then
     age_entry(decided.value);
   end;
-  if request.pending & request.write then
-    age_entry(request.value);
+  if request.pending & !request.count then
+    if request.write then
+      age_entry(request.value);
+    end;
+  end;
+end;
+
+function ring_size(): 0..RING-1;
+begin
+  return (ring_write + RING - ring_retire) % RING;
+end;
+
+function queued_count(f: Flow): Pending;
+var n: Pending;
+begin
+  n := 0;
+  for i: 0..IN_FLIGHT_MAX-1 do
+    if i < retire_length & retire_queue[i].flow = f then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Entries outside the window are never counted, so forget their stale flows
+-- unless a count may still read them.
+procedure tidy_ring();
+begin
+  if !counting.active then
+    for i: RingIndex do
+      if (i + RING - ring_retire) % RING >= ring_size() then
+        undefine ring[i];
+      end;
+    end;
+  end;
+end;
+
+-- count read: snapshot both pointers in cycle 5
+procedure snapshot_count();
+begin
+  counting.active := true;
+  counting.start := ring_retire;
+  counting.size := ring_size();
+  counting.position := 0;
+  counting.total := 0;
+  expected := queued_count(counting.flow);
+  beside := false;
+  if pipe[5].packet = FlowPacket then
+    beside := pipe[5].flow = counting.flow;
+  end;
+end;
+
+-- count read: one ring entry in every cycle after the snapshot, read before
+-- the writes at the end of the cycle
+procedure scan_ring();
+begin
+  if counting.active then
+    if (counting.position + RING - counting.start) % RING < counting.size then
+      if ring[counting.position] = counting.flow then
+        counting.total := counting.total + 1;
+      end;
+    end;
+    if counting.position = RING - 1 then
+      assert counting.total = expected "count read differs from the flow's packets in flight at its slot";
+      undefine counting;
+      counting.active := false;
+      undefine expected;
+      undefine beside;
+      register_busy := false;
+      register_gap := REGISTER_GAP;
+    else
+      counting.position := counting.position + 1;
+    end;
   end;
 end;
 
@@ -227,6 +333,10 @@ begin
     undefine decided;
     decided.valid := false;
     return;
+  end;
+
+  if pipe[5].count then
+    snapshot_count();
   end;
 
   if pipe[5].packet = OtherPacket then
@@ -285,21 +395,7 @@ begin
 
       result.busy := true;
       result.path := path;
-      if in_flight then
-        result.count := (view.count = COUNT_MAX) ? COUNT_MAX : view.count + 1;
-      else
-        result.count := 1;
-      end;
       result.seq := retire_length;
-
-      if !tainted[f] then
-        if truth then
-          selected[f] := (selected[f] = COUNT_MAX) ? COUNT_MAX : selected[f] + 1;
-        else
-          selected[f] := 1;
-        end;
-        assert result.count = selected[f] "count differs from packets selected since idle";
-      end;
 
       push_retire(f, path);
       decided.valid := true;
@@ -369,6 +465,16 @@ begin
   undefine pipe[3];
   pipe[3].packet := NoPacket;
   pipe[3].access := NoAccess;
+  pipe[3].count := false;
+
+  -- a count read takes no bank and never waits
+  if request.pending & request.count then
+    pipe[3].count := true;
+    counting.flow := request.flow;
+    undefine request;
+    request.pending := false;
+    register_busy := true;
+  end;
 
   if arrival = 1 | arrival = 2 then
     pipe[3].packet := FlowPacket;
@@ -403,15 +509,20 @@ begin
     end;
   end;
 
-  if pipe[3].packet = NoPacket & pipe[3].access = NoAccess then
+  if pipe[3].packet = NoPacket & pipe[3].access = NoAccess & !pipe[3].count then
     undefine pipe[3];
   end;
 end;
 
-procedure new_request(access: 0..3);
+procedure new_request(access: 0..4);
 begin
-  if access != 0 then
+  if access = 4 then
     request.pending := true;
+    request.count := true;
+    request.flow := 0;
+  elsif access != 0 then
+    request.pending := true;
+    request.count := false;
     request.flow := 0;
     request.write := access > 1;
     if access = 3 then
@@ -428,9 +539,6 @@ begin
     if tainted[f] & !queued(f) & !reference[f].busy then
       tainted[f] := false;
     end;
-    if !queued(f) then
-      selected[f] := 0;
-    end;
   end;
 end;
 
@@ -443,7 +551,6 @@ begin
   for f: Flow do
     flow_table[f] := idle_entry();
     reference[f] := idle_entry();
-    selected[f] := 0;
     tainted[f] := false;
     for p: Path do
       route_valid[f][p] := true;
@@ -453,6 +560,13 @@ begin
   decided.valid := false;
   undefine retire_queue;
   retire_length := 0;
+  undefine ring;
+  ring_write := 0;
+  ring_retire := 0;
+  undefine counting;
+  counting.active := false;
+  undefine expected;
+  undefine beside;
   undefine request;
   request.pending := false;
   request_wait := 0;
@@ -464,16 +578,19 @@ begin
 end;
 
 -- one clk_core cycle
-ruleset arrival: 0..3; compare: 0..1; retire_now: boolean; toggle: 0..2; access: 0..3 do
+ruleset arrival: 0..3; compare: 0..1; retire_now: boolean; toggle: 0..2; access: 0..4 do
 rule "cycle"
   (odd_cycle -> (arrival = 0 & toggle = 0 & access = 0)) &
   (!odd_cycle -> (compare = 0 & !retire_now)) &
   (compare != 0 -> (!isundefined(pipe[5].access) & pipe[5].access = HeaderAccess)) &
   (retire_now -> retire_length > 0) &
   (arrival != 0 -> (!header_blocked() & packets_ahead() < IN_FLIGHT_MAX)) &
-  (access != 0 -> (!request.pending & !register_busy & register_gap = 0))
+  (access != 0 -> (!request.pending & !register_busy & register_gap = 0)) &
+  (access = 4 -> COUNT_READS = 1)
 ==>
 begin
+  scan_ring();
+
   if odd_cycle then
     read_tables();
     decide(compare);
@@ -485,7 +602,7 @@ begin
     pipe[5] := pipe[4];
     undefine pipe[4];
     enter_slot(arrival);
-    if request.pending | register_busy then
+    if (request.pending & !request.count) | (register_busy & !counting.active & !pipe_count()) then
       assert register_age < REGISTER_LIMIT+2 "register access not acknowledged in time";
       register_age := register_age + 1;
     end;
@@ -501,6 +618,7 @@ begin
   if retire_now then
     pop_retire();
   end;
+  tidy_ring();
   release_taint();
   odd_cycle := !odd_cycle;
 end;
@@ -536,3 +654,23 @@ cover "flow changes path after its first hop became invalid"
 
 cover "register access waits the longest"
   register_age = REGISTER_LIMIT+2;
+
+invariant "ring holds the flow of every packet in flight, in order"
+  COUNT_READS = 1 ->
+  (ring_size() = retire_length
+   & forall i: 0..IN_FLIGHT_MAX-1 do
+       i < retire_length -> ring[(ring_retire + i) % RING] = retire_queue[i].flow
+     end);
+
+-- count read covers, left out of the run without count reads
+cover "count read in the slot of a header of its flow"
+  counting.active & counting.position = RING - 1 & beside;
+
+cover "count read of two packets in flight"
+  counting.active & counting.position = RING - 1 & expected = 2;
+
+cover "packet of the snapshot retires during the count"
+  counting.active & counting.size > 0 & ring_retire != counting.start;
+
+cover "packet written into the ring during the count"
+  counting.active & ring_write != (counting.start + counting.size) % RING;

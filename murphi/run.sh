@@ -3,7 +3,7 @@
 #
 # Usage: murphi/run.sh [--full]
 # --full also checks the flow-table pipeline at the register port's own wait
-# limit of 8 slots (about four minutes).
+# limit of 8 slots, without count reads (about two minutes).
 
 set -u
 
@@ -77,6 +77,8 @@ if [ "$full" -eq 1 ]; then
       -e 's/^  SCRUB_LIMIT: .*;/  SCRUB_LIMIT: 9;/' \
       -e 's/^  SEQ_SIZE: .*;/  SEQ_SIZE: 64;/' \
       -e 's/^  SEQ_HALF: .*;/  SEQ_HALF: 32;/' \
+      -e 's/^  COUNT_READS: .*;/  COUNT_READS: 0;/' \
+      -e '/^-- count read covers/,$d' \
       "$root/murphi/flow_pipeline.m" > "$build/flow_pipeline_full.m"
   check_model flow_pipeline_full "$build/flow_pipeline_full.m"
 fi
