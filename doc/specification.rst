@@ -920,7 +920,7 @@ their packets, so a packet can start in either bank and no position is left empt
 pointer and a read pointer of 7 bits and a count of 0 to 128 beats follow the ring.
 
 Writes
-^^^^^^
+~~~~~~
 
 The SRAMs are written only at clk_div2 edges and read only at the clk_core edges between
 them. A write cycle is a cycle in which phase is odd, which ends at a clk_div2 edge, and a
@@ -954,7 +954,7 @@ clk_div2 edge fills it back to 128 and a read takes out at most 2, so it holds a
 beats from then on.
 
 Beat descriptors
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 Each position has an 11-bit descriptor in flops, written with its beat: the port (4 bits)
 and the byte count (7 bits), which is ``stage_bytes`` on a packet's last beat (1 to 64) and
@@ -970,7 +970,7 @@ position, 1,536 flops. A shorter queue would end a burst of short packets before
 is full.
 
 Reads
-^^^^^
+~~~~~
 
 The head crossbar beat starts at the read pointer h. It is the beat at h alone when that
 beat is a packet's last, and the beats at h and h + 1 otherwise. It is complete when all
@@ -1012,7 +1012,7 @@ every packet behind it, and a crossbar beat whose second position has not been w
 waits, because the crossbar port never sends half of a two-position beat.
 
 Why the read-write hazard stays out
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A single-port SRAM's output changes on every enabled edge, a write included (review case
 R1). Here every read happens at a clk_core edge between clk_div2 edges, the output register
@@ -1024,7 +1024,7 @@ edge, and the output register still takes the old beat. The unread bank of a sin
 crossbar beat is masked to 0, so its output does not matter.
 
 Credits
-^^^^^^^
+~~~~~~~
 
 The read control commits a crossbar beat in the clk_core cycle before a clk_div2 edge, only
 while the counter of the beat's port holds at least 1, and the counter is decremented at
@@ -1041,7 +1041,7 @@ The data half of the output register loads the multiplexer's output at every clk
 and has no reset, so ``xbar_data`` carries no meaning while ``xbar_valid`` is low.
 
 Resets and the cut packet
-^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset clears the pointers, the count, the skid register's full flag, the packet
 being sent, the discard state and the commit registers. The SRAMs and the descriptors are
@@ -1058,7 +1058,7 @@ The discard does not wait for the reset to end, and sending restarts with the ne
 packet once the domain is out of reset and its port has credit.
 
 Requests that meet
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 - A read and a write never meet on one bank, because they use different edges.
 - A beat written at a clk_div2 edge and the read of the crossbar beat that it completes:
