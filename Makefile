@@ -218,6 +218,22 @@ bench:
 model:
 	murphi/run.sh
 
+# Lookup window overflow proofs and their planted fault, outside CI
+PROOF := build/proof
+.PHONY: proof
+proof:
+	@mkdir -p $(PROOF)/faults
+	sed -f tests/cases/window_room_weak.sed rtl/lookup_window.sv > $(PROOF)/faults/lookup_window.sv
+	@! cmp -s rtl/lookup_window.sv $(PROOF)/faults/lookup_window.sv \
+	    || { echo "FAIL  the planted fault changed nothing"; exit 1; }
+	@rm -f $(PROOF)/status
+	{ cd formal && sby -f -j 4 --prefix ../$(PROOF)/lookup_window lookup_window.sby; \
+	    echo $$? > ../$(PROOF)/status; } 2>&1 \
+	    | tee $(PROOF)/log.txt | grep --line-buffered -E "summary: (engine|successful|  failed|  reached)|DONE" || true
+	@status=$$(cat $(PROOF)/status 2>/dev/null || echo missing); [ "$$status" = 0 ] \
+	    || { echo "FAIL  a proof did not close or the planted fault was not caught (exit $$status)"; exit 1; }
+	@echo "proof: every task closed, and the planted fault failed, as it should"
+
 # Whole flow to GDS, the sign-off command and the project's own checks, outside CI
 signoff: final
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \

@@ -1,0 +1,22 @@
+// Clock gate cell for the proofs
+
+// Keep the enable in a latch that is open while the clock is low, so that formalff -declockgate sees the usual
+// pattern and turns every gated flop into a flop with an enable.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
