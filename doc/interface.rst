@@ -246,8 +246,12 @@ edge. It is low in these cases:
 - for two cycles, the blocked slot and the cycle after it, each time a flow-table register
   access or an overdue scrubber blocks a header slot, whatever the traffic.
 
-From an empty block with credit always available, the link is taken at one beat every cycle
-until the staging buffer and the window are full, whatever the packet lengths. The bursts
+From an empty block with credit always available, a stream whose headers come no faster
+than one every two cycles on average is taken at one beat every cycle until the staging
+buffer and the window are full, whatever its packet lengths. A stream with more headers,
+such as back-to-back 1-beat packets, is held off once the window runs out of contexts,
+after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (20), because each header waits for a lookup
+slot of two cycles. The bursts
 and the figures that the testbench asserts are given in *Cisticola-FE ingress edge*,
 section Bursts. The rate then falls to the crossbar's limit, max(b, 2c) cycles a packet in
 the notation of that document's section Throughput.
@@ -334,7 +338,10 @@ An access goes as follows:
    four until ``reg_ack``.
 2. The boundary register captures the request at clk_div4 edge C, the first edge at which
    ``reg_req`` is high and the block is free to take a request. The block runs the access
-   in the core domain from the next clk_core edge.
+   in the core domain from the next clk_core edge. A request held through a core reset is
+   the exception: the boundary register keeps capturing it during the table clear, and
+   the core side takes it at edge E + 257, so its acknowledge follows the table in
+   `After a core reset`_ and not C + k.
 3. ``reg_ack`` rises at clk_div4 edge C + k and is high for exactly one clk_div4 cycle, with
    ``reg_rdata`` valid in that cycle.
 4. After ``reg_ack`` the block takes no request until it has captured ``reg_req`` low at one
@@ -454,7 +461,10 @@ the clk_div2 cycle in which that beat, with ``xbar_end``, is at the port. A pack
 crossbar link reset is handed over at edge D + 2 (see `Link reset and xbar_reset_n`_).
 
 S is the clk_core cycle that begins five clk_core edges after the clk_div4 edge C that
-captured the request, and it ends at the clk_div2 edge six clk_core edges after C. The read
+captured the request, and it ends at the clk_div2 edge six clk_core edges after C. A read
+held through a core reset returns 0, because it is taken at E + 257, and its S ends no
+later than the decision cycle of the first header taken after the reset (at E + 258), which
+it does not count. The read
 counts a packet of its flow when both of these hold:
 
 - the header's decision cycle, cycle 5 of the stage table in *Cisticola-FE ingress edge*,
@@ -613,8 +623,9 @@ FLOW_COUNT of its flow at edge D + 2. A packet whose end
 beat appeared before is complete at the port. The crossbar then empties its buffer, so such
 packets are lost in the crossbar if they have not left its buffer, and the block counts
 none of them. Every other packet waits in the staging buffer and leaves whole, in order,
-once credits return. Meanwhile the link is taken at full rate until the staging buffer's 128
-beats and the window are full, then held off by ``link_ready``, and STATUS bit 1 reads 1. The
+once credits return. Meanwhile the link is taken as from an empty block (see `Link port`_)
+until the staging buffer's 128 beats and the window are full, then held off by
+``link_ready``, and STATUS bit 1 reads 1. The
 divided clocks keep running in step, and ``xbar_phase`` has its relation to the clk_div4 edges
 again from the edge at which ``xbar_reset_n`` rises.
 
@@ -635,7 +646,7 @@ The first cycle after each reset
   until the clear has ended, and it is taken at the edge after ``link_ready`` rises. A
   register request presented at E is held and taken once the clear has ended, with the
   acknowledge of the table in `After a core reset`_. Both hold at every offset p. A
-  FLOW_COUNT read taken then returns 0 for every flow, and a header taken at E + 257 is
+  FLOW_COUNT read taken then returns 0 for every flow, and a header taken at E + 258 is
   counted by a read whose S begins after its decision cycle.
 - After a crossbar link reset, or after a core reset, a credit returned in the first
   clk_div2 cycle in which ``xbar_reset_n`` is high is counted, and the next whole packet

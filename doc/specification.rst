@@ -707,9 +707,12 @@ yet handed to the crossbar. You read it at FLOW_COUNT (see *Ingress edge interfa
 section Register map). Path selection does not use it and keeps the in-flight test of
 `Flow table`_.
 
-The count is not kept in the flow entry. A count there would have to be decremented at
+The count is not kept in the flow entry, although the requirements place the in-flight
+count in the flow table beside the last path. A count there would have to be decremented at
 every retirement, which needs a read and a write of the entry, and at full rate both slots
-of a bank in every header slot can be taken by headers of that bank. Egress selection
+of a bank in every header slot can be taken by headers of that bank. The flow table SRAMs
+therefore hold the last path and the sequence number that path selection needs, and the
+count lives beside them in flops. Egress selection
 instead keeps the flow of every packet in flight in a ring of flops, and a count read counts
 the flow's entries in it.
 
@@ -838,10 +841,10 @@ are handed over at the end of S or later. It asserts the figures below.
   with one valid path, and the crossbar returns no credit for that port. The count rises
   and settles at 79: 64 packets in the staging rows, one packet whose first beat waits in
   the skid register and whose last beat waits in the rewriter's output register, and one
-  in each of the 14 contexts. With 1-beat packets it settles at 81: 64 staging rows, the
-  skid register, 2 in the rewriter and 14 contexts. Where the staging buffer takes a 1-beat
-  packet in every beat place, the 1-beat figure becomes 145. Every figure is at least the
-  40 of the requirement.
+  in each of the 14 contexts. With 1-beat packets it settles at 145: 128 packets in the
+  staging buffer, one in the skid register, 2 in the rewriter and 14 contexts. The test
+  asserts at least 40 in flight while it reads, so that a count that wrapped or saturated
+  at a small width would show.
 - Throttled traffic. The same flow at full rate with one credit returned every 4 clk_div2
   cycles, and FLOW_COUNT read back to back. Every read equals the reference, and no read
   returns 0 while the reference has a packet in flight.
@@ -867,7 +870,9 @@ pointers, the snapshot and the total), 160 clock gates and 1,300 other cells, mo
 in the 10-way selection of 160 bits for the scan. That is about 840 um2 with scan flops,
 taken at 0.3645 um2 a scan flop and 0.2624 um2 a clock gate from the ASAP7 library (an
 estimate, not a synthesis result). The old count field saves its incrementer and six flops.
-At the frozen outline the starting utilization would rise from 55.8% to about 58.1%.
+The outline stays at its frozen size (see `Floorplan`_), so the starting utilization rises
+with this change and with the staging buffer's descriptors and the header queue. The
+floorplan stage prints it for each synthesized netlist, and *runs* records it.
 
 Scrubber
 --------
@@ -1246,12 +1251,12 @@ high, and each comes from one register of its own clock.
      - while ``rst_core_n`` is low, through two registers
    * - reset_div2
      - clk_div2
-     - while the registered ``rst_div2_n`` is low, while reset_core is asserted, and for
-       two clk_div2 cycles after it
+     - while the registered ``rst_div2_n`` is low, while reset_core is asserted, and
+       after a core reset until the first clk_div2 edge after E + 4
    * - reset_div4
      - clk_div4
-     - while the registered ``rst_div4_n`` is low, while reset_core is asserted, and for
-       two clk_div4 cycles after it
+     - while the registered ``rst_div4_n`` is low, while reset_core is asserted, and
+       after a core reset until the first clk_div4 edge after E + 8
 
 The phase counter keeps counting during reset, and follows the strobe there, so the
 divided domains get the clock edges that their synchronous resets need. The hold after a
@@ -1353,7 +1358,8 @@ The SRAM views give a clock-to-output delay of 218 ps and a setup and hold of 50
 typical corner, and they are used at every corner. Budgets of paths that start or end at an
 SRAM are therefore estimates. The largest of them is the 1024-bit crossing from the staging
 SRAMs to the clk_div2 output register, which has one clk_core period. After 240 ps of
-derated clock-to-output, 28.2 ps of uncertainty and up to 80 ps of skew, about 593 ps
+derated clock-to-output, 56.5 ps of uncertainty (the capturing clk_div2's) and up to 80 ps
+of skew, about 565 ps
 remain for the AND-OR stage that swaps and pads the halves (see `Staging buffer`_), wire
 and the register's setup (estimate). No run has timed the path with that stage yet.
 
@@ -1361,12 +1367,14 @@ and the register's setup (estimate). No run has timed the path with that stage y
 Floorplan
 =========
 
-The floorplan script computes the outline from the synthesized netlist at 56% starting
-utilization and an aspect ratio of 1.3, taller than wide. Utilization counts standard
-cells, with every flop taken as its scan flop, and macros over the core area. The taps
-take about 0.36% of the core at a tap distance of 25 um, so the script divides by 55.64%.
-The width is then snapped to 0.432 um, the grid on which the macros stand, and the height
-to 2.16 um.
+The outline was sized from the synthesized netlist of the frozen RTL at 56% starting
+utilization and an aspect ratio of 1.3, taller than wide, and has been fixed since then:
+the flow's settings give the core as 165.02 um by 213.84 um and the die as 169.34 um by
+218.16 um, and the floorplan check holds both. Utilization counts standard cells, with
+every flop taken as its scan flop, and macros over the core area. The taps take about
+0.36% of the core at a tap distance of 25 um. The derivation below is the one that sized
+the outline at freeze. Later RTL changes keep the outline, so the die cost stays as sized,
+and their starting utilization is printed by the floorplan stage and recorded in *runs*.
 
 .. list-table::
    :header-rows: 1
@@ -1725,11 +1733,12 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
    * - header decision without the bypass: the second of two back-to-back headers of a
        flow reads the entry before the first one's write and takes the other path
      - in-flight test equals the truth
-     - Not covered yet. The count that used to show this trace is no longer kept in the
-       entry, and FLOW_COUNT does not depend on the bypass. +test=flows must send two
-       back-to-back headers of an idle flow whose first-hop credits tie at the first
-       decision and favour path 1 at the second, by a beat committed on the port of path 0
-       between them, and check that both packets take path 0.
+     - +test=flows sends two back-to-back headers of one idle flow: the first to a
+       destination whose only valid path is 0, the second to a destination whose two
+       paths are both valid, with far more credit on the first hop of path 1. With the
+       bypass the second packet keeps path 0, and without it the packet takes path 1. The
+       order of credit changes near a decision is free at the ports, so the test relies on
+       the valid entries alone.
    * - scrubber without the bypass: it clears a flow whose second packet is in flight
      - scrubber takes a retired flow as busy
      - Not covered yet. The scrubber's pointer is not visible at the ports, and no run
