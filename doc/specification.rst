@@ -1537,8 +1537,9 @@ check was seen to fail once on a mutant of the model (see `Counterexamples and t
 
 The figures come from ``murphi/run.sh --full`` on the build machine. The run at the
 register port's own wait limit of 8 slots runs only with ``--full``. It leaves the count
-reads out (``COUNT_READS`` 0), because a run with them was stopped at 143 s with its
-queue still growing. A count read
+reads out (``COUNT_READS`` 0). A run with them at the same limits explored 18.8 million
+states without an error and was stopped at the five-minute limit with over a million
+states still queued, so it is undecided and stays out of ``--full``. A count read
 takes no bank slot and never waits, so the wait limit and the scrubber limit do not change
 what it sees.
 
