@@ -833,7 +833,7 @@ The count is not writable. Only sequence numbers taken and retirements change it
 Tests of the count
 ~~~~~~~~~~~~~~~~~~
 
-The testbench run +test=flow_count compares every FLOW_COUNT read with its reference
+The testbench run +test=flows compares every FLOW_COUNT read with its reference
 model, which counts the packets of the flow whose decision cycle ended before S and which
 are handed over at the end of S or later. It asserts the figures below.
 
@@ -1775,11 +1775,11 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
    * - count window one entry too wide: a count read counts the header of its flow in its
        own slot
      - count read equals the packets in flight
-     - +test=flow_count reads the count of a flow with a header of that flow in the read's
+     - +test=flows reads the count of a flow with a header of that flow in the read's
        own slot and expects that header not counted.
    * - retire pointer not advanced at a retirement
      - ring holds every packet in flight in order
-     - +test=flow_count reads the count after the flow's last packet has been handed over
+     - +test=flows reads the count after the flow's last packet has been handed over
        and expects 0, and reads mid-traffic against the reference model.
    * - register read never answered
      - access answered in time
