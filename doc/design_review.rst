@@ -217,6 +217,108 @@ A second reading of the fixed plan found the cases below.
      - +test=mixed measured 840 beats per 1000 cycles for a mixed length distribution,
        against 842 that the rule max(b, 2c) gives for the same packets.
 
+Third reading: the fixes of S2, S4 and S5
+=========================================
+
+S2, S4 and S5 were then fixed in the design. The changed sections of *Cisticola-FE ingress
+edge* and *Ingress edge interface* were read by a reviewer who had no part in the changes,
+from the requirements and those sections alone, before any RTL was changed. The reviewer
+worked the cases below through them and found no serious fault. Every row was settled in
+the documents before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - One flow sends back-to-back 1-beat packets with no credit. With burst absorption
+       the staging buffer holds 128 of them, so the count settles at 145, while the tests
+       of the count gave 81 from the old one-packet-a-row buffer.
+     - moderate
+     - The figure is 145, and the old one is gone.
+     - +test=flows builds up a flow of 1-beat packets with no credit and asserts 145 in
+       flight.
+   * - T2
+     - A STATUS read held from E is acknowledged at E + 259 for release offset 1 by the
+       reset table, while the Protocol's C, the first clk_div4 edge at which the block is
+       free, gives E + 263.
+     - moderate
+     - The Protocol now says that a request held through a core reset is taken by the
+       core side at E + 257 and acknowledged as the reset table gives, and that a
+       FLOW_COUNT read held so returns 0.
+     - +test=phases holds a STATUS read from E at each offset and asserts the table's
+       acknowledge edge and 0x0000_0005.
+   * - T3
+     - Back-to-back 1-beat packets from an empty block are held off after about 20 beats,
+       when the window runs out of contexts, while the link port section said that the
+       link is taken at full rate until the buffer is full whatever the lengths.
+     - moderate
+     - The link port section now limits full-rate bursts to streams with at most one
+       header every two cycles on average, and gives the context limit of the others.
+     - +test=mixed asserts that back-to-back 1-beat packets are taken for at least 12 beats
+       before ``link_ready`` falls. +test=burst asserts the full-rate bursts.
+   * - T4
+     - The budget of the 1024-bit crossing took clk_core's setup uncertainty of 28.2 ps,
+       while the timer applies the capturing clk_div2's 56.5 ps.
+     - moderate
+     - The budget is about 565 ps with 56.5 ps of uncertainty (estimate).
+     - The sign-off timing run of the final layout, which times the crossing with the
+       capturing clock's uncertainty.
+   * - T5
+     - The ring, the beat descriptors and the header queue add about 1,000 um2 of cells,
+       so the starting utilization rises past 56% at the frozen outline, and the floorplan
+       section still derived the outline from the netlist.
+     - moderate
+     - The outline is fixed at its frozen size for die cost, and the floorplan section
+       says so. The floorplan stage prints the starting utilization of each netlist, and
+       the runs record it.
+     - The floorplan check holds the outline, and *runs* records the starting
+       utilization of each netlist.
+   * - T6
+     - For release offset 0 the reset table held reset_div2 for two clk_div2 cycles after
+       E, to E + 4, while the interface's table gives E + 6.
+     - minor
+     - The reset table now gives the release as the first divided edge after E + 4 and
+       E + 8.
+     - +test=phases asserts the edges at which ``xbar_reset_n`` and ``reg_phase`` rise at
+       each offset.
+   * - T7
+     - A header taken at E + 257 is impossible, because ``link_ready`` rises at E + 257
+       and the first beat is taken at E + 258.
+     - minor
+     - E + 258.
+     - +test=phases takes the first header after the reset at E + 258.
+   * - T8
+     - The test for a header decision without the bypass asked for credits that tie at one
+       decision and differ at the next, which the ports cannot force, since the order of
+       credit changes near a decision is free.
+     - minor
+     - The test uses two destinations of one flow, the first with path 0 alone and the
+       second with both paths valid and more credit on path 1.
+     - +test=flows sends the two-destination case four times. A copy of the design without
+       the bypass failed all four.
+   * - T9
+     - The model run at the register port's wait limit of 8 left the count reads out
+       after a run with them was stopped at 143 s, under the five-minute limit.
+     - minor
+     - The run with count reads was repeated to the five-minute limit. It explored 18.8
+       million states without an error and was stopped with over a million still queued,
+       so it is undecided and stays out of ``--full``, as the specification says.
+     - The base model checks count reads at a wait limit of 2 (``make model``).
+   * - T10
+     - The requirements place the in-flight count in the flow table, and the tests cited
+       a figure of 40 that the requirements do not give.
+     - minor
+     - The specification states that the count lives in flops beside the flow table and
+       why, and that the test's 40 is its own bar against a count that wraps or
+       saturates.
+     - +test=flows asserts at least 40 packets in flight while it reads.
+
 Findings of the models
 ======================
 
