@@ -52,8 +52,8 @@ set_load 10 [get_ports xbar_*]
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 
-# Link layer
-set link_inputs [get_ports {link_* rst_core_n} -filter "direction == input"]
+# Link layer and the root divider's strobe
+set link_inputs [get_ports {link_* rst_core_n phase_zero} -filter "direction == input"]
 set link_outputs [get_ports link_* -filter "direction == output"]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 376 $link_inputs

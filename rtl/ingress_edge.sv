@@ -4,6 +4,7 @@ module ingress_edge #(
   parameter int LOOKUP_CONTEXTS = 14
 ) (
   input  logic          clk_core,
+  input  logic          phase_zero,
   input  logic          rst_core_n,
   input  logic          rst_div2_n,
   input  logic          rst_div4_n,
@@ -43,6 +44,8 @@ module ingress_edge #(
   logic       clk_div2;
   logic       clk_div4;
   logic [1:0] phase;
+  logic       phase_taken;
+  logic       phase_mismatch;
   logic       reset_request;
   logic       reset_core;
   logic       reset_div2;
@@ -150,18 +153,21 @@ module ingress_edge #(
   assign scan_out = 16'd0;
 
   clock_reset u_clock_reset (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .rst_div2_n    (rst_div2_n),
-    .rst_div4_n    (rst_div4_n),
-    .scan_mode     (scan_mode),
-    .clk_div2      (clk_div2),
-    .clk_div4      (clk_div4),
-    .phase         (phase),
-    .reset_request (reset_request),
-    .reset_core    (reset_core),
-    .reset_div2    (reset_div2),
-    .reset_div4    (reset_div4)
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_div2_n     (rst_div2_n),
+    .rst_div4_n     (rst_div4_n),
+    .phase_zero     (phase_zero),
+    .scan_mode      (scan_mode),
+    .clk_div2       (clk_div2),
+    .clk_div4       (clk_div4),
+    .phase          (phase),
+    .phase_taken    (phase_taken),
+    .phase_mismatch (phase_mismatch),
+    .reset_request  (reset_request),
+    .reset_core     (reset_core),
+    .reset_div2     (reset_div2),
+    .reset_div4     (reset_div4)
   );
 
   link_ingress u_link_ingress (
@@ -311,6 +317,8 @@ module ingress_edge #(
     .reset_div4       (reset_div4),
     .reset_div2       (reset_div2),
     .phase            (phase),
+    .phase_taken      (phase_taken),
+    .phase_mismatch   (phase_mismatch),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -392,6 +400,7 @@ module ingress_edge #(
   xbar_egress u_xbar_egress (
     .clk          (clk_div2),
     .reset        (reset_div2),
+    .phase        (phase),
     .row_data     (row_data),
     .commit       (commit),
     .commit_port  (commit_port),

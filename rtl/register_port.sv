@@ -7,6 +7,8 @@ module register_port (
   input  logic        reset_div4,
   input  logic        reset_div2,
   input  logic [1:0]  phase,
+  input  logic        phase_taken,
+  input  logic        phase_mismatch,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -115,7 +117,7 @@ module register_port (
 
   always_comb begin
     case (access_address)
-      16'h2000: register_value = {30'd0, reset_div2, tables_ready};
+      16'h2000: register_value = {28'd0, phase_mismatch, phase_taken, reset_div2, tables_ready};
       16'h2001: register_value = packet_count;
       16'h2002: register_value = malformed_count;
       16'h2003: register_value = no_path_count;

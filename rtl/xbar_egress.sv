@@ -3,6 +3,7 @@
 module xbar_egress (
   input  logic          clk,
   input  logic          reset,
+  input  logic [1:0]    phase,
   input  logic [1023:0] row_data,
   input  logic          commit,
   input  logic [3:0]    commit_port,
@@ -72,7 +73,7 @@ module xbar_egress (
     if (reset) begin
       xbar_phase <= 1'b0;
     end else begin
-      xbar_phase <= ~xbar_phase;
+      xbar_phase <= phase[1];
     end
   end
 

@@ -5,12 +5,13 @@
 module clock_phase_tb;
 
   localparam real PERIOD = 0.941;
-  localparam int RELEASES = 6;
+  localparam int ROUNDS = 16;
 
   logic           clk_core = 1'b0;
   logic           rst_core_n = 1'b0;
   logic           rst_div2_n = 1'b1;
   logic           rst_div4_n = 1'b1;
+  wire            phase_zero;
   logic           link_valid = 1'b0;
   logic [511:0]   link_data = '0;
   logic           link_start = 1'b0;
@@ -53,13 +54,27 @@ module clock_phase_tb;
 
   always #(PERIOD / 2) clk_core = ~clk_core;
 
+  // Run the switch's root divider freely and drive its strobe from a register. A slip moves the root's phase
+  // at one edge, which leaves the block out of step until its next core reset.
+  int root_phase = 3;
+  int slip;
+  always @(posedge clk_core) begin
+    root_phase <= (root_phase + 1 + slip) % 4;
+    slip <= 0;
+  end
+  assign phase_zero = root_phase == 0;
+
   // Time every rising edge
   realtime core_time;
   realtime div2_time = -1.0;
   realtime div4_time = -1.0;
   int div2_rises;
   int div4_rises;
-  always @(posedge clk_core) core_time = $realtime;
+  int edge_count;
+  always @(posedge clk_core) begin
+    core_time = $realtime;
+    edge_count++;
+  end
   always @(posedge clk_div2) begin
     div2_time = $realtime;
     div2_rises++;
@@ -69,90 +84,118 @@ module clock_phase_tb;
     div4_rises++;
   end
 
-  // Expected phase, from the port's reset timing alone. The edge E that follows the first edge sampling
-  // rst_core_n high after a low sample forces the counter to 0, and every other edge counts it up.
-  int edge_count;
+  // Find the edge E at which the core reset ends, the one after the first edge that samples rst_core_n high.
+  // The root's divided clocks rise at the edges that begin R = 0 and R = 2. After a slip the block must keep
+  // its own phase, lag cycles behind the root's, until the next core reset.
   bit last_sample = 1'b1;
-  bit force_next;
-  bit known;
-  bit judged;
+  bit release_next;
+  bit release_edge;
+  bit judging;
+  int lag;
   int expected_phase;
-  int phase_before;
+  bit started;
   int releases;
-  bit [3:0] release_phases;
+  bit [3:0] release_offsets;
   int checked_edges;
   int errors;
 
   always @(posedge clk_core) begin
-    edge_count++;
-    phase_before = expected_phase;
-    judged = known;
-    if (force_next) begin
-      expected_phase = 0;
-      releases++;
-      if (known) release_phases[phase_before] = 1'b1;
-      $display("release %0d at edge %0d, phase before it %s", releases, edge_count,
-               known ? $sformatf("%0d", phase_before) : "unknown");
-      known = 1'b1;
-    end else begin
-      expected_phase = (expected_phase + 1) % 4;
-    end
-    force_next = last_sample == 1'b0 && rst_core_n == 1'b1;
+    release_edge = release_next;
+    release_next = last_sample == 1'b0 && rst_core_n == 1'b1;
     last_sample = rst_core_n;
   end
+
+  task automatic report(string message);
+    errors++;
+    if (errors <= 10) $display("  edge %0d: %s", edge_count, message);
+  endtask
 
   task automatic judge(string name, logic level, realtime rise_time, int rises, bit expected_rise);
     bit rose;
     rose = rises == 1 && rise_time == core_time;
     if (level !== 1'b0 && level !== 1'b1) begin
-      errors++;
-      if (errors <= 10) $display("  edge %0d: %s is unknown", edge_count, name);
+      report($sformatf("%s is unknown", name));
     end else if (rises > 1 || (rises == 1 && rise_time != core_time)) begin
-      errors++;
-      if (errors <= 10) $display("  edge %0d: %s rose away from the clk_core edge", edge_count, name);
+      report($sformatf("%s rose away from the clk_core edge", name));
     end else if (rose != expected_rise) begin
-      errors++;
-      if (errors <= 10) begin
-        $display("  edge %0d: %s %s, expected %s (phase before %0d)", edge_count, name,
-                 rose ? "rose" : "did not rise", expected_rise ? "a rise" : "none", phase_before);
+      report($sformatf("%s %s, expected %s (R = %0d, block %0d behind)", name, rose ? "rose" : "did not rise",
+                       expected_rise ? "a rise" : "none", root_phase, lag));
+    end
+  endtask
+
+  // Hold every divided period to its length, in reset and out of it
+  int div2_last = -1;
+  int div4_last = -1;
+
+  task automatic measure(string name, realtime rise_time, int rises, int period, inout int last);
+    if (rises == 1 && rise_time == core_time) begin
+      if (last >= 0 && edge_count - last < period) begin
+        report($sformatf("%s period of %0d clk_core cycles, short of %0d", name, edge_count - last, period));
       end
+      last = edge_count;
     end
   endtask
 
   // Judge each edge a quarter period after it, and the low half of each cycle
   always @(posedge clk_core) begin
     #(PERIOD / 4);
-    if (judged) begin
-      judge("clk_div2", clk_div2, div2_time, div2_rises, phase_before % 2 == 1);
-      judge("clk_div4", clk_div4, div4_time, div4_rises, phase_before == 3);
+    if (release_edge) begin
+      releases++;
+      release_offsets[root_phase] = 1'b1;
+      $display("release %0d at edge %0d, offset %0d", releases, edge_count, root_phase);
+      judging = 1'b1;
+      lag = 0;
+      started = 1'b1;
+    end
+    if (started) begin
+      measure("clk_div2", div2_time, div2_rises, 2, div2_last);
+      measure("clk_div4", div4_time, div4_rises, 4, div4_last);
+    end
+    if (judging) begin
+      expected_phase = (root_phase + 4 - lag) % 4;
+      judge("clk_div2", clk_div2, div2_time, div2_rises, expected_phase % 2 == 0);
+      judge("clk_div4", clk_div4, div4_time, div4_rises, expected_phase == 0);
       checked_edges++;
     end
     div2_rises = 0;
     div4_rises = 0;
     #(PERIOD / 2);
-    if (judged && (clk_div2 !== 1'b0 || clk_div4 !== 1'b0)) begin
-      errors++;
-      if (errors <= 10) $display("  edge %0d: a divided clock is not low while clk_core is low", edge_count);
+    if (started && (clk_div2 !== 1'b0 || clk_div4 !== 1'b0)) begin
+      report("a divided clock is not low while clk_core is low");
     end
   end
 
-  // Release the core reset at every offset of the free-running counter
+  // Slip the root, reset the core and release it at each offset. Every slip meets every offset. The edges
+  // from a slip to the core reset check that the strobe never moves the phase out of reset.
   initial begin
-    static int hold_cycles [RELEASES] = '{9, 10, 11, 12, 13, 14};
-    static int run_cycles [RELEASES] = '{40, 40, 40, 40, 40, 40};
-    for (int index = 0; index < RELEASES; index++) begin
+    for (int round = 0; round < ROUNDS; round++) begin
+      int offset;
+      int shift;
+      offset = round % 4;
+      shift = (round / 4 + round) % 4;
+      if (round > 0 && shift != 0) begin
+        $display("slipping the root by %0d at edge %0d", shift, edge_count + 1);
+        lag = shift;
+        slip = shift;
+        @(negedge clk_core);
+        repeat (12) @(negedge clk_core);
+      end
+
+      // Stop judging a block out of step, whose first load in reset skips a divided edge
+      if (lag != 0) judging = 1'b0;
       rst_core_n = 1'b0;
-      repeat (hold_cycles[index]) @(negedge clk_core);
+      repeat (8) @(negedge clk_core);
+      while (root_phase != (offset + 2) % 4) @(negedge clk_core);
       rst_core_n = 1'b1;
-      repeat (run_cycles[index]) @(negedge clk_core);
+      repeat (40) @(negedge clk_core);
     end
-    $display("%0d edges judged, %0d releases, phases before the later releases %b (bit per phase)",
-             checked_edges, releases, release_phases);
-    if (release_phases != 4'b1111) begin
-      $display("FAIL  the releases did not meet every phase of the counter");
+    $display("%0d edges judged, %0d releases, offsets met %b (bit per offset)", checked_edges, releases,
+             release_offsets);
+    if (release_offsets != 4'b1111) begin
+      $display("FAIL  the releases did not meet every offset");
       errors++;
     end
-    if (checked_edges < 200) begin
+    if (checked_edges < 400) begin
       $display("FAIL  only %0d edges judged", checked_edges);
       errors++;
     end

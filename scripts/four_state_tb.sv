@@ -14,6 +14,7 @@ module four_state_tb;
   logic           rst_core_n = 1'b0;
   logic           rst_div2_n = 1'b0;
   logic           rst_div4_n = 1'b0;
+  wire            phase_zero;
   logic           link_valid = 1'b0;
   logic [511:0]   link_data = '0;
   logic           link_start = 1'b0;
@@ -44,6 +45,11 @@ module four_state_tb;
   ingress_edge dut (.*);
 
   always #(PERIOD / 2) clk_core = ~clk_core;
+
+  // Drive the strobe from a free-running root divider, because the phase has no reset
+  logic [1:0] root_phase = 2'd0;
+  always @(posedge clk_core) root_phase <= root_phase + 2'd1;
+  assign phase_zero = root_phase == 2'd0;
 
   // Find the edge E at which the core reset ends: the one after the first edge that samples rst_core_n high
   int edge_count;

@@ -1,2 +1,2 @@
-# Force the phase counter to 2 in place of 0 at the core reset's release
-s/phase <= 2'd0;/phase <= 2'd2;/
+# Load the phase counter with 3 in place of 2 from the strobe, one cycle ahead of the root
+s/phase <= 2'd2;/phase <= 2'd3;/
