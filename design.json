@@ -10,6 +10,7 @@
     "rtl/header_parser.sv",
     "rtl/lookup_window.sv",
     "rtl/route_lookup.sv",
+    "rtl/flow_ring.sv",
     "rtl/egress_select.sv",
     "rtl/header_rewriter.sv",
     "rtl/staging_buffer.sv",

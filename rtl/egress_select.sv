@@ -1,8 +1,11 @@
 // Egress selection and flow table
 
-module egress_select (
+module egress_select #(
+  parameter int LOOKUP_CONTEXTS = 14
+) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_mode,
   input  logic [1:0]   phase,
   input  logic         parsed_valid,
   input  logic         parsed_lookup,
@@ -23,6 +26,7 @@ module egress_select (
   input  logic         flow_write,
   input  logic [8:0]   flow_id,
   input  logic [31:0]  flow_write_data,
+  input  logic         count_request,
   output logic         flow_done,
   output logic [31:0]  flow_read_data,
   output logic         decision_valid,
@@ -44,10 +48,10 @@ module egress_select (
   localparam int REGISTER_LIMIT = 8;
   localparam int SCRUB_LIMIT    = 512;
 
+  // Bits 29:24 of the SRAM word are always 0 and are not held in flops
   typedef struct packed {
     logic        busy;
     logic        path;
-    logic [5:0]  count;
     logic [23:0] number;
   } flow_entry_t;
 
@@ -55,18 +59,23 @@ module egress_select (
   logic        request_pending;
   logic        request_write;
   logic [8:0]  request_flow;
-  logic [31:0] request_data;
+  flow_entry_t request_entry;
   logic [3:0]  request_wait;
   logic        request_taken;
   logic [3:0]  request_wait_next;
   logic        scrub_due;
   logic        block_due;
   logic        block_raised;
+  logic        count_pending;
+  logic        count_taken;
+  logic        count_4;
+  logic        count_5;
 
   logic        header_valid_4;
   logic        header_lookup_4;
   logic        header_pop_4;
   logic        header_bank_4;
+  logic        header_bank_5;
   logic [3:0]  header_context_4;
   logic [3:0]  header_pop_port_4;
   logic [2:0]  header_pop_hop_count_4;
@@ -78,11 +87,9 @@ module egress_select (
   logic [2:0]  header_pop_hop_count_5;
   logic        header_busy;
   logic        header_path;
-  logic [5:0]  header_count;
 
   flow_entry_t bank_merged [2];
   flow_entry_t bank_view [2];
-  flow_entry_t bank_idle [2];
   logic [1:0]  bank_read_5;
   logic [1:0]  bank_write_5;
   logic [1:0]  bank_scrub_5;
@@ -111,6 +118,12 @@ module egress_select (
   logic        selected;
   flow_entry_t selected_entry;
   logic [1:0]  path_push_count;
+  logic        sequence_taken;
+  logic [8:0]  sequenced_flow;
+  logic        entry_done;
+  flow_entry_t entry_read_data;
+  logic        count_done;
+  logic [7:0]  count_value;
 
   assign slot = phase[0];
 
@@ -132,8 +145,13 @@ module egress_select (
   always_ff @(posedge clk) begin
     if (flow_request) begin
       request_write <= flow_write;
-      request_flow  <= flow_id;
-      request_data  <= flow_write_data;
+      request_entry <= '{busy: flow_write_data[31], path: flow_write_data[30], number: flow_write_data[23:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flow_request | count_request) begin
+      request_flow <= flow_id;
     end
   end
 
@@ -198,7 +216,8 @@ module egress_select (
     assign enable          = read | write_valid[bank] | table_clear;
     assign write           = ~read & (write_valid[bank] | table_clear);
     assign address         = read ? read_row : (table_clear ? clear_row : write_row[bank]);
-    assign sram_write_data = table_clear ? 32'd0 : write_entry[bank];
+    assign sram_write_data = table_clear ? 32'd0
+                           : {write_entry[bank].busy, write_entry[bank].path, 6'd0, write_entry[bank].number};
 
     sram_flow u_sram (
       .clk        (clk),
@@ -230,7 +249,7 @@ module egress_select (
     // Take the previous slot's decision instead of the SRAM row on a match
     assign merge = write_valid[bank] & (write_row[bank] == row_4);
 
-    assign bank_merged[bank]       = merge ? write_entry[bank] : read_data;
+    assign bank_merged[bank] = merge ? write_entry[bank] : {read_data[31:30], read_data[23:0]};
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -263,8 +282,7 @@ module egress_select (
     // Judge the entry for a register read or a scrubber visit
     assign unretired              = retire_seen ? unretired_next_5 : unretired_now_5;
     assign bank_live[bank]        = entry_5.busy & unretired;
-    assign bank_idle[bank]        = '{busy: 1'b0, path: entry_5.path, count: 6'd0, number: entry_5.number};
-    assign bank_view[bank]        = bank_live[bank] ? entry_5 : bank_idle[bank];
+    assign bank_view[bank]        = '{busy: bank_live[bank], path: entry_5.path, number: entry_5.number};
     assign bank_scrub_clear[bank] = bank_scrub_5[bank] & entry_5.busy & ~unretired;
 
     // Load the decision register for the write in cycle 6
@@ -281,9 +299,9 @@ module egress_select (
       if (bank_header_5[bank]) begin
         write_entry[bank] <= selected_entry;
       end else if (bank_write_5[bank]) begin
-        write_entry[bank] <= request_data;
+        write_entry[bank] <= request_entry;
       end else begin
-        write_entry[bank] <= bank_idle[bank];
+        write_entry[bank] <= bank_view[bank];
       end
     end
   end
@@ -321,6 +339,7 @@ module egress_select (
     header_lookup_4        <= parsed_lookup;
     header_pop_4           <= parsed_pop;
     header_bank_4          <= parsed_flow[0];
+    header_bank_5          <= header_bank_4;
     header_context_4       <= parsed_context;
     header_pop_port_4      <= parsed_pop_port;
     header_pop_hop_count_4 <= parsed_pop_hop_count;
@@ -331,7 +350,6 @@ module egress_select (
     header_pop_hop_count_5 <= header_pop_hop_count_4;
     header_busy            <= header_bank_4 ? bank_merged[1].busy : bank_merged[0].busy;
     header_path            <= header_bank_4 ? bank_merged[1].path : bank_merged[0].path;
-    header_count           <= header_bank_4 ? bank_merged[1].count : bank_merged[0].count;
     header_unretired_now   <= header_bank_4 ? bank_unretired_now[1] : bank_unretired_now[0];
     header_unretired_next  <= header_bank_4 ? bank_unretired_next[1] : bank_unretired_next[0];
     retire_seen            <= retire;
@@ -349,9 +367,8 @@ module egress_select (
   assign no_path    = header_lookup_5 & ~route_valid[0] & ~route_valid[1];
   assign selected   = header_lookup_5 & ~no_path;
 
-  assign selected_entry.busy     = 1'b1;
-  assign selected_entry.path     = path;
-  assign selected_entry.count    = ~in_flight ? 6'd1 : (&header_count ? 6'd63 : header_count + 6'd1);
+  assign selected_entry.busy   = 1'b1;
+  assign selected_entry.path   = path;
   assign selected_entry.number = sequence_next;
 
   assign path_push_count = path ? route_push_count[3:2] : route_push_count[1:0];
@@ -364,7 +381,7 @@ module egress_select (
       drop_no_path     <= 1'b0;
     end else begin
       decision_valid   <= header_valid_5;
-      packet_sequenced <= header_valid_5 & (selected | header_pop_5);
+      packet_sequenced <= sequence_taken;
       drop_no_path     <= header_valid_5 & no_path;
     end
   end
@@ -380,12 +397,14 @@ module egress_select (
   end
 
   // Number the packets and follow their retirement
+  assign sequence_taken = header_valid_5 & (selected | header_pop_5);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sequence_next <= 24'd0;
       retire_next   <= 24'd0;
     end else begin
-      if (header_valid_5 & (selected | header_pop_5)) begin
+      if (sequence_taken) begin
         sequence_next <= sequence_next + 24'd1;
       end
       if (retire) begin
@@ -394,19 +413,61 @@ module egress_select (
     end
   end
 
-  // Return a register access in cycle 6
+  // Keep the flow of every packet in flight for the count read
+  assign sequenced_flow = {header_bank_5 ? bank_row_5[1] : bank_row_5[0], header_bank_5};
+
+  flow_ring #(
+    .LOOKUP_CONTEXTS (LOOKUP_CONTEXTS)
+  ) u_flow_ring (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_mode       (scan_mode),
+    .packet_taken    (sequence_taken),
+    .packet_selected (header_lookup_5),
+    .packet_flow     (sequenced_flow),
+    .retire          (retire),
+    .count_snapshot  (count_5),
+    .count_flow      (request_flow),
+    .count_done      (count_done),
+    .count_value     (count_value)
+  );
+
+  // Take a count read into the next slot beside whatever the slot carries
+  assign count_taken = slot & count_pending;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      flow_done <= 1'b0;
+      count_pending <= 1'b0;
+      count_4       <= 1'b0;
+      count_5       <= 1'b0;
     end else begin
-      flow_done <= |(bank_read_5 | bank_write_5);
+      if (count_request) begin
+        count_pending <= 1'b1;
+      end else if (count_taken) begin
+        count_pending <= 1'b0;
+      end
+      count_4 <= count_taken;
+      count_5 <= count_4;
+    end
+  end
+
+  // Return a register access in cycle 6, or a count once its scan has ended
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_done <= 1'b0;
+    end else begin
+      entry_done <= |(bank_read_5 | bank_write_5);
     end
   end
 
   always_ff @(posedge clk) begin
     if (|bank_read_5) begin
-      flow_read_data <= bank_read_5[1] ? bank_view[1] : bank_view[0];
+      entry_read_data <= bank_read_5[1] ? bank_view[1] : bank_view[0];
     end
   end
+
+  assign flow_done      = entry_done | count_done;
+  assign flow_read_data = count_done ? {24'd0, count_value}
+                        : {entry_read_data.busy, entry_read_data.path, 6'd0, entry_read_data.number};
 
 endmodule

@@ -137,6 +137,7 @@ module ingress_edge #(
   logic        flow_write;
   logic [8:0]  flow_id;
   logic [31:0] flow_write_data;
+  logic        count_request;
   logic        flow_done;
   logic [31:0] flow_read_data;
   logic        table_clear;
@@ -270,9 +271,12 @@ module ingress_edge #(
     .clear_row          (clear_row)
   );
 
-  egress_select u_egress_select (
+  egress_select #(
+    .LOOKUP_CONTEXTS (LOOKUP_CONTEXTS)
+  ) u_egress_select (
     .clk                   (clk_core),
     .reset                 (reset_core),
+    .scan_mode             (scan_mode),
     .phase                 (phase),
     .parsed_valid          (parsed_valid),
     .parsed_lookup         (parsed_lookup),
@@ -293,6 +297,7 @@ module ingress_edge #(
     .flow_write            (flow_write),
     .flow_id               (flow_id),
     .flow_write_data       (flow_write_data),
+    .count_request         (count_request),
     .flow_done             (flow_done),
     .flow_read_data        (flow_read_data),
     .decision_valid        (decision_valid),
@@ -336,6 +341,7 @@ module ingress_edge #(
     .flow_write       (flow_write),
     .flow_id          (flow_id),
     .flow_write_data  (flow_write_data),
+    .count_request    (count_request),
     .flow_done        (flow_done),
     .flow_read_data   (flow_read_data),
     .table_clear      (table_clear),

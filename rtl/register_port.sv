@@ -26,6 +26,7 @@ module register_port (
   output logic        flow_write,
   output logic [8:0]  flow_id,
   output logic [31:0] flow_write_data,
+  output logic        count_request,
   input  logic        flow_done,
   input  logic [31:0] flow_read_data,
   output logic        table_clear,
@@ -62,6 +63,7 @@ module register_port (
   logic          access_done;
   logic          route_region;
   logic          flow_region;
+  logic          count_region;
   logic [31:0]   register_value;
   logic [31:0]   packet_count;
   logic [31:0]   malformed_count;
@@ -114,6 +116,7 @@ module register_port (
   // Decode the address
   assign route_region = access_address[15:11] == 5'd0;
   assign flow_region  = access_address[15:9] == 7'h08;
+  assign count_region = access_address[15:9] == 7'h09;
 
   always_comb begin
     case (access_address)
@@ -135,10 +138,12 @@ module register_port (
       cancelled     <= 1'b0;
       route_request <= 1'b0;
       flow_request  <= 1'b0;
+      count_request <= 1'b0;
       result        <= 32'd0;
     end else begin
       route_request <= 1'b0;
       flow_request  <= 1'b0;
+      count_request <= 1'b0;
       if (reset_div4 & (state != IDLE)) begin
         cancelled <= 1'b1;
       end
@@ -156,6 +161,9 @@ module register_port (
           end else if (flow_region) begin
             state        <= FLOW_WAIT;
             flow_request <= 1'b1;
+          end else if (count_region & ~access_write) begin
+            state         <= FLOW_WAIT;
+            count_request <= 1'b1;
           end else begin
             state <= DONE;
             if (~access_write) begin
