@@ -5,9 +5,7 @@ module header_parser (
   input  logic         reset,
   input  logic         header_valid,
   input  logic [3:0]   header_context,
-  input  logic [111:0] header_bytes,
-  input  logic         header_end,
-  input  logic [6:0]   header_last_bytes,
+  input  logic [33:0]  header_fields,
   output logic         parsed_valid,
   output logic         parsed_lookup,
   output logic         parsed_pop,
@@ -44,13 +42,13 @@ module header_parser (
   always_ff @(posedge clk) begin
     if (header_valid) begin
       header_index    <= header_context;
-      hop_count       <= header_bytes[2:0];
-      destination     <= {header_bytes[24], header_bytes[23:16]};
-      flow            <= {header_bytes[40], header_bytes[39:32]};
-      top_entry_valid <= header_bytes[63];
-      top_entry_port  <= header_bytes[51:48];
-      single_beat     <= header_end;
-      last_bytes      <= header_last_bytes;
+      top_entry_port  <= header_fields[3:0];
+      top_entry_valid <= header_fields[4];
+      flow            <= header_fields[13:5];
+      destination     <= header_fields[22:14];
+      hop_count       <= header_fields[25:23];
+      single_beat     <= header_fields[26];
+      last_bytes      <= header_fields[33:27];
     end
   end
 

@@ -18,7 +18,6 @@ module header_rewriter (
   output logic         stage_valid,
   input  logic         stage_ready,
   output logic [511:0] stage_data,
-  output logic         stage_start,
   output logic         stage_end,
   output logic [6:0]   stage_bytes,
   output logic [3:0]   stage_port
@@ -241,7 +240,6 @@ module header_rewriter (
 
   always_ff @(posedge output_clock) begin
     stage_data <= rewritten;
-    stage_start <= first_beat;
     stage_end <= next_end;
     stage_bytes <= next_bytes;
     stage_port <= packet_port;

@@ -57,13 +57,13 @@ module ingress_edge #(
   logic         beat_start;
   logic         beat_end;
   logic [6:0]   beat_bytes;
+  logic [33:0]  beat_fields;
   logic         window_room_one;
   logic         window_room_two;
   logic         header_valid;
   logic [3:0]   header_context;
-  logic [111:0] header_bytes;
-  logic         header_end;
-  logic [6:0]   header_last_bytes;
+  logic [33:0]  queue_fields;
+  logic [33:0]  header_fields;
   logic         header_block;
   logic         tables_ready;
 
@@ -110,18 +110,20 @@ module ingress_edge #(
   logic         stage_valid;
   logic         stage_ready;
   logic [511:0] stage_data;
-  logic         stage_start;
   logic         stage_end;
   logic [6:0]   stage_bytes;
   logic [3:0]   stage_port;
 
   // Staging to crossbar port
-  logic [1023:0] row_data;
+  logic [511:0]  bank0_data;
+  logic [511:0]  bank1_data;
   logic          commit;
   logic [3:0]    commit_port;
   logic          commit_start;
   logic          commit_end;
   logic [7:0]    commit_bytes;
+  logic          commit_swap;
+  logic          commit_single;
   logic [127:0]  credit_count;
   logic          retire;
   logic          link_reset_drop;
@@ -186,15 +188,15 @@ module ingress_edge #(
     .header_block      (header_block),
     .window_room_one   (window_room_one),
     .window_room_two   (window_room_two),
+    .queue_fields      (queue_fields),
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .beat_start        (beat_start),
     .beat_end          (beat_end),
     .beat_bytes        (beat_bytes),
+    .beat_fields       (beat_fields),
     .header_valid      (header_valid),
-    .header_bytes      (header_bytes),
-    .header_end        (header_end),
-    .header_last_bytes (header_last_bytes)
+    .header_fields     (header_fields)
   );
 
   lookup_window #(
@@ -208,10 +210,12 @@ module ingress_edge #(
     .beat_start            (beat_start),
     .beat_end              (beat_end),
     .beat_bytes            (beat_bytes),
+    .beat_fields           (beat_fields),
     .window_room_one       (window_room_one),
     .window_room_two       (window_room_two),
     .header_valid          (header_valid),
     .header_context        (header_context),
+    .queue_fields          (queue_fields),
     .decision_valid        (decision_valid),
     .decision_context      (decision_context),
     .decision_drop         (decision_drop),
@@ -238,9 +242,7 @@ module ingress_edge #(
     .reset                (reset_core),
     .header_valid         (header_valid),
     .header_context       (header_context),
-    .header_bytes         (header_bytes),
-    .header_end           (header_end),
-    .header_last_bytes    (header_last_bytes),
+    .header_fields        (header_fields),
     .parsed_valid         (parsed_valid),
     .parsed_lookup        (parsed_lookup),
     .parsed_pop           (parsed_pop),
@@ -373,7 +375,6 @@ module ingress_edge #(
     .stage_valid         (stage_valid),
     .stage_ready         (stage_ready),
     .stage_data          (stage_data),
-    .stage_start         (stage_start),
     .stage_end           (stage_end),
     .stage_bytes         (stage_bytes),
     .stage_port          (stage_port)
@@ -388,17 +389,19 @@ module ingress_edge #(
     .stage_valid     (stage_valid),
     .stage_ready     (stage_ready),
     .stage_data      (stage_data),
-    .stage_start     (stage_start),
     .stage_end       (stage_end),
     .stage_bytes     (stage_bytes),
     .stage_port      (stage_port),
     .credit_count    (credit_count),
-    .row_data        (row_data),
+    .bank0_data      (bank0_data),
+    .bank1_data      (bank1_data),
     .commit          (commit),
     .commit_port     (commit_port),
     .commit_start    (commit_start),
     .commit_end      (commit_end),
     .commit_bytes    (commit_bytes),
+    .commit_swap     (commit_swap),
+    .commit_single   (commit_single),
     .retire          (retire),
     .link_reset_drop (link_reset_drop)
   );
@@ -407,12 +410,15 @@ module ingress_edge #(
     .clk          (clk_div2),
     .reset        (reset_div2),
     .phase        (phase),
-    .row_data     (row_data),
+    .bank0_data   (bank0_data),
+    .bank1_data   (bank1_data),
     .commit       (commit),
     .commit_port  (commit_port),
     .commit_start (commit_start),
     .commit_end   (commit_end),
     .commit_bytes (commit_bytes),
+    .commit_swap  (commit_swap),
+    .commit_single (commit_single),
     .xbar_credit  (xbar_credit),
     .credit_count (credit_count),
     .xbar_valid   (xbar_valid),

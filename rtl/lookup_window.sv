@@ -11,10 +11,12 @@ module lookup_window #(
   input  logic         beat_start,
   input  logic         beat_end,
   input  logic [6:0]   beat_bytes,
+  input  logic [33:0]  beat_fields,
   output logic         window_room_one,
   output logic         window_room_two,
   input  logic         header_valid,
   output logic [3:0]   header_context,
+  output logic [33:0]  queue_fields,
   input  logic         decision_valid,
   input  logic [3:0]   decision_context,
   input  logic         decision_drop,
@@ -39,6 +41,7 @@ module lookup_window #(
   localparam int SLOTS = 2 * LOOKUP_CONTEXTS;
   localparam int BEAT_WIDTH = 521;
   localparam int DECISION_WIDTH = 59;
+  localparam int FIELDS_WIDTH = 34;
   localparam logic [5:0] SLOT_LIMIT = 6'(SLOTS);
   localparam logic [4:0] CONTEXT_LIMIT = 5'(LOOKUP_CONTEXTS);
   localparam logic [3:0] LAST_CONTEXT = 4'(LOOKUP_CONTEXTS - 1);
@@ -77,6 +80,10 @@ module lookup_window #(
   logic                      head_known;
   logic [DECISION_WIDTH-1:0] offered_decision;
   logic                      head_drop;
+  logic [3:0]                tail_context;
+  logic                      header_arrives;
+  logic [LOOKUP_CONTEXTS-1:0] queue_clock;
+  logic [FIELDS_WIDTH-1:0]   queue_masked [LOOKUP_CONTEXTS];
 
   assign beat_word = {beat_bytes, beat_end, beat_start, beat_data};
   assign decision_word = {decision_hop_count, decision_push_entries, decision_push_count, decision_pop,
@@ -255,19 +262,55 @@ module lookup_window #(
     end
   end
 
+  // Queue each context's header fields until its slot
+  assign header_arrives = beat_valid & beat_start;
+
+  always_ff @(posedge clk) begin
+    if (reset_core) begin
+      tail_context <= 4'd0;
+    end else if (header_arrives) begin
+      tail_context <= (tail_context == LAST_CONTEXT) ? 4'd0 : tail_context + 4'd1;
+    end
+  end
+
+  for (genvar index = 0; index < LOOKUP_CONTEXTS; index++) begin : g_queue
+    logic [FIELDS_WIDTH-1:0] fields;
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (header_arrives & (tail_context == 4'(index))),
+      .test_enable (scan_mode),
+      .gated_clk   (queue_clock[index])
+    );
+
+    always_ff @(posedge queue_clock[index]) begin
+      fields <= beat_fields;
+    end
+
+    assign queue_masked[index] = fields & {FIELDS_WIDTH{header_context == 4'(index)}};
+  end
+
+  // Read the entry of the next header to present
+  always_comb begin
+    queue_fields = '0;
+    for (int index = 0; index < LOOKUP_CONTEXTS; index++) begin
+      queue_fields = queue_fields | queue_masked[index];
+    end
+  end
+
   // Count the busy slots and contexts
   always_ff @(posedge clk) begin
     if (reset_core) begin
       context_count <= 5'd0;
     end else begin
-      context_count <= context_count + {4'd0, beat_valid & beat_start} - {4'd0, context_free};
+      context_count <= context_count + {4'd0, header_arrives} - {4'd0, context_free};
     end
   end
 
   // Report room for the beats that link_ready may still let in
   // Leaving beats are not counted, so the room is never overstated.
   assign slot_need = slot_count + {5'd0, beat_valid};
-  assign context_need = context_count + {4'd0, beat_valid & beat_start};
+  assign context_need = context_count + {4'd0, header_arrives};
   assign window_room_one = (slot_need < SLOT_LIMIT) & (context_need < CONTEXT_LIMIT);
   assign window_room_two = (slot_need < SLOT_LIMIT - 6'd1) & (context_need < CONTEXT_LIMIT - 5'd1);
 

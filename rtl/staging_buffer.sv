@@ -9,101 +9,111 @@ module staging_buffer (
   input  logic          stage_valid,
   output logic          stage_ready,
   input  logic [511:0]  stage_data,
-  input  logic          stage_start,
   input  logic          stage_end,
   input  logic [6:0]    stage_bytes,
   input  logic [3:0]    stage_port,
   input  logic [127:0]  credit_count,
-  output logic [1023:0] row_data,
+  output logic [511:0]  bank0_data,
+  output logic [511:0]  bank1_data,
   output logic          commit,
   output logic [3:0]    commit_port,
   output logic          commit_start,
   output logic          commit_end,
   output logic [7:0]    commit_bytes,
+  output logic          commit_swap,
+  output logic          commit_single,
   output logic          retire,
   output logic          link_reset_drop
 );
 
-  logic            skid_full;
-  logic [511:0]    skid_data;
-  logic            skid_start;
-  logic            skid_end;
-  logic [6:0]      skid_bytes;
-  logic [3:0]      skid_port;
+  // Beat descriptor: port in bits 10:7, byte count of a last beat in bits 6:0 (0 on other beats)
+  logic              skid_full;
+  logic [511:0]      skid_data;
+  logic [10:0]       skid_descriptor;
 
-  logic [5:0]      write_row;
-  logic [5:0]      read_row;
-  logic [6:0]      row_count;
+  logic [6:0]        write_pointer;
+  logic [6:0]        read_pointer;
+  logic [5:0]        bank0_write_row;
+  logic [5:0]        bank0_read_row;
+  logic [7:0]        beat_count;
 
-  logic [63:0]     row_start;
-  logic [63:0]     row_end;
-  logic [63:0][7:0] row_bytes;
-  logic [63:0][3:0] row_port;
+  logic [63:0][10:0] bank0_descriptor;
+  logic [63:0][10:0] bank1_descriptor;
 
-  logic            head_start;
-  logic            head_end;
-  logic [7:0]      head_bytes;
-  logic [3:0]      head_port;
+  logic [10:0]       head_first;
+  logic [6:0]        head_second_bytes;
 
-  logic            sending;
-  logic            discard;
+  logic              sending;
+  logic              discard;
 
-  logic            write_slot;
-  logic            read_slot;
-  logic            row_free;
-  logic            row_waiting;
-  logic            pair_write;
-  logic            single_write;
-  logic            write_now;
-  logic            skid_load;
-  logic            new_end;
-  logic [7:0]      new_bytes;
-  logic [15:0]     port_has_credit;
-  logic            read_now;
-  logic            skip_now;
-  logic            drop_now;
-  logic            row_leaves;
-  logic [5:0]      sram_address;
-  logic            sram_enable;
-  logic            skid_clock;
+  logic              write_slot;
+  logic              read_slot;
+  logic              room_one;
+  logic              room_two;
+  logic [10:0]       stage_descriptor;
+  logic              skid_load;
+  logic              first_write;
+  logic              second_write;
+  logic [1:0]        written;
+  logic              bank0_write;
+  logic              bank1_write;
+  logic              bank0_from_skid;
+  logic              bank1_from_skid;
+  logic [511:0]      bank0_write_data;
+  logic [511:0]      bank1_write_data;
+  logic [10:0]       bank0_write_descriptor;
+  logic [10:0]       bank1_write_descriptor;
+  logic [6:0]        write_next;
+  logic [6:0]        read_next;
+  logic [5:0]        bank1_write_row;
+  logic [5:0]        bank1_read_row;
+  logic [10:0]       bank0_head;
+  logic [10:0]       bank1_head;
+  logic [3:0]        head_port;
+  logic              head_single;
+  logic              head_end;
+  logic              head_complete;
+  logic [7:0]        head_bytes;
+  logic [15:0]       port_has_credit;
+  logic              read_now;
+  logic              skip_now;
+  logic              drop_now;
+  logic [1:0]        removed;
+  logic              bank0_read;
+  logic              bank1_read;
+  logic [5:0]        bank0_address;
+  logic [5:0]        bank1_address;
+  logic              bank0_enable;
+  logic              bank1_enable;
+  logic              skid_clock;
 
   // Write at clk_div2 edges and read at the clk_core edges between them
   // A read then reaches the SRAM outputs one clk_core cycle before the clk_div2 edge that loads the output
-  // register, and the write at that edge changes the outputs only after it, so the register never takes a row
+  // register, and the write at that edge changes the outputs only after it, so the register never takes a beat
   // that a write has replaced.
   assign write_slot = phase[0];
   assign read_slot = ~phase[0];
-  assign row_free = ~row_count[6];
-  assign row_waiting = (row_count != 7'd0);
 
-  // Pair the even beat in the skid register with the odd beat, or write an even last beat alone
-  assign pair_write = skid_full & ~skid_end & stage_valid;
-  assign single_write = skid_full & skid_end;
-  assign write_now = write_slot & row_free & (pair_write | single_write);
+  // Count the free positions
+  assign room_one = ~beat_count[7];
+  assign room_two = ~beat_count[7] & (beat_count[6:0] != 7'd127);
 
-  // Take an odd beat only when it can be written, an even beat whenever the skid register frees
-  assign stage_ready = ~skid_full | (write_slot & row_free);
-  assign skid_load = stage_valid & stage_ready & ~(skid_full & ~skid_end);
+  // Take a beat into the skid register in a read cycle, or write it in a write cycle behind the skid beat
+  assign stage_ready = read_slot ? ~skid_full : (skid_full ? room_two : room_one);
+  assign skid_load = read_slot & stage_valid & ~skid_full;
+  assign first_write = write_slot & room_one & (skid_full | stage_valid);
+  assign second_write = write_slot & room_two & skid_full & stage_valid;
+  assign written = {1'b0, first_write} + {1'b0, second_write};
 
-  // Work out the row's end and crossbar length
-  assign new_end = skid_end | stage_end;
+  assign stage_descriptor = {stage_port, stage_end ? stage_bytes : 7'd0};
 
-  always_comb begin
-    new_bytes = 8'd0;
-    if (skid_end) begin
-      new_bytes = {1'b0, skid_bytes};
-    end else if (stage_end) begin
-      new_bytes = 8'd64 + {1'b0, stage_bytes};
-    end
-  end
-
-  // Hold the even beat, its data through a clock gate
+  // Hold the beat of a read cycle, its data through a clock gate
   always_ff @(posedge clk) begin
     if (reset_core) begin
       skid_full <= 1'b0;
     end else if (skid_load) begin
       skid_full <= 1'b1;
-    end else if (write_now) begin
+    end else if (first_write) begin
       skid_full <= 1'b0;
     end
   end
@@ -117,36 +127,63 @@ module staging_buffer (
 
   always_ff @(posedge skid_clock) begin
     skid_data <= stage_data;
-    skid_start <= stage_start;
-    skid_end <= stage_end;
-    skid_bytes <= stage_bytes;
-    skid_port <= stage_port;
+    skid_descriptor <= stage_descriptor;
   end
 
-  // Store the row's metadata
+  // Route the beat at the write pointer to its bank and the beat behind it to the other bank
+  assign bank0_write = write_pointer[0] ? second_write : first_write;
+  assign bank1_write = write_pointer[0] ? first_write : second_write;
+  assign bank0_from_skid = skid_full & ~write_pointer[0];
+  assign bank1_from_skid = skid_full & write_pointer[0];
+
+  assign bank0_write_data = bank0_from_skid ? skid_data : stage_data;
+  assign bank1_write_data = bank1_from_skid ? skid_data : stage_data;
+  assign bank0_write_descriptor = bank0_from_skid ? skid_descriptor : stage_descriptor;
+  assign bank1_write_descriptor = bank1_from_skid ? skid_descriptor : stage_descriptor;
+
+  // Take bank 1's rows from the pointers
+  assign bank1_write_row = write_pointer[6:1];
+  assign bank1_read_row = read_pointer[6:1];
+
+  // Store the descriptors with their beats
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      row_start[write_row] <= skid_start;
-      row_end[write_row] <= new_end;
-      row_bytes[write_row] <= new_bytes;
-      row_port[write_row] <= skid_port;
+    if (bank0_write) begin
+      bank0_descriptor[bank0_write_row] <= bank0_write_descriptor;
     end
   end
 
-  // Load the head row's metadata for the next read slot, passing a row written at the same edge
+  always_ff @(posedge clk) begin
+    if (bank1_write) begin
+      bank1_descriptor[bank1_write_row] <= bank1_write_descriptor;
+    end
+  end
+
+  // Load the head descriptors for the next read cycle, passing a beat written at the same edge
+  assign bank0_head = (bank0_write & (bank0_write_row == bank0_read_row)) ? bank0_write_descriptor
+                                                                           : bank0_descriptor[bank0_read_row];
+  assign bank1_head = (bank1_write & (bank1_write_row == bank1_read_row)) ? bank1_write_descriptor
+                                                                           : bank1_descriptor[bank1_read_row];
+
   always_ff @(posedge clk) begin
     if (write_slot) begin
-      if (write_now & ~row_waiting) begin
-        head_start <= skid_start;
-        head_end <= new_end;
-        head_bytes <= new_bytes;
-        head_port <= skid_port;
-      end else begin
-        head_start <= row_start[read_row];
-        head_end <= row_end[read_row];
-        head_bytes <= row_bytes[read_row];
-        head_port <= row_port[read_row];
-      end
+      head_first <= read_pointer[0] ? bank1_head : bank0_head;
+      head_second_bytes <= read_pointer[0] ? bank0_head[6:0] : bank1_head[6:0];
+    end
+  end
+
+  // Size the head crossbar beat: the beat at the read pointer alone if it ends a packet, else two beats
+  assign head_port = head_first[10:7];
+  assign head_single = (head_first[6:0] != 7'd0);
+  assign head_end = head_single | (head_second_bytes != 7'd0);
+  assign head_complete = beat_count[7] | (beat_count[6:1] != 6'd0) | (beat_count[0] & head_single);
+
+  always_comb begin
+    if (head_single) begin
+      head_bytes = {1'b0, head_first[6:0]};
+    end else if (head_end) begin
+      head_bytes = 8'd64 + {1'b0, head_second_bytes};
+    end else begin
+      head_bytes = 8'd0;
     end
   end
 
@@ -157,11 +194,11 @@ module staging_buffer (
     end
   end
 
-  // Commit a row, skip a row of a cut packet, or cut the packet being sent on a link reset
-  assign read_now = read_slot & row_waiting & ~discard & ~reset_div2 & port_has_credit[head_port];
-  assign skip_now = read_slot & row_waiting & discard;
+  // Commit the head crossbar beat, skip one of a cut packet, or cut the packet being sent on a link reset
+  assign read_now = read_slot & head_complete & ~discard & ~reset_div2 & port_has_credit[head_port];
+  assign skip_now = read_slot & head_complete & discard;
   assign drop_now = reset_div2 & sending;
-  assign row_leaves = read_now | skip_now;
+  assign removed = (read_now | skip_now) ? (head_single ? 2'd1 : 2'd2) : 2'd0;
 
   // Track the packet being sent
   always_ff @(posedge clk) begin
@@ -174,7 +211,7 @@ module staging_buffer (
     end
   end
 
-  // Skip the rest of a cut packet, also rows still to be written
+  // Skip the rest of a cut packet, also beats still to be written
   always_ff @(posedge clk) begin
     if (reset_core) begin
       discard <= 1'b0;
@@ -185,16 +222,25 @@ module staging_buffer (
     end
   end
 
-  // Move the row pointers
+  // Move the pointers and the count
+  // Bank 0 takes the next row at an odd pointer. Its rows are registered beside the pointers, to keep that
+  // increment off the descriptor read and the SRAM address.
+  assign write_next = write_pointer + {5'd0, written};
+  assign read_next = read_pointer + {5'd0, removed};
+
   always_ff @(posedge clk) begin
     if (reset_core) begin
-      write_row <= 6'd0;
-      read_row <= 6'd0;
-      row_count <= 7'd0;
+      write_pointer <= 7'd0;
+      read_pointer <= 7'd0;
+      bank0_write_row <= 6'd0;
+      bank0_read_row <= 6'd0;
+      beat_count <= 8'd0;
     end else begin
-      write_row <= write_row + {5'd0, write_now};
-      read_row <= read_row + {5'd0, row_leaves};
-      row_count <= row_count + {6'd0, write_now} - {6'd0, row_leaves};
+      write_pointer <= write_next;
+      read_pointer <= read_next;
+      bank0_write_row <= write_next[6:1] + {5'd0, write_next[0]};
+      bank0_read_row <= read_next[6:1] + {5'd0, read_next[0]};
+      beat_count <= beat_count + {6'd0, written} - {6'd0, removed};
     end
   end
 
@@ -206,57 +252,65 @@ module staging_buffer (
       commit_start <= 1'b0;
       commit_end <= 1'b0;
       commit_bytes <= 8'd0;
+      commit_swap <= 1'b0;
+      commit_single <= 1'b0;
       retire <= 1'b0;
       link_reset_drop <= 1'b0;
     end else begin
       commit <= read_now;
       commit_port <= read_now ? head_port : 4'd0;
-      commit_start <= read_now & head_start;
+      commit_start <= read_now & ~sending;
       commit_end <= read_now & head_end;
       commit_bytes <= read_now ? head_bytes : 8'd0;
+      commit_swap <= read_now & read_pointer[0];
+      commit_single <= read_now & head_single;
       retire <= (read_now & head_end) | drop_now;
       link_reset_drop <= drop_now;
     end
   end
 
-  // Address both banks together
-  assign sram_address = write_slot ? write_row : read_row;
-  assign sram_enable = write_now | read_now;
+  // Address each bank on its own, reading only the banks that the crossbar beat holds
+  assign bank0_read = read_now & (~read_pointer[0] | ~head_single);
+  assign bank1_read = read_now & (read_pointer[0] | ~head_single);
+  assign bank0_address = write_slot ? bank0_write_row : bank0_read_row;
+  assign bank1_address = write_slot ? bank1_write_row : bank1_read_row;
+  assign bank0_enable = bank0_write | bank0_read;
+  assign bank1_enable = bank1_write | bank1_read;
 
-  sram_stage u_stage_even_low (
+  sram_stage u_stage_bank0_low (
     .clk        (clk),
-    .enable     (sram_enable),
-    .write      (write_now),
-    .address    (sram_address),
-    .write_data (skid_data[255:0]),
-    .read_data  (row_data[255:0])
+    .enable     (bank0_enable),
+    .write      (bank0_write),
+    .address    (bank0_address),
+    .write_data (bank0_write_data[255:0]),
+    .read_data  (bank0_data[255:0])
   );
 
-  sram_stage u_stage_even_high (
+  sram_stage u_stage_bank0_high (
     .clk        (clk),
-    .enable     (sram_enable),
-    .write      (write_now),
-    .address    (sram_address),
-    .write_data (skid_data[511:256]),
-    .read_data  (row_data[511:256])
+    .enable     (bank0_enable),
+    .write      (bank0_write),
+    .address    (bank0_address),
+    .write_data (bank0_write_data[511:256]),
+    .read_data  (bank0_data[511:256])
   );
 
-  sram_stage u_stage_odd_low (
+  sram_stage u_stage_bank1_low (
     .clk        (clk),
-    .enable     (sram_enable),
-    .write      (write_now),
-    .address    (sram_address),
-    .write_data (stage_data[255:0]),
-    .read_data  (row_data[767:512])
+    .enable     (bank1_enable),
+    .write      (bank1_write),
+    .address    (bank1_address),
+    .write_data (bank1_write_data[255:0]),
+    .read_data  (bank1_data[255:0])
   );
 
-  sram_stage u_stage_odd_high (
+  sram_stage u_stage_bank1_high (
     .clk        (clk),
-    .enable     (sram_enable),
-    .write      (write_now),
-    .address    (sram_address),
-    .write_data (stage_data[511:256]),
-    .read_data  (row_data[1023:768])
+    .enable     (bank1_enable),
+    .write      (bank1_write),
+    .address    (bank1_address),
+    .write_data (bank1_write_data[511:256]),
+    .read_data  (bank1_data[511:256])
   );
 
 endmodule

@@ -4,12 +4,15 @@ module xbar_egress (
   input  logic          clk,
   input  logic          reset,
   input  logic [1:0]    phase,
-  input  logic [1023:0] row_data,
+  input  logic [511:0]  bank0_data,
+  input  logic [511:0]  bank1_data,
   input  logic          commit,
   input  logic [3:0]    commit_port,
   input  logic          commit_start,
   input  logic          commit_end,
   input  logic [7:0]    commit_bytes,
+  input  logic          commit_swap,
+  input  logic          commit_single,
   input  logic [15:0]   xbar_credit,
   output logic [127:0]  credit_count,
   output logic          xbar_valid,
@@ -23,6 +26,10 @@ module xbar_egress (
 );
 
   logic [15:0] credit_sample;
+  logic        low_from_bank0;
+  logic        low_from_bank1;
+  logic        high_from_bank0;
+  logic        high_from_bank1;
 
   // Capture returned credits at the boundary
   always_ff @(posedge clk) begin
@@ -63,9 +70,17 @@ module xbar_egress (
     end
   end
 
-  // Take the SRAM outputs straight into the data register, with no reset or enable in the path
+  // Swap the halves of a crossbar beat that starts in bank 1, and pad a single beat with zeros
+  // Each data bit passes one AND-OR stage on its way from the staging SRAMs, whose two selects come from the
+  // commit registers. Both high selects are low for a single beat, which gives the zeros without another stage.
+  assign low_from_bank0 = ~commit_swap;
+  assign low_from_bank1 = commit_swap;
+  assign high_from_bank0 = commit_swap & ~commit_single;
+  assign high_from_bank1 = ~commit_swap & ~commit_single;
+
   always_ff @(posedge clk) begin
-    xbar_data <= row_data;
+    xbar_data[511:0] <= (bank0_data & {512{low_from_bank0}}) | (bank1_data & {512{low_from_bank1}});
+    xbar_data[1023:512] <= (bank0_data & {512{high_from_bank0}}) | (bank1_data & {512{high_from_bank1}});
   end
 
   // Drive the phase and the link reset
