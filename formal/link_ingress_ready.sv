@@ -42,15 +42,15 @@ module link_ingress_ready (
     .header_block      (header_block),
     .window_room_one   (window_room_one),
     .window_room_two   (window_room_two),
+    .queue_fields      (34'd0),
     .beat_valid        (beat_valid),
     .beat_data         (),
     .beat_start        (beat_start),
     .beat_end          (beat_end),
     .beat_bytes        (),
+    .beat_fields       (),
     .header_valid      (),
-    .header_bytes      (),
-    .header_end        (),
-    .header_last_bytes ()
+    .header_fields     ()
   );
 
   // Start from a core reset
