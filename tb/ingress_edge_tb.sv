@@ -7,8 +7,9 @@ module ingress_edge_tb;
   import register_master_pkg::*;
 
   // Acknowledge bounds in clk_div4 cycles from the first edge that samples reg_req: the block takes the request
-  // one edge later (C), and k is at most 4, or 12 for a flow-table access.
+  // one edge later (C), and k is at most 4, 5 for a FLOW_COUNT read or 12 for a flow-table access.
   localparam int REG_ACK_BOUND = 1 + 4;
+  localparam int REG_ACK_BOUND_COUNT = 1 + 5;
   localparam int REG_ACK_BOUND_FLOW = 1 + 12;
   localparam int TABLE_CLEAR_CYCLES = 256;
   localparam int READY_AFTER_RESET = 272;
@@ -17,6 +18,7 @@ module ingress_edge_tb;
   real period_ns = 0.941176;
   logic clk_core = 0;
 
+  logic phase_zero = 0;
   logic rst_core_n = 0;
   logic rst_div2_n = 0;
   logic rst_div4_n = 0;
@@ -91,9 +93,15 @@ module ingress_edge_tb;
   longint div2_reset_cycle = -1;
   longint div4_reset_cycle = -1;
   longint div4_release_cycle = -1;
-  longint phase_zero = -1;
+  longint phase_zero_cycle = -1;
   longint phase_zero_pending = -1;
   int releases = 0;
+
+  // root divider strobe, and the root phase at which the next core reset is released
+  bit strobe_running = 1;
+  int strobe_shift = 0;
+  bit strobe_disturbed = 0;
+  int release_offset = 0;
 
   // output monitors
   logic [1041:0] xbar_previous;
@@ -140,15 +148,15 @@ module ingress_edge_tb;
   longint max_latency = 0;
 
   function automatic bit phase_known();
-    return phase_zero >= 0;
+    return phase_zero_cycle >= 0;
   endfunction
 
   function automatic bit div2_edge(longint c);
-    return phase_zero >= 0 && c > phase_zero && ((c - phase_zero) % 2) == 0;
+    return phase_zero_cycle >= 0 && c > phase_zero_cycle && ((c - phase_zero_cycle) % 2) == 0;
   endfunction
 
   function automatic bit div4_edge(longint c);
-    return phase_zero >= 0 && c > phase_zero && ((c - phase_zero) % 4) == 0;
+    return phase_zero_cycle >= 0 && c > phase_zero_cycle && ((c - phase_zero_cycle) % 4) == 0;
   endfunction
 
   function automatic int beats_of(link_packet packet);
@@ -232,6 +240,10 @@ module ingress_edge_tb;
     return address >= REG_FLOW && address < REG_FLOW + 16'h0200;
   endfunction
 
+  function automatic bit is_count_address(logic [15:0] address);
+    return address >= REG_FLOW_COUNT && address < REG_FLOW_COUNT + 16'h0200;
+  endfunction
+
   // Simulators need not skip the right side of && on a null handle
   function automatic bit waiting_access();
     if (reg_current == null)
@@ -299,13 +311,15 @@ module ingress_edge_tb;
         if (data != (address[0] ? row[63:32] : row[31:0]))
           fail($sformatf("%s returned 0x%08x, the route row holds 0x%016x", access.describe(), data, row));
       end
-    end else if (is_flow_address(address)) begin
-      // flow entries are compared by the test that reads them
+    end else if (is_flow_address(address) || is_count_address(address)) begin
+      // flow entries and counts are compared by the test that reads them
     end else if (address == REG_STATUS) begin
       if (!data[0])
         fail($sformatf("STATUS read 0x%08x at cycle %0d shows the tables not ready", data, access.ack_cycle));
-      if (data[31:2] != 0)
+      if (data[31:4] != 0)
         fail($sformatf("STATUS read 0x%08x has unused bits set", data));
+      if (data[3] && !strobe_disturbed)
+        fail($sformatf("STATUS read 0x%08x shows a phase_zero disagreement, but the strobe has kept to the root", data));
     end else if (address > REG_STATUS && address <= REG_SEQ_RETIRE) begin
       if (access.check_counters) begin
         case (address)
@@ -389,6 +403,8 @@ module ingress_edge_tb;
       reg_wdata = reg_current.write ? reg_current.data : 32'(random.next());
       reg_current.issue_cycle = cycle + 4;
       reg_current.bound = is_flow_address(reg_current.address) ? REG_ACK_BOUND_FLOW : REG_ACK_BOUND;
+      if (is_count_address(reg_current.address) && !reg_current.write)
+        reg_current.bound = REG_ACK_BOUND_COUNT;
       if (core_release_cycle >= 0 && cycle + 4 < edge_e + READY_AFTER_RESET)
         reg_current.bound += int'((edge_e + READY_AFTER_RESET - cycle - 4 + 3) / 4);
       reg_issued(reg_current);
@@ -427,7 +443,7 @@ module ingress_edge_tb;
     logic [33:0] reg_now = {reg_ack, reg_rdata, reg_phase};
     bit xbar_toggled = xbar_now[1] !== xbar_previous[1];
     bit reg_toggled = reg_now[0] !== reg_previous[0];
-    if (phase_known() && cycle != phase_zero && cycle > 4) begin
+    if (phase_known() && cycle != phase_zero_cycle && cycle > 4) begin
       if (!div2_edge(cycle) && xbar_now !== xbar_previous)
         fail($sformatf("crossbar outputs change at cycle %0d, a clk_core edge at which clk_div2 does not rise",
                        cycle));
@@ -470,6 +486,9 @@ module ingress_edge_tb;
   // No port takes a transfer while the logic behind it is in reset, and each reset takes the stated cycles
   function automatic void reset_monitor();
     longint since;
+    int offset;
+    int xbar_rise;
+    int reg_first;
     if (core_in_reset && cycle >= core_reset_cycle + 2 && link_ready !== 1'b0)
       fail($sformatf("link_ready is not low at cycle %0d during the core reset", cycle));
     if (!core_in_reset && edge_e >= 0 && cycle < edge_e + TABLE_CLEAR_CYCLES && link_ready !== 1'b0)
@@ -477,24 +496,33 @@ module ingress_edge_tb;
                      edge_e + TABLE_CLEAR_CYCLES));
     if (!core_in_reset && edge_e >= 0 && cycle == edge_e + READY_AFTER_RESET && link_ready !== 1'b1)
       fail($sformatf("link_ready is not high at E + %0d (cycle %0d)", READY_AFTER_RESET, cycle));
+    if (!core_in_reset && edge_e >= 0 && cycle == edge_e + TABLE_CLEAR_CYCLES + 1 && link_ready !== 1'b1)
+      fail($sformatf("link_ready does not rise at E + %0d (cycle %0d)", TABLE_CLEAR_CYCLES + 1, cycle));
 
-    // the sequence after the core reset ends at E
+    // The events after the core reset ends at E depend on the root phase p at E: xbar_reset_n rises at E + 8 or
+    // E + 7, xbar_phase then follows the root (1 where R is 0 or 1), and reg_phase first goes to 1 at E + 16 - p.
     if (!core_in_reset && edge_e >= 0 && cycle >= edge_e) begin
       since = cycle - edge_e;
+      offset = root_phase(edge_e);
+      xbar_rise = offset % 2 == 0 ? 8 : 7;
+      reg_first = 16 - offset;
       if (xbar_phase_absolute) begin
-        if (since < 8 && (xbar_reset_n !== 1'b0 || xbar_phase !== 1'b0))
-          fail($sformatf("at E + %0d xbar_reset_n is %b and xbar_phase %b, both must be 0 until E + 8", since,
-                         xbar_reset_n, xbar_phase));
-        if (since >= 8 && xbar_reset_n !== 1'b1)
-          fail($sformatf("xbar_reset_n is not high at E + %0d", since));
-        if (since >= 8 && xbar_phase !== 1'((since % 4) < 2))
-          fail($sformatf("xbar_phase is %b at E + %0d, expected %b", xbar_phase, since, (since % 4) < 2));
+        if (since < xbar_rise && (xbar_reset_n !== 1'b0 || xbar_phase !== 1'b0))
+          fail($sformatf("at E + %0d (p = %0d) xbar_reset_n is %b and xbar_phase %b, both must be 0 until E + %0d",
+                         since, offset, xbar_reset_n, xbar_phase, xbar_rise));
+        if (since >= xbar_rise && xbar_reset_n !== 1'b1)
+          fail($sformatf("xbar_reset_n is not high at E + %0d (p = %0d)", since, offset));
+        if (since >= xbar_rise && xbar_phase !== 1'(root_phase(cycle) < 2))
+          fail($sformatf("xbar_phase is %b at E + %0d (p = %0d), expected %b", xbar_phase, since, offset,
+                         root_phase(cycle) < 2));
       end
       if (reg_phase_absolute) begin
-        if (since < 16 && reg_phase !== 1'b0)
-          fail($sformatf("reg_phase is %b at E + %0d, must be 0 until E + 16", reg_phase, since));
-        if (since >= 16 && reg_phase !== 1'((since % 8) < 4))
-          fail($sformatf("reg_phase is %b at E + %0d, expected %b", reg_phase, since, (since % 8) < 4));
+        if (since < reg_first && reg_phase !== 1'b0)
+          fail($sformatf("reg_phase is %b at E + %0d (p = %0d), must be 0 until E + %0d", reg_phase, since, offset,
+                         reg_first));
+        if (since >= reg_first && reg_phase !== 1'(((since - reg_first) % 8) < 4))
+          fail($sformatf("reg_phase is %b at E + %0d (p = %0d), expected %b", reg_phase, since, offset,
+                         ((since - reg_first) % 8) < 4));
       end
     end
 
@@ -542,7 +570,8 @@ module ingress_edge_tb;
 
   // Apply the reset levels that the test wants, each domain's at its own clock edges
   function automatic void reset_step();
-    if (want_rst_core_n !== rst_core_n) begin
+    // Release the core reset only where E falls at the wanted root phase
+    if (want_rst_core_n !== rst_core_n && (!want_rst_core_n || root_phase(cycle + 2) == release_offset)) begin
       rst_core_n = want_rst_core_n;
       if (!rst_core_n) begin
         $display("[%0d] core reset asserted", cycle);
@@ -573,6 +602,7 @@ module ingress_edge_tb;
         clear_end_cycle = cycle + 2 + TABLE_CLEAR_CYCLES;
         xbar_phase_absolute = 1;
         reg_phase_absolute = 1;
+        strobe_disturbed = 0;
         xbar_quiet = 1;
         div2_fall_cycle = -1;
         div2_rise_cycle = -1;
@@ -635,8 +665,9 @@ module ingress_edge_tb;
   always @(negedge clk_core) if (!bench_finished) begin
     cycle++;
     model.record_credit(cycle);
+    phase_zero = strobe_running && root_phase(cycle - strobe_shift) == 0;
     if (phase_zero_pending >= 0 && cycle == phase_zero_pending) begin
-      phase_zero = cycle;
+      phase_zero_cycle = cycle - root_phase(cycle);
       phase_zero_pending = -1;
     end
     phase_monitor();
@@ -706,7 +737,7 @@ module ingress_edge_tb;
     run(access);
   endtask
 
-  // Read a flow entry written by the register port: the scrubber may have cleared busy and count of an idle one
+  // Read a flow entry written by the register port: the scrubber may have cleared busy of an idle one
   task automatic expect_flow(int flow, logic [31:0] written, bit may_scrub, string label);
     logic [31:0] data;
     logic [31:0] scrubbed;
@@ -1124,7 +1155,7 @@ module ingress_edge_tb;
       @(posedge clk_core);
     access = make_access(0, flow_address(flow), 0);
     run(access);
-    expected = {1'b1, 1'b0, all_same ? 6'd6 : 6'd1, 24'(burst[5].expected.seq_low)};
+    expected = {1'b1, 1'b0, 6'd0, 24'(burst[5].expected.seq_low)};
     if (!access.acked || access.read_data !== expected)
       fail($sformatf("FLOW[%0d] read pushed at header %0d of a burst of %s reads 0x%08x, expected 0x%08x after the last header (sequence %0d, accepted at cycle %0d, read requested at %0d)",
                      flow, mark, kind, access.read_data, expected, burst[5].expected.seq_low, burst[5].accept_cycle,
@@ -1133,11 +1164,326 @@ module ingress_edge_tb;
     cycles(20);
   endtask
 
+  // Flow counts: FLOW_COUNT reads against the reference at each read's snapshot cycle S
+  localparam int DEST_COUNT = 9'h0b2;
+  localparam int PORT_COUNT = 11;
+  localparam int DEST_ONE_PATH = 9'h0c9;
+  localparam int DEST_TWO_PATHS = 9'h1ca;
+
+  // Compare a finished FLOW_COUNT read with the reference, taking C as the edge that first sampled the request
+  task automatic check_count(register_access access, int flow, int exact, bit timed, string label);
+    int low;
+    int high;
+    int value;
+    value = int'(access.read_data[7:0]);
+    if (!access.acked) begin
+      fail($sformatf("FLOW_COUNT[%0d] read (%s) got no acknowledge", flow, label));
+      return;
+    end
+    model.flow_count(flow, access.issue_cycle, low, high);
+    if (timed && access.latency() != 5)
+      fail($sformatf("FLOW_COUNT[%0d] read (%s) is acknowledged after %0d clk_div4 cycles, k is 5", flow, label,
+                     access.latency()));
+    if (access.read_data[31:8] != 0)
+      fail($sformatf("FLOW_COUNT[%0d] read (%s) returns 0x%08x, bits 31:8 must be 0", flow, label,
+                     access.read_data));
+    if (value < low || value > high)
+      fail($sformatf("FLOW_COUNT[%0d] read (%s) captured at cycle %0d returns %0d, the reference counts %0d..%0d",
+                     flow, label, access.issue_cycle, value, low, high));
+    if (exact >= 0 && value != exact)
+      fail($sformatf("FLOW_COUNT[%0d] read (%s) returns %0d, expected %0d", flow, label, value, exact));
+  endtask
+
+  task automatic expect_count(int flow, string label, output int value, input int exact = -1);
+    register_access access;
+    access = make_access(0, flow_count_address(flow), 0);
+    access.label = label;
+    run(access);
+    value = int'(access.read_data[7:0]);
+    check_count(access, flow, exact, 1, label);
+  endtask
+
+  // Wait for the bench cycle that ends at edge target - 1, so that the next negedge is that of cycle target
+  task automatic wait_before(longint target);
+    while (cycle < target - 1)
+      @(posedge clk_core);
+    if (cycle != target - 1)
+      fail($sformatf("cycle %0d passed before the bench could place an event at it", target));
+  endtask
+
+  // Return one credit of a held port in the clk_div2 cycle that begins at edge c
+  task automatic credit_at(int port, longint c);
+    wait_before(c);
+    xbar.drain(port, 0, 0);
+    @(posedge clk_core);
+    xbar.hold(port);
+  endtask
+
+  // Raise a FLOW_COUNT read so that the clk_div4 edge capture samples it first
+  task automatic count_read_at(int flow, longint capture, string label, output register_access access);
+    access = make_access(0, flow_count_address(flow), 0);
+    access.label = label;
+    wait_before(capture - 4);
+    if (reg_state != REG_IDLE || reg_queue.size() != 0)
+      fail($sformatf("the register master is busy at cycle %0d where a read should start", cycle));
+    reg_queue.push_back(access);
+  endtask
+
+  function automatic longint div4_edge_after(longint from);
+    return next_div4_edge(from + 1);
+  endfunction
+
+  task automatic wait_decided(link_packet packets[$]);
+    foreach (packets[i])
+      while (packets[i].expected == null)
+        @(posedge clk_core);
+    cycles(2 * DECISION_MAX);
+  endtask
+
+  task automatic test_flow_counts();
+    link_packet packets[$];
+    link_packet packet;
+    register_access access;
+    longint capture;
+    longint credit;
+    int value;
+    int highest;
+
+    load_route(DEST_COUNT, 0, generator.route_to(PORT_COUNT, 1));
+
+    progress("build-up: flow 200 at full rate, no credit for its port");
+    congest(PORT_COUNT, 32);
+    for (int i = 0; i < 100; i++)
+      send(generator.endpoint(DEST_COUNT, 200, random.range(65, 122)));
+    highest = 0;
+    for (int i = 0; i < 14; i++) begin
+      expect_count(200, $sformatf("build-up read %0d", i), value);
+      if (value > highest)
+        highest = value;
+    end
+    cycles(100);
+    expect_count(200, "build-up settled", value, 79);
+    $display("FIGURE flow_count_settled_2beat %0d", value);
+    if (highest < 40)
+      fail($sformatf("the count of flow 200 reached only %0d while it was read, at least 40 must be in flight", highest));
+
+    progress("throttled: one credit every 4 clk_div2 cycles, reads back to back");
+    xbar.drain(PORT_COUNT, 3, 0);
+    for (int i = 0; i < 40; i++)
+      send(generator.endpoint(DEST_COUNT, 200, random.range(65, 122)));
+    for (int i = 0; i < 20; i++)
+      expect_count(200, $sformatf("throttled read %0d", i), value);
+    release_port(PORT_COUNT);
+    drain("after the throttled flow");
+    expect_count(200, "after the flow drained", value, 0);
+
+    progress("build-up with 1-beat packets of flow 201");
+    congest(PORT_COUNT, 32);
+    for (int i = 0; i < 170; i++)
+      send(generator.endpoint(DEST_COUNT, 201, random.range(8, 64)));
+    for (int i = 0; i < 14; i++)
+      expect_count(201, $sformatf("1-beat build-up read %0d", i), value);
+    cycles(100);
+    expect_count(201, "1-beat build-up settled", value, 145);
+    $display("FIGURE flow_count_settled_1beat %0d", value);
+    release_port(PORT_COUNT);
+    drain("after the 1-beat build-up");
+    expect_count(201, "after the 1-beat flow drained", value, 0);
+
+    // A credit returned in the clk_div2 cycle that begins at edge c loads the head beat at edge c + 6
+    progress("hand-over: the last packet of flow 202 leaves at the edge that ends S, then before S begins");
+    congest(PORT_COUNT, 32);
+    for (int pass = 0; pass < 2; pass++) begin
+      packets.delete();
+      for (int i = 0; i < 3; i++) begin
+        packet = generator.endpoint(DEST_COUNT, 202, random.range(65, 122));
+        packets.push_back(packet);
+        send(packet);
+      end
+      wait_link_idle();
+      wait_decided(packets);
+      for (int i = 0; i < 2; i++) begin
+        credit_at(PORT_COUNT, div4_edge_after(cycle + 2));
+        wait_delivered(packets[i]);
+      end
+      cycles(8);
+      credit = div4_edge_after(cycle + 8);
+      capture = pass == 0 ? credit : credit + 4;
+      fork
+        count_read_at(202, capture, pass == 0 ? "S ends at the hand-over" : "S begins after the hand-over", access);
+        credit_at(PORT_COUNT, credit);
+      join
+      while (!access.done)
+        @(posedge clk_core);
+      wait_delivered(packets[2]);
+      progress($sformatf("last packet handed over at cycle %0d, read captured at %0d (S ends at %0d) returns %0d",
+                         packets[2].expected.last_out_cycle, access.issue_cycle, access.issue_cycle + 6,
+                         access.read_data));
+      if (packets[2].expected.last_out_cycle != credit + 6)
+        fail($sformatf("the credit returned at cycle %0d handed the last packet over at %0d, not at %0d", credit,
+                       packets[2].expected.last_out_cycle, credit + 6));
+      check_count(access, 202, pass == 0 ? 1 : 0, 1, access.label);
+      expect_count(202, "after the hand-over", value, 0);
+    end
+
+    progress("own slot: a header of flow 204 decided in S is not counted");
+    packets.delete();
+    for (int i = 0; i < 2; i++) begin
+      packet = generator.endpoint(DEST_COUNT, 204, random.range(65, 122));
+      packets.push_back(packet);
+      send(packet);
+    end
+    wait_link_idle();
+    wait_decided(packets);
+    capture = div4_edge_after(cycle + 12);
+    packet = generator.endpoint(DEST_COUNT, 204, random.range(65, 122));
+    fork
+      count_read_at(204, capture, "header of the flow in its own slot", access);
+      begin
+        wait_before(capture);
+        send(packet);
+      end
+    join
+    while (!access.done)
+      @(posedge clk_core);
+    progress($sformatf("header taken at cycle %0d, read captured at %0d returns %0d", packet.accept_cycle,
+                       access.issue_cycle, access.read_data));
+    if (packet.accept_cycle != capture + 1)
+      fail($sformatf("the own-slot header was taken at cycle %0d, not at %0d", packet.accept_cycle, capture + 1));
+    check_count(access, 204, 2, 1, access.label);
+    expect_count(204, "after the own-slot header", value, 3);
+
+    progress("writes: FLOW_COUNT write ignored at k = 1, FLOW write leaves the count, FLOW bits 29:24 read 0");
+    access = make_access(1, flow_count_address(204), 32'hffff_ffff);
+    run(access);
+    if (!access.acked || access.latency() != 1)
+      fail($sformatf("a FLOW_COUNT write is acknowledged after %0d clk_div4 cycles, k is 1", access.latency()));
+    expect_count(204, "after a FLOW_COUNT write", value, 3);
+    write_register(flow_address(204), 32'h3f00_0000);
+    expect_register(flow_address(204), 32'h0000_0000, 32'hffff_ffff, "idle entry written with bits 29:24 set");
+    expect_count(204, "after a FLOW write of the idle form", value, 3);
+    write_register(flow_address(204), {8'hbf, 24'(packet.expected.seq_low)});
+    expect_register(flow_address(204), {8'h80, 24'(packet.expected.seq_low)}, 32'hffff_ffff,
+                    "busy entry written with bits 29:24 set");
+    release_port(PORT_COUNT);
+    drain("after the own-slot reads");
+    expect_count(204, "after flow 204 drained", value, 0);
+
+    progress("crossbar link reset cuts a packet of flow 206");
+    congest(PORT_COUNT, 32);
+    packets.delete();
+    packets.push_back(generator.endpoint(DEST_COUNT, 206, 300));
+    packets.push_back(generator.endpoint(DEST_COUNT, 206, 100));
+    send(packets[0]);
+    send(packets[1]);
+    wait_link_idle();
+    wait_decided(packets);
+    credit_at(PORT_COUNT, div4_edge_after(cycle + 2));
+    while (!xbar.active[PORT_COUNT])
+      @(posedge clk_core);
+    expect_count(206, "first beat of the long packet at the port", value, 2);
+    want_rst_div2_n = 0;
+    while (xbar_reset_n !== 1'b0)
+      @(posedge clk_core);
+    expect_count(206, "after the link reset cut the long packet", value, 1);
+    want_rst_div2_n = 1;
+    wait_delivered(packets[1]);
+    cycles(24);
+    expect_count(206, "after the link reset", value, 0);
+    release_port(PORT_COUNT);
+
+    progress("register port reset during a FLOW_COUNT read of flow 208");
+    congest(PORT_COUNT, 32);
+    packets.delete();
+    for (int i = 0; i < 2; i++) begin
+      packets.push_back(generator.endpoint(DEST_COUNT, 208, random.range(65, 122)));
+      send(packets[i]);
+    end
+    wait_link_idle();
+    wait_decided(packets);
+    reg_hold_through_reset = 1;
+    access = make_access(0, flow_count_address(208), 0);
+    access.label = "count read held through a register port reset";
+    reg_queue.push_back(access);
+    while (reg_state != REG_WAIT)
+      @(posedge clk_core);
+    while (cycle < access.issue_cycle + 4)
+      @(posedge clk_core);
+    want_rst_div4_n = 0;
+    cycles(24);
+    if (access.acked)
+      fail("the FLOW_COUNT read was acknowledged although the register port reset came before its k of 5");
+    want_rst_div4_n = 1;
+    while (!access.done)
+      @(posedge clk_core);
+    reg_hold_through_reset = 0;
+    check_count(access, 208, 2, 0, access.label);
+
+    progress("core reset with packets of flow 208 in flight, a FLOW_COUNT read held from E");
+    @(negedge clk_core);
+    want_rst_core_n = 0;
+    cycles(2);
+    access = make_access(0, flow_count_address(208), 0);
+    access.expect_bits(0, 32'hffff_ffff);
+    access.label = "FLOW_COUNT held through the core reset";
+    reg_queue.push_back(access);
+    cycles(12);
+    want_rst_core_n = 1;
+    while (!access.done)
+      @(posedge clk_core);
+    progress($sformatf("FLOW_COUNT read held from E acknowledged at E + %0d with %0d", access.ack_cycle - edge_e,
+                       access.read_data));
+    if (!access.acked)
+      fail("the FLOW_COUNT read held through the core reset got no acknowledge");
+    wait_tables("core reset with flow 208 in flight");
+    expect_count(208, "first read after the core reset", value, 0);
+    load_route(DEST_COUNT, 0, generator.route_to(PORT_COUNT, 1));
+    xbar.hold(PORT_COUNT);
+    packets.delete();
+    packets.push_back(generator.endpoint(DEST_COUNT, 208, random.range(65, 122)));
+    send(packets[0]);
+    wait_link_idle();
+    wait_decided(packets);
+    expect_count(208, "one packet selected after the core reset", value);
+    release_port(PORT_COUNT);
+    drain("after the count resets");
+    expect_count(208, "after flow 208 drained", value, 0);
+  endtask
+
+  // Two back-to-back headers of one idle flow: the second sees the first's selection only through the bypass
+  task automatic bypass_pairs();
+    link_packet first;
+    link_packet second;
+    link_packet alone;
+    load_route(DEST_ONE_PATH, 0, generator.route_to(12, 1));
+    load_route(DEST_TWO_PATHS, 0, generator.route_to(12, 1));
+    load_route(DEST_TWO_PATHS, 1, generator.route_to(13, 1));
+    for (int trial = 0; trial < 4; trial++) begin
+      congest(12, 28);
+      first = generator.endpoint(DEST_ONE_PATH, 470 + trial, random.range(65, 122));
+      first.gap_before = trial;
+      second = generator.endpoint(DEST_TWO_PATHS, 470 + trial, random.range(65, 122));
+      alone = generator.endpoint(DEST_TWO_PATHS, 480 + trial, random.range(65, 122));
+      alone.gap_before = 20;
+      send(first);
+      send(second);
+      send(alone);
+      expect_path(first, 0, "its only valid path");
+      expect_path(second, 0, "the flow is in flight on path 0 from the header right ahead of it");
+      expect_path(alone, 1, "idle flow, port 13 has far more credit than port 12");
+      if (second.accept_cycle != first.accept_cycle + 2)
+        fail($sformatf("the two headers of flow %0d were taken at cycles %0d and %0d, not back to back", 470 + trial,
+                       first.accept_cycle, second.accept_cycle));
+      release_port(12);
+    end
+  endtask
+
   task automatic test_flows();
     link_packet packets[$];
     link_packet packet;
     logic [31:0] data;
     longint last_seq;
+    int count;
     progress("loading routes");
     load_route(DEST_A, 0, generator.route_to(3, 3));
     load_route(DEST_A, 1, generator.route_to(9, 2));
@@ -1202,9 +1548,11 @@ module ingress_edge_tb;
     cycles(60);
     read_register(flow_address(60), data);
     last_seq = packets[39].expected.seq_low;
-    if (data !== {1'b1, 1'b1, 6'd40, 24'(last_seq)})
-      fail($sformatf("FLOW[60] reads 0x%08x while the flow is in flight on path 1, expected busy, path 1, count 40, sequence %0d",
+    if (data !== {1'b1, 1'b1, 6'd0, 24'(last_seq)})
+      fail($sformatf("FLOW[60] reads 0x%08x while the flow is in flight on path 1, expected busy, path 1, sequence %0d",
                      data, last_seq));
+    expect_count(60, "flow 60 held on path 1", count);
+    progress($sformatf("flow 60 holds %0d packets in flight", count));
     xbar.drain(9, 0, 0);
     foreach (packets[i])
       expect_path(packets[i], 1, "flow 60 is in flight on path 1");
@@ -1213,7 +1561,7 @@ module ingress_edge_tb;
     release_port(3);
     release_port(9);
 
-    progress("back-to-back bursts of flows 70 and 71: the count follows every selection");
+    progress("back-to-back bursts of flows 70 and 71: FLOW_COUNT follows selections and hand-overs");
     xbar.drain(6, 2, 0);
     packets.delete();
     for (int i = 0; i < 70; i++) begin
@@ -1227,16 +1575,20 @@ module ingress_edge_tb;
       send(packet);
     end
     wait_link_idle();
-    expect_register(flow_address(70), {1'b1, 1'b0, 6'd63, 24'(packets[69].expected.seq_low)}, 32'hffff_ffff,
-               "flow 70 after 70 selections in flight");
-    expect_register(flow_address(71), {1'b1, 1'b0, 6'd5, 24'(packets[74].expected.seq_low)}, 32'hffff_ffff,
-               "flow 71 after 5 selections in flight");
+    expect_count(70, "flow 70 in mid-traffic", count);
+    expect_count(71, "flow 71 in mid-traffic", count);
+    expect_register(flow_address(70), {1'b1, 1'b0, 6'd0, 24'(packets[69].expected.seq_low)}, 32'hffff_ffff,
+               "flow 70 in flight");
+    expect_register(flow_address(71), {1'b1, 1'b0, 6'd0, 24'(packets[74].expected.seq_low)}, 32'hffff_ffff,
+               "flow 71 in flight");
+    expect_count(70, "flow 70 in mid-traffic", count);
     xbar.drain(6, 0, 0);
     drain("after the bursts");
+    expect_count(70, "flow 70 handed over", count, 0);
+    expect_count(71, "flow 71 handed over", count, 0);
     read_register(flow_address(70), data);
-    if (data !== {1'b1, 1'b0, 6'd63, 24'(packets[69].expected.seq_low)} &&
-        data !== {1'b0, 1'b0, 6'd0, 24'(packets[69].expected.seq_low)})
-      fail($sformatf("FLOW[70] reads 0x%08x after the flow went idle, expected path 0, sequence %0d, busy with count 63 or scrubbed",
+    if (data !== {1'b0, 1'b0, 6'd0, 24'(packets[69].expected.seq_low)})
+      fail($sformatf("FLOW[70] reads 0x%08x after the flow went idle, expected the idle form with path 0, sequence %0d",
                      data, packets[69].expected.seq_low));
 
     // A read that waits for its bank behind back-to-back headers takes the first free slot, right behind the last.
@@ -1252,6 +1604,12 @@ module ingress_edge_tb;
         drain("after the reads behind bursts");
       end
     end
+
+    progress("back-to-back headers of idle flows, the second seeing the first only through the bypass");
+    bypass_pairs();
+    check_counters("after the bypass pairs");
+
+    test_flow_counts();
     check_counters("after flows");
   endtask
 
@@ -1657,7 +2015,7 @@ module ingress_edge_tb;
       logic [31:0] old_entry;
       logic [31:0] new_entry;
       link_packet burst[$];
-      new_entry = {1'b1, 1'b0, 6'd3, 24'h7f_0000};
+      new_entry = {1'b1, 1'b0, 6'd0, 24'h7f_0000};
       read_register(flow_address(42), old_entry);
       for (int i = 0; i < 120; i++) begin
         packet = generator.endpoint(DEST_PUSH2, 40, random.range(65, 122));
@@ -1814,7 +2172,7 @@ module ingress_edge_tb;
       ahead = 24'h40_0000;
       for (int i = 0; i < 8; i++) begin
         if (i % 2 == 0)
-          entries[i] = {1'b1, 1'(i / 2), 6'(i + 1), ahead + 24'(i)};
+          entries[i] = {1'b1, 1'(i / 2), 6'd0, ahead + 24'(i)};
         else
           entries[i] = {1'b0, 1'(i / 2), 6'd0, 24'(random.next())};
         write_register(flow_address(16 + 37 * i), entries[i]);
@@ -1839,7 +2197,7 @@ module ingress_edge_tb;
     expect_register(16'h3000, 0);
     expect_register(16'hffff, 0);
     expect_register(REG_PACKETS, 0, 32'hffff_ffff, "PACKETS is read-only");
-    expect_register(REG_STATUS, 1, 32'hffff_ffff, "STATUS is read-only");
+    expect_register(REG_STATUS, 1, 32'hffff_fffb, "STATUS is read-only");
 
     progress("register masters that drop the request at once and that hold it");
     for (int i = 0; i < 6; i++) begin
@@ -1912,7 +2270,7 @@ module ingress_edge_tb;
     end
     while (packets[20].expected == null)
       @(posedge clk_core);
-    flow_value = {1'b1, 1'b1, 6'd5, 24'(model.packets_low + 4096)};
+    flow_value = {1'b1, 1'b1, 6'd0, 24'(model.packets_low + 4096)};
     access = make_access(1, flow_address(100), flow_value);
     run(access);
     write_issue = access.issue_cycle;
@@ -1943,7 +2301,8 @@ module ingress_edge_tb;
              packets[switched].accept_cycle > write_ack + DECISION_MAX)
       fail($sformatf("flow 100 took path 1 from the packet accepted at cycle %0d, outside the write", 
                      packets[switched].accept_cycle));
-    if (data !== {1'b1, 1'b1, 6'(on_path1 + 5 > 63 ? 63 : on_path1 + 5), 24'(packets[59].expected.seq_low)})
+    // Compare busy, path and sequence only, bits 29:24 are checked with the flow counts
+    if ({data[31:30], data[23:0]} !== {2'b11, 24'(packets[59].expected.seq_low)})
       fail($sformatf("FLOW[100] reads 0x%08x after %0d selections on the written entry, last sequence %0d", data,
                      on_path1, packets[59].expected.seq_low));
     release_port(13);
@@ -1966,7 +2325,7 @@ module ingress_edge_tb;
       expect_flow(2 + 2 * i, flow_value, 1, "in the bank of a flow at full rate");
       access = make_access(0, flow_address(200), 0);
       run(access);
-      if (access.read_data[31] !== 1'b1 || access.read_data[30] !== 1'b0 || access.read_data[29:24] == 0)
+      if (access.read_data[31] !== 1'b1 || access.read_data[30] !== 1'b0)
         fail($sformatf("FLOW[200] reads 0x%08x during its traffic, expected busy on path 0", access.read_data));
       write_register(flow_address(201 + 2 * i), flow_value);
       expect_flow(201 + 2 * i, flow_value, 1, "in the other bank");
@@ -2047,31 +2406,115 @@ module ingress_edge_tb;
     check_counters("after malformed packets");
   endtask
 
-  // phases: several core resets released at each offset of the phase counter
+  // phases: core resets in mid-traffic released at each root phase, and a strobe that goes missing or shifts
+  localparam int STATUS_ACK_AFTER_E[4] = '{260, 259, 262, 261};
+  localparam int XBAR_PHASE_AFTER_E[4] = '{8, 7, 10, 9};
+
+  // Stream packets through the block until some have left, so that a reset meets traffic
+  task automatic start_traffic(int count);
+    longint delivered_before = model.delivered;
+    for (int i = 0; i < count; i++)
+      if (i % 2 == 0)
+        send(generator.endpoint(DEST_KEEP, random.range(0, 31), random.range(65, 300)));
+      else
+        send(generator.transit(random.range(0, 15), random.range(1, 4), random.range(0, 31), random.range(8, 300)));
+    while (model.delivered < delivered_before + 4)
+      @(posedge clk_core);
+  endtask
+
+  // Reset the core in mid-traffic and release it where the root phase at E is offset. A header and a STATUS read
+  // are held from E, so both are the accesses of the first cycle after the reset.
+  task automatic release_at(int offset, logic [31:0] status_value, bit strobe_off);
+    link_packet first;
+    register_access access;
+    start_traffic(40);
+    if (strobe_off)
+      strobe_running = 0;
+    @(negedge clk_core);
+    want_rst_core_n = 0;
+    cycles(2);
+    first = link_queue.size() > 0 ? link_queue[0] : null;
+    access = make_access(0, REG_STATUS, 0);
+    access.expect_bits(status_value, 32'hffff_ffff);
+    access.label = $sformatf("STATUS held from E, release at p = %0d", offset);
+    reg_queue.push_back(access);
+    cycles(12);
+    release_offset = offset;
+    want_rst_core_n = 1;
+    while (core_in_reset)
+      @(posedge clk_core);
+    strobe_running = 1;
+    release_offset = 0;
+    while (!access.done)
+      @(posedge clk_core);
+    progress($sformatf("E at cycle %0d, p = %0d: xbar_reset_n rose at E + %0d, xbar_phase at E + %0d, reg_phase at E + %0d, STATUS 0x%08x acknowledged at E + %0d, first header taken at E + %0d",
+                       edge_e, root_phase(edge_e), xbar_reset_high_cycle - edge_e, xbar_phase_first - edge_e,
+                       reg_phase_first - edge_e, access.read_data, access.ack_cycle - edge_e,
+                       first == null ? -1 : first.accept_cycle - edge_e));
+
+    // the interface's table of events after a core reset
+    if (root_phase(edge_e) != offset)
+      fail($sformatf("the core reset ended at cycle %0d, root phase %0d, not at the wanted %0d", edge_e,
+                     root_phase(edge_e), offset));
+    if (xbar_reset_high_cycle != edge_e + (offset % 2 == 0 ? 8 : 7))
+      fail($sformatf("p = %0d: xbar_reset_n rises at E + %0d, the table gives E + %0d", offset,
+                     xbar_reset_high_cycle - edge_e, offset % 2 == 0 ? 8 : 7));
+    if (xbar_phase_first != edge_e + XBAR_PHASE_AFTER_E[offset])
+      fail($sformatf("p = %0d: xbar_phase first goes to 1 at E + %0d, the table gives E + %0d", offset,
+                     xbar_phase_first - edge_e, XBAR_PHASE_AFTER_E[offset]));
+    if (reg_phase_first != edge_e + 16 - offset)
+      fail($sformatf("p = %0d: reg_phase first goes to 1 at E + %0d, the table gives E + %0d", offset,
+                     reg_phase_first - edge_e, 16 - offset));
+    if (!access.acked || access.ack_cycle != edge_e + STATUS_ACK_AFTER_E[offset])
+      fail($sformatf("p = %0d: the STATUS read held from E is acknowledged at E + %0d, the table gives E + %0d",
+                     offset, access.ack_cycle - edge_e, STATUS_ACK_AFTER_E[offset]));
+    if (first == null)
+      fail("no header was waiting through the core reset");
+    else if (first.accept_cycle != edge_e + TABLE_CLEAR_CYCLES + 2)
+      fail($sformatf("p = %0d: the header presented from E is taken at E + %0d, not at E + %0d", offset,
+                     first.accept_cycle - edge_e, TABLE_CLEAR_CYCLES + 2));
+
+    // traffic again after the tables are reloaded
+    load_route(DEST_KEEP, 0, generator.route_to(1, 1));
+    drain($sformatf("after the release at p = %0d", offset));
+  endtask
+
   task automatic test_phases();
-    longint edge_e;
+    register_access access;
     load_route(DEST_KEEP, 0, generator.route_to(1, 1));
     for (int offset = 0; offset < 4; offset++) begin
-      progress($sformatf("core reset released at phase offset %0d", offset));
-      for (int i = 0; i < 10; i++)
-        send(generator.transit(random.range(0, 15), 1, i, random.range(8, 300)));
-      drain("before the reset");
-      @(negedge clk_core);
-      want_rst_core_n = 0;
-      cycles(10);
-      while ((cycle - phase_zero) % 4 != offset)
-        @(negedge clk_core);
-      want_rst_core_n = 1;
-      @(posedge clk_core);
-      edge_e = core_release_cycle + 2;
-      wait_tables($sformatf("offset %0d", offset));
-      progress($sformatf("edge E at cycle %0d: xbar_phase first toggled at E+%0d, reg_phase at E+%0d", edge_e,
-                         xbar_phase_first - edge_e, reg_phase_first - edge_e));
-      load_route(DEST_KEEP, 0, generator.route_to(1, 1));
-      for (int i = 0; i < 10; i++)
-        send(generator.endpoint(DEST_KEEP, i, random.range(8, 300)));
-      drain("after the reset");
+      progress($sformatf("core reset in mid-traffic, released at root phase %0d", offset));
+      release_at(offset, 32'h5, 0);
     end
+
+    progress("strobe missing through a core reset: the phase runs on, STATUS bit 2 reads 0");
+    release_at(2, 32'h1, 1);
+
+    progress("strobe missing for 40 cycles after the release: bit 3 set, clocks not moved");
+    release_at(3, 32'h5, 0);
+    start_traffic(30);
+    strobe_disturbed = 1;
+    strobe_running = 0;
+    cycles(40);
+    strobe_running = 1;
+    drain("with the strobe missing");
+    expect_register(REG_STATUS, 32'hd, 32'hffff_ffff, "strobe missing after E");
+
+    progress("strobe shifted after the release: bit 3 set and sticky, clocks not moved");
+    release_at(1, 32'h5, 0);
+    for (int shift = 1; shift < 4; shift++) begin
+      start_traffic(20);
+      strobe_disturbed = 1;
+      strobe_shift = shift;
+      cycles(60);
+      strobe_shift = 0;
+      drain($sformatf("with the strobe shifted by %0d cycles", shift));
+      expect_register(REG_STATUS, 32'hd, 32'hffff_ffff, $sformatf("strobe shifted by %0d cycles", shift));
+    end
+    write_register(REG_STATUS, 32'hffff_ffff);
+    expect_register(REG_STATUS, 32'hd, 32'hffff_ffff, "bit 3 after a write to STATUS");
+    release_at(0, 32'h5, 0);
+
     progress("crossbar link reset and register reset keep the phase");
     want_rst_div2_n = 0;
     cycles(20);
@@ -2084,6 +2527,7 @@ module ingress_edge_tb;
     for (int i = 0; i < 10; i++)
       send(generator.endpoint(DEST_KEEP, i, random.range(8, 300)));
     drain("after the port resets");
+    expect_register(REG_STATUS, 32'h5, 32'hffff_ffff, "after the port resets");
     check_counters("after phases");
   endtask
 

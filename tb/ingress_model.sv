@@ -4,6 +4,7 @@ package ingress_model_pkg;
 
   // register map
   localparam logic [15:0] REG_FLOW = 16'h1000;
+  localparam logic [15:0] REG_FLOW_COUNT = 16'h1200;
   localparam logic [15:0] REG_STATUS = 16'h2000;
   localparam logic [15:0] REG_PACKETS = 16'h2001;
   localparam logic [15:0] REG_DROP_MALFORMED = 16'h2002;
@@ -24,6 +25,11 @@ package ingress_model_pkg;
   localparam int CREDIT_MARGIN = 6;
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  // The switch's root divider: R counts 0 to 3 with bench cycle c, the cycle that begins at clk_core edge c
+  function automatic int root_phase(longint c);
+    return int'(c % 4);
+  endfunction
 
   typedef enum int {KIND_ENDPOINT, KIND_TRANSIT, KIND_MALFORMED} kind_t;
   typedef enum int {ST_PENDING, ST_DELIVERED, ST_DROPPED, ST_LINK_DROPPED, ST_RESET_LOST} state_t;
@@ -78,6 +84,10 @@ package ingress_model_pkg;
 
   function automatic logic [15:0] flow_address(int flow);
     return REG_FLOW | 16'(flow);
+  endfunction
+
+  function automatic logic [15:0] flow_count_address(int flow);
+    return REG_FLOW_COUNT | 16'(flow);
   endfunction
 
   function automatic logic [15:0] hop_entry(int port, int carried);
@@ -223,6 +233,7 @@ package ingress_model_pkg;
     expected_packet previous;
     longint seq_low;
     longint seq_high;
+    longint decision_edge;
     state_t state;
     int actual_path;
     int port;
@@ -251,6 +262,8 @@ package ingress_model_pkg;
     logic [31:0] route_hold;
     expected_packet pending[$];
     expected_packet flow_last[512];
+    expected_packet flow_selected[512][$];
+    longint last_slot;
     bit flow_fresh[512];
     longint flow_write_until[512];
     longint credit_history[$];
@@ -295,8 +308,10 @@ package ingress_model_pkg;
     function void clear_tables(longint cycle);
       for (int i = 0; i < 1024; i++)
         routes[i] = new(64'h0, cycle);
+      last_slot = -NEVER;
       for (int f = 0; f < 512; f++) begin
         flow_last[f] = null;
+        flow_selected[f].delete();
         flow_fresh[f] = 1;
         flow_write_until[f] = -1;
       end
@@ -418,6 +433,7 @@ package ingress_model_pkg;
       packet.data = data;
       packet.accept_cycle = cycle;
       packet.kind = classify(data);
+      take_slot(packet);
       if (data.size() >= 6) begin
         packet.dest = int'({data[3], data[2]} & 16'h01ff);
         packet.flow = int'({data[5], data[4]} & 16'h01ff);
@@ -449,6 +465,9 @@ package ingress_model_pkg;
         packet.flow_fresh = flow_fresh[packet.flow];
         flow_last[packet.flow] = packet;
         flow_fresh[packet.flow] = 0;
+        flow_selected[packet.flow].push_back(packet);
+        while (flow_selected[packet.flow].size() > 400)
+          void'(flow_selected[packet.flow].pop_front());
       end
 
       // take the next sequence number
@@ -459,6 +478,43 @@ package ingress_model_pkg;
       packets_high++;
       pending.push_back(packet);
       return packet;
+    endfunction
+
+    // Headers enter the pipeline in arrival order, one in each header slot (odd root phase), and decide at the end
+    // of their cycle 5. Blocked slots are not modelled, so the count tests keep flow-table accesses away from the
+    // headers that they count.
+    function void take_slot(expected_packet packet);
+      longint slot = packet.accept_cycle;
+      if (slot < last_slot + 2)
+        slot = last_slot + 2;
+      if (root_phase(slot) % 2 == 0)
+        slot++;
+      last_slot = slot;
+      packet.decision_edge = slot + 5;
+    endfunction
+
+    // FLOW_COUNT reference: packets of the flow whose decision cycle ended by the edge that begins S, and that
+    // are handed over at the edge that ends S or later. C is the clk_div4 edge that captured the read.
+    function void flow_count(int flow, longint capture, output int low, output int high);
+      longint s_begin = capture + 5;
+      longint s_end = capture + 6;
+      longint handed;
+      expected_packet packet;
+      low = 0;
+      high = 0;
+      for (int i = 0; i < flow_selected[flow].size(); i++) begin
+        packet = flow_selected[flow][i];
+        if (packet.state == ST_DROPPED || packet.state == ST_RESET_LOST)
+          continue;
+        handed = NEVER;
+        if (packet.state == ST_DELIVERED || packet.state == ST_LINK_DROPPED)
+          handed = packet.last_out_cycle;
+        if (handed < s_end || packet.decision_edge > s_begin)
+          continue;
+        high++;
+        if (!packet.may_drop)
+          low++;
+      end
     endfunction
 
     // Last selected packet of a flow before this one, if known
