@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=malformed",
       "+test=phases",
-      "+test=scrubber"
+      "+test=scrubber",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -674,6 +674,7 @@ module ingress_edge_tb;
     reset_monitor();
     link_step();
     gap_step();
+    burst_step();
     if (div2_edge(cycle))
       xbar_credit = xbar.step(cycle, xbar_reset_n === 1'b1, core_in_reset || (core_release_cycle >= 0 &&
                               cycle < core_release_cycle + 16), xbar_valid === 1'b1, xbar_data, int'(xbar_port),
@@ -1006,11 +1007,62 @@ module ingress_edge_tb;
     return generator.transit(random.range(0, 15), hops, random.range(0, 511), length);
   endfunction
 
-  // Sustained rate of packets all alike, held to the specification's throughput table
+  // Burst monitor
+  localparam int BURST_SETTLE = 100;
+  localparam int WINDOW_CONTEXTS = 14;
+
+  bit burst_watch = 0;
+  bit burst_starved = 0;
+  longint burst_beats_before = 0;
+  longint burst_fall_cycle = -1;
+  longint burst_fall_beats = -1;
+
+  // Count the beats taken until link_ready first falls, with the link offering a beat in every cycle
+  function automatic void burst_step();
+    if (!burst_watch || burst_fall_cycle >= 0)
+      return;
+    if (link_ready !== 1'b1) begin
+      burst_fall_cycle = cycle;
+      burst_fall_beats = link_beats - burst_beats_before;
+    end else if (link_beats > burst_beats_before && !link_valid && !burst_starved) begin
+      burst_starved = 1;
+      fail($sformatf("the link ran out of beats at cycle %0d, %0d beats into a burst, before link_ready fell", cycle,
+                     link_beats - burst_beats_before));
+    end
+  endfunction
+
+  // Arm the monitor before the burst is queued, so that its first beat counts
+  function automatic void watch_burst();
+    burst_beats_before = link_beats;
+    burst_fall_cycle = -1;
+    burst_fall_beats = -1;
+    burst_starved = 0;
+    burst_watch = 1;
+  endfunction
+
+  task automatic wait_ready_fall(string when, output bit fell);
+    longint start = cycle;
+    fell = 0;
+    while (burst_fall_cycle < 0) begin
+      @(posedge clk_core);
+      if (cycle - start > 4000 && !burst_starved)
+        fail($sformatf("%s: link_ready did not fall within %0d cycles of back-to-back beats", when, cycle - start));
+      if (cycle - start > 4000 || burst_starved) begin
+        burst_watch = 0;
+        return;
+      end
+    end
+    burst_watch = 0;
+    fell = 1;
+  endtask
+
+  // Sustained rate of packets all alike, held to the specification's throughput table once link_ready has fallen
   task automatic table_rate(string prefix, int kind, int beats_goal, int headers_goal);
     longint beats0, headers0, start;
     longint beats, headers;
     link_packet packet;
+    bit fell;
+    watch_burst();
     for (int i = 0; i < 400; i++) begin
       case (kind)
         0: packet = random.chance(50) ? generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63),
@@ -1021,22 +1073,38 @@ module ingress_edge_tb;
         default: packet = random.chance(50) ? generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63),
                                                                   random.range(129, 192))
                                             : generator.transit(random.range(0, 15), random.range(1, 4),
-                                                                random.range(0, 511), random.range(129, 192));
+                                                                random.range(0, 511), random.range(131, 192));
       endcase
       send(packet);
     end
-    headers0 = link_headers;
-    while (link_headers < headers0 + 40)
+
+    // Let the staging buffer and the window fill before the window of the rate opens
+    wait_ready_fall({prefix, "rate"}, fell);
+    if (!fell) begin
+      drain({prefix, "rate"});
+      return;
+    end
+    progress($sformatf("%s packets: link_ready first fell at cycle %0d after %0d beats", prefix, burst_fall_cycle,
+                       burst_fall_beats));
+
+    // Back-to-back 1-beat headers wait in the header queue, so only a lack of contexts stops the link
+    if (kind == 0 && burst_fall_beats < WINDOW_CONTEXTS - 2)
+      fail($sformatf("back-to-back 1-beat packets from an empty block lower link_ready after %0d beats, before the window holds %0d contexts",
+                     burst_fall_beats, WINDOW_CONTEXTS - 2));
+    while (cycle < burst_fall_cycle + BURST_SETTLE)
       @(posedge clk_core);
     beats0 = link_beats;
     headers0 = link_headers;
     start = cycle;
     cycles(500);
+    if (link_queue.size() == 0)
+      fail($sformatf("%s packets ran out before the end of the rate window", prefix));
     beats = (link_beats - beats0) * 1000 / (cycle - start);
     headers = (link_headers - headers0) * 1000 / (cycle - start);
     $display("FIGURE %sbeats_per_kcycle %0d", prefix, beats);
     $display("FIGURE %sheaders_per_kcycle %0d", prefix, headers);
-    if (beats * 100 < beats_goal * 98 || headers * 100 < headers_goal * 98)
+    if (beats * 100 < beats_goal * 98 || beats * 100 > beats_goal * 102 || headers * 100 < headers_goal * 98 ||
+        headers * 100 > headers_goal * 102)
       fail($sformatf("%s packets run at %0d beats and %0d headers per 1000 cycles; the throughput table gives %0d and %0d",
                      prefix, beats, headers, beats_goal, headers_goal));
     drain({prefix, "rate"});
@@ -2644,6 +2712,88 @@ module ingress_edge_tb;
     check_counters("after scrubber");
   endtask
 
+  // burst: bursts from an empty block with every credit available, then the settled rate
+  localparam int BURST_WINDOW = 900;
+
+  // Endpoint and transit packets alternate, and the endpoint flows alternate between the flow banks
+  function automatic link_packet burst_packet(bit mixed, int index);
+    int lengths[6] = '{40, 40, 40, 160, 160, 160};
+    int length = mixed ? lengths[index % 6] : 160;
+    if (index % 2 == 0)
+      return generator.endpoint(standard_dest(random.range(0, 5)), 2 * random.range(0, 63) + (index / 2) % 2,
+                                length);
+    return generator.transit(random.range(0, 15), random.range(1, 4), random.range(0, 511), length);
+  endfunction
+
+  task automatic wait_credits(string when);
+    longint start = cycle;
+    for (int p = 0; p < 16; p++)
+      while (model.credit_estimate[p] < xbar.depth[p]) begin
+        @(posedge clk_core);
+        if (cycle - start > 1000) begin
+          fail($sformatf("%s: port %0d holds %0d of its %0d credits", when, p, model.credit_estimate[p],
+                         xbar.depth[p]));
+          return;
+        end
+      end
+    cycles(8);
+  endtask
+
+  task automatic burst_run(string name, bit mixed, int count, int bound, int goal);
+    longint beats0, headers0, xbar0, start;
+    longint beats, headers, xbar_beats;
+    bit fell;
+    drain({"before the ", name, " burst"});
+    wait_credits({"before the ", name, " burst"});
+    progress($sformatf("%s burst of %0d packets from an empty block", name, count));
+    watch_burst();
+    for (int i = 0; i < count; i++)
+      send(burst_packet(mixed, i));
+    wait_ready_fall({name, " burst"}, fell);
+    if (!fell) begin
+      drain({"after the ", name, " burst"});
+      return;
+    end
+    progress($sformatf("%s burst: link_ready first fell at cycle %0d after %0d beats, one in every cycle", name,
+                       burst_fall_cycle, burst_fall_beats));
+    $display("FIGURE burst_beats_%s %0d", name, burst_fall_beats);
+    if (burst_fall_beats < bound)
+      fail($sformatf("the %s burst lowers link_ready after %0d beats, fewer than %0d", name, burst_fall_beats, bound));
+
+    // Measure the settled rate a little after the fall
+    while (cycle < burst_fall_cycle + BURST_SETTLE)
+      @(posedge clk_core);
+    beats0 = link_beats;
+    headers0 = link_headers;
+    xbar0 = xbar.beats_total;
+    start = cycle;
+    cycles(BURST_WINDOW);
+    if (link_queue.size() == 0)
+      fail($sformatf("the %s burst ran out of packets before the end of the rate window", name));
+    beats = (link_beats - beats0) * 1000 / (cycle - start);
+    headers = (link_headers - headers0) * 1000 / (cycle - start);
+    xbar_beats = (xbar.beats_total - xbar0) * 1000 / (cycle - start);
+    progress($sformatf("%s burst, window of %0d cycles from cycle %0d: %0d link beats, %0d headers, %0d crossbar beats",
+                       name, cycle - start, start, link_beats - beats0, link_headers - headers0,
+                       xbar.beats_total - xbar0));
+    $display("FIGURE burst_settled_%s_beats_per_kcycle %0d", name, beats);
+    $display("FIGURE burst_settled_xbar_beats_per_kcycle %0d", xbar_beats);
+    if (beats * 100 < goal * 98 || beats * 100 > goal * 102)
+      fail($sformatf("the %s burst settles at %0d link beats per 1000 cycles, not within 2%% of %0d", name, beats,
+                     goal));
+    if (xbar_beats * 100 < 500 * 98 || xbar_beats * 100 > 500 * 102)
+      fail($sformatf("the %s burst settles at %0d crossbar beats per 1000 cycles, not within 2%% of 500", name,
+                     xbar_beats));
+    drain({"after the ", name, " burst"});
+  endtask
+
+  task automatic test_burst();
+    load_standard_routes();
+    burst_run("3beat", 0, 560, 573, 750);
+    burst_run("mixed", 1, 660, 413, 666);
+    check_counters("after bursts");
+  endtask
+
   // End of a run
   task automatic finish_bench();
     if (bench_finished)
@@ -2693,6 +2843,7 @@ module ingress_edge_tb;
       "malformed": test_malformed();
       "phases": test_phases();
       "scrubber": test_scrubber();
+      "burst": test_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("at the end");

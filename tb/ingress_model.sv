@@ -14,7 +14,8 @@ package ingress_model_pkg;
   localparam logic [15:0] REG_SEQ_RETIRE = 16'h2006;
 
   // Allow the decision up to 12 cycles after the header beat is accepted: the stage table puts it at cycle 5, and
-  // a slot wait, a scrubber block or a register access can push it back by a few cycles.
+  // a slot wait, a scrubber block or a register access can push it back by a few cycles. Each header waiting
+  // ahead of it in the header queue adds one slot of two cycles on top.
   localparam int DECISION_MAX = 12;
 
   // A retire may be seen up to 4 cycles before or after the last crossbar beat of its packet appears at the port.
@@ -224,6 +225,7 @@ package ingress_model_pkg;
     int flow;
     int dest;
     longint accept_cycle;
+    longint decision_last;
     row_queue_t path0_rows;
     row_queue_t path1_rows;
     bit may_drop;
@@ -270,6 +272,7 @@ package ingress_model_pkg;
     int credit_estimate[16];
     int next_id;
     bit check_global_order;
+    longint slot_free;
 
     // counters as ranges
     longint packets_low, packets_high;
@@ -289,6 +292,7 @@ package ingress_model_pkg;
     function new();
       next_id = 0;
       check_global_order = 1;
+      slot_free = 0;
       clear_tables(0);
       clear_counters();
     endfunction
@@ -353,7 +357,7 @@ package ingress_model_pkg;
       bit any_invalid;
       foreach (pending[i])
         if (pending[i].state == ST_PENDING && pending[i].kind == KIND_ENDPOINT && pending[i].dest == dest &&
-            pending[i].accept_cycle + DECISION_MAX >= cycle) begin
+            pending[i].decision_last >= cycle) begin
           lookup_rows(pending[i], any_valid, any_invalid);
           if (any_invalid && !pending[i].may_drop) begin
             pending[i].may_drop = 1;
@@ -376,7 +380,7 @@ package ingress_model_pkg;
       flow_write_until[flow] = NEVER;
       flow_last[flow] = null;
       foreach (pending[i])
-        if (pending[i].flow == flow && pending[i].accept_cycle + DECISION_MAX + 2 >= cycle)
+        if (pending[i].flow == flow && pending[i].decision_last + 2 >= cycle)
           pending[i].flow_unsure = 1;
       flow_fresh[flow] = 0;
     endfunction
@@ -411,7 +415,7 @@ package ingress_model_pkg;
     // Route rows that a packet's lookup can see
     function void lookup_rows(expected_packet packet, output bit any_valid, output bit any_invalid);
       longint first_cycle = packet.accept_cycle;
-      longint last_cycle = packet.accept_cycle + DECISION_MAX;
+      longint last_cycle = packet.decision_last;
       packet.path0_rows = routes[packet.dest * 2].candidates(first_cycle, last_cycle);
       packet.path1_rows = routes[packet.dest * 2 + 1].candidates(first_cycle, last_cycle);
       any_valid = 0;
@@ -434,6 +438,12 @@ package ingress_model_pkg;
       packet.accept_cycle = cycle;
       packet.kind = classify(data);
       take_slot(packet);
+
+      // Every header, a malformed one too, waits for its own lookup slot behind those queued ahead of it
+      if (slot_free < cycle)
+        slot_free = cycle;
+      packet.decision_last = slot_free + DECISION_MAX;
+      slot_free += 2;
       if (data.size() >= 6) begin
         packet.dest = int'({data[3], data[2]} & 16'h01ff);
         packet.flow = int'({data[5], data[4]} & 16'h01ff);
@@ -564,7 +574,7 @@ package ingress_model_pkg;
         if (!fresh)
           return valid;
         idle = 1;
-      end else if (earlier.last_out_cycle - RETIRE_LAG > packet.accept_cycle + DECISION_MAX) begin
+      end else if (earlier.last_out_cycle - RETIRE_LAG > packet.decision_last) begin
         if (earlier.actual_path < 0)
           return valid;
         rule = $sformatf("flow in flight behind packet %0d on path %0d", earlier.id, earlier.actual_path);
@@ -582,8 +592,8 @@ package ingress_model_pkg;
         rule = "idle flow, tie on one port";
         return 2'b01;
       end
-      credit_range(port0, packet.accept_cycle, packet.accept_cycle + DECISION_MAX, low0, high0);
-      credit_range(port1, packet.accept_cycle, packet.accept_cycle + DECISION_MAX, low1, high1);
+      credit_range(port0, packet.accept_cycle, packet.decision_last, low0, high0);
+      credit_range(port1, packet.accept_cycle, packet.decision_last, low1, high1);
       if (low0 - high1 >= CREDIT_MARGIN) begin
         rule = $sformatf("idle flow, port %0d has %0d..%0d credits, port %0d has %0d..%0d", port0, low0, high0,
                          port1, low1, high1);

@@ -120,6 +120,9 @@ package xbar_model_pkg;
           fail($sformatf("last crossbar beat at cycle %0d has xbar_bytes %0d", cycle, bytes));
         if (!finish && bytes != 0)
           fail($sformatf("crossbar beat at cycle %0d is not the last but has xbar_bytes %0d", cycle, bytes));
+        if (finish && bytes <= 64 && data[1023:512] !== '0)
+          fail($sformatf("padded last crossbar beat at cycle %0d on port %0d (xbar_bytes %0d) has bits 1023:512 not 0",
+                         cycle, port, bytes));
         if (start) begin
           if (active[port])
             fail($sformatf("xbar_start at cycle %0d inside a packet on port %0d", cycle, port));
@@ -131,6 +134,7 @@ package xbar_model_pkg;
         if (!active[port]) begin
           fail($sformatf("crossbar beat at cycle %0d on port %0d without xbar_start", cycle, port));
         end else begin
+          // The low half leads whichever bank the beat started in, so the bytes join in packet order
           count = finish ? bytes : 128;
           if (count > 128)
             count = 128;
