@@ -282,7 +282,11 @@ The figures below were printed by both runs under the sign-off command's testben
 at commit 56191bb, where ``LOOKUP_CONTEXTS`` was still 8. The window of each rate starts
 once the pipeline is full. They predate burst absorption (review case S5). With it, the
 mixed run can exceed the rule's figure, and the last three rows of the table above are
-measured only after ``link_ready`` has first fallen, as in `Bursts`_.
+measured in a window that opens 800 cycles after ``link_ready`` first falls, once the
+staging buffer is full. A packet that grows by a push leaves the rewriter in more beats
+than it came in, so for such packets the window of the lookup fills, and ``link_ready``
+falls, long before the staging buffer does. At the slowest fill of the table's kinds, 0.25
+beats a cycle, the buffer takes 512 more cycles to fill.
 
 .. list-table::
    :header-rows: 1

@@ -1009,6 +1009,11 @@ module ingress_edge_tb;
 
   // Burst monitor
   localparam int BURST_SETTLE = 100;
+
+  // A packet that grows by a push leaves the rewriter in more beats than it came in, so the window can fill and
+  // lower link_ready long before the staging buffer is full. The table rates hold once the buffer is full, which
+  // takes up to 128 / 0.25 = 512 cycles more at the slowest fill of the table kinds.
+  localparam int TABLE_SETTLE = 800;
   localparam int WINDOW_CONTEXTS = 14;
 
   bit burst_watch = 0;
@@ -1063,7 +1068,7 @@ module ingress_edge_tb;
     link_packet packet;
     bit fell;
     watch_burst();
-    for (int i = 0; i < 400; i++) begin
+    for (int i = 0; i < 700; i++) begin
       case (kind)
         0: packet = random.chance(50) ? generator.endpoint(standard_dest(random.range(0, 5)), random.range(0, 63),
                                                             random.range(6, 64))
@@ -1091,7 +1096,7 @@ module ingress_edge_tb;
     if (kind == 0 && burst_fall_beats < WINDOW_CONTEXTS - 2)
       fail($sformatf("back-to-back 1-beat packets from an empty block lower link_ready after %0d beats, before the window holds %0d contexts",
                      burst_fall_beats, WINDOW_CONTEXTS - 2));
-    while (cycle < burst_fall_cycle + BURST_SETTLE)
+    while (cycle < burst_fall_cycle + TABLE_SETTLE)
       @(posedge clk_core);
     beats0 = link_beats;
     headers0 = link_headers;
