@@ -186,13 +186,16 @@ A second reading of the fixed plan found the cases below.
      - A release of the core reset at another offset from the neighbours' phase zero puts
        the divided clocks out of phase with theirs.
      - serious
-     - Open. The integration rule is that the switch releases ``rst_core_n`` so that the
-       first cycle after the release is its root divider's phase 0. ``xbar_phase`` and
-       ``reg_phase`` let a neighbour see a mismatch.
-     - +test=phases releases the core reset at each of the four phase offsets and checks
-       the phase outputs from E on in RTL. ``make check-phase``, which passes, adds the
-       divided clocks in RTL and netlist simulation. No test can show a release at a wrong
-       offset, because the block cannot see the neighbours.
+     - Fixed. The new input ``phase_zero`` carries the root divider's phase 0. While the
+       core reset is asserted the phase counter follows it, so the divided clocks leave
+       reset in the neighbours' phase at every release offset, and a correction never
+       shortens a divided period. After release a disagreeing strobe sets sticky STATUS
+       bit 3 and moves no clock. The integration rule on release timing is gone.
+     - +test=phases drives a free-running root divider, releases the core reset in
+       mid-traffic at each of the four offsets and asserts the edges of ``xbar_reset_n``,
+       ``xbar_phase``, ``reg_phase``, the first header and a STATUS read held from E, and
+       the missing and shifted strobe. ``make check-phase`` checks both divided clocks
+       against the root's after every slip and offset in RTL and netlist simulation.
    * - S3
      - A route path written as two 32-bit words was visible half old and half new to a
        header between the two writes.
@@ -205,17 +208,24 @@ A second reading of the fixed plan found the cases below.
      - The flow entry's 6-bit count counts selections since the flow was last idle, not
        packets in flight, and can wrap.
      - moderate
-     - Open. The count saturates at 63 in this design. A per-flow count of the packets not
-       yet retired, which the in-flight count was meant to be, is not built.
-     - +test=flows checks the count as built, 40, 5 and the saturated 63. No test shows a
-       count of packets in flight, because none exists.
+     - Fixed. A ring of 160 flow IDs holds every packet from selection to hand-over, and
+       a FLOW_COUNT read counts its flow's entries at the read's slot. The 8-bit count
+       holds the largest number in flight, 146, and never wraps or saturates. The flow
+       entry's old count field is gone.
+     - +test=flows builds 79 and 145 packets in flight, compares reads under throttled
+       credit with the reference model, and checks the hand-over edge, the read's own slot,
+       writes and each reset alone. The flow-table pipeline model checks count reads.
    * - S5
      - The staging buffer fills no faster than it drains, so half-empty crossbar beats are
        not absorbed even in a burst.
      - minor
-     - Open. The sustained-rate condition stands as specified.
-     - +test=mixed measured 840 beats per 1000 cycles for a mixed length distribution,
-       against 842 that the rule max(b, 2c) gives for the same packets.
+     - Fixed. Beats go to alternate banks across packet boundaries, a crossbar beat that
+       ends a packet on its first half is padded, and the window queues headers that wait
+       for a lookup slot, so a burst is written at one beat a cycle until the buffer is
+       full.
+     - +test=burst asserts the burst figures (600 and 437 beats against bounds of 573 and
+       413) and the settled rates, and +test=mixed measured 920 link beats per 1000 cycles
+       for a mixed length distribution, against 838 that the rule max(b, 2c) gives.
 
 Third reading: the fixes of S2, S4 and S5
 =========================================
