@@ -10,9 +10,10 @@ LAYOUT_HOOKS = STAGE_HOOK=tools/hooks/run_checks.tcl
 LAYOUT_FLOORPLAN = $(LAYOUT_HOOKS) RUN_CHECKS="power_grid" $(LAYOUT)
 LAYOUT_SCAN = $(LAYOUT_HOOKS) RUN_CHECKS="power_grid" $(LAYOUT)
 LAYOUT_PLACE = $(LAYOUT_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
-LAYOUT_STITCH = $(LAYOUT_HOOKS) RUN_CHECKS="placement power_grid" $(LAYOUT)
 BACKEND_HOOKS = STAGE_HOOK=tools/hooks/backend_checks.tcl
 LAYOUT_CTS = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
+LAYOUT_STITCH = $(LAYOUT_CTS)
+LAYOUT_REPAIR = $(LAYOUT_CTS)
 LAYOUT_GLOBAL_ROUTE = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
 # Routing ends with its violations counted in its report instead of stopping at them (DRT-9910), so that the
 # ECO stage can take them on. The technology LEF's density rules on M5 and Pad (DRT-9890) get no metal fill in
@@ -21,6 +22,7 @@ ROUTE_ALLOW = DRT-9910 DRT-9890
 LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_ECO = $(LAYOUT_ROUTE)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
+LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
 MERGE_GDS = $(PYTHON_EXE)
 # Hand-off views from the final database. The layout views end on no check of their own, because the final
 # stage has made them on the same database. The timing views end on clocks and constraints.
