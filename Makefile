@@ -10,15 +10,16 @@ SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 SCAN := $(BUILD)/scan
 PLACE := $(BUILD)/place
-STITCH := $(BUILD)/stitch
 CTS := $(BUILD)/cts
+STITCH := $(BUILD)/stitch
+REPAIR := $(BUILD)/repair
 GLOBAL_ROUTE := $(BUILD)/global_route
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model signoff synth floorplan scan place stitch cts global-route route eco final picture-final equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -38,21 +39,23 @@ values = $(foreach name,$(1),$(name)=$($(name)))
 $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
     $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
 $(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETUP),\
-    $(call values,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP TAP_DISTANCE)))
+    $(call values,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP TAP_DISTANCE)))
 $(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))
 $(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
     $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
-$(eval $(call stage_key,stitch,$(PLACE)/$(DESIGN).def flow/stitch.tcl $(FLOW_SETUP),\
-    $(call values,SCAN_CHAINS SCAN_PORT_BUFFER)))
 BACKEND_SETUP := flow/settings.mk flow/corners.tcl tools/tools.mk $(SDC_FILE)
-$(eval $(call stage_key,cts,$(STITCH)/$(DESIGN).def flow/cts.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
-    $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN)))
-$(eval $(call stage_key,global_route,$(CTS)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
-    $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN)))
+$(eval $(call stage_key,cts,$(PLACE)/$(DESIGN).def flow/cts.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW SRAM_CLOCK_LEAD)))
+$(eval $(call stage_key,stitch,$(CTS)/$(DESIGN).def flow/stitch.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,SCAN_CHAINS SCAN_MODE SCAN_PORT_BUFFER SCAN_OUTPUT_GATE SCAN_ARRIVAL_STEP)))
+$(eval $(call stage_key,repair,$(STITCH)/$(DESIGN).def flow/repair.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
+$(eval $(call stage_key,global_route,$(REPAIR)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
 $(eval $(call stage_key,route,$(GLOBAL_ROUTE)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,FILL_CELLS)))
 $(eval $(call stage_key,eco,$(ROUTE)/$(DESIGN).def flow/eco.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
-    $(call values,SETUP_MARGIN HOLD_MARGIN FILL_CELLS)))
+    $(call values,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS)))
 $(eval $(call stage_key,final,$(ECO)/$(DESIGN).def flow/final.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,FILL_CELLS)))
 $(eval $(call stage_key,equivalence,$(NETLIST) $(PLACE)/$(DESIGN).v $(RTL_FILES) $(EQUIVALENCE),\
@@ -74,7 +77,7 @@ $(FLOORPLAN)/$(DESIGN).odb: $(BUILD)/floorplan.key
 	@mkdir -p $(FLOORPLAN)
 	NETLIST=$(NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	    $(LAYOUT_FLOORPLAN) flow/floorplan.tcl > $(FLOORPLAN)/log.txt 2>&1 || { tail -20 $(FLOORPLAN)/log.txt; exit 1; }
-	@grep -E "^cells|utiliz" $(FLOORPLAN)/log.txt
+	@grep -E "^(cells|starting utilization)" $(FLOORPLAN)/log.txt
 $(FLOORPLAN)/$(DESIGN).def: $(FLOORPLAN)/$(DESIGN).odb
 
 # Scan flops
@@ -99,37 +102,49 @@ $(PLACE)/$(DESIGN).odb: $(BUILD)/place.key
 	@cat $(PLACE)/reports/count.txt
 $(PLACE)/$(DESIGN).def $(PLACE)/$(DESIGN).v: $(PLACE)/$(DESIGN).odb
 
-# Scan chains stitched by location
-stitch: $(STITCH)/$(DESIGN).odb
-$(STITCH)/$(DESIGN).odb: $(BUILD)/stitch.key
-	@mkdir -p $(STITCH)
-	INPUT_DB=$(PLACE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
-	    CHAIN_LIST=$(STITCH)/chains.txt $(LAYOUT_STITCH) flow/stitch.tcl > $(STITCH)/log.txt 2>&1 \
-	    || { tail -20 $(STITCH)/log.txt; exit 1; }
-	@grep -E "^(stitch|chain)" $(STITCH)/log.txt
-$(STITCH)/$(DESIGN).def $(STITCH)/$(DESIGN).v $(STITCH)/chains.txt: $(STITCH)/$(DESIGN).odb
-
 # Macro views for the fast corner, renamed
 $(FAST_MACRO_DIR)/%_fast.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed -e '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
 
-# Clock trees, port budgets after the tree, timing repair at both corners
+# Clock trees, with the SRAM clocks hung on the register tree
 cts: $(CTS)/$(DESIGN).odb
 $(CTS)/$(DESIGN).odb: $(BUILD)/cts.key $(FAST_MACRO_LIBS)
 	@mkdir -p $(CTS)/reports
-	INPUT_DB=$(STITCH)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	INPUT_DB=$(PLACE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
 	    REPORT_DIR=$(CTS)/reports $(LAYOUT_CTS) flow/cts.tcl > $(CTS)/log.txt 2>&1 \
 	    || { tail -20 $(CTS)/log.txt; exit 1; }
 	@grep -E "^cts:" $(CTS)/log.txt | grep -v "clock on"
 	@cat $(CTS)/reports/summary.txt
 $(CTS)/$(DESIGN).def $(CTS)/$(DESIGN).v: $(CTS)/$(DESIGN).odb
 
+# Scan chains stitched by clock arrival behind the tree
+stitch: $(STITCH)/$(DESIGN).odb
+$(STITCH)/$(DESIGN).odb: $(BUILD)/stitch.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(STITCH)/reports
+	INPUT_DB=$(CTS)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    CHAIN_LIST=$(STITCH)/chains.txt REPORT_DIR=$(STITCH)/reports $(LAYOUT_STITCH) flow/stitch.tcl \
+	    > $(STITCH)/log.txt 2>&1 || { tail -20 $(STITCH)/log.txt; exit 1; }
+	@grep -E "^(stitch|chain)" $(STITCH)/log.txt
+	@cat $(STITCH)/reports/summary.txt
+$(STITCH)/$(DESIGN).def $(STITCH)/$(DESIGN).v $(STITCH)/chains.txt: $(STITCH)/$(DESIGN).odb
+
+# Port budgets after the tree, timing repair at both corners
+repair: $(REPAIR)/$(DESIGN).odb
+$(REPAIR)/$(DESIGN).odb: $(BUILD)/repair.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(REPAIR)/reports
+	INPUT_DB=$(STITCH)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    REPORT_DIR=$(REPAIR)/reports $(LAYOUT_REPAIR) flow/repair.tcl > $(REPAIR)/log.txt 2>&1 \
+	    || { tail -20 $(REPAIR)/log.txt; exit 1; }
+	@grep -E "^hold:" $(REPAIR)/log.txt
+	@cat $(REPAIR)/reports/summary.txt
+$(REPAIR)/$(DESIGN).def $(REPAIR)/$(DESIGN).v: $(REPAIR)/$(DESIGN).odb
+
 # Global routing and repair on the global routes; overflow stops it
 global-route: $(GLOBAL_ROUTE)/$(DESIGN).odb
 $(GLOBAL_ROUTE)/$(DESIGN).odb: $(BUILD)/global_route.key $(FAST_MACRO_LIBS)
 	@mkdir -p $(GLOBAL_ROUTE)/reports
-	ROUTE_STEP=global INPUT_DB=$(CTS)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	ROUTE_STEP=global INPUT_DB=$(REPAIR)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
 	    REPORT_DIR=$(GLOBAL_ROUTE)/reports $(LAYOUT_GLOBAL_ROUTE) flow/route.tcl > $(GLOBAL_ROUTE)/log.txt 2>&1 \
 	    || { tail -20 $(GLOBAL_ROUTE)/log.txt; exit 1; }
 	@cat $(GLOBAL_ROUTE)/reports/summary.txt
@@ -174,6 +189,22 @@ picture-final: runs/layout_final.png
 runs/layout_final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	INPUT_DEF=$< OUTPUT_PICTURE=$(FINAL)/layout.png $(PICTURE) flow/picture.tcl > $(FINAL)/picture_log.txt 2>&1
 	$(REDUCE_PICTURE) $(FINAL)/layout.png -resize 480x -colors 32 $@
+
+# Hold cells of a stage by endpoint class, after the tree
+HOLD_STAGE ?= final
+hold-report: $(FAST_MACRO_LIBS)
+	@mkdir -p $(BUILD)/$(HOLD_STAGE)/reports
+	INPUT_DB=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb REPORT_FILE=$(BUILD)/$(HOLD_STAGE)/reports/hold_cells.txt \
+	    $(LAYOUT_REPORT) flow/hold_cells.tcl > $(BUILD)/$(HOLD_STAGE)/hold_cells_log.txt 2>&1 \
+	    || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_cells_log.txt; exit 1; }
+	@cat $(BUILD)/$(HOLD_STAGE)/reports/hold_cells.txt
+
+# Hold at the SRAM inputs before repair, with the SRAM and register clock arrivals
+sram-hold: $(FAST_MACRO_LIBS)
+	INPUT_DB=$(STITCH)/$(DESIGN).odb REPORT_FILE=$(STITCH)/reports/sram_hold.txt \
+	    $(LAYOUT_REPORT) flow/sram_hold.tcl > $(STITCH)/sram_hold_log.txt 2>&1 \
+	    || { tail -20 $(STITCH)/sram_hold_log.txt; exit 1; }
+	@cat $(STITCH)/reports/sram_hold.txt
 
 # Layout picture, committed for the README
 picture: runs/layout_place.png

@@ -105,13 +105,13 @@ proc estimate_routed {} {
     estimate_parasitics -global_routing
 }
 
-# Measure the registers' mid arrival at the slow corner, the aim for the SRAMs
+# Measure the registers' mid arrival at the slow corner, and aim the SRAMs ahead of it
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 estimate_routed
 with_output_to_variable text [list report_clock_latency -scenes slow -clock $::env(CLOCK_PORT)]
 regexp {\n\s*([0-9.]+)\s+([0-9.]+) latency} $text -> earliest latest
-set aim [expr {($earliest + $latest) / 2}]
+set aim [expr {($earliest + $latest) / 2 - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "cts: registers of $::env(CLOCK_PORT) clocked %.1f to %.1f ps, SRAMs aimed at %.1f ps" $earliest $latest $aim]
 
 # Hang each SRAM clock pin on the register tree through a strong buffer placed beside the driver of its feed, so
@@ -162,27 +162,11 @@ foreach {iterm net} $sram_clocks {
 detailed_placement
 global_connect
 
-# Time the ports against the built tree. The constraints are read again, so that every port delay counts from
-# the mean clock arrival at the registers.
+# Time the ports against the built tree, reading the constraints again so that every port delay counts from the
+# mean clock arrival, and report the slack that repair will start from
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Repair setup and hold at both corners in functional mode. The setup repair leaves the tree alone, so that no
-# register is clocked late on purpose.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# Repair hold on the shift paths too, with the scan flops held in shift for this step alone
-set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-
-# Legalize
-detailed_placement
-check_placement -verbose
-global_connect
 
 # Report and save
 estimate_parasitics -placement

@@ -30,10 +30,7 @@ if {$misses} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    repair_hold
     detailed_placement
     global_connect
     global_route -end_incremental

@@ -31,12 +31,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Size the core for the starting utilization. Taps take about 0.36% of the core at this distance.
-set tap_share 0.0036
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] 0.432]
-set core_height [snap [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] 2.16]
+# Take the frozen outline
+set core_width [snap $::env(CORE_WIDTH) 0.432]
+set core_height [snap $::env(CORE_HEIGHT) 2.16]
 set margin $::env(CORE_MARGIN)
 puts [format "cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
@@ -148,6 +145,18 @@ set_io_pin_constraint -pin_names [port_names {reg_* rst_div4_n scan_*}] \
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VERTICAL) \
     -location [list [expr {($core_left + $core_right) / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+# Report the starting utilization: cells with scan flops, taps and macros over the core
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $::env(TAP_CELL)} {
+        set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+puts [format "starting utilization %.2f%%: cells %.1f, taps %.1f and macros %.1f um2 in a core of %.1f um2" \
+    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] \
+    $cell_area $tap_area $macro_area [expr {$core_width * $core_height}]]
 
 # Report and save
 report_design_area

@@ -12,18 +12,17 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Route on the gcell grid. Overflow stops the run here, before any detailed routing.
     global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-    # Repair slew, setup and hold on the global routes, as after the tree. The scan enable is freed for the slew
-    # repair, which leaves the nets of a constant alone, and sign-off holds its tree to the slew limits too.
+    # Repair slew, setup and hold on the global routes, as after the tree. The scan enable and scan_mode are freed
+    # for the slew repair, which leaves the nets of a constant alone, and sign-off holds their trees to the slew
+    # limits too.
     estimate_parasitics -global_routing
     global_route -start_incremental
-    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    set scan_controls [get_ports [list $::env(SCAN_ENABLE) $::env(SCAN_MODE)]]
+    unset_case_analysis $scan_controls
     repair_design -slew_margin $::env(SLEW_MARGIN)
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    set_case_analysis 0 $scan_controls
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    repair_hold
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -49,8 +49,9 @@ export SDC_FILE := constraints/func.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Floorplan
-export CORE_UTILIZATION := 56
-export CORE_ASPECT_RATIO := 1.3
+# The outline is the one frozen at RTL freeze (run r06), so the core no longer follows the netlist.
+export CORE_WIDTH := 165.02
+export CORE_HEIGHT := 213.84
 export CORE_MARGIN := 2.16
 export MACRO_HALO := 2.0
 export TABLE_CHANNEL := 5.0
@@ -65,13 +66,20 @@ export MAX_ROUTING_LAYER := M7
 
 # Scan
 export SCAN_ENABLE := scan_en
+export SCAN_MODE := scan_mode
 export SCAN_CHAINS := 16
 export SCAN_STITCHED := 0
 export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
+export SCAN_OUTPUT_GATE := AND2x2_ASAP7_75t_L
+export SCAN_ARRIVAL_STEP := 5
 
 # Placement
-# Repairs may size scan flops but take no new clock gate and none of the smallest cells.
+# Repairs may size scan flops but take no new clock gate and none of the smallest cells. The kit's delay cells
+# are freed again for hold repair alone, where one of them replaces several buffers (the SRAMs' hold is about
+# 50 ps). SLVT ones stay barred.
 export LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*
+export HOLD_CELLS := $(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt) HB3xp67_ASAP7_75t_$(vt) \
+    HB4xp67_ASAP7_75t_$(vt))
 export PLACE_DENSITY := 0.62
 
 # Clock tree
@@ -82,6 +90,9 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 40
+# The SRAM clocks aim this far (ps) ahead of the registers' mid arrival. That moves margin from setup to hold at
+# the SRAM inputs, where setup had 150 ps or more to spare, and kept every clk_core pin within 64 ps (run r20).
+export SRAM_CLOCK_LEAD := 30
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 2
 

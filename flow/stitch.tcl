@@ -1,6 +1,7 @@
 # Scan chain stitching
 
-source flow/setup.tcl
+set ::clock_tree_built 1
+source flow/corners.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,20 +12,52 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Collect the scan flops with their places
-set flops {}
+# Read a clock pin's mid arrival at the fast corner, where hold is tightest
+proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene fast $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Group the scan flops by the leaf driver of their clock, and time each leaf at one of its flops
+estimate_parasitics -placement
+set leaves [dict create]
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        lassign [center $inst] x y
-        lappend flops [list $inst $x $y]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$clock_net getName] $inst
+}
+set flops {}
+set leaf_arrivals {}
+set arrival_of [dict create]
+foreach leaf [dict keys $leaves] {
+    set members [dict get $leaves $leaf]
+    set arrival [rise_arrival [[lindex $members 0] getName]/CLK]
+    lappend leaf_arrivals $arrival
+    set x 0
+    set y 0
+    foreach inst $members {
+        lassign [center $inst] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    foreach inst $members {
+        lappend flops [list $inst {*}[center $inst] $leaf $arrival $x $y]
+        dict set arrival_of $inst $arrival
     }
 }
 set flop_count [llength $flops]
-puts "stitch: $flop_count scan flops into $chain_count chains"
+set leaf_arrivals [lsort -real $leaf_arrivals]
+puts [format "stitch: %d scan flops on %d clock leaves, clocked %.1f to %.1f ps at the fast corner, into %d chains" \
+    $flop_count [dict size $leaves] [lindex $leaf_arrivals 0] [lindex $leaf_arrivals end] $chain_count]
 
-# Cut the core into columns of equal flop counts, west to east, one chain a column. The first chains take one
-# flop more where the count does not divide.
-set flops [lsort -integer -index 1 $flops]
+# Cut the core into columns of equal flop counts, west to east by the middle of each leaf's flops, so that a leaf
+# stays in one chain where the counts allow. The first chains take one flop more where the count does not divide.
+set flops [lsort -integer -index 5 [lsort -integer -index 2 $flops]]
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
 set columns {}
@@ -35,19 +68,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr start $length
 }
 
-# Order a half column in bands of four rows, alternating the direction in x from band to band
+# Order a chain from its latest-clocked leaves to its earliest, so that every link between leaves runs from a
+# later or equal clock to an earlier one and carries hold margin of its own. Leaves whose arrivals lie within
+# one step are taken as equally clocked and visited south to north and north to south in turn, to keep the wire
+# short, and the flops of a leaf follow each other in bands of four rows.
+set arrival_step $::env(SCAN_ARRIVAL_STEP)
 set band [expr {round(1.08 * $dbu)}]
-proc serpentine {flops band upward} {
-    set keyed {}
-    foreach flop $flops {
-        lassign $flop inst x y
-        set level [expr {$y / $band}]
-        if {!$upward} {
-            set level [expr {-$level}]
-        }
-        lappend keyed [list $level [expr {$level % 2 ? -$x : $x}] $inst]
+proc chain_order {column arrival_step band} {
+    set levels [dict create]
+    foreach flop $column {
+        lassign $flop inst x y leaf arrival leaf_x leaf_y
+        set level [expr {-int(floor($arrival / $arrival_step))}]
+        set row [expr {$y / $band}]
+        dict lappend levels $level [list $leaf_y $leaf $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+    set order {}
+    set direction -increasing
+    foreach level [lsort -integer [dict keys $levels]] {
+        set members [lsort -integer -index 3 [dict get $levels $level]]
+        set members [lsort -integer -index 2 $members]
+        set members [lsort -index 1 $members]
+        set members [lsort -integer $direction -index 0 $members]
+        lappend order {*}[lmap entry $members {lindex $entry 4}]
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+    return $order
 }
 
 # Find a flop that captures an input port through buffers and inverters alone, the first stage of a would-be
@@ -71,25 +116,10 @@ proc captures_port {inst} {
     return 0
 }
 
-# Run each chain up the west half of its column and down the east half, so that both ends lie in the south
+# Order each chain, and keep a flop that captures an input port off its end
 set chains {}
 foreach column $columns {
-    set column [lsort -integer -index 1 $column]
-    set half [expr {[llength $column] / 2}]
-    set widest 0
-    for {set index 1} {$index < [llength $column]} {incr index} {
-        set gap [expr {[lindex $column $index 1] - [lindex $column [expr {$index - 1}] 1]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set split $index
-        }
-    }
-    # Split a column that straddles a macro at the macro, not at its middle
-    if {$widest > 5 * $band} {
-        set half $split
-    }
-    set order [concat [serpentine [lrange $column 0 [expr {$half - 1}]] $band 1] \
-        [serpentine [lrange $column $half end] $band 0]]
+    set order [chain_order $column $arrival_step $band]
     set back [expr {[llength $order] - 1}]
     while {$back > 0 && [captures_port [lindex $order $back]]} {
         incr back -1
@@ -102,9 +132,26 @@ foreach column $columns {
     lappend chains $order
 }
 
-# Wire each chain: scan_in to the first SI through a port buffer, each QN to the next SI, the last QN to the
-# buffer of scan_out in place of the tie cell that the source gives it
+# Find scan_mode behind its port buffer
+set mode_port [$block findBTerm $::env(SCAN_MODE)]
+if {$mode_port eq "NULL"} {
+    error "no port $::env(SCAN_MODE)"
+}
+set mode_net [$mode_port getNet]
+set mode_loads [lmap iterm [$mode_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $mode_loads] == 1} {
+    set mode_buffer [[lindex $mode_loads 0] getInst]
+    if {[string match BUF* [[$mode_buffer getMaster] getName]]} {
+        set mode_net [[$mode_buffer getFirstOutput] getNet]
+    }
+}
+
+# Wire each chain: scan_in to the first SI through a port buffer, each QN to the next SI, and the last QN to the
+# buffer of scan_out, in place of the tie cell that the source gives it, through an AND with scan_mode. The gate
+# holds scan_out low in operation, because twelve chains end on flops without a reset and would show an unknown
+# there until their first load.
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)]
 set ties {}
 set core [$block getCoreArea]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -135,8 +182,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$tie_net ne "NULL"} {
         lappend ties $tie_net
     }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    $gate setLocation [[$output_buffer getBBox] xMin] [[$output_buffer getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $mode_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated_net
     [$output_buffer findITerm A] disconnect
-    [$output_buffer findITerm A] connect $chain_net
+    [$output_buffer findITerm A] connect $gated_net
 }
 
 # Remove the tie cells that drove scan_out and now drive nothing
@@ -166,19 +220,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $list
 
-# Report the chains
+# Report the chains, with the links that run into a leaf clocked later by more than a step
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
     set length 0.0
+    set against 0
     lassign [center [lindex $order 0]] last_x last_y
+    set last_arrival [dict get $arrival_of [lindex $order 0]]
     foreach inst $order {
         lassign [center $inst] x y
         set length [expr {$length + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+        set arrival [dict get $arrival_of $inst]
+        if {$arrival > $last_arrival + $arrival_step} {
+            incr against
+        }
         set last_x $x
         set last_y $y
+        set last_arrival $arrival
     }
-    puts [format "chain %2d: %5d flops, %7.1f um flop to flop, first %s, last %s" $chain [llength $order] \
-        $length [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "chain %2d: %5d flops, %7.1f um flop to flop, %d links into a later leaf, first %s, last %s" \
+        $chain [llength $order] $length $against [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # Legalize the new buffers and repair the lengthened nets
@@ -189,8 +250,9 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Save
-report_design_area
+# Report the slack that timing repair starts from, and save
+estimate_parasitics -placement
+report_stage $::env(REPORT_DIR)
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)

@@ -15,3 +15,9 @@ r13,final views (flow),14,68493,12331.6,62.9,98.7,149.7,356.4,0.0,4.8,2 tracks o
 r14,sign-off (whole run on r13),14,68493,12331.6,62.9,104.9,155.6,356.9,0.0,4.1,,9,r13_sram_clocks.rst
 r15,final views (flow),14,66583,12097.3,62.2,102.9,156.9,354.1,0.0,4.6,2 tracks on 2 edges,0,r15_staging_gap.rst
 r16,sign-off (whole run on r15),14,66583,12097.3,62.2,106.4,,,0.0,3.8,,0,r15_staging_gap.rst
+r17,final views (flow),14,53208,11009.0,59.1,93.0,237.3,345.0,0.0,7.9,4 tracks on 4 edges,0,r17_hold_repair.rst
+r18,sign-off subset timing and electrical (on r17),14,53208,11009.0,59.1,96.7,,,0.0,7.9,,,r17_hold_repair.rst
+r19,final views (flow),14,53042,10960.7,59.0,72.6,71.5,317.5,0.0,7.2,5 tracks on 5 edges,0,r17_hold_repair.rst
+r20,final views (flow),14,51868,10882.1,58.8,107.8,128.1,319.5,0.0,8.4,10 tracks on 10 edges,0,r17_hold_repair.rst
+r21,sign-off subset timing and electrical (on r20),14,51868,10882.1,58.8,112.6,,,0.0,7.4,,,r17_hold_repair.rst
+r22,sign-off subset power (on r20),14,51868,10882.1,58.8,,,,,,,,r17_hold_repair.rst

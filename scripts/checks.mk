@@ -13,7 +13,7 @@ check-own-bad: check-skew-bad check-scan-bad check-fourstate-bad check-phase-bad
 
 # Layouts and netlists: the final one, else the latest stage that exists. A stage that is not built yet is
 # not built here, so each check says which one it read.
-LAYOUT_STAGES := final route global_route cts stitch
+LAYOUT_STAGES := final route global_route repair stitch
 latest = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(CHECK_DESIGN)/$(stage)/$(DESIGN).$(1))))
 CLOCK_LAYOUT = $(call latest,def)
 CLOCK_SPEF = $(wildcard $(basename $(CLOCK_LAYOUT)).spef)
@@ -145,6 +145,6 @@ check-final-cells:
 check-final-floorplan:
 	$(call need,$(FINAL_DEF),the final layout)
 	@mkdir -p $(CHECKS)
-	CHECK_STAGE=placed PLACED_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_STAGE=placed SCAN_STITCHED=1 PLACED_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/final_floorplan.txt 2>&1 || { cat $(CHECKS)/final_floorplan.txt; exit 1; }
 	@grep -E "^(pass|FAIL|skip|info)|check:" $(CHECKS)/final_floorplan.txt

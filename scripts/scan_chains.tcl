@@ -110,7 +110,8 @@ if {[llength $scan_flops] != [llength $unique]} {
 }
 
 # Trace each scan input back through buffers and inverters to the flop or port before it, counting the
-# inverters, and check the order and polarity that the list gives
+# inverters, and check the order and polarity that the list gives. The AND that gates a scan output with
+# scan_mode is passed through on its other input.
 proc trace_back {net} {
     global driver cell_of pins_of
     set inverters 0
@@ -119,6 +120,17 @@ proc trace_back {net} {
         set cell [dict get $cell_of $instance]
         if {[string match SDF* $cell]} {
             return [list flop $instance $inverters]
+        }
+        if {[regexp {^AND2} $cell]} {
+            set gate_pins [dict get $pins_of $instance]
+            if {[lrange [trace_back [dict get $gate_pins B]] 0 1] eq {net scan_mode}} {
+                set net [dict get $gate_pins A]
+                continue
+            }
+            if {[lrange [trace_back [dict get $gate_pins A]] 0 1] eq {net scan_mode}} {
+                set net [dict get $gate_pins B]
+                continue
+            }
         }
         if {![regexp {^(BUF|INV|CKINV|HB)} $cell]} {
             return [list cell $instance $inverters]

@@ -23,3 +23,7 @@ foreach pin [[$block findBTerm link_valid] getBPins] {
 }
 set pin [odb::dbBPin_create [$block findBTerm link_valid]]
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] 100000 [$die xMax] [expr {100000 + $height}]
+
+# Widen the die by one site column on the east
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
