@@ -214,7 +214,8 @@ Ports
      - 16
      - clk_core
      - south
-     - scan chain outputs, 0 in the RTL, where the chains are not yet stitched
+     - scan chain outputs, 0 while ``scan_mode`` is low (always 0 in the RTL, because the
+       chains are stitched in the layout)
 
 The budgets of every port are given in *Cisticola-FE ingress edge*, section Constraints.
 

@@ -1228,7 +1228,10 @@ Scan mode
 
 With ``scan_mode`` high both gates pass clk_core, whatever phase and the settle flag hold,
 so every register runs on clk_core. ``scan_en`` selects shift. The 16 scan chains are
-stitched after placement and shift at 100 MHz. The SRAMs are not in the chains.
+stitched after the clock tree and shift at 100 MHz. Each chain visits its clock leaves from
+the latest to the earliest, so that a scan link never runs into a flop clocked later, which
+would need hold repair. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in
+functional mode. The SRAMs are not in the chains.
 
 The counter, the strobe register, the settle flag and STATUS bits 2 and 3 are in the chains,
 so shift leaves them at arbitrary values. When ``scan_mode`` falls, the divided clocks

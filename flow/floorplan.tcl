@@ -144,6 +144,10 @@ set_io_pin_constraint -pin_names [port_names {reg_* rst_div4_n scan_*}] \
     -region bottom:[expr {$table_right + $halo + 2}]-[expr {$die_right - $::env(STAGE_CHANNEL)}]
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VERTICAL) \
     -location [list [expr {($core_left + $core_right) / 2}] 0] -force_to_die_boundary
+
+# Put the root divider's phase strobe beside the clock, since the switch drives both from one place
+place_pin -pin_name phase_zero -layer $::env(PIN_LAYER_VERTICAL) \
+    -location [list [expr {($core_left + $core_right) / 2 + 1.28}] 0] -force_to_die_boundary
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
 
 # Report the starting utilization: cells with scan flops, taps and macros over the core

@@ -152,7 +152,7 @@ module ingress_edge #(
   logic [23:0] sequence_next;
   logic [23:0] retire_next;
 
-  // Chains are stitched after placement
+  // Chains are stitched after the clock tree
   assign scan_out = 16'd0;
 
   clock_reset u_clock_reset (

@@ -13,7 +13,7 @@ set top_signal_layer 7
 set sides {
     west  {link_* rst_core_n}
     east  {xbar_* rst_div2_n}
-    south {reg_* rst_div4_n scan_* clk_core}
+    south {reg_* rst_div4_n scan_* clk_core phase_zero}
 }
 
 set failures 0
@@ -201,6 +201,10 @@ set clock_x [[lindex [$clock_pin getBoxes] 0] xMin]
 set third [expr {[$die dx] / 3}]
 verdict [expr {$clock_x > [$die xMin] + $third && $clock_x < [$die xMax] - $third}] pins \
     [format "clk_core at x = %.2f um, south centre" [um $clock_x]]
+set strobe_pin [lindex [[$block findBTerm phase_zero] getBPins] 0]
+set strobe_x [[lindex [$strobe_pin getBoxes] 0] xMin]
+verdict [expr {abs($strobe_x - $clock_x) <= 5 * [$block getDbUnitsPerMicron]}] pins \
+    [format "phase_zero at x = %.2f um, beside clk_core" [um $strobe_x]]
 
 # Check the scan flops, and the chains once they are stitched
 verdict [expr {$scan_flops > 0 && ![llength $plain_flops]}] scan \
