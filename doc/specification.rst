@@ -857,6 +857,10 @@ are handed over at the end of S or later. It asserts the figures below.
   so the bench places S of a read so that it ends at the edge that hands over the flow's
   last packet (the read returns 1) and, in a second pass, so that it begins after that
   edge (the read returns 0).
+- Interleaved flows. Three flows send in the order A, B, C under throttled credit, so that
+  two ring positions 16 apart never hold the same flow, and reads of each flow in turn
+  are compared with the reference while the snapshots cover every ring position in two
+  laps.
 - Own slot. A read whose S is the decision cycle of a header of its flow does not count
   that header.
 - Every FLOW_COUNT read is acknowledged at k = 5, and a FLOW_COUNT write at k = 1 changes

@@ -1321,6 +1321,10 @@ module ingress_edge_tb;
     longint credit;
     int value;
     int highest;
+    int reads;
+    bit in_window[longint];
+    longint first_seq;
+    longint last_seq;
 
     load_route(DEST_COUNT, 0, generator.route_to(PORT_COUNT, 1));
 
@@ -1349,6 +1353,55 @@ module ingress_edge_tb;
     release_port(PORT_COUNT);
     drain("after the throttled flow");
     expect_count(200, "after the flow drained", value, 0);
+
+    // Rotate three flows so that ring positions 16 apart never hold the same flow
+    progress("interleaved: flows 210, 211 and 212 in turn, throttled, each read in turn over two laps of the ring");
+    congest(PORT_COUNT, 32);
+    packets.delete();
+    for (int i = 0; i < 360; i++) begin
+      packet = generator.endpoint(DEST_COUNT, 210 + i % 3, random.range(65, 122));
+      packets.push_back(packet);
+      send(packet);
+    end
+
+    // Hold the port until packets queue up, because packets that leave a few cycles after their decision would
+    // pass between two snapshots unseen
+    while (packets[24].expected == null)
+      @(posedge clk_core);
+
+    // Read the flows in turn until the last packet is handed over, throttling the port after the first read
+    in_window.delete();
+    reads = 0;
+    while (state_of(packets[$]) == ST_PENDING) begin
+      access = make_access(0, flow_count_address(210 + reads % 3), 0);
+      access.label = $sformatf("interleaved read %0d", reads);
+      run(access);
+      check_count(access, 210 + reads % 3, -1, 1, access.label);
+      if (reads == 0)
+        xbar.drain(PORT_COUNT, 3, 0);
+      reads++;
+      foreach (packets[i])
+        if (packets[i].expected != null && packets[i].expected.decision_edge <= access.issue_cycle + 5 &&
+            (packets[i].expected.state == ST_PENDING || packets[i].expected.last_out_cycle >= access.issue_cycle + 6))
+          in_window[packets[i].expected.seq_low] = 1;
+    end
+
+    // Check that the snapshots took every ring position in two laps
+    void'(in_window.first(first_seq));
+    void'(in_window.last(last_seq));
+    progress($sformatf("%0d reads, sequence numbers %0d to %0d in flight at a snapshot", reads, first_seq, last_seq));
+    if (last_seq - first_seq + 1 < 320)
+      fail($sformatf("the interleaved reads saw sequence numbers %0d to %0d in flight, fewer than two laps of 160",
+                     first_seq, last_seq));
+    for (longint seq = first_seq; seq <= last_seq; seq++)
+      if (!in_window.exists(seq)) begin
+        fail($sformatf("sequence number %0d was in flight at no snapshot of the interleaved reads", seq));
+        break;
+      end
+    release_port(PORT_COUNT);
+    drain("after the interleaved flows");
+    for (int flow = 210; flow < 213; flow++)
+      expect_count(flow, "after the interleaved flows drained", value, 0);
 
     progress("build-up with 1-beat packets of flow 201");
     congest(PORT_COUNT, 32);
