@@ -265,13 +265,14 @@ proof:
 	    || { echo "FAIL  a proof did not close or the planted fault was not caught (exit $$status)"; exit 1; }
 	@echo "proof: every task closed, and the planted fault failed, as it should"
 
-# Whole flow to GDS, the sign-off command and the project's own checks, outside CI
+# Whole flow to GDS, the sign-off command, the project's own checks and the hand-off views, outside CI
 signoff: final
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
-	    $(MAKE) -k check-own || status=1; exit $$status
+	    $(MAKE) -k check-own || status=1; \
+	    $(MAKE) views check-views || status=1; exit $$status
 
 # Continuous integration
-ci: bench place equivalence early check-floorplan check-floorplan-bad
+ci: bench place equivalence early check-floorplan check-floorplan-bad proof
 
 clean:
 	rm -rf $(BUILD)

@@ -22,6 +22,7 @@ module scan_shift_tb;
   logic           reg_write = 1'b0;
   logic [15:0]    reg_addr = '0;
   logic [31:0]    reg_wdata = '0;
+  logic           phase_zero = 1'b0;
   logic           scan_mode = 1'b1;
   logic           scan_en = 1'b1;
   logic [15:0]    scan_in = '0;
