@@ -50,6 +50,30 @@ proc repair_hold {} {
     set after [hold_cell_count]
     puts "hold: [expr {$functional - $before}] cells added in functional mode, [expr {$after - $functional}] in shift,\
         $after in the design"
+    move_slow_delay_cells
+}
+
+# Move each delay cell that misses its slew limit next to its one load. The delay cells have the weakest drive of
+# the kit, and the repair puts them beside the driver, so one in front of an SRAM pin drove the whole wire across
+# the channel and missed the slew limit. Beside the load it drives a short wire, and the stronger driver takes
+# the long one. The caller legalizes.
+proc move_slow_delay_cells {} {
+    set block [ord::get_db_block]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set moved {}
+    foreach name [lsort -unique [regexp -all -inline -line {^\s*hold[0-9]+(?=/Y\s)} $text]] {
+        set inst [$block findInst [string trim $name]]
+        if {$inst eq "NULL"} continue
+        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set box [[lindex $loads 0] getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        lappend moved $inst
+    }
+    puts "hold: [llength $moved] delay cells moved beside the load whose slew they missed"
+    return $moved
 }
 
 # Report timing, clocks and area of a stage into its report folder

@@ -21,16 +21,35 @@ proc report_misses {when} {
     expr {$setup + $hold + $shift}
 }
 
+proc count_slew_misses {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    regexp -all {\(VIOLATED\)} $text
+}
+
 # Count the misses on the extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set misses [report_misses "routed"]
+set slew_misses [count_slew_misses]
+puts "eco: routed: $slew_misses pins over their slew limit"
 
-# Repair them on global routes, then route the changes in detail
-if {$misses} {
+# Repair them on global routes, then route the changes in detail. The wires of a moved delay cell's nets are
+# taken off, so that the router draws them afresh from the new place.
+if {$misses || $slew_misses} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-    repair_hold
+    if {$misses} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+        repair_hold
+    } else {
+        foreach inst [move_slow_delay_cells] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
     detailed_placement
     global_connect
     global_route -end_incremental
@@ -39,7 +58,7 @@ if {$misses} {
 # Route again from what is left, which also takes on the violations of the first route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {$misses} {
+if {$misses || $slew_misses} {
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
@@ -50,4 +69,5 @@ write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_misses "after the ECO"
+puts "eco: after the ECO: [count_slew_misses] pins over their slew limit"
 report_stage $reports
