@@ -7,6 +7,9 @@ set sample_inputs {link_valid link_data[0] rst_core_n xbar_credit[0] rst_div2_n 
 set sample_outputs {link_ready xbar_valid xbar_data[0] reg_ack reg_rdata[0]}
 set case_ports {scan_mode scan_en}
 
+# scan_out is gated with scan_mode, so the functional models hold it at 0 with no arc
+set constant_patterns {scan_out*}
+
 set step $::env(CHECK_STEP)
 set corner $::env(CORNER)
 set failures 0
@@ -275,14 +278,26 @@ while {[gets $input line] >= 0} {
 }
 close $input
 set without {}
+set held {}
 foreach pin $listed {
-    if {$pin ne "clk_core" && $pin ni $case_ports && ![dict exists $related $pin]} {
+    if {$pin eq "clk_core" || $pin in $case_ports || [dict exists $related $pin]} {
+        continue
+    }
+    set constant 0
+    foreach pattern $constant_patterns {
+        if {[string match $pattern $pin]} {
+            set constant 1
+        }
+    }
+    if {$constant} {
+        lappend held $pin
+    } else {
         lappend without $pin
     }
 }
 dict unset related clk_core
 verdict [expr {[llength $without] == 0}] "arcs against clk_core" \
-    "[dict size $related] of [expr {[llength $listed] - 1 - [llength $case_ports]}] signal ports, all but $case_ports, which are held by case analysis"
+    "[dict size $related] of [expr {[llength $listed] - 1 - [llength $case_ports] - [llength $held]}] signal ports, all but $case_ports, which are held by case analysis, and [llength $held] outputs that the case analysis holds at 0 ($constant_patterns)"
 foreach pin [lrange $without 0 9] {
     puts "      no arc: $pin"
 }
