@@ -102,10 +102,10 @@ check-fourstate: $(CELL_MODELS)
 
 check-fourstate-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/bad
-	sed -f tests/cases/four_state_no_reset.sed rtl/xbar_egress.sv > $(CHECKS)/bad/xbar_egress.sv
-	@! cmp -s rtl/xbar_egress.sv $(CHECKS)/bad/xbar_egress.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
+	sed -f tests/cases/four_state_no_reset.sed rtl/register_port.sv > $(CHECKS)/bad/register_port.sv
+	@! cmp -s rtl/register_port.sv $(CHECKS)/bad/register_port.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
 	@$(RUN_CHECK) $(CHECKS)/four_state_bad.txt four-state \
-	    $(call four_state,$(filter-out rtl/xbar_egress.sv,$(RTL_SOURCES)) $(CHECKS)/bad/xbar_egress.sv); \
+	    $(call four_state,$(filter-out rtl/register_port.sv,$(RTL_SOURCES)) $(CHECKS)/bad/register_port.sv); \
 	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the four-state check did not fail on its bad input (exit $$status)"; exit 1; }
 	@echo "four-state: failed on the bad input, as it should"
 

@@ -1,2 +1,2 @@
-# Take the reset off xbar_phase, a control output of the crossbar port
-s/xbar_phase <= 1'b0;/xbar_phase <= xbar_phase;/
+# Take the reset off reg_phase, a control output of the register port that toggles from its own value
+s/      reg_phase <= 1'b0;/      reg_phase <= reg_phase;/
