@@ -21,3 +21,8 @@ r19,final views (flow),14,53042,10960.7,59.0,72.6,71.5,317.5,0.0,7.2,5 tracks on
 r20,final views (flow),14,51868,10882.1,58.8,107.8,128.1,319.5,0.0,8.4,10 tracks on 10 edges,0,r17_hold_repair.rst
 r21,sign-off subset timing and electrical (on r20),14,51868,10882.1,58.8,112.6,,,0.0,7.4,,,r17_hold_repair.rst
 r22,sign-off subset power (on r20),14,51868,10882.1,58.8,,,,,,,,r17_hold_repair.rst
+r23,final views (flow),14,60567,12547.5,60.56 start / 63.5 routed,64.9,117.4,312.5,0.0,9.5,73 tracks on 72 edges,0,r23_review_fixes.rst
+r24,sign-off (whole run on r23),14,60567,12547.5,63.5,68.0,,,0.0,9.2,,0,r23_review_fixes.rst
+r25,final views (flow; trial of the delay-cell move),14,60556,12534.1,63.5,42.4,114.4,322.7,0.0,10.1,74 tracks on 73 edges,0,r23_review_fixes.rst
+r26,final views (flow),14,60556,12534.1,60.56 start / 63.5 routed,42.4,114.4,322.7,0.0,10.1,74 tracks on 73 edges,0,r23_review_fixes.rst
+r27,sign-off (whole run on r26),14,60556,12534.1,63.5,45.6,,,0.0,8.6,,0,r23_review_fixes.rst
