@@ -10,7 +10,8 @@ and their cycle-level behaviour are given in *Ingress edge interface*, and the d
 *Cisticola-FE ingress edge*.
 
 Every figure below names the run that made it. The views and figures given here come from the
-layout of run r15 and its sign-off run r16, and they change with each new layout.
+final layout of run r26 (flow of commit 5e0bd8b) and its sign-off run r27, and they change with
+each new layout.
 
 
 Hand-off views
@@ -54,18 +55,20 @@ The committed constraints take their port budgets from a helper of the sign-off 
 hand-off SDC files are written back out by the timer after reading them, so every reference is
 resolved (each port budget names its reference register pin) and the library names are left open.
 A plain OpenSTA session with one corner's cell libraries, the SRAM views and ``ingress_edge.v``
-reads each file with no other file, with no warning, and finds every one of the 1,702 ports named
-(``make views``, run on the r15 layout).
+reads each file with no other file, with no warning, and finds every one of the 1,703 ports named
+at both corners (``make views`` on the r26 layout).
 
 The read-back check holds the abstract to the final DEF and the models to flat timing of the
 layout. It compares every signal pin's layer, side and rectangle, the supply pins and the
-obstructions, and checks that every port of each model has an arc against clk_core. It then times
-seven inputs (setup and hold) and five outputs (latest and earliest arrival) in the model and in
-the flat layout with its SPEF, at each corner, with zero port delays at the clock pin and no
-uncertainty. On the r15 layout every pin matched, and the largest difference between model and
-flat timing was 0.4 ps against a tolerance of 5 ps. ``make check-views-bad`` damages copies of
-the abstract and the fast model (one pin moved to the other edge, 25 ps added to every
-clock-to-output table), and the check fails on both.
+obstructions, and checks that every signal port of each model has an arc against clk_core, except
+``scan_mode`` and ``scan_en`` and the 16 ``scan_out`` outputs, which the functional mode holds
+(see `Timing the block at the top`_). It then times seven inputs (setup and hold) and five outputs
+(latest and earliest arrival) in the model and in the flat layout with its SPEF, at each corner,
+with zero port delays at the clock pin and no uncertainty. On the r26 views all 1,703 pins
+matched, the arcs of all 1,684 other signal ports were found, and the largest difference between
+model and flat timing was 0.4 ps (earliest ``xbar_data[0]``, slow corner) against a tolerance of
+5 ps. ``make check-views-bad`` damages copies of the abstract and the fast model (one pin moved to
+the other edge, 25 ps added to every clock-to-output table), and on r26 the check failed on both.
 
 
 Pins
@@ -109,10 +112,10 @@ Pins
      - south
      - M5
      - 1
-     - clk_core, beside ``clk_core``
+     - clk_core, at x = 85.920 um, beside ``clk_core``
 
-``phase_zero`` is being added to the RTL and is not in the r15 layout or its views. Its pin
-position will be taken from the final layout.
+The counts are those of the r26 layout and its LEF (1,703 signal pins, 524 west, 1,058 east and
+121 south), as the floorplan check and the view check found them.
 
 The signal pins are 0.024 um wide and reach 0.084 um into the outline from its edge. The exact
 rectangles are in the LEF. The supply pins are straps across the block, ``VDD`` and ``VSS`` each
@@ -138,11 +141,22 @@ is every fourth cycle, and low otherwise. Budget it like a link-layer input (inp
 the release falls on. After the release the counter runs free. A strobe that disagrees with it
 sets a sticky bit in STATUS and never moves a divided clock. Keep ``phase_zero`` running through
 every core reset. The exact behaviour in each cycle is given in *Cisticola-FE ingress edge*,
-section Clocks.
+section Phase strobe, and what you see at the pins in *Ingress edge interface*, section Phase
+strobe.
 
-``phase_zero`` is being added to the RTL now. None of the behaviour above has been simulated,
-laid out or timed yet, and the earlier rule for the release offset of ``rst_core_n`` no longer
-applies.
+The strobe is in the RTL and in the r26 layout, and these tests cover it:
+
+- The testbench run +test=phases releases a core reset in mid-traffic at each of the four root
+  phases, runs a reset with the strobe missing, and removes or shifts the strobe after the
+  release. It checks STATUS, the events after the release and every packet. It passed on the
+  RTL and on the synthesized and layout netlists in sign-off run r27.
+- ``make check-phase`` releases the core reset 16 times, four times at each offset, with the
+  root slipped by one to three cycles before most releases, and checks that both divided clocks
+  rise with clk_core in the root's phase.
+  It passed on the RTL and on the synthesized and layout netlists of r26.
+- ``make check-fourstate`` starts from an all-unknown state with the strobe running and finds
+  no control output unknown after the resets. It passed on the RTL and on the synthesized and
+  layout netlists of r26.
 
 In scan mode (``scan_mode`` high) both divided clocks pass clk_core, and the chains shift at
 100 MHz on clk_core alone.
@@ -152,28 +166,58 @@ Insertion delay
 
 The port budgets of the block count from the mean clock arrival at its registers, so your link
 layer's, crossbar's and register ring's registers must see clk_core at the same mean arrival as
-the block's registers. Balance your tree to these figures (run r15, timed with derates, without the
-port driver):
+the block's registers. Balance your tree to these figures, measured from the clk_core pin of the
+r26 views:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure
+   * - figure (run r26)
      - slow
      - fast
-   * - mean arrival at the clk_core registers
-     - 253.5 ps
-     - 150.7 ps
-   * - mean arrival at the clk_div2 registers
-     - 249.6 ps
-     - 146.6 ps
-   * - mean arrival at the clk_div4 registers
-     - 254.0 ps
-     - 148.0 ps
+   * - mean arrival at the 22,849 clk_core registers, late derate (setup)
+     - 277.6 ps
+     - 164.5 ps
+   * - mean arrival at the clk_core registers, early derate (hold)
+     - 236.3 ps
+     - 141.5 ps
+   * - mean arrival at the 1,187 clk_div2 registers, late and early
+     - 279.6 and 240.4 ps
+     - 162.3 and 140.8 ps
+   * - mean arrival at the 86 clk_div4 registers, late and early
+     - 274.8 and 236.4 ps
+     - 162.8 and 141.5 ps
    * - clock tree path in the model, earliest to latest rise, at zero clock slew
-     - 235.6 to 281.8 ps
-     - 138.4 to 175.0 ps
+     - 207.9 to 282.3 ps
+     - 129.4 to 168.8 ps
+
+The arrivals were timed by OpenSTA on ``ingress_edge.v`` and ``ingress_edge.spef`` with the cell
+libraries and SRAM views of one corner and ``ingress_edge_func.sdc``, whose derates they include.
+The driving cell of ``clk_core`` was taken out of that SDC, because your own driver stands
+there, so the clock starts at the pin with zero slew. The SRAM clock pins are left out, and each
+figure is the mean of the rising arrival over the registers of that clock alone. The copy of the
+SDC is made with ``grep -v 'set_driving_cell.*{clk_core}' ingress_edge_func.sdc``, and the
+session reads each library of the corner with ``read_liberty`` and then runs:
+
+.. code-block:: tcl
+
+   read_verilog ingress_edge.v
+   link_design ingress_edge
+   read_sdc ingress_edge_func_no_clock_driver.sdc
+   set_propagated_clock [all_clocks]
+   read_spef ingress_edge.spef
+   foreach pin [all_registers -clock clk_core -clock_pins] {
+       if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+       if {[get_property [get_property $pin clocks] name] ne "clk_core"} continue
+       lappend late [get_property $pin arrival_max_rise]
+       lappend early [get_property $pin arrival_min_rise]
+   }
+
+The clock skew check (``make check-skew``) gives a different quantity and does not replace these
+figures. It includes the port driver and the SRAMs and leaves out the derates, so it reports a
+clk_core mean of 290.5 ps at the slow corner and 166.3 ps at the fast corner on r26. The clock
+tree path row is read from the two Liberty models.
 
 The divided clocks arrive within 5 ps of clk_core, so one arrival serves all three interfaces.
 The skew between your registers and the block's comes out of the port budgets, and the
@@ -233,6 +277,13 @@ A crossbar that returns a beat's credit in the cycle after the beat was at its p
 credit loop in 4 clk_div2 cycles and needs a depth of 4 for full rate on one port. Each further
 cycle of credit return adds one.
 
+With credit always available, the block takes the link at one beat every cycle from empty until
+its staging buffer and lookup window are full, for any stream whose headers come no faster than
+one every two cycles on average. Size the link layer's buffering to that and to the crossbar's
+rate that follows (*Ingress edge interface*, section Link port). A crossbar beat that carries one
+link beat (``xbar_bytes`` of 64 or less) is padded, and its upper half, bits 1023:512, is 0
+(*Ingress edge interface*, section Crossbar port).
+
 Order beyond the crossbar
 -------------------------
 
@@ -248,9 +299,11 @@ Register software sequence
 After a core reset, read STATUS first. The access is acknowledged only once the table clear has
 ended, so allow for the clear in the master's time-out. Then write each route row that you use,
 word 0 and then word 1 of the same row, with no write to another row between them. Write a flow
-entry only while its flow sends no packets. The master must hold each request until ``reg_ack`` and
-lower ``reg_req`` for one clk_div4 edge at least before the next request. The register map is in
-*Ingress edge interface*, section Register port.
+entry only while its flow sends no packets. FLOW_COUNT gives the number of a flow's packets that
+have been selected and not yet handed to the crossbar, and it reads 0 only when none is in flight
+(*Ingress edge interface*, section Register map). The master must hold each request until
+``reg_ack`` and lower ``reg_req`` for one clk_div4 edge at least before the next request. The
+protocol is in *Ingress edge interface*, section Register port.
 
 
 Timing the block at the top
@@ -258,13 +311,16 @@ Timing the block at the top
 
 Read ``ingress_edge_slow.lib`` for setup and ``ingress_edge_fast.lib`` for hold, each in its own
 corner, and time the top with propagated clocks. The models give the block's internal clock tree as
-clock-tree-path arcs, which the timer applies only to a propagated clock. Against an ideal clock the
-slow model's clock-to-output delays came out 236 to 282 ps short and its setup and hold checks as
-far off (run r15), so never time the block against an ideal clock.
+clock-tree-path arcs, which the timer applies only to a propagated clock. Against an ideal clock
+every clock-to-output delay and every setup and hold check of the model is off by that path,
+207.9 to 282.3 ps in the slow model of r26, so never time the block against an ideal clock.
 
-Every port has its setup and hold arcs, or its clock-to-output arcs, against clk_core. The only
-exceptions are ``scan_mode`` and ``scan_en``, which have none, because the functional mode holds
-them at 0. Tie them low at the top in functional operation.
+Every port has its setup and hold arcs, or its clock-to-output arcs, against clk_core, with two
+exceptions. ``scan_mode`` and ``scan_en`` have none, because the functional mode holds them at 0.
+Tie them low at the top in functional operation. Each ``scan_out`` is gated with ``scan_mode``,
+so it is 0 in functional mode, and the functional models carry no arc for these 16 outputs. Time
+the scan ports in the shift mode with ``ingress_edge_shift.sdc``. The view check accepts the 16
+outputs as held at 0 (r26).
 
 A Liberty model has one clock, so it refers the crossbar and register ports to every clk_core edge.
 Inside the block these ports are registered at the boundary by clk_div2 and clk_div4, which load
@@ -294,9 +350,10 @@ registers of the same divided clock: ``-end`` on the paths into the block and ``
 paths out of it, with the hold multiplier one less than the setup one so that hold stays at the
 edge where both clocks rise. Its reason is that both ends are clocked by divided clocks of one root
 in one phase, so no other clk_core edge can launch or capture on them. That phase rests on
-``phase_zero`` and on your root divider, and it holds only from the end of a core reset on. Once
-``phase_zero`` is in the RTL, the block's testbench will check that its divided clocks rise in the
-strobe's phase, but no such check has run yet. Your own divider's phase is for you to prove.
+``phase_zero`` and on your root divider, and it holds only from the end of a core reset on. The
+block's side is covered by +test=phases and ``make check-phase`` (see `Clocks`_), which show its
+divided clocks rising in the strobe's phase after every release. Your own divider's phase is for
+you to prove.
 
 
 Constraints and exceptions
@@ -333,7 +390,7 @@ is set in either mode, and no timing arc is disabled by a constraint.
    * - ``set_timing_derate`` 0.95 early and 1.05 late on cells and nets
      - func, shift
      - on-chip variation
-   * - ``set_timing_derate`` 0.90 early and 1.10 late on the cells of the three SRAM macros
+   * - ``set_timing_derate`` 0.90 early and 1.10 late on the cells of the three SRAM macro types
      - func, shift
      - the SRAM views are typical only, so their derate is doubled
    * - ``set_case_analysis 1`` on ``scan_mode``
@@ -355,9 +412,11 @@ Power and IR drop
 The block takes ``VDD`` and ``VSS`` on its M8 and M9 straps alone. Its limit of 3% static drop on
 each rail counts from those pins to its cells, measured in this block alone. Your grid adds its
 own drop from the supply to the pins, and the two add at every cell, so budget your share so that
-it and the block's stay within the chip's limit. Run r16 measured 1.39% in the block (estimate),
-with the workload run's activity and the SRAM powers given in *Cisticola-FE ingress edge*,
-section Power grid. The workload run's power was 67.5 mW in run r16 (estimate).
+it and the block's stay within the chip's limit. Sign-off run r27 measured a static drop of 1.39%
+on ``VDD`` (9.7 mV) and 1.36% on ``VSS`` in the block, with supplies taken as ideal at the M9 pins
+(estimate), from the workload run's activity and the SRAM powers given in *Cisticola-FE ingress
+edge*, section Power grid. The workload run's power was 69.4 mW at the typical corner in run r27
+(estimate).
 
 
 Estimates
@@ -365,6 +424,6 @@ Estimates
 
 The SRAM views are typical only, and they are used at every corner with a 10% derate. These
 figures therefore rest on them and are estimates: every timing path that starts or ends at an SRAM,
-including the models' internal minimum period (838.2 ps slow and 595.3 ps fast, run r15), the
+including the models' internal minimum period (898.8 ps slow and 618.7 ps fast, run r26), the
 power and the IR drop. None of the port arcs passes through an SRAM, because every port is
 registered at the boundary, so the port arcs are not estimates.
