@@ -277,8 +277,8 @@ the documents before the RTL was written.
        while the timer applies the capturing clk_div2's 56.5 ps.
      - moderate
      - The budget is about 565 ps with 56.5 ps of uncertainty (estimate).
-     - The sign-off timing run of the final layout, which times the crossing with the
-       capturing clock's uncertainty.
+     - The sign-off run r27 timed every path of the layout of r26, the crossing with the
+       capturing clock's uncertainty among them, and found none that missed.
    * - T5
      - The ring, the beat descriptors and the header queue add about 1,000 um2 of cells,
        so the starting utilization rises past 56% at the frozen outline, and the floorplan
