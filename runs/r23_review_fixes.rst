@@ -104,7 +104,7 @@ The project's own checks
 divided clocks (slow corner, latest pin); skew 70.6 ps within clk_core, 15.9 and 1.7 ps within the
 divided clocks, and clk_core to divided-clock pairs within -46.1 to 58.0 ps (slow) and -15.6 to
 20.5 ps (fast); 16 chains of 1,507 and 1,508 flops shift clean; the four-state run and the phase
-check pass on RTL, synthesized and layout netlists; SLVT is 2.9% of the cells. ``make -k
+check pass on RTL, synthesized and layout netlists; SLVT is 2.6% of the cells (1,573). ``make -k
 check-own-bad`` showed the four-state check pass its old bad input, since ``xbar_phase`` now loads
 phase bit 1 instead of toggling; the planted fault moved to ``reg_phase`` (commit 6682b5c), on
 which it fails, and every other check failed on its bad input. ``make views check-views`` built

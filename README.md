@@ -56,7 +56,7 @@ Figures come from the sign-off run r27 and the layout of run r26, unless the row
 | Insertion delay | 350 ps core, 420 ps divided | 308.5 ps, 296.3 ps, 288.7 ps (latest pin, slow corner) | make check-skew on r26 |
 | Skew within each clock | 80 ps | 70.6 ps, 15.9 ps, 1.7 ps | make check-skew on r26 |
 | Skew at clk_core to divided-clock register pairs | 80 ps | within -46.1 to 58.0 ps (slow), -15.6 to 20.5 ps (fast) | make check-skew on r26 |
-| SLVT share of cells | at most 32% | 2.9% | make check-final-cells on r26 |
+| SLVT share of cells | at most 32% | 2.6% (1,573 of 60,556) | make check-final-cells on r26 |
 | Starting utilization | 56% | 56.1% at the frozen RTL, 60.6% with the review fixes; 63.5% routed | r17, r26, r27 |
 | Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r27 |
 | Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met | make check-floorplan on r26 |
