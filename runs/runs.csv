@@ -26,3 +26,5 @@ r24,sign-off (whole run on r23),14,60567,12547.5,63.5,68.0,,,0.0,9.2,,0,r23_revi
 r25,final views (flow; trial of the delay-cell move),14,60556,12534.1,63.5,42.4,114.4,322.7,0.0,10.1,74 tracks on 73 edges,0,r23_review_fixes.rst
 r26,final views (flow),14,60556,12534.1,60.56 start / 63.5 routed,42.4,114.4,322.7,0.0,10.1,74 tracks on 73 edges,0,r23_review_fixes.rst
 r27,sign-off (whole run on r26),14,60556,12534.1,63.5,45.6,,,0.0,8.6,,0,r23_review_fixes.rst
+r28,clean rebuild to GDS with sign-off and own checks (make signoff),14,60556,12534.1,60.56 start / 63.5 routed,45.6,,,0.0,9.5,74 tracks on 73 edges,0,r28_release.rst
+r29,release run (signoff --release on r28),14,60556,12534.1,63.5,45.6,,,0.0,9.5,,0,r28_release.rst

@@ -10,15 +10,18 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), and what the 
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of run r26: the lookup window fills the west and north, the six table SRAMs
+The picture shows the routed block of run r26, which the release rebuild r28 reproduced: the lookup window fills the west and north, the six table SRAMs
 stand in the south-west corner, the staging column runs along the east edge with the crossbar register in the
 channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-The whole sign-off run r27, on the layout of run r26 (flow and RTL of commit 5e0bd8b), ended **SIGNOFF PASS**
-with 28 checks passed, and the project's own checks (`make check-own`) passed on the same layout. The design is
-signed off at that layout. [signoff/pending](signoff/pending) is empty.
+Release 1.0 (tag v1.0). From a clean checkout of commit b1b3bad, `make signoff` rebuilt the block to GDS (run
+r28), and its sign-off run ended **SIGNOFF PASS** with 29 checks passed; the project's own checks and the
+read-back of the hand-off views passed on the same build, and the release run `signoff run
+signoff/ingress_edge.toml --release` (r29) ended **SIGNOFF PASS**. The rebuilt layout is the layout of run r26
+(flow and RTL of commit 5e0bd8b), whose whole sign-off run r27 had passed with 28 checks and recorded the figures
+below. The design is signed off. [signoff/pending](signoff/pending) is empty.
 
 The three open cases of the second design review are fixed in the design and were reviewed before the RTL
 changed ([doc/design_review.rst](doc/design_review.rst), third reading): the divided clocks now follow the root
@@ -37,11 +40,14 @@ What is still open or weak:
 - The Murphi run of the flow-table pipeline with count reads at the register port's own wait limit of 8 was
   stopped undecided at five minutes; the model checks count reads at a wait limit of 2.
 - Of the 2,940 hold cells, 1,498 sit on input ports, whose hold is checked from a minimum external delay of 0.
+- The proof of the final netlist against the RTL is not complete: 2 of its 74,888 compare points, bits of the
+  flow ring's count, rest on 20,000 random cycles (r27, r29).
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
-Figures come from the sign-off run r27 and the layout of run r26, unless the row names another run.
+Figures come from the sign-off run r27 and the layout of run r26, unless the row names another run. The clean
+rebuild r28 and the release run r29 gave the same figures (runs/r28_release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
