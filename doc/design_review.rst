@@ -329,6 +329,89 @@ the documents before the RTL was written.
        saturates.
      - +test=flows asserts at least 40 packets in flight while it reads.
 
+Fourth reading: eleven lookup contexts
+======================================
+
+For release 1.1 the context count falls from 14 to 11, so that the starting utilization
+in the frozen outline comes back to the specification's 56%. The sections of *Cisticola-FE
+ingress edge* and *Ingress edge interface* whose sizes follow the count were derived again
+and read by a reviewer who had no part in the change, from the requirements and those
+sections alone, before the RTL default changed. The reviewer worked the burst bounds (all
+six alignments of the mixed burst), the in-flight maximum at 6, 11 and 16 contexts, the
+count width, the ring depth, the count build-up and the utilization arithmetic through
+them and found them correct, and reported the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The testbench holds its own context count of 14, so +test=flows asserts 79 and 145
+       packets in flight after its two build-ups, while the design at 11 settles at 76
+       and 142.
+     - serious
+     - None in this release: the testbench is locked. The specification gives both
+       figures at 11 (section Testbench constants), and the failing run is on the
+       pending list with them. A testbench that reads the count from the design would
+       close it.
+     - Run r31 read 76 and 142, which the run of release 1.1 repeats.
+   * - F2
+     - The burst runs assert 573 and 413 beats, the bounds of 14 contexts, while the
+       design guarantees only 549 and 398 at 11. A design that meets the specification
+       with 560 beats in the 3-beat burst would fail, and the text called the asserted
+       bounds stricter as if that let them pass.
+     - moderate
+     - The text now says that the asserted bounds lie above the guaranteed ones and that
+       the design passed them with 3 and 10 beats to spare. The margin is listed as a
+       weakness of the locked testbench.
+     - +test=burst measured 576 and 423 beats in run r31.
+   * - F3
+     - The choice of the count said that 10 contexts would come nearer the cell estimate,
+       while 9 comes nearer still (46,213 against 48,356), and 50,339 at 11 is 7.1% over
+       the estimate.
+     - minor
+     - Both values and the 7.1% are given, with the utilization each would miss by.
+     - Run r30 (the sweep).
+   * - F4
+     - The introduction said that the synthesis at the RTL freeze fixes the outline at 56%,
+       which its 8,368.7 um2 of cells without scan flops does not give.
+     - minor
+     - The text says that the outline was fixed with every flop counted as its scan flop,
+       and that the count of 11 brings the later RTL back to it. The starting utilization
+       of the shipped RTL comes from its own floorplan run.
+     - The floorplan stage of the release 1.1 flow prints it.
+   * - F5
+     - The mixed run's 915 link beats per 1000 cycles exceed the crossbar's limit of 839
+       for the same packets, so they cannot be a sustained rate.
+     - clarity
+     - The Throughput section gives the run's window of 1,500 cycles and says that the
+       staging buffer's absorption still covers it.
+     - Not a test change.
+   * - F6
+     - The link port section said that 1-beat packets are taken until no context is free,
+       while ``link_ready`` falls with two contexts still free.
+     - clarity
+     - It now says until all but two contexts are busy.
+     - +test=mixed asserts at least 12 beats from empty (9 at 11), and run r31 measured 14.
+   * - F7
+     - The scrubber section gave 143 packets in flight as a bound, which holds at 11
+       contexts only.
+     - clarity
+     - It gives 148 at 16 contexts and 143 at 11.
+     - Not a test change.
+   * - F8
+     - For a ring of 144 entries (9 scan groups) the scan ends a cycle earlier, so the
+       depth condition is N ≥ d + 5 and not N ≥ d + 6. 144 still fails, with one entry
+       spare.
+     - clarity
+     - Both conditions are given.
+     - Not a test change. The ring stays at 160 entries.
+
 Findings of the models
 ======================
 

@@ -234,7 +234,7 @@ A header beat can be taken in any cycle. Headers wait for the lookup pipeline's 
 slots in a queue with one entry for each lookup context, and they are looked up in arrival
 order. A header beat taken at an edge at which phase becomes even waits one cycle. Waiting
 headers never lower ``link_ready`` by themselves, so back-to-back 1-beat packets are taken
-one every cycle until no context is free, and then as contexts free up.
+one every cycle until all but two contexts are busy, and then as contexts free up.
 
 ``link_ready`` comes from a register, so it tells whether the block takes a beat at the next
 edge. It is low in these cases:
@@ -251,8 +251,8 @@ From an empty block with credit always available, a stream whose headers come no
 than one every two cycles on average is taken at one beat every cycle until the staging
 buffer and the window are full, whatever its packet lengths. A stream with more headers,
 such as back-to-back 1-beat packets, is held off once the window runs out of contexts,
-after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (20), because each header waits for a lookup
-slot of two cycles. The bursts
+after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (14 at 11 contexts), because each header
+waits for a lookup slot of two cycles. The bursts
 and the figures that the testbench asserts are given in *Cisticola-FE ingress edge*,
 section Bursts. The rate then falls to the crossbar's limit, max(b, 2c) cycles a packet in
 the notation of that document's section Throughput.
@@ -455,7 +455,7 @@ path 0, sequence number 174) reads 0x8000_00AE while packet 174 is in flight and
 lost its first hop reads busy until its packets have retired.
 
 A FLOW_COUNT read returns the number of packets of the flow that have been selected and not
-yet handed to the crossbar, exact at the read's snapshot cycle S, from 0 to 146 (148 at 16
+yet handed to the crossbar, exact at the read's snapshot cycle S, from 0 to 143 (148 at 16
 contexts). It is 0 only when none is in flight. A packet is handed over at the clk_div2
 edge that loads its last crossbar beat into the output register, which is the edge before
 the clk_div2 cycle in which that beat, with ``xbar_end``, is at the port. A packet cut by a

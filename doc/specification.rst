@@ -8,15 +8,17 @@ the switch crossbar at twice the width and half the rate. The switch carries 16 
 edges. The block is built in ASAP7 at 1.0625 GHz with ten SRAM macros, and it is
 implemented and signed off flat as the module ``ingress_edge``.
 
-The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 14. It is the parameter that moves
-area most, and 14 is the value whose placed cell count comes nearest the planned 47,000
-(47,940 placed cells without taps, run r06 of the runs table). The range of 6 to 16 is
-accepted.
+The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 11. It is the parameter that moves
+area most, and 11 is the value whose starting utilization in the frozen outline comes
+nearest the specification's 56% (56.35%, run r30, see `Choice of the context count`_).
+The range of 6 to 16 is accepted.
 
 The RTL is frozen at commit bd28ff4. After the freeze an RTL change needs a reason from a
 report, a review or a failing test. At the freeze, synthesis gives 41,650 cells (20,064
 logic cells, 21,538 flops and 48 clock gates) with 8,368.7 um2 of cells and 9,735.6 um2
-of SRAMs, which fixes the outline at 56% starting utilization (see `Floorplan`_).
+of SRAMs. With every flop counted as its scan flop, that fixed the outline at 56% starting
+utilization (see `Floorplan`_). The outline has stayed fixed since, and the context count
+of 11 brings the later RTL back to it.
 
 Its ports, register map and the outcome of requests that meet on one resource are given
 in *Ingress edge interface*.
@@ -278,10 +280,12 @@ mixed length distribution over the same routes. Of its packets 25% are 8 to 64 b
 lengths on the 64-byte and 128-byte beat boundaries. The mixed run also checks the last
 three rows of the table above, each to within 2%.
 
-The figures below were printed by both runs under the sign-off command's testbench check
-at commit 56191bb, where ``LOOKUP_CONTEXTS`` was still 8. The window of each rate starts
-once the pipeline is full. They predate burst absorption (review case S5). With it, the
-mixed run can exceed the rule's figure, and the last three rows of the table above are
+The figures below were printed by both runs in the testbench run at 11 contexts of
+release 1.1 (run r31). The window of each rate starts once the pipeline is full. With burst
+absorption (review case S5) the mixed run exceeds the rule's figure, because the staging
+buffer lets the link run ahead of the crossbar. Its window is 1,500 cycles from the 50th
+header, which the buffer's absorption still covers, so its figures are not a sustained
+rate. The last three rows of the table above are
 measured in a window that opens 800 cycles after ``link_ready`` first falls, once the
 staging buffer is full. A packet that grows by a push leaves the rewriter in more beats
 than it came in, so for such packets the window of the lookup fills, and ``link_ready``
@@ -310,15 +314,15 @@ beats a cycle, the buffer takes 512 more cycles to fill.
      - +test=workload
    * - link beats per 1000 cycles, mixed lengths
      -
-     - 840
+     - 915
      - +test=mixed
    * - headers per 1000 cycles, mixed lengths
      -
-     - 294
+     - 326
      - +test=mixed
    * - link beats per 1000 cycles that max(b, 2c) gives for the same packets
      -
-     - 842
+     - 839
      - +test=mixed
 
 Register traffic is excluded from the sustained figures. A flow-table access that has been
@@ -344,10 +348,11 @@ lower bound on each:
 
 - The staging buffer holds at least 126 beats, because it refuses a beat only with fewer
   than two positions free and then stays within two of full (see `Staging buffer`_).
-- The lookup window holds at least 26 beats when ``link_ready`` falls for lack of slots (28
+- The lookup window holds at least 20 beats when ``link_ready`` falls for lack of slots (22
   slots less the 2 that the registered ``link_ready`` keeps in hand). When it falls for lack
-  of contexts, it holds the beats of 12 consecutive packets, less up to b - 1 beats of the
-  oldest, which may have left, and up to b - 1 of the newest, which may not have arrived.
+  of contexts, it holds the beats of 9 consecutive packets (``LOOKUP_CONTEXTS`` - 2), less
+  up to b - 1 beats of the oldest, which may have left, and up to b - 1 of the newest, which
+  may not have arrived.
 - The ingress register, the window's output register, the rewriter's two registers and the
   skid register are not counted.
 - The first crossbar beat is committed in cycle 10, or 11 when the first header misses its
@@ -363,9 +368,9 @@ the endpoint flows alternate between the two flow banks, so no scrubber falls ov
 The 3-beat burst repeats 160-byte packets (b = 3). Their rewritten length is 158 to 166
 bytes, so each packet takes 3 beat positions and c = 2 crossbar beats, of 2 link beats and
 of 1. After k crossbar beats at least 1.5k - 0.5 link beats are committed, which is at
-least 0.75(T - 11) - 0.5. Twelve of these packets hold 36 - 4 = 32 beats or more in the
-window, so slots run out first and the block holds at least 126 + 26 = 152 beats. Then
-T >= 152 + 0.75(T - 11) - 0.5, so 0.25T >= 143.25 and T >= 573.
+least 0.75(T - 11) - 0.5. Nine of these packets hold 27 - 4 = 23 beats or more in the
+window, so slots run out first and the block holds at least 126 + 20 = 146 beats. Then
+T >= 146 + 0.75(T - 11) - 0.5, so 0.25T >= 137.25 and T >= 549.
 
 The mixed burst repeats the lengths 40, 40, 40, 160, 160 and 160 bytes (b = 1, 1, 1, 3, 3,
 3), which is 12 beats and 6 headers in each period, and so exactly one header every two
@@ -373,10 +378,12 @@ cycles. The rewritten lengths are 38 to 46 bytes (one beat, c = 1) and 158 to 16
 (three beats, c = 2). A period is 9 crossbar beats, which carry 1, 1, 1, 2, 1, 2, 1, 2 and
 1 link beats. After k crossbar beats at least 4k/3 - 1 link beats are committed, the
 worst case being the three 1-beat packets, which give 3 link beats for 4. That is at least
-(2/3)(T - 11) - 1. Any 12 consecutive packets hold exactly 24 beats, so when contexts run
-out the window holds at least 24 - 2 - 2 = 20 beats, fewer than the 26 of the slots. The
-block holds at least 126 + 20 = 146 beats. Then T >= 146 + (2/3)(T - 11) - 1, so
-T / 3 >= 137.67 and T >= 413.
+(2/3)(T - 11) - 1. Nine consecutive packets are a whole period of 12 beats and three
+packets more. Less 2 beats for an oldest and for a newest packet of 3 beats, they hold at
+least 15 beats wherever they start in the period, the least being three 1-beat packets
+after a period. When contexts run out the window therefore holds at least 15 beats, fewer
+than the 20 of the slots, and the block holds at least 126 + 15 = 141 beats. Then
+T >= 141 + (2/3)(T - 11) - 1, so T / 3 >= 132.67 and T >= 398.
 
 Once ``link_ready`` has fallen, the rate settles to the crossbar's limit of one crossbar
 beat every clk_div2 cycle, which is the rule max(b, 2c). The 3-beat burst then takes 4
@@ -387,33 +394,50 @@ cycles. Both send 500 crossbar beats per 1000 cycles.
 The testbench's burst run (+test=burst) sends each burst from an empty block after the
 routes are loaded, with enough packets to fill a rate window of 900 cycles (a whole number
 of periods of either burst) that starts 100 cycles after ``link_ready`` first falls. It
-prints and asserts these figures:
+prints and asserts the figures below. The measured column comes from the testbench run at
+11 contexts of release 1.1 (run r31).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 36 14 18 18 14
 
    * - figure
      - burst
+     - bound at 11 contexts
      - asserted
+     - measured
    * - ``burst_beats_3beat``
      - 3-beat
+     - 549 or more
      - 573 or more
+     - 576
    * - ``burst_beats_mixed``
      - mixed
+     - 398 or more
      - 413 or more
+     - 423
    * - ``burst_settled_3beat_beats_per_kcycle``
      - 3-beat
+     - 750
      - 750, within 2%
+     - 750
    * - ``burst_settled_mixed_beats_per_kcycle``
      - mixed
+     - 666
      - 666, within 2%
+     - 666
    * - ``burst_settled_xbar_beats_per_kcycle``
      - each, printed once a burst
+     - 500
      - 500, within 2%
+     - 500 and 500
 
-The bounds leave out the pipeline registers and the phase of the first header, so a
-measured burst figure can be higher by a few tens of beats. The design before this change
+The testbench asserts the burst bounds of 14 contexts, 573 and 413 beats, which the same
+derivation gives with 26 slots and 12 contexts. At 11 contexts they lie above the bounds
+that the design guarantees, so a design that meets this specification with fewer beats
+would fail them. Run r31 met them with 3 and 10 beats to spare (see `Testbench
+constants`_). The bounds leave out the pipeline registers and the phase of the first header, so a measured
+burst figure can be higher by a few tens of beats. The design before this change
 could not reach these bounds. By the same count, its ingress port, which held at most two
 waiting headers, lowered ``link_ready`` within the first period of the mixed burst, and its
 staging buffer, which started every packet on a new row, filled no faster than it drained.
@@ -494,8 +518,8 @@ Lookup window
 =============
 
 The lookup window holds the beats of a packet until its decision is known. It has
-``LOOKUP_CONTEXTS`` contexts and 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, 28 slots at
-14 contexts. A slot is 521 bits wide and holds 512 data bits, start, end and the 7-bit byte
+``LOOKUP_CONTEXTS`` contexts and 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, 22 slots at
+11 contexts. A slot is 521 bits wide and holds 512 data bits, start, end and the 7-bit byte
 count. It stores no context index, because beats leave in arrival order and the window
 counts contexts in step with them. Each slot loads through its own clock gate rather than a
 recirculating multiplexer. A context table holds the 59-bit decision of each context.
@@ -508,7 +532,7 @@ decision is in the context table. A dropped packet's beats are discarded in the 
 is high in the next one. It is high only if the window still has a free slot and a free
 context after every beat that it has already let in, the beat that may be taken in the
 current cycle included. When it falls for lack of room, the window therefore holds at least
-2 x ``LOOKUP_CONTEXTS`` - 2 beats (26) or ``LOOKUP_CONTEXTS`` - 2 contexts (12), counting
+2 x ``LOOKUP_CONTEXTS`` - 2 beats (20) or ``LOOKUP_CONTEXTS`` - 2 contexts (9), counting
 the ingress register. Waiting headers never lower ``link_ready`` by themselves.
 
 Each blocked header slot (``header_block``, see `Register access to the tables`_ and
@@ -530,11 +554,37 @@ contexts            beats per 1000 cycles  headers per 1000 cycles
 Both rates match a context that stays busy for 12 cycles from the header's arrival to its
 reuse, so 6 contexts are the least that keep up with one header every two cycles. These are
 figures of the window's unit testbench, which is not part of the repository. The top-level
-testbench figures in `Throughput`_ were made at 8 contexts.
+testbench figures in `Throughput`_ were made at 11 contexts (run r31).
 
-The area grows about linearly with the context count. Run r06 took every value from 6 to
-16 through global placement on the RTL of commit 62b2492 and counted the placed cells
-without taps:
+Choice of the context count
+---------------------------
+
+The area grows about linearly with the context count. Run r30 took the values around the
+target through synthesis, the floorplan and global placement on the RTL of release 1.0
+(commit 9e02366), in the frozen core of 165.02 x 213.84 um. Cell area counts every flop as
+its scan flop.
+
+=========  =================  ==============  ====================  ============
+contexts   synthesized cells  cell area       starting utilization  placed cells
+=========  =================  ==============  ====================  ============
+9          40,830             9,028.9 um2     53.54%                46,213
+10         42,660             9,540.8 um2     54.99%                48,356
+11         44,346             10,020.5 um2    56.35%                50,339
+12         45,588             10,485.3 um2    57.66%                51,738
+=========  =================  ==============  ====================  ============
+
+Release 1.0, at 14 contexts, started at 60.56% (run r26). Each context adds 465 to 512 um2
+of cells and 1.3 to 1.5 points of utilization. The starting utilization of 56% is a target
+of the specification, while the cell count of about 47,000 is an estimate, so the
+utilization decides. At 11 contexts it is 0.35 points above the target, nearer than at 10
+(1.01 points below) or at 12 (1.66 above), and 11 is above the 6 contexts that the header
+rate needs. At 11 the placed cells, 50,339, lie 7.1% above the estimate. At 10 (48,356) and
+at 9 (46,213) they would come nearer it, but the utilization would miss its target by 1.0
+and 2.5 points.
+
+Run r06 took every value from 6 to 16 through global placement on the earlier RTL of commit
+62b2492, before the review fixes, and counted the placed cells without taps. It set the
+value to 14 at the RTL freeze:
 
 =========  ============  =========  ============
 contexts   placed cells  contexts   placed cells
@@ -547,10 +597,10 @@ contexts   placed cells  contexts   placed cells
 11         41,999
 =========  ============  =========  ============
 
-Each added context costs about 2,000 placed cells and 1,106 flops, most of them in the two
+Each added context cost about 2,000 placed cells and 1,106 flops, most of them in the two
 521-bit slots and their read multiplexer. Run r06 then repeated 14 contexts on the RTL of
 commit bd28ff4 and placed 48,100 cells without taps. The header queue adds 34 flops and a
-clock gate a context, which no run has synthesized yet.
+clock gate a context, which the synthesis of run r30 includes.
 
 Header queue
 ------------
@@ -576,7 +626,7 @@ bits       field
 33:27      ``link_bytes`` of that beat
 =========  ========================================================================
 
-The queue has ``LOOKUP_CONTEXTS`` entries, 14, and entry k belongs to context k. Contexts
+The queue has ``LOOKUP_CONTEXTS`` entries, 11, and entry k belongs to context k. Contexts
 are allocated in ring order and headers are presented in arrival order, so the next header
 to present is in the entry of the context that the window numbers next (``header_context``).
 The queue cannot overflow. Entry k is written when context k is allocated, and context k is
@@ -584,6 +634,52 @@ freed only when its packet's last beat leaves the window, which needs its decisi
 comes after its header has been presented. An entry is therefore read before it can be
 written again, and no header is taken while no context is free. The entries load through
 clock gates and are not reset. A core reset empties the queue.
+
+Testbench constants
+-------------------
+
+The testbench holds the context count as its own constant of 14 rather than taking it from
+the design, and four of its checks rest on that value. At 11 contexts they stand as below,
+with the figures that the testbench run at 11 contexts of release 1.1 (run r31) printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 12 22
+
+   * - check
+     - run
+     - asserted (14)
+     - at 11
+     - run r31
+   * - back-to-back 1-beat packets from an empty block are taken for at least
+       ``LOOKUP_CONTEXTS`` - 2 beats
+     - +test=mixed
+     - 12
+     - 9
+     - 14, passes
+   * - burst figures of `Bursts`_
+     - +test=burst
+     - 573 and 413
+     - 549 and 398
+     - 576 and 423, pass
+   * - in-flight count after the 2-beat build-up of `Tests of the count`_
+     - +test=flows
+     - 79
+     - 76
+     - 76, fails
+   * - in-flight count after the 1-beat build-up
+     - +test=flows
+     - 145
+     - 142
+     - 142, fails
+
+The first two checks assert lower bounds of 14 contexts, which lie above the bounds that
+the design guarantees at 11. A design that meets this specification can therefore fail
+them. The design of run r31 passed them: the 1-beat stream was taken for 14 beats against
+12 asserted and 9 guaranteed, and the bursts came 3 and 10 beats above the asserted figures.
+The two counts are asserted exactly, so +test=flows fails at 11 contexts, and both reads
+fall short of the asserted figure by exactly the 3 contexts removed. No other run failed
+in run r31, and its coverage check failed only because it needs every run to pass.
 
 
 Memories
@@ -750,7 +846,7 @@ packet is handed over.
    * - place
      - packets at most
    * - lookup window, one packet a context (``LOOKUP_CONTEXTS``)
-     - 14
+     - 11
    * - header rewriter: one last beat in the input beat register, and one in the output
        register or owed as a flush beat (the output register then holds that packet's
        beat before it)
@@ -762,16 +858,18 @@ packet is handed over.
    * - row committed by the read control, until the clk_div2 edge that loads it
      - 1
    * - total
-     - 146
+     - 143
 
-At most ``LOOKUP_CONTEXTS`` + 132 packets are therefore in flight, 146 at 14 contexts and
+At most ``LOOKUP_CONTEXTS`` + 132 packets are therefore in flight, 143 at 11 contexts and
 148 at 16, the top of the accepted range. The figure counts every flow and the transit
 packets together, and one flow can hold all of them. The staging row counts one packet a
 beat place, so the bound also holds when 1-beat packets fill the staging buffer one a beat.
-The count is 8 bits wide and holds up to 255, so it never wraps or saturates.
+The count is 8 bits wide and holds up to 255, so it never wraps or saturates. Seven bits
+would hold only 127, fewer than the 143 at 11 contexts and the 138 at 6, so the width is 8
+bits over the whole accepted range.
 
-The ring holds every packet in flight and leaves 12 entries spare at 16 contexts (14 at
-14), which a count read needs while it scans (see below). ``egress_select`` holds an
+The ring holds every packet in flight and leaves 17 entries spare at 11 contexts (12 at
+16), which a count read needs while it scans (see below). ``egress_select`` holds an
 assertion that the ring never holds more than ``LOOKUP_CONTEXTS`` + 132 packets, so every
 testbench run checks this bound.
 
@@ -804,14 +902,25 @@ FLOW_COUNT is acknowledged at k = 5 in every case (see *Ingress edge interface*,
 Protocol). The window term must gate each entry before the adder, because entries outside
 the window are stale, and after a core reset unknown in a four-state simulation.
 
-No entry of the snapshot is overwritten before the scan reads it. The snapshot holds
-d ≤ 148 packets at positions start to start + d - 1. Later packets write positions
-start + d, start + d + 1 and on, one for each sequence number, and a sequence number is
-taken at most once in a header slot of two cycles, the first at the end of S. The first
-write that reaches position start is therefore the (160 - d + 1)th, at least the 13th,
-which comes at the end of S + 24 at the earliest. The scan reads its last entries in
-S + 10, and in S + 12 with both optional stages. Because at most 148 packets are in flight,
-a write also never reaches an entry of a packet in flight.
+No entry of the snapshot is overwritten before the scan reads it. At 11 contexts the
+snapshot holds d ≤ 143 packets at positions start to start + d - 1. Later packets write
+positions start + d, start + d + 1 and on, one for each sequence number, and a sequence
+number is taken at most once in a header slot of two cycles, the first at the end of S.
+The first write that reaches position start is therefore the (160 - d + 1)th, at least the
+18th, which comes at the end of S + 34 at the earliest (the 13th at S + 24 with 148 packets
+at 16 contexts). The scan reads its last entries in S + 10, and in S + 12 with both
+optional stages, each before the write at the end of its cycle. Because at most 143
+packets are in flight, a write also never reaches an entry of a packet in flight.
+
+A ring of N entries holds when its (N - d + 1)th write, at the end of S + 2(N - d), comes
+no earlier than the end of the scan's last read, S + 12 with 10 groups, which needs
+N ≥ d + 6. With 9 groups of 16 the scan ends at S + 11 and the condition is N ≥ d + 5. This also keeps N above d, so a
+full ring never reads as empty. At 11 contexts 149 entries would hold, and 154 at 16. The
+scan takes 16 entries a cycle, so a depth that is not a multiple of 16 needs a shorter last
+group, and the next multiple below 160, 144 entries, leaves only one entry spare at 11
+contexts against the 5 it needs, and fails. The ring therefore stays at 160 entries, which holds over the whole
+accepted range. A ring of 149 entries would save 110 flops and 11 clock gates, about 43 um2
+(estimate), 0.12% of the core.
 
 One count read runs at a time, because the register port runs one access at a time.
 
@@ -843,12 +952,14 @@ are handed over at the end of S or later. It asserts the figures below.
 
 - Build-up. One flow sends back-to-back 2-beat packets of 65 to 122 bytes to a destination
   with one valid path, and the crossbar returns no credit for that port. The count rises
-  and settles at 79: 64 packets in the staging rows, one packet whose first beat waits in
-  the skid register and whose last beat waits in the rewriter's output register, and one
-  in each of the 14 contexts. With 1-beat packets it settles at 145: 128 packets in the
-  staging buffer, one in the skid register, 2 in the rewriter and 14 contexts. The test
-  asserts at least 40 in flight while it reads, so that a count that wrapped or saturated
-  at a small width would show.
+  and settles at ``LOOKUP_CONTEXTS`` + 65, 76 at 11 contexts: 64 packets in the staging
+  rows, one packet whose first beat waits in the skid register and whose last beat waits in
+  the rewriter's output register, and one in each of the 11 contexts. With 1-beat packets
+  it settles at ``LOOKUP_CONTEXTS`` + 131, 142: 128 packets in the staging buffer, one in
+  the skid register, 2 in the rewriter and 11 contexts. The testbench asserts the figures
+  of 14 contexts, 79 and 145 (see `Testbench constants`_). The test also asserts at least
+  40 in flight while it reads, so that a count that wrapped or saturated at a small width
+  would show.
 - Throttled traffic. The same flow at full rate with one credit returned every 4 clk_div2
   cycles, and FLOW_COUNT read back to back. Every read equals the reference, and no read
   returns 0 while the reference has a packet in flight.
@@ -900,8 +1011,8 @@ header is an endpoint header of one bank, and then they take at most one header 
 
 A busy entry whose packets have all retired stays busy until the scrubber of its bank
 visits it, which takes at most 256 x 1,024 = 262,144 cycles (about 247 us). In that time at
-most 131,072 packets take sequence numbers, and at most 146 more are in flight (see
-`In-flight count`_), far fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
+most 131,072 packets take sequence numbers, and at most 148 more are in flight at 16
+contexts (143 at 11, see `In-flight count`_), far fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
 unretired again. The scrubber changes no selection, because it clears busy only on an
 entry that is already idle.
 
@@ -1431,6 +1542,10 @@ die edge by 2.16 um on every side for the pins and the wires that leave them, so
 169.34 um by 218.16 um. After global placement, with port buffers and repairs, run r06
 reached 58% utilization.
 
+At 11 contexts on the RTL of release 1.0 the cells take 10,020.5 um2 with scan flops, and
+(10,020.5 + 9,735.6) / 35,288.7 = 55.98% of the frozen core, 56.35% with the taps (run
+r30, see `Choice of the context count`_).
+
 ======================  ====================  ==================  ==================
 figure                  plan's estimate, 8    r02, 8 contexts     r06, 14 contexts
 ======================  ====================  ==================  ==================
@@ -1635,6 +1750,9 @@ case S5) allows. That sharing changes no message, because crossbar beats still l
 order and each carries one packet. The lookup window and the rewriter
 are one descriptor channel. It has no route changes, no drops other than the link reset, no
 core reset, 3 packets live at once, 2 credits a port and 3 staging rows.
+
+Neither model takes ``LOOKUP_CONTEXTS``, because neither holds the lookup window's contexts,
+so a change of the context count leaves their sizes and results as they are.
 
 Decisions taken for the models
 ------------------------------
