@@ -249,7 +249,7 @@ bench:
 model:
 	murphi/run.sh
 
-# Lookup window overflow proofs and their planted fault, outside CI
+# Lookup window overflow proofs and their planted fault
 PROOF := build/proof
 .PHONY: proof
 proof:

@@ -2,7 +2,7 @@
 
 [tasks]
 window_3 window three clean
-window_14 window fourteen clean
+window_11 window eleven clean
 weak_room window three
 reach three clean
 ingress
@@ -23,7 +23,7 @@ smtbmc yices
 
 [script]
 three: read_slang -G LOOKUP_CONTEXTS=3 clock_gate_cell.sv clock_gate.sv lookup_window.sv lookup_window_overflow.sv --top lookup_window_overflow
-fourteen: read_slang -G LOOKUP_CONTEXTS=14 clock_gate_cell.sv clock_gate.sv lookup_window.sv lookup_window_overflow.sv --top lookup_window_overflow
+eleven: read_slang -G LOOKUP_CONTEXTS=11 clock_gate_cell.sv clock_gate.sv lookup_window.sv lookup_window_overflow.sv --top lookup_window_overflow
 ingress: read_slang link_ingress.sv link_ingress_ready.sv --top link_ingress_ready
 prep
 flatten

@@ -1,7 +1,7 @@
 // Egress selection and flow table
 
 module egress_select #(
-  parameter int LOOKUP_CONTEXTS = 14
+  parameter int LOOKUP_CONTEXTS = 11
 ) (
   input  logic         clk,
   input  logic         reset,

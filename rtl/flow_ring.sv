@@ -1,7 +1,7 @@
 // Flow ring and count read
 
 module flow_ring #(
-  parameter int LOOKUP_CONTEXTS = 14
+  parameter int LOOKUP_CONTEXTS = 11
 ) (
   input  logic       clk,
   input  logic       reset,

@@ -1,7 +1,7 @@
 // Cisticola-FE ingress edge
 
 module ingress_edge #(
-  parameter int LOOKUP_CONTEXTS = 14
+  parameter int LOOKUP_CONTEXTS = 11
 ) (
   input  logic          clk_core,
   input  logic          phase_zero,
