@@ -1345,7 +1345,9 @@ With ``scan_mode`` high both gates pass clk_core, whatever phase and the settle 
 so every register runs on clk_core. ``scan_en`` selects shift. The 16 scan chains are
 stitched after the clock tree and shift at 100 MHz. Each chain visits its clock leaves from
 the latest to the earliest, so that a scan link never runs into a flop clocked later, which
-would need hold repair. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in
+would need hold repair. Within a leaf the chain steps to the nearest flop, and among leaves
+clocked within 5 ps of each other it goes on to the leaf with the nearest flop, to keep the
+chain wire short. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in
 functional mode. The SRAMs are not in the chains.
 
 The counter, the strobe register, the settle flag and STATUS bits 2 and 3 are in the chains,

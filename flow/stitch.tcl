@@ -69,30 +69,79 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Order a chain from its latest-clocked leaves to its earliest, so that every link between leaves runs from a
-# later or equal clock to an earlier one and carries hold margin of its own. Leaves whose arrivals lie within
-# one step are taken as equally clocked and visited south to north and north to south in turn, to keep the wire
-# short, and the flops of a leaf follow each other in bands of four rows.
+# later or equal clock to an earlier one and carries hold margin of its own. The latest leaf left and every leaf
+# clocked within one step of it are taken as equally clocked. A leaf is walked whole, so that its links keep the
+# credit for their shared clock path, by nearest neighbour from the flop nearest the chain's end, and the next
+# leaf of the step is the one with the flop nearest that end.
 set arrival_step $::env(SCAN_ARRIVAL_STEP)
-set band [expr {round(1.08 * $dbu)}]
-proc chain_order {column arrival_step band} {
-    set levels [dict create]
-    foreach flop $column {
-        lassign $flop inst x y leaf arrival leaf_x leaf_y
-        set level [expr {-int(floor($arrival / $arrival_step))}]
-        set row [expr {$y / $band}]
-        dict lappend levels $level [list $leaf_y $leaf $row [expr {$row % 2 ? -$x : $x}] $inst]
+proc nearest {points x y} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach point $points {
+        lassign $point inst point_x point_y
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
     }
+    list $best $best_distance
+}
+proc chain_order {column arrival_step x y} {
+    set members [dict create]
+    set pending [dict create]
+    foreach flop $column {
+        lassign $flop inst flop_x flop_y leaf arrival
+        dict lappend members $leaf [list $inst $flop_x $flop_y]
+        dict set pending $leaf $arrival
+    }
+    set pending [lsort -real -decreasing -stride 2 -index 1 $pending]
+
     set order {}
-    set direction -increasing
-    foreach level [lsort -integer [dict keys $levels]] {
-        set members [lsort -integer -index 3 [dict get $levels $level]]
-        set members [lsort -integer -index 2 $members]
-        set members [lsort -index 1 $members]
-        set members [lsort -integer $direction -index 0 $members]
-        lappend order {*}[lmap entry $members {lindex $entry 4}]
-        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    while {[dict size $pending]} {
+        set latest [lindex $pending 1]
+        set step [dict keys [dict filter $pending script {leaf arrival} {
+            expr {$arrival >= $latest - $arrival_step}
+        }]]
+        foreach leaf $step {
+            dict unset pending $leaf
+        }
+
+        while {[llength $step]} {
+            set next ""
+            foreach leaf $step {
+                lassign [nearest [dict get $members $leaf] $x $y] index distance
+                if {$next eq "" || $distance < $next_distance} {
+                    set next $leaf
+                    set next_index $index
+                    set next_distance $distance
+                }
+            }
+            set step [lsearch -all -inline -exact -not $step $next]
+
+            set points [dict get $members $next]
+            set index $next_index
+            while {1} {
+                lassign [lindex $points $index] inst x y
+                lappend order $inst
+                set points [lreplace $points $index $index]
+                if {![llength $points]} break
+                set index [lindex [nearest $points $x $y] 0]
+            }
+        }
     }
     return $order
+}
+
+proc port_center {block name} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        error "no port $name"
+    }
+    set box [$port getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Find a flop that captures an input port through buffers and inverters alone, the first stage of a would-be
@@ -116,10 +165,10 @@ proc captures_port {inst} {
     return 0
 }
 
-# Order each chain, and keep a flop that captures an input port off its end
+# Order each chain from its scan input, and keep a flop that captures an input port off its end
 set chains {}
 foreach column $columns {
-    set order [chain_order $column $arrival_step $band]
+    set order [chain_order $column $arrival_step {*}[port_center $block "scan_in\[[llength $chains]\]"]]
     set back [expr {[llength $order] - 1}]
     while {$back > 0 && [captures_port [lindex $order $back]]} {
         incr back -1
@@ -220,7 +269,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $list
 
-# Report the chains, with the links that run into a leaf clocked later by more than a step
+# Report the chains, with the links that run into a leaf clocked later by more than a step, and the chain wire
+# from port to port
+set total_flops 0.0
+set total_ports 0.0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
     set length 0.0
@@ -238,9 +290,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last_y $y
         set last_arrival $arrival
     }
-    puts [format "chain %2d: %5d flops, %7.1f um flop to flop, %d links into a later leaf, first %s, last %s" \
-        $chain [llength $order] $length $against [[lindex $order 0] getName] [[lindex $order end] getName]]
+    lassign [port_center $block "scan_in\[$chain\]"] in_x in_y
+    lassign [center [lindex $order 0]] first_x first_y
+    lassign [port_center $block "scan_out\[$chain\]"] out_x out_y
+    set ports [expr {(abs($in_x - $first_x) + abs($in_y - $first_y) + abs($out_x - $last_x) +
+        abs($out_y - $last_y)) / double($dbu)}]
+    set total_flops [expr {$total_flops + $length}]
+    set total_ports [expr {$total_ports + $ports}]
+    puts [format "chain %2d: %5d flops, %7.1f um flop to flop, %6.1f um to the ports, %d links into a later leaf, first %s, last %s" \
+        $chain [llength $order] $length $ports $against [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+puts [format "stitch: chain wire %.1f um, %.1f um flop to flop and %.1f um to the ports (Manhattan, cell centres)" \
+    [expr {$total_flops + $total_ports}] $total_flops $total_ports]
 
 # Legalize the new buffers and repair the lengthened nets
 detailed_placement

@@ -54,18 +54,29 @@ set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 verdict [expr {$low >= 1 && $high == $top_signal_layer}] settings \
     "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
-# Measure the starting utilization: the floorplan with scan flops, taps and macros over the core
+# Measure the utilization: cells with scan flops, taps and macros over the core. Fill and decap are left out,
+# since they only take up the room that the other cells leave.
 set cell_area 0.0
+set tap_area 0.0
+set fill_area 0.0
+set macro_area 0.0
 set macros {}
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set name [$master getName]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+        set fill_area [expr {$fill_area + $area}]
+    } elseif {[string match TAPCELL* $name]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
-    set name [$master getName]
     if {[string match SDF* $name]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
@@ -73,12 +84,14 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
-if {$::env(CHECK_STAGE) eq "start"} {
-    puts [format "info  utilization: %.2f%% at the start in the frozen outline (target %.0f%%, 55.9%% in r06)" \
-        $utilization $target_utilization]
-} else {
-    puts [format "info  utilization: %.2f%% after placement" $utilization]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set stage_name [dict get {start starting placed placed routed routed} $::env(CHECK_STAGE)]
+set target [expr {$::env(CHECK_STAGE) eq "start" ? [format " (target %.0f%%, 55.9%% in r06)" $target_utilization] : ""}]
+puts [format "info  %s utilization: %.2f%%, cells %.1f, taps %.1f and macros %.1f um2 in a core of %.1f um2%s" \
+    $stage_name $utilization $cell_area $tap_area $macro_area $core_area $target]
+if {$fill_area > 0} {
+    puts [format "info  fill and decap: %.1f um2 more, %.2f%% of the core, not counted" $fill_area \
+        [expr {100.0 * $fill_area / $core_area}]]
 }
 
 # Check the outline: the frozen core and die within the snap of 0.01 um, and the die area under its limit

@@ -145,6 +145,6 @@ check-final-cells:
 check-final-floorplan:
 	$(call need,$(FINAL_DEF),the final layout)
 	@mkdir -p $(CHECKS)
-	CHECK_STAGE=placed SCAN_STITCHED=1 PLACED_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_STAGE=routed SCAN_STITCHED=1 PLACED_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/final_floorplan.txt 2>&1 || { cat $(CHECKS)/final_floorplan.txt; exit 1; }
 	@grep -E "^(pass|FAIL|skip|info)|check:" $(CHECKS)/final_floorplan.txt
