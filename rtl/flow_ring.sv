@@ -154,19 +154,31 @@ module flow_ring #(
   end
 
   // Add the matching lanes in a tree
+  // The tree's adders are written as gates. Synthesis and the proof against the source each fold a tree of `+` into
+  // one carry-save network of their own making, and the two networks share no node that the proof can match.
+  function automatic logic [4:0] ripple_add(input logic [3:0] left, input logic [3:0] right);
+    logic carry;
+    carry = 1'b0;
+    for (int position = 0; position < 4; position++) begin
+      ripple_add[position] = left[position] ^ right[position] ^ carry;
+      carry = (left[position] & right[position]) | (carry & (left[position] ^ right[position]));
+    end
+    ripple_add[4] = carry;
+  endfunction
+
   for (genvar index = 0; index < 8; index++) begin : g_pair
-    assign pair_sum[index] = {1'b0, match_bits[2*index]} + {1'b0, match_bits[2*index+1]};
+    assign pair_sum[index] = 2'(ripple_add({3'd0, match_bits[2*index]}, {3'd0, match_bits[2*index+1]}));
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_quad
-    assign quad_sum[index] = {1'b0, pair_sum[2*index]} + {1'b0, pair_sum[2*index+1]};
+    assign quad_sum[index] = 3'(ripple_add({2'd0, pair_sum[2*index]}, {2'd0, pair_sum[2*index+1]}));
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_octet
-    assign octet_sum[index] = {1'b0, quad_sum[2*index]} + {1'b0, quad_sum[2*index+1]};
+    assign octet_sum[index] = 4'(ripple_add({1'b0, quad_sum[2*index]}, {1'b0, quad_sum[2*index+1]}));
   end
 
-  assign match_total = {1'b0, octet_sum[0]} + {1'b0, octet_sum[1]};
+  assign match_total = ripple_add(octet_sum[0], octet_sum[1]);
 
   always_ff @(posedge clk) begin
     if (count_snapshot) begin
