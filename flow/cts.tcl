@@ -159,6 +159,97 @@ foreach {iterm net} $sram_clocks {
         $arrival [$feed getName] [expr {$level + 1}] [$best getName]]
     incr index
 }
+
+# Clock the link port registers ahead of the mean arrival. Their hold counts from a minimum input delay of 0 at a
+# register near the mean, timed early, against their own clock timed late, with no common path credited, so they
+# miss by about 35 ps at the fast corner. Each leaf's port registers get a buffer of their own on the leaf's feed or
+# the level above it, whichever comes nearer the aim.
+set ::clock_tree_built 1
+set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+set port_aim [expr {$mean - $::env(PORT_CLOCK_LEAD)}]
+set link_inputs [get_ports {link_* rst_core_n phase_zero} -filter "direction == input"]
+set port_groups {}
+foreach pin [get_fanout -from $link_inputs -flat -endpoints_only] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    if {[tree_root $leaf_net] ne $::env(CLOCK_PORT)} continue
+    dict set port_groups [[[$leaf_net getFirstOutput] getInst] getName] $clock_pin 1
+}
+
+# Give each group a buffer of the leaf's size in the middle of its registers, on the leaf's feed
+set port_buffers {}
+set index 0
+dict for {leaf_name pins} $port_groups {
+    set leaf [$block findInst $leaf_name]
+    set pins [dict keys $pins]
+    set driver [odb::dbInst_create $block [$leaf getMaster] "port_clock_buffer_$index"]
+    set port_net [odb::dbNet_create $block "port_clock_$index"]
+    $port_net setSigType CLOCK
+    [$driver getFirstOutput] connect $port_net
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $port_net
+        lassign [iterm_center $iterm] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $driver setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $driver setPlacementStatus PLACED
+    set feed [[single_input $leaf] getNet]
+    [single_input $driver] connect $feed
+    lappend port_buffers [list $driver $feed [lindex $pins 0] [llength $pins]]
+    incr index
+}
+
+# Remove the leaf buffers left without a load
+foreach leaf_name [dict keys $port_groups] {
+    set leaf [$block findInst $leaf_name]
+    set leaf_net [[$leaf getFirstOutput] getNet]
+    if {[llength [clock_sinks $leaf_net]]} continue
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+}
+
+# Time the buffers on the feed and on the level above it, and keep the nearer to the aim
+estimate_routed
+set choices {}
+foreach entry $port_buffers {
+    lassign $entry driver feed sample
+    lappend choices [list $feed [rise_arrival [[$sample getInst] getName]/CLK]]
+}
+foreach entry $port_buffers {
+    lassign $entry driver feed
+    set above [single_input [[$feed getFirstOutput] getInst]]
+    if {$above ne "" && ![llength [[$above getNet] getBTerms]]} {
+        [single_input $driver] disconnect
+        [single_input $driver] connect [$above getNet]
+    }
+}
+estimate_routed
+set arrivals {}
+foreach entry $port_buffers choice $choices {
+    lassign $entry driver feed sample count
+    lassign $choice feed feed_arrival
+    set above_arrival [rise_arrival [[$sample getInst] getName]/CLK]
+    if {abs($feed_arrival - $port_aim) <= abs($above_arrival - $port_aim)} {
+        [single_input $driver] disconnect
+        [single_input $driver] connect $feed
+        set arrival $feed_arrival
+    } else {
+        set arrival $above_arrival
+    }
+    lappend arrivals $arrival
+    puts [format "cts: %d link port registers clocked at %.1f ps by [$driver getName] on %s" \
+        $count $arrival [[[single_input $driver] getNet] getName]]
+}
+puts [format "cts: %d link port registers on %d buffers, clocked %.1f to %.1f ps, aimed at %.1f ps, %.1f ps before the mean" \
+    [tcl::mathop::+ {*}[lmap entry $port_buffers {lindex $entry 3}]] [llength $port_buffers] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $port_aim $::env(PORT_CLOCK_LEAD)]
+
 detailed_placement
 global_connect
 
