@@ -36,6 +36,9 @@ Hand-off views
    * - ``ingress_edge_slow.lib``, ``ingress_edge_fast.lib``
      - timing models of the functional mode at the slow corner (SS, 0.63 V, 100 C) and the fast
        corner (FF), one cell ``ingress_edge`` with the clock pin clk_core
+   * - ``ingress_edge_shift_slow.lib``, ``ingress_edge_shift_fast.lib``
+     - timing models of the scan shift mode at the same two corners, with the same cell and
+       clock pin
    * - ``ingress_edge.v``
      - the routed netlist without taps and fillers, for timing and simulation
    * - ``ingress_edge_physical.v``
@@ -46,10 +49,11 @@ Hand-off views
    * - ``ingress_edge_func.sdc``, ``ingress_edge_shift.sdc``
      - the constraints of both modes, standing alone
 
-Each timing model is written in a session that has only its own corner loaded, from a copy of the
-functional constraints without any ``set_driving_cell``. The model therefore carries neither the
-other corner's delays nor the 25 ps of the block's own port driver. You add your own drivers at the
-top.
+Each timing model is written in a session that has only its own corner loaded, from a copy of its
+mode's constraints without any ``set_driving_cell``. The model therefore carries neither the other
+corner's delays nor the 25 ps of the block's own port driver. You add your own drivers at the top.
+The library inside each file is named after the file (``ingress_edge_slow`` up to
+``ingress_edge_shift_fast``), so the four models can be read into one timer side by side.
 
 The committed constraints take their port budgets from a helper of the sign-off installation. The
 hand-off SDC files are written back out by the timer after reading them, so every reference is
@@ -61,14 +65,47 @@ at both corners (``make views`` on the r26 layout).
 The read-back check holds the abstract to the final DEF and the models to flat timing of the
 layout. It compares every signal pin's layer, side and rectangle, the supply pins and the
 obstructions, and checks that every signal port of each model has an arc against clk_core, except
-``scan_mode`` and ``scan_en`` and the 16 ``scan_out`` outputs, which the functional mode holds
-(see `Timing the block at the top`_). It then times seven inputs (setup and hold) and five outputs
-(latest and earliest arrival) in the model and in the flat layout with its SPEF, at each corner,
-with zero port delays at the clock pin and no uncertainty. On the r26 views all 1,703 pins
-matched, the arcs of all 1,684 other signal ports were found, and the largest difference between
-model and flat timing was 0.4 ps (earliest ``xbar_data[0]``, slow corner) against a tolerance of
-5 ps. ``make check-views-bad`` damages copies of the abstract and the fast model (one pin moved to
-the other edge, 25 ps added to every clock-to-output table), and on r26 the check failed on both.
+``scan_mode`` and ``scan_en`` in both modes and the 16 ``scan_out`` outputs in the functional
+mode, which that mode holds (see `Timing the block at the top`_). In each shift model it also
+checks that every ``scan_in`` has a setup and a hold arc and every ``scan_out`` a clock-to-output
+arc. It then times sample ports in the model and in the flat layout with its SPEF, at each corner,
+with zero port delays at the clock pin and no uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - mode
+     - inputs (setup and hold)
+     - outputs (latest and earliest arrival)
+   * - func
+     - ``link_valid``, ``link_data[0]``, ``rst_core_n``, ``xbar_credit[0]``, ``rst_div2_n``,
+       ``reg_req``, ``reg_wdata[0]``
+     - ``link_ready``, ``xbar_valid``, ``xbar_data[0]``, ``reg_ack``, ``reg_rdata[0]``
+   * - shift
+     - ``scan_in[0]``, ``scan_in[5]``, ``scan_in[10]``, ``scan_in[15]``
+     - ``scan_out[0]``, ``scan_out[5]``, ``scan_out[10]``, ``scan_out[15]``
+
+The flat shift timing leaves ``scan_mode`` free. Plain OpenSTA passes no rising edge through a
+clock gate whose test enable is held high, so with ``scan_mode`` held at 1 it finds no path to most
+chain ends. In a trial on the r28 views at the slow corner, 13 of the 16 ``scan_in`` and 15 of the
+16 ``scan_out`` had none. Left free, each gate's default arc carries clk_core to the registers
+behind it, which is how the shift mode clocks them.
+
+On the r26 views all 1,703 pins matched, the arcs of all 1,684 other signal ports were found, and
+the largest difference between model and flat timing was 0.4 ps (earliest ``xbar_data[0]``, slow
+corner) against a tolerance of 5 ps. ``make check-views-bad`` damages copies of the abstract and the
+fast model (one pin moved to the other edge, 25 ps added to the first row of every clock-to-output table), and on
+r26 the check failed on both.
+
+The shift models came after release 1.0. ``make views check-views`` on the build of r28, whose
+layout is that of r26, found that every signal port but ``scan_mode`` and ``scan_en`` had an arc
+(1,700 of 1,700 at each corner), every scan port had its arcs, and the largest difference between
+model and flat timing was +0.70 ps at the slow corner (latest ``scan_out[15]``) and +0.51 ps at the
+fast corner (latest ``scan_out[5]``). ``make check-views-bad`` also adds 25 ps to every setup table
+of the slow shift model's scan inputs and takes 25 ps from every hold table, as a port driver left
+in the model would. On the same views the check failed on all 8 scan input items, which were off
+by 25.0 to 25.3 ps.
 
 
 Pins
@@ -309,18 +346,42 @@ protocol is in *Ingress edge interface*, section Register port.
 Timing the block at the top
 ===========================
 
-Read ``ingress_edge_slow.lib`` for setup and ``ingress_edge_fast.lib`` for hold, each in its own
-corner, and time the top with propagated clocks. The models give the block's internal clock tree as
-clock-tree-path arcs, which the timer applies only to a propagated clock. Against an ideal clock
-every clock-to-output delay and every setup and hold check of the model is off by that path,
-207.9 to 282.3 ps in the slow model of r26, so never time the block against an ideal clock.
+Read the models of the mode that you time, the slow model for setup and the fast model for hold,
+each in its own corner:
 
-Every port has its setup and hold arcs, or its clock-to-output arcs, against clk_core, with two
-exceptions. ``scan_mode`` and ``scan_en`` have none, because the functional mode holds them at 0.
-Tie them low at the top in functional operation. Each ``scan_out`` is gated with ``scan_mode``,
-so it is 0 in functional mode, and the functional models carry no arc for these 16 outputs. Time
-the scan ports in the shift mode with ``ingress_edge_shift.sdc``. The view check accepts the 16
-outputs as held at 0 (r26).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode at the top
+     - setup (slow corner)
+     - hold (fast corner)
+     - constraints
+   * - functional (mission)
+     - ``ingress_edge_slow.lib``
+     - ``ingress_edge_fast.lib``
+     - ``ingress_edge_func.sdc``
+   * - scan shift
+     - ``ingress_edge_shift_slow.lib``
+     - ``ingress_edge_shift_fast.lib``
+     - ``ingress_edge_shift.sdc``
+
+Time the top with propagated clocks in both modes. The models give the block's internal clock tree
+as clock-tree-path arcs, which the timer applies only to a propagated clock. Against an ideal clock
+every clock-to-output delay and every setup and hold check of the model is off by that path, 207.9
+to 282.3 ps in the slow model of r26, so never time the block against an ideal clock.
+
+In the functional models every port has its setup and hold arcs, or its clock-to-output arcs,
+against clk_core, with two exceptions. ``scan_mode`` and ``scan_en`` have none, because the
+functional mode holds them at 0. Tie them low at the top in functional operation. Each
+``scan_out`` is gated with ``scan_mode``, so it is 0 in functional mode, and the functional models
+carry no arc for these 16 outputs. The view check accepts the 16 outputs as held at 0 (r26).
+
+Time your connections to the chains with the shift models. They give each ``scan_in`` setup and
+hold arcs and each ``scan_out`` clock-to-output arcs against clk_core at the shift clock of
+100 MHz, and they carry arcs on the functional ports too. ``scan_mode`` and ``scan_en`` have no
+arc in them either, because the shift mode holds both at 1. Keep both high at the top while the
+chains shift, since the models say nothing about their timing.
 
 A Liberty model has one clock, so it refers the crossbar and register ports to every clk_core edge.
 Inside the block these ports are registered at the boundary by clk_div2 and clk_div4, which load

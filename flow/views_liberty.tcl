@@ -24,4 +24,4 @@ read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the model
-write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(OUTPUT_LIB)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $::env(DESIGN) $::env(OUTPUT_LIB)

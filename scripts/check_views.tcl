@@ -3,16 +3,27 @@
 # A Liberty arc may differ from flat timing of the same path by table interpolation alone. The tolerance is a
 # fifth of the clock port's driver (25 ps), which a view must not carry.
 set tolerance 5.0
-set sample_inputs {link_valid link_data[0] rst_core_n xbar_credit[0] rst_div2_n reg_req reg_wdata[0]}
-set sample_outputs {link_ready xbar_valid xbar_data[0] reg_ack reg_rdata[0]}
 set case_ports {scan_mode scan_en}
-
-# scan_out is gated with scan_mode, so the functional models hold it at 0 with no arc
-set constant_patterns {scan_out*}
-
 set step $::env(CHECK_STEP)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set failures 0
+
+# Pick the sample ports of the mode. scan_out is gated with scan_mode, so the functional models hold it at 0 with
+# no arc.
+if {$mode eq "func"} {
+    set sample_inputs {link_valid link_data[0] rst_core_n xbar_credit[0] rst_div2_n reg_req reg_wdata[0]}
+    set sample_outputs {link_ready xbar_valid xbar_data[0] reg_ack reg_rdata[0]}
+    set constant_patterns {scan_out*}
+} elseif {$mode eq "shift"} {
+    set sample_inputs {scan_in[0] scan_in[5] scan_in[10] scan_in[15]}
+    set sample_outputs {scan_out[0] scan_out[5] scan_out[10] scan_out[15]}
+    set constant_patterns {}
+} else {
+    puts "FAIL  unknown mode $mode"
+    exit 2
+}
+
 proc verdict {ok item text} {
     global failures
     if {$ok} {
@@ -73,7 +84,7 @@ proc port_figures {} {
     return $figures
 }
 
-if {$step eq "layout"} {
+if {$step in {layout flat}} {
     # Read the final layout and the abstract side by side
     puts "reading $::env(LAYOUT_DEF) and $::env(VIEW_LEF) at the $corner corner"
     read_lef $::env(TECH_LEF)
@@ -87,6 +98,9 @@ if {$step eq "layout"} {
     read_def $::env(LAYOUT_DEF)
     set block [ord::get_db_block]
     set die [$block getDieArea]
+}
+
+if {$step eq "layout"} {
     set abstract [[ord::get_db] findMaster $::env(DESIGN)]
     if {$abstract eq "NULL"} {
         puts "FAIL  $::env(VIEW_LEF) holds no macro $::env(DESIGN)"
@@ -197,11 +211,17 @@ if {$step eq "layout"} {
     }
     verdict [expr {[llength $unblocked] == 0}] obstructions \
         [expr {[llength $unblocked] ? "not over the outline on $unblocked" : "M1 to M9 over the whole outline"}]
+}
 
-    # Time the layout flat at this corner, from the hand-off constraints without port drivers and budgets
+if {$step in {layout flat}} {
+    # Time the layout flat at this corner, from the hand-off constraints without port drivers and budgets.
+    # In shift mode scan_mode is left free, because the open timer passes no rising edge through a clock gate
+    # whose test enable is held at 1 and would leave most chain ends untimed. Free, each gate's default arc
+    # carries clk_core to its registers, as in the shift mode.
     read_spef $::env(VIEW_SPEF)
+    set skip [expr {$mode eq "shift" ? "set_case_analysis*scan_mode*" : ""}]
     set lines [constraint_lines $::env(VIEW_SDC) {create_clock create_generated_clock set_propagated_clock
-        set_case_analysis set_timing_derate set_load}]
+        set_case_analysis set_timing_derate set_load} $skip]
     foreach line $lines {
         eval $line
     }
@@ -216,6 +236,10 @@ if {$step eq "layout"} {
     close $output
     puts "flat figures of [dict size $figures] port checks written to $::env(FIGURES)"
 
+    if {$step eq "flat"} {
+        puts "flat timing ($mode, $corner): PASS"
+        exit 0
+    }
     if {$failures} {
         puts "view pins: FAIL, $failures items"
         exit 1
@@ -269,11 +293,26 @@ set input [open $::env(VIEW_LIB)]
 set pin ""
 set related {}
 set listed {}
+set types {}
+set group_clock ""
+set group_type ""
 while {[gets $input line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         lappend listed $pin
-    } elseif {[regexp {related_pin\s*:\s*"clk_core"} $line] && $pin ne ""} {
+    }
+    if {[regexp {^\s*(pin|timing)\s*\(} $line]} {
+        set group_clock ""
+        set group_type ""
+        continue
+    }
+    regexp {related_pin\s*:\s*"([^"]+)"} $line -> group_clock
+    regexp {timing_type\s*:\s*(\w+)} $line -> group_type
+    if {$group_clock eq "clk_core" && $pin ne ""} {
         dict set related $pin 1
+        if {$group_type ne ""} {
+            dict lappend types $pin $group_type
+            set group_type ""
+        }
     }
 }
 close $input
@@ -296,10 +335,39 @@ foreach pin $listed {
     }
 }
 dict unset related clk_core
-verdict [expr {[llength $without] == 0}] "arcs against clk_core" \
-    "[dict size $related] of [expr {[llength $listed] - 1 - [llength $case_ports] - [llength $held]}] signal ports, all but $case_ports, which are held by case analysis, and [llength $held] outputs that the case analysis holds at 0 ($constant_patterns)"
+set text "[dict size $related] of [expr {[llength $listed] - 1 - [llength $case_ports] - [llength $held]}] signal ports, all but $case_ports, which are held by case analysis"
+if {[llength $held]} {
+    append text ", and [llength $held] outputs that the case analysis holds at 0 ($constant_patterns)"
+}
+verdict [expr {[llength $without] == 0}] "arcs against clk_core" $text
 foreach pin [lrange $without 0 9] {
     puts "      no arc: $pin"
+}
+
+# Check the kinds of the scan arcs: setup and hold at every scan input, clock to output at every scan output
+if {$mode eq "shift"} {
+    set scan_inputs 0
+    set scan_outputs 0
+    set wrong {}
+    foreach pin $listed {
+        set kinds [expr {[dict exists $types $pin] ? [dict get $types $pin] : {}}]
+        if {[string match scan_in* $pin]} {
+            incr scan_inputs
+            if {"setup_rising" ni $kinds || "hold_rising" ni $kinds} {
+                lappend wrong "$pin: $kinds"
+            }
+        } elseif {[string match scan_out* $pin]} {
+            incr scan_outputs
+            if {"rising_edge" ni $kinds} {
+                lappend wrong "$pin: $kinds"
+            }
+        }
+    }
+    verdict [expr {[llength $wrong] == 0 && $scan_inputs > 0 && $scan_outputs > 0}] "scan arcs" \
+        "[expr {$scan_inputs - [llength [lsearch -all $wrong scan_in*]]}] of $scan_inputs scan inputs with setup and hold, [expr {$scan_outputs - [llength [lsearch -all $wrong scan_out*]]}] of $scan_outputs scan outputs with clock to output"
+    foreach item [lrange $wrong 0 9] {
+        puts "      arcs of $item"
+    }
 }
 
 # Time the model as a top would, with the block's clock, derates and loads. The SRAM derates name cells that
@@ -318,6 +386,7 @@ while {[gets $input line] >= 0} {
     dict set flat "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
 }
 close $input
+set largest ""
 dict for {key model} $figures {
     if {![dict exists $flat $key] || [dict get $flat $key] eq "" || $model eq ""} {
         verdict 0 $key "no path in the flat layout or in the model"
@@ -327,10 +396,16 @@ dict for {key model} $figures {
     set difference [expr {$model - $layout}]
     verdict [expr {abs($difference) <= $tolerance}] $key \
         [format "model %.1f ps, flat %.1f ps, difference %+.1f ps (tolerance %.1f)" $model $layout $difference $tolerance]
+    if {$largest eq "" || abs($difference) > abs([lindex $largest 1])} {
+        set largest [list $key $difference]
+    }
+}
+if {$largest ne ""} {
+    puts [format "info  largest difference: %+.2f ps at %s, of %d port checks" [lindex $largest 1] [lindex $largest 0] [dict size $figures]]
 }
 
 if {$failures} {
-    puts "view timing ($corner): FAIL, $failures items"
+    puts "view timing ($mode, $corner): FAIL, $failures items"
     exit 1
 }
-puts "view timing ($corner): PASS"
+puts "view timing ($mode, $corner): PASS"

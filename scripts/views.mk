@@ -7,9 +7,11 @@ VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 CORNER_LIBS_slow = $(SLOW_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS)
+MODEL_NAME_func := $(DESIGN)
+MODEL_NAME_shift := $(DESIGN)_shift
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(MODEL_NAME_$(mode))_$(corner).lib))
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
-    $(VIEWS)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+    $(VIEWS)/$(DESIGN).spef $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
 .PHONY: views check-views check-views-bad
 
@@ -55,32 +57,41 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(FAST_MACRO_LIBS)
 sdc_read = HANDOFF_SDC=$(1) HANDOFF_NETLIST=$(VIEWS)/$(DESIGN).v CORNER_LIBS="$(CORNER_LIBS_$(2))" \
     CHECK_DIR=$(VIEWS_WORK) $(TIMER) flow/views_sdc_check.tcl > $(VIEWS_WORK)/sdc_$(3)_$(2)_read.txt 2>&1
 
-# Functional constraints for the timing model. The clock port's driving cell would go into every arc of the
+# Constraints of each mode for its timing models. The clock port's driving cell would go into every arc of a
 # model, and the top puts its own driver there, so this copy drops the drivers of all inputs.
-$(VIEWS_WORK)/func_model.sdc: $(VIEWS_WORK)/views.key
-	sed '/^set_driving_cell /d' constraints/func.sdc > $@
-	@[ $$(grep -c '^set_driving_cell ' constraints/func.sdc) -gt 0 ] && ! grep -q 'set_driving_cell' $@ \
-	    || { echo "FAIL  no driving cell removed from constraints/func.sdc"; rm -f $@; exit 1; }
+$(VIEWS_WORK)/%_model.sdc: $(VIEWS_WORK)/views.key
+	sed '/^set_driving_cell /d' constraints/$*.sdc > $@
+	@[ $$(grep -c '^set_driving_cell ' constraints/$*.sdc) -gt 0 ] && ! grep -q 'set_driving_cell' $@ \
+	    || { echo "FAIL  no driving cell removed from constraints/$*.sdc"; rm -f $@; exit 1; }
 
-# Timing model of each corner, in a session that loads that corner alone, because with both loaded the fast
-# model takes the slow clock-to-output delays
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_WORK)/func_model.sdc $(FAST_MACRO_LIBS)
-	@echo "timing model of the $* corner"
-	@CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" INPUT_DB=$(VIEWS_FINAL)/$(DESIGN).odb \
-	    INPUT_SPEF=$(VIEWS)/$(DESIGN).spef MODEL_SDC=$(VIEWS_WORK)/func_model.sdc OUTPUT_LIB=$@ \
-	    $(LAYOUT_TIMING_VIEWS) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*_log.txt 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/liberty_$*_log.txt; exit 1; }
+# Timing model of each mode and corner, in a session that loads that corner alone, because with both loaded the
+# fast model takes the slow clock-to-output delays. The library inside is named after the file.
+define timing_model
+$(VIEWS)/$(MODEL_NAME_$(1))_$(2).lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_WORK)/$(1)_model.sdc $(FAST_MACRO_LIBS)
+	@echo "timing model of the $(1) mode at the $(2) corner"
+	@CORNER=$(2) CORNER_LIBS="$(CORNER_LIBS_$(2))" LIBRARY_NAME=$(MODEL_NAME_$(1))_$(2) \
+	    INPUT_DB=$(VIEWS_FINAL)/$(DESIGN).odb INPUT_SPEF=$(VIEWS)/$(DESIGN).spef \
+	    MODEL_SDC=$(VIEWS_WORK)/$(1)_model.sdc OUTPUT_LIB=$$@ \
+	    $(LAYOUT_TIMING_VIEWS) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$(1)_$(2)_log.txt 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/liberty_$(1)_$(2)_log.txt; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
 # Read-back check: the abstract against the final DEF, and sample port arcs of each model against flat timing
-# of the same paths at its corner
-check_views = env CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" LAYOUT_DEF=$(VIEWS_FINAL)/$(DESIGN).def \
-    VIEW_LEF=$(2) VIEW_LIB=$(3) VIEW_SPEF=$(VIEWS)/$(DESIGN).spef VIEW_SDC=$(VIEWS)/$(DESIGN)_func.sdc \
-    VIEW_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_DIR=$(4) FIGURES=$(4)/flat_$(1).txt
+# of the same paths in the same mode and corner
+check_views = env MODE=$(5) CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" LAYOUT_DEF=$(VIEWS_FINAL)/$(DESIGN).def \
+    VIEW_LEF=$(2) VIEW_LIB=$(3) VIEW_SPEF=$(VIEWS)/$(DESIGN).spef VIEW_SDC=$(VIEWS)/$(DESIGN)_$(5).sdc \
+    VIEW_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_DIR=$(4) FIGURES=$(4)/flat_$(5)_$(1).txt
 check_views_corner = \
     $(RUN_CHECK) $(4)/pins_$(1).txt "view pins" \
-        $(call check_views,$(1),$(2),$(3),$(4)) CHECK_STEP=layout $(OPENROAD) scripts/check_views.tcl || status=1; \
-    $(RUN_CHECK) $(4)/timing_$(1).txt "view timing ($(1))" \
-        $(call check_views,$(1),$(2),$(3),$(4)) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
+        $(call check_views,$(1),$(2),$(3),$(4),func) CHECK_STEP=layout $(OPENROAD) scripts/check_views.tcl || status=1; \
+    $(RUN_CHECK) $(4)/timing_func_$(1).txt "view timing (func, $(1))" \
+        $(call check_views,$(1),$(2),$(3),$(4),func) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
+check_views_shift = \
+    $(RUN_CHECK) $(4)/flat_shift_$(1)_log.txt "flat timing (shift, $(1))" \
+        $(call check_views,$(1),$(2),$(3),$(4),shift) CHECK_STEP=flat $(OPENROAD) scripts/check_views.tcl || status=1; \
+    $(RUN_CHECK) $(4)/timing_shift_$(1).txt "view timing (shift, $(1))" \
+        $(call check_views,$(1),$(2),$(3),$(4),shift) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
 
 check-views: $(FAST_MACRO_LIBS)
 	$(call need,$(VIEWS_FINAL)/$(DESIGN).def,the final layout)
@@ -89,10 +100,11 @@ check-views: $(FAST_MACRO_LIBS)
 	@echo "views of $(VIEWS) against $(VIEWS_FINAL)/$(DESIGN).def"
 	@status=0; \
 	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call check_views_corner,$(corner),$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_$(corner).lib,$(VIEWS_WORK)/check)) \
+	    $(call check_views_corner,$(corner),$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_$(corner).lib,$(VIEWS_WORK)/check) \
+	    $(call check_views_shift,$(corner),$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_shift_$(corner).lib,$(VIEWS_WORK)/check)) \
 	exit $$status
 
-# The same check on damaged copies of the abstract and the fast model must fail
+# The same check on damaged copies of the abstract, the fast model and the slow shift model must fail
 BAD_VIEWS := $(VIEWS_WORK)/bad
 check-views-bad: $(FAST_MACRO_LIBS)
 	$(call need,$(VIEWS_FINAL)/$(DESIGN).def,the final layout)
@@ -101,12 +113,23 @@ check-views-bad: $(FAST_MACRO_LIBS)
 	tclsh tests/cases/views_bad.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_fast.lib $(BAD_VIEWS)
 	@status=0; \
 	$(RUN_CHECK) $(BAD_VIEWS)/pins_fast.txt "view pins" \
-	    $(call check_views,fast,$(BAD_VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)) \
+	    $(call check_views,fast,$(BAD_VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS),func) \
 	    CHECK_STEP=layout $(OPENROAD) scripts/check_views.tcl; \
 	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the pin check did not fail on the damaged abstract (exit $$status)"; exit 1; }
 	@echo "view pins: failed on the damaged abstract, as it should"
-	@$(RUN_CHECK) $(BAD_VIEWS)/timing_fast.txt "view timing (fast)" \
-	    $(call check_views,fast,$(BAD_VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)) \
+	@$(RUN_CHECK) $(BAD_VIEWS)/timing_func_fast.txt "view timing (func, fast)" \
+	    $(call check_views,fast,$(BAD_VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS),func) \
 	    CHECK_STEP=model $(TIMER) scripts/check_views.tcl; \
 	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the timing check did not fail on the damaged model (exit $$status)"; exit 1; }
 	@echo "view timing: failed on the damaged model, as it should"
+	tclsh tests/cases/views_shift_bad.tcl $(VIEWS)/$(DESIGN)_shift_slow.lib $(BAD_VIEWS)
+	@$(RUN_CHECK) $(BAD_VIEWS)/flat_shift_slow_log.txt "flat timing (shift, slow)" \
+	    $(call check_views,slow,$(VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_shift_slow.lib,$(BAD_VIEWS),shift) \
+	    CHECK_STEP=flat $(OPENROAD) scripts/check_views.tcl
+	@$(RUN_CHECK) $(BAD_VIEWS)/timing_shift_slow.txt "view timing (shift, slow)" \
+	    $(call check_views,slow,$(VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(DESIGN)_shift_slow.lib,$(BAD_VIEWS),shift) \
+	    CHECK_STEP=model $(TIMER) scripts/check_views.tcl; \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the timing check did not fail on the damaged shift model (exit $$status)"; exit 1; }
+	@grep -q '^FAIL  scan_in' $(BAD_VIEWS)/timing_shift_slow.txt \
+	    || { echo "FAIL  the timing check failed on the damaged shift model, but on no scan input"; exit 1; }
+	@echo "view timing: failed on the scan inputs of the damaged shift model, as it should"
