@@ -39,7 +39,8 @@ values = $(foreach name,$(1),$(name)=$($(name)))
 $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
     $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
 $(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETUP),\
-    $(call values,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP TAP_DISTANCE)))
+    $(call values,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP \
+    STAGE_FACE_KEEPOUT TAP_DISTANCE)))
 $(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))
 $(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
     $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
@@ -51,7 +52,8 @@ $(eval $(call stage_key,stitch,$(CTS)/$(DESIGN).def flow/stitch.tcl $(wildcard t
 $(eval $(call stage_key,repair,$(STITCH)/$(DESIGN).def flow/repair.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
 $(eval $(call stage_key,global_route,$(REPAIR)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
-    $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
+    $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT PIN_ACCESS_TOP_LAYER UPPER_ROUTING_LAYER \
+    UPPER_ROUTING_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
 $(eval $(call stage_key,route,$(GLOBAL_ROUTE)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,FILL_CELLS)))
 $(eval $(call stage_key,eco,$(ROUTE)/$(DESIGN).def flow/eco.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\

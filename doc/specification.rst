@@ -1570,10 +1570,19 @@ macro is mirrored (MY), so that its pins face east. The placement follows the da
   lookup window, the largest logic, sit in the west and centre.
 - Selection and the register port sit south-centre, and the rewriter sits in the centre
   and feeds east.
-- The four staging SRAMs form one column, 4 x 46.8 = 187.2 um tall, centred on the core
-  height with 12.96 um below it and 13.68 um above. Their pins face east into a 19.89 um
-  channel that holds the clk_div2 output register and the crossbar pins. Write data crosses
-  the column above M4.
+- The four staging SRAMs form one column, 4 x 46.8 = 187.2 um tall, about centred on the
+  core height with 10.8 um of core below it and 9.6 um above. Their pins face east into a
+  19.89 um channel that holds the clk_div2 output register, the write-data multiplexers and
+  the crossbar pins. Write data crosses the column above M4.
+- The column is ordered by data half, the high half south, and within each half bank 0 lies
+  below bank 1. Both banks of a half take the same write data and feed the same crossbar
+  register bits, so these wires stay within the height of the two SRAMs. In name order
+  the two banks of a half stood two SRAMs apart, and global routing overflowed at the pin
+  face.
+- Each staging SRAM has a data pin on every M4 track of its pin bands. A soft placement
+  blockage 2 um wide runs along the pin face just beyond the halo, so that the routes
+  leave those pins into the channel instead of turning back over the SRAMs on M6. With
+  both measures global routing ended without overflow in the 1.1 trial.
 
 .. list-table::
    :header-rows: 1

@@ -99,13 +99,26 @@ foreach ram [concat $route_rams $flow_rams] {
     set table_top [expr {max($table_top, [microns [$box yMax]])}]
 }
 
+# Order the staging column by data half, high half south, each half with bank 0 below bank 1. Both banks of one
+# half take the same write data and feed the same crossbar register bits, so stacking them keeps those wires
+# within two SRAM heights of each other. In name order the two banks of a half stood two SRAMs apart, and their
+# wires along the channel overflowed global routing at the pin face.
+set stage_order {}
+foreach half {high low} {
+    foreach ram $stage_rams {
+        if {[string match "*_${half}.*" $ram]} {
+            lappend stage_order $ram
+        }
+    }
+}
+
 # Place the staging column near the east edge, pins mirrored east into the channel of the crossbar register
 # Leave a gap between the SRAMs, because the lowest M4 pin of an SRAM lies too close to the obstruction and supply
 # pin of one that abuts it below for the M4 spacing rule.
 set gap $::env(STAGE_GAP)
 set x [snap [expr {$core_right - $::env(STAGE_CHANNEL) - $stage_width}] 0.432]
 set y [snap [expr {$core_bottom + ($core_height - 4 * $stage_height - 3 * $gap) / 2}] 2.16]
-foreach ram $stage_rams {
+foreach ram $stage_order {
     place_macro -macro_name $ram -location [list $x $y] -orientation MY
     set y [snap [expr {$y + $stage_height + $gap}] 0.27]
 }
@@ -122,6 +135,16 @@ set halo $::env(MACRO_HALO)
 odb::dbBlockage_create $block \
     [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
     [expr {round($table_right * $dbu)}] [expr {round($table_top * $dbu)}]
+
+# Keep cells off a strip of the channel beyond the halo of the staging pin face during global placement. Each
+# staging SRAM has a pin on every M4 track of its data bands, and without the strip the global routes from those
+# pins turned back over the SRAMs on M6 and overflowed there.
+set face_box [[$block findInst [lindex $stage_order 0]] getBBox]
+set top_box [[$block findInst [lindex $stage_order end]] getBBox]
+set face_strip [odb::dbBlockage_create $block \
+    [expr {[$face_box xMax] + round($halo * $dbu)}] [$face_box yMin] \
+    [expr {[$face_box xMax] + round(($halo + $::env(STAGE_FACE_KEEPOUT)) * $dbu)}] [$top_box yMax]]
+$face_strip setSoft
 
 # Cut the rows round the macros and place the taps. Row pieces under 14 um, as in the channels, get no tap and
 # are dropped.

@@ -6,9 +6,17 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Derate the layers that reach the cell pins more than those above them
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(PIN_ACCESS_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(UPPER_ROUTING_ADJUSTMENT)
 
 if {$::env(ROUTE_STEP) eq "global"} {
+    # Remove the congestion reports of an earlier run first. The router writes none when nothing overflows, and
+    # an old one would be read as this run's.
+    file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
+
     # Route on the gcell grid. Overflow stops the run here, before any detailed routing.
     global_route -congestion_report_file $reports/congestion.rpt -verbose
 

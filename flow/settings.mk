@@ -57,6 +57,7 @@ export MACRO_HALO := 2.0
 export TABLE_CHANNEL := 5.0
 export STAGE_CHANNEL := 20.0
 export STAGE_GAP := 2.16
+export STAGE_FACE_KEEPOUT := 2.0
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export PIN_LAYER_HORIZONTAL := M4
@@ -105,6 +106,11 @@ export HOLD_MARGIN := 2
 # cells added then can break spacing to the wires.
 export MIN_CLOCK_ROUTING_LAYER := M4
 export ROUTING_ADJUSTMENT := 0.25
+# Only M2 and M3 reach the cell pins on M1, so the global router keeps less in reserve on M4 to M7. Over the SRAMs
+# M6 is the only horizontal layer, and at 0.25 the staging column's pin face overflowed there.
+export PIN_ACCESS_TOP_LAYER := M3
+export UPPER_ROUTING_LAYER := M4
+export UPPER_ROUTING_ADJUSTMENT := 0.15
 export SLEW_MARGIN := 10
 export FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
 
