@@ -17,7 +17,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # an old one would be read as this run's.
     file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
 
-    # Route on the gcell grid. Overflow stops the run here, before any detailed routing.
+    # Route on the gcell grid
     global_route -congestion_report_file $reports/congestion.rpt -verbose
 
     # Repair slew, setup and hold on the global routes, as after the tree. The scan enable and scan_mode are freed
@@ -34,6 +34,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+    # Stop on any overflow left after the repair, even on edges with free tracks, so that detailed routing always
+    # starts from a global route that fits
+    if {[file exists $reports/congestion_repaired.rpt] && [file size $reports/congestion_repaired.rpt] > 0} {
+        error "global routing left overflow after repair, see $reports/congestion_repaired.rpt"
+    }
     check_placement -verbose
     estimate_parasitics -global_routing
 } else {

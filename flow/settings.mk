@@ -107,10 +107,11 @@ export HOLD_MARGIN := 2
 export MIN_CLOCK_ROUTING_LAYER := M4
 export ROUTING_ADJUSTMENT := 0.25
 # Only M2 and M3 reach the cell pins on M1, so the global router keeps less in reserve on M4 to M7. Over the SRAMs
-# M6 is the only horizontal layer, and at 0.25 the staging column's pin face overflowed there.
+# M6 is the only horizontal layer, and the gcells at the staging column's pin face need 7 of its tracks, which a
+# reserve of 0.15 cut to 6 (run r38).
 export PIN_ACCESS_TOP_LAYER := M3
 export UPPER_ROUTING_LAYER := M4
-export UPPER_ROUTING_ADJUSTMENT := 0.15
+export UPPER_ROUTING_ADJUSTMENT := 0.10
 export SLEW_MARGIN := 10
 export FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
 
