@@ -160,13 +160,11 @@ foreach {iterm net} $sram_clocks {
     incr index
 }
 
-# Clock the link port registers ahead of the mean arrival. Their hold counts from a minimum input delay of 0 at a
-# register near the mean, timed early, against their own clock timed late, with no common path credited, so they
-# miss by about 35 ps at the fast corner. Each leaf's port registers get a buffer of their own on the leaf's feed or
-# the level above it, whichever comes nearer the aim.
-set ::clock_tree_built 1
-set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
-set port_aim [expr {$mean - $::env(PORT_CLOCK_LEAD)}]
+# Give the link port registers leaves of their own. Their hold counts from a minimum input delay of 0 at a
+# register near the mean arrival, timed early, against their own clock timed late, with no common path credited.
+# On the tree's shared leaves they came 1 to 5 ps after the mean. Each leaf's port registers get a buffer of the
+# leaf's size on the leaf's feed, in the middle of its registers. The level above the feed is not used, because
+# it put registers up to 43 ps before the mean after routing (run r38), against the sign-off limit of 47 ps.
 set link_inputs [get_ports {link_* rst_core_n phase_zero} -filter "direction == input"]
 set port_groups {}
 foreach pin [get_fanout -from $link_inputs -flat -endpoints_only] {
@@ -178,7 +176,6 @@ foreach pin [get_fanout -from $link_inputs -flat -endpoints_only] {
     dict set port_groups [[[$leaf_net getFirstOutput] getInst] getName] $clock_pin 1
 }
 
-# Give each group a buffer of the leaf's size in the middle of its registers, on the leaf's feed
 set port_buffers {}
 set index 0
 dict for {leaf_name pins} $port_groups {
@@ -199,9 +196,8 @@ dict for {leaf_name pins} $port_groups {
     }
     $driver setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
     $driver setPlacementStatus PLACED
-    set feed [[single_input $leaf] getNet]
-    [single_input $driver] connect $feed
-    lappend port_buffers [list $driver $feed [lindex $pins 0] [llength $pins]]
+    [single_input $driver] connect [[single_input $leaf] getNet]
+    lappend port_buffers [list $driver [lindex $pins 0] [llength $pins]]
     incr index
 }
 
@@ -214,41 +210,14 @@ foreach leaf_name [dict keys $port_groups] {
     odb::dbNet_destroy $leaf_net
 }
 
-# Time the buffers on the feed and on the level above it, and keep the nearer to the aim
+# Report the port registers' arrival against the mean
+set ::clock_tree_built 1
 estimate_routed
-set choices {}
-foreach entry $port_buffers {
-    lassign $entry driver feed sample
-    lappend choices [list $feed [rise_arrival [[$sample getInst] getName]/CLK]]
-}
-foreach entry $port_buffers {
-    lassign $entry driver feed
-    set above [single_input [[$feed getFirstOutput] getInst]]
-    if {$above ne "" && ![llength [[$above getNet] getBTerms]]} {
-        [single_input $driver] disconnect
-        [single_input $driver] connect [$above getNet]
-    }
-}
-estimate_routed
-set arrivals {}
-foreach entry $port_buffers choice $choices {
-    lassign $entry driver feed sample count
-    lassign $choice feed feed_arrival
-    set above_arrival [rise_arrival [[$sample getInst] getName]/CLK]
-    if {abs($feed_arrival - $port_aim) <= abs($above_arrival - $port_aim)} {
-        [single_input $driver] disconnect
-        [single_input $driver] connect $feed
-        set arrival $feed_arrival
-    } else {
-        set arrival $above_arrival
-    }
-    lappend arrivals $arrival
-    puts [format "cts: %d link port registers clocked at %.1f ps by [$driver getName] on %s" \
-        $count $arrival [[[single_input $driver] getNet] getName]]
-}
-puts [format "cts: %d link port registers on %d buffers, clocked %.1f to %.1f ps, aimed at %.1f ps, %.1f ps before the mean" \
-    [tcl::mathop::+ {*}[lmap entry $port_buffers {lindex $entry 3}]] [llength $port_buffers] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $port_aim $::env(PORT_CLOCK_LEAD)]
+set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+set arrivals [lmap entry $port_buffers {rise_arrival [[[lindex $entry 1] getInst] getName]/CLK}]
+puts [format "cts: %d link port registers on %d leaves of their own, clocked %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathop::+ {*}[lmap entry $port_buffers {lindex $entry 2}]] [llength $port_buffers] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 
 detailed_placement
 global_connect

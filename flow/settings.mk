@@ -94,10 +94,6 @@ export CTS_MAX_SKEW := 40
 # The SRAM clocks aim this far (ps) ahead of the registers' mid arrival. That moves margin from setup to hold at
 # the SRAM inputs, where setup had 150 ps or more to spare, and kept every clk_core pin within 64 ps (run r20).
 export SRAM_CLOCK_LEAD := 30
-# The link port registers aim this far (ps) ahead of the mean arrival at the slow corner. On the tree's own leaves
-# they came 1 to 5 ps after the mean, and their budget counts from a register a few ps before it. Sign-off holds
-# port registers within 47 ps of the mean, and a lead of 25 ps put some of them 37 ps ahead.
-export PORT_CLOCK_LEAD := 10
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 2
 
