@@ -46,3 +46,22 @@ specification derives 76 and 142 at 11 contexts (section on the in-flight count)
 locked, so the failure stays and is listed in the pending list with these figures. The check of
 1-beat bursts from empty (at least ``WINDOW_CONTEXTS`` - 2 = 12 beats, a constant of 14) passed at
 11.
+
+r32: the mutants without +test=flows
+------------------------------------
+
+The mutant check stops on the unmutated design when a run fails, so it gives no score at 11
+contexts with the locked testbench. Run r32 measured what the other eleven runs catch: the
+sign-off command's mutant check on the RTL of r31, from a scratch copy of the configuration whose
+testbench list leaves out +test=flows and is otherwise the same. It is not a sign-off figure::
+
+    PASS  mutants      2 of 2 items passed, 495 s
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Besides the two survivors of release 1.0 (the flow SRAM enable stuck at 1, a reset value of
+``header_4``), five mutants in the flow ring's write enables, its window compare and the count's
+slot survive, which +test=flows is there to catch. With the flow ring's adders written as gates
+(commit d0521be) and 14 contexts, the whole testbench caught 29 of 30 and 19 of 20, as in
+release 1.0, so the count and the ring are covered by +test=flows at 14 contexts and not measured
+by mutants at 11.

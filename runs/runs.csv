@@ -28,3 +28,18 @@ r26,final views (flow),14,60556,12534.1,60.56 start / 63.5 routed,42.4,114.4,322
 r27,sign-off (whole run on r26),14,60556,12534.1,63.5,45.6,,,0.0,8.6,,0,r23_review_fixes.rst
 r28,clean rebuild to GDS with sign-off and own checks (make signoff),14,60556,12534.1,60.56 start / 63.5 routed,45.6,,,0.0,9.5,74 tracks on 73 edges,0,r28_release.rst
 r29,release run (signoff --release on r28),14,60556,12534.1,63.5,45.6,,,0.0,9.5,,0,r28_release.rst
+r30,global placement (sweep of LOOKUP_CONTEXTS),9,46213,9484.1,53.54 start / 55 placed,53.3,127.5,444.3,0.0,7.6,,not routed,r30_lookup_contexts.rst
+r30,global placement (sweep of LOOKUP_CONTEXTS),10,48356,10005.5,54.99 start / 56 placed,10.4,323.6,475.8,0.0,8.6,,not routed,r30_lookup_contexts.rst
+r30,global placement (sweep of LOOKUP_CONTEXTS),11,50339,10500.8,56.35 start / 58 placed,32.2,49.8,377.5,0.0,8.2,,not routed,r30_lookup_contexts.rst
+r30,global placement (sweep of LOOKUP_CONTEXTS),12,51738,10983.1,57.66 start / 59 placed,28.7,111.8,404.8,0.0,8.5,,not routed,r30_lookup_contexts.rst
+r31,sign-off subset design bench coverage (RTL at 11),11,,,,,,,,,,,r30_lookup_contexts.rst
+r32,sign-off subset mutants without +test=flows (scratch configuration),11,,,,,,,,,,,r30_lookup_contexts.rst
+r33,global route (scan chain order: 1.0 and nearest flop),11,,,,70.6,,,0.0,8.7,121 tracks on 120 edges,not routed,r33_layout.rst
+r34,repair (port registers on own leaves; trial aims 25 ps),11,,,,64.2,59.8,303.3,0.0,10.5,,not routed,r33_layout.rst
+r35,global route (staging column order; reserves; face strip),11,,,,53.6,142.5,301.3,0.0,5.5,0,0,r33_layout.rst
+r36,repair (trial of commit c9ef690),11,,,,85.2,86.8,317.5,0.0,8.4,,not routed,r33_layout.rst
+r37,global route (trial of commit d0521be),11,50194,,,45.5,111.7,305.4,0.0,8.6,86 tracks on 85 edges,not routed,r33_layout.rst
+r38,final views (flow of commit e85db89) and a scratch sign-off run,11,,,,87.2,102.9,356.1,0.0,6.4,2 tracks on 2 edges,0,r33_layout.rst
+r39,final views (trial of the reserve of 0.10),11,,,,87.3,102.3,347.8,0.0,6.4,0,0,r33_layout.rst
+r40,final views (flow of commit 4023d4a),11,54642,10962.3,56.35 start / 59.02 routed,51.0,105.3,334.9,0.0,6.5,0,0,r33_layout.rst
+r41,sign-off (whole run on r40; --record),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r41_release.rst

@@ -1,21 +1,19 @@
 name,figure,value
-ingress_edge,bench_burst_beats_3beat,600
-ingress_edge,bench_burst_beats_mixed,437
+ingress_edge,bench_burst_beats_3beat,576
+ingress_edge,bench_burst_beats_mixed,423
 ingress_edge,bench_burst_settled_3beat_beats_per_kcycle,750
 ingress_edge,bench_burst_settled_mixed_beats_per_kcycle,666
 ingress_edge,bench_burst_settled_xbar_beats_per_kcycle,500
 ingress_edge,bench_cycles,4540
-ingress_edge,bench_flow_count_settled_1beat,145
-ingress_edge,bench_flow_count_settled_2beat,79
 ingress_edge,bench_headers_per_kcycle,500
 ingress_edge,bench_ingress_beats_per_kcycle,1000
 ingress_edge,bench_latency_keep_cycles,12
 ingress_edge,bench_latency_pop_cycles,12
 ingress_edge,bench_latency_push_cycles,12
 ingress_edge,bench_max_latency_cycles,12
-ingress_edge,bench_mixed_formula_beats_per_kcycle,838
-ingress_edge,bench_mixed_headers_per_kcycle,328
-ingress_edge,bench_mixed_ingress_beats_per_kcycle,920
+ingress_edge,bench_mixed_formula_beats_per_kcycle,839
+ingress_edge,bench_mixed_headers_per_kcycle,326
+ingress_edge,bench_mixed_ingress_beats_per_kcycle,915
 ingress_edge,bench_mixed_xbar_beats_per_kcycle,500
 ingress_edge,bench_onebeat_beats_per_kcycle,500
 ingress_edge,bench_onebeat_headers_per_kcycle,500
@@ -23,18 +21,18 @@ ingress_edge,bench_push128_beats_per_kcycle,500
 ingress_edge,bench_push128_headers_per_kcycle,250
 ingress_edge,bench_reg_ack_max_div4_cycles,6
 ingress_edge,bench_scrub_block_interval_cycles,1024
-ingress_edge,bench_threebeat_beats_per_kcycle,748
+ingress_edge,bench_threebeat_beats_per_kcycle,752
 ingress_edge,bench_threebeat_headers_per_kcycle,250
 ingress_edge,bench_xbar_beats_per_kcycle,500
-ingress_edge,cell_area_um2,12534.1
+ingress_edge,cell_area_um2,10962.3
 ingress_edge,core_area_um2,35288.7
 ingress_edge,die_area_um2,36944.1
 ingress_edge,excepted_endpoints,0
 ingress_edge,exceptions,4
-ingress_edge,hold_slack_ns,0.008603
+ingress_edge,hold_slack_ns,0.00591
 ingress_edge,period_ns,0.941176
-ingress_edge,power_mw,69.4152
-ingress_edge,setup_slack_ns,0.045568
-ingress_edge,synth_cells,49559
-ingress_edge,timed_endpoints,101948
-ingress_edge,wire_length_um,733866
+ingress_edge,power_mw,68.004
+ingress_edge,setup_slack_ns,0.067572
+ingress_edge,synth_cells,44367
+ingress_edge,timed_endpoints,88256
+ingress_edge,wire_length_um,538617

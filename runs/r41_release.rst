@@ -1,0 +1,55 @@
+r41 to r43: sign-off of release 1.1
+====================================
+
+Run r41 is the whole sign-off run, ``signoff run signoff/ingress_edge.toml -j 10 --record``, on
+the layout of run r40 (commit 4023d4a). It wrote its figures to runs/signoff.csv and ended::
+
+    OPEN  bench        14 of 15 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      22 of 24 items passed
+    SIGNOFF OPEN ingress_edge (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
+        not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every open item is the locked testbench's +test=flows, which asserts the in-flight counts of 14
+contexts (79 and 145) where the design at 11 reads the derived 76 and 142, on the RTL and on the
+synthesized and final netlists. The coverage and mutant checks need every run to pass first and
+stop there. All four are on the pending list with their figures (runs/r30_lookup_contexts.rst,
+r31 and r32). Every other check passed.
+
+The proof of the final netlist against the RTL is now complete::
+
+    PASS  rtl          6 of 6 items passed
+    registers: 20705 of 20705 registers' next states proved equal to the RTL
+
+with no compare point left to random simulation (release 1.0 left 2 of 74,888).
+
+==========================================  ==================  ==================
+figure                                      r27 (release 1.0)   r41 (release 1.1)
+==========================================  ==================  ==================
+synthesized cells                           49,559              44,367
+placed cells                                60,556              54,642
+cell area                                   12,534.1 um2        10,962.3 um2
+utilization, routed without fill            63.5%               59.0%
+setup, functional, SS                       +45.6 ps            +67.6 ps
+setup, shift, SS                            +6.23 ns            +6.30 ns
+hold, functional, FF                        +9.5 ps             +10.0 ps
+hold, shift, FF                             +8.6 ps             +5.9 ps
+port register skew, clk_core, SS            13.4 ps             15.2 ps
+clock latency (slowest clock mean, SS)                          282.2 ps
+power, workload (estimate)                  69.4 mW             68.0 mW
+static IR drop (estimate)                   1.39%               1.39%
+wire length                                 733,870 um          538,617 um
+router and DRC violations                   0                   0
+==========================================  ==================  ==================
+
+The project's own checks on the same layout (``make -k check-own``) passed: insertion 302.9 ps on
+clk_core, 292.7 and 284.2 ps on the divided clocks (slow corner, latest pin), skew 73.6 ps within
+clk_core (46.7 ps at the fast corner), 10.0 and 2.2 ps within the divided clocks, clk_core to
+divided-clock pairs within -41.9 to 48.2 ps (slow) and -19.6 to 20.9 ps (fast), 16 chains of
+1,294 and 1,295 flops shift clean, four-state and phase on RTL, synthesized and layout netlists,
+and the final floorplan (routed utilization 59.02% without fill, fill and decap 34.44% more).
+``make views check-views check-views-bad`` built the eight views and held them to the layout:
+largest model-to-flat differences -0.59 ps (functional, slow), +0.40 ps (functional, fast), +0.90 ps
+(shift, slow) and +0.40 ps (shift, fast), and the check failed on the damaged abstract, the damaged
+functional model and the damaged shift model.

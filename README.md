@@ -4,80 +4,99 @@ The ingress edge takes 512-bit packet beats from one x16 port's link layer, look
 picks one of two paths by crossbar credit, rewrites the header and hands each packet to the switch crossbar at
 double width and half rate. It is built flat in ASAP7 at 1.0625 GHz (clk_core), with clk_div2 and clk_div4
 gated from clk_core inside the block and aligned to the switch's root divider by the `phase_zero` strobe, ten
-SRAM macros and LOOKUP_CONTEXTS = 14. The specification is in [doc/specification.rst](doc/specification.rst),
+SRAM macros and LOOKUP_CONTEXTS = 11. The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and what the switch top needs in
 [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of run r26, which the release rebuild r28 reproduced: the lookup window fills the west and north, the six table SRAMs
+The picture shows the routed block of run r40: the lookup window fills the west and north, the six table SRAMs
 stand in the south-west corner, the staging column runs along the east edge with the crossbar register in the
 channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Release 1.0 (tag v1.0). From a clean checkout of commit b1b3bad, `make signoff` rebuilt the block to GDS (run
-r28), and its sign-off run ended **SIGNOFF PASS** with 29 checks passed; the project's own checks and the
-read-back of the hand-off views passed on the same build, and the release run `signoff run
-signoff/ingress_edge.toml --release` (r29) ended **SIGNOFF PASS**. The rebuilt layout is the layout of run r26
-(flow and RTL of commit 5e0bd8b), whose whole sign-off run r27 had passed with 28 checks and recorded the figures
-below. The design is signed off. [signoff/pending](signoff/pending) is empty.
+Release 1.1 is in progress on this commit; release 1.0 is signed off (see Releases below). Release 1.1 brings
+the starting utilization in the frozen outline back to the specification's 56% by setting LOOKUP_CONTEXTS to 11
+(runs/r30_lookup_contexts.rst), shortens the scan chains, cuts the hold cells on the input ports, routes without
+global-route overflow (runs/r33_layout.rst), completes the proof of the final netlist against the RTL and adds
+timing models of the shift mode to the hand-off views.
 
-The three open cases of the second design review are fixed in the design and were reviewed before the RTL
-changed ([doc/design_review.rst](doc/design_review.rst), third reading): the divided clocks now follow the root
-divider's phase strobe through every core reset (S2), a FLOW_COUNT read returns the exact number of a flow's
-packets in flight (S4), and the staging buffer absorbs bursts at one beat a cycle (S5). These changes came after
-the RTL freeze at bd28ff4, each on a review finding.
+The whole sign-off run r41 on the layout of run r40 (flow and RTL of commit 4023d4a) ended **SIGNOFF OPEN**: 24
+checks passed and four are open, all on [signoff/pending](signoff/pending) for one cause
+(runs/r41_release.rst). The locked testbench holds its own context count of 14, and its run +test=flows asserts
+79 and 145 packets in flight after two count build-ups, where the design at 11 contexts reads the 76 and 142
+that the specification derives. That run fails on the RTL and on both netlists (bench, gatesim), and the
+coverage and mutant checks, which need every run to pass, stop on it. The design is therefore not signed off at
+11 contexts while the testbench keeps that constant. The project's own checks and the read-back of the views
+passed on r40.
 
 What is still open or weak:
 
-- The starting utilization at the frozen outline rose from 56.1% to 60.6% with the three fixes, against the
-  specification's 56%. The outline is held at its frozen size for die cost (runs/r23_review_fixes.rst).
-- The placed cell count is 60,556 against the estimate of about 47,000, with LOOKUP_CONTEXTS kept at 14.
+- The four open sign-off items above. A run of the mutant check with +test=flows left out (r32, not a sign-off
+  figure) caught 26 of 30 and 17 of 20; at 14 contexts the whole testbench catches 29 of 30 and 19 of 20.
+- The testbench's burst runs assert the bounds of 14 contexts (573 and 413 beats), above those that the design
+  guarantees at 11 (549 and 398). The design met them with 3 and 10 beats to spare (576 and 423).
+- The placed cell count is 54,642 against the estimate of about 47,000; the starting utilization decides the
+  context count.
 - Two mutants that the sign-off command draws are argued unobservable at the ports and stay survivors: a
   flow SRAM enable stuck at 1 and a reset value in the flow pipeline (see the specification, section Model
   checking).
 - The Murphi run of the flow-table pipeline with count reads at the register port's own wait limit of 8 was
   stopped undecided at five minutes; the model checks count reads at a wait limit of 2.
-- Of the 2,940 hold cells, 1,498 sit on input ports, whose hold is checked from a minimum external delay of 0.
-- The proof of the final netlist against the RTL is not complete: 2 of its 74,888 compare points, bits of the
-  flow ring's count, rest on 20,000 random cycles (r27, r29).
+- The scan chains keep each clock leaf whole, so their wire (75,819 um) stays about twice that of chains
+  stitched by position alone, and the shorter links between leaves take more hold cells (783).
+- Of the 3,210 hold cells, 899 sit on input ports, whose hold is checked from a minimum external delay of 0, and
+  1,165 on SRAM write data, twice as many as in 1.0, not traced pin by pin.
+- Global routing ends without overflow at a reserve of 0.10 on M4 to M7, with little margin at the staging
+  SRAMs' pin face; the flow stops if any overflow is left.
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
-Figures come from the sign-off run r27 and the layout of run r26, unless the row names another run. The clean
-rebuild r28 and the release run r29 gave the same figures (runs/r28_release.rst).
+Figures come from the sign-off run r41 and the layout of run r40, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r27 |
-| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r27 |
-| Burst from empty, 3-beat and mixed packets | bounds of 573 and 413 beats | 600 and 437 beats | bench +test=burst, r27 |
-| In-flight count | exact, no wrap | 79 and 145 in flight read back exactly | bench +test=flows, r27 |
-| Setup at SS, 0.63 V, 100 C, with OCV | met | +45.6 ps functional, +6.23 ns shift | r27 |
-| Hold at SS and FF | met | +28.1 ps at SS, +9.5 ps at FF functional; +8.6 ps shift | r27 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r27 |
-| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 13.4 ps | r27 |
-| Insertion delay | 350 ps core, 420 ps divided | 308.5 ps, 296.3 ps, 288.7 ps (latest pin, slow corner) | make check-skew on r26 |
-| Skew within each clock | 80 ps | 70.6 ps, 15.9 ps, 1.7 ps | make check-skew on r26 |
-| Skew at clk_core to divided-clock register pairs | 80 ps | within -46.1 to 58.0 ps (slow), -15.6 to 20.5 ps (fast) | make check-skew on r26 |
-| SLVT share of cells | at most 32% | 2.6% (1,573 of 60,556) | make check-final-cells on r26 |
-| Starting utilization | 56% | 56.1% at the frozen RTL, 60.6% with the review fixes; 63.5% routed | r17, r26, r27 |
-| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r27 |
-| Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met | make check-floorplan on r26 |
-| Signal routing | M1 to M7 | M2 to M7, no signal above M7, 0 router violations | r27 |
-| Static IR drop | 3% per rail | 1.39% (estimate, block pins on M9) | r27 |
-| DRC and LVS | no class beyond a stock block's | passed | r27 |
-| Placed cells | about 47,000 (estimate) | 60,556, of which 2,940 are hold cells | r27, r26 |
-| Scan | 16 chains | 16 chains of 1,507 to 1,508 flops shift clean | make check-scan on r26 |
-| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r26 |
-| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r26 |
-| Coverage | 90% of lines and branches | 99.5% and 99.5% | r27 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r27 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and held to the layout | make views check-views on r26 |
+| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r41 |
+| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r41 |
+| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts | 576 and 423 beats | bench +test=burst, r41 |
+| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read; the testbench asserts 79 and 145 | bench +test=flows, r41 (open) |
+| Setup at SS, 0.63 V, 100 C, with OCV | met | +67.6 ps functional, +6.30 ns shift | r41 |
+| Hold at SS and FF | met | +21.3 ps at SS, +10.0 ps at FF functional; +5.9 ps shift | r41 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r41 |
+| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 15.2 ps | r41 |
+| Insertion delay | 350 ps core, 420 ps divided | 302.9 ps, 292.7 ps, 284.2 ps (latest pin, slow corner) | make check-skew on r40 |
+| Skew within each clock | 80 ps | 73.6 ps, 10.0 ps, 2.2 ps | make check-skew on r40 |
+| Skew at clk_core to divided-clock register pairs | 80 ps | within -41.9 to 48.2 ps (slow), -19.6 to 20.9 ps (fast) | make check-skew on r40 |
+| SLVT share of cells | at most 32% | 3.5% (1,891 cells) | make check-final-cells on r40 |
+| Starting utilization | 56% | 56.35% in the frozen outline; 59.02% routed without fill | r30, r40 |
+| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r41 |
+| Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met | make check-floorplan on r40 |
+| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r40, r41 |
+| Static IR drop | 3% per rail | 1.39% (estimate, block pins on M9) | r41 |
+| DRC and LVS | no class beyond a stock block's | passed | r41 |
+| Placed cells | about 47,000 (estimate) | 54,642, of which 3,210 are hold cells | r41, r40 |
+| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean | make check-scan on r40 |
+| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r40 |
+| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r40 |
+| Equivalence with the RTL | proved | all 20,705 registers, 1,076 outputs and 1,446 macro inputs proved | r41 |
+| Coverage | 90% of lines and branches | not measured: the check stops on +test=flows (open) | r41 |
+| Mutants | 26 of 30, 14 of 20 | not measured: the check stops on +test=flows (open); 26 of 30 and 17 of 20 without that run | r41, r32 |
+| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views on r40 |
 
-Power in the workload run is 69.4 mW (estimate, r27).
+Power in the workload run is 68.0 mW (estimate, r41).
+
+## Releases
+
+| Release | Commit | Sign-off | What it holds |
+|---|---|---|---|
+| 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
+| 1.1 | this commit and later | SIGNOFF OPEN, r41 (the locked testbench's constants of 14 contexts) | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
+
+To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
+and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
+commit, and its runs/signoff.csv holds the figures that its sign-off run recorded.
 
 ## Hand-off views
 
