@@ -1582,7 +1582,8 @@ macro is mirrored (MY), so that its pins face east. The placement follows the da
 - Each staging SRAM has a data pin on every M4 track of its pin bands. A soft placement
   blockage 2 um wide runs along the pin face just beyond the halo, so that the routes
   leave those pins into the channel instead of turning back over the SRAMs on M6. With
-  both measures global routing ended without overflow in the 1.1 trial.
+  both measures and a global-route reserve of 0.10 on M4 to M7, global routing ended
+  without overflow (run r40), and the flow stops if any is left.
 
 .. list-table::
    :header-rows: 1
