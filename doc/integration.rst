@@ -9,9 +9,9 @@ These notes tell you what you need to place, clock, reset, time and power it at 
 and their cycle-level behaviour are given in *Ingress edge interface*, and the design in
 *Cisticola-FE ingress edge*.
 
-Every figure below names the run that made it. The views and figures given here come from the
-final layout of run r26 (flow of commit 5e0bd8b) and its sign-off run r27, and they change with
-each new layout.
+Every figure below names the run that made it. The views and figures given here are those of
+release 1.1, from the final layout of run r40 (flow of commit 4023d4a) and its sign-off run r41,
+and they change with each new layout.
 
 
 Hand-off views
@@ -55,12 +55,12 @@ corner's delays nor the 25 ps of the block's own port driver. You add your own d
 The library inside each file is named after the file (``ingress_edge_slow`` up to
 ``ingress_edge_shift_fast``), so the four models can be read into one timer side by side.
 
-The committed constraints take their port budgets from a helper of the sign-off installation. The
+The committed constraints take their port budgets from a script of the sign-off installation. The
 hand-off SDC files are written back out by the timer after reading them, so every reference is
 resolved (each port budget names its reference register pin) and the library names are left open.
 A plain OpenSTA session with one corner's cell libraries, the SRAM views and ``ingress_edge.v``
 reads each file with no other file, with no warning, and finds every one of the 1,703 ports named
-at both corners (``make views`` on the r26 layout).
+at both corners (``make views`` on the r40 layout).
 
 The read-back check holds the abstract to the final DEF and the models to flat timing of the
 layout. It compares every signal pin's layer, side and rectangle, the supply pins and the
@@ -88,24 +88,120 @@ with zero port delays at the clock pin and no uncertainty:
 
 The flat shift timing leaves ``scan_mode`` free. Plain OpenSTA passes no rising edge through a
 clock gate whose test enable is held high, so with ``scan_mode`` held at 1 it finds no path to most
-chain ends. In a trial on the r28 views at the slow corner, 13 of the 16 ``scan_in`` and 15 of the
-16 ``scan_out`` had none. Left free, each gate's default arc carries clk_core to the registers
-behind it, which is how the shift mode clocks them.
+chain ends. Left free, each gate's default arc carries clk_core to the registers behind it, which
+is how the shift mode clocks them.
 
-On the r26 views all 1,703 pins matched, the arcs of all 1,684 other signal ports were found, and
-the largest difference between model and flat timing was 0.4 ps (earliest ``xbar_data[0]``, slow
-corner) against a tolerance of 5 ps. ``make check-views-bad`` damages copies of the abstract and the
-fast model (one pin moved to the other edge, 25 ps added to the first row of every clock-to-output table), and on
-r26 the check failed on both.
+On the r40 views all 1,703 signal pins of the abstract matched the layout in layer, side and
+rectangle, and so did the supply pins and the obstructions. The models gave these results against
+a tolerance of 5 ps:
 
-The shift models came after release 1.0. ``make views check-views`` on the build of r28, whose
-layout is that of r26, found that every signal port but ``scan_mode`` and ``scan_en`` had an arc
-(1,700 of 1,700 at each corner), every scan port had its arcs, and the largest difference between
-model and flat timing was +0.70 ps at the slow corner (latest ``scan_out[15]``) and +0.51 ps at the
-fast corner (latest ``scan_out[5]``). ``make check-views-bad`` also adds 25 ps to every setup table
-of the slow shift model's scan inputs and takes 25 ps from every hold table, as a port driver left
-in the model would. On the same views the check failed on all 8 scan input items, which were off
-by 25.0 to 25.3 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - model (run r40)
+     - ports with their arcs
+     - largest difference from flat timing
+   * - ``ingress_edge_slow.lib``
+     - 1,684 of 1,684
+     - -0.59 ps (earliest ``link_ready``)
+   * - ``ingress_edge_fast.lib``
+     - 1,684 of 1,684
+     - +0.40 ps (latest ``link_ready``)
+   * - ``ingress_edge_shift_slow.lib``
+     - 1,700 of 1,700, and all 16 ``scan_in`` and 16 ``scan_out`` with their scan arcs
+     - +0.90 ps (earliest ``scan_out[10]``)
+   * - ``ingress_edge_shift_fast.lib``
+     - 1,700 of 1,700, and all 16 ``scan_in`` and 16 ``scan_out`` with their scan arcs
+     - +0.40 ps (latest ``scan_out[0]``)
+
+``make check-views-bad`` damages copies of three views. It moves one pin of the abstract to the
+other edge, adds 25 ps to the first row of every clock-to-output table of the fast model, and adds
+25 ps to every setup table of the slow shift model's scan inputs and takes 25 ps from every hold
+table, as a port driver left in the model would. On the r40 views the check failed on all three.
+It found the moved pin, the 10 output items of the fast model off by 23.6 to 26.7 ps, and the 8
+scan input items of the shift model off by 25.1 to 25.3 ps.
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 holds 11 lookup contexts instead of 14, which brings the block's starting utilization
+near its target of 56% (56.35% in r40, against 60.56% in r26), and its layout was made anew. The
+outline, the pin edges and layers, the clock pin and the supply straps are as they were, but most
+signal pins have moved, so replace every view of release 1.0 with that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - item
+     - release 1.0 (r26, r27)
+     - release 1.1 (r40, r41)
+   * - outline
+     - 169.344 x 218.160 um
+     - the same
+   * - signal pins
+     - 1,703 (524 west, 1,058 east, 121 south)
+     - the same counts, edges and layers, 1,675 of them at new positions
+   * - ``clk_core`` and ``phase_zero``
+     - x = 84.672 and 85.920 um on the south edge
+     - the same
+   * - ``VDD`` and ``VSS`` straps on M8 and M9
+     - 10 horizontal and 8 vertical for each net
+     - the same
+   * - timing models
+     - functional mode at the slow and fast corners
+     - functional mode from the new layout, and scan shift mode at both corners
+   * - clock tree path in the slow models
+     - 207.9 to 282.3 ps
+     - 202.5 to 284.8 ps
+   * - mean clk_core arrival at the registers, late derate, slow and fast
+     - 277.6 and 164.5 ps
+     - 280.6 and 166.0 ps
+   * - power in the workload run (estimate)
+     - 69.4 mW
+     - 68.0 mW
+   * - static IR drop on ``VDD`` and ``VSS`` (estimate)
+     - 1.39% and 1.36%
+     - 1.39% and 1.36%
+   * - lookup contexts
+     - 14
+     - 11
+   * - FLOW_COUNT range
+     - 0 to 146
+     - 0 to 143
+   * - back-to-back 1-beat packets from an empty block are held off after
+     - about 20 beats
+     - about 14 beats
+   * - proof of the final netlist against the RTL
+     - 2 of 74,888 compare points left to random simulation
+     - complete
+
+Each pin stays on its edge and layer, but compared with the abstract of release 1.0, 1,675 of the
+1,703 signal pins of the r40 abstract lie elsewhere along their edge, by up to 81 um on the west
+edge, 95 um on the east edge and 77 um on the south edge. Take every pin position from the new LEF
+and route your connections to the block again. Inside the block the staging SRAM column is now
+ordered by data half, and the link port registers are clocked from leaves of their own.
+
+The functional models are written from the new layout, so read both again and balance your clock
+tree to the arrivals given in `Insertion delay`_. The shift models are new in this release. Time
+your connections to the scan chains with them, as `Timing the block at the top`_ describes. The
+committed constraints and the exceptions of `Constraints and exceptions`_ are the same as in
+release 1.0.
+
+With 11 contexts, FLOW_COUNT reads from 0 to 143 (*Ingress edge interface*, section Register map),
+and a stream of back-to-back 1-beat packets is taken at one beat every cycle for about 14 beats
+before it is held off (*Ingress edge interface*, section Link port). Size your link layer's
+buffering to that. The sustained rates are unchanged. In run r41 the testbench measured 1,000 beats
+and 500 headers every 1,000 cycles and a latency of 12 cycles, as in release 1.0.
+
+The proof of the final netlist against the RTL is complete in sign-off run r41. All 20,705
+registers' next states were proved equal to the RTL, where release 1.0 left 2 of its 74,888
+compare points to random simulation. Run r41 passed every check but one testbench run,
++test=flows, on the RTL and on both netlists, and the coverage and mutant checks, which need every
+run to pass. That run asserts the in-flight counts of 14 contexts (79 and 145), where the design
+reads the 76 and 142 derived for 11 (*Cisticola-FE ingress edge*, section Testbench constants).
 
 
 Pins
@@ -151,8 +247,9 @@ Pins
      - 1
      - clk_core, at x = 85.920 um, beside ``clk_core``
 
-The counts are those of the r26 layout and its LEF (1,703 signal pins, 524 west, 1,058 east and
-121 south), as the floorplan check and the view check found them.
+The counts are those of the r40 layout and its LEF (1,703 signal pins, 524 west, 1,058 east and
+121 south), as the floorplan check and the view check found them. The LEF gives the position of
+every pin, and most signal pins have moved since release 1.0 (see `Changes from release 1.0`_).
 
 The signal pins are 0.024 um wide and reach 0.084 um into the outline from its edge. The exact
 rectangles are in the LEF. The supply pins are straps across the block, ``VDD`` and ``VSS`` each
@@ -181,19 +278,19 @@ every core reset. The exact behaviour in each cycle is given in *Cisticola-FE in
 section Phase strobe, and what you see at the pins in *Ingress edge interface*, section Phase
 strobe.
 
-The strobe is in the RTL and in the r26 layout, and these tests cover it:
+The strobe is in the RTL and in the r40 layout, and these tests cover it:
 
 - The testbench run +test=phases releases a core reset in mid-traffic at each of the four root
   phases, runs a reset with the strobe missing, and removes or shifts the strobe after the
   release. It checks STATUS, the events after the release and every packet. It passed on the
-  RTL and on the synthesized and layout netlists in sign-off run r27.
+  RTL and on the synthesized and layout netlists in sign-off run r41.
 - ``make check-phase`` releases the core reset 16 times, four times at each offset, with the
   root slipped by one to three cycles before most releases, and checks that both divided clocks
   rise with clk_core in the root's phase.
-  It passed on the RTL and on the synthesized and layout netlists of r26.
+  It passed on the RTL and on the synthesized and layout netlists of r40.
 - ``make check-fourstate`` starts from an all-unknown state with the strobe running and finds
   no control output unknown after the resets. It passed on the RTL and on the synthesized and
-  layout netlists of r26.
+  layout netlists of r40.
 
 In scan mode (``scan_mode`` high) both divided clocks pass clk_core, and the chains shift at
 100 MHz on clk_core alone.
@@ -204,30 +301,30 @@ Insertion delay
 The port budgets of the block count from the mean clock arrival at its registers, so your link
 layer's, crossbar's and register ring's registers must see clk_core at the same mean arrival as
 the block's registers. Balance your tree to these figures, measured from the clk_core pin of the
-r26 views:
+r40 views:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure (run r26)
+   * - figure (run r40)
      - slow
      - fast
-   * - mean arrival at the 22,849 clk_core registers, late derate (setup)
-     - 277.6 ps
-     - 164.5 ps
+   * - mean arrival at the 19,432 clk_core registers, late derate (setup)
+     - 280.6 ps
+     - 166.0 ps
    * - mean arrival at the clk_core registers, early derate (hold)
-     - 236.3 ps
-     - 141.5 ps
+     - 239.9 ps
+     - 143.1 ps
    * - mean arrival at the 1,187 clk_div2 registers, late and early
-     - 279.6 and 240.4 ps
-     - 162.3 and 140.8 ps
+     - 284.1 and 244.0 ps
+     - 166.3 and 144.3 ps
    * - mean arrival at the 86 clk_div4 registers, late and early
-     - 274.8 and 236.4 ps
-     - 162.8 and 141.5 ps
+     - 278.5 and 239.3 ps
+     - 162.2 and 140.7 ps
    * - clock tree path in the model, earliest to latest rise, at zero clock slew
-     - 207.9 to 282.3 ps
-     - 129.4 to 168.8 ps
+     - 202.5 to 284.8 ps
+     - 124.1 to 174.7 ps
 
 The arrivals were timed by OpenSTA on ``ingress_edge.v`` and ``ingress_edge.spef`` with the cell
 libraries and SRAM views of one corner and ``ingress_edge_func.sdc``, whose derates they include.
@@ -253,8 +350,9 @@ session reads each library of the corner with ``read_liberty`` and then runs:
 
 The clock skew check (``make check-skew``) gives a different quantity and does not replace these
 figures. It includes the port driver and the SRAMs and leaves out the derates, so it reports a
-clk_core mean of 290.5 ps at the slow corner and 166.3 ps at the fast corner on r26. The clock
-tree path row is read from the two Liberty models.
+clk_core mean of 285.2 ps at the slow corner and 165.9 ps at the fast corner on r40. The clock
+tree path row is read from the Liberty models, and the functional and shift models of one corner
+give the same path.
 
 The divided clocks arrive within 5 ps of clk_core, so one arrival serves all three interfaces.
 The skew between your registers and the block's comes out of the port budgets, and the
@@ -368,14 +466,14 @@ each in its own corner:
 
 Time the top with propagated clocks in both modes. The models give the block's internal clock tree
 as clock-tree-path arcs, which the timer applies only to a propagated clock. Against an ideal clock
-every clock-to-output delay and every setup and hold check of the model is off by that path, 207.9
-to 282.3 ps in the slow model of r26, so never time the block against an ideal clock.
+every clock-to-output delay and every setup and hold check of the model is off by that path, 202.5
+to 284.8 ps in the slow models of r40, so never time the block against an ideal clock.
 
 In the functional models every port has its setup and hold arcs, or its clock-to-output arcs,
 against clk_core, with two exceptions. ``scan_mode`` and ``scan_en`` have none, because the
 functional mode holds them at 0. Tie them low at the top in functional operation. Each
 ``scan_out`` is gated with ``scan_mode``, so it is 0 in functional mode, and the functional models
-carry no arc for these 16 outputs. The view check accepts the 16 outputs as held at 0 (r26).
+carry no arc for these 16 outputs. The view check accepts the 16 outputs as held at 0 (r40).
 
 Time your connections to the chains with the shift models. They give each ``scan_in`` setup and
 hold arcs and each ``scan_out`` clock-to-output arcs against clk_core at the shift clock of
@@ -473,10 +571,10 @@ Power and IR drop
 The block takes ``VDD`` and ``VSS`` on its M8 and M9 straps alone. Its limit of 3% static drop on
 each rail counts from those pins to its cells, measured in this block alone. Your grid adds its
 own drop from the supply to the pins, and the two add at every cell, so budget your share so that
-it and the block's stay within the chip's limit. Sign-off run r27 measured a static drop of 1.39%
+it and the block's stay within the chip's limit. Sign-off run r41 measured a static drop of 1.39%
 on ``VDD`` (9.7 mV) and 1.36% on ``VSS`` in the block, with supplies taken as ideal at the M9 pins
 (estimate), from the workload run's activity and the SRAM powers given in *Cisticola-FE ingress
-edge*, section Power grid. The workload run's power was 69.4 mW at the typical corner in run r27
+edge*, section Power grid. The workload run's power was 68.0 mW at the typical corner in run r41
 (estimate).
 
 
@@ -485,6 +583,6 @@ Estimates
 
 The SRAM views are typical only, and they are used at every corner with a 10% derate. These
 figures therefore rest on them and are estimates: every timing path that starts or ends at an SRAM,
-including the models' internal minimum period (898.8 ps slow and 618.7 ps fast, run r26), the
-power and the IR drop. None of the port arcs passes through an SRAM, because every port is
-registered at the boundary, so the port arcs are not estimates.
+including the functional models' internal minimum period (890.2 ps slow and 608.4 ps fast, run
+r40), the power and the IR drop. None of the port arcs passes through an SRAM, because every port
+is registered at the boundary, so the port arcs are not estimates.

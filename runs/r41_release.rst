@@ -53,3 +53,10 @@ and the final floorplan (routed utilization 59.02% without fill, fill and decap 
 largest model-to-flat differences -0.59 ps (functional, slow), +0.40 ps (functional, fast), +0.90 ps
 (shift, slow) and +0.40 ps (shift, fast), and the check failed on the damaged abstract, the damaged
 functional model and the damaged shift model.
+
+The figures of the integration notes for 1.1 come from r40 and r41. The insertion delay table and
+the models' clock-tree-path range there were read from the views of r40 with the timer session
+that the integration notes describe; the same session on the views of release 1.0 gave the table
+of r26 again. The LEF of r40 has the die, the pin counts, edges and layers, the clock pins and the
+supply straps of release 1.0, and 1,675 of the 1,703 signal pins at new places along their edges,
+because the floorplan stage places the pins anew for each netlist.
