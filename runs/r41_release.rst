@@ -60,3 +60,34 @@ that the integration notes describe; the same session on the views of release 1.
 of r26 again. The LEF of r40 has the die, the pin counts, edges and layers, the clock pins and the
 supply straps of release 1.0, and 1,675 of the 1,703 signal pins at new places along their edges,
 because the floorplan stage places the pins anew for each netlist.
+
+r42: the clean rebuild
+----------------------
+
+Run r42 is ``make signoff`` on a clean clone of commit 59c1e70, with ``build/`` linked to an empty
+folder: synthesis to GDS, the whole sign-off run, ``make check-own`` and ``make views
+check-views``. It took 25 minutes 50 seconds on 8 threads and exited 0. The final netlist and DEF
+are the same files as those of r40 (one MD5 sum each), and the sign-off run ended::
+
+    PASS  record       39 of 39 items passed
+    SIGNOFF OPEN ingress_edge (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+        not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every recorded figure within 2% of r41's. The project's own checks and the view read-back
+passed with the figures given above.
+
+r43: the release run
+--------------------
+
+Run r43 is ``signoff run signoff/ingress_edge.toml --release`` on the build of r42. A release run
+allows no open item, so the four pending items fail it::
+
+    FAIL  bench        14 of 15 items passed
+    ERROR mutants      0 of 1 items passed
+    PASS  record       39 of 39 items passed
+    SIGNOFF FAIL ingress_edge (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim;
+        not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off. Every check that does not rest on the testbench's
++test=flows passed in r41, r42 and r43, and that run fails only on the testbench's constants of 14
+contexts (the specification, section Testbench constants).

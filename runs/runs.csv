@@ -43,3 +43,5 @@ r38,final views (flow of commit e85db89) and a scratch sign-off run,11,,,,87.2,1
 r39,final views (trial of the reserve of 0.10),11,,,,87.3,102.3,347.8,0.0,6.4,0,0,r33_layout.rst
 r40,final views (flow of commit 4023d4a),11,54642,10962.3,56.35 start / 59.02 routed,51.0,105.3,334.9,0.0,6.5,0,0,r33_layout.rst
 r41,sign-off (whole run on r40; --record),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r41_release.rst
+r42,clean rebuild to GDS with sign-off and own checks (make signoff),11,54642,10962.3,56.35 start / 59.02 routed,67.6,,,0.0,5.9,0,0,r41_release.rst
+r43,release run (signoff --release on r42),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r41_release.rst

@@ -16,20 +16,20 @@ channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Release 1.1 is in progress on this commit; release 1.0 is signed off (see Releases below). Release 1.1 brings
-the starting utilization in the frozen outline back to the specification's 56% by setting LOOKUP_CONTEXTS to 11
-(runs/r30_lookup_contexts.rst), shortens the scan chains, cuts the hold cells on the input ports, routes without
-global-route overflow (runs/r33_layout.rst), completes the proof of the final netlist against the RTL and adds
-timing models of the shift mode to the hand-off views.
+Release 1.1 brings the starting utilization in the frozen outline back to the specification's 56% by setting
+LOOKUP_CONTEXTS to 11 (runs/r30_lookup_contexts.rst), shortens the scan chains, cuts the hold cells on the input
+ports, routes without global-route overflow (runs/r33_layout.rst), completes the proof of the final netlist
+against the RTL and adds timing models of the shift mode to the hand-off views. Release 1.0 (commit 9e02366) is
+signed off; release 1.1 is not (see Releases below).
 
-The whole sign-off run r41 on the layout of run r40 (flow and RTL of commit 4023d4a) ended **SIGNOFF OPEN**: 24
-checks passed and four are open, all on [signoff/pending](signoff/pending) for one cause
-(runs/r41_release.rst). The locked testbench holds its own context count of 14, and its run +test=flows asserts
-79 and 145 packets in flight after two count build-ups, where the design at 11 contexts reads the 76 and 142
-that the specification derives. That run fails on the RTL and on both netlists (bench, gatesim), and the
-coverage and mutant checks, which need every run to pass, stop on it. The design is therefore not signed off at
-11 contexts while the testbench keeps that constant. The project's own checks and the read-back of the views
-passed on r40.
+From a clean checkout of commit 59c1e70, `make signoff` (run r42) rebuilt the layout of run r40 exactly, and its
+whole sign-off run ended **SIGNOFF OPEN**: 25 checks passed, the record among them, and four are open, all on
+[signoff/pending](signoff/pending) for one cause. The project's own checks and the read-back of the views passed.
+The release run `signoff run signoff/ingress_edge.toml --release` (r43) allows no open item and ended **SIGNOFF
+FAIL** on those four (runs/r41_release.rst). The locked testbench holds its own context count of 14, and its run
++test=flows asserts 79 and 145 packets in flight after two count build-ups, where the design at 11 contexts reads
+the 76 and 142 that the specification derives. That run fails on the RTL and on both netlists (bench, gatesim),
+and the coverage and mutant checks, which need every run to pass, stop on it.
 
 What is still open or weak:
 
@@ -54,7 +54,8 @@ What is still open or weak:
 
 ## Targets and results
 
-Figures come from the sign-off run r41 and the layout of run r40, unless the row names another run.
+Figures come from the sign-off run r41 and the layout of run r40, unless the row names another run. The clean
+rebuild r42 and the release run r43 gave the same figures (runs/r41_release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -92,7 +93,7 @@ Power in the workload run is 68.0 mW (estimate, r41).
 | Release | Commit | Sign-off | What it holds |
 |---|---|---|---|
 | 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
-| 1.1 | this commit and later | SIGNOFF OPEN, r41 (the locked testbench's constants of 14 contexts) | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
+| 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
 
 To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
 and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
