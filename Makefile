@@ -36,7 +36,7 @@ endef
 
 FLOW_SETUP := flow/settings.mk flow/setup.tcl tools/tools.mk $(SDC_FILE)
 values = $(foreach name,$(1),$(name)=$($(name)))
-$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
+$(eval $(call stage_key,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
     $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
 $(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETUP),\
     $(call values,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP \
@@ -60,7 +60,7 @@ $(eval $(call stage_key,eco,$(ROUTE)/$(DESIGN).def flow/eco.tcl $(wildcard tools
     $(call values,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS)))
 $(eval $(call stage_key,final,$(ECO)/$(DESIGN).def flow/final.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,FILL_CELLS)))
-$(eval $(call stage_key,equivalence,$(NETLIST) $(PLACE)/$(DESIGN).v $(RTL_FILES) $(EQUIVALENCE),\
+$(eval $(call stage_key,equivalence,$(NETLIST) $(PLACE)/$(DESIGN).v $(RTL_FILES) $(RTL_HEADERS) $(EQUIVALENCE),\
     $(call values,RTL_PARAMETERS)))
 
 # Synthesis

@@ -18,7 +18,9 @@
     "rtl/register_port.sv",
     "rtl/ingress_edge.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_core",
@@ -52,7 +54,9 @@
       "tb/register_master.sv",
       "tb/ingress_edge_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -385,6 +385,45 @@ after a period. When contexts run out the window therefore holds at least 15 bea
 than the 20 of the slots, and the block holds at least 126 + 15 = 141 beats. Then
 T >= 141 + (2/3)(T - 11) - 1, so T / 3 >= 132.67 and T >= 398.
 
+The same steps give the bounds for any context count N in the accepted range. The window
+holds at least 2N - 2 beats when slots run out. When contexts run out, it holds N - 2
+consecutive packets less b - 1 beats at each end: 3N - 10 beats in the 3-beat burst, and in
+the mixed burst the least such sum over the six starting points of the period. With W the
+smaller of the two, the 3-beat burst gives T >= 469 + 4W and the mixed burst
+T >= 353 + 3W. The 1-beat stream of +test=mixed is taken for at least N - 2 beats, since
+back-to-back 1-beat headers wait in the header queue and only a lack of contexts stops the
+link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - N
+     - W, 3-beat
+     - T, 3-beat
+     - W, mixed
+     - T, mixed
+   * - 6
+     - 8 (contexts)
+     - 501
+     - 4 (contexts)
+     - 365
+   * - 11
+     - 20 (slots)
+     - 549
+     - 15 (contexts)
+     - 398
+   * - 14
+     - 26 (slots)
+     - 573
+     - 20 (contexts)
+     - 413
+   * - 16
+     - 30 (slots)
+     - 589
+     - 26 (contexts)
+     - 431
+
 Once ``link_ready`` has fallen, the rate settles to the crossbar's limit of one crossbar
 beat every clk_div2 cycle, which is the rule max(b, 2c). The 3-beat burst then takes 4
 cycles a packet, 750 beats and 250 headers per 1000 cycles. The mixed burst takes 2 + 2 +

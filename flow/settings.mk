@@ -44,6 +44,8 @@ export SLVT_SHARE_MAX := 32
 # smallest sizes crowd the pins.
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# Include files of the RTL, which the sources find beside themselves
+export RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
 export RTL_PARAMETERS :=
 export SDC_FILE := constraints/func.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff

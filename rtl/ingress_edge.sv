@@ -1,7 +1,9 @@
 // Cisticola-FE ingress edge
 
+`include "ingress_edge_config.svh"
+
 module ingress_edge #(
-  parameter int LOOKUP_CONTEXTS = 11
+  parameter int LOOKUP_CONTEXTS = `INGRESS_LOOKUP_CONTEXTS
 ) (
   input  logic          clk_core,
   input  logic          phase_zero,
