@@ -5,7 +5,7 @@ CHECK_DESIGN := build/$(DESIGN)
 RUN_CHECK := scripts/run_check.sh
 
 .PHONY: check-own check-own-bad check-skew check-skew-bad check-scan check-scan-bad check-fourstate \
-    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan
+    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan bench-contexts
 
 # Every check, then every check on its bad input. Run it with make -k to see every result past a miss.
 check-own: check-skew check-scan check-fourstate check-phase check-final-cells check-final-floorplan
@@ -148,3 +148,27 @@ check-final-floorplan:
 	CHECK_STAGE=routed SCAN_STITCHED=1 PLACED_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/final_floorplan.txt 2>&1 || { cat $(CHECKS)/final_floorplan.txt; exit 1; }
 	@grep -E "^(pass|FAIL|skip|info)|check:" $(CHECKS)/final_floorplan.txt
+
+# Whole testbench on the RTL at other context counts, outside CI: make bench-contexts CONTEXTS="6 14 16".
+# Each run's log, exit status and time in milliseconds stand in build/checks/contexts/N/.
+CONTEXTS ?= 6 11 14 16
+CONTEXT_RUNS := $(CHECKS)/contexts
+BENCH_RUNS := tclsh scripts/bench_runs.tcl design.json
+bench-contexts: $(CELL_MODELS)
+	@test -n "$(strip $(CONTEXTS))" || { echo "FAIL  no context count given"; exit 2; }
+	@top=$$($(BENCH_RUNS) top) && files=$$($(BENCH_RUNS) files) || exit 2; \
+	for contexts in $(CONTEXTS); do \
+	    dir=$(CONTEXT_RUNS)/$$contexts; \
+	    rm -rf $$dir; \
+	    mkdir -p $$dir; \
+	    $(BENCH_RUNS) runs $$dir > $$dir/runs.txt || { rm -f $$dir/runs.txt; continue; }; \
+	    for run in $$(cat $$dir/runs.txt); do \
+	        echo "bench at $$contexts contexts: $$run"; \
+	        start=$$(date +%s%N); \
+	        $(call simulate,$$top,$(RTL_SOURCES) $$files,$(CELL_MODELS),INGRESS_LOOKUP_CONTEXTS=$$contexts,$$dir/$$run.f) \
+	            > $$dir/$$run.log 2>&1; \
+	        echo $$? > $$dir/$$run.status; \
+	        echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $$dir/$$run.ms; \
+	    done; \
+	done
+	@tclsh scripts/bench_summary.tcl $(CONTEXT_RUNS) $(CONTEXTS)

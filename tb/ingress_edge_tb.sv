@@ -1,10 +1,17 @@
 // Ingress edge testbench
 
+`timescale 1ns/1ps
+`include "ingress_edge_config.svh"
+
 module ingress_edge_tb;
   import ingress_model_pkg::*;
   import xbar_model_pkg::*;
   import packet_gen_pkg::*;
   import register_master_pkg::*;
+
+  // Take the count from the file that sets the design's default
+  localparam int LOOKUP_CONTEXTS = `INGRESS_LOOKUP_CONTEXTS;
+  localparam int STAGING_BEATS = 128;
 
   // Acknowledge bounds in clk_div4 cycles from the first edge that samples reg_req: the block takes the request
   // one edge later (C), and k is at most 4, 5 for a FLOW_COUNT read or 12 for a flow-table access.
@@ -1014,7 +1021,9 @@ module ingress_edge_tb;
   // lower link_ready long before the staging buffer is full. The table rates hold once the buffer is full, which
   // takes up to 128 / 0.25 = 512 cycles more at the slowest fill of the table kinds.
   localparam int TABLE_SETTLE = 800;
-  localparam int WINDOW_CONTEXTS = 14;
+
+  // Back-to-back 1-beat headers wait in the header queue, so only a lack of contexts stops the link
+  localparam int ONE_BEAT_STREAM_BEATS = LOOKUP_CONTEXTS - 2;
 
   bit burst_watch = 0;
   bit burst_starved = 0;
@@ -1092,10 +1101,9 @@ module ingress_edge_tb;
     progress($sformatf("%s packets: link_ready first fell at cycle %0d after %0d beats", prefix, burst_fall_cycle,
                        burst_fall_beats));
 
-    // Back-to-back 1-beat headers wait in the header queue, so only a lack of contexts stops the link
-    if (kind == 0 && burst_fall_beats < WINDOW_CONTEXTS - 2)
+    if (kind == 0 && burst_fall_beats < ONE_BEAT_STREAM_BEATS)
       fail($sformatf("back-to-back 1-beat packets from an empty block lower link_ready after %0d beats, before the window holds %0d contexts",
-                     burst_fall_beats, WINDOW_CONTEXTS - 2));
+                     burst_fall_beats, ONE_BEAT_STREAM_BEATS));
     while (cycle < burst_fall_cycle + TABLE_SETTLE)
       @(posedge clk_core);
     beats0 = link_beats;
@@ -1156,6 +1164,8 @@ module ingress_edge_tb;
     $display("FIGURE mixed_formula_beats_per_kcycle %0d", beats * 1000 / formula);
 
     progress("rows of the throughput table: 1-beat, 128-byte with a push, 3-beat packets");
+    progress($sformatf("%0d lookup contexts: back-to-back 1-beat packets are taken for at least %0d beats",
+                       LOOKUP_CONTEXTS, ONE_BEAT_STREAM_BEATS));
     table_rate("onebeat_", 0, 500, 500);
     table_rate("push128_", 1, 500, 250);
     table_rate("threebeat_", 2, 750, 250);
@@ -1243,6 +1253,20 @@ module ingress_edge_tb;
   localparam int DEST_ONE_PATH = 9'h0c9;
   localparam int DEST_TWO_PATHS = 9'h1ca;
 
+  // Packets in flight once a build-up with no credit settles: the staging buffer full, one packet in each context,
+  // and with 2-beat packets one more split between the skid register and the rewriter, with 1-beat packets one in
+  // the skid register and two in the rewriter
+  localparam int IN_FLIGHT_AFTER_2BEAT_BUILD_UP = STAGING_BEATS / 2 + 1 + LOOKUP_CONTEXTS;
+  localparam int IN_FLIGHT_AFTER_1BEAT_BUILD_UP = STAGING_BEATS + 1 + 2 + LOOKUP_CONTEXTS;
+
+  // Send more packets than the block can hold, so that the link still offers beats when the count settles
+  localparam int BUILD_UP_2BEAT_PACKETS = IN_FLIGHT_AFTER_2BEAT_BUILD_UP + 21;
+  localparam int BUILD_UP_1BEAT_PACKETS = IN_FLIGHT_AFTER_1BEAT_BUILD_UP + 25;
+
+  // Read while the count rises by one packet every two cycles. The reads take 28 cycles each, so 14 of them and
+  // the 100-cycle wait outlast the 1-beat build-up at 16 contexts (about 300 cycles) by a wide margin.
+  localparam int BUILD_UP_READS = 14;
+
   // Compare a finished FLOW_COUNT read with the reference, taking C as the edge that first sampled the request
   task automatic check_count(register_access access, int flow, int exact, bit timed, string label);
     int low;
@@ -1328,18 +1352,20 @@ module ingress_edge_tb;
 
     load_route(DEST_COUNT, 0, generator.route_to(PORT_COUNT, 1));
 
+    progress($sformatf("%0d lookup contexts: the count settles at %0d after the 2-beat build-up and at %0d after the 1-beat build-up",
+                       LOOKUP_CONTEXTS, IN_FLIGHT_AFTER_2BEAT_BUILD_UP, IN_FLIGHT_AFTER_1BEAT_BUILD_UP));
     progress("build-up: flow 200 at full rate, no credit for its port");
     congest(PORT_COUNT, 32);
-    for (int i = 0; i < 100; i++)
+    for (int i = 0; i < BUILD_UP_2BEAT_PACKETS; i++)
       send(generator.endpoint(DEST_COUNT, 200, random.range(65, 122)));
     highest = 0;
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < BUILD_UP_READS; i++) begin
       expect_count(200, $sformatf("build-up read %0d", i), value);
       if (value > highest)
         highest = value;
     end
     cycles(100);
-    expect_count(200, "build-up settled", value, 79);
+    expect_count(200, "build-up settled", value, IN_FLIGHT_AFTER_2BEAT_BUILD_UP);
     $display("FIGURE flow_count_settled_2beat %0d", value);
     if (highest < 40)
       fail($sformatf("the count of flow 200 reached only %0d while it was read, at least 40 must be in flight", highest));
@@ -1405,12 +1431,12 @@ module ingress_edge_tb;
 
     progress("build-up with 1-beat packets of flow 201");
     congest(PORT_COUNT, 32);
-    for (int i = 0; i < 170; i++)
+    for (int i = 0; i < BUILD_UP_1BEAT_PACKETS; i++)
       send(generator.endpoint(DEST_COUNT, 201, random.range(8, 64)));
-    for (int i = 0; i < 14; i++)
+    for (int i = 0; i < BUILD_UP_READS; i++)
       expect_count(201, $sformatf("1-beat build-up read %0d", i), value);
     cycles(100);
-    expect_count(201, "1-beat build-up settled", value, 145);
+    expect_count(201, "1-beat build-up settled", value, IN_FLIGHT_AFTER_1BEAT_BUILD_UP);
     $display("FIGURE flow_count_settled_1beat %0d", value);
     release_port(PORT_COUNT);
     drain("after the 1-beat build-up");
@@ -2773,6 +2799,60 @@ module ingress_edge_tb;
   // burst: bursts from an empty block with every credit available, then the settled rate
   localparam int BURST_WINDOW = 900;
 
+  // Least fill of the staging buffer when link_ready falls, and the cycle of the latest first crossbar commit
+  localparam int STAGING_HELD_BEATS = STAGING_BEATS - 2;
+  localparam int FIRST_COMMIT_CYCLE = 11;
+
+  // The 3-beat burst repeats 3-beat packets, the mixed burst 1, 1, 1, 3, 3 and 3 beats
+  function automatic int burst_packet_beats(bit mixed, int index);
+    if (mixed && index % 6 < 3)
+      return 1;
+    return 3;
+  endfunction
+
+  // Least beats in the window when contexts run out: N - 2 consecutive packets less b - 1 beats of the oldest and
+  // of the newest, at the worst of the period's six starting points
+  function automatic int window_context_beats(bit mixed);
+    int least = -1;
+    int held;
+    int newest;
+    for (int start = 0; start < 6; start++) begin
+      newest = start + LOOKUP_CONTEXTS - 3;
+      held = 0;
+      for (int index = start; index <= newest; index++)
+        held += burst_packet_beats(mixed, index);
+      held -= burst_packet_beats(mixed, start) - 1;
+      held -= burst_packet_beats(mixed, newest) - 1;
+      if (least < 0 || held < least)
+        least = held;
+    end
+    return least;
+  endfunction
+
+  // Window bound W: the smaller of the slot bound and the context bound
+  function automatic int window_beats(bit mixed);
+    int slots = 2 * LOOKUP_CONTEXTS - 2;
+    int contexts = window_context_beats(mixed);
+    return contexts < slots ? contexts : slots;
+  endfunction
+
+  // Burst figure T. By cycle T the block holds STAGING_HELD_BEATS + W beats, and the k = (T - 11) / 2 crossbar
+  // beats committed carry at least (link * k - deficit) / per link beats: (3k - 1) / 2 in the 3-beat burst, and
+  // (4k - 3) / 3 in the mixed one, whose three 1-beat packets give 3 link beats for 4. Solve for T, rounding up.
+  function automatic int burst_beats_bound(bit mixed);
+    int link = mixed ? 4 : 3;
+    int per = mixed ? 3 : 2;
+    int deficit = mixed ? 3 : 1;
+    int numerator = 2 * per * (STAGING_HELD_BEATS + window_beats(mixed)) - link * FIRST_COMMIT_CYCLE - 2 * deficit;
+    int denominator = 2 * per - link;
+    return (numerator + denominator - 1) / denominator;
+  endfunction
+
+  localparam int WINDOW_BEATS_3BEAT = window_beats(0);
+  localparam int WINDOW_BEATS_MIXED = window_beats(1);
+  localparam int BURST_BEATS_3BEAT = burst_beats_bound(0);
+  localparam int BURST_BEATS_MIXED = burst_beats_bound(1);
+
   // Endpoint and transit packets alternate, and the endpoint flows alternate between the flow banks
   function automatic link_packet burst_packet(bit mixed, int index);
     int lengths[6] = '{40, 40, 40, 160, 160, 160};
@@ -2846,9 +2926,11 @@ module ingress_edge_tb;
   endtask
 
   task automatic test_burst();
+    progress($sformatf("%0d lookup contexts: the window holds at least %0d beats in the 3-beat burst and %0d in the mixed burst, so the bursts are taken for at least %0d and %0d beats",
+                       LOOKUP_CONTEXTS, WINDOW_BEATS_3BEAT, WINDOW_BEATS_MIXED, BURST_BEATS_3BEAT, BURST_BEATS_MIXED));
     load_standard_routes();
-    burst_run("3beat", 0, 560, 573, 750);
-    burst_run("mixed", 1, 660, 413, 666);
+    burst_run("3beat", 0, 560, BURST_BEATS_3BEAT, 750);
+    burst_run("mixed", 1, 660, BURST_BEATS_MIXED, 666);
     check_counters("after bursts");
   endtask
 
@@ -2882,7 +2964,8 @@ module ingress_edge_tb;
     model = new();
     xbar = new(model, random);
     cycle_limit = test_name == "scrubber" ? 40000 : 20000;
-    $display("[0] test %s, seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
+    $display("[0] test %s, seed %0d, clk_core period %0.6f ns, %0d lookup contexts", test_name, seed, period_ns,
+             LOOKUP_CONTEXTS);
     if (test_name == "flows")
       for (int p = 0; p < 16; p++)
         xbar.depth[p] = 32;
