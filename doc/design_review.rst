@@ -355,21 +355,22 @@ them and found them correct, and reported the cases below.
        packets in flight after its two build-ups, while the design at 11 settles at 76
        and 142.
      - serious
-     - None in this release: the testbench is locked. The specification gives both
-       figures at 11 (section Testbench constants), and the failing run is on the
-       pending list with them. A testbench that reads the count from the design would
-       close it.
-     - Run r31 read 76 and 142, which the run of release 1.1 repeats.
+     - Closed in release 1.2. The testbench takes the count from the build
+       configuration that sets the design's default and computes N + 65 and N + 131
+       (section Testbench constants).
+     - +test=flows asserts 76 and 142 and passed in sign-off's run r45. At 6, 14 and 16
+       contexts it asserted and read 71 and 137, 79 and 145, 81 and 147 (run r44).
    * - F2
      - The burst runs assert 573 and 413 beats, the bounds of 14 contexts, while the
        design guarantees only 549 and 398 at 11. A design that meets the specification
        with 560 beats in the 3-beat burst would fail, and the text called the asserted
        bounds stricter as if that let them pass.
      - moderate
-     - The text now says that the asserted bounds lie above the guaranteed ones and that
-       the design passed them with 3 and 10 beats to spare. The margin is listed as a
-       weakness of the locked testbench.
-     - +test=burst measured 576 and 423 beats in run r31.
+     - Closed in release 1.2. The testbench computes the bounds from the count by the
+       formulas of section Bursts, 549 and 398 at 11, and the 1-beat stream's N - 2.
+     - +test=burst asserted 549 and 398 and measured 576 and 423 in run r45. Run r44
+       asserted the bounds at 6 to 8, 14 and 16. At 6 and 7 the mixed burst fails them,
+       because the bound's assumption does not hold below 8 contexts (section Bursts).
    * - F3
      - The choice of the count said that 10 contexts would come nearer the cell estimate,
        while 9 comes nearer still (46,213 against 48,356), and 50,339 at 11 is 7.1% over

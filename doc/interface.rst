@@ -248,8 +248,10 @@ edge. It is low in these cases:
   access or an overdue scrubber blocks a header slot, whatever the traffic.
 
 From an empty block with credit always available, a stream whose headers come no faster
-than one every two cycles on average is taken at one beat every cycle until the staging
-buffer and the window are full, whatever its packet lengths. A stream with more headers,
+than one every two cycles is taken at one beat every cycle until the staging buffer and the
+window are full. So is the mixed burst of *Cisticola-FE ingress edge*, section Bursts, whose
+runs of three 1-beat packets bring three headers in three cycles, at 8 contexts or more. At
+6 and 7 contexts that burst is held off after 8 and 16 beats. A stream with more headers,
 such as back-to-back 1-beat packets, is held off once the window runs out of contexts,
 after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (14 at 11 contexts), because each header
 waits for a lookup slot of two cycles. The bursts

@@ -280,8 +280,8 @@ mixed length distribution over the same routes. Of its packets 25% are 8 to 64 b
 lengths on the 64-byte and 128-byte beat boundaries. The mixed run also checks the last
 three rows of the table above, each to within 2%.
 
-The figures below were printed by both runs in the testbench run at 11 contexts of
-release 1.1 (run r31). The window of each rate starts once the pipeline is full. With burst
+The figures below were printed by both runs at 11 contexts in sign-off's testbench run r45
+of release 1.2, which repeats those of run r31 of release 1.1. The window of each rate starts once the pipeline is full. With burst
 absorption (review case S5) the mixed run exceeds the rule's figure, because the staging
 buffer lets the link run ahead of the crossbar. Its window is 1,500 cycles from the 50th
 header, which the buffer's absorption still covers, so its figures are not a sustained
@@ -385,7 +385,7 @@ after a period. When contexts run out the window therefore holds at least 15 bea
 than the 20 of the slots, and the block holds at least 126 + 15 = 141 beats. Then
 T >= 141 + (2/3)(T - 11) - 1, so T / 3 >= 132.67 and T >= 398.
 
-The same steps give the bounds for any context count N in the accepted range. The window
+The same steps give the bounds for another context count N. The window
 holds at least 2N - 2 beats when slots run out. When contexts run out, it holds N - 2
 consecutive packets less b - 1 beats at each end: 3N - 10 beats in the 3-beat burst, and in
 the mixed burst the least such sum over the six starting points of the period. With W the
@@ -393,6 +393,13 @@ smaller of the two, the 3-beat burst gives T >= 469 + 4W and the mixed burst
 T >= 353 + 3W. The 1-beat stream of +test=mixed is taken for at least N - 2 beats, since
 back-to-back 1-beat headers wait in the header queue and only a lack of contexts stops the
 link.
+
+The derivation assumes that packets wait in the window only for their decisions, which
+holds from 8 contexts. At 6 and 7 contexts the mixed burst's three 1-beat headers in a row
+queue for header slots and take the contexts while the staging buffer is still empty, so
+``link_ready`` falls after 8 and 16 beats (run r44) and the mixed bound of the table does not
+hold. The 3-beat burst keeps its bound there (533 and 544 beats measured against 501 and 513).
+The sustained rates of `Throughput`_ are not affected.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +414,7 @@ link.
      - 8 (contexts)
      - 501
      - 4 (contexts)
-     - 365
+     - 365, does not hold
    * - 11
      - 20 (slots)
      - 549
@@ -433,8 +440,8 @@ cycles. Both send 500 crossbar beats per 1000 cycles.
 The testbench's burst run (+test=burst) sends each burst from an empty block after the
 routes are loaded, with enough packets to fill a rate window of 900 cycles (a whole number
 of periods of either burst) that starts 100 cycles after ``link_ready`` first falls. It
-prints and asserts the figures below. The measured column comes from the testbench run at
-11 contexts of release 1.1 (run r31).
+prints and asserts the figures below, with the bounds computed from the context count in
+use. The measured column comes from sign-off's testbench run at 11 contexts in run r45.
 
 .. list-table::
    :header-rows: 1
@@ -448,12 +455,12 @@ prints and asserts the figures below. The measured column comes from the testben
    * - ``burst_beats_3beat``
      - 3-beat
      - 549 or more
-     - 573 or more
+     - 469 + 4W or more, 549 at 11
      - 576
    * - ``burst_beats_mixed``
      - mixed
      - 398 or more
-     - 413 or more
+     - 353 + 3W or more, 398 at 11
      - 423
    * - ``burst_settled_3beat_beats_per_kcycle``
      - 3-beat
@@ -471,12 +478,8 @@ prints and asserts the figures below. The measured column comes from the testben
      - 500, within 2%
      - 500 and 500
 
-The testbench asserts the burst bounds of 14 contexts, 573 and 413 beats, which the same
-derivation gives with 26 slots and 12 contexts. At 11 contexts they lie above the bounds
-that the design guarantees, so a design that meets this specification with fewer beats
-would fail them. Run r31 met them with 3 and 10 beats to spare (see `Testbench
-constants`_). The bounds leave out the pipeline registers and the phase of the first header, so a measured
-burst figure can be higher by a few tens of beats. The design before this change
+The bounds leave out the pipeline registers and the phase of the first header, so a measured
+burst figure can be higher by a few tens of beats (27 and 25 at 11 contexts). The design before this change
 could not reach these bounds. By the same count, its ingress port, which held at most two
 waiting headers, lowered ``link_ready`` within the first period of the mixed burst, and its
 staging buffer, which started every packet on a new row, filled no faster than it drained.
@@ -593,7 +596,7 @@ contexts            beats per 1000 cycles  headers per 1000 cycles
 Both rates match a context that stays busy for 12 cycles from the header's arrival to its
 reuse, so 6 contexts are the least that keep up with one header every two cycles. These are
 figures of the window's unit testbench, which is not part of the repository. The top-level
-testbench figures in `Throughput`_ were made at 11 contexts (run r31).
+testbench figures in `Throughput`_ were made at 11 contexts (runs r31 and r45).
 
 Choice of the context count
 ---------------------------
@@ -677,49 +680,71 @@ clock gates and are not reset. A core reset empties the queue.
 Testbench constants
 -------------------
 
-The testbench holds the context count as its own constant of 14 rather than taking it from
-the design, and four of its checks rest on that value. At 11 contexts they stand as below,
-with the figures that the testbench run at 11 contexts of release 1.1 (run r31) printed.
+The testbench takes the context count from the build configuration, the include file that
+also sets the top's default for ``LOOKUP_CONTEXTS``. A build that defines
+``INGRESS_LOOKUP_CONTEXTS`` therefore changes the design and the testbench together. Every
+check that follows the count computes its figure from it by the formulas of `Bursts`_ and
+`Tests of the count`_, and each run that uses one prints it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 12 12 22
+   :widths: 34 12 14 10 10 10 10
 
    * - check
      - run
-     - asserted (14)
-     - at 11
-     - run r31
+     - figure
+     - 6
+     - 11
+     - 14
+     - 16
    * - back-to-back 1-beat packets from an empty block are taken for at least
-       ``LOOKUP_CONTEXTS`` - 2 beats
      - +test=mixed
-     - 12
+     - N - 2
+     - 4
      - 9
-     - 14, passes
-   * - burst figures of `Bursts`_
+     - 12
+     - 14
+   * - 3-beat burst, beats before ``link_ready`` falls, at least
      - +test=burst
-     - 573 and 413
-     - 549 and 398
-     - 576 and 423, pass
-   * - in-flight count after the 2-beat build-up of `Tests of the count`_
+     - 469 + 4W
+     - 501
+     - 549
+     - 573
+     - 589
+   * - mixed burst, beats before ``link_ready`` falls, at least
+     - +test=burst
+     - 353 + 3W
+     - 365
+     - 398
+     - 413
+     - 431
+   * - in-flight count after the 2-beat build-up, exactly
      - +test=flows
-     - 79
+     - N + 65
+     - 71
      - 76
-     - 76, fails
-   * - in-flight count after the 1-beat build-up
+     - 79
+     - 81
+   * - in-flight count after the 1-beat build-up, exactly
      - +test=flows
-     - 145
+     - N + 131
+     - 137
      - 142
-     - 142, fails
+     - 145
+     - 147
 
-The first two checks assert lower bounds of 14 contexts, which lie above the bounds that
-the design guarantees at 11. A design that meets this specification can therefore fail
-them. The design of run r31 passed them: the 1-beat stream was taken for 14 beats against
-12 asserted and 9 guaranteed, and the bursts came 3 and 10 beats above the asserted figures.
-The two counts are asserted exactly, so +test=flows fails at 11 contexts, and both reads
-fall short of the asserted figure by exactly the 3 contexts removed. No other run failed
-in run r31, and its coverage check failed only because it needs every run to pass.
+At 14 contexts the figures equal the constants of release 1.0. The build-ups send 21 and
+25 packets more than the block can hold, so that the link still offers beats when the
+count settles. The check of at least 40 packets in flight while the count is read, the
+two laps of the 160-entry ring, the crossbar depths and the rate windows do not follow the
+count.
 
+``make bench-contexts CONTEXTS="6 14 16"`` runs the whole testbench on the RTL at other
+counts, outside CI. In run r44 every run passed at 8, 11, 14 and 16 contexts. At 6 and 7,
++test=burst fails on the mixed burst, as `Bursts`_ explains: ``link_ready`` falls after 8
+and 16 beats against 365 and 368, and the rate window then opens before the staging buffer
+is full, so the settled rate reads 788 and 780 beats per 1000 cycles against 666. Every
+other run passed at 6 and 7.
 
 Memories
 ========
@@ -995,8 +1020,8 @@ are handed over at the end of S or later. It asserts the figures below.
   rows, one packet whose first beat waits in the skid register and whose last beat waits in
   the rewriter's output register, and one in each of the 11 contexts. With 1-beat packets
   it settles at ``LOOKUP_CONTEXTS`` + 131, 142: 128 packets in the staging buffer, one in
-  the skid register, 2 in the rewriter and 11 contexts. The testbench asserts the figures
-  of 14 contexts, 79 and 145 (see `Testbench constants`_). The test also asserts at least
+  the skid register, 2 in the rewriter and 11 contexts. The testbench computes both figures
+  from the context count and asserts them exactly. The test also asserts at least
   40 in flight while it reads, so that a count that wrapped or saturated at a small width
   would show.
 - Throttled traffic. The same flow at full rate with one credit returned every 4 clk_div2

@@ -5,6 +5,8 @@ ingress_edge,bench_burst_settled_3beat_beats_per_kcycle,750
 ingress_edge,bench_burst_settled_mixed_beats_per_kcycle,666
 ingress_edge,bench_burst_settled_xbar_beats_per_kcycle,500
 ingress_edge,bench_cycles,4540
+ingress_edge,bench_flow_count_settled_1beat,142
+ingress_edge,bench_flow_count_settled_2beat,76
 ingress_edge,bench_headers_per_kcycle,500
 ingress_edge,bench_ingress_beats_per_kcycle,1000
 ingress_edge,bench_latency_keep_cycles,12
