@@ -10,8 +10,9 @@ and their cycle-level behaviour are given in *Ingress edge interface*, and the d
 *Cisticola-FE ingress edge*.
 
 Every figure below names the run that made it. The views and figures given here are those of
-release 1.1, from the final layout of run r40 (flow of commit 4023d4a) and its sign-off run r41,
-and they change with each new layout.
+release 1.2, whose layout is that of run r40 (flow of commit 4023d4a), rebuilt unchanged in run
+r47. Its sign-off runs are r46 and r48, and release 1.1's run r41 gave the same figures. They change
+with each new layout.
 
 
 Hand-off views
@@ -123,6 +124,22 @@ It found the moved pin, the 10 output items of the fast model off by 23.6 to 26.
 scan input items of the shift model off by 25.1 to 25.3 ps.
 
 
+Changes from release 1.1
+========================
+
+Nothing changes for the top. Release 1.2 changes the testbench, and the RTL now takes its default
+context count (11) from an include file that the testbench also reads. Synthesis gives the same
+netlist, and the clean rebuild r47 gave the same final netlist and DEF as run r40, byte for byte.
+Its GDS differs only in the date stamps of its records. Every view that ``make views`` wrote in run
+r47 (the abstract, both netlists, the SPEF, the constraints of both modes and the four timing
+models) equals that of release 1.1's clean rebuild r42 byte for byte. Keep the views of release
+1.1, or take those of 1.2, which are the same.
+
+Release 1.1 was not signed off, because its testbench asserted the in-flight counts of 14
+contexts. Release 1.2 is signed off (runs r46 to r48), and its coverage and mutant figures are
+measured at 11 contexts for the first time.
+
+
 Changes from release 1.0
 ========================
 
@@ -200,8 +217,8 @@ The proof of the final netlist against the RTL is complete in sign-off run r41. 
 registers' next states were proved equal to the RTL, where release 1.0 left 2 of its 74,888
 compare points to random simulation. Run r41 passed every check but one testbench run,
 +test=flows, on the RTL and on both netlists, and the coverage and mutant checks, which need every
-run to pass. That run asserts the in-flight counts of 14 contexts (79 and 145), where the design
-reads the 76 and 142 derived for 11 (*Cisticola-FE ingress edge*, section Testbench constants).
+run to pass. That run asserted the in-flight counts of 14 contexts (79 and 145), where the design
+reads the 76 and 142 derived for 11. Release 1.2 closes this (see `Changes from release 1.1`_).
 
 
 Pins

@@ -45,3 +45,8 @@ r40,final views (flow of commit 4023d4a),11,54642,10962.3,56.35 start / 59.02 ro
 r41,sign-off (whole run on r40; --record),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r41_release.rst
 r42,clean rebuild to GDS with sign-off and own checks (make signoff),11,54642,10962.3,56.35 start / 59.02 routed,67.6,,,0.0,5.9,0,0,r41_release.rst
 r43,release run (signoff --release on r42),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r41_release.rst
+r44,testbench on the RTL at 6 to 8 and 11 14 16 contexts (make bench-contexts),6-16,,,,,,,,,,,r44_testbench_contexts.rst
+r45,sign-off function checks at 11 (lock design bench coverage gatesim mutants),11,54642,10962.3,,,,,,,,,r44_testbench_contexts.rst
+r46,sign-off (whole run on the layout of r40; --record),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r46_release.rst
+r47,clean rebuild to GDS with sign-off and own checks (make signoff),11,54642,10962.3,56.35 start / 59.02 routed,67.6,,,0.0,5.9,0,0,r46_release.rst
+r48,release run (signoff --release on r47),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r46_release.rst

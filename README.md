@@ -16,32 +16,35 @@ channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Release 1.1 brings the starting utilization in the frozen outline back to the specification's 56% by setting
-LOOKUP_CONTEXTS to 11 (runs/r30_lookup_contexts.rst), shortens the scan chains, cuts the hold cells on the input
-ports, routes without global-route overflow (runs/r33_layout.rst), completes the proof of the final netlist
-against the RTL and adds timing models of the shift mode to the hand-off views. Release 1.0 (commit 9e02366) is
-signed off; release 1.1 is not (see Releases below).
+Release 1.2 is signed off. It keeps the RTL function, the constraints and the layout of release 1.1
+(LOOKUP_CONTEXTS = 11, the layout of run r40) and changes the testbench. The context count now stands in one
+include file of the RTL, [rtl/ingress_edge_config.svh](rtl/ingress_edge_config.svh), which the testbench reads
+too, and every testbench bound that follows the count is computed from it by the specification's formulas
+(runs/r44_testbench_contexts.rst). At 11 contexts +test=flows asserts the 76 and 142 packets in flight that the
+design reads, and the burst runs assert 549 and 398 beats; at 14 the testbench computes the constants of
+release 1.0.
 
-From a clean checkout of commit 59c1e70, `make signoff` (run r42) rebuilt the layout of run r40 exactly, and its
-whole sign-off run ended **SIGNOFF OPEN**: 25 checks passed, the record among them, and four are open, all on
-[signoff/pending](signoff/pending) for one cause. The project's own checks and the read-back of the views passed.
-The release run `signoff run signoff/ingress_edge.toml --release` (r43) allows no open item and ended **SIGNOFF
-FAIL** on those four (runs/r41_release.rst). The locked testbench holds its own context count of 14, and its run
-+test=flows asserts 79 and 145 packets in flight after two count build-ups, where the design at 11 contexts reads
-the 76 and 142 that the specification derives. That run fails on the RTL and on both netlists (bench, gatesim),
-and the coverage and mutant checks, which need every run to pass, stop on it.
+The whole sign-off run r46 on the layout of r40 ended **SIGNOFF PASS** with 28 checks and recorded its figures
+in runs/signoff.csv. From a clean checkout of commit 1822ddf, `make signoff` (run r47) rebuilt the layout of
+run r40 exactly and ended **SIGNOFF PASS**, and the project's own checks and the read-back of the views passed.
+The release run `signoff run signoff/ingress_edge.toml --release` (r48) ended **SIGNOFF PASS**
+(runs/r46_release.rst). The pending list [signoff/pending](signoff/pending) is empty.
 
 What is still open or weak:
 
-- The four open sign-off items above. A run of the mutant check with +test=flows left out (r32, not a sign-off
-  figure) caught 26 of 30 and 17 of 20; at 14 contexts the whole testbench catches 29 of 30 and 19 of 20.
-- The testbench's burst runs assert the bounds of 14 contexts (573 and 413 beats), above those that the design
-  guarantees at 11 (549 and 398). The design met them with 3 and 10 beats to spare (576 and 423).
+- At 6 and 7 contexts, the ends of the accepted range below 8, +test=burst fails on the mixed burst: its three
+  1-beat headers in a row take every context while the staging buffer is still empty, so `link_ready` falls
+  after 8 and 16 beats against bounds of 365 and 368 (run r44). The bound holds from 8 contexts and at 11. The
+  failing run is kept, and the specification says so for a derivative at 6 or 7.
+- Two mutants that the sign-off command draws survive, a flow SRAM enable stuck at 1 and a reset value in the
+  flow pipeline. No test at the ports can catch them (runs/r44_testbench_contexts.rst, section The two
+  survivors).
+- The testbench takes several random draws among one call's arguments, which the simulator and sign-off's
+  Verilator evaluate in opposite orders, so the two simulate slightly different packets and print slightly
+  different mixed-run figures (922 against 915 link beats per 1000 cycles at 11). The verdicts agree.
+- The netlist simulations, the window proof and the Murphi models ran at 11 contexts only.
 - The placed cell count is 54,642 against the estimate of about 47,000; the starting utilization decides the
   context count.
-- Two mutants that the sign-off command draws are argued unobservable at the ports and stay survivors: a
-  flow SRAM enable stuck at 1 and a reset value in the flow pipeline (see the specification, section Model
-  checking).
 - The Murphi run of the flow-table pipeline with count reads at the register port's own wait limit of 8 was
   stopped undecided at five minutes; the model checks count reads at a wait limit of 2.
 - The scan chains keep each clock leaf whole, so their wire (75,819 um) stays about twice that of chains
@@ -54,39 +57,40 @@ What is still open or weak:
 
 ## Targets and results
 
-Figures come from the sign-off run r41 and the layout of run r40, unless the row names another run. The clean
-rebuild r42 and the release run r43 gave the same figures (runs/r41_release.rst).
+Figures come from the sign-off run r46 and the layout of run r40, unless the row names another run. The clean
+rebuild r47 and the release run r48 gave the same figures (runs/r46_release.rst), and so did run r41 of release
+1.1 wherever it measured them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r41 |
-| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r41 |
-| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts | 576 and 423 beats | bench +test=burst, r41 |
-| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read; the testbench asserts 79 and 145 | bench +test=flows, r41 (open) |
-| Setup at SS, 0.63 V, 100 C, with OCV | met | +67.6 ps functional, +6.30 ns shift | r41 |
-| Hold at SS and FF | met | +21.3 ps at SS, +10.0 ps at FF functional; +5.9 ps shift | r41 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r41 |
-| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 15.2 ps | r41 |
+| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r46 |
+| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r46 |
+| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r46 |
+| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r46 |
+| Setup at SS, 0.63 V, 100 C, with OCV | met | +67.6 ps functional, +6.30 ns shift | r46 |
+| Hold at SS and FF | met | +21.3 ps at SS, +10.0 ps at FF functional; +5.9 ps shift | r46 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r46 |
+| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 15.2 ps | r46 |
 | Insertion delay | 350 ps core, 420 ps divided | 302.9 ps, 292.7 ps, 284.2 ps (latest pin, slow corner) | make check-skew on r40 |
 | Skew within each clock | 80 ps | 73.6 ps, 10.0 ps, 2.2 ps | make check-skew on r40 |
 | Skew at clk_core to divided-clock register pairs | 80 ps | within -41.9 to 48.2 ps (slow), -19.6 to 20.9 ps (fast) | make check-skew on r40 |
 | SLVT share of cells | at most 32% | 3.5% (1,891 cells) | make check-final-cells on r40 |
 | Starting utilization | 56% | 56.35% in the frozen outline; 59.02% routed without fill | r30, r40 |
-| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r41 |
+| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r46 |
 | Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met | make check-floorplan on r40 |
-| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r40, r41 |
-| Static IR drop | 3% per rail | 1.39% (estimate, block pins on M9) | r41 |
-| DRC and LVS | no class beyond a stock block's | passed | r41 |
-| Placed cells | about 47,000 (estimate) | 54,642, of which 3,210 are hold cells | r41, r40 |
+| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r40, r46 |
+| Static IR drop | 3% per rail | 1.39% (estimate, block pins on M9) | r46 |
+| DRC and LVS | no class beyond a stock block's | passed | r46 |
+| Placed cells | about 47,000 (estimate) | 54,642, of which 3,210 are hold cells | r46, r40 |
 | Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean | make check-scan on r40 |
 | Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r40 |
 | No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r40 |
-| Equivalence with the RTL | proved | all 20,705 registers, 1,076 outputs and 1,446 macro inputs proved | r41 |
-| Coverage | 90% of lines and branches | not measured: the check stops on +test=flows (open) | r41 |
-| Mutants | 26 of 30, 14 of 20 | not measured: the check stops on +test=flows (open); 26 of 30 and 17 of 20 without that run | r41, r32 |
+| Equivalence with the RTL | proved | all 20,705 registers, 1,076 outputs and 1,446 macro inputs proved | r46 |
+| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r46 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r46 |
 | Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views on r40 |
 
-Power in the workload run is 68.0 mW (estimate, r41).
+Power in the workload run is 68.0 mW (estimate, r46).
 
 ## Releases
 
@@ -94,6 +98,7 @@ Power in the workload run is 68.0 mW (estimate, r41).
 |---|---|---|---|
 | 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
 | 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
+| 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
 
 To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
 and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
@@ -133,6 +138,7 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
 | `make hold-report` | the hold cells of a stage by endpoint class |
 | `make proof` | the proof that the lookup window never overflows |
+| `make bench-contexts CONTEXTS="6 14 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
 | `make model` | the Murphi models of the flow-table pipeline and the packet messages |
 | `make signoff` | the whole flow to GDS, the sign-off command, the project's own checks and the views |
 
