@@ -152,4 +152,5 @@ macro or an unconnected supply.
 The sign-off command `signoff` must be installed; it judges the design and is configured in
 [signoff/ingress_edge.toml](signoff/ingress_edge.toml). Synthesis, layout, simulation and equivalence tools,
 their versions and the step that each runs are listed in [tools/README.rst](tools/README.rst). The proof needs
-SymbiYosys with Yices, and the Murphi models the rumur package. Runs and their figures are in [runs/](runs/).
+SymbiYosys with Yices, the Murphi models the rumur package, and `make bench-contexts` Tcl's tcllib, for
+its JSON reader. Runs and their figures are in [runs/](runs/).
