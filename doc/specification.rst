@@ -1707,7 +1707,8 @@ The flow-table pipeline and the messages between selection, the staging buffer, 
 crossbar port and the crossbar are model-checked in Murphi. ``make model`` runs both models
 through ``murphi/run.sh``, which generates each verifier with rumur, compiles it with
 ``-O2 -mcx16`` and runs it on 4 threads. The script fails on a rumur or compiler error, on
-any error the model finds, on a cover that is never hit and on a run past 300 s. Every
+any error the model finds, on a cover that is never hit and on a run past its time limit
+(300 s, and 1,200 s for the run at the wait limit of 8). Every
 check was seen to fail once on a mutant of the model (see `Counterexamples and tests`_).
 
 .. list-table::
@@ -1723,27 +1724,25 @@ check was seen to fail once on a mutant of the model (see `Counterexamples and t
      - one bank, two flows, register wait limit 2 slots, scrubber limit 3 slots, 4-bit
        sequence, count reads with a ring of 4 entries
      - 4,570,258
-     - 70 s
+     - 59 s
      - no error, all 9 covers hit
    * - flow_pipeline, ``--full``
-     - register wait limit 8 slots, scrubber limit 9 slots, 6-bit sequence, no count reads
-     - 6,717,079
-     - 107 s
-     - no error, all 5 covers hit
+     - register wait limit 8 slots, scrubber limit 9 slots, 6-bit sequence, count reads
+       with a ring of 4 entries
+     - 31,540,350
+     - 435 s
+     - no error, all 9 covers hit
    * - messages
      - 3 packets of 1 or 2 beats, 2 flows, 2 paths, 2 ports of 2 credits, 3 staging rows,
        crossbar link reset
      - 562,318
-     - 14 s
+     - 12 s
      - no error, traffic can drain from every state
 
-The figures come from ``murphi/run.sh --full`` on the build machine. The run at the
-register port's own wait limit of 8 slots runs only with ``--full``. It leaves the count
-reads out (``COUNT_READS`` 0). A run with them at the same limits explored 18.8 million
-states without an error and was stopped at the five-minute limit with over a million
-states still queued, so it is undecided and stays out of ``--full``. A count read
-takes no bank slot and never waits, so the wait limit and the scrubber limit do not change
-what it sees.
+The figures come from ``murphi/run.sh --full`` on the build machine (run r49, 8 min 33 s in
+all). The run at the register port's own wait limit of 8 slots runs only with ``--full``,
+and since release 1.2 it holds the count reads too. Before that it left them out, because
+a run with them had been stopped undecided at the five-minute limit.
 
 Flow-table pipeline
 -------------------

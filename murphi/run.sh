@@ -3,7 +3,7 @@
 #
 # Usage: murphi/run.sh [--full]
 # --full also checks the flow-table pipeline at the register port's own wait
-# limit of 8 slots, without count reads (about two minutes).
+# limit of 8 slots, with count reads (about seven minutes).
 
 set -u
 
@@ -30,10 +30,11 @@ done
 
 failed=0
 
-# check_model NAME SOURCE
+# check_model NAME SOURCE [LIMIT]
 check_model() {
   local name=$1
   local source=$2
+  local limit=${3:-$limit}
   local log="$build/$name.log"
 
   echo "== $name: generating the verifier"
@@ -77,10 +78,8 @@ if [ "$full" -eq 1 ]; then
       -e 's/^  SCRUB_LIMIT: .*;/  SCRUB_LIMIT: 9;/' \
       -e 's/^  SEQ_SIZE: .*;/  SEQ_SIZE: 64;/' \
       -e 's/^  SEQ_HALF: .*;/  SEQ_HALF: 32;/' \
-      -e 's/^  COUNT_READS: .*;/  COUNT_READS: 0;/' \
-      -e '/^-- count read covers/,$d' \
       "$root/murphi/flow_pipeline.m" > "$build/flow_pipeline_full.m"
-  check_model flow_pipeline_full "$build/flow_pipeline_full.m"
+  check_model flow_pipeline_full "$build/flow_pipeline_full.m" 1200
 fi
 
 check_model messages "$root/murphi/messages.m"

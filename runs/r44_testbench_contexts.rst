@@ -120,7 +120,7 @@ cannot show either argument, and both stay survivors within the bars.
 Not run
 -------
 
-- The netlist simulations, the proofs and the Murphi models ran at 11 contexts only. The runs
-  at other counts are RTL runs of the testbench.
+- The netlist simulations ran at 11 contexts only, and the window proof at 3 and 11. The runs
+  at other counts are RTL runs of the testbench. The Murphi models do not take the count.
 - No run checks the RTL assertion of at most N + 132 packets in flight apart from the
   assertion itself, which every run carries.

@@ -1,5 +1,5 @@
-r46 to r48: sign-off of release 1.2
-====================================
+r46 to r49: release 1.2
+========================
 
 Release 1.2 keeps the layout of release 1.1 and changes the testbench
 (runs/r44_testbench_contexts.rst). These runs sign it off.
@@ -74,6 +74,26 @@ r48: release run
 
 It took 15 min 35 s. The pending list is empty, so the release bars allowed nothing open, and
 every figure matched the record of r46.
+
+r49: the flow-table model with count reads at the wait limit of 8
+------------------------------------------------------------------
+
+Release 1.1 listed as undecided the Murphi run of the flow-table pipeline with count reads at
+the register port's own wait limit of 8 slots, because it had been stopped at the script's
+five-minute limit. Run on its own, it ended without an error after 421 s. ``murphi/run.sh
+--full`` now runs it with count reads and a limit of 1,200 s, and took 8 min 33 s on 4
+threads::
+
+    4570258 states, 18209717 rules fired in 59s.
+    PASS: flow_pipeline in 59 s
+    31540350 states, 125402997 rules fired in 434s.
+    PASS: flow_pipeline_full in 435 s
+    562318 states, 2624006 rules fired in 12s.
+    PASS: messages in 12 s
+    PASS: Murphi models
+
+All nine covers were hit in both runs of the flow-table model. The model does not enter any
+sign-off check, and no release figure moved with it.
 
 Not run
 -------

@@ -50,3 +50,4 @@ r45,sign-off function checks at 11 (lock design bench coverage gatesim mutants),
 r46,sign-off (whole run on the layout of r40; --record),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r46_release.rst
 r47,clean rebuild to GDS with sign-off and own checks (make signoff),11,54642,10962.3,56.35 start / 59.02 routed,67.6,,,0.0,5.9,0,0,r46_release.rst
 r48,release run (signoff --release on r47),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r46_release.rst
+r49,Murphi models with --full (flow-table pipeline with count reads at the wait limit of 8),,,,,,,,,,,,r46_release.rst

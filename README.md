@@ -29,6 +29,8 @@ in runs/signoff.csv. From a clean checkout of commit 1822ddf, `make signoff` (ru
 run r40 exactly and ended **SIGNOFF PASS**, and the project's own checks and the read-back of the views passed.
 The release run `signoff run signoff/ingress_edge.toml --release` (r48) ended **SIGNOFF PASS**
 (runs/r46_release.rst). The pending list [signoff/pending](signoff/pending) is empty.
+The Murphi model of the flow-table pipeline now also checks count reads at the register port's own wait limit
+of 8 slots, which release 1.1 listed as undecided (run r49, `murphi/run.sh --full`).
 
 What is still open or weak:
 
@@ -42,11 +44,9 @@ What is still open or weak:
 - The testbench takes several random draws among one call's arguments, which the simulator and sign-off's
   Verilator evaluate in opposite orders, so the two simulate slightly different packets and print slightly
   different mixed-run figures (922 against 915 link beats per 1000 cycles at 11). The verdicts agree.
-- The netlist simulations, the window proof and the Murphi models ran at 11 contexts only.
+- The netlist simulations ran at 11 contexts only, and the window proof at 3 and 11.
 - The placed cell count is 54,642 against the estimate of about 47,000; the starting utilization decides the
   context count.
-- The Murphi run of the flow-table pipeline with count reads at the register port's own wait limit of 8 was
-  stopped undecided at five minutes; the model checks count reads at a wait limit of 2.
 - The scan chains keep each clock leaf whole, so their wire (75,819 um) stays about twice that of chains
   stitched by position alone, and the shorter links between leaves take more hold cells (783).
 - Of the 3,210 hold cells, 899 sit on input ports, whose hold is checked from a minimum external delay of 0, and
