@@ -34,7 +34,7 @@ of 8 slots, which release 1.1 listed as undecided (run r49, `murphi/run.sh --ful
 
 What is still open or weak:
 
-- At 6 and 7 contexts, the ends of the accepted range below 8, +test=burst fails on the mixed burst: its three
+- At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst: its three
   1-beat headers in a row take every context while the staging buffer is still empty, so `link_ready` falls
   after 8 and 16 beats against bounds of 365 and 368 (run r44). The bound holds from 8 contexts and at 11. The
   failing run is kept, and the specification says so for a derivative at 6 or 7.
