@@ -220,12 +220,13 @@ module egress_select #(
                            : {write_entry[bank].busy, write_entry[bank].path, 6'd0, write_entry[bank].number};
 
     sram_flow u_sram (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (write),
-      .address    (address),
-      .write_data (sram_write_data),
-      .read_data  (read_data)
+      .clk         (clk),
+      .test_enable (scan_mode),
+      .enable      (enable),
+      .write       (write),
+      .address     (address),
+      .write_data  (sram_write_data),
+      .read_data   (read_data)
     );
 
     always_ff @(posedge clk) begin

@@ -259,6 +259,7 @@ module ingress_edge #(
   route_lookup u_route_lookup (
     .clk                (clk_core),
     .reset              (reset_core),
+    .scan_mode          (scan_mode),
     .parsed_lookup      (parsed_lookup),
     .parsed_destination (parsed_destination),
     .route_valid        (route_valid),

@@ -3,6 +3,7 @@
 module route_lookup (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_mode,
   input  logic        parsed_lookup,
   input  logic [8:0]  parsed_destination,
   output logic [1:0]  route_valid,
@@ -67,12 +68,13 @@ module route_lookup (
       assign address      = parsed_lookup ? parsed_destination[7:0] : table_row;
 
       sram_route u_sram (
-        .clk        (clk),
-        .enable     (enable),
-        .write      (write),
-        .address    (address),
-        .write_data (table_data),
-        .read_data  (read_data[path][bank])
+        .clk         (clk),
+        .test_enable (scan_mode),
+        .enable      (enable),
+        .write       (write),
+        .address     (address),
+        .write_data  (table_data),
+        .read_data   (read_data[path][bank])
       );
     end
   end

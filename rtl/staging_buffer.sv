@@ -278,39 +278,43 @@ module staging_buffer (
   assign bank1_enable = bank1_write | bank1_read;
 
   sram_stage u_stage_bank0_low (
-    .clk        (clk),
-    .enable     (bank0_enable),
-    .write      (bank0_write),
-    .address    (bank0_address),
-    .write_data (bank0_write_data[255:0]),
-    .read_data  (bank0_data[255:0])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (bank0_enable),
+    .write       (bank0_write),
+    .address     (bank0_address),
+    .write_data  (bank0_write_data[255:0]),
+    .read_data   (bank0_data[255:0])
   );
 
   sram_stage u_stage_bank0_high (
-    .clk        (clk),
-    .enable     (bank0_enable),
-    .write      (bank0_write),
-    .address    (bank0_address),
-    .write_data (bank0_write_data[511:256]),
-    .read_data  (bank0_data[511:256])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (bank0_enable),
+    .write       (bank0_write),
+    .address     (bank0_address),
+    .write_data  (bank0_write_data[511:256]),
+    .read_data   (bank0_data[511:256])
   );
 
   sram_stage u_stage_bank1_low (
-    .clk        (clk),
-    .enable     (bank1_enable),
-    .write      (bank1_write),
-    .address    (bank1_address),
-    .write_data (bank1_write_data[255:0]),
-    .read_data  (bank1_data[255:0])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (bank1_enable),
+    .write       (bank1_write),
+    .address     (bank1_address),
+    .write_data  (bank1_write_data[255:0]),
+    .read_data   (bank1_data[255:0])
   );
 
   sram_stage u_stage_bank1_high (
-    .clk        (clk),
-    .enable     (bank1_enable),
-    .write      (bank1_write),
-    .address    (bank1_address),
-    .write_data (bank1_write_data[511:256]),
-    .read_data  (bank1_data[511:256])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (bank1_enable),
+    .write       (bank1_write),
+    .address     (bank1_address),
+    .write_data  (bank1_write_data[511:256]),
+    .read_data   (bank1_data[511:256])
   );
 
 endmodule
