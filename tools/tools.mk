@@ -23,6 +23,10 @@ LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement
 LAYOUT_ECO = $(LAYOUT_ROUTE)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
+# The router's hold repair also pads every end that meets the margin by less than it keeps for coupling and
+# variation (RSZ-9495). That padding took nearly all of release 1.2's 3,210 hold cells, so it repairs only the
+# ends that miss the margin.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
 MERGE_GDS = $(PYTHON_EXE)
 # Hand-off views from the final database. The layout views end on no check of their own, because the final
 # stage has made them on the same database. The timing views end on clocks and constraints.
