@@ -34,17 +34,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Repair hold in functional mode, then on the shift paths with the scan flops held in shift for this step alone.
-# The delay cells are freed for these repairs only, so that no other repair picks them for drive.
+# The delay cells are freed for these repairs only, so that no other repair picks them for drive. The repair
+# aims at HOLD_MARGIN and pads no end that already meets it (HOLD_REPAIR_OPTIONS, see the tool settings).
 proc hold_cell_count {} {
     llength [lmap inst [[ord::get_db_block] getInsts] {expr {[regexp {^hold[0-9]+$} [$inst getName]] ? 1 : [continue]}}]
 }
 proc repair_hold {} {
     unset_dont_use $::env(HOLD_CELLS)
     set before [hold_cell_count]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
     set functional [hold_cell_count]
     set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
     set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
     set_dont_use $::env(HOLD_CELLS)
     set after [hold_cell_count]

@@ -40,19 +40,23 @@ foreach pattern {*u_div2_gate* *u_div4_gate*} {
 }
 detailed_placement
 
-# Take the SRAM clock pins off clk_core. The tree builder would give them a macro tree of their own, clocked
+# Take the SRAM clock gates off clk_core. The tree builder would give them a macro tree of their own, clocked
 # ahead of the registers that they exchange data with.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-            lappend sram_clocks $iterm [$iterm getNet]
-            $iterm disconnect
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]] || [llength [clock_sinks [$iterm getNet]]] != 1} {
+            error "[$inst getName] is not clocked by a clock gate of its own"
         }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_clocks $gate_clock $iterm
+        $gate_clock disconnect
     }
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock gates taken off the tree"
 
 # Build the trees, with clock wires estimated on their own layer
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -111,15 +115,16 @@ set_propagated_clock [all_clocks]
 estimate_routed
 with_output_to_variable text [list report_clock_latency -scenes slow -clock $::env(CLOCK_PORT)]
 regexp {\n\s*([0-9.]+)\s+([0-9.]+) latency} $text -> earliest latest
-set aim [expr {($earliest + $latest) / 2 - $::env(SRAM_CLOCK_LEAD)}]
-puts [format "cts: registers of $::env(CLOCK_PORT) clocked %.1f to %.1f ps, SRAMs aimed at %.1f ps" $earliest $latest $aim]
+set middle [expr {($earliest + $latest) / 2}]
+puts [format "cts: registers of $::env(CLOCK_PORT) clocked %.1f to %.1f ps, middle %.1f ps" $earliest $latest $middle]
 
-# Hang each SRAM clock pin on the register tree through a strong buffer placed beside the driver of its feed, so
-# that the long wire to the SRAM loads the buffer and not the tree. Try the input of the leaf driver nearest the
-# SRAM and the levels above it, until the SRAM is no longer late, and keep the level that comes nearest the aim.
+# Hang each SRAM clock gate on the register tree, with a strong buffer behind it, both placed beside the driver of
+# its feed, so that the long wire to the SRAM loads the buffer and not the tree or the gate. Try the input of the
+# leaf driver nearest the SRAM and the levels above it, until the SRAM is no longer late, and keep the level that
+# comes nearest the aim.
 set index 0
-foreach {iterm net} $sram_clocks {
-    lassign [iterm_center $iterm] x y
+foreach {gate_clock sram_pin} $sram_clocks {
+    lassign [iterm_center $sram_pin] x y
     set best ""
     set best_distance ""
     foreach leaf $leaf_drivers {
@@ -130,41 +135,54 @@ foreach {iterm net} $sram_clocks {
             set best_distance $distance
         }
     }
+    set gate [$gate_clock getInst]
+    set gated_net [$sram_pin getNet]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "sram_clock_buffer_$index"]
-    $driver setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block "sram_clock_$index"]
     $sram_net setSigType CLOCK
+    $sram_pin disconnect
+    $sram_pin connect $sram_net
     [$driver getFirstOutput] connect $sram_net
-    $iterm connect $sram_net
-    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    [single_input $driver] connect $gated_net
+    foreach inst [list $gate $driver] {
+        $inst setPlacementStatus PLACED
+    }
+    set pin [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
+    set aim [expr {$middle - [dict get $::env(SRAM_CLOCK_LEAD) [[[$sram_pin getInst] getMaster] getName]]}]
     set feed [[single_input $best] getNet]
     set tried {}
     while {1} {
         set upper [$feed getFirstOutput]
-        $driver setLocation {*}[iterm_center $upper]
-        [single_input $driver] connect $feed
+        foreach inst [list $gate $driver] {
+            $inst setLocation {*}[iterm_center $upper]
+        }
+        $gate_clock connect $feed
         estimate_routed
         set arrival [rise_arrival $pin]
         lappend tried [list [expr {abs($arrival - $aim)}] $feed $arrival [llength $tried]]
-        [single_input $driver] disconnect
+        $gate_clock disconnect
         if {$arrival <= $aim || [single_input [$upper getInst]] eq ""} break
         set above [[single_input [$upper getInst]] getNet]
         if {[llength [$above getBTerms]]} break
         set feed $above
     }
     lassign [lindex [lsort -real -index 0 $tried] 0] gap feed arrival level
-    $driver setLocation {*}[iterm_center [$feed getFirstOutput]]
-    [single_input $driver] connect $feed
-    puts [format "cts: [[$iterm getInst] getName] clocked at %.1f ps by [$driver getName] on %s, %d levels above %s" \
-        $arrival [$feed getName] [expr {$level + 1}] [$best getName]]
+    foreach inst [list $gate $driver] {
+        $inst setLocation {*}[iterm_center [$feed getFirstOutput]]
+    }
+    $gate_clock connect $feed
+    puts [format "cts: [[$sram_pin getInst] getName] clocked at %.1f ps, aimed at %.1f ps, through [$gate getName] and\
+        [$driver getName] on %s, %d levels above %s" $arrival $aim [$feed getName] [expr {$level + 1}] [$best getName]]
     incr index
 }
 
-# Give the link port registers leaves of their own. Their hold counts from a minimum input delay of 0 at a
-# register near the mean arrival, timed early, against their own clock timed late, with no common path credited.
-# On the tree's shared leaves they came 1 to 5 ps after the mean. Each leaf's port registers get a buffer of the
-# leaf's size on the leaf's feed, in the middle of its registers. The level above the feed is not used, because
-# it put registers up to 43 ps before the mean after routing (run r38), against the sign-off limit of 47 ps.
+# Give the link port registers leaves of their own, clocked ahead of the mean. Their hold counts from a minimum
+# input delay of 0 at a register near the mean arrival, timed early, against their own clock timed late, with no
+# common path credited, so a port register clocked after the mean takes hold cells for every picosecond. Each
+# leaf's port registers get a buffer in the middle of them, on the leaf's feed or the level above it, of the size
+# that comes nearest PORT_CLOCK_LEAD ahead of the mean on global routes. No choice may put a register more than
+# PORT_CLOCK_LEAD_MAX ahead, since the sign-off limit is 47 ps and the level above ran 6 ps faster once routed
+# than estimated here (run r38).
 set link_inputs [get_ports {link_* rst_core_n phase_zero} -filter "direction == input"]
 set port_groups {}
 foreach pin [get_fanout -from $link_inputs -flat -endpoints_only] {
@@ -196,8 +214,12 @@ dict for {leaf_name pins} $port_groups {
     }
     $driver setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
     $driver setPlacementStatus PLACED
-    [single_input $driver] connect [[single_input $leaf] getNet]
-    lappend port_buffers [list $driver [lindex $pins 0] [llength $pins]]
+    set feeds [list [[single_input $leaf] getNet]]
+    set upper [[lindex $feeds 0] getFirstOutput]
+    if {[single_input [$upper getInst]] ne "" && ![llength [[set above [[single_input [$upper getInst]] getNet]] getBTerms]]} {
+        lappend feeds $above
+    }
+    lappend port_buffers [list $driver $pins $feeds]
     incr index
 }
 
@@ -210,14 +232,60 @@ foreach leaf_name [dict keys $port_groups] {
     odb::dbNet_destroy $leaf_net
 }
 
-# Report the port registers' arrival against the mean
+# Try every feed and buffer size on all leaves at once, and keep for each leaf the choice nearest the aim
+proc port_arrivals {pins} {
+    lmap iterm $pins {rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}
+}
 set ::clock_tree_built 1
+set choices {}
+foreach level {0 1} {
+    foreach master $::env(CTS_BUFFERS) {
+        foreach entry $port_buffers {
+            lassign $entry driver pins feeds
+            set input [single_input $driver]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            [single_input $driver] connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+        }
+        estimate_routed
+        set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+        set index 0
+        foreach entry $port_buffers {
+            set arrivals [port_arrivals [lindex $entry 1]]
+            set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            dict lappend choices $index [list $level $master [expr {$mean - $average}] \
+                [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]]
+            incr index
+        }
+    }
+}
+set lead $::env(PORT_CLOCK_LEAD)
+set index 0
+foreach entry $port_buffers {
+    lassign $entry driver pins feeds
+    set allowed [lmap choice [dict get $choices $index] {
+        expr {[lindex $choice 3] <= $::env(PORT_CLOCK_LEAD_MAX) ? $choice : [continue]}}]
+    if {![llength $allowed]} {
+        error "no feed keeps the port registers of [$driver getName] within $::env(PORT_CLOCK_LEAD_MAX) ps of the mean"
+    }
+    set best [lindex [lsort -real -index 0 [lmap choice $allowed {list [expr {abs([lindex $choice 2] - $lead)}] {*}$choice}]] 0]
+    lassign $best gap level master ahead
+    [single_input $driver] disconnect
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    [single_input $driver] connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+    puts [format "cts: [$driver getName], %d port registers, on the feed %d levels above their leaf by $master, %.1f ps ahead of the mean" \
+        [llength $pins] $level $ahead]
+    incr index
+}
+
+# Report the port registers' arrival against the mean
 estimate_routed
 set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
-set arrivals [lmap entry $port_buffers {rise_arrival [[[lindex $entry 1] getInst] getName]/CLK}]
+set arrivals [concat {*}[lmap entry $port_buffers {port_arrivals [lindex $entry 1]}]]
 puts [format "cts: %d link port registers on %d leaves of their own, clocked %.1f to %.1f ps, mean %.1f ps" \
-    [tcl::mathop::+ {*}[lmap entry $port_buffers {lindex $entry 2}]] [llength $port_buffers] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+    [llength $arrivals] [llength $port_buffers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 
 detailed_placement
 global_connect

@@ -74,7 +74,11 @@ export SCAN_CHAINS := 16
 export SCAN_STITCHED := 0
 export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 export SCAN_OUTPUT_GATE := AND2x2_ASAP7_75t_L
-export SCAN_ARRIVAL_STEP := 5
+# A link between two clock leaves may carry this much clock skew (ps) for hold, the late capture clock less the
+# early launch clock and the credit for their shared tree, and the stitch stage gives up this much wire (um) to
+# save a ps beyond it.
+export SCAN_LINK_SKEW := 8
+export SCAN_SKEW_WIRE := 8
 
 # Placement
 # Repairs may size scan flops but take no new clock gate and none of the smallest cells. The kit's delay cells
@@ -93,11 +97,19 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 40
-# The SRAM clocks aim this far (ps) ahead of the registers' mid arrival. That moves margin from setup to hold at
-# the SRAM inputs, where setup had 150 ps or more to spare, and kept every clk_core pin within 64 ps (run r20).
-export SRAM_CLOCK_LEAD := 30
+# Each SRAM's clock aims this far (ps) ahead of the registers' middle arrival, by macro. That moves margin from
+# setup to hold at its inputs, whose own hold time is about 50 ps. The staging SRAMs take 512-bit write data from
+# registers beside them and have 110 ps or more of setup to spare; the flow SRAMs' read data has about 50 ps
+# (run r50). Every clk_core pin must stay within 80 ps.
+export SRAM_CLOCK_LEAD := fakeram7_64x256 30 fakeram7_256x32 10 fakeram_256x64 0
+# The link port registers aim this far (ps) ahead of the mean, where each picosecond saves hold cells at their
+# inputs, and never more than the second figure ahead, against the sign-off limit of 47 ps.
+export PORT_CLOCK_LEAD := 15
+export PORT_CLOCK_LEAD_MAX := 30
 export SETUP_MARGIN := 10
-export HOLD_MARGIN := 2
+# Hold repair aims this far (ps) past each end's requirement at both corners, in both modes, so that the routed
+# block keeps the 5 ps that the top needs.
+export HOLD_MARGIN := 6
 
 # Routing
 # Clock nets start on M4, above the pin layers. Fill is plain filler cells, placed after routing, since decap

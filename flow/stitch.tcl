@@ -12,17 +12,53 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Read a clock pin's mid arrival at the fast corner, where hold is tightest
+# Time the clocks at the fast corner, where hold is tightest, on global-route estimates as the repair stage
+# sees them. A placement estimate prices the clock wires on one layer, and one flop of each leaf timed that way
+# came up to 13 ps off the repair stage's arrivals (run r40).
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Read a pin's early and late rising clock arrival
 proc rise_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene fast $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at $pin"
     }
-    expr {($early + $late) / 2}
+    list $early $late
 }
 
-# Group the scan flops by the leaf driver of their clock, and time each leaf at one of its flops
-estimate_parasitics -placement
+# Find the clock input of a tree cell: the input on a clock net, else its one input
+proc clock_input {inst} {
+    set inputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    foreach iterm $inputs {
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+
+# List a leaf's tree cells from the leaf driver up to the clock port, each with the spread between its late and
+# early arrival. The timer credits that spread back to a link whose two flops share the cell.
+proc tree_path {net} {
+    set path {}
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lassign [rise_arrival [$inst getName]/[[$driver getMTerm] getName]] early late
+        lappend path [$inst getName] [expr {$late - $early}]
+        set input [clock_input $inst]
+        if {$input eq ""} break
+        set net [$input getNet]
+        if {[llength [$net getBTerms]]} break
+    }
+    return $path
+}
+
+# Group the scan flops by the leaf driver of their clock, and time every flop
 set leaves [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -31,23 +67,27 @@ foreach inst [$block getInsts] {
 }
 set flops {}
 set leaf_arrivals {}
-set arrival_of [dict create]
 foreach leaf [dict keys $leaves] {
     set members [dict get $leaves $leaf]
-    set arrival [rise_arrival [[lindex $members 0] getName]/CLK]
-    lappend leaf_arrivals $arrival
+    set ::leaf_path($leaf) [tree_path [$block findNet $leaf]]
     set x 0
     set y 0
+    set sum 0.0
     foreach inst $members {
         lassign [center $inst] flop_x flop_y
         incr x $flop_x
         incr y $flop_y
+        lassign [rise_arrival [$inst getName]/CLK] early late
+        set ::arrival_early($inst) $early
+        set ::arrival_late($inst) $late
+        set ::leaf_of($inst) $leaf
+        set sum [expr {$sum + ($early + $late) / 2}]
     }
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
+    lappend leaf_arrivals [expr {$sum / [llength $members]}]
     foreach inst $members {
-        lappend flops [list $inst {*}[center $inst] $leaf $arrival $x $y]
-        dict set arrival_of $inst $arrival
+        lappend flops [list $inst {*}[center $inst] $leaf $x $y]
     }
 }
 set flop_count [llength $flops]
@@ -57,7 +97,7 @@ puts [format "stitch: %d scan flops on %d clock leaves, clocked %.1f to %.1f ps 
 
 # Cut the core into columns of equal flop counts, west to east by the middle of each leaf's flops, so that a leaf
 # stays in one chain where the counts allow. The first chains take one flop more where the count does not divide.
-set flops [lsort -integer -index 5 [lsort -integer -index 2 $flops]]
+set flops [lsort -integer -index 4 [lsort -integer -index 2 $flops]]
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
 set columns {}
@@ -68,12 +108,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr start $length
 }
 
-# Order a chain from its latest-clocked leaves to its earliest, so that every link between leaves runs from a
-# later or equal clock to an earlier one and carries hold margin of its own. The latest leaf left and every leaf
-# clocked within one step of it are taken as equally clocked. A leaf is walked whole, so that its links keep the
-# credit for their shared clock path, by nearest neighbour from the flop nearest the chain's end, and the next
-# leaf of the step is the one with the flop nearest that end.
-set arrival_step $::env(SCAN_ARRIVAL_STEP)
+# Give the clock skew that hold sees on a link: the capture clock timed late against the launch clock timed early,
+# less the credit for the tree cells that both share. Inside a leaf it is about 1 ps. Between leaves that share
+# only the top of the tree it was 15 to 20 ps in run r40, and nearly every such link took a hold cell.
+proc shared_credit {launch_leaf capture_leaf} {
+    if {[info exists ::shared_credit($launch_leaf,$capture_leaf)]} {
+        return $::shared_credit($launch_leaf,$capture_leaf)
+    }
+    set credit 0.0
+    set capture_path [dict create {*}$::leaf_path($capture_leaf)]
+    foreach {cell spread} $::leaf_path($launch_leaf) {
+        if {[dict exists $capture_path $cell]} {
+            set credit $spread
+            break
+        }
+    }
+    set ::shared_credit($launch_leaf,$capture_leaf) $credit
+}
+proc link_skew {launch launch_leaf capture capture_leaf} {
+    expr {$::arrival_late($capture) - $::arrival_early($launch) - [shared_credit $launch_leaf $capture_leaf]}
+}
+
 proc nearest {points x y} {
     set best -1
     set best_distance 0
@@ -89,46 +144,92 @@ proc nearest {points x y} {
     }
     list $best $best_distance
 }
-proc chain_order {column arrival_step x y} {
-    set members [dict create]
-    set pending [dict create]
-    foreach flop $column {
-        lassign $flop inst flop_x flop_y leaf arrival
-        dict lappend members $leaf [list $inst $flop_x $flop_y]
-        dict set pending $leaf $arrival
+
+# Walk a leaf's flops from its entry flop by nearest neighbour, then shorten the walk by reversing any stretch
+# that saves wire, the entry flop staying first
+proc leaf_walk {points entry} {
+    set walk {}
+    set index $entry
+    while {1} {
+        lassign [lindex $points $index] - x y
+        lappend walk [lindex $points $index]
+        set points [lreplace $points $index $index]
+        if {![llength $points]} break
+        set index [lindex [nearest $points $x $y] 0]
     }
-    set pending [lsort -real -decreasing -stride 2 -index 1 $pending]
 
-    set order {}
-    while {[dict size $pending]} {
-        set latest [lindex $pending 1]
-        set step [dict keys [dict filter $pending script {leaf arrival} {
-            expr {$arrival >= $latest - $arrival_step}
-        }]]
-        foreach leaf $step {
-            dict unset pending $leaf
-        }
-
-        while {[llength $step]} {
-            set next ""
-            foreach leaf $step {
-                lassign [nearest [dict get $members $leaf] $x $y] index distance
-                if {$next eq "" || $distance < $next_distance} {
-                    set next $leaf
-                    set next_index $index
-                    set next_distance $distance
+    set count [llength $walk]
+    set shorter 1
+    while {$shorter} {
+        set shorter 0
+        for {set first 1} {$first < $count - 1} {incr first} {
+            lassign [lindex $walk [expr {$first - 1}]] - before_x before_y
+            lassign [lindex $walk $first] - first_x first_y
+            for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+                lassign [lindex $walk $last] - last_x last_y
+                set now [expr {abs($first_x - $before_x) + abs($first_y - $before_y)}]
+                set then [expr {abs($last_x - $before_x) + abs($last_y - $before_y)}]
+                if {$last + 1 < $count} {
+                    lassign [lindex $walk [expr {$last + 1}]] - after_x after_y
+                    set now [expr {$now + abs($after_x - $last_x) + abs($after_y - $last_y)}]
+                    set then [expr {$then + abs($after_x - $first_x) + abs($after_y - $first_y)}]
+                }
+                if {$then < $now} {
+                    set walk [lreplace $walk $first $last {*}[lreverse [lrange $walk $first $last]]]
+                    lassign [lindex $walk $first] - first_x first_y
+                    set shorter 1
                 }
             }
-            set step [lsearch -all -inline -exact -not $step $next]
+        }
+    }
+    return $walk
+}
 
-            set points [dict get $members $next]
-            set index $next_index
-            while {1} {
-                lassign [lindex $points $index] inst x y
-                lappend order $inst
-                set points [lreplace $points $index $index]
-                if {![llength $points]} break
-                set index [lindex [nearest $points $x $y] 0]
+# Order a chain leaf by leaf, each leaf whole, so that the links inside a leaf are short and keep the credit for
+# the whole tree above it. The chain starts at the leaf nearest its scan input. From the end of each leaf it goes
+# to the nearest flop of the leaf of least cost: the link's length plus SCAN_SKEW_WIRE um for every ps of link
+# skew over SCAN_LINK_SKEW. Links within that skew almost never took a hold cell in run r40, so a leaf clocked
+# earlier or sharing more of the tree is taken before a nearer one only where the nearer one would need a hold
+# cell.
+set skew_bound $::env(SCAN_LINK_SKEW)
+set skew_wire [expr {$::env(SCAN_SKEW_WIRE) * $dbu}]
+proc chain_order {column skew_bound skew_wire x y} {
+    set members [dict create]
+    foreach flop $column {
+        lassign $flop inst flop_x flop_y leaf
+        dict lappend members $leaf [list $inst $flop_x $flop_y]
+    }
+
+    set next ""
+    dict for {leaf points} $members {
+        lassign [nearest $points $x $y] index distance
+        if {$next eq "" || $distance < $next_distance} {
+            set next $leaf
+            set next_index $index
+            set next_distance $distance
+        }
+    }
+
+    set order {}
+    while {1} {
+        set leaf $next
+        set points [dict get $members $leaf]
+        dict unset members $leaf
+        foreach point [leaf_walk $points $next_index] {
+            lappend order [lindex $point 0]
+        }
+        lassign $point inst x y
+        if {![dict size $members]} break
+
+        set next ""
+        dict for {candidate points} $members {
+            lassign [nearest $points $x $y] index distance
+            set skew [link_skew $inst $leaf [lindex $points $index 0] $candidate]
+            set cost [expr {$distance + $skew_wire * max(0.0, $skew - $skew_bound)}]
+            if {$next eq "" || $cost < $next_cost} {
+                set next $candidate
+                set next_index $index
+                set next_cost $cost
             }
         }
     }
@@ -168,7 +269,7 @@ proc captures_port {inst} {
 # Order each chain from its scan input, and keep a flop that captures an input port off its end
 set chains {}
 foreach column $columns {
-    set order [chain_order $column $arrival_step {*}[port_center $block "scan_in\[[llength $chains]\]"]]
+    set order [chain_order $column $skew_bound $skew_wire {*}[port_center $block "scan_in\[[llength $chains]\]"]]
     set back [expr {[llength $order] - 1}]
     while {$back > 0 && [captures_port [lindex $order $back]]} {
         incr back -1
@@ -269,26 +370,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $list
 
-# Report the chains, with the links that run into a leaf clocked later by more than a step, and the chain wire
-# from port to port
+# Report the chains with their links between leaves, those into a later-clocked flop and those whose skew passes
+# the bound, and the chain wire from port to port
 set total_flops 0.0
 set total_ports 0.0
+set total_between 0
+set total_later 0
+set total_beyond 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
     set length 0.0
-    set against 0
-    lassign [center [lindex $order 0]] last_x last_y
-    set last_arrival [dict get $arrival_of [lindex $order 0]]
-    foreach inst $order {
+    set between 0
+    set later 0
+    set beyond 0
+    set last [lindex $order 0]
+    lassign [center $last] last_x last_y
+    foreach inst [lrange $order 1 end] {
         lassign [center $inst] x y
         set length [expr {$length + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
-        set arrival [dict get $arrival_of $inst]
-        if {$arrival > $last_arrival + $arrival_step} {
-            incr against
+        if {$::leaf_of($inst) ne $::leaf_of($last)} {
+            incr between
+            if {$::arrival_early($inst) + $::arrival_late($inst) > $::arrival_early($last) + $::arrival_late($last)} {
+                incr later
+            }
+            if {[link_skew $last $::leaf_of($last) $inst $::leaf_of($inst)] > $skew_bound} {
+                incr beyond
+            }
         }
+        set last $inst
         set last_x $x
         set last_y $y
-        set last_arrival $arrival
     }
     lassign [port_center $block "scan_in\[$chain\]"] in_x in_y
     lassign [center [lindex $order 0]] first_x first_y
@@ -297,9 +408,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         abs($out_y - $last_y)) / double($dbu)}]
     set total_flops [expr {$total_flops + $length}]
     set total_ports [expr {$total_ports + $ports}]
-    puts [format "chain %2d: %5d flops, %7.1f um flop to flop, %6.1f um to the ports, %d links into a later leaf, first %s, last %s" \
-        $chain [llength $order] $length $ports $against [[lindex $order 0] getName] [[lindex $order end] getName]]
+    incr total_between $between
+    incr total_later $later
+    incr total_beyond $beyond
+    puts [format "chain %2d: %5d flops, %7.1f um flop to flop, %6.1f um to the ports, %3d links between leaves,\
+        %3d into a later flop, %2d over %s ps of skew, first %s, last %s" $chain [llength $order] $length $ports \
+        $between $later $beyond $skew_bound [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+puts [format "stitch: %d links between leaves, %d into a later-clocked flop, %d over %s ps of skew" \
+    $total_between $total_later $total_beyond $skew_bound]
 puts [format "stitch: chain wire %.1f um, %.1f um flop to flop and %.1f um to the ports (Manhattan, cell centres)" \
     [expr {$total_flops + $total_ports}] $total_flops $total_ports]
 
