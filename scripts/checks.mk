@@ -5,7 +5,8 @@ CHECK_DESIGN := build/$(DESIGN)
 RUN_CHECK := scripts/run_check.sh
 
 .PHONY: check-own check-own-bad check-skew check-skew-bad check-scan check-scan-bad check-fourstate \
-    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan bench-contexts
+    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan bench-contexts \
+    power-breakdown
 
 # Every check, then every check on its bad input. Run it with make -k to see every result past a miss.
 check-own: check-skew check-scan check-fourstate check-phase check-final-cells check-final-floorplan
@@ -172,3 +173,28 @@ bench-contexts: $(CELL_MODELS)
 	    done; \
 	done
 	@tclsh scripts/bench_summary.tcl $(CONTEXT_RUNS) $(CONTEXTS)
+
+# Power of a sign-off workload run by group, on the final layout, outside CI. POWER_RUN is the sign-off run's
+# folder, whose parasitics, activity, list of pins without activity and figures are read.
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_DB ?= $(CHECK_DESIGN)/final/$(DESIGN).odb
+POWER_SPEF ?= $(POWER_RUN)/parasitics/TT.spef
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_REPORT := $(CHECK_DESIGN)/final/reports/power_breakdown.txt
+POWER_LOG := $(CHECK_DESIGN)/final/power_breakdown_log.txt
+TYPICAL_LIBS := $(foreach vt,$(VT_ORDER),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+    $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	@echo "power of $(POWER_DB) with $(POWER_SPEF) and $(POWER_ACTIVITY)"
+	@TYPICAL_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_UNANNOTATED=$(POWER_RUN)/power/unannotated.txt POWER_FIGURES=$(POWER_RUN)/report.json \
+	    REPORT_FILE=$(POWER_REPORT) $(LAYOUT_REPORT) scripts/power_breakdown.tcl > $(POWER_LOG) 2>&1 \
+	    || { status=$$?; grep -E "^(FAIL|Error)" $(POWER_LOG) || tail -20 $(POWER_LOG); exit $$status; }
+	@grep -E "^(activity|clock network|power|scan links):" $(POWER_LOG)
+	@cat $(POWER_REPORT)

@@ -137,6 +137,7 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
 | `make hold-report` | the hold cells of a stage by endpoint class |
+| `make power-breakdown POWER_RUN=<sign-off run folder>` | `final/reports/power_breakdown.txt`, the workload run's power by group and kind, against the sign-off figure |
 | `make proof` | the proof that the lookup window never overflows |
 | `make bench-contexts CONTEXTS="6 14 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
 | `make model` | the Murphi models of the flow-table pipeline and the packet messages |
