@@ -15,6 +15,7 @@ LAYOUT_CTS = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(
 LAYOUT_STITCH = $(LAYOUT_CTS)
 LAYOUT_REPAIR = $(LAYOUT_CTS)
 LAYOUT_GLOBAL_ROUTE = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed" $(LAYOUT)
+LAYOUT_RECOVER = $(LAYOUT_GLOBAL_ROUTE)
 # Routing ends with its violations counted in its report instead of stopping at them (DRT-9910), so that the
 # ECO stage can take them on. The technology LEF's density rules on M5 and Pad (DRT-9890) get no metal fill in
 # this flow, and the kit's deck as sign-off runs it does not judge density.
@@ -23,6 +24,8 @@ LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement
 LAYOUT_ECO = $(LAYOUT_ROUTE)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
+# The router's tree builder spends skew on timing unless bounded, and takes a slew aim of its own.
+export CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 # The router's hold repair also pads every end that meets the margin by less than it keeps for coupling and
 # variation (RSZ-9495). That padding took nearly all of release 1.2's 3,210 hold cells, so it repairs only the
 # ends that miss the margin.
