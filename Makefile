@@ -14,12 +14,13 @@ CTS := $(BUILD)/cts
 STITCH := $(BUILD)/stitch
 REPAIR := $(BUILD)/repair
 GLOBAL_ROUTE := $(BUILD)/global_route
+RECOVER := $(BUILD)/recover
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report hold-trace sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,7 +47,7 @@ $(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard to
     $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
 BACKEND_SETUP := flow/settings.mk flow/corners.tcl tools/tools.mk $(SDC_FILE)
 $(eval $(call stage_key,cts,$(PLACE)/$(DESIGN).def flow/cts.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
-    $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW SRAM_CLOCK_LEAD \
+    $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_LEAD \
     PORT_CLOCK_LEAD PORT_CLOCK_LEAD_MAX)))
 $(eval $(call stage_key,stitch,$(CTS)/$(DESIGN).def flow/stitch.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,SCAN_CHAINS SCAN_MODE SCAN_PORT_BUFFER SCAN_OUTPUT_GATE SCAN_LINK_SKEW \
@@ -56,7 +57,10 @@ $(eval $(call stage_key,repair,$(STITCH)/$(DESIGN).def flow/repair.tcl $(wildcar
 $(eval $(call stage_key,global_route,$(REPAIR)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT PIN_ACCESS_TOP_LAYER UPPER_ROUTING_LAYER \
     UPPER_ROUTING_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
-$(eval $(call stage_key,route,$(GLOBAL_ROUTE)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+$(eval $(call stage_key,recover,$(GLOBAL_ROUTE)/$(DESIGN).def flow/recover.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
+    $(call values,MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT PIN_ACCESS_TOP_LAYER UPPER_ROUTING_LAYER \
+    UPPER_ROUTING_ADJUSTMENT RECOVER_POWER RECOVER_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)))
+$(eval $(call stage_key,route,$(RECOVER)/$(DESIGN).def flow/route.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,FILL_CELLS)))
 $(eval $(call stage_key,eco,$(ROUTE)/$(DESIGN).def flow/eco.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS)))
@@ -154,11 +158,25 @@ $(GLOBAL_ROUTE)/$(DESIGN).odb: $(BUILD)/global_route.key $(FAST_MACRO_LIBS)
 	@cat $(GLOBAL_ROUTE)/reports/summary.txt
 $(GLOBAL_ROUTE)/$(DESIGN).def $(GLOBAL_ROUTE)/$(DESIGN).v: $(GLOBAL_ROUTE)/$(DESIGN).odb
 
+# Power recovery on the global routes, and repair of what it costs
+recover: $(RECOVER)/$(DESIGN).odb
+$(RECOVER)/$(DESIGN).odb: $(BUILD)/recover.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(RECOVER)/reports
+	INPUT_DB=$(GLOBAL_ROUTE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) \
+	    REPORT_DIR=$(RECOVER)/reports $(LAYOUT_RECOVER) flow/recover.tcl > $(RECOVER)/log.txt 2>&1 \
+	    || { tail -20 $(RECOVER)/log.txt; exit 1; }
+	@grep -E "^(recover|hold):" $(RECOVER)/log.txt
+	@cat $(RECOVER)/reports/summary.txt
+	@scripts/count_cells.tcl $(RECOVER)/$(DESIGN).def $(SLVT_SHARE_MAX) > $(RECOVER)/reports/count.txt \
+	    || { cat $(RECOVER)/reports/count.txt; exit 1; }
+	@cat $(RECOVER)/reports/count.txt
+$(RECOVER)/$(DESIGN).def $(RECOVER)/$(DESIGN).v: $(RECOVER)/$(DESIGN).odb
+
 # Detailed routing, antenna check and fill
 route: $(ROUTE)/$(DESIGN).odb
 $(ROUTE)/$(DESIGN).odb: $(BUILD)/route.key $(FAST_MACRO_LIBS)
 	@mkdir -p $(ROUTE)/reports
-	ROUTE_STEP=detailed INPUT_DB=$(GLOBAL_ROUTE)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	ROUTE_STEP=detailed INPUT_DB=$(RECOVER)/$(DESIGN).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	    OUTPUT_NETLIST=$(@:.odb=.v) REPORT_DIR=$(ROUTE)/reports $(LAYOUT_ROUTE) flow/route.tcl > $(ROUTE)/log.txt 2>&1 \
 	    || { tail -20 $(ROUTE)/log.txt; exit 1; }
 	@cat $(ROUTE)/reports/summary.txt
@@ -202,6 +220,20 @@ hold-report: $(FAST_MACRO_LIBS)
 	    $(LAYOUT_REPORT) flow/hold_cells.tcl > $(BUILD)/$(HOLD_STAGE)/hold_cells_log.txt 2>&1 \
 	    || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_cells_log.txt; exit 1; }
 	@cat $(BUILD)/$(HOLD_STAGE)/reports/hold_cells.txt
+
+# Causes of a stage's hold cells. The first step finds the stage's cells and the endpoints that they pad, the second
+# times those endpoints in the stitched layout, then again after the repair stage's setup and hold repairs.
+HOLD_BEFORE_DB ?= $(STITCH)/$(DESIGN).odb
+hold-trace: $(FAST_MACRO_LIBS)
+	@mkdir -p $(BUILD)/$(HOLD_STAGE)/reports
+	TRACE_STEP=cells INPUT_DB=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb SPEF_FILE="$(wildcard $(BUILD)/$(HOLD_STAGE)/$(DESIGN).spef)" \
+	    TRACE_FILE=$(BUILD)/$(HOLD_STAGE)/hold_trace_cells.txt $(LAYOUT_REPORT) flow/hold_trace.tcl \
+	    > $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt 2>&1 || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt; exit 1; }
+	TRACE_STEP=causes INPUT_DB=$(HOLD_BEFORE_DB) TRACE_FILE=$(BUILD)/$(HOLD_STAGE)/hold_trace_cells.txt \
+	    REPORT_FILE=$(BUILD)/$(HOLD_STAGE)/reports/hold_trace.txt $(LAYOUT_REPORT) flow/hold_trace.tcl \
+	    >> $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt 2>&1 || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt; exit 1; }
+	@grep -E "^hold trace:" $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt
+	@sed -n '1,/^Detail/p' $(BUILD)/$(HOLD_STAGE)/reports/hold_trace.txt
 
 # Hold at the SRAM inputs before repair, with the SRAM and register clock arrivals
 sram-hold: $(FAST_MACRO_LIBS)

@@ -88,32 +88,39 @@ proc report_stage {reports} {
     report_clock_skew -setup > $reports/clock_skew.txt
     report_clock_skew -hold >> $reports/clock_skew.txt
 
-    # Sum the slack of each clock's endpoints: setup at the slow corner, hold at both
+    # Sum the slack of each clock's endpoints: setup at the slow corner and hold at both in functional mode,
+    # then hold at both with the scan flops held in shift, as hold repair times it
     set summary [open $reports/summary.txt w]
-    puts $summary [format "%-10s %-6s %-5s %10s %12s %8s" clock check corner "worst ps" "total ps" failing]
-    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-        foreach delay {max min min} check {setup hold hold} corner {slow slow fast} {
-            set worst ""
-            set total 0.0
-            set failing 0
-            with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
-                -format end -group_path_count 1000000 -slack_max 0]
-            foreach line [split $text \n] {
-                if {[regexp {\s(-?[0-9.]+) \(VIOLATED\)$} $line -> slack]} {
-                    set total [expr {$total + $slack}]
-                    incr failing
+    puts $summary [format "%-10s %-10s %-6s %-5s %10s %12s %8s" clock mode check corner "worst ps" "total ps" failing]
+    foreach mode {functional shift} delays {{max min min} {min min}} checks {{setup hold hold} {hold hold}} \
+        corners {{slow slow fast} {slow fast}} {
+        set_case_analysis [expr {$mode eq "shift"}] [get_ports $::env(SCAN_ENABLE)]
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            foreach delay $delays check $checks corner $corners {
+                set worst ""
+                set total 0.0
+                set failing 0
+                with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
+                    -format end -group_path_count 1000000 -slack_max 0]
+                foreach line [split $text \n] {
+                    if {[regexp {\s(-?[0-9.]+) \(VIOLATED\)$} $line -> slack]} {
+                        set total [expr {$total + $slack}]
+                        incr failing
+                    }
                 }
-            }
-            with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
-                -format end]
-            foreach line [split $text \n] {
-                if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
-                    set worst $slack
+                with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
+                    -format end]
+                foreach line [split $text \n] {
+                    if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
+                        set worst $slack
+                    }
                 }
+                puts $summary [format "%-10s %-10s %-6s %-5s %10s %12.1f %8d" $clock $mode $check $corner $worst $total \
+                    $failing]
             }
-            puts $summary [format "%-10s %-6s %-5s %10s %12.1f %8d" $clock $check $corner $worst $total $failing]
         }
     }
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
     close $summary
     report_design_area >> $reports/summary.txt
 }

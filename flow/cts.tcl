@@ -61,7 +61,7 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock gates taken off the tr
 # Build the trees, with clock wires estimated on their own layer
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_OPTIONS)
 
 # Find the leaf drivers of the clk_core register tree: cells of one input that drive flops and reach clk_core
 # through such cells alone

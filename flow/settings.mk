@@ -91,12 +91,15 @@ export PLACE_DENSITY := 0.62
 
 # Clock tree
 export CLOCK_PORT := clk_core
-# Trees are built in LVT, the flops' own threshold voltage, and their wires are estimated on M5, the middle of
-# the clock layers.
+# Trees are built in LVT, and their wires are estimated on M5, the middle of the clock layers. An RVT tree needed
+# a quarter more buffers to reach the registers' slew.
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 40
+# The tree aims at 100 ps of slew at the register clock pins, against about 45 ps by default. The registers'
+# clock-pin energy hardly changes with the slew, and the leaves then take BUFx4 in place of BUFx8 and BUFx12.
+export CTS_MAX_SLEW := 100
 # Each SRAM's clock aims this far (ps) ahead of the registers' middle arrival, by macro. That moves margin from
 # setup to hold at its inputs, whose own hold time is about 50 ps. The staging SRAMs take 512-bit write data from
 # registers beside them and have 110 ps or more of setup to spare; the flow SRAMs' read data has about 50 ps
@@ -109,7 +112,7 @@ export PORT_CLOCK_LEAD_MAX := 30
 export SETUP_MARGIN := 10
 # Hold repair aims this far (ps) past each end's requirement at both corners, in both modes, so that the routed
 # block keeps the 5 ps that the top needs.
-export HOLD_MARGIN := 6
+export HOLD_MARGIN := 10
 
 # Routing
 # Clock nets start on M4, above the pin layers. Fill is plain filler cells, placed after routing, since decap
@@ -124,6 +127,12 @@ export UPPER_ROUTING_LAYER := M4
 export UPPER_ROUTING_ADJUSTMENT := 0.10
 export SLEW_MARGIN := 10
 export FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+
+# Power recovery
+# Recovery gives back the setup slack beyond its margin, which leaves room for what detailed routing takes
+# (global routes read 2 to 3 ps pessimistic against extraction in run r40).
+export RECOVER_POWER := 100
+export RECOVER_SETUP_MARGIN := 30
 
 # Final views
 # The SRAM macros have no layout in the kit and stay abstracts with their LEF pins in the GDS.

@@ -14,7 +14,7 @@ check-own-bad: check-skew-bad check-scan-bad check-fourstate-bad check-phase-bad
 
 # Layouts and netlists: the final one, else the latest stage that exists. A stage that is not built yet is
 # not built here, so each check says which one it read.
-LAYOUT_STAGES := final route global_route repair stitch
+LAYOUT_STAGES := final route recover global_route repair stitch
 latest = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(CHECK_DESIGN)/$(stage)/$(DESIGN).$(1))))
 CLOCK_LAYOUT = $(call latest,def)
 CLOCK_SPEF = $(wildcard $(basename $(CLOCK_LAYOUT)).spef)
