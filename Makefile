@@ -39,7 +39,7 @@ FLOW_SETUP := flow/settings.mk flow/setup.tcl tools/tools.mk $(SDC_FILE)
 values = $(foreach name,$(1),$(name)=$($(name)))
 $(eval $(call stage_key,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
     $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
-$(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETUP),\
+$(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(FLOW_SETUP),\
     $(call values,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP \
     STAGE_FACE_KEEPOUT TAP_DISTANCE)))
 $(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))

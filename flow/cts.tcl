@@ -267,10 +267,13 @@ foreach entry $port_buffers {
     lassign $entry driver pins feeds
     set allowed [lmap choice [dict get $choices $index] {
         expr {[lindex $choice 3] <= $::env(PORT_CLOCK_LEAD_MAX) ? $choice : [continue]}}]
-    if {![llength $allowed]} {
-        error "no feed keeps the port registers of [$driver getName] within $::env(PORT_CLOCK_LEAD_MAX) ps of the mean"
+    if {[llength $allowed]} {
+        set best [lindex [lsort -real -index 0 [lmap choice $allowed {list [expr {abs([lindex $choice 2] - $lead)}] {*}$choice}]] 0]
+    } else {
+        set best [lindex [lsort -real -index 0 [lmap choice [dict get $choices $index] {list [lindex $choice 3] {*}$choice}]] 0]
+        puts "cts: no choice keeps the port registers of [$driver getName] within $::env(PORT_CLOCK_LEAD_MAX) ps of the mean,\
+            so they take the latest"
     }
-    set best [lindex [lsort -real -index 0 [lmap choice $allowed {list [expr {abs([lindex $choice 2] - $lead)}] {*}$choice}]] 0]
     lassign $best gap level master ahead
     [single_input $driver] disconnect
     $driver swapMaster [[ord::get_db] findMaster $master]

@@ -154,24 +154,10 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 # Build the power grid
 source flow/pdn.tcl
 
-# Place the pins: link layer west above the table SRAMs, crossbar east, register port and scan south
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] {get_name $port}
-}
-set die_top [expr {$core_top + $margin}]
-set die_right [expr {$core_right + $margin}]
-set_io_pin_constraint -pin_names [port_names {link_* rst_core_n}] \
-    -region left:[expr {$table_top + $halo + 2}]-[expr {$die_top - 2}]
-set_io_pin_constraint -pin_names [port_names {xbar_* rst_div2_n}] -region right:*
-set_io_pin_constraint -pin_names [port_names {reg_* rst_div4_n scan_*}] \
-    -region bottom:[expr {$table_right + $halo + 2}]-[expr {$die_right - $::env(STAGE_CHANNEL)}]
-place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VERTICAL) \
-    -location [list [expr {($core_left + $core_right) / 2}] 0] -force_to_die_boundary
-
-# Put the root divider's phase strobe beside the clock, since the switch drives both from one place
-place_pin -pin_name phase_zero -layer $::env(PIN_LAYER_VERTICAL) \
-    -location [list [expr {($core_left + $core_right) / 2 + 1.28}] 0] -force_to_die_boundary
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# Place the pins where release 1.2 put them, so that the top's wires still meet them. They were placed from
+# constraints then (link layer west above the table SRAMs, crossbar east, register port and scan south,
+# phase_zero beside clk_core), and the pin placer moves them with any change of the netlist.
+source flow/pins.tcl
 
 # Report the starting utilization: cells with scan flops, taps and macros over the core
 set tap_area 0.0
