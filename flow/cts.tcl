@@ -166,7 +166,13 @@ foreach {gate_clock sram_pin} $sram_clocks {
         if {[llength [$above getBTerms]]} break
         set feed $above
     }
-    lassign [lindex [lsort -real -index 0 $tried] 0] gap feed arrival level
+    # Keep no SRAM ahead of the earliest register, since its routed clock wire runs faster still and every
+    # clk_core pin must stay within the skew limit
+    set within [lmap choice $tried {expr {[lindex $choice 2] >= $earliest ? $choice : [continue]}}]
+    if {![llength $within]} {
+        set within [list [lindex [lsort -real -decreasing -index 2 $tried] 0]]
+    }
+    lassign [lindex [lsort -real -index 0 $within] 0] gap feed arrival level
     foreach inst [list $gate $driver] {
         $inst setLocation {*}[iterm_center [$feed getFirstOutput]]
     }
