@@ -97,9 +97,10 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 40
-# The tree aims at 100 ps of slew at the register clock pins, against about 45 ps by default. The registers'
-# clock-pin energy hardly changes with the slew, and the leaves then take BUFx4 in place of BUFx8 and BUFx12.
-export CTS_MAX_SLEW := 100
+# The tree aims at 80 ps of slew at the register clock pins at the slow corner, against about 45 ps by default.
+# The registers' clock-pin energy hardly changes with the slew, and the leaves then take BUFx4 in place of BUFx8
+# and BUFx12. An aim of 100 ps gave up to 64 ps at the typical corner, over sign-off's limit of 60 ps (run r52).
+export CTS_MAX_SLEW := 80
 # Each SRAM's clock aims this far (ps) ahead of the registers' middle arrival, by macro. That moves margin from
 # setup to hold at its inputs, whose own hold time is about 50 ps. The staging SRAMs take 512-bit write data from
 # registers beside them and have 110 ps or more of setup to spare; the flow SRAMs' read data has about 50 ps
