@@ -413,6 +413,66 @@ them and found them correct, and reported the cases below.
      - Both conditions are given.
      - Not a test change. The ring stays at 160 entries.
 
+Fifth reading: SRAM clock gates
+===============================
+
+For release 1.3 each SRAM wrapper gates its macro's clock with the macro's chip enable, so
+that a macro is clocked only in cycles that access it. The macro views charge 1.345 pJ on
+every clock edge with or without the chip enable, which was 28.6 mW of the 50.0 mW
+annotated in the workload run of release 1.2 (runs/r50_release13.rst, section Power). The
+RTL change was read by a reviewer who had no part in it, with the SRAM models, the
+clock-tree script as it stood at release 1.2, the constraints and the project's checks. The
+reviewer ran the sign-off command's lock, design, testbench, coverage and mutant checks and
+every test in the simulator on the changed RTL, which passed with the figures of release
+1.2, and worked the cases below on a clock-tree stage built from it. The reviewer found the
+function at the ports unchanged in every mode, since the gate's enable is ``ce_in`` itself,
+the gate glitch-free, and no constraint that names the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - G1
+     - The clock-tree stage of release 1.2 takes every SRAM clock pin off its net and
+       hangs it on the register tree through a buffer of its own. With the gates, that net
+       is the gate's output, so the layout drops the gates: the SRAMs are clocked in every
+       cycle and the power does not fall. The equivalence check in CI reads the placed
+       netlist, ahead of the tree, and passes.
+     - serious
+     - Fixed in the flow before any layout was kept. The tree stage now takes each gate
+       off the tree and hangs the gate's clock pin on the register tree, and the SRAM pin
+       stays on the gate.
+     - The sign-off command's equivalence check on the final netlist (runs r50 and r52)
+       and the power figure of r52.
+   * - G2
+     - ICGx1 cannot drive an SRAM clock pin of 25 fF at the end of a long wire: 184 ps
+       of delay and 357 ps of slew into the pin alone at SS. Left on the gates as placed by
+       the tree builder, the SRAM clocks arrive 485 to 549 ps at SS with 385 to 501 ps of
+       slew.
+     - serious
+     - Fixed in the flow. Each gate drives only a BUFx12 placed beside it, which drives the
+       SRAM's clock wire, as the SRAM pins had before.
+     - The electrical check of r52 (slew) and the project's skew check.
+   * - G3
+     - The enable now sets up at the gate, ahead of the SRAM clock by the gate's and the
+       buffer's delay, and the gate's setup time is 74 to 87 ps at SS against 55 ps at
+       ``ce_in``. The staging gates also take a new check from clk_div2 registers.
+     - moderate
+     - Timed. Every gate enable meets setup in r52.
+     - The slack check of r52.
+   * - G4
+     - The project's skew check pairs crossing registers and SRAMs, and the timer does not
+       count a clock gate as a register, so the clk_div2 paths into the staging gates'
+       enables are not in its pairs.
+     - minor
+     - Stated. Timing still checks those paths.
+     - The slack check of r52.
+
 Findings of the models
 ======================
 

@@ -87,7 +87,8 @@ register port at the south edge loads the tables on clk_div4.
 
 Every SRAM and clock gate stands behind a wrapper: ``sram_route`` (fakeram_256x64),
 ``sram_flow`` (fakeram7_256x32), ``sram_stage`` (fakeram7_64x256) and ``clock_gate`` (an
-ASAP7 integrated clock gate with test enable).
+ASAP7 integrated clock gate with test enable). Each SRAM wrapper holds a clock gate of its
+own (see `Memories`_).
 
 
 Packet format
@@ -754,6 +755,13 @@ output changes on every enabled edge, writes included, so the data of a read is 
 the cycle after the read and never later. The project's own simulation model of each macro
 behaves this way.
 
+Each SRAM wrapper clocks its macro through a clock gate enabled by the macro's chip enable,
+so a macro sees an edge only in a cycle that reads or writes it. The macro views charge the
+same energy on every clock edge whether the chip enable is high or not, and in the workload
+run the chip enables are high 13% of cycles on the route tables, 62% on the flow tables and
+52% on the staging banks. The gate passes every edge while ``scan_mode`` is high. Since the
+macro ignores an edge while its chip enable is low, the gate changes no data at the ports.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 18 8 58
@@ -1400,18 +1408,27 @@ Clock trees
 Every tree is balanced to one arrival of at most 350 ps. Each gate sits at the end of a
 shared clk_core trunk next to its own domain's registers (clk_div2 in the east channel,
 clk_div4 in the south), so most of the clock path to a crossing register pair is common.
-The staging SRAMs' clock pins hang on the register tree.
+Each SRAM's clock gate hangs on the register tree, with a strong buffer behind it that
+drives the wire to the SRAM. The staging SRAMs are aimed 30 ps ahead of the registers'
+middle arrival, the flow SRAMs 10 ps and the route tables not at all, because an SRAM
+input holds for about 50 ps and the staging write data come from registers beside the
+column, while the flow SRAMs' read data has the least setup to spare. No SRAM is clocked
+ahead of the earliest register, so that every clk_core pin stays within the skew limit.
+The link port registers have leaves of their own, aimed 15 ps ahead of the mean arrival
+that their port budgets count from, and never more than 30 ps ahead.
 
 Scan mode
 ---------
 
 With ``scan_mode`` high both gates pass clk_core, whatever phase and the settle flag hold,
 so every register runs on clk_core. ``scan_en`` selects shift. The 16 scan chains are
-stitched after the clock tree and shift at 100 MHz. Each chain visits its clock leaves from
-the latest to the earliest, so that a scan link never runs into a flop clocked later, which
-would need hold repair. Within a leaf the chain steps to the nearest flop, and among leaves
-clocked within 5 ps of each other it goes on to the leaf with the nearest flop, to keep the
-chain wire short. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in
+stitched after the clock tree and shift at 100 MHz. Each chain takes a column of equal
+flop count, starts at the leaf nearest its ``scan_in`` and walks each clock leaf whole, by
+nearest neighbour shortened by reversing stretches. From the end of a leaf it goes on to
+the leaf whose nearest flop costs least, counting the link's length and 8 um for every ps by
+which the link's hold skew (the late capture clock less the early launch clock and the
+credit for their shared tree) exceeds 8 ps. A link between leaves that share little of the
+tree sees the most skew, so the chain keeps to a subtree where it can. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in
 functional mode. The SRAMs are not in the chains.
 
 The counter, the strobe register, the settle flag and STATUS bits 2 and 3 are in the chains,
@@ -1672,6 +1689,9 @@ macro is mirrored (MY), so that its pins face east. The placement follows the da
        ``phase_zero`` on the next free site beside it
 
 The east edge holds 1,058 pins in 218.16 um, about 0.21 um or four M4 tracks a pin.
+From release 1.3 every signal pin stands where the pin placer put it for release 1.2 (run
+r40), from a list generated from that layout, so that the top's wires meet the same pins
+whatever the netlist.
 Signals route on M2 to M7, which is within the target of M1 to M7, and M1 carries the
 rails and the cell pins.
 

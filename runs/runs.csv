@@ -51,3 +51,7 @@ r46,sign-off (whole run on the layout of r40; --record),11,54642,10962.3,59.02,6
 r47,clean rebuild to GDS with sign-off and own checks (make signoff),11,54642,10962.3,56.35 start / 59.02 routed,67.6,,,0.0,5.9,0,0,r46_release.rst
 r48,release run (signoff --release on r47),11,54642,10962.3,59.02,67.6,,,0.0,5.9,,0,r46_release.rst
 r49,Murphi models with --full (flow-table pipeline with count reads at the wait limit of 8),,,,,,,,,,,,r46_release.rst
+r50,sign-off (whole run on the gated RTL's first layout; record failed on release 1.2's figures),11,,10752,,67.1,not read,not read,0.0,2.5,,0,r50_release13.rst
+r51,sign-off slack electrical power (--only; layout with recovery and the ECO hold margin),11,,,,56.5,not read,not read,0.0,5.3,,,r50_release13.rst
+r52,sign-off (whole run; --record; failed clocks on register clock slew at TT),11,,10712,,50.0,not read,not read,0.0,3.6,,0,r50_release13.rst
+r53,sign-off (whole run on the layout of commit 96eb046; --record),11,51906,10723.7,56.36 start / 58.29 routed,50.9,60.8,348.5,0.0,6.8,0,0,r50_release13.rst

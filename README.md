@@ -10,87 +10,84 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), and what the 
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of run r40: the lookup window fills the west and north, the six table SRAMs
+The picture shows the routed block of run r53: the lookup window fills the west and north, the six table SRAMs
 stand in the south-west corner, the staging column runs along the east edge with the crossbar register in the
 channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Release 1.2 is signed off. It keeps the RTL function, the constraints and the layout of release 1.1
-(LOOKUP_CONTEXTS = 11, the layout of run r40) and changes the testbench. The context count now stands in one
-include file of the RTL, [rtl/ingress_edge_config.svh](rtl/ingress_edge_config.svh), which the testbench reads
-too, and every testbench bound that follows the count is computed from it by the specification's formulas
-(runs/r44_testbench_contexts.rst). At 11 contexts +test=flows asserts the 76 and 142 packets in flight that the
-design reads, and the burst runs assert 549 and 398 beats; at 14 the testbench computes the constants of
-release 1.0.
-
-The whole sign-off run r46 on the layout of r40 ended **SIGNOFF PASS** with 28 checks and recorded its figures
-in runs/signoff.csv. From a clean checkout of commit 1822ddf, `make signoff` (run r47) rebuilt the layout of
-run r40 exactly and ended **SIGNOFF PASS**, and the project's own checks and the read-back of the views passed.
-The release run `signoff run signoff/ingress_edge.toml --release` (r48) ended **SIGNOFF PASS**
-(runs/r46_release.rst). The pending list [signoff/pending](signoff/pending) is empty.
-The Murphi model of the flow-table pipeline now also checks count reads at the register port's own wait limit
-of 8 slots, which release 1.1 listed as undecided (run r49, `murphi/run.sh --full`).
+Release 1.3 is signed off by the whole sign-off run r53 (**SIGNOFF PASS**, 28 checks, figures recorded in
+runs/signoff.csv); the clean rebuild and the release run follow in runs/r50_release13.rst. It takes back
+the hold cells and power that closure spent in release 1.2, in the frozen outline and with the same
+constraints, limits and testbench. The power breakdown of the workload run showed 28.6 of its 50.0 mW
+annotated on the SRAMs' clock pins, which the macro views charge on every edge whether the SRAM is
+accessed or not, so each SRAM wrapper now gates its macro's clock with the macro's enable (the one RTL
+change, read by a reviewer who had no part in it). The hold-cell trace showed that the router's hold repair
+padded every end that met its margin narrowly, which made nearly all of release 1.2's 3,210 hold cells. The
+layout now repairs only the ends that miss a margin of 10 ps, hangs each SRAM's clock gate on the register
+tree at an aim set by macro, leads the link port registers, stitches the scan chains by the clock tree that
+the flops share, recovers power on cells with setup slack before routing, and keeps the pins of release 1.2
+from a frozen list (the LEF equals release 1.2's). Against release 1.2: 1,575 hold cells (3,210), 49.5 mW
+(68.0, estimate), 70,895 um of chain wire (75,819), 51,906 placed cells (54,642), clk_core skew 60.2 ps
+(73.6). The pending list [signoff/pending](signoff/pending) is empty.
 
 What is still open or weak:
 
-- At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst: its three
-  1-beat headers in a row take every context while the staging buffer is still empty, so `link_ready` falls
-  after 8 and 16 beats against bounds of 365 and 368 (run r44). The bound holds from 8 contexts and at 11. The
-  failing run is kept, and the specification says so for a derivative at 6 or 7.
-- Two mutants that the sign-off command draws survive, a flow SRAM enable stuck at 1 and a reset value in the
-  flow pipeline. No test at the ports can catch them (runs/r44_testbench_contexts.rst, section The two
-  survivors).
-- The testbench takes several random draws among one call's arguments, which the simulator and sign-off's
-  Verilator evaluate in opposite orders, so the two simulate slightly different packets and print slightly
-  different mixed-run figures (922 against 915 link beats per 1000 cycles at 11). The verdicts agree.
+- Hold at the fast corner is +6.8 ps in both modes. The flow times shift-mode hold with the functional
+  constraints and `scan_en` held at 1, while the shift constraints put every input on clk_core, so a port
+  path that the flow does not see read +3.6 ps in run r52 against the +5 ps that the top is to keep.
+- The input ports keep 1,045 hold cells, more than release 1.2's 899: the margin of 10 ps that sign-off's
+  +5 ps needed adds 8 ps at every port endpoint, which needs about 40 ps from a minimum external delay of
+  0 anyway.
+- Power recovery on cells with setup slack and the threshold swaps saved about 0.1 mW, since standard-cell
+  leakage at the typical corner is 0.04 mW. Nearly all of the saving is the SRAM clock gates.
+- At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst (run r44).
+  The bound holds from 8 contexts and at 11, and the specification says so for a derivative.
+- Two mutants survive: a flow SRAM enable stuck at 1, which now also holds its clock gate open, and a reset
+  value in the flow pipeline. No test at the ports can catch them (runs/r44_testbench_contexts.rst).
+- The testbench's random draws among one call's arguments run in opposite orders in the simulator and in
+  sign-off's Verilator, so the mixed-run figures differ slightly (922 against 915). The verdicts agree.
 - The netlist simulations ran at 11 contexts only, and the window proof at 3 and 11.
-- The placed cell count is 54,642 against the estimate of about 47,000; the starting utilization decides the
-  context count.
-- The scan chains keep each clock leaf whole, so their wire (75,819 um) stays about twice that of chains
-  stitched by position alone, and the shorter links between leaves take more hold cells (783).
-- Of the 3,210 hold cells, 899 sit on input ports, whose hold is checked from a minimum external delay of 0, and
-  1,165 on SRAM write data, twice as many as in 1.0, not traced pin by pin.
-- Global routing ends without overflow at a reserve of 0.10 on M4 to M7, with little margin at the staging
-  SRAMs' pin face; the flow stops if any overflow is left.
+- The placed cell count is 51,906 against the estimate of about 47,000.
+- Global routing keeps little margin at the staging SRAMs' pin face; after the recovery stage the
+  incremental route left one edge at capacity there, and the stage routes every net again.
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
-Figures come from the sign-off run r46 and the layout of run r40, unless the row names another run. The clean
-rebuild r47 and the release run r48 gave the same figures (runs/r46_release.rst), and so did run r41 of release
-1.1 wherever it measured them.
+Figures come from the sign-off run r53 and its layout (commit 96eb046), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r46 |
-| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r46 |
-| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r46 |
-| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r46 |
-| Setup at SS, 0.63 V, 100 C, with OCV | met | +67.6 ps functional, +6.30 ns shift | r46 |
-| Hold at SS and FF | met | +21.3 ps at SS, +10.0 ps at FF functional; +5.9 ps shift | r46 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r46 |
-| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 15.2 ps | r46 |
-| Insertion delay | 350 ps core, 420 ps divided | 302.9 ps, 292.7 ps, 284.2 ps (latest pin, slow corner) | make check-skew on r40 |
-| Skew within each clock | 80 ps | 73.6 ps, 10.0 ps, 2.2 ps | make check-skew on r40 |
-| Skew at clk_core to divided-clock register pairs | 80 ps | within -41.9 to 48.2 ps (slow), -19.6 to 20.9 ps (fast) | make check-skew on r40 |
-| SLVT share of cells | at most 32% | 3.5% (1,891 cells) | make check-final-cells on r40 |
-| Starting utilization | 56% | 56.35% in the frozen outline; 59.02% routed without fill | r30, r40 |
-| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r46 |
-| Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met | make check-floorplan on r40 |
-| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r40, r46 |
-| Static IR drop | 3% per rail | 1.39% (estimate, block pins on M9) | r46 |
-| DRC and LVS | no class beyond a stock block's | passed | r46 |
-| Placed cells | about 47,000 (estimate) | 54,642, of which 3,210 are hold cells | r46, r40 |
-| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean | make check-scan on r40 |
-| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r40 |
-| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r40 |
-| Equivalence with the RTL | proved | all 20,705 registers, 1,076 outputs and 1,446 macro inputs proved | r46 |
-| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r46 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r46 |
-| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views on r40 |
-
-Power in the workload run is 68.0 mW (estimate, r46).
+| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r53 |
+| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r53 |
+| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r53 |
+| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r53 |
+| Setup at SS, 0.63 V, 100 C, with OCV | met | +50.9 ps clk_core, +60.8 ps clk_div2, +348.5 ps clk_div4; +6.28 ns shift | r53 |
+| Hold at SS and FF | met | +23.6 ps at SS, +6.8 ps at FF functional; +24.7 ps and +6.8 ps shift | r53 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r53 |
+| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 29.1 ps (limit 47.1) | r53 |
+| Insertion delay | 350 ps core, 420 ps divided | 296.9 ps, 285.2 ps, 281.1 ps (latest pin, slow corner) | make check-skew on r53's layout |
+| Skew within each clock | 80 ps | 60.2 ps, 14.1 ps, 0.9 ps | make check-skew on r53's layout |
+| Skew at clk_core to divided-clock register pairs | 80 ps | within -41.5 to 48.5 ps (slow) | make check-skew on r53's layout |
+| Register clock slew | 60 ps at TT (sign-off's limit) | 56.2 ps | r53 |
+| SLVT share of cells | at most 32% | 0.4% (211 cells) | make check-final-cells on r53's layout |
+| Starting utilization | 56% | 56.36% in the frozen outline; 58.29% routed without fill | r53's layout |
+| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r53 |
+| Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met; every pin where release 1.2 put it | make check-floorplan, check-views |
+| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r53 |
+| Static IR drop | 3% per rail | 0.76% (estimate, block pins on M9) | r53 |
+| DRC and LVS | no class beyond a stock block's | passed | r53 |
+| Placed cells | about 47,000 (estimate) | 51,906, of which 1,575 are hold cells | r53's layout |
+| Hold cells (release 1.3) | at most 2,300; 600 on SRAM write data, 460 on scan links | 1,575; 451 on SRAM write data, 44 on scan links | make hold-report on r53's layout |
+| Power in the workload run (release 1.3) | at most 66.0 mW (estimate) | 49.5 mW (68.0 in release 1.2) | r53 |
+| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean, 70,895 um of chain wire | make check-scan on r53's layout |
+| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r53's layout |
+| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r53's layout |
+| Equivalence with the RTL | proved | all 20,715 registers, 1,076 outputs and 1,446 macro inputs proved | r53 |
+| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r53 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r53 |
+| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views on r53's layout |
 
 ## Releases
 
@@ -99,6 +96,7 @@ Power in the workload run is 68.0 mW (estimate, r46).
 | 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
 | 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
 | 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
+| 1.3 | the commit that records r53 (RTL, flow and records); clean rebuild and release run after it | SIGNOFF PASS, sign-off run r53; clean rebuild and release run in runs/r50_release13.rst | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,575 hold cells and 49.5 mW |
 
 To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
 and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
@@ -129,7 +127,8 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make cts` | `cts/`, clock trees, with the SRAM clocks on the register tree |
 | `make stitch` | `stitch/`, 16 scan chains ordered by clock leaf, and the chain list |
 | `make repair` | `repair/`, setup and hold repair at both corners in both modes |
-| `make global-route`, `make route`, `make eco` | routing and the scripted ECO on the routed database |
+| `make global-route`, `make recover` | global routing with repair, then power recovery on cells with setup slack |
+| `make route`, `make eco` | detailed routing and the scripted ECO on the routed database |
 | `make final` | `final/`, the final DEF, netlist and GDS |
 | `make views` | `views/`, the hand-off views |
 | `make equivalence` | equivalence of the placed netlist with the RTL, proved in two chained steps |
@@ -137,6 +136,7 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
 | `make hold-report` | the hold cells of a stage by endpoint class |
+| `make hold-trace` | the causes of a stage's hold cells, timed before and after a repeated repair |
 | `make power-breakdown POWER_RUN=<sign-off run folder>` | `final/reports/power_breakdown.txt`, the workload run's power by group and kind, against the sign-off figure |
 | `make proof` | the proof that the lookup window never overflows |
 | `make bench-contexts CONTEXTS="6 14 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
