@@ -124,3 +124,22 @@ proc report_stage {reports} {
     close $summary
     report_design_area >> $reports/summary.txt
 }
+
+# Route every net again where an incremental route left overflow, and stop if any is still left, so that
+# detailed routing always starts from a global route that fits. An incremental route keeps every untouched net
+# where it was, and twice left one gcell edge at the staging pin face one track over, which a full route fitted.
+proc fit_global_route {report again} {
+    if {![file exists $report] || [file size $report] == 0} {
+        return
+    }
+    puts "global route: overflow after the incremental route, routing every net again"
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete -force $again
+    global_route -congestion_report_file $again
+    if {[file exists $again] && [file size $again] > 0} {
+        error "global routing left overflow, see $again"
+    }
+}

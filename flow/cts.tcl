@@ -94,8 +94,8 @@ foreach net [$block getNets] {
 puts "cts: [llength $leaf_drivers] leaf drivers in the clk_core register tree"
 
 # Read a clock pin's mid arrival at the slow corner
-proc rise_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow $pin]
+proc rise_arrival {pin {scene slow}} {
+    with_output_to_variable text [list report_arrival -scene $scene $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at $pin"
     }
@@ -186,9 +186,9 @@ foreach {gate_clock sram_pin} $sram_clocks {
 # input delay of 0 at a register near the mean arrival, timed early, against their own clock timed late, with no
 # common path credited, so a port register clocked after the mean takes hold cells for every picosecond. Each
 # leaf's port registers get a buffer in the middle of them, on the leaf's feed or the level above it, of the size
-# that comes nearest PORT_CLOCK_LEAD ahead of the mean on global routes. No choice may put a register more than
-# PORT_CLOCK_LEAD_MAX ahead, since the sign-off limit is 47 ps and the level above ran 6 ps faster once routed
-# than estimated here (run r38).
+# that comes nearest PORT_CLOCK_LEAD ahead of the mean on global routes at the fast corner, where hold binds. No
+# choice may put a register more than PORT_CLOCK_LEAD_MAX ahead at either corner, since the sign-off limit is
+# 47 ps and the level above ran 6 ps faster once routed than estimated here (run r38).
 set link_inputs [get_ports {link_* rst_core_n phase_zero} -filter "direction == input"]
 set port_groups {}
 foreach pin [get_fanout -from $link_inputs -flat -endpoints_only] {
@@ -239,8 +239,8 @@ foreach leaf_name [dict keys $port_groups] {
 }
 
 # Try every feed and buffer size on all leaves at once, and keep for each leaf the choice nearest the aim
-proc port_arrivals {pins} {
-    lmap iterm $pins {rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}
+proc port_arrivals {pins {scene slow}} {
+    lmap iterm $pins {rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $scene}
 }
 set ::clock_tree_built 1
 set choices {}
@@ -256,13 +256,15 @@ foreach level {0 1} {
             [single_input $driver] connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
         }
         estimate_routed
-        set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+        set slow_mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
+        set fast_mean [mean_clock_arrival $::env(CLOCK_PORT) fast]
         set index 0
         foreach entry $port_buffers {
-            set arrivals [port_arrivals [lindex $entry 1]]
-            set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            dict lappend choices $index [list $level $master [expr {$mean - $average}] \
-                [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]]
+            set slow [port_arrivals [lindex $entry 1] slow]
+            set fast [port_arrivals [lindex $entry 1] fast]
+            set average [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+            dict lappend choices $index [list $level $master [expr {$fast_mean - $average}] \
+                [expr {max($slow_mean - [tcl::mathfunc::min {*}$slow], $fast_mean - [tcl::mathfunc::min {*}$fast])}]]
             incr index
         }
     }
@@ -284,7 +286,7 @@ foreach entry $port_buffers {
     [single_input $driver] disconnect
     $driver swapMaster [[ord::get_db] findMaster $master]
     [single_input $driver] connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-    puts [format "cts: [$driver getName], %d port registers, on the feed %d levels above their leaf by $master, %.1f ps ahead of the mean" \
+    puts [format "cts: [$driver getName], %d port registers, on the feed %d levels above their leaf by $master, %.1f ps ahead of the mean at the fast corner" \
         [llength $pins] $level $ahead]
     incr index
 }

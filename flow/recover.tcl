@@ -3,7 +3,6 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 
-set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(PIN_ACCESS_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -35,25 +34,9 @@ repair_timing -setup -setup_margin $::env(RECOVER_SETUP_MARGIN) -skip_last_gasp
 repair_hold
 detailed_placement
 global_connect
-proc overflow {report} {
-    expr {[file exists $report] && [file size $report] > 0}
-}
 file delete -force $reports/congestion.rpt $reports/congestion_again.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-# The incremental route keeps every untouched net where it was. Where that leaves overflow, route the whole
-# block again, which the global-route stage fitted before the recovery.
-if {[overflow $reports/congestion.rpt]} {
-    puts "recover: overflow after the incremental route, routing every net again"
-    set markers [$block findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} {
-        odb::dbMarkerCategory_destroy $markers
-    }
-    global_route -congestion_report_file $reports/congestion_again.rpt
-    if {[overflow $reports/congestion_again.rpt]} {
-        error "global routing left overflow after the recovery, see $reports/congestion_again.rpt"
-    }
-}
+fit_global_route $reports/congestion.rpt $reports/congestion_again.rpt
 check_placement -verbose
 
 # Report and save

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYER)-$::env(MAX_ROUTI
 if {$::env(ROUTE_STEP) eq "global"} {
     # Remove the congestion reports of an earlier run first. The router writes none when nothing overflows, and
     # an old one would be read as this run's.
-    file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
+    file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt $reports/congestion_again.rpt
 
     # Route on the gcell grid
     global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -35,11 +35,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_connect
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
-    # Stop on any overflow left after the repair, even on edges with free tracks, so that detailed routing always
-    # starts from a global route that fits
-    if {[file exists $reports/congestion_repaired.rpt] && [file size $reports/congestion_repaired.rpt] > 0} {
-        error "global routing left overflow after repair, see $reports/congestion_repaired.rpt"
-    }
+    # Stop on any overflow left after the repair, even on edges with free tracks
+    fit_global_route $reports/congestion_repaired.rpt $reports/congestion_again.rpt
     check_placement -verbose
     estimate_parasitics -global_routing
 } else {

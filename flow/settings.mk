@@ -106,10 +106,12 @@ export CTS_MAX_SLEW := 80
 # registers beside them and have 110 ps or more of setup to spare; the flow SRAMs' read data has about 50 ps
 # (run r50). Every clk_core pin must stay within 80 ps.
 export SRAM_CLOCK_LEAD := fakeram7_64x256 30 fakeram7_256x32 10 fakeram_256x64 0
-# The link port registers aim this far (ps) ahead of the mean, where each picosecond saves hold cells at their
-# inputs, and never more than the second figure ahead, against the sign-off limit of 47 ps.
+# The link port registers aim this far (ps) ahead of the mean at the fast corner, where each picosecond saves
+# hold cells at their inputs, and never more than the second figure ahead at either corner, against the sign-off
+# limit of 47 ps less the 6 ps by which routing sped the level above up in run r38, and 5 ps in hand. Aimed at
+# the slow corner, they came a median 4.1 ps after the mean at the fast one (run r53).
 export PORT_CLOCK_LEAD := 15
-export PORT_CLOCK_LEAD_MAX := 30
+export PORT_CLOCK_LEAD_MAX := 36
 export SETUP_MARGIN := 10
 # Hold repair aims this far (ps) past each end's requirement at both corners, in both modes, so that the routed
 # block keeps the 5 ps that the top needs.
