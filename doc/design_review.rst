@@ -447,8 +447,8 @@ the gate glitch-free, and no constraint that names the SRAM clock pins.
      - Fixed in the flow before any layout was kept. The tree stage now takes each gate
        off the tree and hangs the gate's clock pin on the register tree, and the SRAM pin
        stays on the gate.
-     - The sign-off command's equivalence check on the final netlist (runs r50 and r52)
-       and the power figure of r52.
+     - The sign-off command's equivalence check on the final netlist (runs r50 and r54)
+       and the power figure of r54.
    * - G2
      - ICGx1 cannot drive an SRAM clock pin of 25 fF at the end of a long wire: 184 ps
        of delay and 357 ps of slew into the pin alone at SS. Left on the gates as placed by
@@ -457,21 +457,21 @@ the gate glitch-free, and no constraint that names the SRAM clock pins.
      - serious
      - Fixed in the flow. Each gate drives only a BUFx12 placed beside it, which drives the
        SRAM's clock wire, as the SRAM pins had before.
-     - The electrical check of r52 (slew) and the project's skew check.
+     - The electrical check of r54 (slew) and the project's skew check.
    * - G3
      - The enable now sets up at the gate, ahead of the SRAM clock by the gate's and the
        buffer's delay, and the gate's setup time is 74 to 87 ps at SS against 55 ps at
        ``ce_in``. The staging gates also take a new check from clk_div2 registers.
      - moderate
-     - Timed. Every gate enable meets setup in r52.
-     - The slack check of r52.
+     - Timed. Every gate enable meets setup in r54.
+     - The slack check of r54.
    * - G4
      - The project's skew check pairs crossing registers and SRAMs, and the timer does not
        count a clock gate as a register, so the clk_div2 paths into the staging gates'
        enables are not in its pairs.
      - minor
      - Stated. Timing still checks those paths.
-     - The slack check of r52.
+     - The slack check of r54.
 
 Findings of the models
 ======================

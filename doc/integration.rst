@@ -133,18 +133,18 @@ from release 1.2's layout. Replace the netlists, the SPEF, the timing models and
 constraints with those of release 1.3:
 
 - The netlist holds a clock gate in front of each SRAM's clock (``u_clock_gate`` in each SRAM
-  wrapper), enabled by the SRAM's chip enable and held open by ``scan_mode``, 1,575 hold cells in
+  wrapper), enabled by the SRAM's chip enable and held open by ``scan_mode``, 1,234 hold cells in
   place of 3,210, and a new clock tree and placement.
 - The timing models change with the layout. Sample arcs of the slow functional model moved by up to
-  64 ps: ``xbar_credit[0]`` setup 1078.1 to 1014.0 ps and hold -219.1 to -159.6 ps,
-  ``rst_core_n`` setup 937.7 to 984.0 ps and hold -97.2 to -127.6 ps, ``link_data[0]`` setup 953.8
-  to 968.4 ps and hold -110.0 to -118.6 ps (``make check-views`` of r47 and of r53's layout).
+  64 ps: ``xbar_credit[0]`` setup 1078.1 to 1013.9 ps and hold -219.1 to -159.6 ps,
+  ``rst_core_n`` setup 937.7 to 963.1 ps and hold -97.2 to -144.3 ps, ``link_data[0]`` setup 953.8
+  to 1006.2 ps and hold -110.0 to -140.6 ps (``make check-views`` of r47 and of r54's layout).
 - The standalone constraints name a different reference register for the port budgets, since the
   register nearest the mean clock arrival is another one.
-- Hold inside the block is +6.8 ps at FF in both modes and +23.6 ps at SS (run r53), against +10.0
-  and +21.3 ps in release 1.2, and setup at SS is +50.9 ps against +67.6 ps.
-- The workload run's power is 49.5 mW at the typical corner (estimate, run r53), against 68.0 mW,
-  and the static drop is 0.76% on ``VSS`` and 0.73% on ``VDD``, against 1.36% and 1.39%.
+- Hold inside the block is +5.1 ps at FF in both modes and +23.9 ps at SS (run r54), against +10.0
+  and +21.3 ps in release 1.2, and setup at SS is +54.4 ps against +67.6 ps.
+- The workload run's power is 49.6 mW at the typical corner (estimate, run r54), against 68.0 mW,
+  and the static drop is 0.74% on ``VDD`` and 0.76% on ``VSS``, against 1.39% and 1.36%.
 
 The port budgets, the clock insertion limits and the latency of every path at the ports are as they
 were.
@@ -618,8 +618,8 @@ it and the block's stay within the chip's limit. Sign-off run r41 measured a sta
 on ``VDD`` (9.7 mV) and 1.36% on ``VSS`` in the block, with supplies taken as ideal at the M9 pins
 (estimate), from the workload run's activity and the SRAM powers given in *Cisticola-FE ingress
 edge*, section Power grid. The workload run's power was 68.0 mW at the typical corner in run r41
-(estimate). From release 1.3 it is 49.5 mW and the drop 0.73% on ``VDD`` and 0.76% on ``VSS`` (run
-r53, estimates; see `Changes from release 1.2`_).
+(estimate). From release 1.3 it is 49.6 mW and the drop 0.74% on ``VDD`` and 0.76% on ``VSS`` (run
+r54, estimates; see `Changes from release 1.2`_).
 
 
 Estimates

@@ -1415,7 +1415,8 @@ input holds for about 50 ps and the staging write data come from registers besid
 column, while the flow SRAMs' read data has the least setup to spare. No SRAM is clocked
 ahead of the earliest register, so that every clk_core pin stays within the skew limit.
 The link port registers have leaves of their own, aimed 15 ps ahead of the mean arrival
-that their port budgets count from, and never more than 30 ps ahead.
+that their port budgets count from at the fast corner, where their hold binds, and never
+more than 36 ps ahead at either corner.
 
 Scan mode
 ---------

@@ -1,4 +1,4 @@
-r50 to r55: release 1.3
+r50 to r56: release 1.3
 =======================
 
 Release 1.3 takes back the hold cells and the power that closure spent in release 1.2 (run r40,
@@ -133,6 +133,8 @@ repair of missed ends only, margin 6                    182      78      +65.0  
 + pins of release 1.2                                   868      225     +42.7        skew 84.7 ps
 + no SRAM ahead of the earliest register                1,060    453     +43.3        sign-off r52
 + slew 80                                               1,575    451     +46.7        sign-off r53
++ port leaves aimed at the fast corner, full reroute    1,234    396     +48.2        sign-off r54
+  where an incremental route overflows
 ======================================================  =======  ======  ===========  ================
 
 - r50 (commit 50e8936, whole run): every check passed but the record, whose figures were those of
@@ -147,15 +149,24 @@ repair of missed ends only, margin 6                    182      78      +65.0  
 - r52 (commit aa04303, whole run, ``--record``): SIGNOFF FAIL on ``clocks`` alone. The slew aim
   of 100 ps at SS gave 162 register clock pins up to 63.7 ps at TT, over the limit of 60 ps. Power
   49.569 mW.
-- r53 (commit 96eb046, whole run, ``--record``): see Results.
+- r53 (commit 96eb046, whole run, ``--record``): SIGNOFF PASS in 15 min 58 s, setup +50.9 ps,
+  hold at FF +6.8 ps, power 49.513 mW, 1,575 hold cells. The hold trace of its layout showed the
+  port registers, led 2 to 11 ps at the slow corner, a median 4.1 ps after the mean at the fast
+  corner, where their hold binds, and 1,045 port hold cells, more than r40's 899. The port leaves
+  now aim at the fast corner, within 36 ps of the mean at either corner (sign-off's limit of 47 ps,
+  less the 6 ps that routing took off the level above in run r38, less 5 ps in hand). That layout's
+  incremental global route after repair left one gcell edge at the staging pin face one track over,
+  so the global-route and recovery stages now route every net again in that case, and stop if any
+  overflow is left.
+- r54 (commit 64d6a9e, whole run, ``--record``): see Results.
 
 Results
 -------
 
-Before is release 1.2 (r40, r46); after is r53 and the flow's reports of its layout. Power is the
+Before is release 1.2 (r40, r46); after is r54 and the flow's reports of its layout. Power is the
 sign-off estimate at TT with the SRAM figure of the limits.
 
-``signoff run signoff/ingress_edge.toml -j 8 --record`` at commit 96eb046 took 15 min 58 s and
+``signoff run signoff/ingress_edge.toml -j 8 --record`` at commit 64d6a9e took 16 min 25 s and
 ended::
 
     PASS  slack        36 of 36 items passed
@@ -165,71 +176,71 @@ ended::
     SIGNOFF PASS ingress_edge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ==========================================  ====================  ====================
-figure                                      before (r40, r46)     after (r53)
+figure                                      before (r40, r46)     after (r54)
 ==========================================  ====================  ====================
-hold cells                                  3,210                 1,575
-  on input ports (endpoints)                899 (517)             1,045 (525)
-  on scan links (endpoints)                 783 (522)             44 (44)
-  on SRAM write data (endpoints)            1,165 (723)           451 (407)
-  on registers (endpoints)                  344 (323)             22 (22)
-  other                                     19                    13
-power, workload, TT (estimate)              68.0 mW               49.5 mW
-  clock buffers, int / sw / leak            1.15 / 2.50 / 0.01    0.74 / 2.33 / 0.00
+hold cells                                  3,210                 1,234
+  on input ports (endpoints)                899 (517)             748 (425)
+  on scan links (endpoints)                 783 (522)             46 (46)
+  on SRAM write data (endpoints)            1,165 (723)           396 (371)
+  on registers (endpoints)                  344 (323)             27 (27)
+  other                                     19                    17
+power, workload, TT (estimate)              68.0 mW               49.6 mW
+  clock buffers, int / sw / leak            1.15 / 2.50 / 0.01    0.71 / 2.32 / 0.00
   clock gates                               0.08 / 0.00 / 0.00    0.09 / 0.01 / 0.00
-  registers                                 9.69 / 0.87 / 0.01    9.60 / 0.87 / 0.01
-  SRAM macros                               28.64 / 0.28 / 1.29   11.02 / 0.27 / 1.29
-  combinational                             1.22 / 3.81 / 0.02    1.15 / 3.87 / 0.01
-  hold cells                                0.15 / 0.29 / 0.00    0.10 / 0.17 / 0.00
+  registers                                 9.69 / 0.87 / 0.01    9.61 / 0.88 / 0.01
+  SRAM macros                               28.64 / 0.28 / 1.29   11.02 / 0.28 / 1.29
+  combinational                             1.22 / 3.81 / 0.02    1.18 / 3.94 / 0.01
+  hold cells                                0.15 / 0.29 / 0.00    0.08 / 0.15 / 0.00
   SRAM estimate of the limits               18.0                  18.0
   scan-link branches (inside registers)     0.23                  0.22
-scan chain wire                             75,819 um             70,895 um
-placed cells (taps and fill aside)          54,642                51,906
-cell area                                   10,962.3 um2          10,723.7 um2
-setup, SS: clk_core / clk_div2 / clk_div4   +67.6 ps (clk_core)   +50.9 / +60.8 / +348.5 ps
-hold, FF, functional / shift                +10.0 / +5.9 ps       +6.8 / +6.8 ps
-hold, SS, functional / shift                +21.3 ps / not read   +23.6 / +24.7 ps
-clk_core skew, slow corner                  73.6 ps               60.2 ps
-clk_core insertion, latest, slow corner     302.9 ps              296.9 ps
-register clock slew, TT                     not read              56.2 ps (limit 60)
+scan chain wire                             75,819 um             71,173 um
+placed cells (taps and fill aside)          54,642                52,040
+cell area                                   10,962.3 um2          10,756.7 um2
+setup, SS: clk_core / clk_div2 / clk_div4   +67.6 ps (clk_core)   +54.4 / +91.0 / +350.2 ps
+hold, FF, functional / shift                +10.0 / +5.9 ps       +5.1 / +5.1 ps
+hold, SS, functional / shift                +21.3 ps / not read   +23.9 / +23.9 ps
+clk_core skew, slow corner                  73.6 ps               59.5 ps
+clk_core insertion, latest, slow corner     302.9 ps              294.7 ps
+port register skew, clk_core, SS            15.2 ps               39.5 ps (limit 47.1)
+register clock slew, TT                     not read              56.8 ps (limit 60)
 static IR drop (estimate)                   1.39%                 0.76%
-SLVT share                                  3.5%                  0.4%
+SLVT share                                  3.5%                  0.7%
 ==========================================  ====================  ====================
 
 The hold cells, chain wire and cells come from ``make hold-report``, the stitch log and ``make
-check-final-cells`` on the layout of r53, skew and insertion from ``make check-skew``, and power by
-group from ``make power-breakdown`` with r53's data (31.513 mW annotated, equal to sign-off's). The
+check-final-cells`` on the layout of r54, skew and insertion from ``make check-skew``, and power by
+group from ``make power-breakdown`` with r54's data (31.570 mW annotated, equal to sign-off's). The
 SRAMs' clock pins now take 11.0 mW (3.6 on the flow tables, 1.5 on the route tables, 5.9 on the
 staging banks) against 28.6 mW. The tree has 656 buffers against 1,085. The recovery stage gave back
-2.6 ps of clk_core and 29.6 ps of clk_div2 setup, resized cells and took 505 buffers out, and saved
-about 0.1 mW by the router's own estimate. Every clk_div2 and clk_div4 port register stays within the
-port skew limits (29.1 ps against 47.1 ps at SS on clk_core).
+10.3 ps of clk_core and 49.0 ps of clk_div2 setup before its own repair, and by the router's estimate
+saved about 0.1 mW.
 
-In the hold trace of this layout (margin 10 ps) the input ports need a median of 47.8 ps before the
-repair, the 31.6 ps of r40 plus the 8 ps of margin, and every port register still misses: with the
-slew aim of 80 ps the tree's leaves hold about 40 registers each, and the level above a port leaf
-runs more than 30 ps ahead of the mean, so the port leaves stay on their own feed, 2 to 11 ps ahead
-at the slow corner and a median 4.1 ps after the mean at the fast one. The SRAM inputs need a median
-of 2.2 ps, on the staging banks clocked 30 ps ahead at the slow corner, where the lead is again
-worth less at the fast corner.
+In the hold trace of this layout (margin 10 ps) the input ports need a median of 45.6 ps before the
+repair: the 31.6 ps of r40 plus 8 ps of margin, and the port registers still a median 2.0 ps after
+the mean at the fast corner. The level above a port leaf runs 30 ps or more ahead at the slow
+corner, past what the 36 ps bound allows for most leaves, and the tree's leaves hold about 40
+registers each at the slew aim of 80 ps. The SRAM inputs need a median of 1.1 ps, on the staging
+banks clocked 30 ps ahead at the slow corner, where the lead is again worth less at the fast
+corner.
 
 What was not reached
 --------------------
 
-- Hold at the fast corner is +6.8 ps in both modes, 1.8 ps over the +5 ps that the recovery must
-  keep. The shift-mode hold was +3.6 ps in r52 (``rst_div4_n`` to ``div4_reset_sample``), because
-  the flow times shift-mode hold with the functional constraints and ``scan_en`` held at 1, while the
-  shift constraints put every input on clk_core. It happens to meet +5 ps in r53, and the flow does
-  not check it.
-- The input ports keep 1,045 hold cells, more than in r40. They are the cost of the 10 ps margin
-  that sign-off's +5 ps needs, on endpoints that the minimum external delay of 0 makes need about
-  40 ps anyway. The limit of 30 ps ahead of the mean, against sign-off's 47 ps, kept the port leaves
-  off the level above. The three attempts on this class were port leaves led by 15 ps (2,555 hold
-  cells in all at global route, 442 on ports), the same with missed ends only (7 on ports, before
-  the pins were frozen) and the same on the frozen pins (1,045); the class has no target of its
-  own, and the total is within 2,300.
+- Hold at the fast corner is +5.1 ps in both modes, 0.1 ps over the +5 ps that the recovery must
+  keep, on a staging SRAM's write data. The flow also times shift-mode hold with the functional
+  constraints and ``scan_en`` held at 1, while the shift constraints put every input on clk_core, so
+  a port path that the flow does not see (``rst_div4_n`` to ``div4_reset_sample``) read +3.6 ps in
+  r52. It meets +5 ps in r53 and r54, but the flow does not check it.
+- The input ports keep 748 hold cells, against 899 in r40, on endpoints that need about 40 ps from a
+  minimum external delay of 0 and the margin of 10 ps that sign-off's +5 ps needed. The attempts on
+  this class were port leaves led 15 ps at the slow corner within 30 ps (442 cells at global route
+  before the missed-ends repair, 7 after it, on the unfrozen pins; 1,045 on the frozen pins), and
+  led 15 ps at the fast corner within 36 ps (748), whose first run stopped on one overflowing gcell
+  edge until the full reroute was added. The class has no target of its own, and the total is
+  within 2,300.
 - Power recovery on cells with setup slack saved about 0.1 mW, and swapping thresholds nothing to
-  speak of, because standard-cell leakage at TT is 0.04 mW. Nearly all of the 18.5 mW saved is the
+  speak of, because standard-cell leakage at TT is 0.04 mW. Nearly all of the 18.4 mW saved is the
   SRAM clock gates.
-- The placed cell count is 51,906 against the estimate of about 47,000.
+- The placed cell count is 52,040 against the estimate of about 47,000.
 - The views' timing figures change (see *Ingress edge integration notes*, section Changes from
   release 1.2); the LEF equals release 1.2's.

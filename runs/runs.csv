@@ -55,3 +55,4 @@ r50,sign-off (whole run on the gated RTL's first layout; record failed on releas
 r51,sign-off slack electrical power (--only; layout with recovery and the ECO hold margin),11,,,,56.5,not read,not read,0.0,5.3,,,r50_release13.rst
 r52,sign-off (whole run; --record; failed clocks on register clock slew at TT),11,,10712,,50.0,not read,not read,0.0,3.6,,0,r50_release13.rst
 r53,sign-off (whole run on the layout of commit 96eb046; --record),11,51906,10723.7,56.36 start / 58.29 routed,50.9,60.8,348.5,0.0,6.8,0,0,r50_release13.rst
+r54,sign-off (whole run on the layout of commit 64d6a9e; --record),11,52040,10756.7,56.36 start / 58.43 routed,54.4,91.0,350.2,0.0,5.1,0,0,r50_release13.rst

@@ -26,15 +26,15 @@ ingress_edge,bench_scrub_block_interval_cycles,1024
 ingress_edge,bench_threebeat_beats_per_kcycle,752
 ingress_edge,bench_threebeat_headers_per_kcycle,250
 ingress_edge,bench_xbar_beats_per_kcycle,500
-ingress_edge,cell_area_um2,10723.7
+ingress_edge,cell_area_um2,10756.7
 ingress_edge,core_area_um2,35288.7
 ingress_edge,die_area_um2,36944.1
 ingress_edge,excepted_endpoints,0
 ingress_edge,exceptions,4
-ingress_edge,hold_slack_ns,0.006785
+ingress_edge,hold_slack_ns,0.005073
 ingress_edge,period_ns,0.941176
-ingress_edge,power_mw,49.5129
-ingress_edge,setup_slack_ns,0.050946
+ingress_edge,power_mw,49.5703
+ingress_edge,setup_slack_ns,0.05435
 ingress_edge,synth_cells,44377
 ingress_edge,timed_endpoints,88276
-ingress_edge,wire_length_um,527834
+ingress_edge,wire_length_um,527604

@@ -10,13 +10,13 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), and what the 
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of run r53: the lookup window fills the west and north, the six table SRAMs
+The picture shows the routed block of run r54: the lookup window fills the west and north, the six table SRAMs
 stand in the south-west corner, the staging column runs along the east edge with the crossbar register in the
 channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Release 1.3 is signed off by the whole sign-off run r53 (**SIGNOFF PASS**, 28 checks, figures recorded in
+Release 1.3 is signed off by the whole sign-off run r54 (**SIGNOFF PASS**, 28 checks, figures recorded in
 runs/signoff.csv); the clean rebuild and the release run follow in runs/r50_release13.rst. It takes back
 the hold cells and power that closure spent in release 1.2, in the frozen outline and with the same
 constraints, limits and testbench. The power breakdown of the workload run showed 28.6 of its 50.0 mW
@@ -27,18 +27,17 @@ padded every end that met its margin narrowly, which made nearly all of release 
 layout now repairs only the ends that miss a margin of 10 ps, hangs each SRAM's clock gate on the register
 tree at an aim set by macro, leads the link port registers, stitches the scan chains by the clock tree that
 the flops share, recovers power on cells with setup slack before routing, and keeps the pins of release 1.2
-from a frozen list (the LEF equals release 1.2's). Against release 1.2: 1,575 hold cells (3,210), 49.5 mW
-(68.0, estimate), 70,895 um of chain wire (75,819), 51,906 placed cells (54,642), clk_core skew 60.2 ps
+from a frozen list (the LEF equals release 1.2's). Against release 1.2: 1,234 hold cells (3,210), 49.6 mW
+(68.0, estimate), 71,173 um of chain wire (75,819), 52,040 placed cells (54,642), clk_core skew 59.5 ps
 (73.6). The pending list [signoff/pending](signoff/pending) is empty.
 
 What is still open or weak:
 
-- Hold at the fast corner is +6.8 ps in both modes. The flow times shift-mode hold with the functional
-  constraints and `scan_en` held at 1, while the shift constraints put every input on clk_core, so a port
-  path that the flow does not see read +3.6 ps in run r52 against the +5 ps that the top is to keep.
-- The input ports keep 1,045 hold cells, more than release 1.2's 899: the margin of 10 ps that sign-off's
-  +5 ps needed adds 8 ps at every port endpoint, which needs about 40 ps from a minimum external delay of
-  0 anyway.
+- Hold at the fast corner is +5.1 ps in both modes, just over the +5 ps that the top is to keep. The flow times
+  shift-mode hold with the functional constraints and `scan_en` held at 1, while the shift constraints put
+  every input on clk_core, so a port path that the flow does not see read +3.6 ps in run r52.
+- The input ports keep 748 hold cells (899 in release 1.2): they need about 40 ps from a minimum external
+  delay of 0, and the margin of 10 ps that sign-off's +5 ps needed adds 8 ps at every port endpoint.
 - Power recovery on cells with setup slack and the threshold swaps saved about 0.1 mW, since standard-cell
   leakage at the typical corner is 0.04 mW. Nearly all of the saving is the SRAM clock gates.
 - At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst (run r44).
@@ -55,39 +54,39 @@ What is still open or weak:
 
 ## Targets and results
 
-Figures come from the sign-off run r53 and its layout (commit 96eb046), unless the row names another run.
+Figures come from the sign-off run r54 and its layout (commit 64d6a9e), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r53 |
-| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r53 |
-| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r53 |
-| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r53 |
-| Setup at SS, 0.63 V, 100 C, with OCV | met | +50.9 ps clk_core, +60.8 ps clk_div2, +348.5 ps clk_div4; +6.28 ns shift | r53 |
-| Hold at SS and FF | met | +23.6 ps at SS, +6.8 ps at FF functional; +24.7 ps and +6.8 ps shift | r53 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r53 |
-| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 29.1 ps (limit 47.1) | r53 |
-| Insertion delay | 350 ps core, 420 ps divided | 296.9 ps, 285.2 ps, 281.1 ps (latest pin, slow corner) | make check-skew on r53's layout |
-| Skew within each clock | 80 ps | 60.2 ps, 14.1 ps, 0.9 ps | make check-skew on r53's layout |
-| Skew at clk_core to divided-clock register pairs | 80 ps | within -41.5 to 48.5 ps (slow) | make check-skew on r53's layout |
-| Register clock slew | 60 ps at TT (sign-off's limit) | 56.2 ps | r53 |
-| SLVT share of cells | at most 32% | 0.4% (211 cells) | make check-final-cells on r53's layout |
-| Starting utilization | 56% | 56.36% in the frozen outline; 58.29% routed without fill | r53's layout |
-| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r53 |
+| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r54 |
+| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r54 |
+| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r54 |
+| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r54 |
+| Setup at SS, 0.63 V, 100 C, with OCV | met | +54.4 ps clk_core, +91.0 ps clk_div2, +350.2 ps clk_div4; +6.43 ns shift | r54 |
+| Hold at SS and FF | met | +23.9 ps at SS, +5.1 ps at FF functional; +23.9 ps and +5.1 ps shift | r54 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r54 |
+| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 39.5 ps (limit 47.1) | r54 |
+| Insertion delay | 350 ps core, 420 ps divided | 294.7 ps, 284.0 ps, 281.0 ps (latest pin, slow corner) | make check-skew on r54's layout |
+| Skew within each clock | 80 ps | 59.5 ps, 12.7 ps, 0.9 ps | make check-skew on r54's layout |
+| Skew at clk_core to divided-clock register pairs | 80 ps | within -41.6 to 47.2 ps (slow) | make check-skew on r54's layout |
+| Register clock slew | 60 ps at TT (sign-off's limit) | 56.8 ps | r54 |
+| SLVT share of cells | at most 32% | 0.7% (340 cells) | make check-final-cells on r54's layout |
+| Starting utilization | 56% | 56.36% in the frozen outline; 58.43% routed without fill | r54's layout |
+| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r54 |
 | Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met; every pin where release 1.2 put it | make check-floorplan, check-views |
-| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r53 |
-| Static IR drop | 3% per rail | 0.76% (estimate, block pins on M9) | r53 |
-| DRC and LVS | no class beyond a stock block's | passed | r53 |
-| Placed cells | about 47,000 (estimate) | 51,906, of which 1,575 are hold cells | r53's layout |
-| Hold cells (release 1.3) | at most 2,300; 600 on SRAM write data, 460 on scan links | 1,575; 451 on SRAM write data, 44 on scan links | make hold-report on r53's layout |
-| Power in the workload run (release 1.3) | at most 66.0 mW (estimate) | 49.5 mW (68.0 in release 1.2) | r53 |
-| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean, 70,895 um of chain wire | make check-scan on r53's layout |
-| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r53's layout |
-| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r53's layout |
-| Equivalence with the RTL | proved | all 20,715 registers, 1,076 outputs and 1,446 macro inputs proved | r53 |
-| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r53 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r53 |
-| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views on r53's layout |
+| Signal routing | M1 to M7 | M2 to M7, no signal above M7, no global-route overflow, 0 router violations | r54 |
+| Static IR drop | 3% per rail | 0.76% (estimate, block pins on M9) | r54 |
+| DRC and LVS | no class beyond a stock block's | passed | r54 |
+| Placed cells | about 47,000 (estimate) | 52,040, of which 1,234 are hold cells | r54's layout |
+| Hold cells (release 1.3) | at most 2,300; 600 on SRAM write data, 460 on scan links | 1,234; 396 on SRAM write data, 46 on scan links | make hold-report on r54's layout |
+| Power in the workload run (release 1.3) | at most 66.0 mW (estimate) | 49.6 mW (68.0 in release 1.2) | r54 |
+| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean, 71,173 um of chain wire | make check-scan on r54's layout |
+| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-phase on r54's layout |
+| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-fourstate on r54's layout |
+| Equivalence with the RTL | proved | all 20,715 registers, 1,076 outputs and 1,446 macro inputs proved | r54 |
+| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r54 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r54 |
+| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views on r54's layout |
 
 ## Releases
 
@@ -96,7 +95,7 @@ Figures come from the sign-off run r53 and its layout (commit 96eb046), unless t
 | 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
 | 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
 | 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
-| 1.3 | the commit that records r53 (RTL, flow and records); clean rebuild and release run after it | SIGNOFF PASS, sign-off run r53; clean rebuild and release run in runs/r50_release13.rst | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,575 hold cells and 49.5 mW |
+| 1.3 | the commit that records r54 (RTL, flow and records); clean rebuild and release run after it | SIGNOFF PASS, sign-off run r54; clean rebuild and release run in runs/r50_release13.rst | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
 
 To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
 and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
