@@ -91,7 +91,8 @@ SRAM clocks                               each SRAM's gate hangs on the register
                                           macro (staging 30 ps ahead, flow 10, route tables 0),
                                           never ahead of the earliest register
 input ports                               the port registers' own leaves take the feed and size
-                                          nearest 15 ps ahead of the mean, never over 30 ps
+                                          nearest 15 ps ahead of the mean at the fast corner,
+                                          never over 36 ps at either corner
 scan links                                the stitch stage times every flop on global routes,
                                           walks each leaf by nearest neighbour and 2-opt, and
                                           picks the next leaf by wire plus 8 um a ps of hold
@@ -222,6 +223,39 @@ corner, past what the 36 ps bound allows for most leaves, and the tree's leaves 
 registers each at the slew aim of 80 ps. The SRAM inputs need a median of 1.1 ps, on the staging
 banks clocked 30 ps ahead at the slow corner, where the lead is again worth less at the fast
 corner.
+
+r55: clean rebuild
+------------------
+
+Commit 1b778f5 was cloned into a new folder with ``build/`` linked to an empty folder, and
+``make signoff`` ran the flow to GDS, the whole sign-off run, the project's own checks and the
+views. It took 27 min 8 s and ended with exit 0::
+
+    PASS  record       41 of 41 items passed, 0 s
+    SIGNOFF PASS ingress_edge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock skew (slow): PASS
+    clock skew (fast): PASS
+    scan shift: PASS, 16 chains
+    four-state: PASS
+    clock phase: PASS
+    floorplan check: PASS
+    view pins: PASS
+    view timing (func, slow): PASS
+    view timing (shift, fast): PASS
+
+The synthesized netlist, the final netlist and the final DEF equal those of run r54 byte for byte
+(md5 fd21a00f..., e335a84a... and 67780720...), and so do the views' LEF, netlist, functional
+constraints and slow and fast functional models. The LEF equals release 1.2's. CI passed on a clean
+clone of the same commit with an empty HOME in 6 min 6 s.
+
+r56: release run
+----------------
+
+``signoff run signoff/ingress_edge.toml --release -j 8`` in the clean clone of r55, on its layout,
+took 16 min 20 s and ended::
+
+    PASS  record       41 of 41 items passed, 0 s
+    SIGNOFF PASS ingress_edge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What was not reached
 --------------------

@@ -56,3 +56,5 @@ r51,sign-off slack electrical power (--only; layout with recovery and the ECO ho
 r52,sign-off (whole run; --record; failed clocks on register clock slew at TT),11,,10712,,50.0,not read,not read,0.0,3.6,,0,r50_release13.rst
 r53,sign-off (whole run on the layout of commit 96eb046; --record),11,51906,10723.7,56.36 start / 58.29 routed,50.9,60.8,348.5,0.0,6.8,0,0,r50_release13.rst
 r54,sign-off (whole run on the layout of commit 64d6a9e; --record),11,52040,10756.7,56.36 start / 58.43 routed,54.4,91.0,350.2,0.0,5.1,0,0,r50_release13.rst
+r55,clean rebuild to GDS with sign-off and own checks (make signoff),11,52040,10756.7,56.36 start / 58.43 routed,54.4,91.0,350.2,0.0,5.1,0,0,r50_release13.rst
+r56,release run (signoff --release on r55),11,52040,10756.7,58.43,54.4,91.0,350.2,0.0,5.1,,0,r50_release13.rst

@@ -16,8 +16,9 @@ channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Release 1.3 is signed off by the whole sign-off run r54 (**SIGNOFF PASS**, 28 checks, figures recorded in
-runs/signoff.csv); the clean rebuild and the release run follow in runs/r50_release13.rst. It takes back
+Release 1.3 is signed off. The whole sign-off run r54 (figures recorded in runs/signoff.csv), the clean
+`make signoff` r55 of commit 1b778f5 and the release run r56 all ended **SIGNOFF PASS**, and the project's own
+checks and the read-back of the views passed (runs/r50_release13.rst). It takes back
 the hold cells and power that closure spent in release 1.2, in the frozen outline and with the same
 constraints, limits and testbench. The power breakdown of the workload run showed 28.6 of its 50.0 mW
 annotated on the SRAMs' clock pins, which the macro views charge on every edge whether the SRAM is
@@ -95,7 +96,7 @@ Figures come from the sign-off run r54 and its layout (commit 64d6a9e), unless t
 | 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
 | 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
 | 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
-| 1.3 | the commit that records r54 (RTL, flow and records); clean rebuild and release run after it | SIGNOFF PASS, sign-off run r54; clean rebuild and release run in runs/r50_release13.rst | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
+| 1.3 | 1b778f5 (RTL, flow and the record of r54); records and notes after it | SIGNOFF PASS, sign-off run r54, clean rebuild r55 and release run r56 | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
 
 To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
 and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
