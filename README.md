@@ -48,9 +48,11 @@ What is still open or weak:
 - The testbench's random draws among one call's arguments run in opposite orders in the simulator and in
   sign-off's Verilator, so the mixed-run figures differ slightly (922 against 915). The verdicts agree.
 - The netlist simulations ran at 11 contexts only, and the window proof at 3 and 11.
-- The placed cell count is 51,906 against the estimate of about 47,000.
-- Global routing keeps little margin at the staging SRAMs' pin face; after the recovery stage the
-  incremental route left one edge at capacity there, and the stage routes every net again.
+- The placed cell count is 52,040 against the estimate of about 47,000.
+- The project's skew check does not pair the clk_div2 paths into the staging SRAMs' clock-gate enables
+  (*Design review*, row G4). Timing checks them.
+- Global routing keeps little margin at the staging SRAMs' pin face. Incremental routes after repair left one
+  gcell edge there one track over, so the global-route and recovery stages then route every net again.
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
