@@ -716,6 +716,10 @@ order is free, either order is correct, and the result is always that of one ord
        the stage table in *Cisticola-FE ingress edge*, section Pipeline. For credits and
        beats that change a count within two clk_div2 cycles of that cycle the order is
        free.
+   * - equal counts at both first hops in a path selection
+     - Release 1.3 takes path 0. ECO 1 takes path 0 for a flow whose ID has bit 0 clear and
+       path 1 for one whose ID has bit 0 set. A flow with packets in flight keeps its last
+       path in both, and a path that is not valid is never taken.
    * - a credit return and a commit on one counter at one edge
      - Both apply. The counter changes by the credit less the beat, and nothing is lost.
    * - register accesses and the table clear

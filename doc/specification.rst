@@ -166,13 +166,64 @@ The path is chosen by these rules, in order:
 
 1. If the flow is in flight (see `Flow table`_), its last path is kept.
 2. If both paths are valid, the one whose first-hop port holds more crossbar credit is
-   taken. On a tie, path 0 is taken.
+   taken. On a tie, release 1.3 takes path 0, and ECO 1 takes the path that bit 0 of the
+   flow ID gives (see `Ties in ECO 1`_).
 3. If only one path is valid, it is taken.
 4. If no path is valid, the packet is dropped and counted in DROP_NO_PATH.
 
 The credit of a port is the value of its credit counter in the crossbar port (see
 *Ingress edge interface*, section Crossbar port) in the decision cycle of the stage table.
 A selection writes the flow entry as given in `Flow table`_.
+
+Ties in ECO 1
+~~~~~~~~~~~~~
+
+On an idle or lightly loaded fabric every credit counter stands at its maximum, so the
+first hops of both paths hold equal credit and rule 2 decides every new flow on a tie. In
+release 1.3 each such flow takes path 0, and path 1 carries nothing until the first hop of
+path 0 has lost credit. ECO 1 changes the tie alone. A flow whose ID has bit 0 clear takes
+path 0, and a flow whose ID has bit 0 set takes path 1. Rules 1, 3 and 4, the flow table,
+the bypass, the ports, the registers and every timing of the pipeline stay those of release
+1.3.
+
+Bit 0 of the flow ID is also the flow bank (see `Flow bank slots and the bypass`_). It is
+kept as the tie bit for two reasons:
+
+- The bank decides only which flow SRAM and which slot a header uses. Nothing in this
+  specification ties a bank to a destination, a path, a port or a credit, so ties split by
+  flow parity. Endpoints that number their flows in turn alternate bit 0, and the flows
+  of one endpoint spread over both banks anyway, because headers of one bank alone can fall
+  behind the scrubber (see `Scrubber`_).
+- Bit 0 is held in the header's own register of cycle 5 (the bank select), which the
+  decision already reads. Every other bit of the flow ID is held in the row register of
+  each bank and would need a 2:1 choice in front of the compare, on the path from the route
+  read to the selection, which is the latest path of the floorplan.
+
+Traffic whose flows all lie in one bank puts every tied flow on one path, as release 1.3
+did for all traffic. No traffic sees a worse split than in release 1.3.
+
+The table below gives the outcome for a new flow (no packet in flight) with both paths
+valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - first-hop credits
+     - release 1.3
+     - ECO 1
+   * - path 1 holds more
+     - path 1
+     - path 1
+   * - path 0 holds more
+     - path 0
+     - path 0
+   * - equal, flow ID bit 0 clear
+     - path 0
+     - path 0
+   * - equal, flow ID bit 0 set
+     - path 0
+     - path 1
 
 Transit packets
 ---------------
