@@ -314,3 +314,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ECO 1 on the routed database of release 1.3
+include eco/eco1.mk
