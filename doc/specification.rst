@@ -178,29 +178,36 @@ A selection writes the flow entry as given in `Flow table`_.
 Ties in ECO 1
 ~~~~~~~~~~~~~
 
-On an idle or lightly loaded fabric every credit counter stands at its maximum, so the
-first hops of both paths hold equal credit and rule 2 decides every new flow on a tie. In
-release 1.3 each such flow takes path 0, and path 1 carries nothing until the first hop of
-path 0 has lost credit. ECO 1 changes the tie alone. A flow whose ID has bit 0 clear takes
-path 0, and a flow whose ID has bit 0 set takes path 1. Rules 1, 3 and 4, the flow table,
-the bypass, the ports, the registers and every timing of the pipeline stay those of release
-1.3.
+On an idle or lightly loaded fabric each credit counter holds its port's buffer depth in the
+crossbar, so wherever the crossbar gives its ports equal depths the first hops of both paths
+hold equal credit, and rule 2 decides every new flow on a tie. Two paths whose first hops
+are the same port tie at any load. In release 1.3 each such flow takes path 0, and path 1
+carries nothing until the first hop of path 0 has lost credit. ECO 1 changes the tie
+alone. A flow whose ID has bit 0 clear takes path 0, and a flow whose ID has bit 0 set
+takes path 1. Rules 1, 3 and 4, the flow table, the bypass, the ports, the registers and
+every timing of the pipeline stay those of release 1.3.
+
+Note that a destination whose two paths share a first-hop port now sends its odd flows on
+path 1 for good, where release 1.3 used path 1 only while path 0 was not valid. Both paths
+are valid routes of the table, so this spreads those flows over the later hops.
 
 Bit 0 of the flow ID is also the flow bank (see `Flow bank slots and the bypass`_). It is
 kept as the tie bit for two reasons:
 
 - The bank decides only which flow SRAM and which slot a header uses. Nothing in this
-  specification ties a bank to a destination, a path, a port or a credit, so ties split by
-  flow parity. Endpoints that number their flows in turn alternate bit 0, and the flows
-  of one endpoint spread over both banks anyway, because headers of one bank alone can fall
-  behind the scrubber (see `Scrubber`_).
-- Bit 0 is held in the header's own register of cycle 5 (the bank select), which the
-  decision already reads. Every other bit of the flow ID is held in the row register of
+  specification ties a bank to a destination, a path, a port or a credit. Endpoints that
+  number their flows in turn alternate bit 0.
+- Bit 0 is held in a register of the decision cycle, ``header_bank_5``, which the flow
+  ring's write already reads. Every other bit of the flow ID is held in the row register of
   each bank and would need a 2:1 choice in front of the compare, on the path from the route
-  read to the selection, which is the latest path of the floorplan.
+  read to the selection, which the floorplan makes long.
 
-Traffic whose flows all lie in one bank puts every tied flow on one path, as release 1.3
-did for all traffic. No traffic sees a worse split than in release 1.3.
+Ties split evenly where flow parity does not follow the order of a destination's paths.
+Traffic that correlates the two can split worse than in release 1.3. For example, if flows
+to destination X (path 0 on port 2, path 1 on port 3) have odd IDs and flows to
+destination Y (path 0 on port 3, path 1 on port 2) have even IDs, every tied flow takes
+port 3, where release 1.3 split them between ports 2 and 3. Traffic whose flows all lie in
+one bank puts every tied flow on one path, as release 1.3 did for all traffic.
 
 The table below gives the outcome for a new flow (no packet in flight) with both paths
 valid.

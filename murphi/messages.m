@@ -205,8 +205,8 @@ begin
   end;
 end;
 
--- path selection sends a descriptor
-ruleset t: Tag; f: Flow; beats: 1..BEATS do
+-- path selection sends a descriptor; a credit tie may take either path, which covers the tie rules of release 1.3 and ECO 1
+ruleset t: Tag; f: Flow; beats: 1..BEATS; tie: Path do
 rule "select"
   !packets[t].live & !descriptor.full & forall u: Tag do u < t -> packets[u].live end
 ==>
@@ -217,6 +217,8 @@ begin
     path := flow_path(f);
   elsif credit_count[route_port(f, 1)] > credit_count[route_port(f, 0)] then
     path := 1;
+  elsif credit_count[route_port(f, 1)] = credit_count[route_port(f, 0)] then
+    path := tie;
   else
     path := 0;
   end;
