@@ -50,13 +50,27 @@ check-skew: $(FAST_MACRO_LIBS)
 	    $(call clock_skew,fast,$(FAST_LIBS),$(CLOCK_LAYOUT),fast) || status=1; \
 	exit $$status
 
+# Bad inputs of the skew check, each with the verdict that it must fail. The exit status alone is not enough
+# because the release layout's own clock gate pairs fail, so each input must also fail the pairs it moves.
+SKEW_BAD_CASES := late_flop gate_late
+SKEW_BAD_VERDICT_late_flop := ^FAIL  skew clk_core to clk_div2:
+SKEW_BAD_VERDICT_gate_late := ^FAIL  gate skew clk_div2 to clk_core: .* [1-9][0-9]* late
 check-skew-bad:
 	$(call need,$(CLOCK_LAYOUT),a layout)
-	@echo "clock skew of $(CLOCK_LAYOUT) with tests/cases/skew_late_flop.tcl"
-	@$(RUN_CHECK) $(CHECKS)/skew_bad.txt "clock skew (slow)" env BAD_INPUT=tests/cases/skew_late_flop.tcl \
-	    $(call clock_skew,slow,$(SLOW_LIBS),$(CLOCK_LAYOUT),bad); \
-	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the skew check did not fail on its bad input (exit $$status)"; exit 1; }
-	@echo "clock skew: failed on the bad input, as it should"
+	@status=0; \
+	$(foreach case,$(SKEW_BAD_CASES),\
+	echo "clock skew of $(CLOCK_LAYOUT) with tests/cases/skew_$(case).tcl"; \
+	$(RUN_CHECK) $(CHECKS)/skew_bad_$(case).txt "clock skew (slow)" env BAD_INPUT=tests/cases/skew_$(case).tcl \
+	    $(call clock_skew,slow,$(SLOW_LIBS),$(CLOCK_LAYOUT),bad_$(case)); \
+	result=$$?; \
+	if [ $$result -ne 1 ]; then \
+	    echo "FAIL  the skew check did not fail on skew_$(case).tcl (exit $$result)"; status=1; \
+	elif ! grep -q -E '$(SKEW_BAD_VERDICT_$(case))' $(CHECKS)/skew_bad_$(case).txt; then \
+	    echo "FAIL  the skew check failed on skew_$(case).tcl, but not at the pairs that it moves"; status=1; \
+	else \
+	    echo "clock skew: failed on skew_$(case).tcl, as it should"; \
+	fi; ) \
+	exit $$status
 
 # Scan chain order and shift through every chain of the layout netlist
 scan_shift = $(call simulate,scan_shift_tb,scripts/scan_shift_tb.sv $(1) $(NETLIST_MODELS),$(CELL_MODELS),,\

@@ -236,6 +236,99 @@ foreach crossing $crossings {
         "%d pairs, %.1f to %.1f ps, %d beyond %.0f ps" [llength $rows] $lowest $highest $over $skew_limit]
 }
 
+# Pair every clock gate with the launches of the paths that end at its enable. The timer does not count a gate
+# as a register, so the gates are found by their Liberty cell, and the gate's clock pin stands for the capture.
+# The same limit holds as at the register pairs.
+set gates [get_cells -filter "is_clock_gate" *]
+if {![llength $gates]} {
+    puts "FAIL  no clock gate found"
+    exit 1
+}
+array set gate_arrival {}
+array set gate_pairs {}
+set gate_count {clk_core 0 clk_div2 0 clk_div4 0}
+foreach gate $gates {
+    set pin [get_pins -of_objects $gate -filter "is_clock"]
+    if {[llength $pin] != 1 || [set clock [clock_of $pin]] eq ""} {
+        puts "FAIL  clock gate [get_full_name $gate] has no single clock pin with one clock"
+        exit 1
+    }
+    set gate_pin [get_full_name $pin]
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        puts "FAIL  no arrival at $gate_pin"
+        exit 1
+    }
+    set gate_arrival($gate_pin) $value
+    dict incr gate_count $clock
+    foreach enable [data_pins $gate] {
+        foreach start [get_fanin -to $enable -flat -startpoints_only -trace_arcs enabled] {
+            set start_name [get_full_name $start]
+            if {![info exists arrival($start_name)]} continue
+            set launch_clock [clock_of $start]
+            if {[list $launch_clock $clock] in $crossings} {
+                set gate_pairs($launch_clock,$clock,$start_name,$gate_pin) 1
+            }
+        }
+    }
+}
+puts "clock gates: [join [lmap {clock count} $gate_count {format "%d on %s" $count $clock}] ", "]"
+
+# Report the skew of every gate pair, gate clock arrival less launch arrival, with the worst pair of each gate
+puts $pairs_file "# clock gates: launch_clock gate_clock skew_ps launch_pin launch_arrival_ps gate_clock_pin gate_arrival_ps"
+set gate_pair_count 0
+foreach crossing $crossings {
+    lassign $crossing launch_clock gate_clock
+    set rows {}
+    foreach key [array names gate_pairs "$launch_clock,$gate_clock,*"] {
+        lassign [split $key ,] - - launch gate_pin
+        lappend rows [list [expr {$gate_arrival($gate_pin) - $arrival($launch)}] $launch $gate_pin]
+    }
+    if {![llength $rows]} {
+        puts "info  gate skew $launch_clock to $gate_clock: no pair ([dict get $gate_count $gate_clock] clock gates\
+            on $gate_clock)"
+        continue
+    }
+    incr gate_pair_count [llength $rows]
+
+    set rows [lsort -real -index 0 $rows]
+    array unset gate_rows
+    foreach row $rows {
+        lassign $row skew launch gate_pin
+        puts $pairs_file [format "%s %s %.1f %s %.1f %s %.1f" $launch_clock $gate_clock $skew $launch \
+            $arrival($launch) $gate_pin $gate_arrival($gate_pin)]
+        lappend gate_rows($gate_pin) $row
+    }
+
+    # Show the worst pair of each gate
+    set worst {}
+    foreach gate_pin [array names gate_rows] {
+        set lowest [lindex $gate_rows($gate_pin) 0]
+        set highest [lindex $gate_rows($gate_pin) end]
+        set row [expr {abs([lindex $lowest 0]) >= abs([lindex $highest 0]) ? $lowest : $highest}]
+        lappend worst [list [expr {abs([lindex $row 0])}] {*}$row [llength $gate_rows($gate_pin)] \
+            [lindex $lowest 0] [lindex $highest 0]]
+    }
+    puts "worst pair at each clock gate, $launch_clock to $gate_clock (skew = gate clock arrival - launch arrival):"
+    foreach row [lrange [lsort -real -decreasing -index 0 $worst] 0 [expr {$worst_shown - 1}]] {
+        lassign $row - skew launch gate_pin count lowest highest
+        puts [format "      %7.1f ps  %s (%.1f) -> %s (%.1f), %d pairs from %.1f to %.1f ps" $skew $launch \
+            $arrival($launch) $gate_pin $gate_arrival($gate_pin) $count $lowest $highest]
+    }
+
+    set early [llength [lmap row $rows {expr {[lindex $row 0] < -$skew_limit ? 1 : [continue]}}]]
+    set late [llength [lmap row $rows {expr {[lindex $row 0] > $skew_limit ? 1 : [continue]}}]]
+    verdict [expr {$early + $late == 0}] "gate skew $launch_clock to $gate_clock" [format \
+        "%d pairs at %d clock gates, %.1f to %.1f ps, %d beyond %.0f ps (%d early, %d late)" [llength $rows] \
+        [array size gate_rows] [lindex $rows 0 0] [lindex $rows end 0] [expr {$early + $late}] $skew_limit \
+        $early $late]
+}
+
+# Fail when no gate pair is found, because the enables of the staging SRAMs' gates are launched from clk_div2
+if {!$gate_pair_count} {
+    verdict 0 "gate skew" "no path between clk_core and a divided clock ends at a clock gate"
+}
+
 close $pairs_file
 puts "every pair is listed in $::env(PAIRS_FILE)"
 
