@@ -22,6 +22,11 @@ LAYOUT_RECOVER = $(LAYOUT_GLOBAL_ROUTE)
 ROUTE_ALLOW = DRT-9910 DRT-9890
 LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_ECO = $(LAYOUT_ROUTE)
+# The functional ECO times both modes in one session. Naming the first mode drops the constraints that the set-up
+# read without a name (STA-3451), and the stage reads them again under that name. It routes again after a pin
+# without access point (DRT-1231), which its hook takes as handled.
+LAYOUT_FUNCTIONAL_ECO = STAGE_HOOK=tools/hooks/functional_eco_checks.tcl RUN_ALLOW="$(ROUTE_ALLOW) STA-3451" \
+    RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
 # The router's tree builder spends skew on timing unless bounded, and takes a slew aim of its own.
