@@ -754,6 +754,14 @@ class Circuit:
                 signatures[output] = None if None in values else function(mask, *values)
         return signatures
 
+    def depths(self):
+        levels = [0] * len(self.names)
+        for number in self.order:
+            for output, _, arguments in self.gates[number][1]:
+                levels[output] = 1 + max((levels[argument] for argument in arguments if argument is not None),
+                                         default=0)
+        return levels
+
     def observe(self, key, signatures, mask, overlay=None):
         function, arguments = self.observations[key]
         if overlay:
@@ -1182,6 +1190,9 @@ def main():
     parser.add_argument('--check-seed', type=int, default=2)
     parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R')
     parser.add_argument('--cones', action='store_true', help='rebuild every changed cone, without a single point')
+    parser.add_argument('--correction', help='a net of the new netlist that one gate may join to an old net')
+    parser.add_argument('--or-gate', default='OR2x2_ASAP7_75t_R')
+    parser.add_argument('--and-gate', default='AND2x2_ASAP7_75t_R')
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     report = []
@@ -1289,12 +1300,59 @@ def run(arguments, report):
         if old.driver.get(net, ('',))[0] in ('cell', 'port'):
             by_signature[signature].append(net)
 
-    # Try every candidate pair and keep the cheapest
+    # Join the kept net of the new netlist to an old net by one gate, where that repairs every changed point.
+    # The old logic then stays whole, and the patch adds one gate to its late path instead of a copy of the new
+    # logic behind it.
     best = None
     feasible = 0
     tried = 0
+    joined = []
+    if arguments.correction:
+        for master in (arguments.or_gate, arguments.and_gate):
+            if master not in library or library[master].kind != 'logic':
+                raise Failure(f"gate {master} is not in the libraries")
+        term = new.index.get(arguments.correction)
+        if term is None or new_signatures[term] is None:
+            raise Failure(f"--correction: net {arguments.correction} is not a logic net of the new netlist")
+        term_signature = new_signatures[term]
+        levels = old.depths()
+        for point in candidates:
+            result = care(old, old_signatures, mask, point, new_values)
+            if result is None:
+                continue
+            base = old_signatures[point]
+            moved = sum(1 for load in old.loads[point] if load[0] is not None)
+            for kind, inverted in (('or', False), ('or', True), ('and', False), ('and', True)):
+                term_value = mask ^ term_signature if inverted else term_signature
+                value = base | term_value if kind == 'or' else base & term_value
+                if value & result['must_zero'] or ~value & result['must_one'] & mask:
+                    continue
+                tried += 1
+                realization = Realization(old, new, new_signatures, mask, result['fanout'], by_signature,
+                                          arguments.inverter)
+                try:
+                    root = realization.resolve(term)
+                except Failure:
+                    continue
+                if inverted:
+                    root = realization.invert(root)
+                output = realization.new_net()
+                master = arguments.or_gate if kind == 'or' else arguments.and_gate
+                realization.cells.append({'master': master, 'pins': {'A': old.names[point], 'B': root, 'Y': output},
+                                          'source': f"{kind} of old net {old.names[point]} and the kept net"})
+                joined.append((old.names[point], kind, inverted, len(realization.cells), moved, levels[point]))
+
+                # Take the deepest old net, since the kept term runs beside the old logic and must come before it
+                cost = (-levels[point], len(realization.cells), moved, old.names[point])
+                if best is None or cost < best[0]:
+                    best = (cost, point, term, realization, output, result, inverted)
+        progress(f"{len(joined)} ways to join {arguments.correction} to an old net by one gate")
+        if best is None:
+            raise Failure(f"--correction: no old net takes {arguments.correction} by one gate")
+
+    # Try every candidate pair and keep the cheapest
     new_order = sorted(new_common, key=lambda net: new.names[net])
-    for point in candidates if not arguments.cones else ():
+    for point in candidates if not (arguments.cones or arguments.correction) else ():
         result = care(old, old_signatures, mask, point, new_values)
         if result is None:
             continue
@@ -1330,7 +1388,7 @@ def run(arguments, report):
         driver_text = f"{driver[1]}/{driver[2]} ({old.netlist.cells[driver[1]].master})" if driver[0] == 'cell' \
             else f"port {driver[1]}"
         moves = [(cell, bit, root) for cell, bit in sorted(old.loads[point]) if cell is not None]
-        lost = {old.names[point]}
+        lost = set() if arguments.correction else {old.names[point]}
         polarity = 'the complement of ' if inverted else ''
         title = f"rectification point {old.names[point]}, {polarity}new net {new.names[replacement]}"
         progress(f"rectification point {old.names[point]} from {driver_text}, {polarity}new net "
@@ -1339,6 +1397,11 @@ def run(arguments, report):
         report.append(f"    {len(result['observed'])} observation points in its fan-out, {len(candidates)} "
                       f"candidates searched, {feasible} feasible alone")
         report.append(f"New net: {polarity}{new.names[replacement]}")
+        if joined:
+            report.append(f"    joined to the old net by one gate; every way found (old net, gate, term inverted, "
+                          f"cells, moved pins, gate levels from the registers):")
+            report.extend(f"    {name} {kind} {inverted} {cells} {moved} {level}"
+                          for name, kind, inverted, cells, moved, level in joined)
     else:
 
         # Rebuild the cone of every changed point and move only its own pin
