@@ -41,3 +41,57 @@ $(ECO1_NETLIST): $(BUILD)/eco1_synth.key
 	@scripts/count_cells.tcl $@ $(SLVT_SHARE_MAX) > $(@D)/count.txt || { cat $(@D)/count.txt; exit 1; }
 	@cat $(@D)/count.txt
 $(ECO1_RTL_FILES): $(ECO1_SOURCES)/patched
+
+# Logical patch against the routed netlist, with scan held off. The tie term, which the patched RTL keeps as a net
+# of its own, is joined to the routed logic by one gate.
+ECO1_CORRECTION := u_egress_select.credit_tie
+$(eval $(call stage_key,eco1_patch,$(ECO1_START_NETLIST) $(ECO1_NETLIST) scripts/eco_patch.py,\
+    $(call values,SLOW_LIBS ECO1_CORRECTION)))
+eco1-patch: $(ECO1_PATCH)
+$(ECO1_PATCH): $(BUILD)/eco1_patch.key
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(ECO1_START_NETLIST) --new $(ECO1_NETLIST) --liberty $(SLOW_LIBS) \
+	    --hold scan_en=0 --hold scan_mode=0 --correction $(ECO1_CORRECTION) --patch $@ --report $(@D)/report.txt --netlist $(@D)/$(DESIGN).v \
+	    > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/report.txt
+$(dir $(ECO1_PATCH))report.txt $(dir $(ECO1_PATCH))$(DESIGN).v: $(ECO1_PATCH)
+
+# The patch that the ECO applies. Another file can be named on the command line, such as a small patch of one's
+# own while the real one is not there.
+ECO1_STAGE_PATCH := $(ECO1_PATCH)
+# The ECO's repairs aim at the setup floor (ps) at the slow corner, and hold at HOLD_MARGIN. The stage reports
+# every clock whose worst slack lies under these floors, in either mode.
+ECO1_SETUP_FLOOR := 25
+ECO1_HOLD_FLOOR := 5
+SHIFT_SDC_FILE := constraints/shift.sdc
+
+# Patch, placement, routing and repair in both modes on the routed database
+$(eval $(call stage_key,eco1,$(ECO1_START_DB) $(ECO1_STAGE_PATCH) flow/functional_eco.tcl \
+    $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP) $(SHIFT_SDC_FILE),$(call values,SETUP_MARGIN HOLD_MARGIN \
+    HOLD_CELLS FILL_CELLS SLEW_MARGIN ECO1_SETUP_FLOOR ECO1_HOLD_FLOOR)))
+eco1: $(ECO1_STAGE)/$(DESIGN).odb
+$(ECO1_STAGE)/$(DESIGN).odb: $(BUILD)/eco1.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(ECO1_STAGE)/reports
+	INPUT_DB=$(ECO1_START_DB) PATCH_FILE=$(ECO1_STAGE_PATCH) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
+	    SETUP_FLOOR=$(ECO1_SETUP_FLOOR) HOLD_FLOOR=$(ECO1_HOLD_FLOOR) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	    REPORT_DIR=$(ECO1_STAGE)/reports $(LAYOUT_FUNCTIONAL_ECO) flow/functional_eco.tcl > $(ECO1_STAGE)/log.txt 2>&1 \
+	    || { tail -20 $(ECO1_STAGE)/log.txt; exit 1; }
+	@grep -E "^eco1:" $(ECO1_STAGE)/log.txt
+	@cat $(ECO1_STAGE)/reports/summary.txt
+$(ECO1_STAGE)/$(DESIGN).def: $(ECO1_STAGE)/$(DESIGN).odb
+
+# Final database, DEF, netlist, parasitics and GDS of the ECO, by the final stage of the flow
+$(eval $(call stage_key,eco1_final,$(ECO1_STAGE)/$(DESIGN).def flow/final.tcl $(wildcard tools/hooks/*.tcl) \
+    $(BACKEND_SETUP),$(call values,FILL_CELLS)))
+eco1-final: $(ECO1_FINAL)/$(DESIGN).gds
+$(ECO1_FINAL)/$(DESIGN).def: $(BUILD)/eco1_final.key $(FAST_MACRO_LIBS)
+	@mkdir -p $(ECO1_FINAL)/reports
+	INPUT_DB=$(ECO1_STAGE)/$(DESIGN).odb OUTPUT_DB=$(@:.def=.odb) OUTPUT_DEF=$@ OUTPUT_NETLIST=$(@:.def=.v) \
+	    OUTPUT_SPEF=$(@:.def=.spef) REPORT_DIR=$(ECO1_FINAL)/reports $(LAYOUT_FINAL) flow/final.tcl \
+	    > $(ECO1_FINAL)/log.txt 2>&1 || { tail -20 $(ECO1_FINAL)/log.txt; exit 1; }
+	@cat $(ECO1_FINAL)/reports/summary.txt
+$(ECO1_FINAL)/$(DESIGN).odb $(ECO1_FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).spef: $(ECO1_FINAL)/$(DESIGN).def
+$(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).def flow/merge_gds.py
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_DEF=$< OUTPUT_GDS=$@ \
+	    $(MERGE_GDS) flow/merge_gds.py > $(ECO1_FINAL)/merge_log.txt 2>&1 || { cat $(ECO1_FINAL)/merge_log.txt; exit 1; }
+	@cat $(ECO1_FINAL)/merge_log.txt

@@ -53,6 +53,44 @@ max = 150
 figure = "cells_moved"
 max = 0
 
+# The patch changes the pins of 69 nets (33 new, 36 of the start); each of up to 10 repair cells changes two more,
+# and the router may redraw up to 10 neighbours (the derivation is in the ECO's run record)
+[[goal]]
+figure = "nets_rerouted"
+max = 99
+
+# Faults on the new tie logic, planted in the patched copy of the RTL, which the testbench must catch
+
+[[fault]]
+name = "tie_ignored"
+build = "sed -i -f tests/cases/eco1_tie_ignored.sed build/ingress_edge_eco1/src/rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_bit1"
+build = "sed -i -f tests/cases/eco1_tie_bit1.sed build/ingress_edge_eco1/src/rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_inverted"
+build = "sed -i -f tests/cases/eco1_tie_inverted.sed build/ingress_edge_eco1/src/rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_in_flight"
+build = "sed -i -f tests/cases/eco1_tie_in_flight.sed build/ingress_edge_eco1/src/rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_at_least"
+build = "sed -i -f tests/cases/eco1_tie_at_least.sed build/ingress_edge_eco1/src/rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_invalid_path"
+build = "sed -i -f tests/cases/eco1_tie_invalid_path.sed build/ingress_edge_eco1/src/rtl/egress_select.sv"
+fails = "bench"
+
 # Power and drop
 [power]
 mode = "func"
