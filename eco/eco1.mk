@@ -95,3 +95,38 @@ $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).def flow/merge_gds.py
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_DEF=$< OUTPUT_GDS=$@ \
 	    $(MERGE_GDS) flow/merge_gds.py > $(ECO1_FINAL)/merge_log.txt 2>&1 || { cat $(ECO1_FINAL)/merge_log.txt; exit 1; }
 	@cat $(ECO1_FINAL)/merge_log.txt
+
+# The patch's self-check must fail on a damaged patch
+.PHONY: eco1-patch-bad eco1-bench eco1-check-own eco1-views eco1-signoff
+eco1-patch-bad: $(ECO1_PATCH)
+	@mkdir -p $(ECO1)/patch_bad
+	@echo "patch with tests/cases/eco_patch_bad.tsv"
+	@if python3 scripts/eco_patch.py --old $(ECO1_START_NETLIST) --new $(ECO1_NETLIST) --liberty $(SLOW_LIBS) \
+	    --hold scan_en=0 --hold scan_mode=0 --correction $(ECO1_CORRECTION) --damage tests/cases/eco_patch_bad.tsv \
+	    --patch $(ECO1)/patch_bad/patch.tsv --report $(ECO1)/patch_bad/report.txt \
+	    --netlist $(ECO1)/patch_bad/$(DESIGN).v > $(ECO1)/patch_bad/log.txt 2>&1; then \
+	    echo "FAIL  the patch's self-check passed a damaged patch"; exit 1; fi
+	@grep -E "^FAIL" $(ECO1)/patch_bad/log.txt
+	@echo "patch: the self-check failed on the damaged patch, as it should"
+
+# Lock, design, testbench, coverage and mutants of the patched sources, by the sign-off command
+eco1-bench: $(ECO1_SOURCES)/patched
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# The project's own checks on the ECO's layout and netlists. The scan chains are those of release 1.3, since the
+# patch touches no scan pin.
+ECO1_CHECKS = CHECK_DESIGN=$(ECO1) CHECKS=$(ECO1)/checks RTL_FILES="$(ECO1_RTL_FILES)" CHAIN_LIST=$(STITCH)/chains.txt
+eco1-check-own: $(ECO1_FINAL)/$(DESIGN).gds
+	$(MAKE) -k check-own check-own-bad $(ECO1_CHECKS)
+
+# Hand-off views of release 1.4, from the ECO's database
+ECO1_VIEWS = VIEWS=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work VIEWS_FINAL=$(ECO1_FINAL)
+eco1-views: $(ECO1_FINAL)/$(DESIGN).gds
+	$(MAKE) views check-views $(ECO1_VIEWS)
+
+# Sign-off of the ECO, its own checks and its views
+eco1-signoff: $(ECO1_FINAL)/$(DESIGN).gds
+	status=0; $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) || status=1; \
+	    $(MAKE) eco1-patch-bad || status=1; \
+	    $(MAKE) eco1-check-own || status=1; \
+	    $(MAKE) eco1-views || status=1; exit $$status
