@@ -470,8 +470,91 @@ the gate glitch-free, and no constraint that names the SRAM clock pins.
        count a clock gate as a register, so the clk_div2 paths into the staging gates'
        enables are not in its pairs.
      - minor
-     - Stated. Timing still checks those paths.
-     - The slack check of r54.
+     - Stated in release 1.3. Closed for ECO 1: the check now pairs every clock gate at the
+       end of a cross-ratio path (see `Sixth reading: ECO 1`_), and those pairs miss 80 ps.
+     - The slack check of r54; ``make check-skew`` and its second bad input from ECO 1 on.
+
+Sixth reading: ECO 1
+====================
+
+ECO 1 changes rule 2 of path selection on the routed database of release 1.3. On a credit
+tie a flow takes the path that bit 0 of its flow ID gives, where release 1.3 took path 0
+(*Cisticola-FE ingress edge*, section Path selection). The specification change and the RTL
+patch were read by a reviewer who had no part in them. The reviewer ran all twelve
+testbench runs in the simulator on both RTLs and timed release 1.3's routed netlist with
+its parasitics, and worked the cases below. The reviewer did not run the four-state
+simulation, equivalence, the models or any sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - E1
+     - The locked testbench and model expect release 1.3's tie. In +test=flows, flows 30
+       to 35 tie on one port (both paths on port 6) and flow 71 reads path 0 back. ECO 1
+       sends the odd flows to path 1, and the run fails with 10 errors.
+     - serious
+     - Fixed before the layout: the ECO's model and testbench patches take the tie by flow
+       ID bit 0 and expect the odd flows on path 1.
+     - +test=flows of the patched testbench, which passes on ECO 1 and fails on release
+       1.3's RTL.
+   * - E2
+     - Flows to X (path 0 on port 2, path 1 on port 3) with odd IDs and flows to Y (the paths
+       crossed) with even IDs all take port 3 on ties, where release 1.3 split them. The
+       claim that no traffic sees a worse split was false.
+     - moderate
+     - Fixed in the specification, which now states when ties split evenly and gives this
+       case.
+     - Text only.
+   * - E3
+     - Two paths with one first-hop port tie at any load. Release 1.3 never took path 1 of
+       such a destination while path 0 was valid, and ECO 1 puts every odd flow on it.
+     - moderate
+     - Stated in the specification and the integration notes. The rule of the change asks
+       for this, so no gate on unequal ports was added.
+     - +test=flows (flows 30 to 35).
+   * - E4
+     - The specification said that the decision already reads bit 0 in cycle 5, and called
+       the route-read-to-selection path the latest of the floorplan. ``header_bank_5`` feeds
+       only the flow ring's write, and the reviewer's timing of release 1.3 gave that path
+       +92.1 ps against +48.7 ps for the worst clk_core path.
+     - minor
+     - Reworded.
+     - Text only.
+   * - E5
+     - The message model's select rule took path 0 on a tie, unlike ECO 1.
+     - minor
+     - Fixed: a tie takes either path in the model, which covers both releases. ``make
+       model`` passed (575,374 states in 15 s).
+     - ``make model``.
+   * - E6
+     - "Every credit counter stands at its maximum" at idle: a counter holds its port's
+       buffer depth in the crossbar, so idle ties need equal depths.
+     - minor
+     - Reworded.
+     - Text only.
+
+The reviewer found the rule right in every other case worked: both parities, a flow in
+flight (its last path wins), one path or both paths invalid, a tie right after a
+flow-table write through the bypass, a transit or malformed header in the same stage,
+credits that change in the decision cycle, the first header after each reset, FLOW reads,
+the FLOW_COUNT ring, and traffic whose flows all lie in one bank. The change adds no
+register, port or clock gate and leaves the scan chains as they are.
+
+The skew check's hole G4 was closed for ECO 1. The check now pairs every launch flop with
+each clock gate at the end of a cross-ratio path. On release 1.3's layout it finds 516
+pairs, clk_div2 to clk_core, at the four staging SRAMs' gates, with the gate's clock
+-156.1 to -104.1 ps ahead of the launch at the slow corner and -90.2 to -56.7 ps at the
+fast one. These miss the 80 ps that the specification sets for register pairs, because
+the gates hang high on the clk_core tree above their SRAMs. Timing of those paths meets
+with 187.8 ps of setup slack and 611.9 ps of hold slack at the slow corner. The clock tree
+is frozen in an ECO, so the miss stands in both releases and is listed.
+
 
 Findings of the models
 ======================

@@ -97,7 +97,7 @@ $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).def flow/merge_gds.py
 	@cat $(ECO1_FINAL)/merge_log.txt
 
 # The patch's self-check must fail on a damaged patch
-.PHONY: eco1-patch-bad eco1-bench eco1-check-own eco1-views eco1-signoff
+.PHONY: eco1-patch-bad eco1-bench eco1-check-own eco1-views eco1-signoff eco1-picture
 eco1-patch-bad: $(ECO1_PATCH)
 	@mkdir -p $(ECO1)/patch_bad
 	@echo "patch with tests/cases/eco_patch_bad.tsv"
@@ -130,3 +130,9 @@ eco1-signoff: $(ECO1_FINAL)/$(DESIGN).gds
 	    $(MAKE) eco1-patch-bad || status=1; \
 	    $(MAKE) eco1-check-own || status=1; \
 	    $(MAKE) eco1-views || status=1; exit $$status
+
+# Picture of the ECO's routed layout, committed for the README
+eco1-picture: runs/layout_eco1.png
+runs/layout_eco1.png: $(ECO1_FINAL)/$(DESIGN).def flow/picture.tcl
+	INPUT_DEF=$< OUTPUT_PICTURE=$(ECO1_FINAL)/layout.png $(PICTURE) flow/picture.tcl > $(ECO1_FINAL)/picture_log.txt 2>&1
+	$(REDUCE_PICTURE) $(ECO1_FINAL)/layout.png -resize 480x -colors 32 $@

@@ -58,3 +58,5 @@ r53,sign-off (whole run on the layout of commit 96eb046; --record),11,51906,1072
 r54,sign-off (whole run on the layout of commit 64d6a9e; --record),11,52040,10756.7,56.36 start / 58.43 routed,54.4,91.0,350.2,0.0,5.1,0,0,r50_release13.rst
 r55,clean rebuild to GDS with sign-off and own checks (make signoff),11,52040,10756.7,56.36 start / 58.43 routed,54.4,91.0,350.2,0.0,5.1,0,0,r50_release13.rst
 r56,release run (signoff --release on r55),11,52040,10756.7,58.43,54.4,91.0,350.2,0.0,5.1,,0,r50_release13.rst
+r57,ECO 1 first patch (new compare copied); sign-off --only frozen slack routing (setup and frozen placement failed),11,52067,not read,not read,-16.9,not read,not read,-104.0,5.3,0,0,r57_eco1.rst
+r58,ECO 1 joined tie term; whole sign-off run (all passed but record),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
