@@ -9,10 +9,10 @@ These notes tell you what you need to place, clock, reset, time and power it at 
 and their cycle-level behaviour are given in *Ingress edge interface*, and the design in
 *Cisticola-FE ingress edge*.
 
-Every figure below names the run that made it. The views and figures given here are those of
-release 1.2, whose layout is that of run r40 (flow of commit 4023d4a), rebuilt unchanged in run
-r47. Its sign-off runs are r46 and r48, and release 1.1's run r41 gave the same figures. They change
-with each new layout.
+Every figure below names the run that made it. Release 1.4 is ECO 1 on the routed database of
+release 1.3, and its views are written from the ECO's database (``make eco1-views``). Sections
+further down that name runs of release 1.1 and 1.2 give the figures of those layouts, and each
+later section says what changed since.
 
 
 Hand-off views
@@ -122,6 +122,36 @@ other edge, adds 25 ps to the first row of every clock-to-output table of the fa
 table, as a port driver left in the model would. On the r40 views the check failed on all three.
 It found the moved pin, the 10 output items of the fast model off by 23.6 to 26.7 ps, and the 8
 scan input items of the shift model off by 25.1 to 25.3 ps.
+
+
+Changes from release 1.3
+========================
+
+Release 1.4 is ECO 1, a functional change made on the routed database of release 1.3. On a tie of
+crossbar credit between the first hops of a destination's two paths, a new flow takes the path
+that bit 0 of its flow ID gives, where release 1.3 took path 0 (*Cisticola-FE ingress edge*,
+section Path selection). What you see at the top:
+
+- At the crossbar port, flows with odd IDs now start on path 1 when the credits tie, which is
+  the usual case on an idle or lightly loaded fabric. A destination whose two paths share a
+  first-hop port ties at any load, so its odd flows always take path 1. Check that the route
+  tables you load hold two valid routes wherever both paths are marked valid. A FLOW read returns
+  the path that the flow took, as before. In the workload run of the testbench, the packets of
+  the two destinations with two valid paths split 102 and 96 (r58), against 163 and 35 for release
+  1.3 on the same run.
+- The netlist holds 34 more cells (33 of the change and one hold cell) and no fewer. No cell of
+  release 1.3 was moved, removed or resized, and the clock tree is the same.
+- The timing models change by 0.1 ps or less at the sample arcs (``make check-views`` on the ECO's
+  views): ``xbar_credit[0]`` setup 1014.0 ps and hold -159.7 ps, ``rst_core_n`` setup 963.1 ps and
+  hold -144.4 ps, ``link_data[0]`` setup 1006.3 ps and hold -140.6 ps at the slow corner. Read them
+  again all the same, since they are written from the new layout.
+- Setup inside the block is +30.8 ps at SS (+54.4 ps in release 1.3), on the path from the route
+  read to the decision registers, and hold is +5.3 ps at FF and +23.9 ps at SS in both modes
+  (run r58). Power in the workload run is 49.6 mW and the static drop 0.76%, as in release 1.3.
+
+What does not change: the LEF abstract, the pins, the outline, the supply straps, the ports, the
+constraints of both modes, the port budgets and the clock insertion limits. The views check held
+all 1,703 pins of the ECO's abstract to its layout in layer, side and rectangle.
 
 
 Changes from release 1.2

@@ -60,3 +60,4 @@ r55,clean rebuild to GDS with sign-off and own checks (make signoff),11,52040,10
 r56,release run (signoff --release on r55),11,52040,10756.7,58.43,54.4,91.0,350.2,0.0,5.1,,0,r50_release13.rst
 r57,ECO 1 first patch (new compare copied); sign-off --only frozen slack routing (setup and frozen placement failed),11,52067,not read,not read,-16.9,not read,not read,-104.0,5.3,0,0,r57_eco1.rst
 r58,ECO 1 joined tie term; whole sign-off run (all passed but record),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
+r59,ECO 1 whole sign-off run with --record (SIGNOFF PASS),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
