@@ -162,6 +162,21 @@ with ``--record``.
      - 30 of 30, 18 of 20
      - 30 of 30, 18 of 20
 
+r59 ran the same configuration again with ``--record`` (20 min) and ended **SIGNOFF PASS** with the
+figures of r58, which it wrote to ``runs/signoff.csv``.
+
+r60 is the clean ``make signoff`` of commit 301174e in a new clone with an empty build folder (62 min).
+It rebuilt release 1.3 byte for byte (final DEF 67780720, netlist e335a84a), and the sign-off command
+ended **SIGNOFF PASS** on both configurations, release 1.3's with its record (setup +54.4 ps, hold
++5.1 ps) and the ECO's with the record of r59. The ECO's final DEF (md5 01305f43) and netlist
+(aebefab5) equal those of r58. Every own check passed on both layouts but the skew check's
+clock-gate pairs, and every bad input failed as it should, so ``make signoff`` ended with exit
+status 2. The abstract of the ECO equals release 1.3's byte for byte (md5 1075d681), and the view
+read-back passed for both.
+
+r61 is the release run (``signoff run signoff/ingress_edge_eco1.toml --release``) on r60's build (20 min).
+It ended **SIGNOFF PASS**, 31 checks passed, with the record of r59.
+
 The two control survivors are those of release 1.2 and 1.3 (94 and 97). No drawn mutant landed
 on the tie logic, so the six planted tie faults are run as sign-off faults instead, and the
 bench fails on each.

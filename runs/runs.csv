@@ -61,3 +61,5 @@ r56,release run (signoff --release on r55),11,52040,10756.7,58.43,54.4,91.0,350.
 r57,ECO 1 first patch (new compare copied); sign-off --only frozen slack routing (setup and frozen placement failed),11,52067,not read,not read,-16.9,not read,not read,-104.0,5.3,0,0,r57_eco1.rst
 r58,ECO 1 joined tie term; whole sign-off run (all passed but record),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
 r59,ECO 1 whole sign-off run with --record (SIGNOFF PASS),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
+r60,clean make signoff of commit 301174e: release 1.3 and ECO 1 both SIGNOFF PASS; own skew check fails on the gate pairs,11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
+r61,release run of ECO 1 (signoff --release on r60; SIGNOFF PASS),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,,0,r57_eco1.rst
