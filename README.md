@@ -23,14 +23,17 @@ with the crossbar register in the channel beside it, and the register port sits 
 
 ## Status
 
-Release 1.4 is signed off by the sign-off command. The whole sign-off run r59 of the ECO's configuration
-[signoff/ingress_edge_eco1.toml](signoff/ingress_edge_eco1.toml) (figures recorded in runs/signoff.csv) ended
-**SIGNOFF PASS**, and so did the clean `make signoff` r60 for both configurations, release 1.3's and the
-ECO's, and the release run r61 of the ECO (runs/r57_eco1.rst). One of the project's own checks fails in both
-releases and is listed in [signoff/pending](signoff/pending): the skew check now also pairs the clk_div2 launch
-flops with the clock gates that their cross-ratio paths end at, and the four staging SRAM gates read -156.1
-to -104.1 ps at the slow corner against the 80 ps of the register pairs. The gates hang high on the clk_core
-tree, which an ECO keeps frozen, and timing of those paths meets with 187.8 ps of setup slack.
+Neither release 1.3 nor release 1.4 is signed off. The sign-off command's verdict was **SIGNOFF PASS** on both:
+for release 1.4, the whole sign-off run r59 of the ECO's configuration
+[signoff/ingress_edge_eco1.toml](signoff/ingress_edge_eco1.toml) (figures recorded in runs/signoff.csv), the
+clean `make signoff` r60 for both configurations, release 1.3's and the ECO's, and the release run r61 of the
+ECO (runs/r57_eco1.rst). But one of the project's own checks fails on both layouts, so `make signoff` exits
+non-zero, and a release is signed off only when the sign-off command passes and every own check passes. The
+failing check is the clock skew check (`make check-skew`), listed in [signoff/pending](signoff/pending): it
+pairs the clk_div2 launch flops with the clock gates that their cross-ratio paths end at, and the four staging
+SRAM gates read -156.1 to -104.1 ps at the slow corner against the 80 ps of the register pairs. The gates hang
+high on the clk_core tree, which an ECO keeps frozen; timing of those paths meets with 187.8 ps of setup slack.
+Release 1.5, a new implementation, is to fix that skew.
 
 The ECO was computed by the project's patch script against the routed netlist. It found the 58 registers whose
 next state changes (the decision registers behind the selected path), and joined the tie term, which the
@@ -117,8 +120,8 @@ another run. Release 1.3's figures are in runs/r50_release13.rst, and the two ar
 | 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
 | 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
 | 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
-| 1.3 | 1b778f5 (RTL, flow and the record of r54); records and notes after it | SIGNOFF PASS, sign-off run r54, clean rebuild r55 and release run r56 | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
-| 1.4 | 301174e (patches, ECO stage and the record of r59); records and notes after it | SIGNOFF PASS, sign-off run r59, clean rebuild r60 and release run r61 of ECO 1 | ECO 1 on release 1.3's routed database: a credit tie takes the path of flow ID bit 0; 34 cells added |
+| 1.3 | 1b778f5 (RTL, flow and the record of r54); records and notes after it | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r54, clean rebuild r55 and release run r56, but the own skew check fails at the staging SRAM clock gates (checked since ECO 1, r60) | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
+| 1.4 | 301174e (patches, ECO stage and the record of r59); records and notes after it | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r59, clean rebuild r60 and release run r61 of ECO 1, but the own skew check fails at the staging SRAM clock gates | ECO 1 on release 1.3's routed database: a credit tie takes the path of flow ID bit 0; 34 cells added |
 
 To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
 and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
