@@ -356,10 +356,12 @@ module egress_select #(
     retire_seen            <= retire;
   end
 
-  // Compare the credit of both first hops
+  // Compare the credit of both first hops. Path 1 wins with more credit, and on a tie when bit 0 of the flow ID
+  // is set (ECO 1): the flow ID bit, held in the header's bank register, is the low bit of path 1's side of one
+  // 9-bit compare, which gives (credit_path1 > credit_path0) | (credit_path1 == credit_path0 & header_bank_5).
   assign credit_path0  = credit_count[8*route_port[3:0] +: 8];
   assign credit_path1  = credit_count[8*route_port[7:4] +: 8];
-  assign credit_choice = route_valid[1] & (~route_valid[0] | (credit_path1 > credit_path0));
+  assign credit_choice = route_valid[1] & (~route_valid[0] | ({credit_path1, header_bank_5} > {credit_path0, 1'b0}));
 
   // Keep the last path while the flow has packets in flight
   assign header_unretired = retire_seen ? header_unretired_next : header_unretired_now;
