@@ -301,21 +301,20 @@ proof:
 	    || { echo "FAIL  a proof did not close or the planted fault was not caught (exit $$status)"; exit 1; }
 	@echo "proof: every task closed, and the planted fault failed, as it should"
 
-# Whole flow to GDS, the sign-off command, the project's own checks and the hand-off views, outside CI, for
-# release 1.3 and then for ECO 1 on its routed database
-signoff: final eco1-final
+# Whole flow to GDS, the sign-off command, the project's own checks and the hand-off views, outside CI
+signoff: final
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	    $(MAKE) -k check-own check-own-bad || status=1; \
 	    $(MAKE) views check-views || status=1; \
-	    $(MAKE) eco1-signoff || status=1; exit $$status
+	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; exit $$status
 
 # Continuous integration
-ci: bench eco1-bench place equivalence early check-floorplan check-floorplan-bad proof
+ci: bench place equivalence early check-floorplan check-floorplan-bad proof check-eco-patch check-eco-patch-bad
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# ECO 1 on the routed database of release 1.3
-include eco/eco1.mk
+# Functional ECO on the routed database
+include flow/functional_eco.mk

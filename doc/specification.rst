@@ -166,8 +166,7 @@ The path is chosen by these rules, in order:
 
 1. If the flow is in flight (see `Flow table`_), its last path is kept.
 2. If both paths are valid, the one whose first-hop port holds more crossbar credit is
-   taken. On a tie, release 1.3 takes path 0, and ECO 1 takes the path that bit 0 of the
-   flow ID gives (see `Ties in ECO 1`_).
+   taken. On a tie, the path that bit 0 of the flow ID gives is taken (see `Ties`_).
 3. If only one path is valid, it is taken.
 4. If no path is valid, the packet is dropped and counted in DROP_NO_PATH.
 
@@ -175,21 +174,18 @@ The credit of a port is the value of its credit counter in the crossbar port (se
 *Ingress edge interface*, section Crossbar port) in the decision cycle of the stage table.
 A selection writes the flow entry as given in `Flow table`_.
 
-Ties in ECO 1
-~~~~~~~~~~~~~
+Ties
+~~~~
 
 On an idle or lightly loaded fabric each credit counter holds its port's buffer depth in the
 crossbar, so wherever the crossbar gives its ports equal depths the first hops of both paths
 hold equal credit, and rule 2 decides every new flow on a tie. Two paths whose first hops
-are the same port tie at any load. In release 1.3 each such flow takes path 0, and path 1
-carries nothing until the first hop of path 0 has lost credit. ECO 1 changes the tie
-alone. A flow whose ID has bit 0 clear takes path 0, and a flow whose ID has bit 0 set
-takes path 1. Rules 1, 3 and 4, the flow table, the bypass, the ports, the registers and
-every timing of the pipeline stay those of release 1.3.
+are the same port tie at any load. A flow whose ID has bit 0 clear takes path 0, and a flow
+whose ID has bit 0 set takes path 1.
 
-Note that a destination whose two paths share a first-hop port now sends its odd flows on
-path 1 for good, where release 1.3 used path 1 only while path 0 was not valid. Both paths
-are valid routes of the table, so this spreads those flows over the later hops.
+Note that a destination whose two paths share a first-hop port sends its odd flows on
+path 1 and its even flows on path 0 at any load. Both paths are valid routes of the table,
+so this spreads those flows over the later hops.
 
 Bit 0 of the flow ID is also the flow bank (see `Flow bank slots and the bypass`_). It is
 kept as the tie bit for two reasons:
@@ -203,34 +199,23 @@ kept as the tie bit for two reasons:
   read to the selection, which the floorplan makes long.
 
 Ties split evenly where flow parity does not follow the order of a destination's paths.
-Traffic that correlates the two can split worse than in release 1.3. For example, if flows
-to destination X (path 0 on port 2, path 1 on port 3) have odd IDs and flows to
-destination Y (path 0 on port 3, path 1 on port 2) have even IDs, every tied flow takes
-port 3, where release 1.3 split them between ports 2 and 3. Traffic whose flows all lie in
-one bank puts every tied flow on one path, as release 1.3 did for all traffic.
+Traffic that correlates the two can split worse than a fixed choice of path 0 would. For
+example, if flows to destination X (path 0 on port 2, path 1 on port 3) have odd IDs and
+flows to destination Y (path 0 on port 3, path 1 on port 2) have even IDs, every tied flow
+takes port 3, where path 0 on every tie would split them between ports 2 and 3. Traffic
+whose flows all lie in one bank puts every tied flow on one path.
 
 The table below gives the outcome for a new flow (no packet in flight) with both paths
 valid.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - first-hop credits
-     - release 1.3
-     - ECO 1
-   * - path 1 holds more
-     - path 1
-     - path 1
-   * - path 0 holds more
-     - path 0
-     - path 0
-   * - equal, flow ID bit 0 clear
-     - path 0
-     - path 0
-   * - equal, flow ID bit 0 set
-     - path 0
-     - path 1
+=============================  ===========
+first-hop credits              path taken
+=============================  ===========
+path 1 holds more              path 1
+path 0 holds more              path 0
+equal, flow ID bit 0 clear     path 0
+equal, flow ID bit 0 set       path 1
+=============================  ===========
 
 Transit packets
 ---------------
@@ -2089,3 +2074,13 @@ Each counterexample that a model gave on a mutant is a case of the testbench, na
 The two findings that changed the specification, M1 and M4, have no testbench case,
 because the loss and the reordering happen in the crossbar. +test=link_reset shows only
 that DROP_LINK_RESET counts the cut packets and nothing else.
+
+
+Release history
+===============
+
+Releases 1.0 to 1.3 took path 0 on every credit tie. Release 1.4 gave ties the rule of
+`Ties`_ as a late change (ECO 1) on the routed database of release 1.3, and left every
+other rule of path selection, the flow table, the bypass, the ports, the registers and
+every timing of the pipeline as they were. The RTL now holds the rule in the credit
+compare of path selection, so a build from the sources gives it without a late change.

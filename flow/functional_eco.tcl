@@ -13,7 +13,7 @@ set hold_floor $::env(HOLD_FLOOR)
 set ::step_start [clock milliseconds]
 proc progress {text} {
     set now [clock milliseconds]
-    puts [format "eco1: %s (%.1f s)" $text [expr {($now - $::step_start) / 1000.0}]]
+    puts [format "functional eco: %s (%.1f s)" $text [expr {($now - $::step_start) / 1000.0}]]
     set ::step_start $now
 }
 
@@ -68,7 +68,7 @@ progress "start: [dict size $start] cells without fill, [dict size $start_pins] 
 
 # Read the patch, one record a line with its fields parted by tabs
 proc refuse {number text} {
-    error "eco1: patch line $number does not apply: $text"
+    error "functional eco: patch line $number does not apply: $text"
 }
 set patch [dict create cell {} net {} connect {} disconnect {} remove {}]
 set field_counts {cell 3 net 2 connect 4 disconnect 3 remove 2}
@@ -109,7 +109,7 @@ set patched_nets [existing_nets $block $patched_nets]
 # Report the worst setup paths through some nets at the slow corner, and return the worst slack
 proc report_paths_through {nets file} {
     if {![llength $nets]} {
-        error "eco1: no net to report paths through"
+        error "functional eco: no net to report paths through"
     }
     set through [get_nets $nets]
     report_checks -path_delay max -scenes slow -through $through -group_path_count 10 -endpoint_path_count 1 \
@@ -306,21 +306,21 @@ foreach name $touched_nets {
         lappend empty_nets $name
         odb::dbNet_destroy $net
     } elseif {$drivers > 1 || ($loads > 0 && $drivers == 0) || ($name in $new_net_names && $loads == 0)} {
-        error "eco1: after the patch, net $name has $drivers drivers and $loads loads"
+        error "functional eco: after the patch, net $name has $drivers drivers and $loads loads"
     }
 }
 foreach inst $new_cells {
     set outputs 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-            error "eco1: new cell [$inst getName] has its input [[$iterm getMTerm] getName] on no net"
+            error "functional eco: new cell [$inst getName] has its input [[$iterm getMTerm] getName] on no net"
         }
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             incr outputs
         }
     }
     if {!$outputs} {
-        error "eco1: new cell [$inst getName] drives nothing"
+        error "functional eco: new cell [$inst getName] drives nothing"
     }
 }
 progress "patch applied: [llength $new_cells] cells and [llength $new_nets] nets added,\
@@ -363,7 +363,7 @@ while {[llength $waiting]} {
         dict set aimed [$inst getName] [list $x $y]
     }
     if {[llength $still] == [llength $waiting]} {
-        error "eco1: no placed pin to place [join [lmap inst $still {$inst getName}] {, }] by"
+        error "functional eco: no placed pin to place [join [lmap inst $still {$inst getName}] {, }] by"
     }
     set waiting $still
 }
@@ -402,7 +402,7 @@ foreach name [dict keys $start] {
 detailed_placement
 set moved [dict get [start_changes $block $start] moved]
 if {[llength $moved]} {
-    error "eco1: legalization moved [llength $moved] start cells, such as [lindex $moved 0]"
+    error "functional eco: legalization moved [llength $moved] start cells, such as [lindex $moved 0]"
 }
 global_connect
 set dbu [$block getDbUnitsPerMicron]
@@ -431,14 +431,14 @@ proc unwire_changed_nets {block pins_before} {
 # Count the violations in a router report
 proc route_violations {file} {
     if {![file exists $file]} {
-        error "eco1: the router wrote no report $file"
+        error "functional eco: the router wrote no report $file"
     }
     set handle [open $file]
     set text [read $handle]
     close $handle
     set count [regexp -all -line {^violation type:} $text]
     if {!$count && [string trim $text] ne ""} {
-        error "eco1: no violation read from the router report $file"
+        error "functional eco: no violation read from the router report $file"
     }
     return $count
 }
@@ -460,12 +460,12 @@ proc route_in_detail {block file} {
             set iterm [$block findITerm $name]
             set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [$block findNet $name]}]
             if {$net eq "NULL"} {
-                error "eco1: no net found for $name in: $message"
+                error "functional eco: no net found for $name in: $message"
             }
             lappend nets $net
         }
         if {![llength $nets]} {
-            error "eco1: no pin named in: $message"
+            error "functional eco: no pin named in: $message"
         }
         global_route -start_incremental
         foreach net [lsort -unique $nets] {
@@ -476,7 +476,7 @@ proc route_in_detail {block file} {
         }
         global_route -end_incremental
         set names [lsort -unique [lmap net $nets {$net getName}]]
-        puts "eco1: no access point on [llength $names] nets, [join $names {, }]; routing again"
+        puts "functional eco: no access point on [llength $names] nets, [join $names {, }]; routing again"
     }
 }
 
@@ -529,7 +529,7 @@ progress "repair: $added cells added"
 detailed_placement
 set changes [start_changes $block $start]
 if {[llength [dict get $changes moved]] || [llength [dict get $changes resized]]} {
-    error "eco1: the repairs moved [llength [dict get $changes moved]] and resized\
+    error "functional eco: the repairs moved [llength [dict get $changes moved]] and resized\
         [llength [dict get $changes resized]] start cells"
 }
 global_connect
@@ -610,6 +610,6 @@ set limits [limit_violations $reports/limits.txt]
 progress "after: worst setup $worst_after ps at the slow corner through [llength $patched_nets] patched nets"
 progress "after: $violations router violations, $limits slew and load violations"
 foreach line $misses {
-    puts "eco1: under its floor: $line"
+    puts "functional eco: under its floor: $line"
 }
-puts "eco1: [expr {[llength $misses] ? "[llength $misses] timing floors missed" : "every timing floor met"}]"
+puts "functional eco: [expr {[llength $misses] ? "[llength $misses] timing floors missed" : "every timing floor met"}]"

@@ -955,14 +955,14 @@ class Realization:
 
 # Patch records
 
-def number_records(realization, moves):
+def number_records(realization, moves, prefix):
     # List disconnects ahead of every connect, because a moved pin must leave its old net first
     names = {}
     for position, name in enumerate(realization.nets, 1):
-        names[name] = f"eco1_net_{position}"
+        names[name] = f"{prefix}_net_{position}"
     cells = []
     for position, record in enumerate(realization.cells, 1):
-        cells.append((f"eco1_cell_{position}", record))
+        cells.append((f"{prefix}_cell_{position}", record))
     records = [('cell', name, record['master']) for name, record in cells]
     records += [('net', names[name]) for name in realization.nets]
     records += [('disconnect', cell, bit) for cell, bit, _ in moves]
@@ -1193,6 +1193,7 @@ def main():
     parser.add_argument('--correction', help='a net of the new netlist that one gate may join to an old net')
     parser.add_argument('--or-gate', default='OR2x2_ASAP7_75t_R')
     parser.add_argument('--and-gate', default='AND2x2_ASAP7_75t_R')
+    parser.add_argument('--prefix', default='eco', help='start of the names of the new cells and nets')
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     report = []
@@ -1427,7 +1428,7 @@ def run(arguments, report):
                       f"({reason})")
 
     # Number the records and find the gates left without loads
-    records, cells, numbered = number_records(realization, moves)
+    records, cells, numbered = number_records(realization, moves, arguments.prefix)
     patched, created = apply_records(netlists['old'], library, records)
     removed = dead_cells(patched, library, lost)
     records += [('remove', name) for name in removed]

@@ -37,6 +37,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained during layout, and the functional comparison holds scan off"
 
+# Faults on the tie rule of path selection, which the testbench must catch
+
+[[fault]]
+name = "tie_ignored"
+build = "sed -i -f tests/cases/tie_ignored.sed rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_bit1"
+build = "sed -i -f tests/cases/tie_bit1.sed rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_inverted"
+build = "sed -i -f tests/cases/tie_inverted.sed rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_in_flight"
+build = "sed -i -f tests/cases/tie_in_flight.sed rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_at_least"
+build = "sed -i -f tests/cases/tie_at_least.sed rtl/egress_select.sv"
+fails = "bench"
+
+[[fault]]
+name = "tie_invalid_path"
+build = "sed -i -f tests/cases/tie_invalid_path.sed rtl/egress_select.sv"
+fails = "bench"
+
 # Power and drop
 [power]
 mode = "func"

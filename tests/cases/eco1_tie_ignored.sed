@@ -1,2 +1,0 @@
-# Drop the tie term, so that a tie takes path 0 as in release 1.3
-s/ | credit_tie;/;/

@@ -1,0 +1,46 @@
+// Path choice before the change
+module path_choice (clk, credit0, credit1, tie_bit, hold_in, choice, bank, hold_out);
+  input clk;
+  input [1:0] credit0;
+  input [1:0] credit1;
+  input tie_bit;
+  input hold_in;
+  output choice;
+  output bank;
+  output hold_out;
+  wire [1:0] credit0_qn;
+  wire [1:0] credit1_qn;
+  wire tie_qn;
+  wire hold_qn;
+  wire choice_qn;
+  wire credit0_high;
+  wire credit1_high;
+  wire credit1_low;
+  wire high_wins;
+  wire high_equal;
+  wire low_wins;
+  wire greater;
+
+  // Registers
+  DFFHQNx1_ASAP7_75t_R credit0_q_0 (.CLK(clk), .D(credit0[0]), .QN(credit0_qn[0]));
+  DFFHQNx1_ASAP7_75t_R credit0_q_1 (.CLK(clk), .D(credit0[1]), .QN(credit0_qn[1]));
+  DFFHQNx1_ASAP7_75t_R credit1_q_0 (.CLK(clk), .D(credit1[0]), .QN(credit1_qn[0]));
+  DFFHQNx1_ASAP7_75t_R credit1_q_1 (.CLK(clk), .D(credit1[1]), .QN(credit1_qn[1]));
+  DFFHQNx1_ASAP7_75t_R tie_q (.CLK(clk), .D(tie_bit), .QN(tie_qn));
+  DFFHQNx1_ASAP7_75t_R hold_q (.CLK(clk), .D(hold_in), .QN(hold_qn));
+  DFFHQNx1_ASAP7_75t_R choice_q (.CLK(clk), .D(greater), .QN(choice_qn));
+
+  // Credit 1 greater than credit 0
+  INVx1_ASAP7_75t_R credit0_high_inv (.A(credit0_qn[1]), .Y(credit0_high));
+  INVx1_ASAP7_75t_R credit1_high_inv (.A(credit1_qn[1]), .Y(credit1_high));
+  INVx1_ASAP7_75t_R credit1_low_inv (.A(credit1_qn[0]), .Y(credit1_low));
+  AND2x2_ASAP7_75t_R high_wins_and (.A(credit1_high), .B(credit0_qn[1]), .Y(high_wins));
+  XNOR2xp5_ASAP7_75t_R high_equal_xnor (.A(credit1_high), .B(credit0_high), .Y(high_equal));
+  AND3x1_ASAP7_75t_R low_wins_and (.A(high_equal), .B(credit1_low), .C(credit0_qn[0]), .Y(low_wins));
+  OR2x2_ASAP7_75t_R greater_or (.A(high_wins), .B(low_wins), .Y(greater));
+
+  // Outputs
+  INVx1_ASAP7_75t_R choice_inv (.A(choice_qn), .Y(choice));
+  INVx1_ASAP7_75t_R bank_inv (.A(tie_qn), .Y(bank));
+  INVx1_ASAP7_75t_R hold_inv (.A(hold_qn), .Y(hold_out));
+endmodule

@@ -167,22 +167,25 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make proof` | the proof that the lookup window never overflows |
 | `make bench-contexts CONTEXTS="6 14 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
 | `make model` | the Murphi models of the flow-table pipeline and the packet messages |
-| `make eco1-synth`, `make eco1-patch` | `build/ingress_edge_eco1/`: the patched copies of the sources, their netlist, and the ECO's patch against the routed netlist |
-| `make eco1`, `make eco1-final` | the ECO applied to release 1.3's routed database, and its final DEF, netlist, SPEF and GDS |
-| `make eco1-signoff` | the sign-off command on the ECO, the patch check on a damaged patch, the own checks and the views of the ECO |
-| `make signoff` | the whole flow to GDS, the sign-off command, the project's own checks and the views, for release 1.3 and then ECO 1 |
+| `make check-eco-patch` | `build/eco_patch/`: the ECO patch script on its small case in `tests/cases/`, by a copy of the new logic and by a kept net joined with one gate |
+| `make check-eco-patch-bad` | the same case with a damaged patch, on which the script's self-check must fail |
+| `make signoff` | the whole flow to GDS, the sign-off command, the project's own checks, the views and the patch script's checks |
+
+The functional ECO stage ([flow/functional_eco.tcl](flow/functional_eco.tcl)) and its patch script
+([scripts/eco_patch.py](scripts/eco_patch.py)) make a late change on a routed database. They were last used by
+release 1.4, whose commit holds the make include and the patches that ran them. A new late change keeps its patches
+and its own make include in `eco/`. [flow/functional_eco.mk](flow/functional_eco.mk) holds the patch script to a
+small case of its own in every CI run.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on lock, design, testbench,
-coverage and mutants, of release 1.3 and of ECO 1's patched sources, the flow through global placement, the equivalence check, the early checks, the floorplan
-check and the window proof, and fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply.
+coverage and mutants, the flow through global placement, the equivalence check, the early checks, the floorplan
+check, the window proof and the patch script's checks, and fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply.
 
 ## Tools
 
 The sign-off command `signoff` must be installed; it judges the design and is configured in
-[signoff/ingress_edge.toml](signoff/ingress_edge.toml) for release 1.3 and
-[signoff/ingress_edge_eco1.toml](signoff/ingress_edge_eco1.toml) for ECO 1. The ECO's patches need `patch`, and
-its patch script Python 3. Synthesis, layout, simulation and equivalence tools,
-their versions and the step that each runs are listed in [tools/README.rst](tools/README.rst). The proof needs
-SymbiYosys with Yices, the Murphi models the rumur package, and `make bench-contexts` Tcl's tcllib, for
-its JSON reader. Runs and their figures are in [runs/](runs/).
+[signoff/ingress_edge.toml](signoff/ingress_edge.toml). The ECO patch script needs Python 3. Synthesis, layout,
+simulation and equivalence tools, their versions and the step that each runs are listed in
+[tools/README.rst](tools/README.rst). The proof needs SymbiYosys with Yices, the Murphi models the rumur package,
+and `make bench-contexts` Tcl's tcllib, for its JSON reader. Runs and their figures are in [runs/](runs/).
