@@ -212,3 +212,19 @@ power-breakdown:
 	    || { status=$$?; grep -E "^(FAIL|Error)" $(POWER_LOG) || tail -20 $(POWER_LOG); exit $$status; }
 	@grep -E "^(activity|clock network|power|scan links):" $(POWER_LOG)
 	@cat $(POWER_REPORT)
+
+# SRAM clock gates of a layout at the slow and the fast corner: arrivals at each gate's clock pin, its output and
+# the SRAM's clock pin, the clk_div2 launches of its enable, the cells and wire behind it, and the slacks at each
+# SRAM, into $(CHECKS)/sram_clocks_CORNER.txt
+.PHONY: sram-clocks
+sram_clocks = env CORNER=$(1) CORNER_LIBS="$(2)" LAYOUT_DEF=$(CLOCK_LAYOUT) LAYOUT_SPEF="$(CLOCK_SPEF)" \
+    REPORT_FILE=$(CHECKS)/sram_clocks_$(1).txt $(OPENROAD) scripts/sram_clocks.tcl
+sram-clocks: $(FAST_MACRO_LIBS)
+	$(call need,$(CLOCK_LAYOUT),a layout)
+	@mkdir -p $(CHECKS)
+	@echo "SRAM clock gates of $(CLOCK_LAYOUT)"
+	@$(call sram_clocks,slow,$(SLOW_LIBS)) > $(CHECKS)/sram_clocks_slow_log.txt 2>&1 \
+	    || { tail -20 $(CHECKS)/sram_clocks_slow_log.txt; exit 1; }
+	@$(call sram_clocks,fast,$(FAST_LIBS)) > $(CHECKS)/sram_clocks_fast_log.txt 2>&1 \
+	    || { tail -20 $(CHECKS)/sram_clocks_fast_log.txt; exit 1; }
+	@cat $(CHECKS)/sram_clocks_slow.txt $(CHECKS)/sram_clocks_fast.txt
