@@ -118,10 +118,29 @@ regexp {\n\s*([0-9.]+)\s+([0-9.]+) latency} $text -> earliest latest
 set middle [expr {($earliest + $latest) / 2}]
 puts [format "cts: registers of $::env(CLOCK_PORT) clocked %.1f to %.1f ps, middle %.1f ps" $earliest $latest $middle]
 
-# Hang each SRAM clock gate on the register tree, with a strong buffer behind it, both placed beside the driver of
-# its feed, so that the long wire to the SRAM loads the buffer and not the tree or the gate. Try the input of the
-# leaf driver nearest the SRAM and the levels above it, until the SRAM is no longer late, and keep the level that
-# comes nearest the aim.
+# Find the registers of other clocks that launch a clock gate's enable, and their earliest and latest arrival at
+# both corners
+proc enable_launches {gate clock_name} {
+    set launches {}
+    foreach start [get_fanin -to [get_pins [$gate getName]/ENA] -flat -startpoints_only -trace_arcs enabled] {
+        if {![get_property $start is_clock]} continue
+        set clocks [lmap clock [get_property $start clocks] {get_name $clock}]
+        if {[llength $clocks] == 1 && $clocks ne $clock_name} {
+            lappend launches [get_full_name $start]
+        }
+    }
+    return $launches
+}
+proc arrival_span {pins scene} {
+    set arrivals [lmap pin $pins {rise_arrival $pin $scene}]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Hang each SRAM clock gate on the register tree. The gate stands at its SRAM's clock pin and drives it with no
+# buffer between, in a size strong enough for the SRAM's pin, and a strong buffer beside the driver of its feed drives the long wire to the gate. The gate's
+# clock pin, which captures its enable, then comes a gate delay ahead of the SRAM. Try the input of the leaf
+# driver nearest the SRAM and the levels above it, until the SRAM is no longer late, and keep the level that comes
+# nearest the aim.
 set index 0
 foreach {gate_clock sram_pin} $sram_clocks {
     lassign [iterm_center $sram_pin] x y
@@ -136,49 +155,74 @@ foreach {gate_clock sram_pin} $sram_clocks {
         }
     }
     set gate [$gate_clock getInst]
-    set gated_net [$sram_pin getNet]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "sram_clock_buffer_$index"]
-    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
-    $sram_net setSigType CLOCK
-    $sram_pin disconnect
-    $sram_pin connect $sram_net
-    [$driver getFirstOutput] connect $sram_net
-    [single_input $driver] connect $gated_net
-    foreach inst [list $gate $driver] {
-        $inst setPlacementStatus PLACED
-    }
+    set gate_net [odb::dbNet_create $block "sram_clock_$index"]
+    $gate_net setSigType CLOCK
+    [$driver getFirstOutput] connect $gate_net
+    $gate_clock connect $gate_net
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $driver setPlacementStatus PLACED
     set pin [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
+    set gate_pin [$gate getName]/CLK
     set aim [expr {$middle - [dict get $::env(SRAM_CLOCK_LEAD) [[[$sram_pin getInst] getMaster] getName]]}]
+
+    # Measure the launches of the gate's enable from other clocks, whose trees are built
+    set launches [enable_launches $gate $::env(CLOCK_PORT)]
+    if {[llength $launches]} {
+        set spans [lmap scene {slow fast} {arrival_span $launches $scene}]
+    }
+
     set feed [[single_input $best] getNet]
     set tried {}
     while {1} {
         set upper [$feed getFirstOutput]
-        foreach inst [list $gate $driver] {
-            $inst setLocation {*}[iterm_center $upper]
-        }
-        $gate_clock connect $feed
+        $driver setLocation {*}[iterm_center $upper]
+        [single_input $driver] connect $feed
         estimate_routed
         set arrival [rise_arrival $pin]
-        lappend tried [list [expr {abs($arrival - $aim)}] $feed $arrival [llength $tried]]
-        $gate_clock disconnect
+        set gate_arrival [rise_arrival $gate_pin]
+
+        # Take the gate pair furthest from its launches at either corner
+        set pair 0.0
+        if {[llength $launches]} {
+            foreach scene {slow fast} span $spans {
+                set clock_arrival [rise_arrival $gate_pin $scene]
+                foreach launch $span {
+                    set skew [expr {$clock_arrival - $launch}]
+                    if {abs($skew) > abs($pair)} {
+                        set pair $skew
+                    }
+                }
+            }
+        }
+        lappend tried [list [expr {abs($arrival - $aim)}] $feed $arrival [llength $tried] $gate_arrival $pair]
+        [single_input $driver] disconnect
         if {$arrival <= $aim || [single_input [$upper getInst]] eq ""} break
         set above [[single_input [$upper getInst]] getNet]
         if {[llength [$above getBTerms]]} break
         set feed $above
     }
+
     # Keep no SRAM ahead of the earliest register, since its routed clock wire runs faster still and every
-    # clk_core pin must stay within the skew limit
-    set within [lmap choice $tried {expr {[lindex $choice 2] >= $earliest ? $choice : [continue]}}]
+    # clk_core pin must stay within the skew limit, and no gate further from its enable's launches than
+    # SRAM_GATE_SKEW_MAX. Where no level meets both, the gate pair comes first.
+    set within [lmap choice $tried {
+        expr {[lindex $choice 2] >= $earliest && abs([lindex $choice 5]) <= $::env(SRAM_GATE_SKEW_MAX) ? $choice : [continue]}}]
     if {![llength $within]} {
-        set within [list [lindex [lsort -real -decreasing -index 2 $tried] 0]]
+        set within [lmap choice $tried {expr {abs([lindex $choice 5]) <= $::env(SRAM_GATE_SKEW_MAX) ? $choice : [continue]}}]
     }
-    lassign [lindex [lsort -real -index 0 $within] 0] gap feed arrival level
-    foreach inst [list $gate $driver] {
-        $inst setLocation {*}[iterm_center [$feed getFirstOutput]]
+    if {![llength $within]} {
+        set within [list [lindex [lsort -real -index 5 [lmap choice $tried {lreplace $choice 5 5 [expr {abs([lindex $choice 5])}]}]] 0]]
     }
-    $gate_clock connect $feed
-    puts [format "cts: [[$sram_pin getInst] getName] clocked at %.1f ps, aimed at %.1f ps, through [$gate getName] and\
-        [$driver getName] on %s, %d levels above %s" $arrival $aim [$feed getName] [expr {$level + 1}] [$best getName]]
+    puts "cts: [[$sram_pin getInst] getName] tried [join [lmap choice $tried {format {%.1f ps (gate pair %.1f ps)} [lindex $choice 2] [lindex $choice 5]}] {, }]"
+    lassign [lindex [lsort -real -index 0 $within] 0] gap feed arrival level gate_arrival pair
+    $driver setLocation {*}[iterm_center [$feed getFirstOutput]]
+    [single_input $driver] connect $feed
+    puts [format "cts: [[$sram_pin getInst] getName] clocked at %.1f ps, aimed at %.1f ps, its gate [$gate getName] at\
+        %.1f ps and %.1f ps from the furthest launch of its enable, fed by [$driver getName] on %s, %d levels above %s" \
+        $arrival $aim $gate_arrival $pair [$feed getName] [expr {$level + 1}] [$best getName]]
     incr index
 }
 

@@ -104,8 +104,16 @@ export CTS_MAX_SLEW := 80
 # Each SRAM's clock aims this far (ps) ahead of the registers' middle arrival, by macro. That moves margin from
 # setup to hold at its inputs, whose own hold time is about 50 ps. The staging SRAMs take 512-bit write data from
 # registers beside them and have 110 ps or more of setup to spare; the flow SRAMs' read data has about 50 ps
-# (run r50). Every clk_core pin must stay within 80 ps.
-export SRAM_CLOCK_LEAD := fakeram7_64x256 30 fakeram7_256x32 10 fakeram_256x64 0
+# (run r50). The staging SRAMs lead by less, because their gates run a gate delay (about 45 ps at SS) ahead of
+# them and must stay near their clk_div2 launches. Every clk_core pin must stay within 80 ps.
+export SRAM_CLOCK_LEAD := fakeram7_64x256 15 fakeram7_256x32 10 fakeram_256x64 0
+# A clock gate whose enable comes from another clock captures it at its own clock pin, which the skew check pairs
+# with the enable's launches against the limit of 80 ps. The tree keeps each such gate within this much (ps) of
+# its launches at both corners by the global-route estimate, which leaves room for what routing moves.
+export SRAM_GATE_SKEW_MAX := 60
+# The SRAM clock gates drive their SRAM's clock pin (25 fF) directly. ICGx1 takes about 165 ps into that load at
+# the slow corner, and ICGx8DC 37 ps.
+export SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_R
 # The link port registers aim this far (ps) ahead of the mean at the fast corner, where each picosecond saves
 # hold cells at their inputs, and never more than the second figure ahead at either corner, against the sign-off
 # limit of 47 ps less the 6 ps by which routing sped the level above up in run r38, and 5 ps in hand. Aimed at
