@@ -26,31 +26,56 @@ if {[info exists ::env(STAGE_HOOK)]} {
 # Read the previous stage's database and the constraints. Behind a built tree the port delays count from the
 # mean clock arrival, and the clocks are propagated.
 read_db $::env(INPUT_DB)
-read_sdc $::env(SDC_FILE)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {![info exists ::shift_mode]} {
+    set ::shift_mode 0
+}
+if {$::shift_mode} {
+    # Time the shift mode by its own constraints beside the functional one, each at both corners. The scenes are
+    # made before any parasitics are estimated or read, since a scene made later gets none.
+    read_sdc -mode func $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_mode func
+} else {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Repair hold in functional mode, then on the shift paths with the scan flops held in shift for this step alone.
-# The delay cells are freed for these repairs only, so that no other repair picks them for drive. The repair
-# aims at HOLD_MARGIN and pads no end that already meets it (HOLD_REPAIR_OPTIONS, see the tool settings).
+# Count the ends of a scene under a slack, in ps
+proc count_misses {delay scene limit} {
+    with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format end \
+        -group_path_count 1000000 -slack_max $limit]
+    llength [regexp -all -inline -line {\s-?[0-9.]+ \((?:VIOLATED|MET)\)$} $text]
+}
+
+# Repair hold at both corners in both modes, each mode timed by its own constraints. The delay cells are freed
+# for this repair only, so that no other repair picks them for drive. The repair aims at HOLD_MARGIN and pads no
+# end that already meets it (HOLD_REPAIR_OPTIONS, see the tool settings).
 proc hold_cell_count {} {
     llength [lmap inst [[ord::get_db_block] getInsts] {expr {[regexp {^hold[0-9]+$} [$inst getName]] ? 1 : [continue]}}]
 }
 proc repair_hold {} {
+    if {!$::shift_mode} {
+        error "hold repair needs the shift mode, which this stage does not time"
+    }
+    set margin $::env(HOLD_MARGIN)
+    set functional [expr {[count_misses min slow $margin] + [count_misses min fast $margin]}]
+    set shift [expr {[count_misses min shift_slow $margin] + [count_misses min shift_fast $margin]}]
     unset_dont_use $::env(HOLD_CELLS)
     set before [hold_cell_count]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
-    set functional [hold_cell_count]
-    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
     set_dont_use $::env(HOLD_CELLS)
     set after [hold_cell_count]
-    puts "hold: [expr {$functional - $before}] cells added in functional mode, [expr {$after - $functional}] in shift,\
-        $after in the design"
+    puts "hold: $functional functional and $shift shift ends under $margin ps at SS and FF,\
+        [expr {$after - $before}] cells added, $after in the design"
     move_slow_delay_cells
 }
 
@@ -82,25 +107,34 @@ proc report_stage {reports} {
     report_checks -path_delay max -group_path_count 5 -format full -fields {slew capacitance fanout} > $reports/setup.txt
     report_checks -path_delay min -group_path_count 5 -format full -scenes fast > $reports/hold_fast.txt
     report_checks -path_delay min -group_path_count 5 -format full -scenes slow > $reports/hold_slow.txt
+    if {$::shift_mode} {
+        report_checks -path_delay min -group_path_count 5 -format full -scenes shift_fast > $reports/shift_hold_fast.txt
+        report_checks -path_delay min -group_path_count 5 -format full -scenes shift_slow > $reports/shift_hold_slow.txt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
     report_clock_latency -scenes slow > $reports/clock_latency_slow.txt
     report_clock_latency -scenes fast > $reports/clock_latency_fast.txt
     report_clock_skew -setup > $reports/clock_skew.txt
     report_clock_skew -hold >> $reports/clock_skew.txt
 
-    # Sum the slack of each clock's endpoints: setup at the slow corner and hold at both in functional mode,
-    # then hold at both with the scan flops held in shift, as hold repair times it
+    # Sum the slack of each clock's endpoints: setup at the slow corner and hold at both, in functional mode and,
+    # where the stage times it, in shift mode by its own constraints
+    set modes {functional func slow fast}
+    if {$::shift_mode} {
+        lappend modes shift shift shift_slow shift_fast
+    }
     set summary [open $reports/summary.txt w]
     puts $summary [format "%-10s %-10s %-6s %-5s %10s %12s %8s" clock mode check corner "worst ps" "total ps" failing]
-    foreach mode {functional shift} delays {{max min min} {min min}} checks {{setup hold hold} {hold hold}} \
-        corners {{slow slow fast} {slow fast}} {
-        set_case_analysis [expr {$mode eq "shift"}] [get_ports $::env(SCAN_ENABLE)]
+    foreach {label mode slow fast} $modes {
+        if {$::shift_mode} {
+            set_mode $mode
+        }
         foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-            foreach delay $delays check $checks corner $corners {
+            foreach delay {max min min} check {setup hold hold} scene [list $slow $slow $fast] corner {slow slow fast} {
                 set worst ""
                 set total 0.0
                 set failing 0
-                with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
+                with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $scene \
                     -format end -group_path_count 1000000 -slack_max 0]
                 foreach line [split $text \n] {
                     if {[regexp {\s(-?[0-9.]+) \(VIOLATED\)$} $line -> slack]} {
@@ -108,19 +142,23 @@ proc report_stage {reports} {
                         incr failing
                     }
                 }
-                with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $corner \
+                with_output_to_variable text [list report_checks -path_delay $delay -path_group $clock -scenes $scene \
                     -format end]
                 foreach line [split $text \n] {
                     if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
                         set worst $slack
                     }
                 }
-                puts $summary [format "%-10s %-10s %-6s %-5s %10s %12.1f %8d" $clock $mode $check $corner $worst $total \
+                puts $summary [format "%-10s %-10s %-6s %-5s %10s %12.1f %8d" $clock $label $check $corner $worst $total \
                     $failing]
             }
         }
     }
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    if {$::shift_mode} {
+        set_mode func
+    } else {
+        puts $summary "shift mode not timed at this stage"
+    }
     close $summary
     report_design_area >> $reports/summary.txt
 }

@@ -1,25 +1,18 @@
 # ECO on the routed database
 
 set ::clock_tree_built 1
+set ::shift_mode 1
 source flow/corners.tcl
 
 set reports $::env(REPORT_DIR)
 
-# Count the ends under a slack, in ps. Hold counts against the repair's own margin, because the long SRAM clock
+# Report the ends under the margins. Hold counts against the repair's own margin, because the long SRAM clock
 # wires read up to 4 ps faster in sign-off's extraction than here (run r50).
-proc count_misses {delay corner limit} {
-    with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -format end \
-        -group_path_count 1000000 -slack_max $limit]
-    llength [regexp -all -inline -line {\s-?[0-9.]+ \((?:VIOLATED|MET)\)$} $text]
-}
-
 proc report_misses {when} {
     set margin $::env(HOLD_MARGIN)
     set setup [count_misses max slow 0]
     set hold [expr {[count_misses min slow $margin] + [count_misses min fast $margin]}]
-    set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
-    set shift [count_misses min fast $margin]
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    set shift [expr {[count_misses min shift_slow $margin] + [count_misses min shift_fast $margin]}]
     puts "eco: $when: $setup setup ends miss, and $hold hold and $shift shift hold ends have less than $margin ps"
     expr {$setup + $hold + $shift}
 }

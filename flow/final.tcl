@@ -1,6 +1,7 @@
 # Final views
 
 set ::clock_tree_built 1
+set ::shift_mode 1
 source flow/corners.tcl
 
 set reports $::env(REPORT_DIR)

@@ -1,6 +1,7 @@
 # Power recovery on the global routes
 
 set ::clock_tree_built 1
+set ::shift_mode 1
 source flow/corners.tcl
 
 set reports $::env(REPORT_DIR)

@@ -1,6 +1,7 @@
 # Timing repair behind the tree
 
 set ::clock_tree_built 1
+set ::shift_mode 1
 source flow/corners.tcl
 
 set reports $::env(REPORT_DIR)
@@ -12,8 +13,8 @@ set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAY
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-# Repair setup at both corners in functional mode, then hold. The setup repair leaves the tree alone, so that no
-# register is clocked late on purpose.
+# Repair setup, which binds in functional mode alone, then hold. The setup repair leaves the tree alone, so that
+# no register is clocked late on purpose.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_hold

@@ -1,6 +1,7 @@
 # Routing
 
 set ::clock_tree_built 1
+set ::shift_mode 1
 source flow/corners.tcl
 
 set block [ord::get_db_block]
