@@ -141,6 +141,34 @@ proc arrival_span {pins scene} {
 # clock pin, which captures its enable, then comes a gate delay ahead of the SRAM. Try the input of the leaf
 # driver nearest the SRAM and the levels above it, until the SRAM is no longer late, and keep the level that comes
 # nearest the aim.
+# Move each gate beside its SRAM's clock pin, just outside the halo and the keep-out strip of the pin face, on
+# the side away from the SRAM, and as far from the SRAM's corners, and legalize it there, so that the search below
+# times the gate where it will stay. The staging SRAMs' clock pins lie at a corner, and gates at the mouth of the
+# gaps between those SRAMs overflowed the global routes there (run r65).
+set outside [expr {round(($::env(MACRO_HALO) + $::env(STAGE_FACE_KEEPOUT) + 0.5) * [$block getDbUnitsPerMicron])}]
+foreach {gate_clock sram_pin} $sram_clocks {
+    set gate [$gate_clock getInst]
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+    lassign [iterm_center $sram_pin] x y
+    set macro [[$sram_pin getInst] getBBox]
+    set edges [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+    set face [lsearch $edges [tcl::mathfunc::min {*}$edges]]
+    switch $face {
+        0 {set x [expr {[$macro xMin] - $outside}]}
+        1 {set x [expr {[$macro xMax] + $outside}]}
+        2 {set y [expr {[$macro yMin] - $outside}]}
+        3 {set y [expr {[$macro yMax] + $outside}]}
+    }
+    if {$face < 2} {
+        set y [expr {min(max($y, [$macro yMin] + $outside), [$macro yMax] - $outside)}]
+    } else {
+        set x [expr {min(max($x, [$macro xMin] + $outside), [$macro xMax] - $outside)}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+
 set index 0
 foreach {gate_clock sram_pin} $sram_clocks {
     lassign [iterm_center $sram_pin] x y
@@ -160,9 +188,6 @@ foreach {gate_clock sram_pin} $sram_clocks {
     $gate_net setSigType CLOCK
     [$driver getFirstOutput] connect $gate_net
     $gate_clock connect $gate_net
-    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
     $driver setPlacementStatus PLACED
     set pin [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
     set gate_pin [$gate getName]/CLK
@@ -212,14 +237,20 @@ foreach {gate_clock sram_pin} $sram_clocks {
         expr {[lindex $choice 2] >= $earliest && abs([lindex $choice 5]) <= $::env(SRAM_GATE_SKEW_MAX) ? $choice : [continue]}}]
     if {![llength $within]} {
         set within [lmap choice $tried {expr {abs([lindex $choice 5]) <= $::env(SRAM_GATE_SKEW_MAX) ? $choice : [continue]}}]
+        puts "cts: no level clocks [[$sram_pin getInst] getName] at or after the earliest register within the gate's window"
     }
     if {![llength $within]} {
-        set within [list [lindex [lsort -real -index 5 [lmap choice $tried {lreplace $choice 5 5 [expr {abs([lindex $choice 5])}]}]] 0]]
+        set within [list [lindex [lsort -real -index 0 [lmap choice $tried {list [expr {abs([lindex $choice 5])}] {*}$choice}]] 0 end]]
+        puts "cts: no level keeps the gate of [[$sram_pin getInst] getName] within $::env(SRAM_GATE_SKEW_MAX) ps of its\
+            launches, so it takes the level nearest them"
     }
     puts "cts: [[$sram_pin getInst] getName] tried [join [lmap choice $tried {format {%.1f ps (gate pair %.1f ps)} [lindex $choice 2] [lindex $choice 5]}] {, }]"
     lassign [lindex [lsort -real -index 0 $within] 0] gap feed arrival level gate_arrival pair
     $driver setLocation {*}[iterm_center [$feed getFirstOutput]]
     [single_input $driver] connect $feed
+    if {abs($pair) > $::env(SKEW_LIMIT)} {
+        error [format "the gate of [[$sram_pin getInst] getName] stands %.1f ps from its launches, beyond the skew limit" $pair]
+    }
     puts [format "cts: [[$sram_pin getInst] getName] clocked at %.1f ps, aimed at %.1f ps, its gate [$gate getName] at\
         %.1f ps and %.1f ps from the furthest launch of its enable, fed by [$driver getName] on %s, %d levels above %s" \
         $arrival $aim $gate_arrival $pair [$feed getName] [expr {$level + 1}] [$best getName]]
@@ -286,6 +317,17 @@ foreach leaf_name [dict keys $port_groups] {
 proc port_arrivals {pins {scene slow}} {
     lmap iterm $pins {rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $scene}
 }
+proc port_slew {pins} {
+    set slews {}
+    foreach iterm $pins {
+        with_output_to_variable text [list report_slews -scenes slow [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "no clock slew at [[$iterm getInst] getName]"
+        }
+        lappend slews $rise $fall
+    }
+    tcl::mathfunc::max {*}$slews
+}
 set ::clock_tree_built 1
 set choices {}
 foreach level {0 1} {
@@ -308,30 +350,38 @@ foreach level {0 1} {
             set fast [port_arrivals [lindex $entry 1] fast]
             set average [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
             dict lappend choices $index [list $level $master [expr {$fast_mean - $average}] \
-                [expr {max($slow_mean - [tcl::mathfunc::min {*}$slow], $fast_mean - [tcl::mathfunc::min {*}$fast])}]]
+                [expr {max($slow_mean - [tcl::mathfunc::min {*}$slow], $fast_mean - [tcl::mathfunc::min {*}$fast])}] \
+                [port_slew [lindex $entry 1]]]
             incr index
         }
     }
 }
+# A choice must also keep the registers' clock slew within the tree's aim. A BUFx4 on 41 port registers gave 86 ps
+# at SS and 60.2 ps at TT once routed, over sign-off's limit of 60 ps at TT (run r64).
 set lead $::env(PORT_CLOCK_LEAD)
 set index 0
 foreach entry $port_buffers {
     lassign $entry driver pins feeds
-    set allowed [lmap choice [dict get $choices $index] {
+    set sharp [lmap choice [dict get $choices $index] {expr {[lindex $choice 4] <= $::env(CTS_MAX_SLEW) ? $choice : [continue]}}]
+    if {![llength $sharp]} {
+        set sharp [dict get $choices $index]
+        puts "cts: no choice keeps the port registers of [$driver getName] within $::env(CTS_MAX_SLEW) ps of slew"
+    }
+    set allowed [lmap choice $sharp {
         expr {[lindex $choice 3] <= $::env(PORT_CLOCK_LEAD_MAX) ? $choice : [continue]}}]
     if {[llength $allowed]} {
         set best [lindex [lsort -real -index 0 [lmap choice $allowed {list [expr {abs([lindex $choice 2] - $lead)}] {*}$choice}]] 0]
     } else {
-        set best [lindex [lsort -real -index 0 [lmap choice [dict get $choices $index] {list [lindex $choice 3] {*}$choice}]] 0]
+        set best [lindex [lsort -real -index 0 [lmap choice $sharp {list [lindex $choice 3] {*}$choice}]] 0]
         puts "cts: no choice keeps the port registers of [$driver getName] within $::env(PORT_CLOCK_LEAD_MAX) ps of the mean,\
             so they take the latest"
     }
-    lassign $best gap level master ahead
+    lassign $best gap level master ahead - slew
     [single_input $driver] disconnect
     $driver swapMaster [[ord::get_db] findMaster $master]
     [single_input $driver] connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-    puts [format "cts: [$driver getName], %d port registers, on the feed %d levels above their leaf by $master, %.1f ps ahead of the mean at the fast corner" \
-        [llength $pins] $level $ahead]
+    puts [format "cts: [$driver getName], %d port registers, on the feed %d levels above their leaf by $master, %.1f ps ahead of the mean at the fast corner, %.1f ps of slew" \
+        [llength $pins] $level $ahead $slew]
     incr index
 }
 

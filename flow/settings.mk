@@ -104,15 +104,17 @@ export CTS_MAX_SLEW := 80
 # Each SRAM's clock aims this far (ps) ahead of the registers' middle arrival, by macro. That moves margin from
 # setup to hold at its inputs, whose own hold time is about 50 ps. The staging SRAMs take 512-bit write data from
 # registers beside them and have 110 ps or more of setup to spare; the flow SRAMs' read data has about 50 ps
-# (run r50). The staging SRAMs lead by less, because their gates run a gate delay (about 45 ps at SS) ahead of
-# them and must stay near their clk_div2 launches. Every clk_core pin must stay within 80 ps.
-export SRAM_CLOCK_LEAD := fakeram7_64x256 15 fakeram7_256x32 10 fakeram_256x64 0
+# (run r50). Every clk_core pin must stay within 80 ps. The staging SRAMs come later than their aim, because
+# their gates run a gate delay ahead of them and must stay near their clk_div2 launches (run r65).
+export SRAM_CLOCK_LEAD := fakeram7_64x256 30 fakeram7_256x32 10 fakeram_256x64 0
 # A clock gate whose enable comes from another clock captures it at its own clock pin, which the skew check pairs
-# with the enable's launches against the limit of 80 ps. The tree keeps each such gate within this much (ps) of
-# its launches at both corners by the global-route estimate, which leaves room for what routing moves.
+# with the enable's launches against the specification's limit (SKEW_LIMIT, ps). The tree keeps each such gate
+# within SRAM_GATE_SKEW_MAX of its launches at both corners by the global-route estimate, which leaves room for
+# what routing moves, and stops where no level stays within the limit.
+export SKEW_LIMIT := 80
 export SRAM_GATE_SKEW_MAX := 60
-# The SRAM clock gates drive their SRAM's clock pin (25 fF) directly. ICGx1 takes about 165 ps into that load at
-# the slow corner, and ICGx8DC 37 ps.
+# The SRAM clock gates drive their SRAM's clock pin (25 fF) directly. ICGx1 took 180 to 190 ps into that load at
+# the slow corner, and ICGx8DC 40 to 47 ps (runs r63 and r64).
 export SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_R
 # The link port registers aim this far (ps) ahead of the mean at the fast corner, where each picosecond saves
 # hold cells at their inputs, and never more than the second figure ahead at either corner, against the sign-off
@@ -132,10 +134,11 @@ export MIN_CLOCK_ROUTING_LAYER := M4
 export ROUTING_ADJUSTMENT := 0.25
 # Only M2 and M3 reach the cell pins on M1, so the global router keeps less in reserve on M4 to M7. Over the SRAMs
 # M6 is the only horizontal layer, and the gcells at the staging column's pin face need 7 of its tracks, which a
-# reserve of 0.15 cut to 6 (run r38).
+# reserve of 0.15 cut to 6 (run r38). With the SRAM clock gates at the face, a reserve of 0.10 left one gcell
+# edge in the gap between two staging SRAMs one track over after power recovery (run r65).
 export PIN_ACCESS_TOP_LAYER := M3
 export UPPER_ROUTING_LAYER := M4
-export UPPER_ROUTING_ADJUSTMENT := 0.10
+export UPPER_ROUTING_ADJUSTMENT := 0.05
 export SLEW_MARGIN := 10
 export FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
 
