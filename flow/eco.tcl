@@ -22,8 +22,22 @@ proc count_slew_misses {} {
     regexp -all {\(VIOLATED\)} $text
 }
 
+# Read both modes' constraints again on the extracted wires. Their port budgets count from the register nearest
+# the mean clock arrival, which is picked as the constraints are read. Read before any parasitics, they counted
+# shift-mode port hold from a register 10 ps later than sign-off's, and sign-off read +4.67 ps at FF where this
+# stage read +13.67 ps (run r67).
+proc read_constraints_again {} {
+    read_sdc -mode func $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 # Count the misses on the extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_again
 set misses [report_misses "routed"]
 set slew_misses [count_slew_misses]
 puts "eco: routed: $slew_misses pins over their slew limit"
@@ -64,6 +78,7 @@ check_placement -verbose
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_again
 report_misses "after the ECO"
 puts "eco: after the ECO: [count_slew_misses] pins over their slew limit"
 report_stage $reports
