@@ -228,3 +228,13 @@ sram-clocks: $(FAST_MACRO_LIBS)
 	@$(call sram_clocks,fast,$(FAST_LIBS)) > $(CHECKS)/sram_clocks_fast_log.txt 2>&1 \
 	    || { tail -20 $(CHECKS)/sram_clocks_fast_log.txt; exit 1; }
 	@cat $(CHECKS)/sram_clocks_slow.txt $(CHECKS)/sram_clocks_fast.txt
+
+# Worst setup path through the credit compare, at the slow corner, into $(CHECKS)/tie_path.txt
+.PHONY: tie-path
+tie-path:
+	$(call need,$(CLOCK_SPEF),the final layout's parasitics)
+	@mkdir -p $(CHECKS)
+	@LAYOUT_DEF=$(CLOCK_LAYOUT) LAYOUT_SPEF="$(CLOCK_SPEF)" REPORT_FILE=$(CHECKS)/tie_path.txt \
+	    $(OPENROAD) scripts/tie_path.tcl > $(CHECKS)/tie_path_log.txt 2>&1 \
+	    || { grep -E "^FAIL" $(CHECKS)/tie_path_log.txt || tail -20 $(CHECKS)/tie_path_log.txt; exit 1; }
+	@grep -E "pins behind|worst setup" $(CHECKS)/tie_path_log.txt
