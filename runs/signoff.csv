@@ -23,21 +23,24 @@ ingress_edge,bench_push128_beats_per_kcycle,500
 ingress_edge,bench_push128_headers_per_kcycle,250
 ingress_edge,bench_reg_ack_max_div4_cycles,6
 ingress_edge,bench_scrub_block_interval_cycles,1024
-ingress_edge,bench_threebeat_beats_per_kcycle,752
+ingress_edge,bench_threebeat_beats_per_kcycle,750
 ingress_edge,bench_threebeat_headers_per_kcycle,250
+ingress_edge,bench_workload_path0_packets,102
+ingress_edge,bench_workload_path1_packets,96
+ingress_edge,bench_workload_tie_packets,54
 ingress_edge,bench_xbar_beats_per_kcycle,500
-ingress_edge,cell_area_um2,10756.7
+ingress_edge,cell_area_um2,10764.8
 ingress_edge,core_area_um2,35288.7
 ingress_edge,die_area_um2,36944.1
 ingress_edge,excepted_endpoints,0
 ingress_edge,exceptions,4
-ingress_edge,hold_slack_ns,0.005073
+ingress_edge,hold_slack_ns,0.004667
 ingress_edge,period_ns,0.941176
-ingress_edge,power_mw,49.5703
-ingress_edge,setup_slack_ns,0.05435
-ingress_edge,synth_cells,44377
+ingress_edge,power_mw,49.8855
+ingress_edge,setup_slack_ns,0.058749
+ingress_edge,synth_cells,44378
 ingress_edge,timed_endpoints,88276
-ingress_edge,wire_length_um,527604
+ingress_edge,wire_length_um,541736
 ingress_edge-eco1,bench_burst_beats_3beat,576
 ingress_edge-eco1,bench_burst_beats_mixed,423
 ingress_edge-eco1,bench_burst_settled_3beat_beats_per_kcycle,750
