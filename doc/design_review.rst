@@ -556,6 +556,95 @@ with 187.8 ps of setup slack and 611.9 ps of hold slack at the slow corner. The 
 is frozen in an ECO, so the miss stands in both releases and is listed.
 
 
+Seventh reading: SRAM clock gates at the SRAM pins
+==================================================
+
+Release 1.5 moves every SRAM clock gate to its SRAM's clock pin, sizes it up to ICGx8DC and
+feeds it through the buffer that drives the long wire, so that a gate's clock pin, which
+captures its enable, comes a gate delay ahead of its SRAM instead of a gate, a buffer and a
+long wire (runs/r62_gate_skew.rst). The change of the clock tree stage was read by a
+reviewer who had no part in it, on the layout of r63 and r64 (the same layout). The reviewer
+timed the gating checks in both modes at both corners, the gate and macro geometry and
+slews, the clock pin slews at the typical corner, ran the clock tree stage twice in a
+scratch folder (with a window of 20 ps and with the old staging lead), proved ICGx1 equal to
+ICGx8DC in the equivalence tool and counted hold cells. The reviewer did not run sign-off's
+equivalence, simulation, power, DRC or LVS checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - C1
+     - Sign-off's clock check fails on r64: 21 link port register clock pins slew 60.0 to
+       60.2 ps at TT against 60 ps. They hang on two port leaves that the tree stage gave a
+       BUFx4 for 47 registers each, choosing by arrival alone.
+     - serious
+     - Fixed in r65: a port leaf's choice must also keep its registers' clock slew within
+       the tree's aim of 80 ps at SS.
+     - Sign-off clocks check of r67.
+   * - C2
+     - The staging SRAMs' clock lead has no effect. Their gates must stay within 60 ps of
+       the clk_div2 launches and add about 45 ps, so the SRAMs come 20 to 30 ps after the
+       registers' middle arrival where the settings say they lead it. The latest staging
+       SRAM then sets clk_core's skew with the SRAM pins included (73.2 ps on r64).
+     - minor
+     - The staging lead is back at release 1.4's 30 ps and the settings say why the
+       staging SRAMs come later. The skew reads 75.8 ps at SS on r66, 4.2 ps inside the
+       limit, and is listed as open.
+     - ``make check-skew`` on each layout.
+   * - C3
+     - Where no tree level stays within SRAM_GATE_SKEW_MAX, the stage carried on without a
+       word and printed the gate pair without its sign.
+     - minor
+     - Fixed: the stage says which rule it gave up, keeps the sign and stops where a gate
+       misses the skew limit. With SKEW_LIMIT = 30 the stage stopped on the bank 0 high
+       gate at -38.5 ps (run on r66's placement in a scratch folder).
+     - That run.
+   * - C4
+     - The pins of the two bank 0 route SRAMs lie inside the table SRAMs' placement
+       blockage, so legalization moved their gates 38 and 18 um away after the search had
+       timed them at the pin.
+     - minor
+     - Fixed: the gates are legalized before the search, which times them where they stay
+       (42.3 and 19.1 um from the pin on r66).
+     - ``make sram-clocks``, which gives each gate's distance from its pin.
+   * - C5
+     - The staging gates stood 1.9 um inside the keep-out strip of the staging pin face,
+       and power recovery's incremental global route left edges over capacity beside them.
+     - minor
+     - The gates now stand outside the strip and 4.5 um from the SRAMs' corners. The
+       overflow at the mouths of the gaps between the staging SRAMs stayed (r65) and was
+       cleared by a smaller reserve on M4 to M7 (r66).
+     - Global routing and power recovery of r66, without overflow.
+   * - C6
+     - ICGx8DC needs 107 to 152 ps of enable setup at SS, against 57 to 99 ps for ICGx1, so
+       the staging gates' enable setup slack falls from 187.8 ps to 114.4 ps.
+     - note
+     - None needed.
+     - Sign-off slack of r67 (gating checks).
+   * - C7
+     - The buffer and its long wire now sit ahead of the gate and toggle on every clk_core
+       cycle, about 100 fF for the ten gates or about 53 uW.
+     - note
+     - None needed.
+     - Sign-off power of r67.
+   * - C8
+     - No check had yet compared a final netlist whose SRAM gates are ICGx8DC with the
+       RTL's ICGx1.
+     - note
+     - None needed.
+     - Sign-off equiv and rtl of r67 passed; the reviewer's own proof of ICGx1 against
+       ICGx8DC.
+
+The reviewer found no fault in the gating checks (worst 105.9 ps of setup at SS and
+99.4 ps of hold at FF, both modes), hold at the SRAM inputs, the staging read paths to the
+clk_div2 output register, insertion delay, the gates' drive or scan shift mode.
+
 Findings of the models
 ======================
 
