@@ -1451,15 +1451,21 @@ Clock trees
 Every tree is balanced to one arrival of at most 350 ps. Each gate sits at the end of a
 shared clk_core trunk next to its own domain's registers (clk_div2 in the east channel,
 clk_div4 in the south), so most of the clock path to a crossing register pair is common.
-Each SRAM's clock gate hangs on the register tree, with a strong buffer behind it that
-drives the wire to the SRAM. The staging SRAMs are aimed 30 ps ahead of the registers'
-middle arrival, the flow SRAMs 10 ps and the route tables not at all, because an SRAM
-input holds for about 50 ps and the staging write data come from registers beside the
-column, while the flow SRAMs' read data has the least setup to spare. No SRAM is clocked
-ahead of the earliest register, so that every clk_core pin stays within the skew limit.
-The link port registers have leaves of their own, aimed 15 ps ahead of the mean arrival
-that their port budgets count from at the fast corner, where their hold binds, and never
-more than 36 ps ahead at either corner.
+Each SRAM's clock gate stands beside the SRAM's clock pin and drives it directly, and a
+strong buffer beside a node of the register tree drives the wire to the gate. The gate
+captures its enable at its own clock pin, which thus comes a gate delay (40 to 50 ps at
+SS) ahead of the SRAM. The staging SRAMs' gates take their enables from clk_div2
+registers, so each must stand within the skew limit of those launches, and the tree keeps
+it within 60 ps of them. The SRAMs are aimed ahead of the registers' middle arrival,
+the staging SRAMs 30 ps, the flow SRAMs 10 ps and the route tables not at all, because an
+SRAM input holds for about 50 ps and the staging write data come from registers beside
+the column, while the flow SRAMs' read data has the least setup to spare. The staging
+SRAMs come 18 to 31 ps after the registers' mean arrival instead (release 1.5, slow
+corner), since their gates must stay near their launches. No SRAM is clocked ahead of the earliest register, so that every clk_core pin
+stays within the skew limit. The link port registers have leaves of their own, aimed
+15 ps ahead of the mean arrival that their port budgets count from at the fast corner,
+where their hold binds, never more than 36 ps ahead at either corner, and with a clock
+slew within the tree's aim of 80 ps at SS.
 
 Scan mode
 ---------
