@@ -9,10 +9,10 @@ These notes tell you what you need to place, clock, reset, time and power it at 
 and their cycle-level behaviour are given in *Ingress edge interface*, and the design in
 *Cisticola-FE ingress edge*.
 
-Every figure below names the run that made it. Release 1.4 is ECO 1 on the routed database of
-release 1.3, and its views are written from the ECO's database (``make eco1-views``). Sections
-further down that name runs of release 1.1 and 1.2 give the figures of those layouts, and each
-later section says what changed since.
+Every figure below names the run that made it. Release 1.5 is built by the flow from its sources,
+and its views by ``make views``. Release 1.4 was ECO 1 on the routed database of release 1.3,
+with views written from the ECO's database. Sections further down that name runs of release 1.1
+and 1.2 give the figures of those layouts, and each later section says what changed since.
 
 
 Hand-off views
@@ -122,6 +122,41 @@ other edge, adds 25 ps to the first row of every clock-to-output table of the fa
 table, as a port driver left in the model would. On the r40 views the check failed on all three.
 It found the moved pin, the 10 output items of the fast model off by 23.6 to 26.7 ps, and the 8
 scan input items of the shift model off by 25.1 to 25.3 ps.
+
+
+Changes from release 1.4
+========================
+
+Release 1.5 is a new implementation of the block in the same outline. Its RTL holds ECO 1's tie
+rule as ordinary path-selection logic, so the behaviour at the ports is that of release 1.4. It
+moves each SRAM clock gate to its SRAM's clock pin, which brings the staging SRAM gates within
+80 ps of the clk_div2 flops that launch their enables, and its flow repairs shift-mode hold by
+the shift-mode constraints. Replace the netlists, the SPEF, the timing models and the standalone
+constraints with those of release 1.5:
+
+- The netlist is synthesized again and placed and routed anew. Each SRAM wrapper's clock gate
+  (``u_clock_gate.u_cell``) is an ICGx8DC_ASAP7_75t_R cell beside its SRAM's clock pin, and a
+  buffer (``sram_clock_buffer_0`` to ``_9``) now drives the gate's clock instead of the SRAM's.
+  The netlist holds 1,042 hold cells, against 1,235.
+- The timing models change with the layout. Sample arcs of the slow functional model:
+  ``xbar_credit[0]`` setup 1014.0 to 1024.3 ps and hold -159.7 to -178.9 ps, ``rst_core_n``
+  setup 963.1 to 977.2 ps and hold -144.4 to -146.2 ps, ``link_data[0]`` setup 1006.3 to
+  1022.6 ps and hold -140.6 to -150.9 ps (``make check-views`` of release 1.4 and of r68).
+- The standalone constraints name other reference registers for the port budgets of each
+  clock (``u_lookup_window.g_slot[17]``, ``u_register_port.reg_rdata[19]``,
+  ``u_xbar_egress.xbar_data[870]`` and, in shift mode, ``u_header_rewriter.flush_bytes[2]``),
+  since the registers nearest the mean clock arrival are other ones.
+- Setup inside the block is +58.7 ps on clk_core, +59.1 ps on clk_div2 and +342.8 ps on clk_div4
+  at SS, and hold is +7.6 ps at FF in both modes and +27.6 ps or more at SS (run r68), against
+  +30.8 ps of setup and +5.3 ps of hold in release 1.4.
+- The workload run's power is 49.9 mW at the typical corner (estimate, r68), against 49.6 mW.
+  The static drop is 1.52% on ``VDD`` and 1.45% on ``VSS``, against 0.76%, at a clock tree
+  buffer beside the staging SRAMs' pin face; the limit is 3%.
+
+What does not change: the LEF abstract, the pins, the outline, the supply straps, the ports, the
+constraints of both modes, the port budgets, the clock insertion limits and the behaviour at the
+ports and registers. The abstract of r68 equals release 1.4's byte for byte (md5 1075d681),
+and the views check held all 1,703 pins of it to the layout in layer, side and rectangle.
 
 
 Changes from release 1.3
