@@ -1,9 +1,13 @@
 ECO 1: credit ties split by flow ID bit 0
 =========================================
 
+The files and make targets named in this record are those of commit 301174e (release 1.4). The
+patches, the ECO's make include and its configuration left main with release 1.5, whose source
+carries the change (runs/r62_gate_skew.rst).
+
 ECO 1 changes rule 2 of path selection (*Cisticola-FE ingress edge*, section Path selection,
-subsection Ties in ECO 1) on the routed database of release 1.3, which ``make final`` still
-rebuilds byte for byte (final DEF md5 67780720, netlist e335a84a, as in r55). The RTL, model
+subsection Ties, then named Ties in ECO 1) on the routed database of release 1.3, which ``make final`` then
+rebuilt byte for byte (final DEF md5 67780720, netlist e335a84a, as in r55). The RTL, model
 and testbench changes are the patches in ``eco/eco1/``. ``make eco1-synth`` synthesizes the
 patched copy, ``make eco1-patch`` computes the logical patch against the routed netlist,
 ``make eco1`` applies it to the routed database, and ``make eco1-final`` writes the final

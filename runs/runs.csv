@@ -63,3 +63,10 @@ r58,ECO 1 joined tie term; whole sign-off run (all passed but record),11,52074,1
 r59,ECO 1 whole sign-off run with --record (SIGNOFF PASS),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
 r60,clean make signoff of commit 301174e: release 1.3 and ECO 1 both SIGNOFF PASS; own skew check fails on the gate pairs,11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r57_eco1.rst
 r61,release run of ECO 1 (signoff --release on r60; SIGNOFF PASS),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,,0,r57_eco1.rst
+r62,report of the SRAM clock gates on release 1.4's layout (r58; gate pairs -156.1 to -104.1 ps),11,52074,10760.2,58.44 routed,30.8,90.2,350.2,0.0,5.3,0,0,r62_gate_skew.rst
+r63,SRAM clock gates as ICGx1 at their SRAM pins; stopped at global route (overflow at the staging pin face),11,not reached,not reached,not reached,not reached,not reached,not reached,,,1,not routed,r62_gate_skew.rst
+r64,ICGx8DC gates at the SRAM pins; routed; sign-off timing groups failed the clock slew at TT (60.2 ps),11,not read,not read,not read,60.3,62.1,328.2,0.0,4.1,0,not read,r62_gate_skew.rst
+r65,port leaf slew rule and shift hold by the shift constraints; stopped at power recovery (overflow 1 at the staging gap),11,not reached,not reached,not reached,not reached,not reached,not reached,,,1,not routed,r62_gate_skew.rst
+r66,reserve 0.05 on M4 to M7; routed to GDS (the layout of r67),11,52003,10764.8,58.46 routed,58.7,59.1,342.8,0.0,4.7,0,0,r62_gate_skew.rst
+r67,whole sign-off run of r66 with --record (SIGNOFF PASS; shift hold +4.7 ps at FF under the +5 ps floor),11,52003,10764.8,58.46 routed,58.7,59.1,342.8,0.0,4.7,0,0,r62_gate_skew.rst
+r68,clean make signoff of commit 3efbadd (SIGNOFF PASS; constraints read again in the ECO stage),11,52007,10765.0,56.36 start / 58.46 routed,58.7,59.1,342.8,0.0,7.6,0,0,r62_gate_skew.rst
