@@ -197,3 +197,17 @@ Setup at SS on clk_div2 is +59.1 ps and on clk_div4 +342.8 ps, against +90.2 and
 Not checked: the clock tree stage's stop on a gate beyond the skew limit was seen to fail only once, with
 SKEW_LIMIT = 30 on r66's placement in a scratch folder (it stopped on the bank 0 high gate at -38.5 ps). The
 congestion margin at the pin face was read from overflow reports alone, with no map of the free tracks.
+
+Source fold and tests
+---------------------
+
+The RTL writes ECO 1's tie as one 9-bit compare, ``{credit_path1, header_bank_5} > {credit_path0, 1'b0}``. A
+one-off proof in Yosys (equiv_simple and equiv_induct over 5 cycles) found the module equal to release 1.4's
+patched ``egress_select`` in all 951 compared cells, and failed, as it should, on the module with the
+inverted-tie fault planted. Each rewritten tie fault was proved equal to the one that release 1.4 planted in its
+patched copy. In r68 the testbench passed all 12 runs at 11 contexts, with coverage of 99.49% of lines and 99.51%
+of branches, 30 of 30 and 18 of 20 mutants caught (survivors 94 and 97, as before) and all six tie faults caught,
+and the netlist simulations passed on the synthesized and the final netlist. ``make bench-contexts CONTEXTS="6
+16"`` passed 23 of 24 runs: at 6 contexts +test=burst fails on the mixed burst, the known miss of run r44. The
+own checks of r68 passed: scan shift through all 16 chains, the four-state and phase runs on the RTL and both
+netlists, the skew check at both corners, and each check's bad inputs failed as they should.
