@@ -108,6 +108,10 @@ r68
     Hold is +7.6 ps at FF in both modes, on the write data of the staging SRAMs. The register port inputs now
     read +12.5 ps or more in shift mode at FF (``reg_addr[15]`` +18.6 ps).
 
+r69
+    The release run (``signoff run signoff/ingress_edge.toml --release``) on r68's build: SIGNOFF PASS, 30 checks
+    passed (frozen, antenna, rebuilt and levels not applicable), in 24 min.
+
 Results
 -------
 

@@ -70,3 +70,4 @@ r65,port leaf slew rule and shift hold by the shift constraints; stopped at powe
 r66,reserve 0.05 on M4 to M7; routed to GDS (the layout of r67),11,52003,10764.8,58.46 routed,58.7,59.1,342.8,0.0,4.7,0,0,r62_gate_skew.rst
 r67,whole sign-off run of r66 with --record (SIGNOFF PASS; shift hold +4.7 ps at FF under the +5 ps floor),11,52003,10764.8,58.46 routed,58.7,59.1,342.8,0.0,4.7,0,0,r62_gate_skew.rst
 r68,clean make signoff of commit 3efbadd (SIGNOFF PASS; constraints read again in the ECO stage),11,52007,10765.0,56.36 start / 58.46 routed,58.7,59.1,342.8,0.0,7.6,0,0,r62_gate_skew.rst
+r69,release run (signoff --release on r68; SIGNOFF PASS),11,52007,10765.0,58.46,58.7,59.1,342.8,0.0,7.6,,0,r62_gate_skew.rst

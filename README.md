@@ -8,124 +8,114 @@ SRAM macros and LOOKUP_CONTEXTS = 11. The specification is in [doc/specification
 the ports and registers in [doc/interface.rst](doc/interface.rst), and what the switch top needs in
 [doc/integration.rst](doc/integration.rst).
 
-The current release, 1.4, is ECO 1: on a tie of crossbar credit a new flow takes the path that bit 0 of its flow
-ID gives, where release 1.3 took path 0. It was made as a late change of the hardened block, on the routed
-database of release 1.3, which the flow still rebuilds byte for byte. The patches of the RTL, the reference
-model and the testbench are in [eco/eco1/](eco/eco1), and the ECO's stage is
-[flow/functional_eco.tcl](flow/functional_eco.tcl).
+The current release, 1.5, is a new implementation in the frozen outline, with the pins and the abstract of
+release 1.4. Its source carries ECO 1 (on a tie of crossbar credit a new flow takes the path that bit 0 of its
+flow ID gives), which release 1.4 made as a late change on release 1.3's routed database. Release 1.5 moves each
+SRAM clock gate to its SRAM's clock pin, so that the staging SRAM gates stand within 80 ps of the clk_div2 flops
+that launch their enables, and its flow repairs shift-mode hold with the shift constraints.
 
-![Routed layout](runs/layout_eco1.png)
+![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of release 1.4 (the layout of runs r58 and r59): the lookup window fills the
-west and north, the six table SRAMs stand in the south-west corner, the staging column runs along the east edge
-with the crossbar register in the channel beside it, and the register port sits south of the centre. The ECO's
-34 cells sit beside the path selection logic and are too few to show.
+The picture shows the routed block of release 1.5 (the layout of run r68): the lookup window fills the west and
+north, the six table SRAMs stand in the south-west corner, the staging column runs along the east edge with the
+crossbar register in the channel beside it, and the register port sits south of the centre.
 
 ## Status
 
-Neither release 1.3 nor release 1.4 is signed off. The sign-off command's verdict was **SIGNOFF PASS** on both:
-for release 1.4, the whole sign-off run r59 of the ECO's configuration
-[signoff/ingress_edge_eco1.toml](signoff/ingress_edge_eco1.toml) (figures recorded in runs/signoff.csv), the
-clean `make signoff` r60 for both configurations, release 1.3's and the ECO's, and the release run r61 of the
-ECO (runs/r57_eco1.rst). But one of the project's own checks fails on both layouts, so `make signoff` exits
-non-zero, and a release is signed off only when the sign-off command passes and every own check passes. The
-failing check is the clock skew check (`make check-skew`), listed in [signoff/pending](signoff/pending): it
-pairs the clk_div2 launch flops with the clock gates that their cross-ratio paths end at, and the four staging
-SRAM gates read -156.1 to -104.1 ps at the slow corner against the 80 ps of the register pairs. The gates hang
-high on the clk_core tree, which an ECO keeps frozen; timing of those paths meets with 187.8 ps of setup slack.
-Release 1.5, a new implementation, is to fix that skew.
+Release 1.5 is signed off. The clean `make signoff` r68 of commit 3efbadd, on a fresh clone, rebuilt the layout
+to GDS, and the sign-off command's verdict was **SIGNOFF PASS**. Every own check passed and failed on its bad
+inputs as it should, the views check and the patch script's checks passed, and `make signoff` exited 0 (38 min).
+The release run r69 (`signoff run signoff/ingress_edge.toml --release`) on that build also ended SIGNOFF PASS.
+Nothing stands in [signoff/pending](signoff/pending).
 
-The ECO was computed by the project's patch script against the routed netlist. It found the 58 registers whose
-next state changes (the decision registers behind the selected path), and joined the tie term, which the
-patched RTL keeps as a net of its own, to release 1.3's choice by one gate. The ECO added 34 cells (33 of the
-patch and one hold cell), removed, resized and moved none, and rerouted 78 nets. Setup at SS is +30.8 ps on
-clk_core, against +54.4 ps in release 1.3, on the path from the route read through the new equality compare,
-and hold is +5.3 ps at FF in both modes. A first patch, which copied the new netlist's whole compare behind
-the old one, missed setup by 16.9 ps (r57). The final netlist is proved equal to the resynthesized patched RTL
-and to the patched RTL by sign-off's equivalence checks.
+The staging SRAM clock gates were diagnosed and fixed at their cause (runs/r62_gate_skew.rst). Each gate stood
+beside a tree node, up to 148 um from its SRAM, and a buffer with the whole wire to the SRAM sat behind it, so its
+clock pin ran 104 to 156 ps ahead of the enable's clk_div2 launches at SS. Each gate now stands at its SRAM's
+clock pin and drives it directly (ICGx8DC), and the buffer that drives the long wire feeds the gate. The 516 gate
+pairs read -37.9 to -25.8 ps at SS and -24.0 to -14.6 ps at FF.
 
 What is still open or weak:
 
-- The skew check's clock-gate pairs miss 80 ps in both releases, as above.
-- Setup at SS on clk_core fell from +54.4 to +30.8 ps, 5.8 ps over the +25 ps floor of the ECO. The worst path
-  now runs through the tie term's equality tree, which the patch copied from synthesis as it was built.
-- No drawn mutant landed on the tie logic, so the six planted tie faults of tests/cases/eco1_tie_*.sed run as
-  sign-off faults instead, and each fails the testbench. The testbench holds only the ties that it can show
-  to be ties (54 of the 198 two-path packets of the workload run); it allows either path for the others. The
-  window in which it counts a tie as certain rests on a 6-cycle minimum from decision to crossbar beat that
-  was measured, not specified.
-- The patch script matches nets by simulation signatures, which prove nothing by themselves. The proofs are
-  sign-off's equivalence checks on the final netlist.
-- The ECO's hold repair also padded one end of release 1.3 that had 9.87 ps, under the 10 ps aim.
-- Neither the stage nor sign-off checks antennas, because the kit's technology LEF has no antenna rules. The
-  stage's second routing after a pin without access point has never run.
-- Hold at the fast corner is +5.3 ps in both modes, just over the +5 ps that the top is to keep. The ECO times
-  the shift mode by its own constraints; release 1.3's flow still times shift hold with the functional
-  constraints and `scan_en` held at 1.
-- The input ports keep 748 hold cells, and power recovery saved about 0.1 mW (release 1.3).
-- At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst (run r44).
+- clk_core's skew with the SRAM pins included is 75.8 ps at SS, 4.2 ps inside the 80 ps limit (59.5 ps in
+  release 1.4). The link port registers lead on purpose, and the staging SRAMs now come 18 to 31 ps after the
+  registers' mean, since their gates must stay near the clk_div2 launches.
+- Global routing at the staging pin face fits only after a full route, with 0.05 in reserve on M4 to M7; the
+  gaps between the staging SRAMs are the tightest gcells.
+- The flow's own port timing differs from sign-off's by the choice of the reference register of the port budgets.
+  The ECO stage reads the constraints again on the extracted wires for that reason (r67).
+- Static IR drop rose to 1.52% (0.76% in release 1.4), at a clock tree buffer in the staging pin face's strip.
+- Hold cells fell by 16% to 1,042 and workload power rose by 0.6% to 49.9 mW, against release 1.4. The staging
+  write data take more hold cells and the input ports fewer (runs/r62_gate_skew.rst).
+- The flow's stages that time both modes warn that commands naming no scene take the first one (STA-1556).
+  Which commands of the constraints these are was not traced. The hold trace report (`make hold-trace`) still
+  replays the earlier two-pass hold repair, with shift timed by the functional constraints.
+- The testbench checks only the ties that it can show to be ties (54 of the 198 two-path packets of the workload
+  run) and allows either path for the others, within a 6-cycle window that was measured, not specified.
+- Neither the flow nor sign-off checks antennas, because the kit's technology LEF has no antenna rules.
+- At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst (run r44; again
+  at 6 contexts on the folded source).
 - Two mutants survive: a flow SRAM enable stuck at 1 and a reset value in the flow pipeline. No test at the
   ports can catch them (runs/r44_testbench_contexts.rst).
 - The testbench's random draws run in opposite orders in the simulator and in sign-off's Verilator, so the
   figures of the mixed runs and of the workload's path counts differ between the two. The verdicts agree.
 - The netlist simulations ran at 11 contexts only, and the window proof at 3 and 11.
-- The placed cell count is 52,074 against the estimate of about 47,000.
-- Global routing keeps little margin at the staging SRAMs' pin face.
+- The placed cell count is 52,007 against the estimate of about 47,000.
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
-Figures come from the sign-off run r59 of release 1.4 (ECO 1, commit 301174e) and its layout, unless the row names
-another run. Release 1.3's figures are in runs/r50_release13.rst, and the two are compared in runs/r57_eco1.rst.
+Figures come from the clean rebuild r68 of release 1.5 (commit 3efbadd) and its layout, unless the row names
+another run. Release 1.4's figures are in runs/r57_eco1.rst, and the two are compared in runs/r62_gate_skew.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r59 |
-| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r59 |
-| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r59 |
-| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r59 |
-| Path on a credit tie (ECO 1) | path of flow ID bit 0; the last path while in flight | asserted in 58 directed ties; workload split 102 and 96 (163 and 35 in release 1.3) | bench +test=flows, +test=workload, r59 |
-| Setup at SS, 0.63 V, 100 C, with OCV | met; at least +25 ps after the ECO | +30.8 ps clk_core, +90.2 ps clk_div2, +350.2 ps clk_div4; +6.28 ns shift | r59 |
-| Hold at SS and FF | met; at least +5 ps after the ECO | +23.9 ps at SS, +5.3 ps at FF, in both modes | r59 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r59 |
-| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 39.6 ps (limit 47.1) | r59 |
-| Insertion delay | 350 ps core, 420 ps divided | 294.7 ps, 284.1 ps, 281.0 ps (latest pin, slow corner) | make eco1-check-own on r58's layout |
-| Skew within each clock | 80 ps | 59.5 ps, 12.7 ps, 0.9 ps | make eco1-check-own on r58's layout |
-| Skew at clk_core to divided-clock register pairs | 80 ps | within -41.6 to 47.2 ps (slow) | make eco1-check-own on r58's layout |
-| Skew at the clock gates of cross-ratio paths | 80 ps, as at register pairs | **missed**: -156.1 to -104.1 ps (slow), -90.2 to -56.7 ps (fast), in release 1.3 too; listed | make eco1-check-own on r58's layout |
-| Register clock slew | 60 ps at TT (sign-off's limit) | 56.8 ps | r59 |
-| SLVT share of cells | at most 32% | 0.7% (347 cells) | make eco1-check-own on r58's layout |
-| Starting utilization | 56% | 56.36% in the frozen outline; 58.44% routed without fill | r59's layout |
-| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r59 |
-| Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met; every pin where release 1.2 put it | make check-floorplan, eco1-views |
-| Signal routing | M1 to M7 | M2 to M7, no signal above M7, 0 router violations | r59 |
-| Static IR drop | 3% per rail | 0.76% (estimate, block pins on M9) | r59 |
-| DRC and LVS | no class beyond a stock block's | passed | r59 |
-| Placed cells | about 47,000 (estimate) | 52,074, of which 1,235 are hold cells | r59's layout |
-| ECO 1 on the routed database | at most 150 cells added, no start cell moved, no clock-tree cell changed, at most 99 nets rerouted | 34 cells added, 0 removed, 0 resized, 0 moved; clock tree, placement, pins and outline unchanged; 78 nets rerouted | r59 (frozen, goals) |
-| Hold cells (release 1.3) | at most 2,300; 600 on SRAM write data, 460 on scan links | 1,234; 396 on SRAM write data, 46 on scan links (one more in ECO 1) | make hold-report on r54's layout |
-| Power in the workload run | at most 66.0 mW (estimate) | 49.6 mW | r59 |
-| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean, 71,173 um of chain wire (chains of release 1.3) | make eco1-check-own on r58's layout |
-| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make eco1-check-own on r58's layout |
-| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make eco1-check-own on r58's layout |
-| Equivalence | proved | final netlist equal to the resynthesized patched RTL and to the patched RTL: all 20,715 registers, 1,076 outputs and 1,446 macro inputs | r59 (equiv, rtl) |
-| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r59 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; six planted tie faults all caught | r59 (mutants, faults) |
-| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built from the ECO's database and held to its layout | make eco1-views on r58's layout |
+| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | bench +test=workload, r68 |
+| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | bench +test=workload, r68 |
+| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | bench +test=burst, r68 |
+| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | bench +test=flows, r68 |
+| Path on a credit tie | path of flow ID bit 0; the last path while in flight | asserted in 58 directed ties; workload split 102 and 96; six planted tie faults caught | bench +test=flows, +test=workload, r68 (faults) |
+| Setup at SS, 0.63 V, 100 C, with OCV | met; at least +25 ps | +58.7 ps clk_core, +59.1 ps clk_div2, +342.8 ps clk_div4; +6.25 ns shift | r68 |
+| Hold at SS and FF | met; at least +5 ps in both modes | +29.1 ps (functional) and +27.6 ps (shift) at SS, +7.6 ps at FF in both modes | r68 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in both modes' constraints, sdc check passed | r68 |
+| Port budgets (link, phase strobe, crossbar, register port) | as specified | met; port register skew 43.6 ps (limit 47.1) | r68 |
+| Insertion delay | 350 ps core, 420 ps divided | 304.3 ps, 285.2 ps, 290.6 ps (latest pin, slow corner) | make check-skew on r68's layout |
+| Skew within each clock | 80 ps | 75.8 ps (SRAM pins included; 69.8 ps for the registers), 7.8 ps, 1.0 ps | make check-skew on r68's layout |
+| Skew at clk_core to divided-clock register pairs | 80 ps | within -26.9 to 24.4 ps (slow), -13.7 to 13.9 ps (fast) | make check-skew on r68's layout |
+| Skew at the clock gates of cross-ratio paths | 80 ps, as at register pairs | 516 pairs at the four staging SRAM gates, -37.9 to -25.8 ps (slow), -24.0 to -14.6 ps (fast); -156.1 to -104.1 ps in release 1.4 | make check-skew on r68's layout |
+| Register clock slew | 60 ps at TT (sign-off's limit) | 53.2 ps | r68 |
+| SLVT share of cells | at most 32% | 0.7% (390 cells) | make check-own on r68's layout |
+| Starting utilization | 56% | 56.36% in the frozen outline; 58.46% routed without fill | r68's layout |
+| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | r68 |
+| Pin edges | link west, crossbar east, register port south, phase_zero beside clk_core | met; every pin where release 1.2 put it; LEF equal to release 1.4's | make check-floorplan, make check-views on r68's layout |
+| Signal routing | M1 to M7 | M2 to M7, no signal above M7, 0 router violations | r68 |
+| Static IR drop | 3% per rail | 1.52% (estimate, block pins on M9) | r68 |
+| DRC and LVS | no class beyond a stock block's | passed | r68 |
+| Placed cells | about 47,000 (estimate) | 52,007, of which 1,042 are hold cells | r68's layout |
+| Hold cells | at most 2,300; 600 on SRAM write data, 460 on scan links | 1,042; 497 on SRAM write data, 39 on scan links, 426 at input ports | make hold-report on r68's layout |
+| Power in the workload run | at most 66.0 mW (estimate) | 49.9 mW | r68 |
+| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean | make check-own on r68's layout |
+| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | make check-own on r68's layout |
+| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | make check-own on r68's layout |
+| Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL: all 20,715 registers, 1,076 outputs and 1,446 macro inputs | r68 (equiv, rtl) |
+| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | r68 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r68 (mutants) |
+| Hand-off views | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC | built and held to the layout | make views check-views in r68 |
 
 ## Releases
 
-| Release | Commit | Sign-off | What it holds |
-|---|---|---|---|
-| 1.0 | 9e02366 | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
-| 1.1 | 59c1e70 (flow and RTL); records and notes after it | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
-| 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
-| 1.3 | 1b778f5 (RTL, flow and the record of r54); records and notes after it | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r54, clean rebuild r55 and release run r56, but the own skew check fails at the staging SRAM clock gates (checked since ECO 1, r60) | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
-| 1.4 | 301174e (patches, ECO stage and the record of r59); records and notes after it | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r59, clean rebuild r60 and release run r61 of ECO 1, but the own skew check fails at the staging SRAM clock gates | ECO 1 on release 1.3's routed database: a credit tie takes the path of flow ID bit 0; 34 cells added |
+| Release | Commit | Rebuilt by | Sign-off | What it holds |
+|---|---|---|---|---|
+| 1.0 | 9e02366 | `make signoff` | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
+| 1.1 | 59c1e70 (flow and RTL); records and notes after it | `make signoff` | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
+| 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | `make signoff` | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
+| 1.3 | 1b778f5 (RTL, flow and the record of r54); records and notes after it | `make final`, then `make signoff` | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r54, clean rebuild r55 and release run r56, but the own skew check fails at the staging SRAM clock gates (checked since ECO 1, r60) | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
+| 1.4 | 301174e (patches, ECO stage and the record of r59); records and notes after it | `make eco1-final` (release 1.3's layout, then the ECO on it), then `make eco1-signoff`; `make signoff` runs both releases | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r59, clean rebuild r60 and release run r61 of ECO 1, but the own skew check fails at the staging SRAM clock gates | ECO 1 on release 1.3's routed database: a credit tie takes the path of flow ID bit 0; 34 cells added |
+| 1.5 | 3efbadd (RTL with ECO 1's rule, clock tree, flow and the record of r67); records and notes after it | `make final`, then `make signoff` | SIGNOFF PASS, sign-off run r67, clean rebuild r68 with every own check passing, and release run r69 | a new implementation in release 1.4's outline, pins and abstract: SRAM clock gates at their SRAMs' clock pins, shift hold repaired by the shift constraints; 1,042 hold cells |
 
-To rebuild an earlier release, check out its commit into a new folder, link its `build/` to an empty folder,
-and run `make signoff` there (see Building). Every stage and view is made from the committed files of that
-commit, and its runs/signoff.csv holds the figures that its sign-off run recorded.
+To rebuild a release, check out its commit into a new folder, link its `build/` to an empty folder, and run the
+command of its row there (see Building). Every stage and view is made from the committed files of that commit,
+and its runs/signoff.csv holds the figures that its sign-off run recorded. Release 1.4 was the last to use the
+late-change stage and its patch script.
 
 ## Hand-off views
 
@@ -136,8 +126,7 @@ cells, the SPEF (the kit's extraction rules have one model, which serves both co
 functional and shift modes. `make check-views` holds the abstract to the final DEF and sample port arcs of each
 model to flat timing within 5 ps, and `make check-views-bad` shows that it fails on damaged views. None of the
 views is committed. [doc/integration.rst](doc/integration.rst) says how to use them and lists every timing
-exception of both modes. The views of release 1.4 are those of `make eco1-views`, written the same way from the
-ECO's final database into `build/ingress_edge_eco1/views/`.
+exception of both modes.
 
 ## Building
 
