@@ -110,7 +110,7 @@ r68
 
 r69
     The release run (``signoff run signoff/ingress_edge.toml --release``) on r68's build: SIGNOFF PASS, 30 checks
-    passed (frozen, antenna, rebuilt and levels not applicable), in 24 min.
+    passed (frozen, antenna, rebuilt and levels not applicable), in 23 min.
 
 Results
 -------
