@@ -152,6 +152,8 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
 | `make hold-report` | the hold cells of a stage by endpoint class |
 | `make hold-trace` | the causes of a stage's hold cells, timed before and after a repeated repair |
+| `make sram-clocks` | `checks/sram_clocks_slow.txt` and `_fast.txt` under `build/`: each SRAM clock gate's arrivals, place, feed and launches, and the slacks at each SRAM |
+| `make tie-path` | the worst setup path through the credit compare, at the slow corner |
 | `make power-breakdown POWER_RUN=<sign-off run folder>` | `final/reports/power_breakdown.txt`, the workload run's power by group and kind, against the sign-off figure |
 | `make proof` | the proof that the lookup window never overflows |
 | `make bench-contexts CONTEXTS="6 14 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
