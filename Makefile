@@ -20,7 +20,7 @@ ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report hold-trace sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -222,20 +222,6 @@ hold-report: $(FAST_MACRO_LIBS)
 	    $(LAYOUT_REPORT) flow/hold_cells.tcl > $(BUILD)/$(HOLD_STAGE)/hold_cells_log.txt 2>&1 \
 	    || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_cells_log.txt; exit 1; }
 	@cat $(BUILD)/$(HOLD_STAGE)/reports/hold_cells.txt
-
-# Causes of a stage's hold cells. The first step finds the stage's cells and the endpoints that they pad, the second
-# times those endpoints in the stitched layout, then again after the repair stage's setup and hold repairs.
-HOLD_BEFORE_DB ?= $(STITCH)/$(DESIGN).odb
-hold-trace: $(FAST_MACRO_LIBS)
-	@mkdir -p $(BUILD)/$(HOLD_STAGE)/reports
-	TRACE_STEP=cells INPUT_DB=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb SPEF_FILE="$(wildcard $(BUILD)/$(HOLD_STAGE)/$(DESIGN).spef)" \
-	    TRACE_FILE=$(BUILD)/$(HOLD_STAGE)/hold_trace_cells.txt $(LAYOUT_REPORT) flow/hold_trace.tcl \
-	    > $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt 2>&1 || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt; exit 1; }
-	TRACE_STEP=causes INPUT_DB=$(HOLD_BEFORE_DB) TRACE_FILE=$(BUILD)/$(HOLD_STAGE)/hold_trace_cells.txt \
-	    REPORT_FILE=$(BUILD)/$(HOLD_STAGE)/reports/hold_trace.txt $(LAYOUT_REPORT) flow/hold_trace.tcl \
-	    >> $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt 2>&1 || { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt; exit 1; }
-	@grep -E "^hold trace:" $(BUILD)/$(HOLD_STAGE)/hold_trace_log.txt
-	@sed -n '1,/^Detail/p' $(BUILD)/$(HOLD_STAGE)/reports/hold_trace.txt
 
 # Hold at the SRAM inputs before repair, with the SRAM and register clock arrivals
 sram-hold: $(FAST_MACRO_LIBS)

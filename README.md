@@ -47,8 +47,7 @@ What is still open or weak:
 - Hold cells fell by 16% to 1,042 and workload power rose by 0.6% to 49.9 mW, against release 1.4. The staging
   write data take more hold cells and the input ports fewer (runs/r62_gate_skew.rst).
 - The flow's stages that time both modes warn that commands naming no scene take the first one (STA-1556).
-  Which commands of the constraints these are was not traced. The hold trace report (`make hold-trace`) still
-  replays the earlier two-pass hold repair, with shift timed by the functional constraints.
+  Which commands of the constraints these are was not traced.
 - The testbench checks only the ties that it can show to be ties (54 of the 198 two-path packets of the workload
   run) and allows either path for the others, within a 6-cycle window that was measured, not specified.
 - Neither the flow nor sign-off checks antennas, because the kit's technology LEF has no antenna rules.
@@ -151,7 +150,6 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
 | `make hold-report` | the hold cells of a stage by endpoint class |
-| `make hold-trace` | the causes of a stage's hold cells, timed before and after a repeated repair |
 | `make sram-clocks` | `checks/sram_clocks_slow.txt` and `_fast.txt` under `build/`: each SRAM clock gate's arrivals, place, feed and launches, and the slacks at each SRAM |
 | `make tie-path` | the worst setup path through the credit compare, at the slow corner |
 | `make power-breakdown POWER_RUN=<sign-off run folder>` | `final/reports/power_breakdown.txt`, the workload run's power by group and kind, against the sign-off figure |
