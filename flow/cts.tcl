@@ -232,20 +232,42 @@ foreach {gate_clock sram_pin} $sram_clocks {
 
     # Keep no SRAM ahead of the earliest register, since its routed clock wire runs faster still and every
     # clk_core pin must stay within the skew limit, and no gate further from its enable's launches than
-    # SRAM_GATE_SKEW_MAX. Where no level meets both, the gate pair comes first.
-    set within [lmap choice $tried {
-        expr {[lindex $choice 2] >= $earliest && abs([lindex $choice 5]) <= $::env(SRAM_GATE_SKEW_MAX) ? $choice : [continue]}}]
-    if {![llength $within]} {
-        set within [lmap choice $tried {expr {abs([lindex $choice 5]) <= $::env(SRAM_GATE_SKEW_MAX) ? $choice : [continue]}}]
-        puts "cts: no level clocks [[$sram_pin getInst] getName] at or after the earliest register within the gate's window"
+    # SRAM_GATE_SKEW_MAX. Of the levels that keep both rules, take the one nearest the aim. Where none keeps both,
+    # the gate's window comes first, and where no level keeps that, take the level whose gate is nearest its launches.
+    set best_both ""
+    set best_window ""
+    set nearest ""
+    foreach choice $tried {
+        lassign $choice gap feed arrival level gate_arrival pair
+        if {$nearest eq "" || abs($pair) < abs([lindex $nearest 5])} {
+            set nearest $choice
+        }
+        if {abs($pair) > $::env(SRAM_GATE_SKEW_MAX)} {
+            continue
+        }
+        if {$best_window eq "" || $gap < [lindex $best_window 0]} {
+            set best_window $choice
+        }
+        if {$arrival >= $earliest && ($best_both eq "" || $gap < [lindex $best_both 0])} {
+            set best_both $choice
+        }
     }
-    if {![llength $within]} {
-        set within [list [lindex [lsort -real -index 0 [lmap choice $tried {list [expr {abs([lindex $choice 5])}] {*}$choice}]] 0 end]]
+    set tried_text {}
+    foreach choice $tried {
+        lappend tried_text [format {%.1f ps (gate pair %.1f ps)} [lindex $choice 2] [lindex $choice 5]]
+    }
+    puts "cts: [[$sram_pin getInst] getName] tried [join $tried_text {, }]"
+    if {$best_both ne ""} {
+        set chosen $best_both
+    } elseif {$best_window ne ""} {
+        set chosen $best_window
+        puts "cts: no level clocks [[$sram_pin getInst] getName] at or after the earliest register within the gate's window"
+    } else {
+        set chosen $nearest
         puts "cts: no level keeps the gate of [[$sram_pin getInst] getName] within $::env(SRAM_GATE_SKEW_MAX) ps of its\
             launches, so it takes the level nearest them"
     }
-    puts "cts: [[$sram_pin getInst] getName] tried [join [lmap choice $tried {format {%.1f ps (gate pair %.1f ps)} [lindex $choice 2] [lindex $choice 5]}] {, }]"
-    lassign [lindex [lsort -real -index 0 $within] 0] gap feed arrival level gate_arrival pair
+    lassign $chosen gap feed arrival level gate_arrival pair
     $driver setLocation {*}[iterm_center [$feed getFirstOutput]]
     [single_input $driver] connect $feed
     if {abs($pair) > $::env(SKEW_LIMIT)} {
