@@ -4,6 +4,7 @@ include flow/settings.mk
 include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/views.mk
+-include scripts/paths.mk
 
 BUILD := build/$(DESIGN)
 SYNTH := $(BUILD)/synth
@@ -23,6 +24,7 @@ NETLIST := $(SYNTH)/$(DESIGN).v
 .PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
 all: place
 
 # Keys of the stages
