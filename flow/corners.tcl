@@ -31,15 +31,18 @@ if {![info exists ::shift_mode]} {
 }
 if {$::shift_mode} {
     # Time the shift mode by its own constraints beside the functional one, each at both corners. The scenes are
-    # made before any parasitics are estimated or read, since a scene made later gets none.
+    # made before any parasitics are estimated or read, since a scene made later gets none. Once the shift
+    # scenes exist, modes are changed by naming the scene that commands are to use, because naming a mode of two
+    # scenes picks its first one with a warning. Constraints belong to the mode and reach both of its scenes.
     read_sdc -mode func $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     set_mode shift
     define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
-    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_scene shift_slow
+    read_sdc $::env(SHIFT_SDC_FILE)
     set_propagated_clock [all_clocks]
-    set_mode func
+    set_scene slow
 } else {
     read_sdc $::env(SDC_FILE)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -119,15 +122,15 @@ proc report_stage {reports} {
 
     # Sum the slack of each clock's endpoints: setup at the slow corner and hold at both, in functional mode and,
     # where the stage times it, in shift mode by its own constraints
-    set modes {functional func slow fast}
+    set modes {functional slow fast}
     if {$::shift_mode} {
-        lappend modes shift shift shift_slow shift_fast
+        lappend modes shift shift_slow shift_fast
     }
     set summary [open $reports/summary.txt w]
     puts $summary [format "%-10s %-10s %-6s %-5s %10s %12s %8s" clock mode check corner "worst ps" "total ps" failing]
-    foreach {label mode slow fast} $modes {
+    foreach {label slow fast} $modes {
         if {$::shift_mode} {
-            set_mode $mode
+            set_scene $slow
         }
         foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             foreach delay {max min min} check {setup hold hold} scene [list $slow $slow $fast] corner {slow slow fast} {
@@ -155,7 +158,7 @@ proc report_stage {reports} {
         }
     }
     if {$::shift_mode} {
-        set_mode func
+        set_scene slow
     } else {
         puts $summary "shift mode not timed at this stage"
     }

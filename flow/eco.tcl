@@ -27,12 +27,13 @@ proc count_slew_misses {} {
 # shift-mode port hold from a register 10 ps later than sign-off's, and sign-off read +4.67 ps at FF where this
 # stage read +13.67 ps (run r67).
 proc read_constraints_again {} {
-    read_sdc -mode func $::env(SDC_FILE)
+    set_scene slow
+    read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-    set_mode shift
-    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_scene shift_slow
+    read_sdc $::env(SHIFT_SDC_FILE)
     set_propagated_clock [all_clocks]
-    set_mode func
+    set_scene slow
 }
 
 # Count the misses on the extracted wires
