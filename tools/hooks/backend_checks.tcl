@@ -1,10 +1,9 @@
 # Run-end checks of the stages after placement
 
-# Let two messages pass. STA-1122: the kit's fast RVT library of simple cells, a later release than the slow one,
+# Let one message pass. STA-1122: the kit's fast RVT library of simple cells, a later release than the slow one,
 # gives XNOR2x2, XOR2x1 and XOR2x2 one arc group that the slow library lacks, and the timer skips that group.
-# STA-1556: the run-end checks name no corner and take the slow one, while the stage's own reports cover both.
 # A stage may name more in RUN_ALLOW.
-set allowed {STA-1122 STA-1556}
+set allowed {STA-1122}
 if {[info exists ::env(RUN_ALLOW)]} {
     lappend allowed {*}$::env(RUN_ALLOW)
 }
