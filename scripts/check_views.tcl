@@ -9,9 +9,9 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set failures 0
 
-# Pick the sample ports of the mode. scan_out is gated with scan_mode, so the functional models hold it at 0 with
-# no arc.
-if {$mode eq "func"} {
+# Pick the sample ports of the mode. Both speed grades of the functional mode take the same ports. scan_out is
+# gated with scan_mode, so the functional models hold it at 0 with no arc.
+if {$mode in {func func_1250}} {
     set sample_inputs {link_valid link_data[0] rst_core_n xbar_credit[0] rst_div2_n reg_req reg_wdata[0]}
     set sample_outputs {link_ready xbar_valid xbar_data[0] reg_ack reg_rdata[0]}
     set constant_patterns {scan_out*}
@@ -287,6 +287,18 @@ close $output
 read_verilog $wrapper
 link_design model_top
 puts "wrapper of [llength $ports] ports written to $wrapper"
+
+# Check the library name. Every model must carry its own file's name, because a top reads the models of both
+# speed grades side by side and the timer refuses a second library of one name.
+set input [open $::env(VIEW_LIB)]
+set library ""
+while {$library eq "" && [gets $input line] >= 0} {
+    regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> library
+}
+close $input
+set expected [file rootname [file tail $::env(VIEW_LIB)]]
+verdict [expr {$library eq $expected}] "library name" \
+    "[expr {$library eq "" ? "none" : $library}] in [file tail $::env(VIEW_LIB)], expected $expected"
 
 # Check that every port but the clock and the case-analysis inputs has an arc against clk_core
 set input [open $::env(VIEW_LIB)]

@@ -4,12 +4,14 @@ VIEWS := build/$(DESIGN)/views
 VIEWS_WORK := build/$(DESIGN)/views_work
 VIEWS_FINAL := build/$(DESIGN)/final
 VIEW_CORNERS := slow fast
-VIEW_MODES := func shift
+VIEW_MODES := func func_1250 shift
 CORNER_LIBS_slow = $(SLOW_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS)
 MODEL_NAME_func := $(DESIGN)
+MODEL_NAME_func_1250 := $(DESIGN)_1250
 MODEL_NAME_shift := $(DESIGN)_shift
-VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(MODEL_NAME_$(mode))_$(corner).lib))
+view_model = $(VIEWS)/$(MODEL_NAME_$(1))_$(2).lib
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
     $(VIEWS)/$(DESIGN).spef $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
@@ -23,7 +25,7 @@ views: $(VIEW_FILES)
 # The views read the final stage's outputs as they stand and never rebuild them, so a change of a stage's
 # settings does not start the flow again from here. The key holds the sums of those outputs and the scripts.
 VIEW_INPUTS = $(VIEWS_FINAL)/$(DESIGN).odb $(VIEWS_FINAL)/$(DESIGN).gds $(wildcard flow/views*.tcl) \
-    constraints/func.sdc constraints/shift.sdc flow/settings.mk tools/tools.mk
+    $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/settings.mk tools/tools.mk
 $(VIEWS_WORK)/views.key: FORCE
 	@for file in $(VIEWS_FINAL)/$(DESIGN).odb $(VIEWS_FINAL)/$(DESIGN).gds; do \
 	    [ -f $$file ] || { echo "FAIL  $$file is missing: run make final first"; exit 2; }; done
@@ -87,11 +89,11 @@ check_views_corner = \
         $(call check_views,$(1),$(2),$(3),$(4),func) CHECK_STEP=layout $(OPENROAD) scripts/check_views.tcl || status=1; \
     $(RUN_CHECK) $(4)/timing_func_$(1).txt "view timing (func, $(1))" \
         $(call check_views,$(1),$(2),$(3),$(4),func) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
-check_views_shift = \
-    $(RUN_CHECK) $(4)/flat_shift_$(1)_log.txt "flat timing (shift, $(1))" \
-        $(call check_views,$(1),$(2),$(3),$(4),shift) CHECK_STEP=flat $(OPENROAD) scripts/check_views.tcl || status=1; \
-    $(RUN_CHECK) $(4)/timing_shift_$(1).txt "view timing (shift, $(1))" \
-        $(call check_views,$(1),$(2),$(3),$(4),shift) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
+check_views_mode = \
+    $(RUN_CHECK) $(4)/flat_$(5)_$(1)_log.txt "flat timing ($(5), $(1))" \
+        $(call check_views,$(1),$(2),$(3),$(4),$(5)) CHECK_STEP=flat $(OPENROAD) scripts/check_views.tcl || status=1; \
+    $(RUN_CHECK) $(4)/timing_$(5)_$(1).txt "view timing ($(5), $(1))" \
+        $(call check_views,$(1),$(2),$(3),$(4),$(5)) CHECK_STEP=model $(TIMER) scripts/check_views.tcl || status=1;
 
 check-views: $(FAST_MACRO_LIBS)
 	$(call need,$(VIEWS_FINAL)/$(DESIGN).def,the final layout)
@@ -100,11 +102,13 @@ check-views: $(FAST_MACRO_LIBS)
 	@echo "views of $(VIEWS) against $(VIEWS_FINAL)/$(DESIGN).def"
 	@status=0; \
 	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call check_views_corner,$(corner),$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_$(corner).lib,$(VIEWS_WORK)/check) \
-	    $(call check_views_shift,$(corner),$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_shift_$(corner).lib,$(VIEWS_WORK)/check)) \
+	    $(call check_views_corner,$(corner),$(VIEWS)/$(DESIGN).lef,$(call view_model,func,$(corner)),$(VIEWS_WORK)/check) \
+	    $(foreach mode,func_1250 shift,\
+	        $(call check_views_mode,$(corner),$(VIEWS)/$(DESIGN).lef,$(call view_model,$(mode),$(corner)),$(VIEWS_WORK)/check,$(mode)))) \
 	exit $$status
 
-# The same check on damaged copies of the abstract, the fast model and the slow shift model must fail
+# The same check on damaged copies of the abstract, the fast model and the slow shift model must fail, and so
+# must the check of the 1.25 GHz fast model under the 1.0625 GHz model's library name
 BAD_VIEWS := $(VIEWS_WORK)/bad
 check-views-bad: $(FAST_MACRO_LIBS)
 	$(call need,$(VIEWS_FINAL)/$(DESIGN).def,the final layout)
@@ -133,3 +137,14 @@ check-views-bad: $(FAST_MACRO_LIBS)
 	@grep -q '^FAIL  scan_in' $(BAD_VIEWS)/timing_shift_slow.txt \
 	    || { echo "FAIL  the timing check failed on the damaged shift model, but on no scan input"; exit 1; }
 	@echo "view timing: failed on the scan inputs of the damaged shift model, as it should"
+	tclsh tests/cases/views_grade_bad.tcl $(call view_model,func_1250,fast) $(MODEL_NAME_func)_fast $(BAD_VIEWS)
+	@$(RUN_CHECK) $(BAD_VIEWS)/flat_func_1250_fast_log.txt "flat timing (func_1250, fast)" \
+	    $(call check_views,fast,$(VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(MODEL_NAME_func_1250)_fast.lib,$(BAD_VIEWS),func_1250) \
+	    CHECK_STEP=flat $(OPENROAD) scripts/check_views.tcl
+	@$(RUN_CHECK) $(BAD_VIEWS)/timing_func_1250_fast.txt "view timing (func_1250, fast)" \
+	    $(call check_views,fast,$(VIEWS)/$(DESIGN).lef,$(BAD_VIEWS)/$(MODEL_NAME_func_1250)_fast.lib,$(BAD_VIEWS),func_1250) \
+	    CHECK_STEP=model $(TIMER) scripts/check_views.tcl; \
+	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the timing check did not fail on the renamed 1.25 GHz model (exit $$status)"; exit 1; }
+	@grep -q '^FAIL  library name' $(BAD_VIEWS)/timing_func_1250_fast.txt \
+	    || { echo "FAIL  the timing check failed on the renamed 1.25 GHz model, but not on its library name"; exit 1; }
+	@echo "view timing: failed on the library name of the renamed 1.25 GHz model, as it should"

@@ -119,10 +119,11 @@ late-change stage and its patch script.
 ## Hand-off views
 
 `make views` builds the views from the final database into `build/ingress_edge/views/`: the merged GDS, the LEF
-abstract, Liberty timing models of the functional and the shift mode at the slow and the fast corner (each
-written with that corner alone and without the port drivers), the routed netlist with and without physical
-cells, the SPEF (the kit's extraction rules have one model, which serves both corners) and standalone constraints of the
-functional and shift modes. `make check-views` holds the abstract to the final DEF and sample port arcs of each
+abstract, Liberty timing models at the slow and the fast corner (each written with that corner alone and without
+the port drivers), the routed netlist with and without physical cells, the SPEF (the kit's extraction rules have
+one model, which serves both corners) and standalone constraints. One layout serves both speed grades, so the
+models and constraints come in three modes: functional at 1.0625 GHz, functional at 1.25 GHz, and scan shift,
+which serves both grades. `make check-views` holds the abstract to the final DEF and sample port arcs of each
 model to flat timing within 5 ps, and `make check-views-bad` shows that it fails on damaged views. None of the
 views is committed. [doc/integration.rst](doc/integration.rst) says how to use them and lists every timing
 exception of both modes.
