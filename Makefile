@@ -5,6 +5,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/paths.mk
+-include scripts/congestion.mk
 
 BUILD := build/$(DESIGN)
 SYNTH := $(BUILD)/synth
