@@ -246,9 +246,13 @@ $(BUILD)/equivalence/pass: $(BUILD)/equivalence.key
 	$(EQUIVALENCE) $(NETLIST) $(SYNTH)/stages $(PLACE)/$(DESIGN).v $(BUILD)/equivalence
 	@touch $@
 
-# Constraints and taps of the placed layout, by the sign-off command
+# Sign-off configurations, one for each speed grade of the one layout
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_1250.toml
+
+# Constraints and taps of the placed layout, by the sign-off command, at both grades
 early: $(PLACE)/$(DESIGN).def
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run $$config --early $(PLACE)/$(DESIGN).def || status=1; done; exit $$status
 
 # Floorplan and scan targets, at the start and after placement
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
@@ -292,9 +296,9 @@ proof:
 	    || { echo "FAIL  a proof did not close or the planted fault was not caught (exit $$status)"; exit 1; }
 	@echo "proof: every task closed, and the planted fault failed, as it should"
 
-# Whole flow to GDS, the sign-off command, the project's own checks and the hand-off views, outside CI
+# Whole flow to GDS, the sign-off command at both grades, the project's own checks and the hand-off views, outside CI
 signoff: final
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config -j $(THREADS) || status=1; done; \
 	    $(MAKE) -k check-own check-own-bad || status=1; \
 	    $(MAKE) views check-views || status=1; \
 	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; exit $$status
