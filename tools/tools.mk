@@ -24,9 +24,8 @@ LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement
 LAYOUT_ECO = $(LAYOUT_ROUTE)
 # The functional ECO times both modes in one session. Naming the first mode drops the constraints that the set-up
 # read without a name (STA-3451), and the stage reads them again under that name. It routes again after a pin
-# without access point (DRT-1231), which its hook takes as handled. It still changes modes by name, which warns that
-# a command naming no scene takes the mode's first (STA-1556), as the other stages did until release 1.6.
-LAYOUT_FUNCTIONAL_ECO = STAGE_HOOK=tools/hooks/functional_eco_checks.tcl RUN_ALLOW="$(ROUTE_ALLOW) STA-3451 STA-1556" \
+# without access point (DRT-1231), which its hook takes as handled.
+LAYOUT_FUNCTIONAL_ECO = STAGE_HOOK=tools/hooks/functional_eco_checks.tcl RUN_ALLOW="$(ROUTE_ALLOW) STA-3451" \
     RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
