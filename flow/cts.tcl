@@ -169,6 +169,33 @@ foreach {gate_clock sram_pin} $sram_clocks {
 }
 detailed_placement
 
+# Put a chain of delay buffers between a feed and an SRAM clock driver, beside the driver, or take it out again
+proc chain_delays {feed driver index count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_DELAY_CELL)]
+    set created {}
+    set net $feed
+    for {set step 0} {$step < $count} {incr step} {
+        set cell [odb::dbInst_create $block $master "sram_clock_delay_${index}_$step"]
+        $cell setLocation {*}[$driver getLocation]
+        $cell setPlacementStatus PLACED
+        [single_input $cell] connect $net
+        set net [odb::dbNet_create $block "sram_clock_delay_${index}_$step"]
+        $net setSigType CLOCK
+        [$cell getFirstOutput] connect $net
+        lappend created $cell $net
+    }
+    [single_input $driver] connect $net
+    return $created
+}
+proc unchain_delays {driver created} {
+    [single_input $driver] disconnect
+    foreach {cell net} $created {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+}
+
 set index 0
 foreach {gate_clock sram_pin} $sram_clocks {
     lassign [iterm_center $sram_pin] x y
@@ -199,35 +226,51 @@ foreach {gate_clock sram_pin} $sram_clocks {
         set spans [lmap scene {slow fast} {arrival_span $launches $scene}]
     }
 
+    # A gate whose enable comes from another clock may also take delay buffers in front of its driver, which
+    # place it between two levels of the tree, since one level moves it by 50 to 70 ps
+    set counts 0
+    if {[llength $launches]} {
+        set counts {}
+        for {set count 0} {$count <= $::env(SRAM_CLOCK_DELAYS)} {incr count} {
+            lappend counts $count
+        }
+    }
     set feed [[single_input $best] getNet]
     set tried {}
+    set level 0
     while {1} {
         set upper [$feed getFirstOutput]
         $driver setLocation {*}[iterm_center $upper]
-        [single_input $driver] connect $feed
-        estimate_routed
-        set arrival [rise_arrival $pin]
-        set gate_arrival [rise_arrival $gate_pin]
+        foreach count $counts {
+            set delays [chain_delays $feed $driver $index $count]
+            estimate_routed
+            set arrival [rise_arrival $pin]
+            set gate_arrival [rise_arrival $gate_pin]
+            if {$count == 0} {
+                set level_arrival $arrival
+            }
 
-        # Take the gate pair furthest from its launches at either corner
-        set pair 0.0
-        if {[llength $launches]} {
-            foreach scene {slow fast} span $spans {
-                set clock_arrival [rise_arrival $gate_pin $scene]
-                foreach launch $span {
-                    set skew [expr {$clock_arrival - $launch}]
-                    if {abs($skew) > abs($pair)} {
-                        set pair $skew
+            # Take the gate pair furthest from its launches at either corner
+            set pair 0.0
+            if {[llength $launches]} {
+                foreach scene {slow fast} span $spans {
+                    set clock_arrival [rise_arrival $gate_pin $scene]
+                    foreach launch $span {
+                        set skew [expr {$clock_arrival - $launch}]
+                        if {abs($skew) > abs($pair)} {
+                            set pair $skew
+                        }
                     }
                 }
             }
+            lappend tried [list [expr {abs($arrival - $aim)}] $feed $arrival $level $gate_arrival $pair $count]
+            unchain_delays $driver $delays
         }
-        lappend tried [list [expr {abs($arrival - $aim)}] $feed $arrival [llength $tried] $gate_arrival $pair]
-        [single_input $driver] disconnect
-        if {$arrival <= $aim || [single_input [$upper getInst]] eq ""} break
+        if {$level_arrival <= $aim || [single_input [$upper getInst]] eq ""} break
         set above [[single_input [$upper getInst]] getNet]
         if {[llength [$above getBTerms]]} break
         set feed $above
+        incr level
     }
 
     # Keep no SRAM ahead of the earliest register, since its routed clock wire runs faster still and every
@@ -238,7 +281,7 @@ foreach {gate_clock sram_pin} $sram_clocks {
     set best_window ""
     set nearest ""
     foreach choice $tried {
-        lassign $choice gap feed arrival level gate_arrival pair
+        lassign $choice gap feed arrival level gate_arrival pair count
         if {$nearest eq "" || abs($pair) < abs([lindex $nearest 5])} {
             set nearest $choice
         }
@@ -254,7 +297,8 @@ foreach {gate_clock sram_pin} $sram_clocks {
     }
     set tried_text {}
     foreach choice $tried {
-        lappend tried_text [format {%.1f ps (gate pair %.1f ps)} [lindex $choice 2] [lindex $choice 5]]
+        lappend tried_text [format {%.1f ps (level %d, %d delays, gate pair %.1f ps)} [lindex $choice 2] \
+            [expr {[lindex $choice 3] + 1}] [lindex $choice 6] [lindex $choice 5]]
     }
     puts "cts: [[$sram_pin getInst] getName] tried [join $tried_text {, }]"
     if {$best_both ne ""} {
@@ -267,15 +311,15 @@ foreach {gate_clock sram_pin} $sram_clocks {
         puts "cts: no level keeps the gate of [[$sram_pin getInst] getName] within $::env(SRAM_GATE_SKEW_MAX) ps of its\
             launches, so it takes the level nearest them"
     }
-    lassign $chosen gap feed arrival level gate_arrival pair
+    lassign $chosen gap feed arrival level gate_arrival pair count
     $driver setLocation {*}[iterm_center [$feed getFirstOutput]]
-    [single_input $driver] connect $feed
+    chain_delays $feed $driver $index $count
     if {abs($pair) > $::env(SKEW_LIMIT)} {
         error [format "the gate of [[$sram_pin getInst] getName] stands %.1f ps from its launches, beyond the skew limit" $pair]
     }
     puts [format "cts: [[$sram_pin getInst] getName] clocked at %.1f ps, aimed at %.1f ps, its gate [$gate getName] at\
-        %.1f ps and %.1f ps from the furthest launch of its enable, fed by [$driver getName] on %s, %d levels above %s" \
-        $arrival $aim $gate_arrival $pair [$feed getName] [expr {$level + 1}] [$best getName]]
+        %.1f ps and %.1f ps from the furthest launch of its enable, fed by [$driver getName] and %d delay buffers on %s,\
+        %d levels above %s" $arrival $aim $gate_arrival $pair $count [$feed getName] [expr {$level + 1}] [$best getName]]
     incr index
 }
 

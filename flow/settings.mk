@@ -47,7 +47,9 @@ export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 # Include files of the RTL, which the sources find beside themselves
 export RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
 export RTL_PARAMETERS :=
-export SDC_FILE := constraints/func.sdc
+# The flow optimizes at the 1.25 GHz grade. The 1.0625 GHz grade is judged on the same layout by its own
+# constraints (constraints/func.sdc).
+export SDC_FILE := constraints/func_1250.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Floorplan
@@ -113,6 +115,11 @@ export SRAM_CLOCK_LEAD := fakeram7_64x256 30 fakeram7_256x32 10 fakeram_256x64 0
 # what routing moves, and stops where no level stays within the limit.
 export SKEW_LIMIT := 80
 export SRAM_GATE_SKEW_MAX := 60
+# One level of the tree moves a staging gate by 50 to 70 ps, and at 1.25 GHz the level nearest its launches put
+# the staging SRAMs 40 to 54 ps after the registers' mean and clk_core's skew at 88.6 ps (run r71). Up to
+# SRAM_CLOCK_DELAYS buffers in front of the gate's driver place it between two levels.
+export SRAM_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_DELAYS := 3
 # The SRAM clock gates drive their SRAM's clock pin (25 fF) directly. ICGx1 took 180 to 190 ps into that load at
 # the slow corner, and ICGx8DC 40 to 47 ps (runs r63 and r64).
 export SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_R
