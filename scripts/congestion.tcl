@@ -63,9 +63,15 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# Route on the gcell grid with the flow's layers and reserves, after clearing the map that the database holds
-# from the stage that wrote it
+# Route on the gcell grid with the flow's layers and reserves, after clearing the map and the overflow markers
+# that the database holds from the stage that wrote it. The router's report lists old markers as its own when it
+# stores none.
 clear_map
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    puts "congestion: [$markers getMarkerCount] overflow markers of the stage's own routes cleared"
+    odb::dbMarkerCategory_destroy $markers
+}
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(PIN_ACCESS_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
