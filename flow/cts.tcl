@@ -180,7 +180,7 @@ proc chain_delays {feed driver index count} {
         $cell setLocation {*}[$driver getLocation]
         $cell setPlacementStatus PLACED
         [single_input $cell] connect $net
-        set net [odb::dbNet_create $block "sram_clock_delay_${index}_$step"]
+        set net [odb::dbNet_create $block "sram_clock_delayed_${index}_$step"]
         $net setSigType CLOCK
         [$cell getFirstOutput] connect $net
         lappend created $cell $net
