@@ -5,8 +5,9 @@ Cisticola-FE ingress edge
 The ingress edge takes packets from the link layer of one x16 port, looks up or pops
 their source route, picks one of two paths, rewrites the header and hands each packet to
 the switch crossbar at twice the width and half the rate. The switch carries 16 of these
-edges. The block is built in ASAP7 at 1.0625 GHz with ten SRAM macros, and it is
-implemented and signed off flat as the module ``ingress_edge``.
+edges. The block is built in ASAP7 with ten SRAM macros, and it is implemented and signed
+off flat as the module ``ingress_edge``. One layout serves two speed grades, 1.0625 GHz and
+1.25 GHz (640 Gb/s a port), which differ only in their constraints (see `Speed grades`_).
 
 The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 11. It is the parameter that moves
 area most, and 11 is the value whose starting utilization in the frozen outline comes
@@ -1320,9 +1321,9 @@ counted in DROP_NO_PATH. A cleared flow entry is idle.
 Clocks
 ======
 
-The block has one clock pin, clk_core, at 1.0625 GHz from the switch PLL. It makes clk_div2
-(531.25 MHz) and clk_div4 (265.6 MHz) from clk_core with two clock gates, so all three
-clocks share one root. A 2-bit counter, phase, counts clk_core cycles, also during reset.
+The block has one clock pin, clk_core, at 1.0625 GHz from the switch PLL, or 1.25 GHz in
+the faster grade. It makes clk_div2 and clk_div4 (531.25 MHz and 265.6 MHz, or 625 MHz and
+312.5 MHz) from clk_core with two clock gates, so all three clocks share one root. A 2-bit counter, phase, counts clk_core cycles, also during reset.
 The gate of clk_div2 is enabled by phase bit 0 and the gate of clk_div4 by phase 3, both
 decoded from registers and both held off by a settle flag (see `Phase strobe`_).
 
@@ -1456,11 +1457,13 @@ strong buffer beside a node of the register tree drives the wire to the gate. Th
 captures its enable at its own clock pin, which thus comes a gate delay (40 to 50 ps at
 SS) ahead of the SRAM. The staging SRAMs' gates take their enables from clk_div2
 registers, so each must stand within the skew limit of those launches, and the tree keeps
-it within 60 ps of them. The SRAMs are aimed ahead of the registers' middle arrival,
+it within 60 ps of them. One level of the tree moves a gate by 50 to 70 ps, so such a gate
+may also take up to three BUFx4 delay buffers in front of the buffer that feeds it, which
+place it between two levels. The SRAMs are aimed ahead of the registers' middle arrival,
 the staging SRAMs 30 ps, the flow SRAMs 10 ps and the route tables not at all, because an
 SRAM input holds for about 50 ps and the staging write data come from registers beside
 the column, while the flow SRAMs' read data has the least setup to spare. The staging
-SRAMs come 18 to 31 ps after the registers' mean arrival instead (release 1.5, slow
+SRAMs come 9 to 30 ps after the registers' mean arrival instead (release 1.6, slow
 corner), since their gates must stay near their launches. No SRAM is clocked ahead of the earliest register, so that every clk_core pin
 stays within the skew limit. The link port registers have leaves of their own, aimed
 15 ps ahead of the mean arrival that their port budgets count from at the fast corner,
@@ -1558,49 +1561,63 @@ cleared. *Ingress edge interface* gives the cycle-level outcome at each port.
 Constraints
 ===========
 
-Constraints are written per mode (``func`` and ``shift``) and arranged by clock and
-interface. Every path among the three clocks is timed, with no false path, clock group or
-multicycle path.
+Constraints are written per mode and grade (``func`` at 1.0625 GHz, ``func_1250`` at
+1.25 GHz, and ``shift`` for both grades) and arranged by clock and interface. Every path
+among the three clocks is timed, with no false path, clock group or multicycle path. The
+two functional sets differ only in periods, setup uncertainty and port budgets, and each
+budget keeps its share of its clock's period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - item
-     - func
+     - func (1.0625 GHz)
+     - func_1250 (1.25 GHz)
      - shift
    * - clk_core period
      - 941.2 ps
+     - 800 ps
      - 10 ns
    * - clk_div2 and clk_div4
      - 1,882.4 ps and 3,764.7 ps, generated on the gate outputs
+     - 1,600 ps and 3,200 ps, generated on the gate outputs
      - pass clk_core
    * - case analysis
      - ``scan_mode`` 0, ``scan_en`` 0
+     - same
      - ``scan_mode`` 1, ``scan_en`` 1
-   * - setup uncertainty
-     - 28.2 ps, 56.5 ps, 112.9 ps (3% of each period)
+   * - setup uncertainty (3% of each period)
+     - 28.2 ps, 56.5 ps, 112.9 ps
+     - 24 ps, 48 ps, 96 ps
      - 300 ps
    * - hold uncertainty
      - 8 ps
      - 8 ps
-   * - link ports, ``rst_core_n`` and ``phase_zero`` (clk_core)
+     - 8 ps
+   * - link ports, ``rst_core_n`` and ``phase_zero`` (clk_core, 40%)
      - 376 ps in and out
+     - 320 ps in and out
      - 3 ns in and out (30%)
-   * - crossbar ports and ``rst_div2_n`` (clk_div2)
+   * - crossbar ports and ``rst_div2_n`` (clk_div2, 55% out, 50% in)
      - 1,035 ps out, 941 ps in
+     - 880 ps out, 800 ps in
      - 3 ns in and out
-   * - register ports and ``rst_div4_n`` (clk_div4)
+   * - register ports and ``rst_div4_n`` (clk_div4, 45%)
      - 1,690 ps in and out
+     - 1,440 ps in and out
      - 3 ns in and out
    * - scan ports
+     - 30% of the clk_core period
      - 30% of the clk_core period
      - 3 ns in and out
    * - minimum external delay (hold)
      - 0
      - 0
+     - 0
    * - port driver and load
      - BUFx4_ASAP7_75t_L, 4 fF (10 fF on the crossbar ports)
+     - same
      - same
 
 A port budget counts from the mean clock arrival at the block's registers. Derates are 5%
@@ -1617,6 +1634,81 @@ derated clock-to-output, 56.5 ps of uncertainty (the capturing clk_div2's) and u
 of skew, about 565 ps
 remain for the AND-OR stage that swaps and pads the halves (see `Staging buffer`_), wire
 and the register's setup (estimate). No run has timed the path with that stage yet.
+
+
+Speed grades
+============
+
+The block comes in two speed grades of one layout, with one outline, one pin placement and
+one abstract. The flow optimizes at 1.25 GHz, and sign-off times the layout once with each
+grade's functional constraints, and once in shift, whose constraints serve both grades.
+Every target of the 1.0625 GHz grade holds at the 1.25 GHz grade too, except the port
+budgets, which keep their share of each period, and the macro power estimates for the drop
+analysis, which scale with the clock (1.77, 1.18 and 2.95 mW an instance).
+
+Timing plan
+-----------
+
+The table gives each group of setup paths with the time that its data may take at each
+grade: the capture period less the setup uncertainty, from the launch clock pin to the
+capture clock pin. The data path (clock-to-output, logic, wire and setup) must fit in it,
+less any lateness of the capture clock against the launch clock. The causes come from the
+20 worst paths of each group on release 1.5's routed layout timed at 1.25 GHz (run r70,
+``make path-classes``), where four groups failed, by up to 87.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - group and cause
+     - 1.0625 GHz
+     - 1.25 GHz
+     - plan
+   * - clk_core to clk_core, logic depth (flow ring counts, retire and unretired state,
+       lookup slot counts; 13 to 26 stages)
+     - 913.0 ps
+     - 776.0 ps
+     - no retiming; sizing and SLVT cells where the repair at 800 ps needs them
+   * - clk_core to clk_div2, logic depth (credit counters, adder chains of 13 to 14 stages)
+     - 884.7 ps
+     - 752.0 ps
+     - as above
+   * - clk_div2 to clk_core, clock arrival (staging beat counts and read rows, whose
+       capture registers are clocked 40 to 56 ps before the launches)
+     - 913.0 ps
+     - 776.0 ps
+     - as above; the tree keeps its skew bound of 40 ps and takes no useful skew
+   * - clk_div4 crossings, logic depth (register port read data)
+     - 828.3 ps to clk_div4, 913.0 ps back
+     - 704.0 ps to clk_div4, 776.0 ps back
+     - none needed (219.5 ps to spare in run r70)
+   * - SRAM reads, SRAM access (route table read data; 240 ps of derated access)
+     - 673 ps after the access
+     - 536 ps after the access
+     - the SRAM clocks keep the leads of release 1.5; logic after the access by repair
+   * - SRAM writes, logic depth (flow SRAM address)
+     - 863 ps before the 50 ps setup
+     - 726 ps before the 50 ps setup
+     - by repair; hold cells on these paths must leave setup room
+   * - ports, port budget (link, crossbar, register port)
+     - link 537 ps, crossbar 791 ps out and 885 ps in, register port 1,962 ps inside the
+       block
+     - link 456 ps, crossbar 672 ps out and 752 ps in, register port 1,664 ps
+     - none needed (170.8 ps to spare in run r70)
+
+No path is retimed in the RTL, and the pipeline is the one of release 1.5: a header beat
+reaches the crossbar 12 cycles after it enters, within the 14 allowed, and a flow-table
+update is seen by the next header one clk_core cycle later. No wire over distance was found
+in either release (at most 28.5 ps of wire on a listed path), and the floorplan, macro
+places and pins are those of release 1.4. The failing paths of release 1.5 were met at
+941 ps with margin only, because the flow optimized at that period. Optimized at 800 ps
+(release 1.6, run r74) every group meets 1.25 GHz on the flow's extraction, by 36.7 ps or
+more, with 361 SLVT cells (0.7% of the cells, release 1.5 had 390), because power recovery
+returns cells to LVT and RVT wherever the slack allows it.
+
+The staging SRAMs are clocked earlier than in release 1.5 (see `Clock trees`_), which keeps
+clk_core's skew with the SRAM pins within 80 ps. It moves margin from setup to hold at their
+write inputs, which keep 87.6 ps or more of setup at 1.25 GHz (run r74).
 
 
 Floorplan
