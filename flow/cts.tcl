@@ -329,7 +329,8 @@ foreach {gate_clock sram_pin} $sram_clocks {
 # leaf's port registers get a buffer in the middle of them, on the leaf's feed or the level above it, of the size
 # that comes nearest PORT_CLOCK_LEAD ahead of the mean on global routes at the fast corner, where hold binds. No
 # choice may put a register more than PORT_CLOCK_LEAD_MAX ahead at either corner, since the sign-off limit is
-# 47 ps and the level above ran 6 ps faster once routed than estimated here (run r38).
+# 5% of the period (47 ps at 1.0625 GHz, 40 ps at 1.25 GHz) and the level above ran 6 ps faster once routed than
+# estimated here (run r38).
 set link_inputs [get_ports {link_* rst_core_n phase_zero} -filter "direction == input"]
 set port_groups {}
 foreach pin [get_fanout -from $link_inputs -flat -endpoints_only] {

@@ -125,8 +125,9 @@ export SRAM_CLOCK_DELAYS := 3
 export SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_R
 # The link port registers aim this far (ps) ahead of the mean at the fast corner, where each picosecond saves
 # hold cells at their inputs, and never more than the second figure ahead at either corner, against the sign-off
-# limit of 47 ps less the 6 ps by which routing sped the level above up in run r38, and 5 ps in hand. Aimed at
-# the slow corner, they came a median 4.1 ps after the mean at the fast one (run r53).
+# limit of 47 ps at 1.0625 GHz less the 6 ps by which routing sped the level above up in run r38, and 5 ps in
+# hand. Aimed at the slow corner, they came a median 4.1 ps after the mean at the fast one (run r53). The limit
+# is 40 ps at 1.25 GHz, which this bound does not yet follow (29.6 ps in run r76).
 export PORT_CLOCK_LEAD := 15
 export PORT_CLOCK_LEAD_MAX := 36
 export SETUP_MARGIN := 10
