@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1250.sdc"
     ]
   },
   "goal": {
