@@ -514,6 +514,30 @@ dict for {group sum} $link_sums {
 dict for {group sum} $link_cell_sums {
     puts $report [row "link-only $group" $sum]
 }
+
+# Standard cells by threshold voltage, with their leakage
+puts $report ""
+puts $report "Standard cells by threshold voltage, leakage and total power in uW"
+puts $report [format "%-6s %7s %10s %10s" flavor cells leakage total]
+set flavors [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} continue
+    if {![info exists cell_power($name)]} {
+        puts "FAIL  no power for $name"
+        exit 1
+    }
+    lassign [expr {[dict exists $flavors $flavor] ? [dict get $flavors $flavor] : {0 0.0 0.0}}] count leakage total
+    dict set flavors $flavor [list [incr count] [expr {$leakage + [lindex $cell_power($name) 2]}] \
+        [expr {$total + [lindex $cell_power($name) 3]}]]
+}
+foreach flavor {L R SL} label {LVT RVT SLVT} {
+    lassign [expr {[dict exists $flavors $flavor] ? [dict get $flavors $flavor] : {0 0.0 0.0}}] count leakage total
+    puts $report [format "%-6s %7d %10.3f %10.3f" $label $count [expr {$leakage * 1e6}] [expr {$total * 1e6}]]
+}
+
 close $report
 puts "power: written to $::env(REPORT_FILE)"
 if {!$matched} {
