@@ -43,4 +43,4 @@ reason = "scan flops are swapped in and chained during layout, and the functiona
 # Power and drop
 [power]
 mode = "func"
-workload = "test=workload period_ns=0.8"
+workload = "+test=workload +period_ns=0.8"
