@@ -9,8 +9,9 @@ These notes tell you what you need to place, clock, reset, time and power it at 
 and their cycle-level behaviour are given in *Ingress edge interface*, and the design in
 *Cisticola-FE ingress edge*.
 
-Every figure below names the run that made it. Release 1.5 is built by the flow from its sources,
-and its views by ``make views``. Release 1.4 was ECO 1 on the routed database of release 1.3,
+Every figure below names the run that made it. Releases 1.5 and 1.6 are built by the flow from
+their sources, and their views by ``make views``. Release 1.6 comes in two speed grades, 1.0625 GHz
+and 1.25 GHz, of one layout (see `Speed grades`_). Release 1.4 was ECO 1 on the routed database of release 1.3,
 with views written from the ECO's database. Sections further down that name runs of release 1.1
 and 1.2 give the figures of those layouts, and each later section says what changed since.
 
@@ -35,8 +36,12 @@ Hand-off views
        rectangle, the supply pins ``VDD`` and ``VSS`` on M8 and M9, and obstructions over the
        whole outline on M1 to M9 (and on the threshold-voltage layers)
    * - ``ingress_edge_slow.lib``, ``ingress_edge_fast.lib``
-     - timing models of the functional mode at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF), one cell ``ingress_edge`` with the clock pin clk_core
+     - timing models of the functional mode of the 1.0625 GHz grade at the slow corner (SS,
+       0.63 V, 100 C) and the fast corner (FF), one cell ``ingress_edge`` with the clock pin
+       clk_core
+   * - ``ingress_edge_1250_slow.lib``, ``ingress_edge_1250_fast.lib``
+     - timing models of the functional mode of the 1.25 GHz grade at the same two corners, with
+       the same cell and clock pin
    * - ``ingress_edge_shift_slow.lib``, ``ingress_edge_shift_fast.lib``
      - timing models of the scan shift mode at the same two corners, with the same cell and
        clock pin
@@ -47,14 +52,16 @@ Hand-off views
    * - ``ingress_edge.spef``
      - the extracted parasitics. The PDK's extraction rules hold one model, which serves the
        slow and the fast corner alike, so this is the only SPEF.
-   * - ``ingress_edge_func.sdc``, ``ingress_edge_shift.sdc``
-     - the constraints of both modes, standing alone
+   * - ``ingress_edge_func.sdc``, ``ingress_edge_func_1250.sdc``, ``ingress_edge_shift.sdc``
+     - the functional constraints of each grade and the shift constraints of both, standing
+       alone
 
 Each timing model is written in a session that has only its own corner loaded, from a copy of its
 mode's constraints without any ``set_driving_cell``. The model therefore carries neither the other
 corner's delays nor the 25 ps of the block's own port driver. You add your own drivers at the top.
 The library inside each file is named after the file (``ingress_edge_slow`` up to
-``ingress_edge_shift_fast``), so the four models can be read into one timer side by side.
+``ingress_edge_shift_fast``), so the six models can be read into one timer side by side, and the
+views check fails on a model whose library carries another name.
 
 The committed constraints take their port budgets from a script of the sign-off installation. The
 hand-off SDC files are written back out by the timer after reading them, so every reference is
@@ -122,6 +129,97 @@ other edge, adds 25 ps to the first row of every clock-to-output table of the fa
 table, as a port driver left in the model would. On the r40 views the check failed on all three.
 It found the moved pin, the 10 output items of the fast model off by 23.6 to 26.7 ps, and the 8
 scan input items of the shift model off by 25.1 to 25.3 ps.
+
+
+Speed grades
+============
+
+Release 1.6 is one layout signed off at two speed grades, 1.0625 GHz and 1.25 GHz. Both grades
+drop into the same place at the top: they share the outline, the pins, the LEF abstract, the GDS,
+the netlists, the SPEF, the shift models and the shift constraints, and they behave alike at the
+ports in every cycle. Pick the grade by the clock that you bring to clk_core, and time the block
+with that grade's functional constraints and models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - clk_core, clk_div2, clk_div4 periods
+     - 941.2, 1,882.4 and 3,764.7 ps
+     - 800, 1,600 and 3,200 ps
+   * - setup uncertainty in the constraints
+     - 28.2, 56.5 and 112.9 ps
+     - 24, 48 and 96 ps
+   * - link ports and ``phase_zero``, in and out
+     - 376 ps
+     - 320 ps
+   * - crossbar ports, out and in
+     - 1,035 ps and 941 ps
+     - 880 ps and 800 ps
+   * - register ports, in and out
+     - 1,690 ps
+     - 1,440 ps
+   * - functional constraints
+     - ``ingress_edge_func.sdc``
+     - ``ingress_edge_func_1250.sdc``
+   * - functional models
+     - ``ingress_edge_slow.lib``, ``ingress_edge_fast.lib``
+     - ``ingress_edge_1250_slow.lib``, ``ingress_edge_1250_fast.lib``
+   * - minimum period in the slow and fast models
+     - 766.4 ps and 523.4 ps
+     - 762.2 ps and 519.2 ps
+   * - setup inside the block at SS (clk_core, clk_div2, clk_div4)
+     - +178.3, +193.9 and +304.6 ps
+     - +41.4, +61.2 and +204.7 ps
+   * - hold inside the block at FF, both modes
+     - +6.8 ps
+     - +6.8 ps
+
+Setup and hold come from the sign-off runs r76 of each grade. The models of both grades hold the same
+arcs, because a model's delays do not depend on the clock period. They differ in their library name
+and in the clock pin's minimum period, which counts the setup uncertainty of each grade. The two
+functional constraint sets differ only in periods, setup uncertainty and port budgets, and name the
+same reference registers for the port budgets. Hold does not depend on the grade. The shift mode
+runs at 100 MHz in both.
+
+
+Changes from release 1.5
+========================
+
+Release 1.6 is a new implementation in the same outline, optimized at 1.25 GHz, with the RTL of
+release 1.5 unchanged. The abstract equals release 1.5's byte for byte (md5 1075d681), and the
+views check held all 1,703 pins of it to the layout. Replace the netlists, the SPEF, the timing
+models and the standalone constraints with those of release 1.6, and add the 1.25 GHz models and
+constraints if you use that grade:
+
+- The netlist is synthesized again with the 1.25 GHz constraints and placed and routed anew. The four
+  staging SRAM clock gates take one BUFx4 delay buffer each in front of their feed buffer
+  (``sram_clock_delay_6_0`` to ``_9_0``, on nets
+  ``sram_clock_delayed_*``). The netlist holds 1,587 hold cells, against 1,042, 884 of them on
+  SRAM write data (497 in release 1.5), almost all at the staging SRAMs. What the new clocks and
+  the new netlist each add was not separated.
+- The timing models change with the layout. Sample arcs of the slow functional model at 1.0625 GHz:
+  ``xbar_credit[0]`` setup 1015.5 ps and hold -158.8 ps, ``rst_core_n`` setup 981.9 ps and hold
+  -127.1 ps, ``link_data[0]`` setup 992.9 ps and hold -136.2 ps (``make check-views`` on r74).
+  The 1.25 GHz model gives setup arcs 141.1 ps lower and the same hold arcs.
+- The standalone constraints name other reference registers for the port budgets
+  (``u_lookup_window.g_slot[20].word[505]``, ``u_xbar_egress.xbar_data[898]``,
+  ``u_register_port.data_sample[20]`` and, in shift mode, ``u_lookup_window.g_slot[18].word[271]``).
+- At 1.0625 GHz setup inside the block is +178.3 ps on clk_core, +193.9 ps on clk_div2 and
+  +304.6 ps on clk_div4 at SS, against +58.7, +59.1 and +342.8 ps, and hold is +6.8 ps at FF in both
+  modes, against +7.6 ps (runs r76 and r68).
+- The workload run's power at 1.0625 GHz is 49.8 mW at the typical corner (estimate, r76), against
+  49.9 mW, and the static drop 0.75%, against 1.52%. At 1.25 GHz it is 58.4 mW, with the drop at
+  0.87% for the scaled SRAM powers (estimates, r76). Leakage is 1.31 mW at either grade, 2.6% and
+  2.2% of the total, nearly all of it in the SRAMs; the 361 SLVT cells leak 3.2 uW of the
+  standard cells' 17.5 uW (``make power-breakdown`` on r76).
+
+What does not change: the LEF abstract, the pins, the outline, the supply straps, the ports, the
+1.0625 GHz constraints, the shift constraints, the clock insertion limits and the behaviour at the
+ports and registers.
 
 
 Changes from release 1.4
@@ -370,7 +468,8 @@ the block.
 Clocks
 ======
 
-Bring clk_core (1.0625 GHz, 941.2 ps) to the pin at the middle of the south edge. The block makes
+Bring clk_core (1.0625 GHz, 941.2 ps, or 1.25 GHz, 800 ps, in the faster grade) to the pin at the
+middle of the south edge. The block makes
 clk_div2 and clk_div4 from it with two clock gates and a 2-bit phase counter. clk_div2 rises at
 every second clk_core edge and clk_div4 at every fourth. The crossbar and the register ring run
 on dividers of their own from the same root, so the block's divided clocks must rise at the same
@@ -378,7 +477,7 @@ clk_core edges as theirs.
 
 Drive ``phase_zero`` high in the clk_core cycle that is phase 0 of the switch's root divider, which
 is every fourth cycle, and low otherwise. Budget it like a link-layer input (input delay 0 to
-376 ps on clk_core). While the core reset is asserted, the block's phase counter follows
+376 ps on clk_core, or 0 to 320 ps at 1.25 GHz). While the core reset is asserted, the block's phase counter follows
 ``phase_zero``, so the divided clocks leave reset in the neighbours' phase whatever clk_core edge
 the release falls on. After the release the counter runs free. A strobe that disagrees with it
 sets a sticky bit in STATUS and never moves a divided clock. Keep ``phase_zero`` running through
@@ -563,10 +662,14 @@ each in its own corner:
      - setup (slow corner)
      - hold (fast corner)
      - constraints
-   * - functional (mission)
+   * - functional (mission), 1.0625 GHz
      - ``ingress_edge_slow.lib``
      - ``ingress_edge_fast.lib``
      - ``ingress_edge_func.sdc``
+   * - functional (mission), 1.25 GHz
+     - ``ingress_edge_1250_slow.lib``
+     - ``ingress_edge_1250_fast.lib``
+     - ``ingress_edge_func_1250.sdc``
    * - scan shift
      - ``ingress_edge_shift_slow.lib``
      - ``ingress_edge_shift_fast.lib``
@@ -627,7 +730,8 @@ Constraints and exceptions
 ==========================
 
 The hand-off SDC files hold the constraints of both modes, arranged as the committed constraints
-are. The figures are in *Cisticola-FE ingress edge*, section Constraints. Every path among the
+are. The functional constraints of the two grades hold the same exceptions, so the rows marked func
+below stand for both. The figures are in *Cisticola-FE ingress edge*, section Constraints. Every path among the
 three clocks is timed, and the exception list below holds every case analysis, generated clock,
 derate and disabled arc of each mode. No false path, clock group, multicycle path or maximum delay
 is set in either mode, and no timing arc is disabled by a constraint.

@@ -1347,7 +1347,7 @@ Phase strobe
 ------------
 
 The switch drives ``phase_zero`` high in every clk_core cycle in which R is 0 and low in the
-other three. The pin is budgeted like the link inputs (0 to 376 ps after the clk_core edge
+other three. The pin is budgeted like the link inputs (0 to 376 ps, or 320 ps at 1.25 GHz, after the clk_core edge
 that begins the cycle), so it is captured by a boundary register, the strobe register, at
 every clk_core edge. The strobe register is therefore 1 in the cycles in which R is 1.
 
@@ -1457,18 +1457,19 @@ strong buffer beside a node of the register tree drives the wire to the gate. Th
 captures its enable at its own clock pin, which thus comes a gate delay (40 to 50 ps at
 SS) ahead of the SRAM. The staging SRAMs' gates take their enables from clk_div2
 registers, so each must stand within the skew limit of those launches, and the tree keeps
-it within 60 ps of them. One level of the tree moves a gate by 50 to 70 ps, so such a gate
-may also take up to three BUFx4 delay buffers in front of the buffer that feeds it, which
-place it between two levels. The SRAMs are aimed ahead of the registers' middle arrival,
-the staging SRAMs 30 ps, the flow SRAMs 10 ps and the route tables not at all, because an
-SRAM input holds for about 50 ps and the staging write data come from registers beside
-the column, while the flow SRAMs' read data has the least setup to spare. The staging
-SRAMs come 9 to 30 ps after the registers' mean arrival instead (release 1.6, slow
-corner), since their gates must stay near their launches. No SRAM is clocked ahead of the earliest register, so that every clk_core pin
-stays within the skew limit. The link port registers have leaves of their own, aimed
-15 ps ahead of the mean arrival that their port budgets count from at the fast corner,
-where their hold binds, never more than 36 ps ahead at either corner, and with a clock
-slew within the tree's aim of 80 ps at SS.
+it within 60 ps of them. One level of the tree moves a gate by 50 ps or more (49 to 96 ps
+in release 1.6), so such a gate may also take up to three BUFx4 delay buffers in front of
+the buffer that feeds it, which place it between two levels. The SRAMs are aimed ahead of
+the registers' middle arrival, the staging SRAMs 30 ps, the flow SRAMs 10 ps and the route
+tables not at all, because an SRAM input holds for about 50 ps and the staging write data
+come from registers beside the column, while the flow SRAMs' read data has the least setup
+to spare. The staging SRAMs come -0.3 to 30.5 ps after the registers' mean arrival instead
+(release 1.6, slow corner), since their gates must stay near their launches. No SRAM is
+clocked ahead of the earliest register, so that every clk_core pin stays within the skew
+limit. The link port registers have leaves of their own, aimed 15 ps ahead of the mean
+arrival that their port budgets count from at the fast corner, where their hold binds,
+never more than 36 ps ahead at either corner (the sign-off limit is 47 ps at 1.0625 GHz
+and 40 ps at 1.25 GHz), and with a clock slew within the tree's aim of 80 ps at SS.
 
 Scan mode
 ---------
@@ -1631,9 +1632,10 @@ typical corner, and they are used at every corner. Budgets of paths that start o
 SRAM are therefore estimates. The largest of them is the 1024-bit crossing from the staging
 SRAMs to the clk_div2 output register, which has one clk_core period. After 240 ps of
 derated clock-to-output, 56.5 ps of uncertainty (the capturing clk_div2's) and up to 80 ps
-of skew, about 565 ps
+of skew, about 565 ps (432 ps at 1.25 GHz, after 48 ps of uncertainty)
 remain for the AND-OR stage that swaps and pads the halves (see `Staging buffer`_), wire
-and the register's setup (estimate). No run has timed the path with that stage yet.
+and the register's setup (estimate). In release 1.6 the path keeps 337.7 ps of setup or more
+at SS at 1.25 GHz (``make sram-clocks`` on run r74).
 
 
 Speed grades
@@ -1699,16 +1701,23 @@ less any lateness of the capture clock against the launch clock. The causes come
 No path is retimed in the RTL, and the pipeline is the one of release 1.5: a header beat
 reaches the crossbar 12 cycles after it enters, within the 14 allowed, and a flow-table
 update is seen by the next header one clk_core cycle later. No wire over distance was found
-in either release (at most 28.5 ps of wire on a listed path), and the floorplan, macro
+in either release (at most 28.5 ps of wire on a listed path in release 1.5, and 35.0 ps on a
+144 um write data path in release 1.6), and the floorplan, macro
 places and pins are those of release 1.4. The failing paths of release 1.5 were met at
 941 ps with margin only, because the flow optimized at that period. Optimized at 800 ps
 (release 1.6, run r74) every group meets 1.25 GHz on the flow's extraction, by 36.7 ps or
 more, with 361 SLVT cells (0.7% of the cells, release 1.5 had 390), because power recovery
 returns cells to LVT and RVT wherever the slack allows it.
 
-The staging SRAMs are clocked earlier than in release 1.5 (see `Clock trees`_), which keeps
-clk_core's skew with the SRAM pins within 80 ps. It moves margin from setup to hold at their
-write inputs, which keep 87.6 ps or more of setup at 1.25 GHz (run r74).
+The staging SRAMs are clocked nearer the registers' mean than in release 1.5 at the slow
+corner (see `Clock trees`_), which keeps clk_core's skew with the SRAM pins within 80 ps.
+Their write inputs keep 87.6 ps or more of setup at 1.25 GHz (run r74). Hold is not better
+for it. The block's worst hold, +6.8 ps at FF in both modes, is at a staging write input,
+against +7.6 ps in release 1.5, and hold cells on SRAM write data rose from 497 to 884 (1,042
+to 1,587 in all). At FF three of the four staging SRAMs are clocked later than in release 1.5
+(172.8 to 186.5 ps against 161.9 to 170.8 ps). What the clocks and the new netlist each add
+was not separated. The SRAM hold time comes from a typical-only view, so these figures are
+estimates.
 
 
 Floorplan
