@@ -681,3 +681,150 @@ the models are listed in *Cisticola-FE ingress edge*, section Model checking.
        be lost without a count.
      - The messages model. +test=link_reset checks that DROP_LINK_RESET reads 2 after two
        cuts. The loss itself happens in the crossbar and no testbench run shows it.
+
+
+Eighth reading: the 1.25 GHz speed grade
+========================================
+
+Release 1.6 adds a 1.25 GHz speed grade on the layout of the 1.0625 GHz grade. The flow
+optimizes with the new grade's constraints, and the staging SRAMs' clock gates may take up
+to three BUFx4 delay buffers in front of the buffer that feeds them. The change was read by a
+reviewer who had no part in it: both functional constraint sets side by side, both sign-off
+configurations, the flow settings, the clock tree stage, the scene changes of the set-up and
+the ECO stage, the view targets and their check, the Makefile, and the specification's
+sections on speed grades, clock trees and constraints. The reviewer worked on a copy of the
+routed layout of the change, whose stage keys match the committed files. On it the reviewer
+ran sign-off's timing group with the 1.25 GHz configuration, sign-off's slack and clocks
+checks with the 1.0625 GHz configuration, sign-off's design check, ``make check-skew``,
+``make sram-clocks``, ``make hold-report`` on the final stage, and ``make views
+check-views``. The reviewer also ran the clock tree stage once on the placed database in a
+scratch folder, with SRAM_GATE_SKEW_MAX at 20 ps. The path class reports of the final stage
+were read but not made again. The reviewer did not run sign-off's simulation, equivalence,
+power, IR drop, placement, routing, DRC, LVS or record checks, ``make early``,
+``make check-views-bad``, or the flow stages after the clock tree, so the claim that the
+scene changes leave the repair to final stages byte-equal was not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - D1
+     - The clock tree stage keeps no SRAM before the earliest register, but nothing keeps a
+       staging SRAM from coming too late. Only the gate pair is held to SKEW_LIMIT. With
+       SRAM_GATE_SKEW_MAX at 20 ps, the stage clocked the four staging SRAMs at 336.3 to
+       350.5 ps against registers at 246.9 to 327.7 ps. That is 89 to 104 ps after the
+       earliest register, beyond the 80 ps skew limit, and the stage ended with exit 0
+       and no message. On the release settings, the aim alone keeps the choice early
+       enough.
+     - minor
+     - Open. A stop on the tree stage's estimate would also stop good layouts: it reads the
+       registers at 246.9 to 327.7 ps where they route within 47.5 ps, and the latest staging
+       SRAM at 328.3 ps where it routes at 307.3 ps (r74). The routed layout is judged by
+       ``make check-skew`` in every ``make signoff``, which failed r71 at 88.6 ps.
+     - The clock tree stage on the release's placed database in a scratch folder, with
+       SRAM_GATE_SKEW_MAX = 20.
+   * - D2
+     - PORT_CLOCK_LEAD_MAX (36 ps) is derived from the 47 ps by which sign-off lets a port
+       register lead the mean at 1.0625 GHz (5% of the period). At 1.25 GHz the limit is
+       40 ps, so a leaf that the stage accepts at 36 ps and that routing speeds up by the
+       6 ps of run r38 fails sign-off's clocks check. This layout reads 29.6 ps at SS. The
+       comments in the settings and the clock tree stage still give 47 ps.
+     - minor
+     - Open. The bound stays at 36 ps in release 1.6, and the comments of the settings and the
+       clock tree stage now give both grades' limits. The layout reads 29.6 ps at 1.25 GHz.
+     - Sign-off clocks check, 1.25 GHz configuration (port_skew/func/SS/clk_core 29.6 ps,
+       at most 40 ps). The same check reads 47.1 ps as the 1.0625 GHz limit.
+   * - D3
+     - The plan says the earlier staging SRAM clocks move margin from setup to hold at their
+       write inputs. On the layout, those inputs have the block's worst hold, +6.8 ps at FF
+       (``skid_data[143]`` to bank 0 low ``wd_in[143]``), against +7.6 ps in release 1.5.
+       Hold cells on SRAM write data rose from 497 to 884 (789 endpoints, 764 at the
+       staging SRAMs), and all hold cells from 1,042 to 1,587. At FF, three of the four
+       staging SRAMs are clocked later than in release 1.5 (172.8 to 186.5 ps against 161.9
+       to 170.8 ps). Bank 0 low's clock also passes a delay buffer of 25.3 ps. Against the
+       registers' mean at SS, only bank 0 high moved much earlier (from about +28 ps to
+       -0.3 ps). The reviewer did not separate what the clocks caused from what the new
+       netlist caused.
+     - minor
+     - Open. The plan (specification, section Speed grades) now gives the hold figures and says
+       that their cause was not separated.
+     - Sign-off slack, both configurations (hold/func/FF and hold/shift/FF +6.8 ps).
+       ``make hold-report`` with HOLD_STAGE=final. ``make sram-clocks``.
+   * - D4
+     - The specification and the commits cite runs r70 to r74. They include the plan's causes
+       and spare times (219.5 ps and 170.8 ps, run r70 on release 1.5's layout), the
+       failing r71 (skew 88.6 ps), r72 (73.3 ps), r73 (three nets without parasitics) and
+       r74 (36.7 ps and 361 SLVT cells). None of them has a row in the table of runs or a
+       record, and the table ends at r69.
+     - minor
+     - Fixed: runs/r70_speed_grade.rst and rows r70 onward in runs/runs.csv.
+     - None (runs/ read).
+   * - D5
+     - The integration notes still list only the 1.0625 GHz functional models and
+       constraints. They say four models can be read side by side, and the table of modes
+       at the top has no 1.25 GHz row. ``make views`` now also writes
+       ``ingress_edge_1250_slow.lib``, ``ingress_edge_1250_fast.lib`` and
+       ``ingress_edge_func_1250.sdc``. The grades' models differ in clk_core's minimum
+       period (762.2 ps at 1.25 GHz and 766.4 ps at 1.0625 GHz, slow corner). The switch
+       owner is not told which files make up each grade. The README sends readers to the
+       integration notes for how to use the views.
+     - moderate
+     - Fixed: the integration notes list the 1.25 GHz files in the table of views and in the table
+       of modes at the top, and sections Speed grades and Changes from release 1.5 say which files
+       make up each grade.
+     - ``make views check-views`` on this layout. Every model, both grades and shift at
+       both corners, passed, within 1.05 ps of flat timing.
+   * - D6
+     - Three figures in the specification disagree with this layout. The staging SRAMs come
+       -0.3 to +30.5 ps after the registers' mean at SS (276.5 to 307.3 ps against
+       276.8 ps), not 9 to 30 ps. One tree level moves a staging gate by 49 to 96 ps, not
+       50 to 70 ps, and the settings and the clock tree stage repeat the 50 to 70 ps. A listed path carries 35.0 ps of wire (bank 1 low
+       ``wd_in[155]``, 144 um), where the plan says at most 28.5 ps in either release.
+     - note
+     - Fixed in the specification with the figures of r74. The settings keep 50 to 70 ps, the
+       measure of r71 that they name.
+     - ``make check-skew``. The clock tree stage's log. The path class report of the final
+       stage with the 1.25 GHz constraints.
+   * - D7
+     - Two budgets in the specification give the 1.0625 GHz figures only. The staging read
+       to the clk_div2 output register keeps about 565 ps after the access at 1.0625 GHz,
+       and 800 less 240 less 48 less 80 leaves 432 ps at 1.25 GHz. The phase strobe is
+       budgeted at 0 to 376 ps, where the 1.25 GHz grade gives 320 ps.
+     - note
+     - Fixed: the specification gives both grades' figures.
+     - ``make sram-clocks`` (to clk_div2 setup at SS).
+   * - D8
+     - design.json still names ``constraints/func.sdc`` as the flow's constraints, while the
+       flow optimizes with ``constraints/func_1250.sdc``. The sign-off run of the 1.25 GHz
+       configuration prints a note about it.
+     - note
+     - Fixed: the design description names constraints/func_1250.sdc.
+     - Sign-off sdc check, 1.25 GHz configuration (its note).
+   * - D9
+     - ``make signoff`` now runs both configurations without ``--record``, and
+       runs/signoff.csv has no row for the 1.25 GHz configuration. The 1.0625 GHz rows
+       still hold release 1.5's figures (setup +58.7 ps, hold +4.7 ps), against +178.3 ps
+       and +6.8 ps on this layout. Both record checks will fail until a run with
+       ``--record`` is committed.
+     - note
+     - Fixed: runs r76 recorded both configurations (``--record``), and the clean rebuild r77
+       judged the records.
+     - None. The record check cannot be judged in a partial run, and none was run.
+
+The reviewer found no fault in the constraints. The 1.25 GHz set differs from the 1.0625
+GHz set only in periods, setup uncertainty and port budgets, and none of its figures is
+easier than the grade's limits (sign-off's sdc check). Neither functional set nor the
+shift set has a false path, multicycle path or clock group. Sign-off counts four
+exceptions, all case analysis, with no excepted endpoint. At 1.25 GHz, setup is +41.4 ps
+at SS and the staging gates' enable setup is 78.2 to 109.2 ps. On the same layout, the
+1.0625 GHz grade has +178.3 ps of setup at SS, above its +25 ps target. clk_core's skew
+with the SRAM pins is 63.7 ps at SS and 51.9 ps at FF. The staging gate pairs are -56.8 to
+-30.2 ps at SS and -34.9 to -1.5 ps at FF. Clock pin slew is at most 54.9 ps at TT,
+insertion at most 307.3 ps, and every slew and capacitance is within its limit. The delay
+buffers stand within 0.9 um of their drivers after legalization. No stage log of the
+release holds STA-1556.
