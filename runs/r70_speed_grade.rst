@@ -114,6 +114,29 @@ r76
     With ``workload = "+test=workload +period_ns=0.8"`` the two groups passed in a run of their own with
     ``--only power,ir --record``, and runs/signoff.csv holds both configurations' figures.
 
+r77
+    A clean ``make signoff`` of commit cce359b on a fresh clone (58 min) rebuilt the layout byte for byte as r74's
+    (DEF md5 81902728) and exited 0. Both sign-off runs ended SIGNOFF PASS, the record checks included::
+
+        PASS  slack        36 of 36 items passed, 460 s
+        PASS  power        3 of 3 items passed, 642 s
+        PASS  ir           2 of 2 items passed, 807 s
+        PASS  record       44 of 44 items passed, 0 s
+        SIGNOFF PASS ingress_edge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+        PASS  slack        36 of 36 items passed, 236 s
+        PASS  power        3 of 3 items passed, 684 s
+        PASS  ir           2 of 2 items passed, 856 s
+        PASS  record       44 of 44 items passed, 0 s
+        SIGNOFF PASS ingress_edge_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    Every own check passed, and each bad input failed as it should (the skew check's two, the chain list, scan
+    shift, four-state and phase), the views of both grades passed their check, and the patch script's checks
+    passed. The tie faults are judged in the 1.0625 GHz configuration only, since both grades build one source.
+
+r78
+    Release runs of r77's layout (``signoff run ... --release``, here on r74's build, byte-equal): SIGNOFF PASS
+    for ingress_edge (30 passed, 24 min) and for ingress_edge_1250 (29 passed, 20 min).
+
 Results
 -------
 
@@ -166,6 +189,21 @@ the staging pin face has 5 of 3,540 at 100% or more in the fuller direction (at 
 77.8%), with M2 the fullest (266 full). The picture is
 runs/congestion_global_route.png. The margin at the staging pin face is therefore about one track, and it stays
 listed.
+
+Flow findings
+-------------
+
+- The clock tree stage picks a staging gate's level in a plain loop. On release 1.5's placement its DEF was byte
+  equal to the one before (md5 2b60d930). The loop also mends the last fallback (no level within the gate's
+  window), which had taken only the pair's figure and would have stopped the stage.
+- ``make hold-trace`` replayed release 1.3's two-pass hold repair and was removed with its script.
+- STA-1556 came from no constraint. Each change of mode by name (``set_mode``, ``read_sdc -mode``) warned once the
+  mode had two scenes: 6 in each of the repair, global-route, recover, route and final stages and 18 in the ECO
+  stage of release 1.5's flow, 48 in all. The set-up, the stage summary and the ECO stage's second reading of the
+  constraints now change scenes with ``set_scene``, and no stage log of r74 or r77 holds the warning. The run-end
+  checks of the layout tool also name no scene; their warning is let pass by the stage hook and is not printed.
+  Repair to final on release 1.5's stitched layout gave byte-equal reports, DEF, netlist and SPEF after the
+  change.
 
 Tests
 -----

@@ -78,3 +78,5 @@ r73,SRAM_GATE_SKEW_MAX 60; skew 63.4 ps; sign-off parasitics failed on three net
 r74,delay buffer nets named apart; sign-off parasitics and timing at 1.25 GHz passed,11,52676,10797.9,56.38 start / 58.55 routed,,,,41.4,61.2,204.7,,6.8,0,0,r70_speed_grade.rst
 r75,"clean make signoff of 6588ae3, stopped: 1.0625 GHz SIGNOFF FAIL on the record check alone (figures of release 1.5)",11,52676,10797.9,58.55 routed,178.3,193.9,304.6,,,,0.0,6.8,0,0,r70_speed_grade.rst
 r76,whole sign-off runs of r74 with --record at both grades (1.0625 GHz SIGNOFF PASS; 1.25 GHz power and drop run again with the workload at 0.8 ns),11,52676,10797.9,58.55 routed,178.3,193.9,304.6,41.4,61.2,204.7,0.0,6.8,0,0,r70_speed_grade.rst
+r77,clean make signoff of commit cce359b (SIGNOFF PASS at both grades; every own check passing; exit 0),11,52676,10797.9,56.38 start / 58.55 routed,178.3,193.9,304.6,41.4,61.2,204.7,0.0,6.8,0,0,r70_speed_grade.rst
+r78,release runs (signoff --release of both configurations; SIGNOFF PASS),11,52676,10797.9,56.38 start / 58.55 routed,178.3,193.9,304.6,41.4,61.2,204.7,0.0,6.8,0,0,r70_speed_grade.rst
