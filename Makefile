@@ -42,11 +42,12 @@ FLOW_SETUP := flow/settings.mk flow/setup.tcl tools/tools.mk $(SDC_FILE)
 values = $(foreach name,$(1),$(name)=$($(name)))
 $(eval $(call stage_key,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) tools/synth.tcl flow/settings.mk,\
     $(call values,RTL_PARAMETERS SYNTH_DONT_USE)))
-$(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(FLOW_SETUP),\
+$(eval $(call stage_key,floorplan,$(NETLIST) flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl $(FLOW_SETUP),\
     $(call values,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TABLE_CHANNEL STAGE_CHANNEL STAGE_GAP \
-    STAGE_FACE_KEEPOUT TAP_DISTANCE)))
+    STAGE_FACE_KEEPOUT TAP_DISTANCE SPARE_PREFIX SPARE_TIE SPARE_CELLS SPARE_REACH SPARE_PITCH SPARE_GROUPS \
+    SPARE_REGIONS)))
 $(eval $(call stage_key,scan,$(FLOORPLAN)/$(DESIGN).def flow/scan.tcl $(FLOW_SETUP),$(call values,SCAN_ENABLE)))
-$(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
+$(eval $(call stage_key,place,$(SCAN)/$(DESIGN).def flow/place.tcl flow/spares.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),\
     $(call values,PLACE_DENSITY LAYOUT_DONT_USE)))
 # The stages from timing repair on time the shift mode by its own constraints
 export SHIFT_SDC_FILE := constraints/shift.sdc
@@ -91,7 +92,7 @@ $(FLOORPLAN)/$(DESIGN).odb: $(BUILD)/floorplan.key
 	@mkdir -p $(FLOORPLAN)
 	NETLIST=$(NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	    $(LAYOUT_FLOORPLAN) flow/floorplan.tcl > $(FLOORPLAN)/log.txt 2>&1 || { tail -20 $(FLOORPLAN)/log.txt; exit 1; }
-	@grep -E "^(cells|starting utilization)" $(FLOORPLAN)/log.txt
+	@grep -E "^(cells|starting utilization|spares: [0-9]+ groups)" $(FLOORPLAN)/log.txt
 $(FLOORPLAN)/$(DESIGN).def: $(FLOORPLAN)/$(DESIGN).odb
 
 # Scan flops

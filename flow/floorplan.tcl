@@ -151,6 +151,10 @@ $face_strip setSoft
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
+# Place the spare cells, clear of the taps and blockages
+source flow/spares.tcl
+spares_floorplan
+
 # Build the power grid
 source flow/pdn.tcl
 
@@ -159,17 +163,23 @@ source flow/pdn.tcl
 # phase_zero beside clk_core), and the pin placer moves them with any change of the netlist.
 source flow/pins.tcl
 
-# Report the starting utilization: cells with scan flops, taps and macros over the core
+# Report the starting utilization: cells with scan flops, spares, taps and macros over the core
 set tap_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master getName] eq $::env(TAP_CELL)} {
-        set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     }
 }
-puts [format "starting utilization %.2f%%: cells %.1f, taps %.1f and macros %.1f um2 in a core of %.1f um2" \
-    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] \
-    $cell_area $tap_area $macro_area [expr {$core_width * $core_height}]]
+puts [format "starting utilization %.2f%%: cells %.1f, spares %.1f, taps %.1f and macros %.1f um2 in a core of %.1f um2" \
+    [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / ($core_width * $core_height)}] \
+    $cell_area $spare_area $tap_area $macro_area [expr {$core_width * $core_height}]]
+puts [format "starting utilization without spares %.2f%%" \
+    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Report and save
 report_design_area

@@ -8,6 +8,10 @@ set reports $::env(REPORT_DIR)
 # Spread the cells, timed against the clock tree still to come
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Put the region spares among their regions' cells
+source flow/spares.tcl
+spares_place_regions
+
 # Buffer the ports and repair slew, load and fan-out
 estimate_parasitics -placement
 buffer_ports

@@ -82,6 +82,27 @@ export SCAN_OUTPUT_GATE := AND2x2_ASAP7_75t_L
 export SCAN_LINK_SKEW := 8
 export SCAN_SKEW_WIRE := 8
 
+# Spare cells (specification, section Spare cells). A group is two scan flops and ten gates in LVT, the
+# design's own threshold voltage, tied low by one tie cell. Lattice groups keep every row within SPARE_REACH
+# (um, Manhattan) of a group's middle; each region named here takes as many more groups among its cells, found
+# by their registers' names.
+export SPARE_PREFIX := spare
+export SPARE_TIE := TIELOx1_ASAP7_75t_L
+export SPARE_CELLS := $(foreach cell,SDFHx1 SDFHx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 AO22x1 XNOR2x1 INVx1 \
+    INVx1 BUFx2,$(cell)_ASAP7_75t_L)
+export SPARE_REACH := 25
+export SPARE_PITCH := 20
+# Groups that the floorplan places (run r79), held by the floorplan stage and the floorplan check
+export SPARE_GROUPS := 65
+export SPARE_REGIONS := \
+    register_port 3 u_register_port.* ; \
+    egress_select 3 u_egress_select.header_* u_egress_select.decision_* u_egress_select.request_* \
+        u_egress_select.block_raised* u_egress_select.drop_no_path* ; \
+    context_control 2 u_lookup_window.context_count* u_lookup_window.head_context* \
+        u_lookup_window.tail_context* u_lookup_window.header_context* u_header_parser.parsed_context* ; \
+    staging_write 2 u_staging_buffer.write_pointer* u_staging_buffer.bank0_write_row* \
+        u_staging_buffer.beat_count* u_staging_buffer.skid_full* u_staging_buffer.skid_descriptor*
+
 # Placement
 # Repairs may size scan flops but take no new clock gate and none of the smallest cells. The kit's delay cells
 # are freed again for hold repair alone, where one of them replaces several buffers (the SRAMs' hold is about

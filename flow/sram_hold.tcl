@@ -47,6 +47,7 @@ set register_arrivals {}
 set index 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} continue
     if {[incr index] % 40} continue
     lappend register_arrivals [rise_arrival [$inst getName]/CLK fast]
 }

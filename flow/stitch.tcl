@@ -62,6 +62,7 @@ proc tree_path {net} {
 set leaves [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     dict lappend leaves [$clock_net getName] $inst
 }
