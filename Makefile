@@ -22,7 +22,7 @@ ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad check-floorplan-spares-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -274,6 +274,17 @@ check-floorplan-bad: $(PLACE)/$(DESIGN).def
 	@grep -E "^FAIL|check:" $(BUILD)/check_bad.txt
 	@echo "floorplan check failed on the planted faults, as it should"
 
+# Each planted spare cell fault must fail its own item of the check
+SPARE_FAULTS := "spare names" "spare groups" "spare cells" "spare ties" "spare keep-outs" "spare reach"
+check-floorplan-spares-bad: $(PLACE)/$(DESIGN).def
+	@if CHECK_STAGE=placed PLACED_DEF=$(PLACE)/$(DESIGN).def BAD_INPUT=tests/cases/floorplan_spares_bad.tcl \
+	    $(CHECK_FLOORPLAN) > $(BUILD)/check_spares_bad.txt 2>&1; then \
+	    echo "floorplan check passed a layout with planted spare cell faults"; exit 1; fi
+	@grep -E "^(planting|FAIL|      )|check:" $(BUILD)/check_spares_bad.txt
+	@for item in $(SPARE_FAULTS); do grep -q "^FAIL  $$item:" $(BUILD)/check_spares_bad.txt \
+	    || { echo "floorplan check missed the planted fault of $$item"; exit 1; }; done
+	@echo "floorplan check failed on every planted spare cell fault, as it should"
+
 # Lock, design and testbench, by the sign-off command
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -306,7 +317,7 @@ signoff: final
 	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; exit $$status
 
 # Continuous integration
-ci: bench place equivalence early check-floorplan check-floorplan-bad proof check-eco-patch check-eco-patch-bad
+ci: bench place equivalence early check-floorplan check-floorplan-bad check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad
 
 clean:
 	rm -rf $(BUILD)

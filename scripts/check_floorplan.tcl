@@ -236,6 +236,448 @@ if {$::env(SCAN_STITCHED)} {
     puts "skip  chains: not judged, the chains are not stitched yet ($chain_heads scan inputs drive a cell)"
 }
 
+# Check the spare cells
+# A spare with an input on a net other than its group's tie net has been used by a change. It is listed, and
+# only its name and placement are judged.
+proc spare_faults {item faults text} {
+    foreach fault [lrange $faults 0 4] {
+        puts "      $fault"
+    }
+    if {[llength $faults] > 5} {
+        puts "      and [expr {[llength $faults] - 5}] more"
+    }
+    verdict [expr {![llength $faults]}] $item $text
+}
+set prefix $::env(SPARE_PREFIX)
+set tie_master $::env(SPARE_TIE)
+set plan_masters [concat [list $tie_master] $::env(SPARE_CELLS)]
+set plan {}
+set taken {}
+foreach master $plan_masters {
+    if {$master eq $tie_master} {
+        dict set plan tie $master
+        continue
+    }
+    set cell [string tolower [lindex [split $master x] 0]]
+    dict incr taken $cell
+    dict set plan ${cell}_[expr {[dict get $taken $cell] - 1}] $master
+}
+set region_groups 0
+set regions {}
+foreach spec [split $::env(SPARE_REGIONS) ";"] {
+    set patterns [lassign [string trim $spec] name count]
+    if {$name eq ""} continue
+    lappend regions [list $name $count $patterns]
+    incr region_groups $count
+}
+
+# Sort the spares into groups, and check every name that starts with the prefix
+set spare_pattern "^${prefix}_g(\\d{3})_(tie|lo|\[a-z0-9\]+_\\d+)\$"
+puts "info  spare names: $spare_pattern"
+set groups {}
+set name_faults {}
+set spare_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${prefix}_* $name]} continue
+    incr spare_count
+    set master [[$inst getMaster] getName]
+    if {$master ni $plan_masters} {
+        lappend name_faults "$name is a $master, not a spare cell"
+    } elseif {![regexp $spare_pattern $name -> number part] || $part eq "lo"} {
+        lappend name_faults "$name ($master) is outside the pattern"
+    } elseif {![dict exists $plan $part] || [dict get $plan $part] ne $master} {
+        lappend name_faults "$name is a $master"
+    }
+    if {[regexp "^${prefix}_g(\\d+)_" $name -> number]} {
+        dict lappend groups [scan $number %d] $inst
+    }
+}
+set spare_nets 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match ${prefix}_* $name]} continue
+    incr spare_nets
+    if {![regexp $spare_pattern $name -> number part] || $part ne "lo"} {
+        lappend name_faults "net $name is outside the pattern"
+    } elseif {![dict exists $groups [scan $number %d]]} {
+        lappend name_faults "net $name belongs to no group"
+    }
+}
+spare_faults "spare names" $name_faults \
+    "$spare_count instances and $spare_nets nets named ${prefix}_*, [llength $name_faults] wrong"
+set groups [lsort -integer -stride 2 -index 0 $groups]
+proc group_name {number} {
+    format "%s_g%03d" $::prefix $number
+}
+
+# Count the groups and their cells against the plan
+if {![info exists ::env(SPARE_GROUPS)]} {
+    verdict 0 "spare groups" "[dict size $groups] groups, and SPARE_GROUPS is not set"
+} else {
+    set missing {}
+    for {set number 0} {$number < $::env(SPARE_GROUPS)} {incr number} {
+        if {![dict exists $groups $number]} {
+            lappend missing [group_name $number]
+        }
+    }
+    set extra [lmap number [dict keys $groups] {
+        expr {$number >= $::env(SPARE_GROUPS) ? [group_name $number] : [continue]}
+    }]
+    set text "[dict size $groups] groups (plan $::env(SPARE_GROUPS))"
+    if {[llength $missing]} {
+        append text ", missing [lrange $missing 0 4]"
+    }
+    if {[llength $extra]} {
+        append text ", beyond the plan [lrange $extra 0 4]"
+    }
+    verdict [expr {[dict size $groups] == $::env(SPARE_GROUPS) && ![llength $missing] && ![llength $extra]}] \
+        "spare groups" $text
+}
+set cell_faults {}
+set complete {}
+foreach {number insts} $groups {
+    set counts {}
+    foreach master $plan_masters {
+        dict incr counts $master
+    }
+    foreach inst $insts {
+        dict incr counts [[$inst getMaster] getName] -1
+    }
+    set differences [lmap {master count} $counts {expr {$count > 0 ? "$count $master missing" :
+        $count < 0 ? "[expr {-$count}] $master too many" : [continue]}}]
+    if {[llength $differences]} {
+        lappend cell_faults "[group_name $number]: [join $differences {, }]"
+    } else {
+        lappend complete $number
+    }
+}
+spare_faults "spare cells" $cell_faults [concat "[llength $complete] of [dict size $groups] groups hold the tie and" \
+    "the [llength $::env(SPARE_CELLS)] cells of the plan"]
+
+# Check the ties and the open outputs
+set tie_faults {}
+set output_faults {}
+set unused 0
+set used {}
+set tied_inputs 0
+foreach {number insts} $groups {
+    set group [group_name $number]
+    set net [$block findNet ${group}_lo]
+    set tie [$block findInst ${group}_tie]
+    if {$net eq "NULL"} {
+        lappend tie_faults "$group has no tie net ${group}_lo"
+    } else {
+        if {$tie eq "NULL" || [[$tie getFirstOutput] getNet] ne $net} {
+            lappend tie_faults "${group}_lo is not driven by ${group}_tie"
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match ${group}_* [$inst getName]]} {
+                lappend tie_faults "${group}_lo reaches [$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $inst ne $tie} {
+                lappend tie_faults "${group}_lo is driven by [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend tie_faults "${group}_lo reaches a port"
+        }
+    }
+    foreach inst $insts {
+        if {$inst eq $tie} continue
+        set name [$inst getName]
+        set others {}
+        set outputs {}
+        set inputs 0
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            set pin_net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                lappend outputs $iterm
+            } elseif {$pin_net eq "NULL"} {
+                lappend tie_faults "$name/[$mterm getName] is open"
+            } elseif {$net ne "NULL" && $pin_net eq $net} {
+                incr inputs
+            } else {
+                lappend others "[$mterm getName] on [$pin_net getName]"
+            }
+        }
+        if {[llength $others]} {
+            lappend used "$name ([join $others {, }])"
+            continue
+        }
+        incr unused
+        incr tied_inputs $inputs
+        foreach iterm $outputs {
+            set pin_net [$iterm getNet]
+            if {$pin_net ne "NULL" && [llength [$pin_net getITerms]] + [llength [$pin_net getBTerms]] > 1} {
+                lappend output_faults "$name/[[$iterm getMTerm] getName] drives [$pin_net getName]"
+            }
+        }
+    }
+}
+puts "info  spare use: $unused unused, [llength $used] used"
+foreach spare $used {
+    puts "info  spare used: $spare"
+}
+spare_faults "spare ties" $tie_faults [concat "$tied_inputs inputs of the $unused unused spares on their own" \
+    "group's tie net, [llength $tie_faults] tie fault[expr {[llength $tie_faults] == 1 ? "" : "s"}]"]
+spare_faults "spare outputs" $output_faults "outputs of the $unused unused spares, [llength $output_faults] not open"
+
+# Check the placement: fixed, and abutted in one row in the order of the plan. Region groups come first and
+# may be unplaced at the start.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set place_faults {}
+set row_faults {}
+set middles {}
+set boxes {}
+set waiting 0
+foreach {number insts} $groups {
+    set group [group_name $number]
+    set statuses [lsort -unique [lmap inst $insts {$inst getPlacementStatus}]]
+    if {[llength [lsearch -all -inline -not -regexp $statuses {^(NONE|UNPLACED)$}]] == 0} {
+        if {$::env(CHECK_STAGE) eq "start" && $number < $region_groups} {
+            incr waiting
+        } else {
+            lappend place_faults "$group is not placed"
+        }
+        continue
+    }
+    if {[llength [lsearch -all -inline -not -regexp $statuses {^(FIRM|LOCKED)$}]]} {
+        lappend place_faults "$group is [join $statuses { and }], not fixed"
+    }
+    set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+    set first [[lindex $insts 0] getBBox]
+    set x [$first xMin]
+    set y [$first yMin]
+    set orient [[lindex $insts 0] getOrient]
+    set abutted 1
+    foreach inst $insts {
+        set box [$inst getBBox]
+        if {[$box xMin] != $x || [$box yMin] != $y || [$inst getOrient] ne $orient} {
+            set abutted 0
+        }
+        set x [$box xMax]
+    }
+    dict set boxes $number [list [$first xMin] $y $x [$first yMax]]
+    dict set middles $number [list [expr {([$first xMin] + $x) / 2}] [expr {($y + [$first yMax]) / 2}]]
+    set in_row 0
+    if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+            if {[lindex $span 0] <= [$first xMin] && [lindex $span 1] >= $x} {
+                set in_row 1
+            }
+        }
+    }
+    if {!$abutted} {
+        lappend row_faults "$group is not abutted in one row"
+    } elseif {!$in_row} {
+        lappend row_faults "$group is off the rows"
+    } elseif {$number in $complete && [lmap inst $insts {[$inst getMaster] getName}] ne $plan_masters} {
+        lappend row_faults "$group is out of the plan's order"
+    }
+}
+set waiting_text [expr {$waiting ? ", $waiting region groups wait for placement" : ""}]
+spare_faults "spare placement" $place_faults [concat "[dict size $boxes] of [dict size $groups] groups placed," \
+    "[llength $place_faults] not placed or not fixed$waiting_text"]
+spare_faults "spare rows" $row_faults \
+    "[dict size $boxes] placed groups, [llength $row_faults] not abutted in one row in the order of the plan"
+
+# Check the keep-outs: every blockage, the staging pin-face strip and the macro halos
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list "[expr {[$blockage isSoft] ? "soft" : "hard"}] blockage" \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set stage_boxes [lmap macro $macros {
+    expr {[[$macro getMaster] getName] eq "fakeram7_64x256" ? [$macro getBBox] : [continue]}
+}]
+set face [expr {[tcl::mathfunc::max {*}[lmap box $stage_boxes {$box xMax}]] + $halo}]
+set strip [list $face [tcl::mathfunc::min {*}[lmap box $stage_boxes {$box yMin}]] \
+    [expr {$face + round($::env(STAGE_FACE_KEEPOUT) * $dbu)}] \
+    [tcl::mathfunc::max {*}[lmap box $stage_boxes {$box yMax}]]]
+set strip_found 0
+foreach keepout $keepouts {
+    if {[lindex $keepout 0] eq "soft blockage" && [lrange $keepout 1 end] == $strip} {
+        set strip_found 1
+    }
+}
+if {$strip_found} {
+    puts [format "info  staging face strip: soft blockage in the layout, x %.3f to %.3f um" \
+        [um [lindex $strip 0]] [um [lindex $strip 2]]]
+} else {
+    puts [format "info  staging face strip: not in the layout, checked at x %.3f to %.3f um" \
+        [um [lindex $strip 0]] [um [lindex $strip 2]]]
+    lappend keepouts [concat [list "staging face strip"] $strip]
+}
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend keepouts [list "halo of [$macro getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set keepout_faults {}
+foreach {number box} $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach keepout $keepouts {
+        lassign $keepout label k0 l0 k1 l1
+        if {$x0 < $k1 && $x1 > $k0 && $y0 < $l1 && $y1 > $l0} {
+            lappend keepout_faults [format "%s at %.3f %.3f overlaps the %s" [group_name $number] [um $x0] [um $y0] \
+                $label]
+        }
+    }
+}
+spare_faults "spare keep-outs" $keepout_faults [concat "[dict size $boxes] placed groups," \
+    "[llength $keepout_faults] overlaps with [llength [$block getBlockages]] blockages, the staging face strip" \
+    "and [llength $macros] macro halos"]
+
+# Measure the reach from every function cell to the nearest group middle. The middles are sorted into squares
+# of the reach, so only the nine squares round a cell can hold one within reach.
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+if {$::env(CHECK_STAGE) eq "start"} {
+    puts "skip  spare reach: not judged, the function cells and region groups are not placed yet"
+} else {
+    set squares {}
+    foreach {number middle} $middles {
+        lassign $middle x y
+        dict lappend squares [list [expr {$x / $reach}] [expr {$y / $reach}]] $middle
+    }
+    set reach_faults {}
+    set measured 0
+    set total 0.0
+    set worst -1
+    set worst_cell ""
+    set cells {}
+    set physical {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $physical $master]} {
+            dict set physical $master \
+                [expr {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$master isBlock]}]
+        }
+        if {[dict get $physical $master]} continue
+        set name [$inst getName]
+        if {[string match ${prefix}_* $name]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            lappend reach_faults "$name is not placed"
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend cells [list $name $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set column [expr {$x / $reach}]
+        set row [expr {$y / $reach}]
+        set nearest ""
+        foreach key [lmap offset {{-1 -1} {0 -1} {1 -1} {-1 0} {0 0} {1 0} {-1 1} {0 1} {1 1}} {
+            list [expr {$column + [lindex $offset 0]}] [expr {$row + [lindex $offset 1]}]
+        }] {
+            if {![dict exists $squares $key]} continue
+            foreach middle [dict get $squares $key] {
+                set distance [expr {abs([lindex $middle 0] - $x) + abs([lindex $middle 1] - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+        }
+        if {$nearest eq "" || $nearest > $reach} {
+            foreach middle [dict values $middles] {
+                set distance [expr {abs([lindex $middle 0] - $x) + abs([lindex $middle 1] - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            lappend reach_faults [format "%s at %.2f %.2f is %s from the nearest group" $name [um $x] [um $y] \
+                [expr {$nearest eq "" ? "far" : [format "%.2f um" [um $nearest]]}]]
+            if {$nearest eq ""} continue
+        }
+        incr measured
+        set total [expr {$total + $nearest}]
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell $name
+        }
+    }
+    if {!$measured} {
+        lappend reach_faults "no placed function cell"
+    }
+    spare_faults "spare reach" $reach_faults [format \
+        "%d function cells, %d beyond %s um of a group's middle, worst %.2f um (%s), mean %.2f um" \
+        $measured [llength $reach_faults] $::env(SPARE_REACH) [um $worst] $worst_cell \
+        [expr {$measured ? [um $total] / $measured : 0.0}]]
+
+    # Check each region's own groups against the box of its cells grown by 5 um, and count the groups within
+    # reach of the cells' median point
+    set margin [expr {5 * $dbu}]
+    set first 0
+    foreach region $regions {
+        lassign $region name count patterns
+        set xs {}
+        set ys {}
+        set area {}
+        foreach cell $cells {
+            lassign $cell cell_name x y x0 y0 x1 y1
+            foreach pattern $patterns {
+                if {[string match $pattern $cell_name]} {
+                    lappend xs $x
+                    lappend ys $y
+                    if {![llength $area]} {
+                        set area [list $x0 $y0 $x1 $y1]
+                    }
+                    lassign $area a0 b0 a1 b1
+                    set area [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] \
+                        [expr {max($b1, $y1)}]]
+                    break
+                }
+            }
+        }
+        set own [lmap number [lsort -integer [dict keys $groups]] {
+            expr {$number >= $first && $number < $first + $count ? $number : [continue]}
+        }]
+        set outside {}
+        set near 0
+        if {[llength $xs]} {
+            lassign $area a0 b0 a1 b1
+            foreach number $own {
+                if {![dict exists $boxes $number]} {
+                    lappend outside "[group_name $number] unplaced"
+                    continue
+                }
+                lassign [dict get $boxes $number] x0 y0 x1 y1
+                if {$x0 < $a0 - $margin || $y0 < $b0 - $margin || $x1 > $a1 + $margin || $y1 > $b1 + $margin} {
+                    lappend outside [group_name $number]
+                }
+            }
+            set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+            set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+            foreach middle [dict values $middles] {
+                if {abs([lindex $middle 0] - $median_x) + abs([lindex $middle 1] - $median_y) <= $reach} {
+                    incr near
+                }
+            }
+            set where [format "median point %.2f %.2f um" [um $median_x] [um $median_y]]
+        } else {
+            set where "no median point"
+        }
+        set text [format "%s, %d cells: %d of %d own groups within its cells' box grown by 5 um" $name [llength $xs] \
+            [expr {[llength $own] - [llength $outside]}] $count]
+        if {[llength $area]} {
+            append text [format " (%.1f %.1f to %.1f %.1f um)" {*}[lmap value $area {um $value}]]
+        }
+        if {[llength $outside]} {
+            append text " ([join $outside {, }] outside)"
+        }
+        append text ", $near groups within $::env(SPARE_REACH) um of its $where"
+        verdict [expr {[llength $xs] > 0 && [llength $own] == $count && ![llength $outside]}] "spare region" $text
+        incr first $count
+    }
+}
+
 # Report
 if {$failures} {
     puts "floorplan check: FAIL, $failures items"

@@ -83,6 +83,20 @@ foreach macro [concat [get_cells -filter "is_memory" *] [get_cells -filter "is_m
         set macro_pin([get_full_name $pin]) 1
     }
 }
+# An unused spare flop has its clock pin on its group's tie net and is left out. One that a change has clocked
+# is measured like any register.
+set spare_pins 0
+set clock_pins [lmap pin $clock_pins {
+    if {[regexp "^($::env(SPARE_PREFIX)_g\\d+)_\\S+/CLK\$" [get_full_name $pin] -> group]} {
+        set net [get_nets -of_objects $pin]
+        if {$net ne "" && [get_full_name $net] eq "${group}_lo"} {
+            incr spare_pins
+            continue
+        }
+    }
+    set pin
+}]
+puts "info  unused spare flops left out: $spare_pins clock pins on their tie nets"
 set unclocked {}
 foreach pin $clock_pins {
     set clock [clock_of $pin]

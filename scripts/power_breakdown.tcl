@@ -148,6 +148,8 @@ proc group_of {inst} {
         return $::clock_cell($name)
     } elseif {[$master isBlock]} {
         return "SRAM macros"
+    } elseif {[string match $::env(SPARE_PREFIX)_* $name]} {
+        return "spare cells"
     } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
         return registers
     } elseif {[regexp {^hold[0-9]+$} $name]} {
@@ -157,7 +159,7 @@ proc group_of {inst} {
     }
     return combinational
 }
-set groups {"clock buffers" "clock gates" registers "SRAM macros" combinational "hold cells" "fill and taps"}
+set groups {"clock buffers" "clock gates" registers "SRAM macros" combinational "hold cells" "spare cells" "fill and taps"}
 foreach group $groups {
     dict set sums $group {0 0.0 0.0 0.0 0.0}
 }
@@ -192,6 +194,7 @@ set links [dict create]
 set link_cells [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} continue
     set iterm [$inst findITerm SI]
     while {1} {
         set net [$iterm getNet]

@@ -95,6 +95,25 @@ close $file
 set scan_flops [lsort [dict keys [dict filter $cell_of value SDF*]]]
 puts "netlist $netlist: [dict size $cell_of] cells, [llength $scan_flops] scan flops"
 
+# Unused spare flops stand outside the chains: every input on their group's tie net. A spare that a change has
+# put into a chain is checked like the others.
+set spare_flops {}
+foreach instance $scan_flops {
+    if {![regexp "^($::env(SPARE_PREFIX)_g\\d+)_" $instance -> group]} continue
+    set pins [dict get $pins_of $instance]
+    set tied 1
+    foreach pin {D SI SE CLK} {
+        if {![dict exists $pins $pin] || [dict get $pins $pin] ne "${group}_lo"} {
+            set tied 0
+        }
+    }
+    if {$tied} {
+        lappend spare_flops $instance
+    }
+}
+set scan_flops [lmap instance $scan_flops {expr {$instance in $spare_flops ? [continue] : $instance}}]
+puts "unused spare flops left out: [llength $spare_flops], every input on the tie net of their group"
+
 # Check that the chains hold exactly the netlist's scan flops
 set missing 0
 foreach instance $scan_flops {
