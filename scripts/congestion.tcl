@@ -178,32 +178,37 @@ set core [$block getCoreArea]
 set windows(staging_channel) [list [list [expr {$column_right + $strip_depth}] [lindex $stage_rams 0 3] \
     [$core xMax] [lindex $stage_rams end 5]]]
 
-# Make the lookup window from its cells: the box from the 5th to the 95th percentile of their centres on each
-# axis
-set centres_x {}
-set centres_y {}
-foreach inst [$block getInsts] {
-    if {![string match u_lookup_window.* [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend centres_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend centres_y [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set window_cells [llength $centres_x]
-if {$window_cells == 0} {
-    error "no cell of u_lookup_window is placed"
-}
+# Make the lookup window and the register port window from their units' cells: the box from the 5th to the
+# 95th percentile of their centres on each axis
 proc rank {sorted share} {
     lindex $sorted [expr {max(0, int(ceil($share * [llength $sorted])) - 1)}]
 }
-set sorted_x [lsort -integer $centres_x]
-set sorted_y [lsort -integer $centres_y]
-set lookup_box [list [rank $sorted_x 0.05] [rank $sorted_y 0.05] [rank $sorted_x 0.95] [rank $sorted_y 0.95]]
-set windows(lookup_window) [list $lookup_box]
-set inside 0
-lassign $lookup_box left bottom right upper
-foreach x $centres_x y $centres_y {
-    incr inside [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $upper}]
+proc unit_window {unit} {
+    set centres_x {}
+    set centres_y {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $unit.* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend centres_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend centres_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $centres_x] == 0} {
+        error "no cell of $unit is placed"
+    }
+    set sorted_x [lsort -integer $centres_x]
+    set sorted_y [lsort -integer $centres_y]
+    set box [list [rank $sorted_x 0.05] [rank $sorted_y 0.05] [rank $sorted_x 0.95] [rank $sorted_y 0.95]]
+    set inside 0
+    lassign $box left bottom right upper
+    foreach x $centres_x y $centres_y {
+        incr inside [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $upper}]
+    }
+    list $box $inside [llength $centres_x]
 }
+lassign [unit_window u_lookup_window] lookup_box inside window_cells
+set windows(lookup_window) [list $lookup_box]
+lassign [unit_window u_register_port] port_box port_inside port_cells
+set windows(register_port) [list $port_box]
 
 # Collect the gcells that each window overlaps
 proc gcell_index {lines value} {
@@ -236,7 +241,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 set regions [list block $all_gcells]
-foreach name {staging_face staging_channel lookup_window} {
+foreach name {staging_face staging_channel lookup_window register_port} {
     lappend regions $name [overlapped $windows($name)]
 }
 
@@ -322,6 +327,7 @@ foreach {name gcells} $regions {
     }
 }
 puts $report [format "The lookup window box holds %d of the %d u_lookup_window cells." $inside $window_cells]
+puts $report [format "The register port box holds %d of the %d u_register_port cells." $port_inside $port_cells]
 puts $report ""
 puts $report [format "%-15s %-5s %3s  %-31s  %s" "" "" "" "all gcells" "open gcells"]
 puts $report [format "%-15s %-5s %3s  %7s %7s %7s %7s  %7s %7s %7s %7s" window layer dir gcells max p99 "at 100%" \
@@ -337,6 +343,31 @@ foreach {name gcells} $regions {
         [figures [larger_loads $gcells 0] "$name in either direction"] \
         [figures [larger_loads $gcells 1] "the open gcells of $name in either direction"]]
     puts "congestion: $name reported, [llength $gcells] gcells"
+}
+
+# Report the routing margin of every window in free tracks (capacity less usage) per gcell and layer, over the
+# open gcells: the fewest, the 1st percentile (nearest rank) and the median, and the gcells with none free
+puts $report ""
+puts $report "Free tracks per open gcell after the route"
+puts $report [format "%-15s %-5s %3s  %7s %7s %7s %7s %7s" window layer dir gcells fewest p1 median "none"]
+foreach {name gcells} $regions {
+    foreach layer $layers {
+        set layer_name [$layer getName]
+        set free {}
+        foreach gcell $gcells {
+            if {$capacity($layer_name,$gcell) <= 0 || !$open($layer_name,$gcell)} continue
+            lappend free [expr {$capacity($layer_name,$gcell) - $usage($layer_name,$gcell)}]
+        }
+        if {[llength $free] == 0} {
+            puts $report [format "%-15s %-5s %3s  %7d %7s %7s %7s %7s" $name $layer_name $direction($layer_name) 0 \
+                - - - -]
+            continue
+        }
+        set sorted [lsort -real $free]
+        set none [llength [lmap track $sorted {expr {$track <= 0 ? 1 : [continue]}}]]
+        puts $report [format "%-15s %-5s %3s  %7d %7.0f %7.0f %7.0f %7d" $name $layer_name $direction($layer_name) \
+            [llength $sorted] [lindex $sorted 0] [rank $sorted 0.01] [rank $sorted 0.5] $none]
+    }
 }
 close $report
 
