@@ -146,11 +146,11 @@ export SRAM_CLOCK_DELAYS := 3
 export SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_R
 # The link port registers aim this far (ps) ahead of the mean at the fast corner, where each picosecond saves
 # hold cells at their inputs, and never more than the second figure ahead at either corner, against the sign-off
-# limit of 47 ps at 1.0625 GHz less the 6 ps by which routing sped the level above up in run r38, and 5 ps in
-# hand. Aimed at the slow corner, they came a median 4.1 ps after the mean at the fast one (run r53). The limit
-# is 40 ps at 1.25 GHz, which this bound does not yet follow (29.6 ps in run r76).
+# limit of the tighter grade, 40 ps at 1.25 GHz (47 ps at 1.0625 GHz), less the 6 ps by which routing sped the
+# level above up in run r38, and 5 ps in hand. Aimed at the slow corner, they came a median 4.1 ps after the mean
+# at the fast one (run r53).
 export PORT_CLOCK_LEAD := 15
-export PORT_CLOCK_LEAD_MAX := 36
+export PORT_CLOCK_LEAD_MAX := 29
 export SETUP_MARGIN := 10
 # Hold repair aims this far (ps) past each end's requirement at both corners, in both modes, so that the routed
 # block keeps the 5 ps that the top needs.
