@@ -23,6 +23,30 @@ if {[info exists ::env(STAGE_HOOK)]} {
     source $::env(STAGE_HOOK)
 }
 
+# Hold at the SRAM inputs reads less in sign-off's extraction than in the flow's: at a staging SRAM of run r79 its
+# clock came 4.1 ps later and its write data 1.6 ps earlier, and sign-off read +4.6 ps where the flow read
+# +10.2 ps. The flow therefore times hold at every SRAM clock pin with SRAM_HOLD_UNCERTAINTY in place of the
+# constraints' hold uncertainty, which may not exceed it. Sign-off reads the constraints alone.
+proc guard_sram_hold {sdc} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set found [regexp -all -inline {set_clock_uncertainty -hold (\S+) \[get_clocks (\w+)\]} $text]
+    if {![llength $found]} {
+        error "no hold uncertainty in $sdc"
+    }
+    foreach {- value clock} $found {
+        if {$value > $::env(SRAM_HOLD_UNCERTAINTY)} {
+            error "$sdc gives $clock $value ps of hold uncertainty, over SRAM_HOLD_UNCERTAINTY"
+        }
+    }
+    set pins [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "is_clock"]
+    if {[llength $pins] != 10} {
+        error "expected 10 SRAM clock pins, found [llength $pins]"
+    }
+    set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $pins
+}
+
 # Read the previous stage's database and the constraints. Behind a built tree the port delays count from the
 # mean clock arrival, and the clocks are propagated.
 read_db $::env(INPUT_DB)
@@ -36,17 +60,20 @@ if {$::shift_mode} {
     # scenes picks its first one with a warning. Constraints belong to the mode and reach both of its scenes.
     read_sdc -mode func $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    guard_sram_hold $::env(SDC_FILE)
     set_mode shift
     define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
     set_scene shift_slow
     read_sdc $::env(SHIFT_SDC_FILE)
     set_propagated_clock [all_clocks]
+    guard_sram_hold $::env(SHIFT_SDC_FILE)
     set_scene slow
 } else {
     read_sdc $::env(SDC_FILE)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
+        guard_sram_hold $::env(SDC_FILE)
     }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -30,9 +30,11 @@ proc read_constraints_again {} {
     set_scene slow
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    guard_sram_hold $::env(SDC_FILE)
     set_scene shift_slow
     read_sdc $::env(SHIFT_SDC_FILE)
     set_propagated_clock [all_clocks]
+    guard_sram_hold $::env(SHIFT_SDC_FILE)
     set_scene slow
 }
 

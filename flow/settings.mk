@@ -155,6 +155,9 @@ export SETUP_MARGIN := 10
 # Hold repair aims this far (ps) past each end's requirement at both corners, in both modes, so that the routed
 # block keeps the 5 ps that the top needs.
 export HOLD_MARGIN := 10
+# Hold uncertainty (ps) at the SRAM clock pins in the flow, for sign-off's later SRAM clocks: the constraints'
+# 8 ps and 6 ps more (flow/corners.tcl)
+export SRAM_HOLD_UNCERTAINTY := 14
 
 # Routing
 # Clock nets start on M4, above the pin layers. Fill is plain filler cells, placed after routing, since decap
