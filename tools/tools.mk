@@ -29,6 +29,9 @@ LAYOUT_FUNCTIONAL_ECO = STAGE_HOOK=tools/hooks/functional_eco_checks.tcl RUN_ALL
     RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
+# The spare cell study times the routed layout once with estimates on every net, to measure their error (STA-9774),
+# and joins spare pins to nets whose SPEF lacks them (STA-3192), which it times by estimates.
+LAYOUT_WHATIF = $(BACKEND_HOOKS) RUN_ALLOW="STA-9774 STA-3192" RUN_CHECKS="placement" $(LAYOUT)
 # The router's tree builder spends skew on timing unless bounded, and takes a slew aim of its own.
 export CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 # The router's hold repair also pads every end that meets the margin by less than it keeps for coupling and
