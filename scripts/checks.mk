@@ -6,7 +6,7 @@ RUN_CHECK := scripts/run_check.sh
 
 .PHONY: check-own check-own-bad check-skew check-skew-bad check-scan check-scan-bad check-fourstate \
     check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan bench-contexts \
-    power-breakdown
+    power-breakdown spare-whatif
 
 # Every check, then every check on its bad input. Run it with make -k to see every result past a miss.
 check-own: check-skew check-scan check-fourstate check-phase check-final-cells check-final-floorplan
@@ -238,3 +238,20 @@ tie-path:
 	    $(OPENROAD) scripts/tie_path.tcl > $(CHECKS)/tie_path_log.txt 2>&1 \
 	    || { grep -E "^FAIL" $(CHECKS)/tie_path_log.txt || tail -20 $(CHECKS)/tie_path_log.txt; exit 1; }
 	@grep -E "pins behind|worst setup" $(CHECKS)/tie_path_log.txt
+
+# Spare cell changes of each class, timed in memory on a routed layout with its SPEF, outside CI. Pick cases by
+# WHATIF_CASES (A A_user B1 B2 B3 C1 C2 C3, all by default). The layout files are only read.
+WHATIF_DB ?= $(CHECK_DESIGN)/final/$(DESIGN).odb
+WHATIF_SPEF ?= $(basename $(WHATIF_DB)).spef
+WHATIF_DIR ?= $(CHECKS)/spare_whatif
+WHATIF_CASES ?=
+spare-whatif: $(FAST_MACRO_LIBS)
+	$(call need,$(WHATIF_DB),the routed database)
+	$(call need,$(WHATIF_SPEF),its parasitics)
+	@mkdir -p $(WHATIF_DIR)
+	@echo "spare cell changes on $(WHATIF_DB) with $(WHATIF_SPEF)"
+	@INPUT_DB=$(WHATIF_DB) LAYOUT_SPEF=$(WHATIF_SPEF) WORK_DIR=$(WHATIF_DIR) CASES="$(WHATIF_CASES)" \
+	    REPORT_FILE=$(WHATIF_DIR)/report.txt $(LAYOUT_WHATIF) scripts/spare_whatif.tcl > $(WHATIF_DIR)/log.txt 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(WHATIF_DIR)/log.txt || tail -20 $(WHATIF_DIR)/log.txt; exit 1; }
+	@grep -E "^case" $(WHATIF_DIR)/log.txt
+	@sed -n '1,/^Case /p' $(WHATIF_DIR)/report.txt
