@@ -310,8 +310,11 @@ proof:
 	@echo "proof: every task closed, and the planted fault failed, as it should"
 
 # Whole flow to GDS, the sign-off command at both grades, the project's own checks and the hand-off views, outside CI
+# SIGNOFF_RUN_OPTIONS=--release judges the release bars in the same runs
+SIGNOFF_RUN_OPTIONS ?=
 signoff: final
-	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config -j $(THREADS) || status=1; done; \
+	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config -j $(THREADS) $(SIGNOFF_RUN_OPTIONS) \
+	    || status=1; done; \
 	    $(MAKE) -k check-own check-own-bad || status=1; \
 	    $(MAKE) views check-views || status=1; \
 	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; exit $$status
