@@ -22,7 +22,7 @@ ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final hold-report sram-hold equivalence early check-floorplan check-floorplan-bad check-floorplan-spares-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final picture-spares hold-report sram-hold equivalence early check-floorplan check-floorplan-bad check-floorplan-spares-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -236,6 +236,13 @@ sram-hold: $(FAST_MACRO_LIBS)
 	@cat $(STITCH)/reports/sram_hold.txt
 
 # Layout picture, committed for the README
+# Spare groups over the routed cells: region groups yellow, lattice and fill groups red, drawn larger than they are
+picture-spares: runs/spare_cells.png
+runs/spare_cells.png: $(FINAL)/$(DESIGN).def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $< $(FINAL)/spare_cells.ppm
+	$(REDUCE_PICTURE) $(FINAL)/spare_cells.ppm -resize 480x -colors 32 -define png:exclude-chunks=date,time \
+	    -set comment "Drawn by make picture-spares from $<" $@
+
 picture: runs/layout_place.png
 runs/layout_place.png: $(PLACE)/$(DESIGN).def flow/picture.tcl
 	INPUT_DEF=$< OUTPUT_PICTURE=$(PLACE)/layout.png $(PICTURE) flow/picture.tcl > $(PLACE)/picture_log.txt 2>&1
