@@ -9,9 +9,10 @@ These notes tell you what you need to place, clock, reset, time and power it at 
 and their cycle-level behaviour are given in *Ingress edge interface*, and the design in
 *Cisticola-FE ingress edge*.
 
-Every figure below names the run that made it. Releases 1.5 and 1.6 are built by the flow from
-their sources, and their views by ``make views``. Release 1.6 comes in two speed grades, 1.0625 GHz
-and 1.25 GHz, of one layout (see `Speed grades`_). Release 1.4 was ECO 1 on the routed database of release 1.3,
+Every figure below names the run that made it. Releases 1.5 to 1.7 are built by the flow from
+their sources, and their views by ``make views``. Releases 1.6 and 1.7 each come in two speed
+grades, 1.0625 GHz and 1.25 GHz, of one layout (see `Speed grades`_). Release 1.7 carries spare
+cells for later changes in metal alone (see `Spare cells`_). Release 1.4 was ECO 1 on the routed database of release 1.3,
 with views written from the ECO's database. Sections further down that name runs of release 1.1
 and 1.2 give the figures of those layouts, and each later section says what changed since.
 
@@ -134,11 +135,11 @@ scan input items of the shift model off by 25.1 to 25.3 ps.
 Speed grades
 ============
 
-Release 1.6 is one layout signed off at two speed grades, 1.0625 GHz and 1.25 GHz. Both grades
-drop into the same place at the top: they share the outline, the pins, the LEF abstract, the GDS,
-the netlists, the SPEF, the shift models and the shift constraints, and they behave alike at the
-ports in every cycle. Pick the grade by the clock that you bring to clk_core, and time the block
-with that grade's functional constraints and models:
+Release 1.6 is one layout signed off at two speed grades, 1.0625 GHz and 1.25 GHz, and release 1.7
+keeps both grades on its own layout. Both grades drop into the same place at the top: they share the
+outline, the pins, the LEF abstract, the GDS, the netlists, the SPEF, the shift models and the shift
+constraints, and they behave alike at the ports in every cycle. Pick the grade by the clock that you
+bring to clk_core, and time the block with that grade's functional constraints and models:
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +179,47 @@ with that grade's functional constraints and models:
      - +6.8 ps
      - +6.8 ps
 
-Setup and hold come from the sign-off runs r76 of each grade. The models of both grades hold the same
-arcs, because a model's delays do not depend on the clock period. They differ in their library name
-and in the clock pin's minimum period, which counts the setup uncertainty of each grade. The two
-functional constraint sets differ only in periods, setup uncertainty and port budgets, and name the
-same reference registers for the port budgets. Hold does not depend on the grade. The shift mode
-runs at 100 MHz in both.
+Setup and hold come from release 1.6's sign-off runs r76 of each grade, and so do the minimum
+periods. The models of both grades hold the same arcs, because a model's delays do not depend on the
+clock period. They differ in their library name and in the clock pin's minimum period, which counts
+the setup uncertainty of each grade. The two functional constraint sets differ only in periods,
+setup uncertainty and port budgets, and name the same reference registers for the port budgets. Hold
+does not depend on the grade. The shift mode runs at 100 MHz in both.
+
+
+Changes from release 1.6
+========================
+
+Release 1.7 is a new implementation in the same outline. It adds 65 groups of spare cells to the
+base layers (see `Spare cells`_), and it sets ``LOOKUP_CONTEXTS`` to 10 in place of 11, which
+makes room for the spares within the outline's utilization. The rest of the RTL, the limits and the
+testbench are those of release 1.6. Nothing changes at the pins. The outline, the pins and the LEF
+abstract equal release 1.6's byte for byte (run r79). Replace the netlists, the SPEF, the timing
+models and the standalone constraints with those of release 1.7, since they are written from the
+new layout:
+
+- The netlists hold the 845 spare cells and their 65 tie nets. The routed layout holds 51,184
+  cells without taps and fill, 845 of them spares, against 52,676 in release 1.6 (runs r79 and
+  r74). Sign-off's equivalence, RTL, structure and crossing checks passed with the spares in, at
+  1.25 GHz, and needed no entry for them (run r79).
+- Ten contexts change a few figures at the ports. FLOW_COUNT reads from 0 to 142, against 0 to
+  143. A stream of back-to-back 1-beat packets from an empty block is taken for about 12 beats
+  before it is held off, against 14. The testbench's burst bounds are 541 and 395 beats, and it
+  measured 568 and 412 (run r79), against bounds of 549 and 398 and 576 and 423 beats measured
+  (run r76). Check your link layer's buffering against these figures. The sustained rates and
+  the latency are unchanged, 1000 beats and 500 headers every 1000 cycles and 12 cycles (run
+  r79).
+- The flow keeps the clock of the link port registers at most 29 ps ahead of the mean arrival at
+  either corner. That is the 1.25 GHz grade's sign-off limit of 40 ps, less the 6 ps by which
+  routing moved the level above them in run r38 and 5 ps in hand. Release 1.6 bounded them from
+  the 1.0625 GHz limit of 47 ps, at 36 ps, and came to 29.6 ps (run r76).
+- The congestion report's fresh global route of the last database before detailed routing finds
+  no overflow and no gcell edge over capacity (``make congestion``, run r79). Release 1.6 had two
+  edges one track over in the gap at bank 0 of the staging column.
+
+What does not change: the LEF abstract, the pins, the outline, the supply straps, the ports, the
+register map, the constraints of both grades and of the shift mode, the port budgets and the clock
+insertion limits.
 
 
 Changes from release 1.5
@@ -789,6 +825,44 @@ on ``VDD`` (9.7 mV) and 1.36% on ``VSS`` in the block, with supplies taken as id
 edge*, section Power grid. The workload run's power was 68.0 mW at the typical corner in run r41
 (estimate). From release 1.3 it is 49.6 mW and the drop 0.74% on ``VDD`` and 0.76% on ``VSS`` (run
 r54, estimates; see `Changes from release 1.2`_).
+
+
+Spare cells
+===========
+
+From release 1.7 the block carries 65 groups of spare cells in its base layers, so that a later
+change can be made in metal alone. Each group is one row piece, 6.43 um wide, of 13 LVT cells:
+
+- one TIELOx1, which ties every input of the group low,
+- two SDFHx1 scan flops,
+- two NAND2x1, two NOR2x1, one AOI22x1, one AO22x1 and one XNOR2x1,
+- two INVx1 and one BUFx2.
+
+Every input of a group is on the group's own tie net, and every output is open. A tied spare never
+switches, so the spares add leakage only. Of the 65 groups, 38 stand on a lattice of 20 um and 17
+fill the spaces next to the macros and the core edges, so that every function cell lies within 25 um
+of a group (21.5 um at worst, run r79). Ten more stand among the registers of the register port
+(3), egress selection's control (3), the lookup context control (2) and the staging write control
+(2). *Cisticola-FE ingress edge*, section Spare cells, gives the classes of change that the group
+serves and the plan of its places.
+
+The spares are named ``spare_g<NNN>_<cell>_<k>``, each tie cell ``spare_g<NNN>_tie`` and each tie
+net ``spare_g<NNN>_lo``, and no function cell or net starts with ``spare_``. Both netlists and the
+GDS hold them. If a check at the top reports cells with tied inputs or open outputs, select the
+spares by the pattern ``^spare_g(\d{3})_(tie|lo|[a-z0-9]+_\d+)$``.
+
+A metal-only change takes the cells that it needs from the nearest group, cuts their inputs from
+the tie net and joins them to its own nets. A spare flop is clocked by joining its CLK pin to the
+nearest leaf net of its clock's tree. The clk_div4 tree serves only the register port, so a
+clk_div4 flop comes from a register-port group. A used flop can join a neighbour's scan chain in
+the same way.
+
+The router may change only the wires and vias of the nets that a change touches, on M2 to M7, and
+the vias that reach the pins of the cells that they join. No wire is drawn on M1, which carries the
+rails and the cells' own pin shapes. Everything else stays as it is: the cells, the spares among
+them, the taps, the fill, the macros, the rails, the power grid and the pins. A change therefore
+leaves the base layers, M1, M8 and M9 as they were, and keeps the outline, the pins and the LEF
+abstract. You take new netlists, SPEF and timing models with it, and time the block again.
 
 
 Estimates

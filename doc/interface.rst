@@ -253,7 +253,7 @@ window are full. So is the mixed burst of *Cisticola-FE ingress edge*, section B
 runs of three 1-beat packets bring three headers in three cycles, at 8 contexts or more. At
 6 and 7 contexts that burst is held off after 8 and 16 beats. A stream with more headers,
 such as back-to-back 1-beat packets, is held off once the window runs out of contexts,
-after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (14 at 11 contexts), because each header
+after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (12 at 10 contexts), because each header
 waits for a lookup slot of two cycles. The bursts
 and the figures that the testbench asserts are given in *Cisticola-FE ingress edge*,
 section Bursts. The rate then falls to the crossbar's limit, max(b, 2c) cycles a packet in
@@ -457,7 +457,7 @@ path 0, sequence number 174) reads 0x8000_00AE while packet 174 is in flight and
 lost its first hop reads busy until its packets have retired.
 
 A FLOW_COUNT read returns the number of packets of the flow that have been selected and not
-yet handed to the crossbar, exact at the read's snapshot cycle S, from 0 to 143 (148 at 16
+yet handed to the crossbar, exact at the read's snapshot cycle S, from 0 to 142 (148 at 16
 contexts). It is 0 only when none is in flight. A packet is handed over at the clk_div2
 edge that loads its last crossbar beat into the output register, which is the edge before
 the clk_div2 cycle in which that beat, with ``xbar_end``, is at the port. A packet cut by a

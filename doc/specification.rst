@@ -9,17 +9,20 @@ edges. The block is built in ASAP7 with ten SRAM macros, and it is implemented a
 off flat as the module ``ingress_edge``. One layout serves two speed grades, 1.0625 GHz and
 1.25 GHz (640 Gb/s a port), which differ only in their constraints (see `Speed grades`_).
 
-The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 11. It is the parameter that moves
-area most, and 11 is the value whose starting utilization in the frozen outline comes
-nearest the specification's 56% (56.35%, run r30, see `Choice of the context count`_).
-The range of 6 to 16 is accepted.
+The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 10. It is the parameter that moves
+area most. The base layers also carry spare cells for late changes in metal alone (see
+`Spare cells`_), and with them 10 is the value whose starting utilization in the frozen
+outline comes nearest the specification's 56% without passing 56.5% (55.32%, run r79, see
+`Choice of the context count`_). At 11 contexts, the value of releases 1.1 to 1.6, the
+spares would start the block at 56.70%. The range of 6 to 16 is accepted.
 
 The RTL is frozen at commit bd28ff4. After the freeze an RTL change needs a reason from a
 report, a review or a failing test. At the freeze, synthesis gives 41,650 cells (20,064
 logic cells, 21,538 flops and 48 clock gates) with 8,368.7 um2 of cells and 9,735.6 um2
 of SRAMs. With every flop counted as its scan flop, that fixed the outline at 56% starting
-utilization (see `Floorplan`_). The outline has stayed fixed since, and the context count
-of 11 brings the later RTL back to it.
+utilization (see `Floorplan`_). The outline has stayed fixed since. The context count
+brought the later RTL back to it, 11 from release 1.1 on, and 10 from release 1.7 on to make
+room for the spare cells.
 
 Its ports, register map and the outcome of requests that meet on one resource are given
 in *Ingress edge interface*.
@@ -326,7 +329,8 @@ lengths on the 64-byte and 128-byte beat boundaries. The mixed run also checks t
 three rows of the table above, each to within 2%.
 
 The figures below were printed by both runs at 11 contexts in sign-off's testbench run r45
-of release 1.2, which repeats those of run r31 of release 1.1. The window of each rate starts once the pipeline is full. With burst
+of release 1.2, which repeats those of run r31 of release 1.1. At 10 contexts the workload run
+printed the same three figures in run r79. The window of each rate starts once the pipeline is full. With burst
 absorption (review case S5) the mixed run exceeds the rule's figure, because the staging
 buffer lets the link run ahead of the crossbar. Its window is 1,500 cycles from the 50th
 header, which the buffer's absorption still covers, so its figures are not a sustained
@@ -393,9 +397,9 @@ lower bound on each:
 
 - The staging buffer holds at least 126 beats, because it refuses a beat only with fewer
   than two positions free and then stays within two of full (see `Staging buffer`_).
-- The lookup window holds at least 20 beats when ``link_ready`` falls for lack of slots (22
+- The lookup window holds at least 18 beats when ``link_ready`` falls for lack of slots (20
   slots less the 2 that the registered ``link_ready`` keeps in hand). When it falls for lack
-  of contexts, it holds the beats of 9 consecutive packets (``LOOKUP_CONTEXTS`` - 2), less
+  of contexts, it holds the beats of 8 consecutive packets (``LOOKUP_CONTEXTS`` - 2), less
   up to b - 1 beats of the oldest, which may have left, and up to b - 1 of the newest, which
   may not have arrived.
 - The ingress register, the window's output register, the rewriter's two registers and the
@@ -413,9 +417,9 @@ the endpoint flows alternate between the two flow banks, so no scrubber falls ov
 The 3-beat burst repeats 160-byte packets (b = 3). Their rewritten length is 158 to 166
 bytes, so each packet takes 3 beat positions and c = 2 crossbar beats, of 2 link beats and
 of 1. After k crossbar beats at least 1.5k - 0.5 link beats are committed, which is at
-least 0.75(T - 11) - 0.5. Nine of these packets hold 27 - 4 = 23 beats or more in the
-window, so slots run out first and the block holds at least 126 + 20 = 146 beats. Then
-T >= 146 + 0.75(T - 11) - 0.5, so 0.25T >= 137.25 and T >= 549.
+least 0.75(T - 11) - 0.5. Eight of these packets hold 24 - 4 = 20 beats or more in the
+window, so slots run out first and the block holds at least 126 + 18 = 144 beats. Then
+T >= 144 + 0.75(T - 11) - 0.5, so 0.25T >= 135.25 and T >= 541.
 
 The mixed burst repeats the lengths 40, 40, 40, 160, 160 and 160 bytes (b = 1, 1, 1, 3, 3,
 3), which is 12 beats and 6 headers in each period, and so exactly one header every two
@@ -423,12 +427,12 @@ cycles. The rewritten lengths are 38 to 46 bytes (one beat, c = 1) and 158 to 16
 (three beats, c = 2). A period is 9 crossbar beats, which carry 1, 1, 1, 2, 1, 2, 1, 2 and
 1 link beats. After k crossbar beats at least 4k/3 - 1 link beats are committed, the
 worst case being the three 1-beat packets, which give 3 link beats for 4. That is at least
-(2/3)(T - 11) - 1. Nine consecutive packets are a whole period of 12 beats and three
+(2/3)(T - 11) - 1. Eight consecutive packets are a whole period of 12 beats and two
 packets more. Less 2 beats for an oldest and for a newest packet of 3 beats, they hold at
-least 15 beats wherever they start in the period, the least being three 1-beat packets
-after a period. When contexts run out the window therefore holds at least 15 beats, fewer
-than the 20 of the slots, and the block holds at least 126 + 15 = 141 beats. Then
-T >= 141 + (2/3)(T - 11) - 1, so T / 3 >= 132.67 and T >= 398.
+least 14 beats at each of the six points where they can start in the period. When contexts
+run out the window therefore holds at least 14 beats, fewer than the 18 of the slots, and
+the block holds at least 126 + 14 = 140 beats. Then T >= 140 + (2/3)(T - 11) - 1, so
+T / 3 >= 131.67 and T >= 395.
 
 The same steps give the bounds for another context count N. The window
 holds at least 2N - 2 beats when slots run out. When contexts run out, it holds N - 2
@@ -460,6 +464,11 @@ The sustained rates of `Throughput`_ are not affected.
      - 501
      - 4 (contexts)
      - 365, does not hold
+   * - 10
+     - 18 (slots)
+     - 541
+     - 14 (contexts)
+     - 395
    * - 11
      - 20 (slots)
      - 549
@@ -486,7 +495,9 @@ The testbench's burst run (+test=burst) sends each burst from an empty block aft
 routes are loaded, with enough packets to fill a rate window of 900 cycles (a whole number
 of periods of either burst) that starts 100 cycles after ``link_ready`` first falls. It
 prints and asserts the figures below, with the bounds computed from the context count in
-use. The measured column comes from sign-off's testbench run at 11 contexts in run r45.
+use. The burst figures in the measured column come from sign-off's testbench run at 10
+contexts in run r79. The settled rates do not follow the count, and they come from run r45
+at 11 contexts.
 
 .. list-table::
    :header-rows: 1
@@ -494,19 +505,19 @@ use. The measured column comes from sign-off's testbench run at 11 contexts in r
 
    * - figure
      - burst
-     - bound at 11 contexts
+     - bound at 10 contexts
      - asserted
      - measured
    * - ``burst_beats_3beat``
      - 3-beat
-     - 549 or more
-     - 469 + 4W or more, 549 at 11
-     - 576
+     - 541 or more
+     - 469 + 4W or more, 541 at 10
+     - 568
    * - ``burst_beats_mixed``
      - mixed
-     - 398 or more
-     - 353 + 3W or more, 398 at 11
-     - 423
+     - 395 or more
+     - 353 + 3W or more, 395 at 10
+     - 412
    * - ``burst_settled_3beat_beats_per_kcycle``
      - 3-beat
      - 750
@@ -524,7 +535,9 @@ use. The measured column comes from sign-off's testbench run at 11 contexts in r
      - 500 and 500
 
 The bounds leave out the pipeline registers and the phase of the first header, so a measured
-burst figure can be higher by a few tens of beats (27 and 25 at 11 contexts). The design before this change
+burst figure can be higher by a few tens of beats (27 and 17 at 10 contexts in run r79, and 27
+and 25 at 11 in run r45, where the bounds were 549 and 398 and the bench measured 576 and
+423). The design before this change
 could not reach these bounds. By the same count, its ingress port, which held at most two
 waiting headers, lowered ``link_ready`` within the first period of the mixed burst, and its
 staging buffer, which started every packet on a new row, filled no faster than it drained.
@@ -605,8 +618,8 @@ Lookup window
 =============
 
 The lookup window holds the beats of a packet until its decision is known. It has
-``LOOKUP_CONTEXTS`` contexts and 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, 22 slots at
-11 contexts. A slot is 521 bits wide and holds 512 data bits, start, end and the 7-bit byte
+``LOOKUP_CONTEXTS`` contexts and 2 x ``LOOKUP_CONTEXTS`` beat slots in flops, 20 slots at
+10 contexts. A slot is 521 bits wide and holds 512 data bits, start, end and the 7-bit byte
 count. It stores no context index, because beats leave in arrival order and the window
 counts contexts in step with them. Each slot loads through its own clock gate rather than a
 recirculating multiplexer. A context table holds the 59-bit decision of each context.
@@ -619,7 +632,7 @@ decision is in the context table. A dropped packet's beats are discarded in the 
 is high in the next one. It is high only if the window still has a free slot and a free
 context after every beat that it has already let in, the beat that may be taken in the
 current cycle included. When it falls for lack of room, the window therefore holds at least
-2 x ``LOOKUP_CONTEXTS`` - 2 beats (20) or ``LOOKUP_CONTEXTS`` - 2 contexts (9), counting
+2 x ``LOOKUP_CONTEXTS`` - 2 beats (18) or ``LOOKUP_CONTEXTS`` - 2 contexts (8), counting
 the ingress register. Waiting headers never lower ``link_ready`` by themselves.
 
 Each blocked header slot (``header_block``, see `Register access to the tables`_ and
@@ -641,15 +654,61 @@ contexts            beats per 1000 cycles  headers per 1000 cycles
 Both rates match a context that stays busy for 12 cycles from the header's arrival to its
 reuse, so 6 contexts are the least that keep up with one header every two cycles. These are
 figures of the window's unit testbench, which is not part of the repository. The top-level
-testbench figures in `Throughput`_ were made at 11 contexts (runs r31 and r45).
+testbench figures in `Throughput`_ were made at 11 contexts (runs r31 and r45), and the
+workload run's figures again at 10 (run r79).
 
 Choice of the context count
 ---------------------------
 
-The area grows about linearly with the context count. Run r30 took the values around the
-target through synthesis, the floorplan and global placement on the RTL of release 1.0
-(commit 9e02366), in the frozen core of 165.02 x 213.84 um. Cell area counts every flop as
-its scan flop.
+The starting utilization of 56% is a target of the specification, while the cell count of
+about 47,000 is an estimate, so the utilization decides. The frozen outline is held to at
+most 56.5%. The spare cells of release 1.7 add 112.8 um2, 0.32 points (see `Spare cells`_),
+which takes 11 contexts over that ceiling. The floorplan stage of run r79 printed these
+starting utilizations for the RTL of release 1.7 in the frozen core:
+
+=========  ==============  ===========
+contexts   without spares  with spares
+=========  ==============  ===========
+10         55.01%          55.32%
+11         56.38%          56.70%
+=========  ==============  ===========
+
+From 8 contexts up, where the mixed burst's bound holds (see `Bursts`_), 10 is the value
+nearest 56% that stays within 56.5%. At 9 the block would start near 53.9% and at 12 above
+57.6% (estimates, from a step of about 1.4 points a context). The cost of 10 contexts is a
+few beats of burst absorption, as the table below shows. The figures at 10 come from
+sign-off's testbench run and the layout of run r79, and those at 11 from release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 10 contexts (run r79)
+     - 11 contexts, release 1.6
+   * - 3-beat burst, bound and measured
+     - 541 and 568 beats
+     - 549 and 576 beats (run r76)
+   * - mixed burst, bound and measured
+     - 395 and 412 beats
+     - 398 and 423 beats (run r76)
+   * - in-flight count after the 2-beat and the 1-beat build-up
+     - 75 and 141
+     - 76 and 142 (run r76)
+   * - sustained rates and latency
+     - 1000 beats and 500 headers per 1000 cycles, 12 cycles
+     - the same (run r76)
+   * - cells in the routed layout, without taps and fill
+     - 51,184, of which 845 are spares
+     - 52,676 (run r74)
+
+At most 142 packets are in flight, one fewer than at 11 (see `In-flight count`_). The routed
+layout comes nearer the estimate of about 47,000 cells.
+
+The area grows about linearly with the context count. Release 1.1 took its value of 11 from
+run r30, which took the values around the target through synthesis, the floorplan and global
+placement on the RTL of release 1.0 (commit 9e02366), in the frozen core of 165.02 x
+213.84 um. Cell area counts every flop as its scan flop.
 
 =========  =================  ==============  ====================  ============
 contexts   synthesized cells  cell area       starting utilization  placed cells
@@ -661,13 +720,11 @@ contexts   synthesized cells  cell area       starting utilization  placed cells
 =========  =================  ==============  ====================  ============
 
 Release 1.0, at 14 contexts, started at 60.56% (run r26). Each context adds 465 to 512 um2
-of cells and 1.3 to 1.5 points of utilization. The starting utilization of 56% is a target
-of the specification, while the cell count of about 47,000 is an estimate, so the
-utilization decides. At 11 contexts it is 0.35 points above the target, nearer than at 10
-(1.01 points below) or at 12 (1.66 above), and 11 is above the 6 contexts that the header
-rate needs. At 11 the placed cells, 50,339, lie 7.1% above the estimate. At 10 (48,356) and
-at 9 (46,213) they would come nearer it, but the utilization would miss its target by 1.0
-and 2.5 points.
+of cells and 1.3 to 1.5 points of utilization. At 11 contexts the utilization was 0.35 points
+above the target, nearer than at 10 (1.01 points below) or at 12 (1.66 above), and 11 is
+above the 6 contexts that the header rate needs. At 11 the placed cells, 50,339, lay 7.1%
+above the estimate. At 10 (48,356) and at 9 (46,213) they would have come nearer it, but the
+utilization would have missed its target by 1.0 and 2.5 points.
 
 Run r06 took every value from 6 to 16 through global placement on the earlier RTL of commit
 62b2492, before the review fixes, and counted the placed cells without taps. It set the
@@ -713,7 +770,7 @@ bits       field
 33:27      ``link_bytes`` of that beat
 =========  ========================================================================
 
-The queue has ``LOOKUP_CONTEXTS`` entries, 11, and entry k belongs to context k. Contexts
+The queue has ``LOOKUP_CONTEXTS`` entries, 10, and entry k belongs to context k. Contexts
 are allocated in ring order and headers are presented in arrival order, so the next header
 to present is in the entry of the context that the window numbers next (``header_context``).
 The queue cannot overflow. Entry k is written when context k is allocated, and context k is
@@ -733,12 +790,13 @@ check that follows the count computes its figure from it by the formulas of `Bur
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 14 10 10 10 10
+   :widths: 30 12 13 9 9 9 9 9
 
    * - check
      - run
      - figure
      - 6
+     - 10
      - 11
      - 14
      - 16
@@ -746,6 +804,7 @@ check that follows the count computes its figure from it by the formulas of `Bur
      - +test=mixed
      - N - 2
      - 4
+     - 8
      - 9
      - 12
      - 14
@@ -753,6 +812,7 @@ check that follows the count computes its figure from it by the formulas of `Bur
      - +test=burst
      - 469 + 4W
      - 501
+     - 541
      - 549
      - 573
      - 589
@@ -760,6 +820,7 @@ check that follows the count computes its figure from it by the formulas of `Bur
      - +test=burst
      - 353 + 3W
      - 365
+     - 395
      - 398
      - 413
      - 431
@@ -767,6 +828,7 @@ check that follows the count computes its figure from it by the formulas of `Bur
      - +test=flows
      - N + 65
      - 71
+     - 75
      - 76
      - 79
      - 81
@@ -774,6 +836,7 @@ check that follows the count computes its figure from it by the formulas of `Bur
      - +test=flows
      - N + 131
      - 137
+     - 141
      - 142
      - 145
      - 147
@@ -962,7 +1025,7 @@ packet is handed over.
    * - place
      - packets at most
    * - lookup window, one packet a context (``LOOKUP_CONTEXTS``)
-     - 11
+     - 10
    * - header rewriter: one last beat in the input beat register, and one in the output
        register or owed as a flush beat (the output register then holds that packet's
        beat before it)
@@ -974,17 +1037,17 @@ packet is handed over.
    * - row committed by the read control, until the clk_div2 edge that loads it
      - 1
    * - total
-     - 143
+     - 142
 
-At most ``LOOKUP_CONTEXTS`` + 132 packets are therefore in flight, 143 at 11 contexts and
+At most ``LOOKUP_CONTEXTS`` + 132 packets are therefore in flight, 142 at 10 contexts and
 148 at 16, the top of the accepted range. The figure counts every flow and the transit
 packets together, and one flow can hold all of them. The staging row counts one packet a
 beat place, so the bound also holds when 1-beat packets fill the staging buffer one a beat.
 The count is 8 bits wide and holds up to 255, so it never wraps or saturates. Seven bits
-would hold only 127, fewer than the 143 at 11 contexts and the 138 at 6, so the width is 8
+would hold only 127, fewer than the 142 at 10 contexts and the 138 at 6, so the width is 8
 bits over the whole accepted range.
 
-The ring holds every packet in flight and leaves 17 entries spare at 11 contexts (12 at
+The ring holds every packet in flight and leaves 18 entries spare at 10 contexts (12 at
 16), which a count read needs while it scans (see below). ``egress_select`` holds an
 assertion that the ring never holds more than ``LOOKUP_CONTEXTS`` + 132 packets, so every
 testbench run checks this bound.
@@ -1018,25 +1081,25 @@ FLOW_COUNT is acknowledged at k = 5 in every case (see *Ingress edge interface*,
 Protocol). The window term must gate each entry before the adder, because entries outside
 the window are stale, and after a core reset unknown in a four-state simulation.
 
-No entry of the snapshot is overwritten before the scan reads it. At 11 contexts the
-snapshot holds d ≤ 143 packets at positions start to start + d - 1. Later packets write
+No entry of the snapshot is overwritten before the scan reads it. At 10 contexts the
+snapshot holds d ≤ 142 packets at positions start to start + d - 1. Later packets write
 positions start + d, start + d + 1 and on, one for each sequence number, and a sequence
 number is taken at most once in a header slot of two cycles, the first at the end of S.
 The first write that reaches position start is therefore the (160 - d + 1)th, at least the
-18th, which comes at the end of S + 34 at the earliest (the 13th at S + 24 with 148 packets
+19th, which comes at the end of S + 36 at the earliest (the 13th at S + 24 with 148 packets
 at 16 contexts). The scan reads its last entries in S + 10, and in S + 12 with both
-optional stages, each before the write at the end of its cycle. Because at most 143
+optional stages, each before the write at the end of its cycle. Because at most 142
 packets are in flight, a write also never reaches an entry of a packet in flight.
 
 A ring of N entries holds when its (N - d + 1)th write, at the end of S + 2(N - d), comes
 no earlier than the end of the scan's last read, S + 12 with 10 groups, which needs
 N ≥ d + 6. With 9 groups of 16 the scan ends at S + 11 and the condition is N ≥ d + 5. This also keeps N above d, so a
-full ring never reads as empty. At 11 contexts 149 entries would hold, and 154 at 16. The
+full ring never reads as empty. At 10 contexts 148 entries would hold, and 154 at 16. The
 scan takes 16 entries a cycle, so a depth that is not a multiple of 16 needs a shorter last
-group, and the next multiple below 160, 144 entries, leaves only one entry spare at 11
+group, and the next multiple below 160, 144 entries, leaves only two entries spare at 10
 contexts against the 5 it needs, and fails. The ring therefore stays at 160 entries, which holds over the whole
-accepted range. A ring of 149 entries would save 110 flops and 11 clock gates, about 43 um2
-(estimate), 0.12% of the core.
+accepted range. A ring of 148 entries would save 120 flops and 12 clock gates, about 47 um2
+(estimate), 0.13% of the core.
 
 One count read runs at a time, because the register port runs one access at a time.
 
@@ -1068,11 +1131,11 @@ are handed over at the end of S or later. It asserts the figures below.
 
 - Build-up. One flow sends back-to-back 2-beat packets of 65 to 122 bytes to a destination
   with one valid path, and the crossbar returns no credit for that port. The count rises
-  and settles at ``LOOKUP_CONTEXTS`` + 65, 76 at 11 contexts: 64 packets in the staging
+  and settles at ``LOOKUP_CONTEXTS`` + 65, 75 at 10 contexts: 64 packets in the staging
   rows, one packet whose first beat waits in the skid register and whose last beat waits in
-  the rewriter's output register, and one in each of the 11 contexts. With 1-beat packets
-  it settles at ``LOOKUP_CONTEXTS`` + 131, 142: 128 packets in the staging buffer, one in
-  the skid register, 2 in the rewriter and 11 contexts. The testbench computes both figures
+  the rewriter's output register, and one in each of the 10 contexts. With 1-beat packets
+  it settles at ``LOOKUP_CONTEXTS`` + 131, 141: 128 packets in the staging buffer, one in
+  the skid register, 2 in the rewriter and 10 contexts. The testbench computes both figures
   from the context count and asserts them exactly. The test also asserts at least
   40 in flight while it reads, so that a count that wrapped or saturated at a small width
   would show.
@@ -1128,7 +1191,7 @@ header is an endpoint header of one bank, and then they take at most one header 
 A busy entry whose packets have all retired stays busy until the scrubber of its bank
 visits it, which takes at most 256 x 1,024 = 262,144 cycles (about 247 us). In that time at
 most 131,072 packets take sequence numbers, and at most 148 more are in flight at 16
-contexts (143 at 11, see `In-flight count`_), far fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
+contexts (142 at 10, see `In-flight count`_), far fewer than the 2^23 retirements (about 15.8 ms) after which the old number would look
 unretired again. The scrubber changes no selection, because it clears busy only on an
 entry that is already idle.
 
@@ -1468,8 +1531,10 @@ to spare. The staging SRAMs come -0.3 to 30.5 ps after the registers' mean arriv
 clocked ahead of the earliest register, so that every clk_core pin stays within the skew
 limit. The link port registers have leaves of their own, aimed 15 ps ahead of the mean
 arrival that their port budgets count from at the fast corner, where their hold binds,
-never more than 36 ps ahead at either corner (the sign-off limit is 47 ps at 1.0625 GHz
-and 40 ps at 1.25 GHz), and with a clock slew within the tree's aim of 80 ps at SS.
+never more than 29 ps ahead at either corner, and with a clock slew within the tree's aim of
+80 ps at SS. The bound of 29 ps is the sign-off limit of the tighter grade, 40 ps at
+1.25 GHz (47 ps at 1.0625 GHz), less the 6 ps by which routing moved the level above in run
+r38 and 5 ps in hand. Release 1.6 kept them within 36 ps, from the 1.0625 GHz limit.
 
 Scan mode
 ---------
@@ -1483,7 +1548,8 @@ the leaf whose nearest flop costs least, counting the link's length and 8 um for
 which the link's hold skew (the late capture clock less the early launch clock and the
 credit for their shared tree) exceeds 8 ps. A link between leaves that share little of the
 tree sees the most skew, so the chain keeps to a subtree where it can. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in
-functional mode. The SRAMs are not in the chains.
+functional mode. The SRAMs and the unused spare flops are not in the chains (see `Spare
+cells`_).
 
 The counter, the strobe register, the settle flag and STATUS bits 2 and 3 are in the chains,
 so shift leaves them at arbitrary values. When ``scan_mode`` falls, the divided clocks
@@ -1727,7 +1793,8 @@ The outline was sized from the synthesized netlist of the frozen RTL at 56% star
 utilization and an aspect ratio of 1.3, taller than wide, and has been fixed since then:
 the flow's settings give the core as 165.02 um by 213.84 um and the die as 169.34 um by
 218.16 um, and the floorplan check holds both. Utilization counts standard cells, with
-every flop taken as its scan flop, and macros over the core area. The taps take about
+every flop taken as its scan flop, and macros over the core area. From release 1.7 the
+standard cells include the spare cells (see `Spare cells`_). The taps take about
 0.36% of the core at a tap distance of 25 um. The derivation below is the one that sized
 the outline at freeze. Later RTL changes keep the outline, so the die cost stays as sized,
 and their starting utilization is printed by the floorplan stage and recorded in *runs*.
@@ -1778,7 +1845,8 @@ reached 58% utilization.
 
 At 11 contexts on the RTL of release 1.0 the cells take 10,020.5 um2 with scan flops, and
 (10,020.5 + 9,735.6) / 35,288.7 = 55.98% of the frozen core, 56.35% with the taps (run
-r30, see `Choice of the context count`_).
+r30, see `Choice of the context count`_). Release 1.7, at 10 contexts and with the spare
+cells, starts at 55.32% (run r79).
 
 ======================  ====================  ==================  ==================
 figure                  plan's estimate, 8    r02, 8 contexts     r06, 14 contexts
@@ -1869,6 +1937,259 @@ fakeram7_64x256   2.5 mW               4      10.0 mW
 ================  ===================  =====  ============
 
 The macro powers are estimates.
+
+
+Spare cells
+===========
+
+The base layers carry 65 groups of spare cells, so that a late change can be made in metal
+alone and signed off at both grades on one layout. A group is one row piece of 13 cells,
+abutted, with every input tied low and every output open. Most groups stand on a lattice
+that puts every function cell within 25 um of a group, and ten more stand among the
+registers that the classes of change below touch.
+
+Classes of change
+-----------------
+
+The group is sized for three classes of late change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - class
+     - change
+     - cells it takes
+   * - A
+     - a control bit written through the register port, held in a clk_div4 flop with its
+       write decode from an existing register's write strobe and a write-data bit, read
+       back through the read-data multiplexer and used in path selection on clk_core
+     - a flop, an AO22 as hold multiplexer, an INV from QN to Q, a NAND2 or NOR2 that
+       decodes the strobe with a further address or data condition, an AOI22 or AO22 for
+       the read-back, and a NAND2 or NOR2 at the user
+   * - B
+     - a changed compare, select or enable in egress selection, in the lookup context
+       control or in the staging write control
+     - an XNOR2 for each changed compare bit, a NAND2, NOR2 or AOI22 for each enable or
+       select, and an INV
+   * - C
+     - one more register stage, with its synchronous reset, on a control signal of any of
+       the three clocks
+     - a flop, a NOR2 and an INV for the reset (D = NOR(reset, NOT d)), or the same
+       function as an AND through a NAND2 and an INV, and a BUFx2 where the stage stands
+       apart from its loads
+
+The group
+---------
+
+Each group holds the cells below. Every cell is LVT, the design's own threshold voltage for
+flops, logic and clock tree. SDFH is the block's own scan flop, so a used spare flop can
+join a scan chain by metal (see `Scan of the spares`_).
+
+=========  =====  ====================================================================
+cell       count  use
+=========  =====  ====================================================================
+TIELOx1    1      holds the group's 29 inputs low
+SDFHx1     2      the flop of class A and the stage of class C
+NAND2x1    2      decode, gate at the user, enable, the AND form of a reset
+NOR2x1     2      the same in the other polarity, the NOR form of a reset
+AOI22x1    1      read-back, select
+AO22x1     1      hold multiplexer, select
+XNOR2x1    1      one compare bit
+INVx1      2      QN to Q, the polarity of an enable, NOT d of a reset
+BUFx2      1      a longer new wire
+=========  =====  ====================================================================
+
+A change of class A and one of class C fit in one group together. They take both flops, the
+AO22, the AOI22, both INVs, the BUFx2 and three of the four two-input gates, which leaves
+the XNOR2 and one two-input gate for a small change of class B. The 13 cells are 6.43 um
+wide in one row piece and take 1.74 um2.
+
+Number and places
+-----------------
+
+The block holds 65 groups, 845 cells of which 130 are flops, in 112.8 um2. That is 0.32% of
+the core of 35,288.7 um2, and it adds 0.32 points to the starting utilization, which set
+the context count to 10 (see `Choice of the context count`_). The groups are placed in
+three steps, and their numbers follow the steps, with the region groups first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 62
+
+   * - kind
+     - groups
+     - placed
+     - where
+   * - region (g000 to g009)
+     - 10
+     - after global placement
+     - among the registers of a region, found by name (table below)
+   * - lattice (g010 to g047)
+     - 38
+     - at the floorplan
+     - at the free row spot nearest each point (20i, 20j) um from the core corner with
+       i + j even. These points form a checkerboard of 20 um, whose Manhattan diamonds of
+       radius 20 um tile the plane. A point that falls in a macro or a blockage is skipped.
+   * - fill (g048 to g064)
+     - 17
+     - at the floorplan
+     - wherever a row point stays farther than 23.5 um from every group after the
+       lattice, walked every 2 um on every fourth row. These stand next to the macros and
+       the core edges.
+
+Each region's registers are split along the longer side of their spread into as many parts
+as the region has groups, and each group goes to the free spot nearest the median of its
+part. A lattice point alone gives a region 1 or 2 groups within 25 um of its median point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 49 20
+
+   * - region
+     - groups
+     - registers
+     - groups within 25 um of the median point (run r79)
+   * - register port
+     - 3
+     - ``u_register_port.*``
+     - 6
+   * - egress selection's control
+     - 3
+     - ``u_egress_select.header_*``, ``decision_*``, ``request_*``, ``block_raised*``,
+       ``drop_no_path*``
+     - 4
+   * - lookup context control
+     - 2
+     - ``u_lookup_window.context_count*``, ``head_context*``, ``tail_context*``,
+       ``header_context*``, ``u_header_parser.parsed_context*``
+     - 3
+   * - staging write control
+     - 2
+     - ``u_staging_buffer.write_pointer*``, ``bank0_write_row*``, ``beat_count*``,
+       ``skid_full*``, ``skid_descriptor*``
+     - 4
+
+Every function cell must have a group's middle within 25 um, Manhattan from the cell's
+centre. The floorplan check of run r79 found every one within it, 48,380 function cells
+after placement and 50,339 in the routed layout, with a worst distance of 21.5 um and a
+mean of 11.0 um.
+
+Names and ties
+--------------
+
+A spare is named ``spare_g<NNN>_<cell>_<k>``, where ``<NNN>`` is the group number,
+``<cell>`` the cell name up to its drive strength in lower case (``sdfh``, ``nand2``,
+``xnor2``) and ``<k>`` counts from 0 within the group. The tie cell is ``spare_g<NNN>_tie``
+and its net ``spare_g<NNN>_lo``. No function cell or net starts with ``spare_``, so the one
+pattern ``^spare_g(\d{3})_(tie|lo|[a-z0-9]+_\d+)$``, which the floorplan check prints,
+lists every spare for a later comparison of the base layers.
+
+Each group's 29 inputs, a flop's D, SI, SE and CLK included, are on its own tie net, driven
+by its own TIELOx1, and every output is left open. With every input low, the outputs of the NAND2, NOR2, AOI22 and AO22 settle at fixed values, and the
+flops' clocks are held low. A change takes a cell by cutting its inputs from the tie net.
+
+Clocks and resets of a used flop
+--------------------------------
+
+A spare flop is clocked by metal alone. Cut its CLK pin from the tie net and join it to the
+nearest leaf net of the chosen clock's tree. clk_core has leaves everywhere. The clk_div2
+tree serves the staging and crossbar side (1,187 sinks in run r79) and the clk_div4 tree
+only the register port (86 sinks), so a clk_div4 flop, such as that of class A, is taken from a
+register-port group. A synchronous reset comes from the net of that domain's reset register
+through a spare NOR2, or through a NAND2 and an INV.
+
+The skew check (``make check-skew``) then reads the new flop like any other register, with
+the arrival of its leaf plus the delay of the new wire. It leaves out the clock pins of the
+unused spares, which stay on their tie nets, and counts them in its log. *Design review*
+gives the wire and the slack of a worked change of each class and the arrival that the
+check reads for a spare flop on each divided clock.
+
+Scan of the spares
+------------------
+
+Unused spare flops are in no scan chain. A flop whose clock is tied cannot shift, and a
+chained spare would need a clock from the start, which would fix its domain before the
+change is known and cost clock power. A used spare flop is an SDFH, so a change can link it
+into the chain of a neighbour by metal, with SE from the scan enable's net, SI from the flop
+before it and its QN to the flop after it. The project's scan check then judges it like the
+others. The check leaves out the spare flops whose four inputs are on their tie net, and
+counts them (130 in run r79).
+
+With the spares in, sign-off's equivalence, RTL, structure and crossing checks passed on
+the 1.25 GHz configuration, and none of them needed an entry for the spares (run r79).
+
+Routing margin
+--------------
+
+A metal-only change needs free tracks where it joins its cells. The congestion report
+(``make congestion``) routes the last database before detailed routing afresh. In run r79 it
+found no overflow and no gcell edge over capacity, where release 1.6 had two edges one
+track over in the gap at bank 0 of the staging column. It gives the free tracks per open
+gcell, fewest and median:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 35 35
+
+   * - layer
+     - direction
+     - staging pin face (run r79)
+     - register port (run r79)
+   * - M2
+     - horizontal
+     - not reported
+     - 0 and 5
+   * - M3
+     - vertical
+     - 0 and 6
+     - 0 and 9
+   * - M4
+     - horizontal
+     - 1 and 7
+     - 1 and 8
+   * - M5
+     - vertical
+     - 0 and 7, 6 gcells with none
+     - 2 and 9
+   * - M6
+     - horizontal
+     - 1 and 5
+     - 1 and 6
+   * - M7
+     - vertical
+     - 0 and 5
+     - 1 and 6
+
+The staging pin face has fewer than two free tracks in its worst gcells, so no spare stands
+in the face strip. The staging write control's groups stand west of the staging column
+among its control registers, at about x = 104 um. A change at the face crosses it on M4 and
+M6, which have a free track in every gcell, and runs along it on M5, where the median gcell
+has 7. The register port has at least one free track on M4 to M7 in every gcell.
+
+Power of the spares
+-------------------
+
+A tied spare never switches, so the spares add leakage only. ``make power-breakdown``
+reports them as a group of their own (figures of run r80).
+
+Keep-outs and repairs
+---------------------
+
+No spare stands in a macro halo, in the channel blockage of the table SRAM array or in the
+2 um strip beyond the halo of the staging pin face, which is a soft blockage kept for global
+placement. The spares are fixed (FIRM in the database, FIXED in the DEF) and marked
+don't-touch, so no repair can size, move, buffer or remove them or their tie nets. They are
+on no clock net, so the clock tree builder does not see them. Their inputs are constant and
+their outputs open, so hold repair finds no path through them.
+
+The floorplan stage creates every group, places the lattice and fill groups, and stops if it
+does not make 65 groups (``SPARE_GROUPS``). The placement stage places the region groups
+after global placement. The floorplan check in CI holds the count, the names, the ties, the
+open outputs, the placement and abutment, the keep-outs, the reach of 25 um and the
+regions. A spare with an input on another net counts as used by a change, and only its
+name and placement are judged. The check fails on a copy of the placed layout with a
+planted fault of each kind (``make check-floorplan-spares-bad``, in CI).
 
 
 Model checking
@@ -2191,3 +2512,11 @@ Releases 1.0 to 1.3 took path 0 on every credit tie. Release 1.4 gave ties the r
 other rule of path selection, the flow table, the bypass, the ports, the registers and
 every timing of the pipeline as they were. The RTL now holds the rule in the credit
 compare of path selection, so a build from the sources gives it without a late change.
+
+Release 1.7 adds the spare cells of `Spare cells`_ to the base layers, so that the next
+change can be made in metal alone, and sets ``LOOKUP_CONTEXTS`` to 10 to make room for them
+in the frozen outline (see `Choice of the context count`_). The context count was 14 in
+release 1.0 and 11 from release 1.1 to 1.6. The rest of the RTL is that of release 1.6, and
+the pipeline, the ports, the registers, the limits and the testbench are unchanged. The
+burst figures, the in-flight counts and the largest number in flight follow the count, as
+given in `Bursts`_ and `In-flight count`_.
