@@ -828,3 +828,252 @@ with the SRAM pins is 63.7 ps at SS and 51.9 ps at FF. The staging gate pairs ar
 insertion at most 307.3 ps, and every slew and capacitance is within its limit. The delay
 buffers stand within 0.9 um of their drivers after legalization. No stage log of the
 release holds STA-1556.
+
+
+Ninth reading: spare cells
+==========================
+
+Release 1.7 places 65 groups of spare cells in the base layers, so that a late change can be
+made in metal alone, and sets ``LOOKUP_CONTEXTS`` to 10 to keep the starting utilization near
+56% with them. The plan was read by a reviewer who had no part in it: *Cisticola-FE ingress
+edge*, sections Spare cells, Choice of the context count and Release history, the integration
+notes' sections Spare cells and Changes from release 1.6, the spare cell procedures of the
+floorplan and placement stages and their settings, the spare items of the floorplan check, the
+scan check and the skew check, and the planted spare faults. The reviewer read the floorplan
+and placement logs of runs r79 and r80, the report of ``make spare-whatif``, which works one
+metal-only change of each class on a routed layout, on the final layout of r79, the congestion
+reports of both runs, the skew and hold cell reports of r80, the scan check of r79 and the
+sign-off reports named in the rows. Run r80 is r79 with a hold uncertainty of 14 ps at the SRAM
+clock pins in the flow alone, and it is the candidate layout.
+
+On the final layout of r80 the reviewer ran the floorplan check (``make
+check-final-floorplan``), ``make spare-whatif`` with a copy of the study script that leaves out
+B(i) and B(iii), which cannot be built there (SP3 and SP4), the skew check at the slow corner
+with one spare flop joined in memory (SP6 and SP7), and the floorplan check twice with probes
+of the spare items applied in memory (SP11 and SP12). The layout files were only read. The
+reviewer worked the burst bounds, the ring and the utilization at 10 contexts and the width,
+area and tied inputs of a group by hand. The reviewer did not run a flow stage, a sign-off
+check, the scan check, the simulator, the equivalence tool, ``make congestion`` or ``make
+power-breakdown``, made no change in metal on a layout, and did not check the claim that the
+LEF abstract equals release 1.6's. ``make spare-whatif`` times a change at 1.25 GHz with the
+layout's SPEF on every net that the change leaves alone and with placement estimates on every
+net that it touches, so the figures of a worked change are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - SP1
+     - Class A as worked on r79 keeps a control bit at 0x2000 bit 4 in a clk_div4 spare flop of
+       the register-port group g001, reads it back on ``reg_rdata[4]`` and gates the in-flight
+       term of path selection with it through a NOR2 of group g004. The change adds 169.0 um of
+       wire to 24 pins. The endpoints behind its nets keep their 52.41 ps of setup at SS, and
+       its new paths have +158.6 ps of setup at SS and +30.1 ps of hold at FF. On r80 it adds
+       139.0 um, those endpoints go from 95.92 to 93.88 ps, and the new paths have +139.8 and
+       +30.1 ps. With the flop and its decode beside the user instead, the change adds 413.7 um
+       and lowers an SRAM clock gate's enable setup from 52.4 to 32.2 ps (r79), and on r80 a
+       register port path into ``holding[1]`` from 95.92 to 41.91 ps.
+     - note
+     - None needed. The plan already takes a clk_div4 flop from a register-port group. The
+       cells that A takes are in SP2, its crossing pairs in SP7 and its scan in SP8.
+     - ``make spare-whatif`` on the final layouts of r79 and r80 (cases A and A_user).
+   * - SP2
+     - The plan lists no cell for the synchronous reset that a class A control bit needs,
+       although an unknown bit after a reset would reach path selection. The worked A puts the
+       reset into the AOI22 that holds the bit and makes the write select with the flop's own
+       scan multiplexer (SE on the write strobe, SI on the write data bit), where the plan
+       names the AO22 as hold multiplexer. It takes one NAND2 and both NOR2 of its group for
+       the decode, the write strobe and the read select. A class C change in the same group
+       must then take the NAND2 and INV form, which leaves the XNOR2 and the BUFx2, not the
+       XNOR2 and a two-input gate as the plan says.
+     - minor
+     - Open. The table of classes should list A with its reset and name the cell that makes the
+       write select, and the sentence on A and C in one group should give what is left.
+     - The cell list of case A in ``make spare-whatif`` on r79 and r80.
+   * - SP3
+     - Class B(i) as worked on r79 puts bit 0 of the packet number (``sequence_next[0]``) into
+       the tie bit of the credit compare through an XNOR2 of lattice group g018. It adds 71.7
+       um of wire, 42.5 um of it on the net of ``sequence_next[0]``, whose SDFHx1 then drives
+       14.1 fF at a slew of 172 ps. The worst of the 1,527 endpoints behind its nets falls from
+       52.41 to 2.19 ps of setup at SS, on that flop's own path to ``sequence_next[23]``. With
+       placement estimates on every net, the endpoints of the worked cases read from 58.0 ps
+       less to 7.2 ps more setup slack than with the SPEF (r79 and r80), and 2.19 ps lies
+       within that spread. The group's BUFx2 at the flop, or an XNOR2 of a group nearer it, was
+       not tried. The case cannot be built on r80, because the study finds the compare as a MAJ
+       load on the QN net of ``header_bank_5``, which repair has put behind two INVx1 on that
+       layout.
+     - moderate
+     - Open. Repeat B(i) on the candidate layout with the BUFx2 and with the nearest group, and
+       let the study find the compare through buffers and inverters.
+     - ``make spare-whatif`` on r79 (case B1). On r80 the study stops at this case.
+   * - SP4
+     - In class B(ii) an XNOR2 of group g007 rebuilds bit 0 of the compare of
+       ``decision_context`` with ``head_context`` in the lookup context control, with 2.3 um of
+       wire. Its endpoints keep 63.16 ps (r79) and 118.94 ps (r80) of setup at SS. In class
+       B(iii) the AO22 of group g009 qualifies the skid load enable of the staging write
+       control with ``beat_count[7]``, with 112.9 um of wire, 99.0 um of it to the enable of
+       the skid register's clock gate, and its endpoints keep 43.21 ps of setup at SS (r79).
+       B(iii) cannot be built on r80, because the study finds the enable as an AND3 load on the
+       QN net of ``skid_full``, which that layout does not have.
+     - note
+     - None needed for the groups. The study's lookup is that of SP3.
+     - ``make spare-whatif`` on r79 (cases B2 and B3) and on r80 (case B2).
+   * - SP5
+     - Class C, one more register stage with its reset through a spare NOR2, was worked on each
+       clock. The clk_core stage follows ``tables_ready`` (group g002, 14.3 um of wire), the
+       clk_div2 stage ``credit_sample[0]`` (fill group g053 in the east channel, 37.9 um) and
+       the clk_div4 stage ``request_sample`` (group g002, 30.3 um). The existing endpoints lose
+       at most 1.3 ps (hold at SS behind the clk_div2 stage). The new paths have at least
+       +355.4 ps of setup at SS and +36.1 ps of hold at FF (r79), and at least +374.2 and +35.8
+       ps on r80 with 12.4, 46.9 and 26.4 um of wire.
+     - note
+     - None needed.
+     - ``make spare-whatif`` on r79 and r80 (cases C1, C2 and C3).
+   * - SP6
+     - The study reads a spare flop on each divided clock. The clk_div2 stage of SP5 joins a
+       leaf 7.5 um away, and its clock pin reads 271.2 ps at SS and 149.2 ps at FF, within
+       clk_div2's 261.9 to 275.4 ps, so that clock's spread stays 13.5 ps (r79). On r80 it
+       reads 272.1 ps within 262.8 to 276.2 ps. The clk_div4 stage reads 286.4 ps against 283.5
+       to 285.7 ps, which widens clk_div4's spread from 2.2 to 2.9 ps, and its 35 pairs with
+       clk_core lie at -10.9 to -8.0 ps (r79, and 284.5 ps with pairs at -10.7 to -8.0 ps on
+       r80). The flop of A reads 285.2 ps and has 58 traced pairs at -21.0 to -1.0 ps. With
+       ``spare_g001_sdfh_0`` joined in memory to the clk_div4 leaf of ``reg_rdata[4]``, the
+       skew check itself left out 129 spare clock pins instead of 130, read the flop and
+       reported 167 clk_core to clk_div4 pairs instead of 166, the new one at 5.5 ps.
+     - note
+     - None needed.
+     - ``make spare-whatif`` on r79 and r80 (cases C2, C3 and A), without derates. The skew
+       check at the slow corner on r80 with that join.
+   * - SP7
+     - The skew check leaves out the SI and SE pins of every flop, because in shift mode every
+       register runs on clk_core. The worked A drives SE from its write strobe and SI from a
+       write data bit, both launched on clk_core, which makes 22 clk_core to clk_div4 pairs at
+       7.2 to 19.3 ps (r79) and 6.9 to 18.3 ps (r80) that the check never sees. The
+       requirements ask for every flop pair on a cross-ratio path. The skew check on r80 with
+       the join of SP6, which takes D from ``access_data[4]`` and SE from ``access_write``,
+       both clk_core registers, reported the D pair and no pair at SE.
+     - moderate
+     - Open. The check should trace SI and SE of every flop whose SE is not on the scan
+       enable's net, or the plan should forbid a change that gives SI or SE a function (SP2).
+     - ``make spare-whatif`` on r79 and r80 (pairs through SI or SE). The skew check on r80
+       with the join of SP6.
+   * - SP8
+     - The scan check leaves out only the spare flops whose D, SI, SE and CLK are all on their
+       tie net, and it holds every other scan flop to the chain list of the stitch stage. Every
+       worked flop (A and the three stages of SP5) joins D and CLK and no chain, so the check
+       would fail each changed layout on a scan flop in no chain. The plan says only that a
+       change can link a used flop into a chain, and it gives no way to write the chain list
+       again. The flop of the worked A cannot be linked at all, because its SE and SI carry the
+       write select.
+     - moderate
+     - Open. The plan should make every used spare flop join a neighbour's chain (SE on the
+       scan enable's net, SI from the flop before it, QN to the flop after it) with a chain
+       list that the change writes, and class A should make its write select outside the flop.
+     - The scan check of r79 (130 spare flops left out, 16 chains shift) covers the layout
+       without a change. No changed layout was checked.
+   * - SP9
+     - The floorplan stage of r79 starts the block at 55.32% with the spares at 10 contexts
+       (55.01% without them), and the plan gives 56.70% at 11 (56.38% without). The plan takes
+       10 as the value nearest 56% within a ceiling of 56.5%, which the requirements do not
+       give and no check holds, since the floorplan check reports the utilization without
+       judging it. The choice stands on the target alone, 0.68 points below against 0.70 above,
+       but only by 0.02 points.
+     - minor
+     - Open. Give the choice by its distance from 56%, or derive the ceiling where the
+       introduction and section Choice of the context count first give it.
+     - The floorplan stage of r79 and r80 (the same figures). The floorplan check of r80 reads
+       57.39% in the routed layout.
+   * - SP10
+     - Sign-off's equivalence, RTL, structure and crossing checks passed with the spares in on
+       the 1.25 GHz configuration of r79 and needed no entry. They have not run on r80, whose
+       netlist holds 146 more hold cells (1,471 against 1,325), nor on the 1.0625 GHz
+       configuration, whose crossing check reads other constraints. The scan check and the
+       shift simulation ran on r79 alone.
+     - note
+     - Open until the sign-off of r80 runs them.
+     - Sign-off's logic checks of r79 at 1.25 GHz. On r80 only sign-off's timing group has run
+       at 1.25 GHz (setup +86.3 ps at SS, hold +8.9 ps at FF).
+   * - SP11
+     - The floorplan check holds a region group only within the box of its region's cells grown
+       by 5 um. On r80 that box is 44.4 by 72.9 um for the register port and 60.1 by 61.9 um
+       for egress selection, while the placement stage puts each group at the median of its own
+       part. Group g000, moved in memory from 62.59, 21.33 um to 69.98, 87.75 um, more than 60
+       um from the median point of the register port's cells, passed the check. Moved out of
+       the box, to 99.95, 99.90 um, it failed.
+     - minor
+     - Open. Judge each region group by its distance from the median of its own part, as the
+       placement stage computes it.
+     - The floorplan check of r80 with the probe applied in memory.
+   * - SP12
+     - The planted spare faults cover the names, groups, cells, ties, keep-outs and reach
+       items. The outputs, placement, rows and region items have no planted fault, while the
+       plan says that the check fails on a planted fault of each kind. Probes on r80 in memory
+       (a spare output joined to a driven net, a group left movable, one cell moved by a site)
+       failed their items, and the region item failed only as in SP11.
+     - minor
+     - Open. Add the four faults to the planted spare faults and to the items that ``make
+       check-floorplan-spares-bad`` asserts.
+     - ``make check-floorplan-spares-bad``, which asserts six items. The probes on r80.
+   * - SP13
+     - The fill walk takes every fourth row at steps of 2 um and allows 1.5 um for the points
+       between. A point halfway between two walked points and two rows from a walked row lies
+       1.54 um from both. Near the east end of a row piece, where the walk stops up to 2 um
+       short, and in the three rows above the last walked row, a point can lie about 2.5 um and
+       1.8 um from the nearest walked point. The walk alone can therefore leave a cell up to
+       about 26 um from a group.
+     - minor
+     - Open. Take the allowance as half the step plus two rows, and walk the east end of each
+       row piece and the top row.
+     - The floorplan check's reach item holds the layout: 21.52 um at worst over 50,541
+       function cells of r80.
+   * - SP14
+     - The routing margin table gives the staging pin face and the register port. Fourteen
+       groups stand in the east channel, nine fill groups at x = 151.31 um and five lattice
+       groups at x = 158.92 um, and a class C change on clk_div2 takes its flop there. In the
+       channel the congestion report of r79 has open gcells without a free track on M2 (72), M3
+       (485), M4 (3), M5 (57) and M7 (224). The table also calls M2 at the pin face not
+       reported, where the report gives 1 and 7.
+     - minor
+     - Open. Add the staging channel to the table and give M2 at the pin face.
+     - The congestion reports of r79 and r80 (on r80, 589 gcells without a free M3 track and
+       213 without a free M7 track in the channel).
+   * - SP15
+     - Three statements of section Spare cells disagree with the layout. The plan calls LVT the
+       design's own threshold voltage for flops, while 19,386 of the 19,696 scan flops of r80,
+       spares included, are RVT. A lattice point in a macro or a blockage is not skipped where
+       a free spot lies within 10 um of it (g019 stands at 38.93, 89.37 um for the point 42.16,
+       82.16 um, which lies in the table SRAM array). Section Power of the spares names figures
+       of r80 and gives none.
+     - clarity
+     - Open. Correct the three statements.
+     - The final netlist and the floorplan log of r80.
+   * - SP16
+     - Runs r79 and r80, which the plan cites throughout, have no row in the table of runs and
+       no record, and the table ends at r78. The plan does not give the flow's hold uncertainty
+       of 14 ps at the ten SRAM clock pins that makes r80, its cause (sign-off read +4.6 ps at
+       a staging SRAM write input of r79 where the flow read +10.2 ps) or its cost of 146 hold
+       cells (1,325 to 1,471, and on SRAM write data 408 to 555).
+     - note
+     - Open.
+     - None (*runs* and the plan read).
+
+The reviewer found no fault in the figures that follow the context count. At 10 contexts the
+burst bounds are 541 and 395 beats, and the mixed burst holds at least 14 beats in the window
+at each of the six points where eight consecutive packets can start. The bench measured 568
+and 412 beats. At most 142 packets are in flight, the ring keeps 18 entries spare, and its
+first overwrite of a snapshot comes at S + 36. A group is 6.426 um wide and takes 1.735 um2,
+with 29 inputs on its tie net, and the 65 groups hold 845 cells and 130 flops in 112.8 um2,
+0.32% of the core. The diamonds of the 20 um lattice tile the plane. On r80 the floorplan check
+found 65 complete groups and 1,885 tied inputs. Every output is open, and every group is fixed,
+abutted in the plan's order and clear of the two blockages, the staging face strip and the ten
+macro halos. Every function cell lies within 25 um of a group (21.52 um at worst, 11.01 um on
+average). Sign-off's electrical check of r80 passed with the spares in. It does not judge the
+29 loads of a tie net, because neither the cell views nor the constraints limit fanout, and the
+placement stage's tie repair leaves the 65 tie cells as they are. The stitch stage and the SRAM
+hold report leave the spare flops out by name, and the clock tree stage finds them on no clock
+net.
