@@ -22,7 +22,7 @@ ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final picture-spares hold-report sram-hold equivalence early check-floorplan check-floorplan-bad check-floorplan-spares-bad bench ci clean FORCE
+.PHONY: all model signoff synth floorplan scan place cts stitch repair global-route recover route eco final picture-final picture-spares hold-report sram-hold equivalence early check-floorplan check-floorplan-bad check-floorplan-start-bad check-floorplan-spares-bad bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -281,8 +281,19 @@ check-floorplan-bad: $(PLACE)/$(DESIGN).def
 	@grep -E "^FAIL|check:" $(BUILD)/check_bad.txt
 	@echo "floorplan check failed on the planted faults, as it should"
 
+# A starting utilization over the ceiling must fail its item
+check-floorplan-start-bad: $(SCAN)/$(DESIGN).def
+	@if CHECK_STAGE=start PLACED_DEF=$(SCAN)/$(DESIGN).def BAD_INPUT=tests/cases/floorplan_start_bad.tcl \
+	    $(CHECK_FLOORPLAN) > $(BUILD)/check_start_bad.txt 2>&1; then \
+	    echo "floorplan check passed a starting utilization over its ceiling"; exit 1; fi
+	@grep -E "^(planting|FAIL)|check:" $(BUILD)/check_start_bad.txt
+	@grep -q "^FAIL  utilization:" $(BUILD)/check_start_bad.txt \
+	    || { echo "floorplan check missed the planted fault of utilization"; exit 1; }
+	@echo "floorplan check failed on the starting utilization, as it should"
+
 # Each planted spare cell fault must fail its own item of the check
-SPARE_FAULTS := "spare names" "spare groups" "spare cells" "spare ties" "spare keep-outs" "spare reach"
+SPARE_FAULTS := "spare names" "spare groups" "spare cells" "spare ties" "spare outputs" "spare placement" \
+    "spare rows" "spare keep-outs" "spare reach" "spare region"
 check-floorplan-spares-bad: $(PLACE)/$(DESIGN).def
 	@if CHECK_STAGE=placed PLACED_DEF=$(PLACE)/$(DESIGN).def BAD_INPUT=tests/cases/floorplan_spares_bad.tcl \
 	    $(CHECK_FLOORPLAN) > $(BUILD)/check_spares_bad.txt 2>&1; then \
@@ -327,7 +338,7 @@ signoff: final
 	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; exit $$status
 
 # Continuous integration
-ci: bench place equivalence early check-floorplan check-floorplan-bad check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad
+ci: bench place equivalence early check-floorplan check-floorplan-bad check-floorplan-start-bad check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad
 
 clean:
 	rm -rf $(BUILD)

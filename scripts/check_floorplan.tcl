@@ -2,9 +2,10 @@
 
 # The targets are the specification's: a core 1.3 times as tall as wide, link layer west, crossbar east,
 # register port south, signals on M1 to M7, and every flop a scan flop. The outline is the one frozen at RTL
-# freeze (run r06, 55.9% starting utilization against the target of 56%), so the utilization is reported, not
-# judged.
+# freeze (run r06). In that outline the starting utilization aims at 56% and must not pass 56.5%, and after
+# placement it is only reported.
 set target_utilization 56.0
+set utilization_ceiling 56.5
 set target_aspect 1.3
 set frozen_core {165.02 213.84}
 set frozen_die {169.34 218.16}
@@ -54,9 +55,10 @@ set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 verdict [expr {$low >= 1 && $high == $top_signal_layer}] settings \
     "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
-# Measure the utilization: cells with scan flops, taps and macros over the core. Fill and decap are left out,
-# since they only take up the room that the other cells leave.
+# Measure the utilization: cells with scan flops, spares, taps and macros over the core, as the floorplan stage
+# prints it. Fill and decap are left out, since they only take up the room that the other cells leave.
 set cell_area 0.0
+set spare_area 0.0
 set tap_area 0.0
 set fill_area 0.0
 set macro_area 0.0
@@ -74,6 +76,8 @@ foreach inst [$block getInsts] {
         set fill_area [expr {$fill_area + $area}]
     } elseif {[string match TAPCELL* $name]} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -84,11 +88,17 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
 set stage_name [dict get {start starting placed placed routed routed} $::env(CHECK_STAGE)]
-set target [expr {$::env(CHECK_STAGE) eq "start" ? [format " (target %.0f%%, 55.9%% in r06)" $target_utilization] : ""}]
-puts [format "info  %s utilization: %.2f%%, cells %.1f, taps %.1f and macros %.1f um2 in a core of %.1f um2%s" \
-    $stage_name $utilization $cell_area $tap_area $macro_area $core_area $target]
+set utilization_text [format \
+    "%s utilization %.2f%%: cells %.1f, spares %.1f, taps %.1f and macros %.1f um2 in a core of %.1f um2" \
+    $stage_name $utilization $cell_area $spare_area $tap_area $macro_area $core_area]
+if {$::env(CHECK_STAGE) eq "start"} {
+    verdict [expr {$utilization <= $utilization_ceiling}] utilization [format "%s (target %.0f%%, at most %.1f%%)" \
+        $utilization_text $target_utilization $utilization_ceiling]
+} else {
+    puts "info  $utilization_text"
+}
 if {$fill_area > 0} {
     puts [format "info  fill and decap: %.1f um2 more, %.2f%% of the core, not counted" $fill_area \
         [expr {100.0 * $fill_area / $core_area}]]
@@ -611,69 +621,62 @@ if {$::env(CHECK_STAGE) eq "start"} {
         $measured [llength $reach_faults] $::env(SPARE_REACH) [um $worst] $worst_cell \
         [expr {$measured ? [um $total] / $measured : 0.0}]]
 
-    # Check each region's own groups against the box of its cells grown by 5 um, and count the groups within
-    # reach of the cells' median point
-    set margin [expr {5 * $dbu}]
+    # Check each region group against the median point of its own part of the region. The region's cells are
+    # split along the longer side of their spread into as many parts as it has groups, in the order of the
+    # placement stage, which puts the groups at these points before legalization and repair move the cells.
+    # The bound lies below the 7.40 um between the two nearest groups of one region (register port, run r80), so
+    # a group placed in a neighbouring part fails.
+    set region_distance 5.0
+    set region_limit [expr {round($region_distance * $dbu)}]
     set first 0
     foreach region $regions {
         lassign $region name count patterns
-        set xs {}
-        set ys {}
-        set area {}
+        set points {}
         foreach cell $cells {
-            lassign $cell cell_name x y x0 y0 x1 y1
+            set cell_name [lindex $cell 0]
             foreach pattern $patterns {
                 if {[string match $pattern $cell_name]} {
-                    lappend xs $x
-                    lappend ys $y
-                    if {![llength $area]} {
-                        set area [list $x0 $y0 $x1 $y1]
-                    }
-                    lassign $area a0 b0 a1 b1
-                    set area [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] \
-                        [expr {max($b1, $y1)}]]
+                    lappend points [lrange $cell 1 2]
                     break
                 }
             }
         }
-        set own [lmap number [lsort -integer [dict keys $groups]] {
-            expr {$number >= $first && $number < $first + $count ? $number : [continue]}
-        }]
-        set outside {}
-        set near 0
-        if {[llength $xs]} {
-            lassign $area a0 b0 a1 b1
-            foreach number $own {
-                if {![dict exists $boxes $number]} {
-                    lappend outside "[group_name $number] unplaced"
+        set region_faults {}
+        set distances {}
+        set axis_name ""
+        if {[llength $points] < $count} {
+            lappend region_faults "$name has [llength $points] placed cells for $count groups"
+        } else {
+            set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+            set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+            set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+            set axis_name [lindex {x y} $axis]
+            set points [lsort -integer -index $axis $points]
+            set size [expr {double([llength $points]) / $count}]
+            for {set k 0} {$k < $count} {incr k} {
+                set number [expr {$first + $k}]
+                set part [lrange $points [expr {int($k * $size)}] [expr {int(($k + 1) * $size) - 1}]]
+                set part_xs [lsort -integer [lmap point $part {lindex $point 0}]]
+                set part_ys [lsort -integer [lmap point $part {lindex $point 1}]]
+                set median_x [lindex $part_xs [expr {[llength $part_xs] / 2}]]
+                set median_y [lindex $part_ys [expr {[llength $part_ys] / 2}]]
+                if {![dict exists $middles $number]} {
+                    lappend region_faults "[group_name $number] is not placed"
                     continue
                 }
-                lassign [dict get $boxes $number] x0 y0 x1 y1
-                if {$x0 < $a0 - $margin || $y0 < $b0 - $margin || $x1 > $a1 + $margin || $y1 > $b1 + $margin} {
-                    lappend outside [group_name $number]
+                lassign [dict get $middles $number] x y
+                set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+                lappend distances [format "%s %.2f" [group_name $number] [um $distance]]
+                if {$distance > $region_limit} {
+                    lappend region_faults [format \
+                        "%s at %.2f %.2f is %.2f um from the median point %.2f %.2f of part %d" [group_name $number] \
+                        [um $x] [um $y] [um $distance] [um $median_x] [um $median_y] $k]
                 }
             }
-            set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-            set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-            foreach middle [dict values $middles] {
-                if {abs([lindex $middle 0] - $median_x) + abs([lindex $middle 1] - $median_y) <= $reach} {
-                    incr near
-                }
-            }
-            set where [format "median point %.2f %.2f um" [um $median_x] [um $median_y]]
-        } else {
-            set where "no median point"
         }
-        set text [format "%s, %d cells: %d of %d own groups within its cells' box grown by 5 um" $name [llength $xs] \
-            [expr {[llength $own] - [llength $outside]}] $count]
-        if {[llength $area]} {
-            append text [format " (%.1f %.1f to %.1f %.1f um)" {*}[lmap value $area {um $value}]]
-        }
-        if {[llength $outside]} {
-            append text " ([join $outside {, }] outside)"
-        }
-        append text ", $near groups within $::env(SPARE_REACH) um of its $where"
-        verdict [expr {[llength $xs] > 0 && [llength $own] == $count && ![llength $outside]}] "spare region" $text
+        spare_faults "spare region" $region_faults [format \
+            "%s, %d cells in %d parts along %s: %s um from the part's median point (at most %.1f um)" \
+            $name [llength $points] $count $axis_name [join $distances {, }] $region_distance]
         incr first $count
     }
 }
