@@ -193,15 +193,25 @@ Changes from release 1.6
 Release 1.7 is a new implementation in the same outline. It adds 65 groups of spare cells to the
 base layers (see `Spare cells`_), and it sets ``LOOKUP_CONTEXTS`` to 10 in place of 11, which
 makes room for the spares within the outline's utilization. The rest of the RTL, the limits and the
-testbench are those of release 1.6. Nothing changes at the pins. The outline, the pins and the LEF
-abstract equal release 1.6's byte for byte (run r79). Replace the netlists, the SPEF, the timing
-models and the standalone constraints with those of release 1.7, since they are written from the
-new layout:
+testbench are those of release 1.6. Its candidate layout is run r80, which is run r79 with more
+hold uncertainty at the SRAM clock pins in the flow alone (see below) and keeps r79's floorplan
+and placement. Nothing changes at the pins. The outline, the pins and the LEF abstract equal
+release 1.6's byte for byte (run r79). Replace the netlists, the SPEF, the timing models and the
+standalone constraints with those of release 1.7, since they are written from the new layout:
 
-- The netlists hold the 845 spare cells and their 65 tie nets. The routed layout holds 51,184
-  cells without taps and fill, 845 of them spares, against 52,676 in release 1.6 (runs r79 and
+- The netlists hold the 845 spare cells and their 65 tie nets. The routed layout holds 51,386
+  cells without taps and fill, 845 of them spares, against 52,676 in release 1.6 (runs r80 and
   r74). Sign-off's equivalence, RTL, structure and crossing checks passed with the spares in, at
-  1.25 GHz, and needed no entry for them (run r79).
+  1.25 GHz, and needed no entry for them (run r79). They have not yet run on run r80.
+- The flow times hold at the ten SRAM clock pins with 14 ps of uncertainty in place of the
+  constraints' 8 ps. The hand-off constraints keep 8 ps, and so does sign-off. On run r79
+  sign-off read +4.6 ps of hold at a staging SRAM write input where the flow read +10.2 ps,
+  because in sign-off's extraction the SRAM clock came 4.1 ps later and the data 1.6 ps
+  earlier. In run r80 hold at FF reads +10.3 ps at the SRAM inputs and +8.9 ps at the worst
+  register, and the hold cells rose from 1,325 to 1,471. Sign-off's timing at 1.25 GHz on run
+  r80 gave setup at SS of +86.3, +110.5 and +260.9 ps (clk_core, clk_div2, clk_div4) and hold
+  of +8.9 ps at FF and +22.5 ps at SS. The 1.0625 GHz grade has not been timed on run r80, so
+  the table in `Speed grades`_ still gives release 1.6's figures.
 - Ten contexts change a few figures at the ports. FLOW_COUNT reads from 0 to 142, against 0 to
   143. A stream of back-to-back 1-beat packets from an empty block is taken for about 12 beats
   before it is held off, against 14. The testbench's burst bounds are 541 and 395 beats, and it
@@ -214,8 +224,8 @@ new layout:
   routing moved the level above them in run r38 and 5 ps in hand. Release 1.6 bounded them from
   the 1.0625 GHz limit of 47 ps, at 36 ps, and came to 29.6 ps (run r76).
 - The congestion report's fresh global route of the last database before detailed routing finds
-  no overflow and no gcell edge over capacity (``make congestion``, run r79). Release 1.6 had two
-  edges one track over in the gap at bank 0 of the staging column.
+  no overflow (``make congestion``, run r80). Release 1.6 had two gcell edges one track over in
+  the gap at bank 0 of the staging column.
 
 What does not change: the LEF abstract, the pins, the outline, the supply straps, the ports, the
 register map, the constraints of both grades and of the shift mode, the port budgets and the clock
@@ -831,7 +841,8 @@ Spare cells
 ===========
 
 From release 1.7 the block carries 65 groups of spare cells in its base layers, so that a later
-change can be made in metal alone. Each group is one row piece, 6.43 um wide, of 13 LVT cells:
+change can be made in metal alone. Each group is one row piece, 6.43 um wide, of 13 LVT cells,
+while most of the block's own flops are RVT:
 
 - one TIELOx1, which ties every input of the group low,
 - two SDFHx1 scan flops,
@@ -841,7 +852,7 @@ change can be made in metal alone. Each group is one row piece, 6.43 um wide, of
 Every input of a group is on the group's own tie net, and every output is open. A tied spare never
 switches, so the spares add leakage only. Of the 65 groups, 38 stand on a lattice of 20 um and 17
 fill the spaces next to the macros and the core edges, so that every function cell lies within 25 um
-of a group (21.5 um at worst, run r79). Ten more stand among the registers of the register port
+of a group (21.5 um at worst, run r80). Ten more stand among the registers of the register port
 (3), egress selection's control (3), the lookup context control (2) and the staging write control
 (2). *Cisticola-FE ingress edge*, section Spare cells, gives the classes of change that the group
 serves and the plan of its places.
@@ -854,8 +865,11 @@ spares by the pattern ``^spare_g(\d{3})_(tie|lo|[a-z0-9]+_\d+)$``.
 A metal-only change takes the cells that it needs from the nearest group, cuts their inputs from
 the tie net and joins them to its own nets. A spare flop is clocked by joining its CLK pin to the
 nearest leaf net of its clock's tree. The clk_div4 tree serves only the register port, so a
-clk_div4 flop comes from a register-port group. A used flop can join a neighbour's scan chain in
-the same way.
+clk_div4 flop comes from a register-port group. A used flop keeps SE and SI for scan, and no change
+gives them a function. The change also joins the flop to a neighbouring chain by metal, with SI
+from the QN of the flop before it, its QN to the SI of the flop after it and SE on the scan
+enable's net, and writes the chain list again. Until both are done, the project's scan check
+fails the changed layout on that flop as one in no chain, which is intended.
 
 The router may change only the wires and vias of the nets that a change touches, on M2 to M7, and
 the vias that reach the pins of the cells that they join. No wire is drawn on M1, which carries the

@@ -11,10 +11,12 @@ off flat as the module ``ingress_edge``. One layout serves two speed grades, 1.0
 
 The number of lookup contexts, ``LOOKUP_CONTEXTS``, is 10. It is the parameter that moves
 area most. The base layers also carry spare cells for late changes in metal alone (see
-`Spare cells`_), and with them 10 is the value whose starting utilization in the frozen
-outline comes nearest the specification's 56% without passing 56.5% (55.32%, run r79, see
-`Choice of the context count`_). At 11 contexts, the value of releases 1.1 to 1.6, the
-spares would start the block at 56.70%. The range of 6 to 16 is accepted.
+`Spare cells`_). Release 1.7 requires the starting utilization in the frozen outline to stay
+at or below 56.5%, half a point above the specification's target of 56%, and the floorplan
+check holds that ceiling at the start stage. With the spares, 10 contexts start the block at
+55.32%, 0.68 points below the target (run r79, see `Choice of the context count`_). At 11
+contexts, the value of releases 1.1 to 1.6, the block would start at 56.70%, over the
+ceiling. The range of 6 to 16 is accepted.
 
 The RTL is frozen at commit bd28ff4. After the freeze an RTL change needs a reason from a
 report, a review or a failing test. At the freeze, synthesis gives 41,650 cells (20,064
@@ -661,10 +663,12 @@ Choice of the context count
 ---------------------------
 
 The starting utilization of 56% is a target of the specification, while the cell count of
-about 47,000 is an estimate, so the utilization decides. The frozen outline is held to at
-most 56.5%. The spare cells of release 1.7 add 112.8 um2, 0.32 points (see `Spare cells`_),
-which takes 11 contexts over that ceiling. The floorplan stage of run r79 printed these
-starting utilizations for the RTL of release 1.7 in the frozen core:
+about 47,000 is an estimate, so the utilization decides. Release 1.7 adds a ceiling of 56.5%
+on the starting utilization in the frozen outline, half a point above the target, which the
+floorplan check holds at the start stage. The spare cells of release 1.7 add 112.8 um2, 0.32
+points (see `Spare cells`_), which takes 11 contexts over that ceiling. The floorplan stage
+of run r79 printed these starting utilizations for the RTL of release 1.7 in the frozen core
+(run r80 has the same floorplan and placement):
 
 =========  ==============  ===========
 contexts   without spares  with spares
@@ -673,11 +677,14 @@ contexts   without spares  with spares
 11         56.38%          56.70%
 =========  ==============  ===========
 
-From 8 contexts up, where the mixed burst's bound holds (see `Bursts`_), 10 is the value
-nearest 56% that stays within 56.5%. At 9 the block would start near 53.9% and at 12 above
-57.6% (estimates, from a step of about 1.4 points a context). The cost of 10 contexts is a
-few beats of burst absorption, as the table below shows. The figures at 10 come from
-sign-off's testbench run and the layout of run r79, and those at 11 from release 1.6.
+From 8 contexts up, where the mixed burst's bound holds (see `Bursts`_), 8 to 10 start
+within the ceiling, and 10 comes nearest the target, 0.68 points below it. At 11 the block
+starts 0.70 points above the target and over the ceiling. By the distance from 56% alone 10
+would still be nearer, but only by 0.02 points, so the ceiling is what settles the choice.
+At 9 the block would start near 53.9% and at 12 above 57.6% (estimates, from a step of about
+1.4 points a context). The cost of 10 contexts is a few beats of burst absorption, as the
+table below shows. The figures at 10 come from sign-off's testbench run of run r79 and the
+layout of run r80, and those at 11 from release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +706,7 @@ sign-off's testbench run and the layout of run r79, and those at 11 from release
      - 1000 beats and 500 headers per 1000 cycles, 12 cycles
      - the same (run r76)
    * - cells in the routed layout, without taps and fill
-     - 51,184, of which 845 are spares
+     - 51,386, of which 845 are spares (run r80)
      - 52,676 (run r74)
 
 At most 142 packets are in flight, one fewer than at 11 (see `In-flight count`_). The routed
@@ -1785,6 +1792,34 @@ to 1,587 in all). At FF three of the four staging SRAMs are clocked later than i
 was not separated. The SRAM hold time comes from a typical-only view, so these figures are
 estimates.
 
+From release 1.7 the flow times hold at the ten SRAM clock pins with 14 ps of uncertainty
+(``SRAM_HOLD_UNCERTAINTY``) in place of the constraints' 8 ps, and stops if a constraint set
+gives more than that. The constraints, the hand-off SDC and sign-off keep 8 ps. The reason
+is that sign-off's extraction reads less hold at the SRAM inputs than the flow's. On run r79
+sign-off read +4.6 ps at a staging SRAM write input where the flow read +10.2 ps, because in
+sign-off's extraction the SRAM clock came 4.1 ps later and the data 1.6 ps earlier. The
+extra 6 ps cover that difference. Run r80 is run r79 with this uncertainty alone, and it is
+the candidate layout of release 1.7. In run r80 hold at FF reads +10.3 ps at the SRAM inputs
+and +8.9 ps at the worst register, so an SRAM input no longer sets the block's worst hold,
+and hold cells rose from 1,325 to 1,471 (on SRAM write data from 408 to 555). Sign-off's
+timing group at 1.25 GHz and the skew check gave these results on run r80. Figures of paths
+that start or end at an SRAM are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure (run r80, 1.25 GHz)
+     - result
+   * - setup at SS (clk_core, clk_div2, clk_div4), sign-off
+     - +86.3, +110.5 and +260.9 ps
+   * - hold at FF and at SS, sign-off
+     - +8.9 ps and +22.5 ps
+   * - clk_core skew at SS with the SRAM clock pins, skew check
+     - 54.0 ps
+
+The 1.0625 GHz grade has not been timed on run r80.
+
 
 Floorplan
 =========
@@ -1962,11 +1997,13 @@ The group is sized for three classes of late change:
      - cells it takes
    * - A
      - a control bit written through the register port, held in a clk_div4 flop with its
-       write decode from an existing register's write strobe and a write-data bit, read
-       back through the read-data multiplexer and used in path selection on clk_core
-     - a flop, an AO22 as hold multiplexer, an INV from QN to Q, a NAND2 or NOR2 that
-       decodes the strobe with a further address or data condition, an AOI22 or AO22 for
-       the read-back, and a NAND2 or NOR2 at the user
+       synchronous reset and its write decode from an existing register's write strobe and
+       a write-data bit, read back through the read-data multiplexer and used in path
+       selection on clk_core
+     - in a register-port group, a flop, a NAND2 that decodes the address, a NOR2 each for
+       the write strobe and the read select, an INV for the inverted write strobe, an AO22
+       as hold multiplexer, a NAND2 for the reset, and an AOI22 and an INV for the
+       read-back, and in a group at the user a NAND2 or NOR2
    * - B
      - a changed compare, select or enable in egress selection, in the lookup context
        control or in the staging write control
@@ -1982,28 +2019,37 @@ The group is sized for three classes of late change:
 The group
 ---------
 
-Each group holds the cells below. Every cell is LVT, the design's own threshold voltage for
-flops, logic and clock tree. SDFH is the block's own scan flop, so a used spare flop can
-join a scan chain by metal (see `Scan of the spares`_).
+Each group holds the cells below. Every cell is LVT. Most of the design's own flops are RVT
+(19,386 of the 19,696 scan flops of run r80, a count that includes the 130 spare flops), but
+the spares are LVT like the clock tree's buffers, so that a late change keeps its speed at
+1.25 GHz. The cost is leakage (see `Power of the spares`_). SDFH is the block's own scan
+flop, so a used spare flop joins a scan chain by metal (see `Scan of the spares`_).
 
 =========  =====  ====================================================================
 cell       count  use
 =========  =====  ====================================================================
 TIELOx1    1      holds the group's 29 inputs low
 SDFHx1     2      the flop of class A and the stage of class C
-NAND2x1    2      decode, gate at the user, enable, the AND form of a reset
-NOR2x1     2      the same in the other polarity, the NOR form of a reset
+NAND2x1    2      address decode, reset, gate at the user, enable
+NOR2x1     2      write strobe, read select, the NOR form of a reset
 AOI22x1    1      read-back, select
 AO22x1     1      hold multiplexer, select
 XNOR2x1    1      one compare bit
-INVx1      2      QN to Q, the polarity of an enable, NOT d of a reset
+INVx1      2      inverted write strobe, read-back output, the polarity of an enable
 BUFx2      1      a longer new wire
 =========  =====  ====================================================================
 
-A change of class A and one of class C fit in one group together. They take both flops, the
-AO22, the AOI22, both INVs, the BUFx2 and three of the four two-input gates, which leaves
-the XNOR2 and one two-input gate for a small change of class B. The 13 cells are 6.43 um
-wide in one row piece and take 1.74 um2.
+Class A takes nine cells of its register-port group. Its flop keeps SE and SI for scan, so
+the write select is the AO22 in front of D, which needs the write strobe in both polarities.
+The reset is a NAND2 of the multiplexer's output and the domain's active-low reset net, so
+the flop holds the bit inverted and its QN gives the bit itself to the read-back, to the
+hold multiplexer and to the gate at the user. The read-back ORs the bit, qualified by the
+read select, into the existing read data through the AOI22 and an INV, so that ``reg_rdata``
+stays 0 on a write. This leaves one flop, the XNOR2 and the BUFx2, and no two-input gate for
+a class C reset, so a class C change next to a class A change takes its cells from a second
+group within reach. The register port has six groups within 25 um of the median point of its
+registers (run r79). The 13 cells of a group are 6.43 um wide in one row piece and take
+1.74 um2.
 
 Number and places
 -----------------
@@ -2030,13 +2076,16 @@ three steps, and their numbers follow the steps, with the region groups first.
      - at the floorplan
      - at the free row spot nearest each point (20i, 20j) um from the core corner with
        i + j even. These points form a checkerboard of 20 um, whose Manhattan diamonds of
-       radius 20 um tile the plane. A point that falls in a macro or a blockage is skipped.
+       radius 20 um tile the plane. A point in a macro or a blockage moves to the nearest
+       free spot within 10 um, half the pitch, and is skipped where none lies that near
+       (g019 stands at 38.93, 89.37 um for the point 42.16, 82.16 um in the table SRAM
+       array, run r80).
    * - fill (g048 to g064)
      - 17
      - at the floorplan
-     - wherever a row point stays farther than 23.5 um from every group after the
-       lattice, walked every 2 um on every fourth row. These stand next to the macros and
-       the core edges.
+     - wherever a walk along the rows after the lattice finds a point out of reach of
+       every group, with an allowance for the points between those walked. These stand
+       next to the macros and the core edges.
 
 Each region's registers are split along the longer side of their spread into as many parts
 as the region has groups, and each group goes to the free spot nearest the median of its
@@ -2071,9 +2120,9 @@ part. A lattice point alone gives a region 1 or 2 groups within 25 um of its med
      - 4
 
 Every function cell must have a group's middle within 25 um, Manhattan from the cell's
-centre. The floorplan check of run r79 found every one within it, 48,380 function cells
-after placement and 50,339 in the routed layout, with a worst distance of 21.5 um and a
-mean of 11.0 um.
+centre. The floorplan check found every one within it, 48,380 function cells after
+placement in run r79, whose placement run r80 keeps, and 50,541 in the routed layout of run
+r80, with a worst distance of 21.52 um and a mean of 11.01 um.
 
 Names and ties
 --------------
@@ -2097,81 +2146,119 @@ nearest leaf net of the chosen clock's tree. clk_core has leaves everywhere. The
 tree serves the staging and crossbar side (1,187 sinks in run r79) and the clk_div4 tree
 only the register port (86 sinks), so a clk_div4 flop, such as that of class A, is taken from a
 register-port group. A synchronous reset comes from the net of that domain's reset register
-through a spare NOR2, or through a NAND2 and an INV.
+through a spare NOR2, through a NAND2 and an INV, or through a NAND2 alone where the flop
+holds its bit inverted, as in class A.
+
+A used spare flop keeps SE and SI for scan. Both stay on the tie net until the flop joins a
+chain, and then SE is on the scan enable's net and SI on the chain (see `Scan of the
+spares`_). No change may give SE or SI a function, so a change builds any select in front
+of D, as class A does with its hold multiplexer.
 
 The skew check (``make check-skew``) then reads the new flop like any other register, with
-the arrival of its leaf plus the delay of the new wire. It leaves out the clock pins of the
-unused spares, which stay on their tie nets, and counts them in its log. *Design review*
-gives the wire and the slack of a worked change of each class and the arrival that the
-check reads for a spare flop on each divided clock.
+the arrival of its leaf plus the delay of the new wire. It pairs a flop at D and CLK and
+leaves out SI and SE, because every register runs on clk_core in shift. A used spare's SE
+and SI carry scan alone, so the pairs at D and CLK cover it. It leaves out the clock pins of
+the unused spares, which stay on their tie nets, and counts them in its log. *Design review*
+gives the wire and the slack of a worked change of each class and the arrival that the check
+reads for a spare flop on each divided clock. Its worked class A still makes the write
+select with the flop's own scan multiplexer, which this plan does not allow, so the cells
+and the crossing pairs of that case differ from those of class A above.
 
 Scan of the spares
 ------------------
 
 Unused spare flops are in no scan chain. A flop whose clock is tied cannot shift, and a
 chained spare would need a clock from the start, which would fix its domain before the
-change is known and cost clock power. A used spare flop is an SDFH, so a change can link it
-into the chain of a neighbour by metal, with SE from the scan enable's net, SI from the flop
-before it and its QN to the flop after it. The project's scan check then judges it like the
-others. The check leaves out the spare flops whose four inputs are on their tie net, and
-counts them (130 in run r79).
+change is known and cost clock power.
 
-With the spares in, sign-off's equivalence, RTL, structure and crossing checks passed on
-the 1.25 GHz configuration, and none of them needed an entry for the spares (run r79).
+A change that uses a spare flop must also join it to a neighbouring chain by metal. It cuts
+one link of that chain and puts the flop into it, with SI from the QN of the flop before it,
+its QN to the SI of the flop after it, and SE on the scan enable's net (``scan_en``). The
+change then writes the chain list again, with the new flop in its place and the positions
+and inversions after it renumbered, because the shift simulation and the scan check read
+that list. The project's scan check leaves out only the spare flops whose D, SI, SE and CLK
+are all on their tie net (130 in run r79) and holds every other scan flop to the chain list.
+Until the join and the new list are both done, the check therefore fails the changed layout
+on the used flop, which it reports in no chain. This is intended, so that no used flop is
+left outside the chains.
+
+With the spares in, sign-off's equivalence, RTL, structure and crossing checks passed on the
+1.25 GHz configuration, and none of them needed an entry for the spares (run r79). They have
+not run on run r80, nor on the 1.0625 GHz configuration. The scan check and the shift
+simulation ran on run r79 alone.
 
 Routing margin
 --------------
 
 A metal-only change needs free tracks where it joins its cells. The congestion report
-(``make congestion``) routes the last database before detailed routing afresh. In run r79 it
-found no overflow and no gcell edge over capacity, where release 1.6 had two edges one
-track over in the gap at bank 0 of the staging column. It gives the free tracks per open
-gcell, fewest and median:
+(``make congestion``) routes the last database before detailed routing afresh. In run r80 it
+found no overflow, where release 1.6 had two gcell edges one track over in the gap at bank 0
+of the staging column. For each window it gives the free tracks in the open gcells, those
+with a track free on the layer before the route, as the fewest, the median and the number
+of open gcells left with none. The staging pin face is the strip along the staging SRAMs'
+pins with the three gaps between them, and the staging channel runs from that strip to the
+east edge of the core on the crossbar side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 35 35
+   :widths: 10 14 26 26 24
 
    * - layer
      - direction
-     - staging pin face (run r79)
-     - register port (run r79)
+     - staging pin face (run r80)
+     - staging channel (run r80)
+     - register port (run r80)
    * - M2
      - horizontal
-     - not reported
-     - 0 and 5
+     - 0 and 7, 1 with none
+     - 0 and 7, 80 with none
+     - 0 and 5, 15 with none
    * - M3
      - vertical
-     - 0 and 6
-     - 0 and 9
+     - 0 and 6, 309 with none
+     - 0 and 8, 589 with none
+     - 0 and 8, 4 with none
    * - M4
      - horizontal
      - 1 and 7
-     - 1 and 8
+     - 0 and 8, 3 with none
+     - 2 and 8
    * - M5
      - vertical
-     - 0 and 7, 6 gcells with none
+     - 0 and 7, 13 with none
+     - 0 and 8, 51 with none
      - 2 and 9
    * - M6
      - horizontal
      - 1 and 5
      - 1 and 6
+     - 1 and 6
    * - M7
      - vertical
-     - 0 and 5
+     - 0 and 5, 53 with none
+     - 0 and 7, 213 with none
      - 1 and 6
 
 The staging pin face has fewer than two free tracks in its worst gcells, so no spare stands
 in the face strip. The staging write control's groups stand west of the staging column
 among its control registers, at about x = 104 um. A change at the face crosses it on M4 and
-M6, which have a free track in every gcell, and runs along it on M5, where the median gcell
-has 7. The register port has at least one free track on M4 to M7 in every gcell.
+M6, which have a free track in every open gcell, and runs along it on M5, where the median
+gcell has 7.
+
+The staging channel holds 14 groups, nine fill groups at x = 151.31 um and five lattice
+groups at x = 158.92 um (run r79), and a class C change on clk_div2 takes its flop there. In
+the channel only M6 has a free track in every open gcell, and M4 lacks one in only 3 gcells.
+M3 and M7 are the tightest layers there, so a change in the channel should run east to west
+on M4 and M6 and north to south on M5, where the median gcell has 8.
+
+The register port has at least one free track on M4 to M7 in every open gcell.
 
 Power of the spares
 -------------------
 
 A tied spare never switches, so the spares add leakage only. ``make power-breakdown``
-reports them as a group of their own (figures of run r80).
+reports them as a group of their own. No breakdown of run r80 is recorded yet, so the plan
+gives no figure for their leakage.
 
 Keep-outs and repairs
 ---------------------

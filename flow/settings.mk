@@ -82,8 +82,8 @@ export SCAN_OUTPUT_GATE := AND2x2_ASAP7_75t_L
 export SCAN_LINK_SKEW := 8
 export SCAN_SKEW_WIRE := 8
 
-# Spare cells (specification, section Spare cells). A group is two scan flops and ten gates in LVT, the
-# design's own threshold voltage, tied low by one tie cell. Lattice groups keep every row within SPARE_REACH
+# Spare cells (specification, section Spare cells). A group is two scan flops and ten gates in LVT, like the
+# clock tree, for speed at 1.25 GHz, tied low by one tie cell. Lattice groups keep every row within SPARE_REACH
 # (um, Manhattan) of a group's middle; each region named here takes as many more groups among its cells, found
 # by their registers' names.
 export SPARE_PREFIX := spare
