@@ -240,7 +240,9 @@ tie-path:
 	@grep -E "pins behind|worst setup" $(CHECKS)/tie_path_log.txt
 
 # Spare cell changes of each class, timed in memory on a routed layout with its SPEF, outside CI. Pick cases by
-# WHATIF_CASES (A A_user B1 B2 B3 C1 C2 C3, all by default). The layout files are only read.
+# WHATIF_CASES (A A_user B1 B1_far B1_buf B1_near B1_near_buf B1_inv B2 B3 C1 C2 C3, all by default). The layout
+# files are only read. A case that cannot be built fails the run after the others are timed, and their table is
+# still shown.
 WHATIF_DB ?= $(CHECK_DESIGN)/final/$(DESIGN).odb
 WHATIF_SPEF ?= $(basename $(WHATIF_DB)).spef
 WHATIF_DIR ?= $(CHECKS)/spare_whatif
@@ -249,9 +251,11 @@ spare-whatif: $(FAST_MACRO_LIBS)
 	$(call need,$(WHATIF_DB),the routed database)
 	$(call need,$(WHATIF_SPEF),its parasitics)
 	@mkdir -p $(WHATIF_DIR)
+	@rm -f $(WHATIF_DIR)/report.txt
 	@echo "spare cell changes on $(WHATIF_DB) with $(WHATIF_SPEF)"
 	@INPUT_DB=$(WHATIF_DB) LAYOUT_SPEF=$(WHATIF_SPEF) WORK_DIR=$(WHATIF_DIR) CASES="$(WHATIF_CASES)" \
 	    REPORT_FILE=$(WHATIF_DIR)/report.txt $(LAYOUT_WHATIF) scripts/spare_whatif.tcl > $(WHATIF_DIR)/log.txt 2>&1 \
-	    || { grep -E "^(FAIL|Error)" $(WHATIF_DIR)/log.txt || tail -20 $(WHATIF_DIR)/log.txt; exit 1; }
+	    || { grep -E "^(FAIL|Error)" $(WHATIF_DIR)/log.txt || tail -20 $(WHATIF_DIR)/log.txt; \
+	    sed -n '1,/^Case /p' $(WHATIF_DIR)/report.txt 2>/dev/null; exit 1; }
 	@grep -E "^case" $(WHATIF_DIR)/log.txt
 	@sed -n '1,/^Case /p' $(WHATIF_DIR)/report.txt

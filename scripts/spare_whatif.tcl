@@ -18,8 +18,7 @@ set skew_limit 80.0
 set crossings {{clk_core clk_div2} {clk_div2 clk_core} {clk_core clk_div4} {clk_div4 clk_core}}
 
 proc fail {text} {
-    puts "FAIL  $text"
-    exit 1
+    error $text
 }
 
 proc read_layout_parasitics {} {
@@ -54,13 +53,12 @@ proc iterm {name pin} {
 }
 
 # The instance of a register by its name in the RTL, as synthesis named it
+array set plain_names {}
+foreach inst [$block getInsts] {
+    lappend plain_names([string map {\\ {}} [$inst getName]]) $inst
+}
 proc register {name} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[string map {\\ {}} [$inst getName]] eq $name} {
-            lappend found $inst
-        }
-    }
+    set found [expr {[info exists ::plain_names($name)] ? $::plain_names($name) : {}}]
     if {[llength $found] != 1} {
         fail "register $name: [llength $found] instances"
     }
@@ -107,75 +105,256 @@ proc driver {net} {
     return ""
 }
 
-# The output net of the one load of a net whose cell matches a pattern, the nearest to a point if several do
-proc load_output {name pattern {point ""}} {
-    set found {}
-    foreach iterm [signal_iterms [net $name]] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match $pattern [[$inst getMaster] getName]]} continue
-        lappend found [list $inst [expr {$point eq "" ? 0 : [distance $point [center $iterm]]}]]
+# Cell functions as truth tables over the input pins, from the Liberty views. A cell with a state, or with
+# other than one output that has a function, gets an empty table.
+array set cell_tables {}
+proc cell_table {master} {
+    if {[info exists ::cell_tables($master)]} {
+        return $::cell_tables($master)
     }
-    if {![llength $found] || ($point eq "" && [llength $found] > 1)} {
-        fail "net $name: [llength $found] loads of $pattern"
+    set inputs {}
+    set functions {}
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne ""} {
+        foreach port [get_lib_pins -quiet -of_objects $cell] {
+            switch [get_property $port direction] {
+                input {lappend inputs [get_property $port name]}
+                output {lappend functions [$port function]}
+            }
+        }
     }
-    set inst [lindex [lsort -real -index 1 $found] 0 0]
+    set table {}
+    set function [lindex $functions 0]
+    set names [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]
+    if {[llength $functions] == 1 && $function ne "" && [llength $inputs] <= 10 &&
+        ![llength [lmap name $names {expr {$name in $inputs ? [continue] : $name}}]]} {
+        set body [regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {* && + ||} $function] {$value(&)}]
+        set bits {}
+        for {set index 0} {$index < (1 << [llength $inputs])} {incr index} {
+            set k 0
+            foreach pin $inputs {
+                set value($pin) [expr {($index >> $k) & 1}]
+                incr k
+            }
+            lappend bits [expr {[expr $body] ? 1 : 0}]
+        }
+        set table [list $inputs $bits]
+    }
+    set ::cell_tables($master) $table
+}
+
+proc instance_table {inst} {
+    cell_table [[$inst getMaster] getName]
+}
+
+# The output of a table for input values of 0, 1 or X. An output that the X inputs can change is X.
+proc table_value {table values} {
+    lassign $table inputs bits
+    set unknown {}
+    set base 0
+    set k 0
+    foreach pin $inputs {
+        set value [dict get $values $pin]
+        if {$value eq "X"} {
+            lappend unknown $k
+        } elseif {$value} {
+            incr base [expr {1 << $k}]
+        }
+        incr k
+    }
+    set result ""
+    for {set combination 0} {$combination < (1 << [llength $unknown])} {incr combination} {
+        set index $base
+        set j 0
+        foreach k $unknown {
+            if {($combination >> $j) & 1} {
+                incr index [expr {1 << $k}]
+            }
+            incr j
+        }
+        set bit [lindex $bits $index]
+        if {$result eq ""} {
+            set result $bit
+        } elseif {$bit != $result} {
+            return X
+        }
+    }
+    return $result
+}
+
+# The value of a net with some nets held at given values. A register, a macro, a port or a cone deeper than the
+# limit gives X.
+proc net_value {name known {depth 12}} {
+    array unset ::cone_values
+    cone_value $name $known $depth
+}
+
+proc cone_value {name known depth} {
+    if {[dict exists $known $name]} {
+        return [dict get $known $name]
+    }
+    if {[info exists ::cone_values($name)]} {
+        return $::cone_values($name)
+    }
+    set result X
+    set source [driver [net $name]]
+    if {$source ne "" && $depth > 0} {
+        set inst [$source getInst]
+        set table [instance_table $inst]
+        if {$table ne ""} {
+            set values {}
+            foreach pin [lindex $table 0] {
+                set input [[$inst findITerm $pin] getNet]
+                dict set values $pin [expr {$input eq "NULL" ? "X" :
+                    [cone_value [$input getName] $known [expr {$depth - 1}]]}]
+            }
+            set result [table_value $table $values]
+        }
+    }
+    set ::cone_values($name) $result
+}
+
+# Buffers (hold cells among them) and inverters, by their function
+proc cell_kind {inst} {
+    set table [instance_table $inst]
+    if {[llength [lindex $table 0]] != 1} {
+        return ""
+    }
+    switch [lindex $table 1] {
+        {0 1} {return buffer}
+        {1 0} {return inverter}
+    }
+    return ""
+}
+
+# Whether a cell computes a function of the number of its inputs that are 1, given as an expression in $ones and
+# $count. A count of 0 takes any cell of two inputs or more.
+proc symmetric {inst count test} {
+    set table [instance_table $inst]
+    if {$table eq ""} {
+        return 0
+    }
+    lassign $table inputs bits
+    set count [expr {$count ? $count : max(2, [llength $inputs])}]
+    if {[llength $inputs] != $count} {
+        return 0
+    }
+    for {set index 0} {$index < [llength $bits]} {incr index} {
+        set ones 0
+        for {set k 0} {$k < $count} {incr k} {
+            incr ones [expr {($index >> $k) & 1}]
+        }
+        if {[lindex $bits $index] != [expr $test]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc output_net {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             return [[$iterm getNet] getName]
         }
     }
-    fail "[$inst getName] has no output"
+    return ""
 }
 
-# The net on another pin of the one load of a net, on a given pin, whose cell matches a pattern
-proc pin_partner {name pattern pin partner} {
-    set found {}
-    foreach iterm [signal_iterms [net $name]] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq $pin && [string match $pattern [[$inst getMaster] getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        fail "net $name: [llength $found] loads of $pattern on $pin"
-    }
-    [[[lindex $found 0] findITerm $partner] getNet] getName
-}
-
-# The nets of a reset tree of one polarity behind a register's QN, through buffers, inverters and hold cells
-proc tree_nets {start polarity} {
-    set found {}
-    set queue [list [list $start 0]]
+# The nets behind a register output through buffers and inverters, each with 1 where it is inverted
+proc tree {start} {
+    set found [list [list $start 0]]
+    set queue $found
     while {[llength $queue]} {
         set queue [lassign $queue item]
         lassign $item name inverted
-        if {$inverted == $polarity} {
-            lappend found $name
-        }
         foreach iterm [[net $name] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            set cell [$master getName]
-            if {![regexp {^(BUF|INV|HB)} $cell]} continue
-            set output [[$iterm getInst] findITerm Y]
-            if {[$output getNet] eq "NULL"} continue
-            lappend queue [list [[$output getNet] getName] [expr {[string match INV* $cell] ? !$inverted : $inverted}]]
+            if {![$iterm isInputSignal]} continue
+            set kind [cell_kind [$iterm getInst]]
+            set output [output_net [$iterm getInst]]
+            if {$kind eq "" || $output eq "" || [lsearch -exact -index 0 $found $output] >= 0} continue
+            set next [list $output [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
+            lappend found $next
+            lappend queue $next
         }
     }
     return $found
 }
 
-# The net of a list whose nearest pin lies closest to a point
+proc tree_nets {start polarity} {
+    lmap item [tree $start] {expr {[lindex $item 1] == $polarity ? [lindex $item 0] : [continue]}}
+}
+
+# The load pins of a tree other than its buffers and inverters, each with the inversion of its net
+proc tree_loads {start} {
+    set loads {}
+    foreach item [tree $start] {
+        lassign $item name inverted
+        foreach iterm [signal_iterms [net $name]] {
+            if {[$iterm isInputSignal] && [cell_kind [$iterm getInst]] eq ""} {
+                lappend loads [list $iterm $inverted]
+            }
+        }
+    }
+    return $loads
+}
+
+# The net nearest a point that carries a register's QN (polarity 0) or its complement (polarity 1)
+proc tap {name polarity point} {
+    set nets [tree_nets [register_net $name QN] $polarity]
+    if {![llength $nets]} {
+        fail "register $name: no net carries the complement of its QN"
+    }
+    nearest_net $nets $point
+}
+
+# The net of a list that is 1 at a register address and 0 at every address one bit away from it, nearest a point
+proc address_decode {names address point} {
+    set bits {}
+    for {set k 0} {$k < 16} {incr k} {
+        lappend bits [register_net "u_register_port.access_address\[$k\]\$_DFFE_PP_" QN]
+    }
+    set found {}
+    foreach name [lsort -unique $names] {
+        set decodes 1
+        foreach flip [concat 0 [lmap k [lsearch -all $bits *] {expr {1 << $k}}]] {
+            set known {}
+            set k 0
+            foreach bit $bits {
+                dict set known $bit [expr {!((($address ^ $flip) >> $k) & 1)}]
+                incr k
+            }
+            if {[net_value $name $known] ne [expr {$flip == 0}]} {
+                set decodes 0
+                break
+            }
+        }
+        if {$decodes} {
+            lappend found $name
+        }
+    }
+    if {![llength $found]} {
+        fail [format "no decode of address 0x%04X among %d nets" $address [llength [lsort -unique $names]]]
+    }
+    nearest_net $found $point
+}
+
+# The distance from a point to the nearest pin of a net, and the net of a list that lies closest to a point
+proc net_distance {name point} {
+    set best 1e9
+    foreach iterm [signal_iterms [net $name]] {
+        set best [expr {min($best, [distance $point [center $iterm]])}]
+    }
+    return $best
+}
+
 proc nearest_net {names point} {
     set best ""
     set best_distance 1e9
     foreach name $names {
-        foreach iterm [signal_iterms [net $name]] {
-            set d [distance $point [center $iterm]]
-            if {$d < $best_distance} {
-                set best_distance $d
-                set best $name
-            }
+        set d [net_distance $name $point]
+        if {$d < $best_distance} {
+            set best_distance $d
+            set best $name
         }
     }
     return $best
@@ -448,9 +627,11 @@ proc tie_section {name} {
     join $lines "\n"
 }
 
-proc mixed_parasitics {label} {
+proc mixed_parasitics {label {names ""}} {
     estimate_parasitics -placement
-    set names [touched_nets]
+    if {$names eq ""} {
+        set names [touched_nets]
+    }
     lassign [spef_without $names] text removed
     set file $::work/${label}_untouched.spef
     set ties [lmap name $names {expr {[string match "$::prefix\_g*_lo" $name] ? [tie_section $name] : [continue]}}]
@@ -511,6 +692,18 @@ proc through_slacks {pins} {
         dict set values $label [expr {$worst eq "" ? "-" : $worst}]
     }
     return $values
+}
+
+# Setup at SS of the paths that a case watches, from one pin to another
+proc watch_slacks {case} {
+    if {![dict exists $case watch]} {
+        return {}
+    }
+    lmap item [dict get $case watch] {
+        lassign $item label from to
+        set value [worst_slack max slow -from [get_pins $from] -to [get_pins $to]]
+        expr {$value eq "" ? "-" : $value}
+    }
 }
 
 # The worst path through a case's new cells, in full
@@ -642,155 +835,330 @@ proc flop_pairs {flop_name} {
 }
 
 # The cases
-# Nets are found from the registers beside them and the cells that synthesis made there in run r79's layout.
-# The script stops where one is not found, so a later layout may need its cell patterns looked up again.
-set access_done [register_net {u_register_port.reg_ack$_DFF_P_} D]
-set access_write_n [register_net {u_register_port.access_write$_DFFE_PP_} QN]
-set access_write [load_output $access_write_n INV*]
-set write_data_4 [load_output [register_net {u_register_port.access_data[4]$_DFFE_PP_} QN] INV* \
-    [center [iterm {u_register_port.reg_ack$_DFF_P_} D]]]
-set address_2000 [pin_partner [load_output [register_net {u_register_port.tables_ready$_DFFE_PP_} QN] INV* \
-    [center [iterm {u_register_port.reg_ack$_DFF_P_} D]]] AO332* C2 C1]
-set reset_div4 [nearest_net [tree_nets [register_net {u_clock_reset.reset_div4$_DFF_P_} QN] 1] \
-    [center [iterm {u_register_port.reg_ack$_DFF_P_} CLK]]]
-set read_data_4 [register_net {u_register_port.reg_rdata[4]$_DFF_P_} D]
-set path_hold [load_output [register_net {u_egress_select.header_busy$_DFF_P_} QN] AO221*]
-set path_hold_out [load_output $path_hold INV*]
-
+# Every net is found from the registers that a case names, through buffers, inverters and hold cells, and the
+# logic between them by its function. A case that cannot be built is reported, the others are timed, and the
+# study then fails.
+set selected [expr {[info exists ::env(CASES)] ? $::env(CASES) : ""}]
 set cases {}
+set unbuilt {}
+proc build {names script} {
+    set wanted [lmap name $names {expr {$::selected eq "" || $name in $::selected ? $name : [continue]}}]
+    if {![llength $wanted]} return
+    if {[catch {uplevel #0 $script} message]} {
+        foreach name $wanted {
+            puts "FAIL  case $name cannot be built: $message"
+            lappend ::unbuilt $name $message
+        }
+    }
+}
+
+proc load_lines {iterms net} {
+    lmap iterm $iterms {list load [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net}
+}
+
+proc functional_loads {net} {
+    lmap iterm [signal_iterms [net $net]] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE} ? $iterm : [continue]}
+    }
+}
 
 # A: keep-path disable, bit 4 of register 0x2000, on clk_div4
-lappend cases [dict create name A class A clock clk_div4 \
-    text "keep-path disable at 0x2000 bit 4 (clk_div4), read back on reg_rdata\[4\], gating in_flight" \
-    parts [list \
-        [list register_port [list \
-            [list clock sdfh_0 CLK clk_div4] \
-            [list output sdfh_0 QN whatif_a_control_n] \
-            [list output nand2_0 Y whatif_a_select_n] \
-            [list input nand2_0 A $access_done] \
-            [list input nand2_0 B $address_2000] \
-            [list output nor2_0 Y whatif_a_write] \
-            [list chain nor2_0 A whatif_a_select_n] \
-            [list input nor2_0 B $access_write_n] \
-            [list chain sdfh_0 SE whatif_a_write] \
-            [list input sdfh_0 SI $write_data_4] \
-            [list output aoi22_0 Y whatif_a_hold] \
-            [list chain aoi22_0 A1 whatif_a_control_n] \
-            [list chain aoi22_0 A2 whatif_a_control_n] \
-            [list input aoi22_0 B1 $reset_div4] \
-            [list input aoi22_0 B2 $reset_div4] \
-            [list chain sdfh_0 D whatif_a_hold] \
-            [list output inv_0 Y whatif_a_control] \
-            [list chain inv_0 A whatif_a_control_n] \
-            [list output nor2_1 Y whatif_a_read] \
-            [list chain nor2_1 A whatif_a_select_n] \
-            [list input nor2_1 B $access_write] \
-            [list output ao22_0 Y whatif_a_read_data] \
-            [list input ao22_0 A1 $read_data_4] \
-            [list input ao22_0 A2 $read_data_4] \
-            [list chain ao22_0 B1 whatif_a_read] \
-            [list chain ao22_0 B2 whatif_a_control] \
-            [list load {u_register_port.reg_rdata\[4\]$_DFF_P_} D whatif_a_read_data]]] \
-        [list egress_gate [list \
-            [list output nor2_0 Y whatif_a_in_flight] \
-            [list input nor2_0 A $path_hold] \
-            [list chain nor2_0 B whatif_a_control] \
-            {*}[lmap iterm [signal_iterms [net $path_hold_out]] {
-                expr {[$iterm isOutputSignal] ? [continue] :
-                    [list load [[$iterm getInst] getName] [[$iterm getMTerm] getName] whatif_a_in_flight]}
-            }]]]] \
-    anchors [dict create register_port [center [iterm {u_register_port.reg_ack$_DFF_P_} D]] \
-        egress_gate [center [driver [net $path_hold_out]]]]]
+build {A A_user} {
+    set port_register {u_register_port.reg_ack$_DFF_P_}
+    set port_point [center [[register $port_register] findITerm D]]
+    set access_done [register_net $port_register D]
+    set access_write_n [tap {u_register_port.access_write$_DFFE_PP_} 0 $port_point]
+    set access_write [tap {u_register_port.access_write$_DFFE_PP_} 1 $port_point]
+    set write_data_4 [tap {u_register_port.access_data[4]$_DFFE_PP_} 1 $port_point]
+    set reset_div4_n [tap {u_clock_reset.reset_div4$_DFF_P_} 0 $port_point]
+    set read_data_register [register {u_register_port.reg_rdata[4]$_DFF_P_}]
+    set read_data_4 [register_net {u_register_port.reg_rdata[4]$_DFF_P_} D]
 
-# A beside its user: the same cells from the groups nearest the gated signal in u_egress_select
-set user_case [lindex $cases end]
-dict set user_case name A_user
-dict set user_case text "[dict get $user_case text], flop and decode beside u_egress_select"
-dict set user_case anchors register_port [dict get $user_case anchors egress_gate]
-lappend cases $user_case
+    # Find the decode of 0x2000 where the read multiplexer meets tables_ready
+    set partners {}
+    foreach load [tree_loads [register_net {u_register_port.tables_ready$_DFFE_PP_} QN]] {
+        foreach iterm [[[lindex $load 0] getInst] getITerms] {
+            if {[$iterm isInputSignal] && $iterm ne [lindex $load 0] && [$iterm getNet] ne "NULL"} {
+                lappend partners [[$iterm getNet] getName]
+            }
+        }
+    }
+    set address_2000 [address_decode $partners 0x2000 $port_point]
 
-# B(i): credit compare tie bit, flow ID bit 0 against bit 0 of the packet number
-set bank_bit [register_net {u_egress_select.header_bank_5$_DFF_P_} QN]
-set sequence_bit [register_net {u_egress_select.sequence_next[0]$_DFFE_PP_} QN]
-set compare_load [lindex [lmap iterm [signal_iterms [net $bank_bit]] {
-    expr {[string match MAJ* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}] 0]
-lappend cases [dict create name B1 class B clock "" \
-    text "egress selection: credit compare tie bit through XNOR2 with sequence_next\[0\]" \
-    parts [list [list compare [list \
-        [list output xnor2_0 Y whatif_b1_tie] \
-        [list input xnor2_0 A $bank_bit] \
-        [list input xnor2_0 B $sequence_bit] \
-        [list load [[$compare_load getInst] getName] [[$compare_load getMTerm] getName] whatif_b1_tie]]]] \
-    anchors [dict create compare [center $compare_load]]]
+    # Find the complement of in_flight, the one net behind header_busy that header_busy low alone sets to 1
+    set busy_output [register_net {u_egress_select.header_busy$_DFF_P_} QN]
+    set holds {}
+    foreach load [tree_loads $busy_output] {
+        set output [output_net [[lindex $load 0] getInst]]
+        if {$output eq "" || $output in $holds} continue
+        if {[net_value $output [dict create $busy_output 1]] eq "1" &&
+            [net_value $output [dict create $busy_output 0]] eq "X"} {
+            lappend holds $output
+        }
+    }
+    if {[llength $holds] != 1} {
+        fail "the in-flight term: [llength $holds] nets behind header_busy that its low value sets to 1"
+    }
+    set path_hold [lindex $holds 0]
+
+    # The flop holds the complement of the bit, so that QN carries the bit and the NAND2 on D clears it in reset.
+    # With an INV from QN to Q instead, no cell of the group would be left for the read select. SE and SI stay
+    # on the tie net for scan.
+    set port_lines [list \
+        [list clock sdfh_0 CLK clk_div4] \
+        [list output sdfh_0 QN whatif_a_control] \
+        [list output nand2_0 Y whatif_a_select_n] \
+        [list input nand2_0 A $access_done] \
+        [list input nand2_0 B $address_2000] \
+        [list output nor2_0 Y whatif_a_write] \
+        [list chain nor2_0 A whatif_a_select_n] \
+        [list input nor2_0 B $access_write_n] \
+        [list output inv_0 Y whatif_a_write_n] \
+        [list chain inv_0 A whatif_a_write] \
+        [list output ao22_0 Y whatif_a_next] \
+        [list chain ao22_0 A1 whatif_a_write] \
+        [list input ao22_0 A2 $write_data_4] \
+        [list chain ao22_0 B1 whatif_a_write_n] \
+        [list chain ao22_0 B2 whatif_a_control] \
+        [list output nand2_1 Y whatif_a_next_n] \
+        [list chain nand2_1 A whatif_a_next] \
+        [list input nand2_1 B $reset_div4_n] \
+        [list chain sdfh_0 D whatif_a_next_n] \
+        [list output nor2_1 Y whatif_a_read] \
+        [list chain nor2_1 A whatif_a_select_n] \
+        [list input nor2_1 B $access_write] \
+        [list output aoi22_0 Y whatif_a_read_data_n] \
+        [list input aoi22_0 A1 $read_data_4] \
+        [list input aoi22_0 A2 $read_data_4] \
+        [list chain aoi22_0 B1 whatif_a_read] \
+        [list chain aoi22_0 B2 whatif_a_control] \
+        [list output inv_1 Y whatif_a_read_data] \
+        [list chain inv_1 A whatif_a_read_data_n] \
+        [list load [$read_data_register getName] D whatif_a_read_data]]
+
+    # Gate every load of the complement. An inverter on it is bypassed by the NOR2, and every other load takes
+    # the NOR2 through an INV.
+    set gate_lines [list \
+        [list output nor2_0 Y whatif_a_in_flight] \
+        [list input nor2_0 A $path_hold] \
+        [list chain nor2_0 B whatif_a_control]]
+    set same {}
+    foreach iterm [functional_loads $path_hold] {
+        if {[cell_kind [$iterm getInst]] eq "inverter"} {
+            lappend gate_lines {*}[load_lines [functional_loads [output_net [$iterm getInst]]] whatif_a_in_flight]
+        } else {
+            lappend same $iterm
+        }
+    }
+    if {[llength $same]} {
+        lappend gate_lines [list output inv_0 Y whatif_a_path_hold] [list chain inv_0 A whatif_a_in_flight] \
+            {*}[load_lines $same whatif_a_path_hold]
+    }
+
+    set gate_point [center [driver [net $path_hold]]]
+    lappend cases [dict create name A class A clock clk_div4 \
+        text "keep-path disable at 0x2000 bit 4 (clk_div4), read back on reg_rdata\[4\], gating in_flight" \
+        parts [list [list register_port $port_lines] [list egress_gate $gate_lines]] \
+        anchors [dict create register_port $port_point egress_gate $gate_point]]
+
+    # Place the flop and its decode beside the user instead
+    set user_case [lindex $cases end]
+    dict set user_case name A_user
+    dict set user_case text "[dict get $user_case text], flop and decode beside u_egress_select"
+    dict set user_case anchors register_port $gate_point
+    lappend cases $user_case
+}
+
+# B(i): credit compare tie bit, flow ID bit 0 against bit 0 of the packet number. The compare's carry at bit 0
+# takes the XNOR2 of its own input and sequence_next[0], each tapped at the same polarity.
+proc credit_compare {} {
+    if {[info exists ::credit_compare]} {
+        return $::credit_compare
+    }
+    set bank_output [register_net {u_egress_select.header_bank_5$_DFF_P_} QN]
+    set carries [lmap load [tree_loads $bank_output] {
+        set inst [[lindex $load 0] getInst]
+        expr {[symmetric $inst 3 {$ones >= 2}] || [symmetric $inst 3 {$ones < 2}] ? $load : [continue]}}]
+    if {[llength $carries] != 1} {
+        fail "the credit compare: [llength $carries] majority cells behind header_bank_5"
+    }
+    lassign [lindex $carries 0] pin inverted
+    set sequence_register {u_egress_select.sequence_next[0]$_DFFE_PP_}
+    set ::credit_compare [dict create pin $pin inverted $inverted bank_output $bank_output \
+        point [center $pin] sequence_point [center [[register $sequence_register] findITerm QN]] \
+        watch [list [list "sequence_next\[0\] to sequence_next\[23\]" \
+            [pin_name [[register $sequence_register] findITerm CLK]] \
+            [pin_name [[register {u_egress_select.sequence_next[23]$_DFFE_PP_}] findITerm D]]]]]
+}
+
+# A variant places the XNOR2 at the compare or at the flop, may add the BUFx2 on the tap (of a group at the
+# flop) or on the XNOR2's output, and taps sequence_next[0] on its QN (polarity 0) or behind an inverter (1).
+# header_bank_5 is tapped on its nearest net, through the group's INV where that net has the other polarity.
+proc credit_case {name text at buffer polarity} {
+    set compare [credit_compare]
+    set sequence_register {u_egress_select.sequence_next[0]$_DFFE_PP_}
+    set point [dict get $compare [expr {$at eq "compare" ? "point" : "sequence_point"}]]
+    set wanted [expr {[dict get $compare inverted] ^ $polarity}]
+    set bank [nearest_net [tree_nets [dict get $compare bank_output] $wanted] $point]
+    set other [nearest_net [tree_nets [dict get $compare bank_output] [expr {!$wanted}]] $point]
+    set pin [dict get $compare pin]
+    set lines [list [list output xnor2_0 Y [expr {$buffer eq "output" ? "whatif_b1_bit" : "whatif_b1_tie"}]]]
+    if {$bank eq "" || ($other ne "" && [net_distance $other $point] < [net_distance $bank $point])} {
+        lappend lines [list output inv_0 Y whatif_b1_bank] [list input inv_0 A $other] \
+            [list chain xnor2_0 A whatif_b1_bank]
+    } else {
+        lappend lines [list input xnor2_0 A $bank]
+    }
+    set parts {}
+    set anchors {}
+    if {$buffer eq "tap"} {
+        lappend parts [list tap [list \
+            [list output buf_0 Y whatif_b1_sequence] \
+            [list input buf_0 A [tap $sequence_register $polarity [dict get $compare sequence_point]]]]]
+        dict set anchors tap [dict get $compare sequence_point]
+        lappend lines [list chain xnor2_0 B whatif_b1_sequence]
+    } else {
+        lappend lines [list input xnor2_0 B [tap $sequence_register $polarity $point]]
+    }
+    if {$buffer eq "output"} {
+        lappend lines [list output buf_0 Y whatif_b1_tie] [list chain buf_0 A whatif_b1_bit]
+    }
+    lappend lines [list load [[$pin getInst] getName] [[$pin getMTerm] getName] whatif_b1_tie]
+    lappend parts [list compare $lines]
+    dict set anchors compare $point
+    dict create name $name class B clock "" watch [dict get $compare watch] \
+        text "egress selection: credit compare tie bit through XNOR2 with sequence_next\[0\], $text" \
+        parts $parts anchors $anchors
+}
+build B1 {
+    lappend cases [credit_case B1 "XNOR2 at the flop on its inverted output" flop none 1]
+}
+build B1_far {
+    lappend cases [credit_case B1_far "XNOR2 at the compare on the flop's QN" compare none 0]
+}
+build B1_buf {
+    lappend cases [credit_case B1_buf "BUFx2 at the flop on its QN, XNOR2 at the compare" compare tap 0]
+}
+build B1_near {
+    lappend cases [credit_case B1_near "XNOR2 at the flop on its QN" flop none 0]
+}
+build B1_near_buf {
+    lappend cases [credit_case B1_near_buf "XNOR2 at the flop on its QN, BUFx2 to the compare" flop output 0]
+}
+build B1_inv {
+    lappend cases [credit_case B1_inv "XNOR2 at the compare on the flop's inverted output" compare none 1]
+}
 
 # B(ii): bit 0 of the head context compare (decision_context against head_context) rebuilt on an XNOR2
-set decision_bit [register_net {u_egress_select.decision_context[0]$_DFF_P_} QN]
-set head_bit [load_output [register_net {u_lookup_window.head_context[0]$_DFFE_PP_} QN] INV*]
-set mismatch [load_output $decision_bit AO32*]
-set mismatch_load [lindex [lmap iterm [signal_iterms [net $mismatch]] {
-    expr {[string match OR5* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}] 0]
-lappend cases [dict create name B2 class B clock "" \
-    text "lookup context control: bit 0 of decision_context == head_context on an XNOR2" \
-    parts [list [list compare [list \
-        [list output xnor2_0 Y whatif_b2_mismatch] \
-        [list input xnor2_0 A $decision_bit] \
-        [list input xnor2_0 B $head_bit] \
-        [list load [[$mismatch_load getInst] getName] [[$mismatch_load getMTerm] getName] whatif_b2_mismatch]]]] \
-    anchors [dict create compare [center $mismatch_load]]]
+build B2 {
+    set decision_register {u_egress_select.decision_context[0]$_DFF_P_}
+    set head_register {u_lookup_window.head_context[0]$_DFFE_PP_}
+    set decision_output [register_net $decision_register QN]
+    set head_output [register_net $head_register QN]
+    set compares {}
+    foreach load [tree_loads $decision_output] {
+        set output [output_net [[lindex $load 0] getInst]]
+        if {$output eq "" || $output in $compares} continue
+        set values [lmap {decision head} {0 0 0 1 1 0 1 1} {
+            net_value $output [dict create $decision_output [expr {!$decision}] $head_output [expr {!$head}]]}]
+        if {$values eq {0 1 1 0}} {
+            lappend compares $output
+        }
+    }
+    if {[llength $compares] != 1} {
+        fail "the head context compare: [llength $compares] nets behind decision_context\[0\] that are its XOR\
+            with head_context\[0\]"
+    }
+    set mismatch [lindex $compares 0]
+    set reductions [lmap iterm [functional_loads $mismatch] {
+        expr {[symmetric [$iterm getInst] 0 {$ones > 0}] ? $iterm : [continue]}}]
+    if {[llength $reductions] != 1} {
+        fail "the head context compare: [llength $reductions] OR cells on $mismatch"
+    }
+    set point [center [lindex $reductions 0]]
+    lappend cases [dict create name B2 class B clock "" \
+        text "lookup context control: bit 0 of decision_context == head_context on an XNOR2" \
+        parts [list [list compare [list \
+            [list output xnor2_0 Y whatif_b2_mismatch] \
+            [list input xnor2_0 A [tap $decision_register 0 $point]] \
+            [list input xnor2_0 B [tap $head_register 1 $point]] \
+            {*}[load_lines $reductions whatif_b2_mismatch]]]] \
+        anchors [dict create compare $point]]
+}
 
 # B(iii): skid load enable qualified by room in the staging buffer
-set skid_load [load_output [register_net {u_staging_buffer.skid_full$_DFFE_PP_} QN] AND3*]
-set room_one [register_net {u_staging_buffer.beat_count[7]$_DFF_P_} QN]
-lappend cases [dict create name B3 class B clock "" \
-    text "staging write control: skid_load & ~beat_count\[7\] through AO22 (B side on the tie net)" \
-    parts [list [list enable [list \
-        [list output ao22_0 Y whatif_b3_skid_load] \
-        [list input ao22_0 A1 $skid_load] \
-        [list input ao22_0 A2 $room_one] \
-        {*}[lmap iterm [signal_iterms [net $skid_load]] {
-            expr {[$iterm isOutputSignal] ? [continue] :
-                [list load [[$iterm getInst] getName] [[$iterm getMTerm] getName] whatif_b3_skid_load]}
-        }]]]] \
-    anchors [dict create enable [center [driver [net $skid_load]]]]]
+build B3 {
+    set enables {}
+    foreach load [tree_loads [register_net {u_staging_buffer.skid_full$_DFFE_PP_} QN]] {
+        lassign $load iterm inverted
+        set output [output_net [$iterm getInst]]
+        if {!$inverted && $output ni $enables && [symmetric [$iterm getInst] 3 {$ones == $count}]} {
+            lappend enables $output
+        }
+    }
+    if {[llength $enables] != 1} {
+        fail "the skid load enable: [llength $enables] AND cells of three inputs on the QN of skid_full"
+    }
+    set skid_load [lindex $enables 0]
+    set point [center [driver [net $skid_load]]]
+    lappend cases [dict create name B3 class B clock "" \
+        text "staging write control: skid_load & ~beat_count\[7\] through AO22 (B side on the tie net)" \
+        parts [list [list enable [list \
+            [list output ao22_0 Y whatif_b3_skid_load] \
+            [list input ao22_0 A1 $skid_load] \
+            [list input ao22_0 A2 [tap {u_staging_buffer.beat_count[7]$_DFF_P_} 0 $point]] \
+            {*}[load_lines [functional_loads $skid_load] whatif_b3_skid_load]]]] \
+        anchors [dict create enable $point]]
+}
 
 # C: one more register stage per clock, with its reset value through a NOR2 from the domain's reset
 proc stage_case {name clock register reset_register text {near ""}} {
     set source [register_net $register QN]
-    set loads [lmap iterm [signal_iterms [net $source]] {
-        expr {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] in {SI SE} ? [continue] : $iterm}}]
+    set loads [functional_loads $source]
     if {$near ne ""} {
         set point [center [[register [lindex $near 0]] findITerm [lindex $near 1]]]
         set loads [lmap iterm $loads {expr {[distance $point [center $iterm]] <= 15.0 ? $iterm : [continue]}}]
     }
+    if {![llength $loads]} {
+        fail "no load of $register to retime"
+    }
     set anchor [center [lindex $loads 0]]
     set reset [nearest_net [tree_nets [register_net $reset_register QN] 1] $anchor]
+    if {$reset eq ""} {
+        fail "no net carries the reset of $reset_register"
+    }
+    set label whatif_[string tolower $name]
     set lines [list \
         [list clock sdfh_0 CLK $clock] \
-        [list output sdfh_0 QN whatif_[string tolower $name]_stage_n] \
-        [list output nor2_0 Y whatif_[string tolower $name]_stage_d] \
+        [list output sdfh_0 QN ${label}_stage_n] \
+        [list output nor2_0 Y ${label}_stage_d] \
         [list input nor2_0 A $source] \
         [list input nor2_0 B $reset] \
-        [list chain sdfh_0 D whatif_[string tolower $name]_stage_d]]
-    foreach iterm $loads {
-        lappend lines [list load [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-            whatif_[string tolower $name]_stage_n]
-    }
+        [list chain sdfh_0 D ${label}_stage_d] \
+        {*}[load_lines $loads ${label}_stage_n]]
     dict create name $name class C clock $clock text $text parts [list [list stage $lines]] \
         anchors [dict create stage $anchor]
 }
-lappend cases [stage_case C1 clk_core {u_register_port.tables_ready$_DFFE_PP_} {u_clock_reset.reset_core$_DFF_P_} \
-    "clk_core: tables_ready retimed at the register port's request logic, reset by reset_core" \
-    [list {u_register_port.state[0]$_DFFE_PP_} CLK]]
-lappend cases [stage_case C2 clk_div2 {u_xbar_egress.credit_sample[0]$_DFF_P_} {u_clock_reset.reset_div2$_DFF_P_} \
-    "clk_div2: credit_sample\[0\] retimed before the credit counter, reset by reset_div2"]
-lappend cases [stage_case C3 clk_div4 {u_register_port.request_sample$_SDFF_PP0_} {u_clock_reset.reset_div4$_DFF_P_} \
-    "clk_div4: request_sample retimed before the core-side request logic, reset by reset_div4"]
-
-if {[info exists ::env(CASES)] && $::env(CASES) ne ""} {
-    set cases [lmap case $cases {expr {[dict get $case name] in $::env(CASES) ? $case : [continue]}}]
+build C1 {
+    lappend cases [stage_case C1 clk_core {u_register_port.tables_ready$_DFFE_PP_} \
+        {u_clock_reset.reset_core$_DFF_P_} \
+        "clk_core: tables_ready retimed at the register port's request logic, reset by reset_core" \
+        [list {u_register_port.state[0]$_DFFE_PP_} CLK]]
 }
+build C2 {
+    lappend cases [stage_case C2 clk_div2 {u_xbar_egress.credit_sample[0]$_DFF_P_} \
+        {u_clock_reset.reset_div2$_DFF_P_} \
+        "clk_div2: credit_sample\[0\] retimed before the credit counter, reset by reset_div2"]
+}
+build C3 {
+    lappend cases [stage_case C3 clk_div4 {u_register_port.request_sample$_SDFF_PP0_} \
+        {u_clock_reset.reset_div4$_DFF_P_} \
+        "clk_div4: request_sample retimed before the core-side request logic, reset by reset_div4"]
+}
+
 if {![llength $cases]} {
-    fail "no case selected"
+    puts "FAIL  no case built"
+    exit 1
 }
 
 # Choose each part's group, the one nearest its anchor
@@ -814,8 +1182,10 @@ set estimate_caps [spef_caps [file rootname $baseline_estimate]_slow.spef]
 file delete {*}[glob [file rootname $baseline_estimate]_*.spef]
 set layout_caps [spef_caps $layout_spef]
 array set estimate_slacks {}
+array set estimate_watch {}
 foreach case $cases {
     set estimate_slacks([dict get $case name]) [slacks [involved_endpoints $case]]
+    set estimate_watch([dict get $case name]) [watch_slacks $case]
 }
 read_layout_parasitics
 
@@ -826,13 +1196,29 @@ foreach case $cases {
     puts "case $name: [dict get $case text]"
     set endpoints [involved_endpoints $case]
     set before [slacks $endpoints]
+    set watch_before [watch_slacks $case]
     puts "case $name: [llength $endpoints] endpoints behind the touched nets, before: $before"
+
+    # Time the layout with the existing nets that the case touches estimated but not changed, which parts the
+    # estimate's error from the change
+    apply_case $case
+    set names [touched_nets]
+    undo
+    set names [lmap net_name $names {
+        expr {[$block findNet $net_name] eq "NULL" || [string match "${prefix}_g*_lo" $net_name] ? [continue] :
+            $net_name}}]
+    mixed_parasitics ${name}_unchanged $names
+    set unchanged [slacks $endpoints]
+    set watch_unchanged [watch_slacks $case]
+    read_layout_parasitics
+    puts "case $name: touched nets estimated without the change: $unchanged"
 
     set new_nets [apply_case $case]
     set cells [lsort -unique [lmap wire $::wires {
         expr {[string match "${prefix}_g*" [lindex $wire 0]] ? [lindex [split [lindex $wire 0] /] 0] : [continue]}}]]
     mixed_parasitics $name
     set after [slacks $endpoints]
+    set watch_after [watch_slacks $case]
     set output_pins [lmap cell $cells {
         get_full_name [get_pins -of_objects [get_cells $cell] -filter "direction == output"]}]
     set flops [lmap cell $cells {expr {[string match *_sdfh_* $cell] ? $cell : [continue]}}]
@@ -846,6 +1232,9 @@ foreach case $cases {
     }
     set new_paths [through_slacks [concat $output_pins $flop_inputs]]
     puts "case $name: after: $after, new paths: $new_paths"
+    if {[llength $watch_after]} {
+        puts "case $name: watched paths at SS before: $watch_before, after: $watch_after"
+    }
     set setup_path [worst_path [concat $output_pins $flop_inputs] max slow]
     set hold_path [worst_path [concat $output_pins $flop_inputs] min fast]
     set endpoint_path ""
@@ -882,7 +1271,9 @@ foreach case $cases {
     }
     dict set results $name [dict create case $case before $before after $after new_paths $new_paths \
         estimate $estimate_slacks($name) wires $::wires cells $cells flops $flops endpoints [llength $endpoints] \
-        near $near setup_path $setup_path hold_path $hold_path endpoint_path $endpoint_path]
+        near $near setup_path $setup_path hold_path $hold_path endpoint_path $endpoint_path \
+        watch_before $watch_before watch_after $watch_after watch_estimate $estimate_watch($name) \
+        unchanged $unchanged watch_unchanged $watch_unchanged]
 
     # Undo, and see that the baseline comes back
     undo
@@ -939,7 +1330,7 @@ puts $report "Spare cell changes on $::env(INPUT_DB)"
 puts $report "Parasitics: $layout_spef on untouched nets, estimate_parasitics -placement on touched nets"
 puts $report "Constraints: $::env(SDC_FILE). Setup at SS, hold at FF and SS, slacks in ps.\n"
 
-puts $report [format "%-7s %-38s %8s %5s | %-23s | %-23s | %-23s" case groups wire_um pins \
+puts $report [format "%-11s %-38s %8s %5s | %-23s | %-23s | %-23s" case groups wire_um pins \
     "before setup/holdFF/SS" "after setup/holdFF/SS" "new paths setup/holdFF/SS"]
 foreach case $cases {
     set name [dict get $case name]
@@ -947,13 +1338,13 @@ foreach case $cases {
     set total [tcl::mathop::+ 0 {*}[lmap wire [dict get $result wires] {lindex $wire 2}]]
     set used [lsort -unique [lmap cell [dict get $result cells] {regsub {_[a-z0-9]+_\d+$} $cell {}}]]
     set format_slacks {values {join [lmap key {setup_ss hold_ff hold_ss} {dict get $values $key}] /}}
-    puts $report [format "%-7s %-38s %8.1f %5d | %-23s | %-23s | %-23s" $name [join $used ,] $total \
+    puts $report [format "%-11s %-38s %8.1f %5d | %-23s | %-23s | %-23s" $name [join $used ,] $total \
         [llength [dict get $result wires]] [apply $format_slacks [dict get $result before]] \
         [apply $format_slacks [dict get $result after]] [apply $format_slacks [dict get $result new_paths]]]
 }
 
 puts $report "\nNew flops, clock arrival at CLK without derates (SS late, FF early), ps"
-puts $report [format "%-7s %-20s %-9s %-26s %7s %7s %-15s %-15s %s" case flop clock leaf SS FF "leaf SS before" \
+puts $report [format "%-11s %-20s %-9s %-26s %7s %7s %-15s %-15s %s" case flop clock leaf SS FF "leaf SS before" \
     "clock SS range" "cross-clock pairs (traced / via SI,SE)"]
 foreach case $cases {
     set name [dict get $case name]
@@ -969,7 +1360,7 @@ foreach case $cases {
             }
             lassign [dict get $item spread] late_min late_max
             lassign [dict get $item leaf_before] leaf_min leaf_max
-            puts $report [format "%-7s %-20s %-9s %-26s %7.1f %7.1f %-15s %-15s %s" $name $flop [dict get $item clock] \
+            puts $report [format "%-11s %-20s %-9s %-26s %7.1f %7.1f %-15s %-15s %s" $name $flop [dict get $item clock] \
                 [dict get $item leaf] [dict get $item late] [dict get $item early] \
                 [format "%.1f..%.1f" $leaf_min $leaf_max] [format "%.1f..%.1f" $late_min $late_max] [join $text " / "]]
         }
@@ -991,8 +1382,12 @@ foreach case $cases {
     set near [dict get $result near]
     set text [expr {[llength $near] ? [format "%d nets within 20 um: median %.2f, 10%% %.2f, 90%% %.2f" \
         [llength $near] [percentile $near 0.5] [percentile $near 0.1] [percentile $near 0.9]] : "no net"}]
+    set estimate [dict get $result estimate setup_ss]
+    set layout [dict get $result before setup_ss]
+    set difference [expr {$estimate eq "-" || $layout eq "-" ? "-" : [format %+.2f [expr {$estimate - $layout}]]}]
     puts $report "  $name: $text; slack of its endpoints, estimate on every net: [dict get $result estimate],\
-        SPEF: [dict get $result before]"
+        SPEF: [dict get $result before], setup estimate less SPEF: $difference ps; touched nets estimated without\
+        the change: [dict get $result unchanged]"
 }
 
 foreach case $cases {
@@ -1000,6 +1395,17 @@ foreach case $cases {
     set result [dict get $results $name]
     puts $report "\nCase $name ([dict get $case class]): [dict get $case text]"
     puts $report "  spare cells: [join [dict get $result cells] {, }]"
+    foreach group [lsort -unique [lmap cell [dict get $result cells] {regsub {_[a-z0-9]+_\d+$} $cell {}}]] {
+        set left [lmap inst [group_cells $group] {
+            expr {[$inst getName] in [dict get $result cells] ? [continue] : [$inst getName]}}]
+        puts $report "  left in $group: [expr {[llength $left] ? [join [lsort $left] {, }] : "none"}]"
+    }
+    set watched [expr {[dict exists $case watch] ? [dict get $case watch] : {}}]
+    foreach item $watched before [dict get $result watch_before] after [dict get $result watch_after] \
+        estimate [dict get $result watch_estimate] unchanged [dict get $result watch_unchanged] {
+        puts $report "  path [lindex $item 0], setup at SS: $before before, $after after (estimate on every net\
+            before: $estimate, touched nets estimated without the change: $unchanged)"
+    }
     puts $report "  endpoints behind the touched nets: [dict get $result endpoints]"
     puts $report "  wire added, pin to the nearest pin already on its net (a moved load counts from its new driver,"
     puts $report "  though a metal change can reuse the load's old route from the cut):"
@@ -1045,5 +1451,15 @@ foreach case $cases {
         puts $report [dict get $result endpoint_path]
     }
 }
+if {[llength $unbuilt]} {
+    puts $report "\nCases not built"
+    foreach {name message} $unbuilt {
+        puts $report "  $name: $message"
+    }
+}
 close $report
 puts "report: $::env(REPORT_FILE)"
+if {[llength $unbuilt]} {
+    puts "FAIL  cases not built: [join [dict keys $unbuilt] {, }]"
+    exit 1
+}
