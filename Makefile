@@ -54,7 +54,7 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 BACKEND_SETUP := flow/settings.mk flow/corners.tcl tools/tools.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(eval $(call stage_key,cts,$(PLACE)/$(DESIGN).def flow/cts.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_LEAD SRAM_GATE_SKEW_MAX SRAM_CLOCK_GATE \
-    SRAM_CLOCK_DELAY_CELL SRAM_CLOCK_DELAYS SKEW_LIMIT \
+    SRAM_CLOCK_DELAY_CELL SRAM_CLOCK_DELAYS SKEW_LIMIT CLOCK_ESTIMATE_RC SKEW_ESTIMATE_ERROR \
     PORT_CLOCK_LEAD PORT_CLOCK_LEAD_MAX)))
 $(eval $(call stage_key,stitch,$(CTS)/$(DESIGN).def flow/stitch.tcl $(wildcard tools/hooks/*.tcl) $(BACKEND_SETUP),\
     $(call values,SCAN_CHAINS SCAN_MODE SCAN_PORT_BUFFER SCAN_OUTPUT_GATE SCAN_LINK_SKEW \

@@ -474,3 +474,43 @@ report_stage $reports
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)
+
+# Stop where clk_core's skew with the SRAMs may route over the limit. The saved tree is routed globally again,
+# priced with the clock layers' estimate capacitances and read without derates, as the skew check reads the routed
+# layout, and the stage stops SKEW_ESTIMATE_ERROR short of the limit. The routes taken before the last
+# legalization read the release layout's skew 6.7 ps lower, so the stage judges the saved tree on routes of its own.
+foreach {layer resistance capacitance} $::env(CLOCK_ESTIMATE_RC) {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+estimate_routed
+unset_timing_derate
+proc late_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene $pin]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+set clock_pins [lmap pin [all_registers -clock_pins] {
+    expr {[lmap clock [get_property $pin clocks] {get_name $clock}] eq $::env(CLOCK_PORT) ? $pin : [continue]}}]
+set sram_pins [lmap pin $clock_pins {expr {[get_property [$pin instance] is_memory] ? $pin : [continue]}}]
+set stop [expr {$::env(SKEW_LIMIT) - $::env(SKEW_ESTIMATE_ERROR)}]
+set over {}
+foreach scene {slow fast} {
+    set ordered [lsort -real -index 0 [lmap pin $clock_pins {list [late_arrival $pin $scene] [get_full_name $pin]}]]
+    lassign [lindex $ordered 0] earliest earliest_pin
+    lassign [lindex $ordered end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    puts [format "cts: $::env(CLOCK_PORT) skew with the SRAMs at the $scene corner estimated at %.1f ps over %d clock pins,\
+        from $earliest_pin at %.1f ps to $latest_pin at %.1f ps (stop at %.1f ps)" $skew [llength $ordered] $earliest \
+        $latest $stop]
+    puts "cts: SRAM clocks at the $scene corner, after the earliest pin: [join [lmap pin $sram_pins {
+        format {%s %.1f ps} [get_full_name [$pin instance]] [expr {[late_arrival $pin $scene] - $earliest}]}] {, }]"
+    if {$skew > $stop} {
+        lappend over [format "%.1f ps at the $scene corner" $skew]
+    }
+}
+if {[llength $over]} {
+    error "$::env(CLOCK_PORT) skew with the SRAMs estimated at [join $over { and }], over the skew limit of\
+        $::env(SKEW_LIMIT) ps less the estimate's error of $::env(SKEW_ESTIMATE_ERROR) ps"
+}

@@ -136,6 +136,15 @@ export SRAM_CLOCK_LEAD := fakeram7_64x256 30 fakeram7_256x32 10 fakeram_256x64 0
 # what routing moves, and stops where no level stays within the limit.
 export SKEW_LIMIT := 80
 export SRAM_GATE_SKEW_MAX := 60
+# The tree stops where clk_core's skew with the SRAMs, estimated on global routes, comes within SKEW_ESTIMATE_ERROR
+# (ps) of SKEW_LIMIT. The estimate prices the clock layers with the kit's resistance (kohm per um) and a
+# capacitance (fF per um) midway between the kit's and the one extracted from release 1.6's routed clock nets. On
+# six layouts of release 1.6's placement, built with SRAM_GATE_SKEW_MAX from 20 to 60 ps, it came within 7.3 ps of
+# the routed skew at SS and FF (run r87), and on r80's layout it read 58.8 ps where the layout routes at 54.0 ps. The error comes mostly from the long wires to the staging SRAMs' gates, whose
+# layers the router chooses after this stage. The stop also catches layouts that route just within the limit:
+# two of the six, at 73.3 and 79.0 ps, were stopped.
+export CLOCK_ESTIMATE_RC := M4 0.0203083 0.1674 M5 0.0193005 0.1688 M6 0.0118619 0.1573 M7 0.0125311 0.1384
+export SKEW_ESTIMATE_ERROR := 8
 # One level of the tree moves a staging gate by 50 to 70 ps, and at 1.25 GHz the level nearest its launches put
 # the staging SRAMs 40 to 54 ps after the registers' mean and clk_core's skew at 88.6 ps (run r71). Up to
 # SRAM_CLOCK_DELAYS buffers in front of the gate's driver place it between two levels.
