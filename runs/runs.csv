@@ -80,3 +80,12 @@ r75,"clean make signoff of 6588ae3, stopped: 1.0625 GHz SIGNOFF FAIL on the reco
 r76,whole sign-off runs of r74 with --record at both grades (1.0625 GHz SIGNOFF PASS; 1.25 GHz power and drop run again with the workload at 0.8 ns),11,52676,10797.9,58.55 routed,178.3,193.9,304.6,41.4,61.2,204.7,0.0,6.8,0,0,r70_speed_grade.rst
 r77,clean make signoff of commit cce359b (SIGNOFF PASS at both grades; every own check passing; exit 0),11,52676,10797.9,56.38 start / 58.55 routed,178.3,193.9,304.6,41.4,61.2,204.7,0.0,6.8,0,0,r70_speed_grade.rst
 r78,release runs (signoff --release of both configurations; SIGNOFF PASS),11,52676,10797.9,56.38 start / 58.55 routed,178.3,193.9,304.6,41.4,61.2,204.7,0.0,6.8,0,0,r70_speed_grade.rst
+r79,"whole flow with 65 spare groups at 10 contexts; sign-off logic checks PASS with the spares, 1.25 GHz timing passed but hold +4.6 ps at FF at a staging SRAM write input, under the 5 ps target",10,51184,,55.32 start,,,,49.3,52.9,238.1,0.0,4.6,0,0,r79_spare_cells.rst
+r80,r79 with 14 ps of flow-only hold uncertainty at the SRAM clock pins; whole sign-off runs with --record at both grades (SIGNOFF PASS),10,51386,10387.9,55.32 start / 57.39 routed,223.3,243.2,342.8,86.3,110.5,260.9,0.0,8.9,0,0,r79_spare_cells.rst
+r81,"release 1.6 rebuilt on 4 threads, the baseline of the hold cell separation (DEF equal to r74's; 1,587 hold cells, 884 on SRAM write data)",11,52676,,56.38 start,,,,36.7 (flow),53.1 (flow),199.7 (flow),0.0,10.2 (flow),0,0,r79_spare_cells.rst
+r82,"r81 with SRAM_CLOCK_DELAYS=0: 2,655 hold cells (1,647 on SRAM write data); clk_core skew 88.6 ps, fails",11,,,56.38 start,,,,39.9 (flow),88.7 (flow),233.2 (flow),0.0,10.1 (flow),0,0,r79_spare_cells.rst
+r83,"r81 optimized at 1.0625 GHz (func.sdc): 863 hold cells (313 on SRAM write data); one track over at one gcell edge at the recover stage, carried on for the count only",11,,,56.38 start,41.5 (flow),39.8 (flow),316.4 (flow),,,,0.0,10.1 (flow),1 (let through),0,r79_spare_cells.rst
+r84,"r81 with both changes off: release 1.5's layout byte for byte (DEF md5 85b8579a), 1,042 hold cells (497 on SRAM write data)",11,,,56.38 start,49.9 (flow),52.0 (flow),334.9 (flow),,,,0.0,10.1 (flow),0,0,r79_spare_cells.rst
+r85,"r81 with the staging SRAM gates also fed from the clock branch of their write data's launches: 1,500 hold cells (532 on SRAM write data), clk_core skew 59.0 ps",11,,,56.38 start,,,,36.4 (flow),54.5 (flow),197.5 (flow),0.0,9.4 (flow),0,0,r79_spare_cells.rst
+r86,"r85's tree change on r80's placement: 1,494 hold cells (608 on SRAM write data) against r80's 1,471 (555); not taken",10,,,55.32 start,,,,77.1 (flow),118.3 (flow),258.8 (flow),0.0,9.7 (flow),0,0,r79_spare_cells.rst
+r87,"clock tree stage's skew estimate on six layouts of release 1.6's placement (SRAM_GATE_SKEW_MAX 20 to 60 ps): within 7.3 ps of the routed clk_core skew with the SRAMs at SS and FF; the stop at 72 ps stopped the three that route over 80 ps and two that route at 73.3 and 79.0 ps; on r80's placement 58.8 ps estimated, 54.0 ps routed, tree unchanged",11,,,56.38 start,,,,,,,,,,,r79_spare_cells.rst
