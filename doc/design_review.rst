@@ -722,10 +722,12 @@ scene changes leave the repair to final stages byte-equal was not checked.
        and no message. On the release settings, the aim alone keeps the choice early
        enough.
      - minor
-     - Open. A stop on the tree stage's estimate would also stop good layouts: it reads the
-       registers at 246.9 to 327.7 ps where they route within 47.5 ps, and the latest staging
-       SRAM at 328.3 ps where it routes at 307.3 ps (r74). The routed layout is judged by
-       ``make check-skew`` in every ``make signoff``, which failed r71 at 88.6 ps.
+     - Fixed in release 1.7. The stage routes its saved tree globally again and stops where
+       clk_core's skew with the SRAMs reads over 72 ps, the limit less the estimate's worst
+       error of 7.3 ps on six layouts (run r87). It stops the case above at 90.5 ps, and
+       also two layouts that route at 73.3 and 79.0 ps. On r80 it reads 58.8 ps (54.0 ps
+       routed). A single staging SRAM's arrival can read up to 13.1 ps off; only the skew
+       figure comes within 10 ps.
      - The clock tree stage on the release's placed database in a scratch folder, with
        SRAM_GATE_SKEW_MAX = 20.
    * - D2
@@ -735,8 +737,8 @@ scene changes leave the repair to final stages byte-equal was not checked.
        6 ps of run r38 fails sign-off's clocks check. This layout reads 29.6 ps at SS. The
        comments in the settings and the clock tree stage still give 47 ps.
      - minor
-     - Open. The bound stays at 36 ps in release 1.6, and the comments of the settings and the
-       clock tree stage now give both grades' limits. The layout reads 29.6 ps at 1.25 GHz.
+     - Fixed in release 1.7: PORT_CLOCK_LEAD_MAX is 29 ps, 40 ps less 6 and 5. On r80 the port
+       registers lead by 26.4 ps at SS at both grades (limits 40 ps and 47.1 ps).
      - Sign-off clocks check, 1.25 GHz configuration (port_skew/func/SS/clk_core 29.6 ps,
        at most 40 ps). The same check reads 47.1 ps as the 1.0625 GHz limit.
    * - D3
@@ -751,8 +753,14 @@ scene changes leave the repair to final stages byte-equal was not checked.
        -0.3 ps). The reviewer did not separate what the clocks caused from what the new
        netlist caused.
      - minor
-     - Open. The plan (specification, section Speed grades) now gives the hold figures and says
-       that their cause was not separated.
+     - Separated in release 1.7 (runs r81 to r84 on release 1.6): without the delay buffers
+       2,655 cells (clk_core skew 88.6 ps), optimized at 1.0625 GHz 863, both off 1,042
+       (release 1.5). The new netlist's placement adds them, since it feeds three staging
+       gates 132 to 182 um from their driver, and the delay buffers take some away. A tree
+       change that feeds those gates from their write data's clock branch gave 1,500 cells
+       (532 on write data) on release 1.6 (r85) but 1,494 against 1,471 on release 1.7's
+       placement (r86), so release 1.7 does not take it. Release 1.7 has 555 on write data,
+       147 of them for the 5 ps that sign-off's extraction takes at the SRAMs.
      - Sign-off slack, both configurations (hold/func/FF and hold/shift/FF +6.8 ps).
        ``make hold-report`` with HOLD_STAGE=final. ``make sram-clocks``.
    * - D4
@@ -892,8 +900,10 @@ net that it touches, so the figures of a worked change are estimates.
        must then take the NAND2 and INV form, which leaves the XNOR2 and the BUFx2, not the
        XNOR2 and a two-input gate as the plan says.
      - minor
-     - Open. The table of classes should list A with its reset and name the cell that makes the
-       write select, and the sentence on A and C in one group should give what is left.
+     - Fixed in the plan and the study. Class A keeps the flop's SE and SI on the tie, holds its
+       bit through the AO22 and resets it through a NAND2; it takes nine of the group's twelve
+       cells and leaves a flop, the XNOR2 and the BUFx2, so a class C change takes a second
+       group (six stand within 25 um of the register port's median point).
      - The cell list of case A in ``make spare-whatif`` on r79 and r80.
    * - SP3
      - Class B(i) as worked on r79 puts bit 0 of the packet number (``sequence_next[0]``) into
@@ -908,8 +918,11 @@ net that it touches, so the figures of a worked change are estimates.
        load on the QN net of ``header_bank_5``, which repair has put behind two INVx1 on that
        layout.
      - moderate
-     - Open. Repeat B(i) on the candidate layout with the BUFx2 and with the nearest group, and
-       let the study find the compare through buffers and inverters.
+     - Fixed in the study. It finds the compare by function through buffers and inverters, and
+       B(i) now takes the XNOR2 and INV of group g015 at the flop, behind the flop's own
+       inverter: the existing path keeps its 116.31 ps on r80 (52.41 ps on r79). The r79 form
+       reads 47.24 ps on r80, with the BUFx2 at the flop 91.17 ps, from the nearest group
+       84.64 ps.
      - ``make spare-whatif`` on r79 (case B1). On r80 the study stops at this case.
    * - SP4
      - In class B(ii) an XNOR2 of group g007 rebuilds bit 0 of the compare of
@@ -921,7 +934,8 @@ net that it touches, so the figures of a worked change are estimates.
        B(iii) cannot be built on r80, because the study finds the enable as an AND3 load on the
        QN net of ``skid_full``, which that layout does not have.
      - note
-     - None needed for the groups. The study's lookup is that of SP3.
+     - None needed for the groups. With the lookup of SP3, B(iii) builds on r80 and keeps
+       113.54 ps.
      - ``make spare-whatif`` on r79 (cases B2 and B3) and on r80 (case B2).
    * - SP5
      - Class C, one more register stage with its reset through a spare NOR2, was worked on each
@@ -958,8 +972,9 @@ net that it touches, so the figures of a worked change are estimates.
        the join of SP6, which takes D from ``access_data[4]`` and SE from ``access_write``,
        both clk_core registers, reported the D pair and no pair at SE.
      - moderate
-     - Open. The check should trace SI and SE of every flop whose SE is not on the scan
-       enable's net, or the plan should forbid a change that gives SI or SE a function (SP2).
+     - Fixed in the plan: no change gives a spare flop's SI or SE a function, so the check's
+       pairs at D and CLK cover it. The worked A on r80 has all 80 of its clk_core to clk_div4
+       pairs at D and CLK (-19.6 to 18.3 ps). The check still leaves SI and SE out.
      - ``make spare-whatif`` on r79 and r80 (pairs through SI or SE). The skew check on r80
        with the join of SP6.
    * - SP8
@@ -971,9 +986,9 @@ net that it touches, so the figures of a worked change are estimates.
        again. The flop of the worked A cannot be linked at all, because its SE and SI carry the
        write select.
      - moderate
-     - Open. The plan should make every used spare flop join a neighbour's chain (SE on the
-       scan enable's net, SI from the flop before it, QN to the flop after it) with a chain
-       list that the change writes, and class A should make its write select outside the flop.
+     - Fixed in the plan: a change that uses a spare flop joins it to a neighbour's chain by
+       metal and writes the chain list again, and until both are done the scan check fails on
+       it. Class A makes its write select outside the flop. No changed layout was checked.
      - The scan check of r79 (130 spare flops left out, 16 chains shift) covers the layout
        without a change. No changed layout was checked.
    * - SP9
@@ -984,8 +999,9 @@ net that it touches, so the figures of a worked change are estimates.
        judging it. The choice stands on the target alone, 0.68 points below against 0.70 above,
        but only by 0.02 points.
      - minor
-     - Open. Give the choice by its distance from 56%, or derive the ceiling where the
-       introduction and section Choice of the context count first give it.
+     - Fixed. The plan gives the ceiling as the release's requirement on the starting
+       utilization in the frozen outline, and the floorplan check now judges it at the start
+       stage; ``make check-floorplan-start-bad`` plants cells up to 57.99% and fails it.
      - The floorplan stage of r79 and r80 (the same figures). The floorplan check of r80 reads
        57.39% in the routed layout.
    * - SP10
@@ -995,7 +1011,8 @@ net that it touches, so the figures of a worked change are estimates.
        configuration, whose crossing check reads other constraints. The scan check and the
        shift simulation ran on r79 alone.
      - note
-     - Open until the sign-off of r80 runs them.
+     - Fixed. The whole sign-off runs of r80 at both grades passed equivalence, RTL, structure
+       and crossings, and the clean rebuild runs them and the scan check again.
      - Sign-off's logic checks of r79 at 1.25 GHz. On r80 only sign-off's timing group has run
        at 1.25 GHz (setup +86.3 ps at SS, hold +8.9 ps at FF).
    * - SP11
@@ -1006,8 +1023,8 @@ net that it touches, so the figures of a worked change are estimates.
        um from the median point of the register port's cells, passed the check. Moved out of
        the box, to 99.95, 99.90 um, it failed.
      - minor
-     - Open. Judge each region group by its distance from the median of its own part, as the
-       placement stage computes it.
+     - Fixed. Each region group must stand within 5 um of the median point of its own part;
+       r80's worst is 0.38 um, and g000 moved as above fails at 73.81 um.
      - The floorplan check of r80 with the probe applied in memory.
    * - SP12
      - The planted spare faults cover the names, groups, cells, ties, keep-outs and reach
@@ -1016,8 +1033,8 @@ net that it touches, so the figures of a worked change are estimates.
        (a spare output joined to a driven net, a group left movable, one cell moved by a site)
        failed their items, and the region item failed only as in SP11.
      - minor
-     - Open. Add the four faults to the planted spare faults and to the items that ``make
-       check-floorplan-spares-bad`` asserts.
+     - Fixed. The planted faults now cover outputs, placement, rows and region too, and ``make
+       check-floorplan-spares-bad`` asserts ten items.
      - ``make check-floorplan-spares-bad``, which asserts six items. The probes on r80.
    * - SP13
      - The fill walk takes every fourth row at steps of 2 um and allows 1.5 um for the points
@@ -1027,8 +1044,9 @@ net that it touches, so the figures of a worked change are estimates.
        1.8 um from the nearest walked point. The walk alone can therefore leave a cell up to
        about 26 um from a group.
      - minor
-     - Open. Take the allowance as half the step plus two rows, and walk the east end of each
-       row piece and the top row.
+     - Open. With the allowance of half the step and two rows, and the ends and the top row
+       walked, the floorplan makes 67 groups (19 of them fill), a new layout that release 1.7
+       does not take. The reach item of the floorplan check holds each layout.
      - The floorplan check's reach item holds the layout: 21.52 um at worst over 50,541
        function cells of r80.
    * - SP14
@@ -1039,7 +1057,7 @@ net that it touches, so the figures of a worked change are estimates.
        (485), M4 (3), M5 (57) and M7 (224). The table also calls M2 at the pin face not
        reported, where the report gives 1 and 7.
      - minor
-     - Open. Add the staging channel to the table and give M2 at the pin face.
+     - Fixed in the plan, with r80's figures.
      - The congestion reports of r79 and r80 (on r80, 589 gcells without a free M3 track and
        213 without a free M7 track in the channel).
    * - SP15
@@ -1050,7 +1068,7 @@ net that it touches, so the figures of a worked change are estimates.
        82.16 um, which lies in the table SRAM array). Section Power of the spares names figures
        of r80 and gives none.
      - clarity
-     - Open. Correct the three statements.
+     - Fixed in the plan.
      - The final netlist and the floorplan log of r80.
    * - SP16
      - Runs r79 and r80, which the plan cites throughout, have no row in the table of runs and
@@ -1059,7 +1077,8 @@ net that it touches, so the figures of a worked change are estimates.
        a staging SRAM write input of r79 where the flow read +10.2 ps) or its cost of 146 hold
        cells (1,325 to 1,471, and on SRAM write data 408 to 555).
      - note
-     - Open.
+     - Fixed. The table of runs has r79 to r87, with their record, and the plan's timing plan
+       gives the hold uncertainty at the SRAM clock pins, its cause and its cost.
      - None (*runs* and the plan read).
 
 The reviewer found no fault in the figures that follow the context count. At 10 contexts the

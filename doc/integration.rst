@@ -245,8 +245,8 @@ constraints if you use that grade:
   staging SRAM clock gates take one BUFx4 delay buffer each in front of their feed buffer
   (``sram_clock_delay_6_0`` to ``_9_0``, on nets
   ``sram_clock_delayed_*``). The netlist holds 1,587 hold cells, against 1,042, 884 of them on
-  SRAM write data (497 in release 1.5), almost all at the staging SRAMs. What the new clocks and
-  the new netlist each add was not separated.
+  SRAM write data (497 in release 1.5), almost all at the staging SRAMs. Release 1.7 found that
+  the new netlist's placement adds them and the new clocks take some away (runs r81 to r84).
 - The timing models change with the layout. Sample arcs of the slow functional model at 1.0625 GHz:
   ``xbar_credit[0]`` setup 1015.5 ps and hold -158.8 ps, ``rst_core_n`` setup 981.9 ps and hold
   -127.1 ps, ``link_data[0]`` setup 992.9 ps and hold -136.2 ps (``make check-views`` on r74).

@@ -1788,9 +1788,13 @@ Their write inputs keep 87.6 ps or more of setup at 1.25 GHz (run r74). Hold is 
 for it. The block's worst hold, +6.8 ps at FF in both modes, is at a staging write input,
 against +7.6 ps in release 1.5, and hold cells on SRAM write data rose from 497 to 884 (1,042
 to 1,587 in all). At FF three of the four staging SRAMs are clocked later than in release 1.5
-(172.8 to 186.5 ps against 161.9 to 170.8 ps). What the clocks and the new netlist each add
-was not separated. The SRAM hold time comes from a typical-only view, so these figures are
-estimates.
+(172.8 to 186.5 ps against 161.9 to 170.8 ps). The SRAM hold time comes from a typical-only
+view, so these figures are estimates. Release 1.7 separated the two causes on release 1.6
+(runs r81 to r84): without the delay buffers the flow took 2,655 hold cells, optimized at
+1.0625 GHz with them 863, and with neither 1,042, release 1.5's layout. The cells come with
+the new netlist's placement, on which three staging gates hung 132 to 182 um from their
+driver, and the delay buffers take some of them away. Release 1.7's layout has 1,471, 555
+on SRAM write data (run r80).
 
 From release 1.7 the flow times hold at the ten SRAM clock pins with 14 ps of uncertainty
 (``SRAM_HOLD_UNCERTAINTY``) in place of the constraints' 8 ps, and stops if a constraint set
@@ -2257,8 +2261,10 @@ Power of the spares
 -------------------
 
 A tied spare never switches, so the spares add leakage only. ``make power-breakdown``
-reports them as a group of their own. No breakdown of run r80 is recorded yet, so the plan
-gives no figure for their leakage.
+reports them as a group of their own. On r80's workload runs at the typical corner the 845
+spares leak 0.001 mW at both grades: 0.002% of the block's 49.72 mW at 1.0625 GHz and of its
+58.32 mW at 1.25 GHz, and 0.1% of its 1.337 mW of leakage, of which the SRAMs' estimate is
+1.289 mW.
 
 Keep-outs and repairs
 ---------------------
