@@ -166,6 +166,64 @@ C clk_div4   one more stage on ``request_sample``                 26.4     uncha
 The new flops of A and of C on clk_div4 and clk_div2 come at 283.3, 284.5 and 272.1 ps at SS, within their clocks'
 spreads. The estimates read 58 ps pessimistic to 7 ps optimistic against the SPEF at the ends of the cases.
 
+The hold cells of release 1.6, separated (r81 to r86)
+-----------------------------------------------------
+
+Runs r81 to r85 are release 1.6's commit built on 4 threads with one setting changed at a time; r81 is release
+1.6's layout byte for byte (DEF md5 81902728) and r84 release 1.5's (85b8579a). Figures are the flow's final
+reports and ``make hold-report``:
+
+=====  ============================================  =====  =========  ===========  ========  =============
+run    settings                                      hold   SRAM       input ports  worst     clk_core skew
+                                                     cells  write                   hold FF   SS / FF
+=====  ============================================  =====  =========  ===========  ========  =============
+r81    release 1.6                                   1,587  884        597          +10.17    63.7 / 51.9
+r82    SRAM_CLOCK_DELAYS = 0                         2,655  1,647      893          +10.13    88.6 / 60.1
+r83    optimized at 1.0625 GHz (func.sdc)            863    313        424          +10.09    71.5 / 37.4
+r84    both (release 1.5)                            1,042  497        426          +10.11    75.8 / 37.2
+r85    r81 with the write-launch branch tree change  1,500  532        881          +9.41     59.0 / 40.7
+r86    r85's change on r80's placement               1,494  608        663          +9.66     55.4 / 29.6
+=====  ============================================  =====  =========  ===========  ========  =============
+
+The data paths into the staging SRAMs are alike in r81 and r83 (a 40 to 41 ps clock-to-output and 46 to 64 ps
+through an INV and an AO32 at FF). Their clocks are not: capture less launch is 44.5, 45.1 and 55.2 ps at three
+staging SRAMs in r81 against 23.5 to 29.9 ps in r83. On release 1.6's placement the nearest clk_core leaf to those
+SRAMs has its upper levels at x = 34 to 45 um, so the buffer beside them drives 132 to 182 um of wire to the
+gates at x = 152 um, 21.7 to 35.2 ps at SS and FF alike. The gate window binds at SS, and at FF the cells speed up
+while the wire does not. The new netlist's placement therefore adds the cells, and the delay buffers take some
+away (r82). r83 got past the recover stage only by letting one track over at one gcell edge through, so it is no
+valid layout. The tree change of r85 also tries the levels above the clock branch of each SRAM's write data
+launches and takes the level whose SRAM comes earliest at FF. It recovers 352 write-data cells on release 1.6's
+layout, while the input ports take 284 more (hold repair there swapped link input buffers for delay cells in r81
+and added cells in r85). On r80's placement it gives 1,494 cells against 1,471, so release 1.7 does not take it.
+
+The tree stage's stop on clk_core's skew (r87)
+----------------------------------------------
+
+The tree stage printed the registers at 246.9 to 327.7 ps on release 1.6, an early-derated minimum against a
+late-derated maximum before the SRAM gates and port leaves are hung (28.6 ps of it the derates, 17.3 ps the
+timer's early and late split). Its new stop routes the saved tree globally, prices M4 to M7 midway between the
+kit's capacitance and one fitted from release 1.6's extracted clock nets, reads late arrivals without derates and
+judges clk_core's skew with the SRAM pins. On six layouts of release 1.6's placement (SRAM_GATE_SKEW_MAX 20, 30,
+40, 45, 50, 60 ps) the estimate came within -7.3 to +5.0 ps of the routed skew at SS and FF:
+
+====================  ==============  ==============  =========
+layout                SS est/routed   FF est/routed   stop
+====================  ==============  ==============  =========
+release 1.6 (60 ps)   65.7 / 63.7     51.8 / 51.9     pass
+20 ps                 90.5 / 88.6     65.1 / 60.1     stop
+30 ps                 91.5 / 89.4     64.1 / 63.1     stop
+40 ps                 92.7 / 100.0    62.9 / 68.8     stop
+45 ps                 78.7 / 79.0     57.2 / 57.0     stop
+50 ps                 77.4 / 73.3     54.1 / 52.0     stop
+r80 (release 1.7)     58.8 / 54.0     31.8 / 28.3     pass
+====================  ==============  ==============  =========
+
+The capacitance was chosen after four of the six; 45 and 30 ps were measured after. The stop sits at 72 ps, the
+80 ps limit less 8 ps. It stops two layouts that route within the limit (73.3 and 79.0 ps). A single staging
+SRAM's arrival reads up to 13.1 ps off, so only the skew figure meets the 10 ps bound. The tree of every layout
+is byte for byte the same with and without the stop.
+
 Failed runs and findings that decided something
 -----------------------------------------------
 
@@ -174,3 +232,8 @@ Failed runs and findings that decided something
 - r79: sign-off hold +4.6 ps at FF at a staging SRAM write input, under the target; fixed by r80.
 - The first study on r79 gave B(i) 2.19 ps on an existing path, because its tap hung 42.5 um of wire on a scan
   flop's QN; the study's B(i) now takes the cells of the group at the flop.
+- r82: without the delay buffers clk_core's skew reads 88.6 ps, over 80 ps, and hold cells rise to 2,655.
+- r86: the tree change that served release 1.6 gives 23 more hold cells on release 1.7's placement; not taken.
+- The fill walk with an allowance of half the step and two rows, walking each row piece's east end and the top
+  row, makes 67 groups (19 fill) in place of 65, and so a new layout; release 1.7 keeps 65 and the floorplan
+  check's reach item (worst 21.52 um).
