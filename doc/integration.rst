@@ -203,7 +203,7 @@ standalone constraints with those of release 1.7, since they are written from th
 - The netlists hold the 845 spare cells and their 65 tie nets. The routed layout holds 51,386
   cells without taps and fill, 845 of them spares, against 52,676 in release 1.6 (runs r80 and
   r74). Sign-off's equivalence, RTL, structure and crossing checks passed with the spares in, at
-  1.25 GHz, and needed no entry for them (run r79). They have not yet run on run r80.
+  1.25 GHz, and needed no entry for them (run r79), and again at both grades on run r80.
 - The flow times hold at the ten SRAM clock pins with 14 ps of uncertainty in place of the
   constraints' 8 ps. The hand-off constraints keep 8 ps, and so does sign-off. On run r79
   sign-off read +4.6 ps of hold at a staging SRAM write input where the flow read +10.2 ps,

@@ -1803,26 +1803,27 @@ is that sign-off's extraction reads less hold at the SRAM inputs than the flow's
 sign-off read +4.6 ps at a staging SRAM write input where the flow read +10.2 ps, because in
 sign-off's extraction the SRAM clock came 4.1 ps later and the data 1.6 ps earlier. The
 extra 6 ps cover that difference. Run r80 is run r79 with this uncertainty alone, and it is
-the candidate layout of release 1.7. In run r80 hold at FF reads +10.3 ps at the SRAM inputs
+release 1.7's layout. In run r80 hold at FF reads +10.3 ps at the SRAM inputs
 and +8.9 ps at the worst register, so an SRAM input no longer sets the block's worst hold,
 and hold cells rose from 1,325 to 1,471 (on SRAM write data from 408 to 555). Sign-off's
-timing group at 1.25 GHz and the skew check gave these results on run r80. Figures of paths
+whole runs at both grades and the skew check gave these results on run r80. Figures of paths
 that start or end at an SRAM are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - figure (run r80, 1.25 GHz)
+   * - figure (run r80)
      - result
-   * - setup at SS (clk_core, clk_div2, clk_div4), sign-off
+   * - setup at SS (clk_core, clk_div2, clk_div4), sign-off, 1.25 GHz
      - +86.3, +110.5 and +260.9 ps
+   * - the same at 1.0625 GHz
+     - +223.3, +243.2 and +342.8 ps
    * - hold at FF and at SS, sign-off
      - +8.9 ps and +22.5 ps
    * - clk_core skew at SS with the SRAM clock pins, skew check
      - 54.0 ps
 
-The 1.0625 GHz grade has not been timed on run r80.
 
 
 Floorplan
@@ -2187,9 +2188,9 @@ on the used flop, which it reports in no chain. This is intended, so that no use
 left outside the chains.
 
 With the spares in, sign-off's equivalence, RTL, structure and crossing checks passed on the
-1.25 GHz configuration, and none of them needed an entry for the spares (run r79). They have
-not run on run r80, nor on the 1.0625 GHz configuration. The scan check and the shift
-simulation ran on run r79 alone.
+1.25 GHz configuration, and none of them needed an entry for the spares (run r79). They passed
+again on run r80 at both grades, and the clean rebuild r88 runs them, the scan check and the
+shift simulation on the same layout.
 
 Routing margin
 --------------
