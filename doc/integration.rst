@@ -194,7 +194,7 @@ Changes from release 1.6
 Release 1.7 is a new implementation in the same outline. It adds 65 groups of spare cells to the
 base layers (see `Spare cells`_), and it sets ``LOOKUP_CONTEXTS`` to 10 in place of 11, which
 makes room for the spares within the outline's utilization. The rest of the RTL, the limits and the
-testbench are those of release 1.6. Its candidate layout is run r80, which is run r79 with more
+testbench are those of release 1.6. Its layout is that of run r80, which is run r79 with more
 hold uncertainty at the SRAM clock pins in the flow alone (see below) and keeps r79's floorplan
 and placement. Nothing changes at the pins. The outline, the pins and the LEF abstract equal
 release 1.6's byte for byte (run r79). Replace the netlists, the SPEF, the timing models and the
