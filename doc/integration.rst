@@ -170,8 +170,8 @@ bring to clk_core, and time the block with that grade's functional constraints a
      - ``ingress_edge_slow.lib``, ``ingress_edge_fast.lib``
      - ``ingress_edge_1250_slow.lib``, ``ingress_edge_1250_fast.lib``
    * - minimum period in the slow and fast models
-     - 766.4 ps and 523.4 ps
-     - 762.2 ps and 519.2 ps
+     - 728.9 ps and 497.0 ps
+     - 724.6 ps and 492.8 ps
    * - setup inside the block at SS (clk_core, clk_div2, clk_div4)
      - +223.3, +243.2 and +342.8 ps
      - +86.3, +110.5 and +260.9 ps
@@ -179,9 +179,8 @@ bring to clk_core, and time the block with that grade's functional constraints a
      - +8.9 ps
      - +8.9 ps
 
-Setup and hold come from release 1.7's sign-off runs r80 of each grade. The minimum periods come
-from release 1.6's views (run r76); release 1.7's views are built by ``make views`` in its clean
-rebuild r88. The models of both grades hold the same arcs, because a model's delays do not depend on the
+Setup and hold come from release 1.7's sign-off runs r80 of each grade, and the minimum periods
+from its views, built by ``make views`` in the clean rebuild r88 of the same layout. The models of both grades hold the same arcs, because a model's delays do not depend on the
 clock period. They differ in their library name and in the clock pin's minimum period, which counts
 the setup uncertainty of each grade. The two functional constraint sets differ only in periods,
 setup uncertainty and port budgets, and name the same reference registers for the port budgets. Hold

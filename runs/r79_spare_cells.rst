@@ -224,6 +224,31 @@ The capacitance was chosen after four of the six; 45 and 30 ps were measured aft
 SRAM's arrival reads up to 13.1 ps off, so only the skew figure meets the 10 ps bound. The tree of every layout
 is byte for byte the same with and without the stop.
 
+r88: the clean rebuild with the release bars
+--------------------------------------------
+
+Run r88 is ``make signoff SIGNOFF_RUN_OPTIONS=--release`` of commit 59579a6 on a fresh clone with an empty build
+folder (63 min). It rebuilt the DEF byte for byte as r80's (md5 81bbef5a); the GDS differs only in the time stamps
+of its library and cell records. The tree stage printed its estimate and passed::
+
+    cts: clk_core skew with the SRAMs at the slow corner estimated at 58.8 ps over 18303 clock pins, ... (stop at 72.0 ps)
+
+Both configurations, and the own checks::
+
+    PASS  record       44 of 44 items passed, 0 s
+    SIGNOFF PASS ingress_edge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ingress_edge_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock skew (slow): PASS
+    scan shift: PASS, 16 chains
+    floorplan check: PASS
+    clock skew: failed on skew_late_flop.tcl, as it should
+    view timing (func_1250, fast): PASS
+    patch: the self-check failed on the damaged patch, as it should
+
+The sixteen chains hold 1,222 or 1,223 flops each, and the views' LEF has md5 1075d681, release 1.6's. The slow
+and fast functional models give minimum periods of 728.9 and 497.0 ps at 1.0625 GHz and 724.6 and 492.8 ps at
+1.25 GHz, and every sampled port arc lies within 1.32 ps of flat timing.
+
 Failed runs and findings that decided something
 -----------------------------------------------
 

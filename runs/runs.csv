@@ -89,3 +89,4 @@ r84,"r81 with both changes off: release 1.5's layout byte for byte (DEF md5 85b8
 r85,"r81 with the staging SRAM gates also fed from the clock branch of their write data's launches: 1,500 hold cells (532 on SRAM write data), clk_core skew 59.0 ps",11,,,56.38 start,,,,36.4 (flow),54.5 (flow),197.5 (flow),0.0,9.4 (flow),0,0,r79_spare_cells.rst
 r86,"r85's tree change on r80's placement: 1,494 hold cells (608 on SRAM write data) against r80's 1,471 (555); not taken",10,,,55.32 start,,,,77.1 (flow),118.3 (flow),258.8 (flow),0.0,9.7 (flow),0,0,r79_spare_cells.rst
 r87,"clock tree stage's skew estimate on six layouts of release 1.6's placement (SRAM_GATE_SKEW_MAX 20 to 60 ps): within 7.3 ps of the routed clk_core skew with the SRAMs at SS and FF; the stop at 72 ps stopped the three that route over 80 ps and two that route at 73.3 and 79.0 ps; on r80's placement 58.8 ps estimated, 54.0 ps routed, tree unchanged",11,,,56.38 start,,,,,,,,,,,r79_spare_cells.rst
+r88,"clean make signoff SIGNOFF_RUN_OPTIONS=--release of commit 59579a6 on a fresh clone: DEF byte for byte r80's, SIGNOFF PASS at both grades with the release bars, every own check and bad input as it should, views and LEF equal to release 1.6's abstract, exit 0 (63 min)",10,51386,10387.9,55.32 start / 57.39 routed,223.3,243.2,342.8,86.3,110.5,260.9,0.0,8.9,0,0,r79_spare_cells.rst

@@ -4,50 +4,65 @@ The ingress edge takes 512-bit packet beats from one x16 port's link layer, look
 picks one of two paths by crossbar credit, rewrites the header and hands each packet to the switch crossbar at
 double width and half rate. It is built flat in ASAP7 with one clock pin, clk_core, with clk_div2 and clk_div4
 gated from clk_core inside the block and aligned to the switch's root divider by the `phase_zero` strobe, ten
-SRAM macros and LOOKUP_CONTEXTS = 11. One layout is signed off at two speed grades, 1.0625 GHz and 1.25 GHz, which
+SRAM macros and LOOKUP_CONTEXTS = 10. One layout is signed off at two speed grades, 1.0625 GHz and 1.25 GHz, which
 differ only in their constraints. The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and what the switch top needs in
 [doc/integration.rst](doc/integration.rst).
 
-The current release, 1.6, is a new implementation in the frozen outline, with the pins and the abstract of
-release 1.5, optimized at 1.25 GHz. Its RTL is release 1.5's. The staging SRAM clock gates may take delay buffers
-in front of their feed, so that they stand between two levels of the clock tree and keep clk_core's skew within
-80 ps at the faster clock.
+The current release, 1.7, is release 1.6's design with 65 groups of spare cells in its base layers, so that the
+next change can be made in metal alone. A group is two scan flops and ten gates, tied low by its own tie cell,
+fixed and kept from every repair; every function cell has a group within 25 um. With the spares, 11 contexts
+would start over the 56.5% ceiling of utilization in the frozen outline, so LOOKUP_CONTEXTS is 10. The outline,
+the pins and the LEF abstract are release 1.6's, and the flow still optimizes at 1.25 GHz. The plan is in the
+specification's section Spare cells and how a change uses the spares in the integration notes' section Spare
+cells.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of release 1.6 (the layout of run r74, rebuilt byte for byte by r77): the
+The picture shows the routed block of release 1.7 (the layout of run r80, rebuilt byte for byte by r88): the
 lookup window fills the west and north, the six table SRAMs stand in the south-west corner, the staging column
 runs along the east edge with the crossbar register in the channel beside it, and the register port sits south
-of the centre. The congestion map before detailed routing is in
-[runs/congestion_global_route.png](runs/congestion_global_route.png).
+of the centre. [runs/spare_cells.png](runs/spare_cells.png) shows the spare groups over the routed cells (region
+groups yellow, the others red, drawn larger than they are), and
+[runs/congestion_global_route.png](runs/congestion_global_route.png) the congestion map before detailed routing.
 
 ## Status
 
 | Grade | Configuration | Status |
 |---|---|---|
-| 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | signed off: SIGNOFF PASS in the clean rebuild r77 and the release run r78 |
-| 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | signed off: SIGNOFF PASS in the clean rebuild r77 and the release run r78 |
+| 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
+| 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
 
-The clean `make signoff` r77 of commit cce359b, on a fresh clone, rebuilt the layout to GDS byte for byte as
-r74's, and the sign-off command's verdict was **SIGNOFF PASS** for both configurations. Every own check passed
-and failed on its bad inputs as it should, the views check of both grades and the patch script's checks passed,
-and `make signoff` exited 0 (58 min). The release runs r78 (`signoff run ... --release` for each configuration)
-on the same layout also ended SIGNOFF PASS. Nothing stands in [signoff/pending](signoff/pending). The paths, the plan and the
-runs are in runs/r70_speed_grade.rst.
+The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r88 of commit 59579a6, on a fresh clone, rebuilt the
+layout byte for byte as r80's (DEF md5 81bbef5a; the GDS differs only in the time stamps of its library and
+cell records), and the sign-off command's verdict was **SIGNOFF PASS** for both
+configurations with the release bars. Every own check passed and failed on its bad inputs as it should, the views
+check of both grades and the patch script's checks passed, and `make signoff` exited 0 (63 min). The whole sign-off runs
+r80 with `--record` had also passed at both grades. Nothing stands in [signoff/pending](signoff/pending). The
+plan as built, the paths and the runs are in runs/r79_spare_cells.rst.
 
 What is still open or weak:
 
-- The fresh global route of the congestion report leaves two gcell edges one track over in the gap between the
-  two bank 0 staging SRAMs, where the flow's own route fitted after a full reroute. The margin at the staging pin
-  face is about one track.
-- Hold cells rose from 1,042 to 1,587, 884 of them on SRAM write data (497), and the worst hold, +6.8 ps at FF,
-  is at a staging SRAM write input. What the new SRAM clocks and the new netlist each add was not separated.
-- The clock tree stage does not stop when a staging SRAM comes too late for clk_core's skew, since its estimate
-  reads the registers' own spread at 80.8 ps where they route within 47.5 ps. `make check-skew` judges the
-  routed layout (review row D1).
-- The port registers' lead bound (36 ps) is derived from the 1.0625 GHz limit of 47 ps; at 1.25 GHz the limit is
-  40 ps. The layout reads 29.6 ps (review row D2).
+- The spare groups' fill walk allows 1.5 um for the points between those it walks, where a point can lie about
+  2.5 um away at a row piece's east end. The floorplan check's reach item holds the layout (worst 21.52 um of
+  25); the corrected walk makes 67 groups, a new layout that release 1.7 does not take (review row SP13).
+- No metal-only change was carried through the router. `make spare-whatif` times one change of each class in
+  memory, with placement estimates on the touched nets, which read 58 ps pessimistic to 7 ps optimistic against
+  the layout's parasitics. A change that uses a spare flop must also join it to a scan chain by metal and write
+  the chain list again, which no script does yet; until then the scan check fails on it.
+- The skew check leaves a flop's SI and SE out; the plan forbids a change that gives them a function.
+- Power recovery left 1,555 of the port buffers in SLVT on r80 (12 on r79, whose placement is the same), so the
+  layout has 2,830 SLVT cells (5.5%) and the standard cells leak 48 uW at TT (17.5 uW in release 1.6). The cause
+  was not found. Both grades' power stays far under the target.
+- Against release 1.6 the input ports took 117 more hold cells and the registers 73 more; the port lead bound,
+  the netlist at 10 contexts and the placement with spares changed together, and the cause was not separated. A
+  tree change that recovered 352 write-data hold cells on release 1.6's layout gave nothing on release 1.7's
+  (runs r85 and r86), and is not taken.
+- The tree stage's skew estimate was fitted on four of the six layouts that measured its error (two are
+  hold-outs), reads a single staging SRAM up to 13.1 ps off, and stops two layouts that route within 80 ps (review
+  row D1).
+- At the staging pin face every gcell keeps a free track on M4 and M6, the layers across the face, but some have
+  none on M3, M5 and M7; in the crossbar channel beside it 589 gcells have no free M3 track.
 - The flow's own port timing differs from sign-off's by the choice of the reference register of the port budgets.
   The ECO stage reads the constraints again on the extracted wires for that reason (r67).
 - The functional ECO stage, last used by release 1.4, still changes modes by name.
@@ -55,58 +70,59 @@ What is still open or weak:
   run) and allows either path for the others, within a 6-cycle window that was measured, not specified.
 - Neither the flow nor sign-off checks antennas, because the kit's technology LEF has no antenna rules.
 - At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst (run r44; again
-  at 6 contexts on release 1.6's RTL).
+  at 6 contexts on release 1.7's RTL, `make bench-contexts CONTEXTS="6 10 16"`).
 - Two mutants survive: a flow SRAM enable stuck at 1 and a reset value in the flow pipeline. No test at the
   ports can catch them (runs/r44_testbench_contexts.rst).
 - The testbench's random draws run in opposite orders in the simulator and in sign-off's Verilator, so the
   figures of the mixed runs and of the workload's path counts differ between the two. The verdicts agree.
-- The netlist simulations ran at 11 contexts only, and the window proof at 3 and 11.
-- The placed cell count is 52,676 against the estimate of about 47,000.
+- The netlist simulations ran at the built count only, and the window proof at 3 and 11.
+- The placed cell count is 51,386 (845 of them spares) against the estimate of about 47,000.
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
-Figures come from the sign-off runs r76 of the layout of r74 (commit 6588ae3), which the clean rebuild r77 of
-commit cce359b made again byte for byte, and from the own checks on that layout, unless the row names another
-run. Each grade has a column of its own, and "same" marks a figure that does not depend on the grade. Release 1.5's
-figures are in
-runs/r62_gate_skew.rst, and release 1.5 timed at 1.25 GHz in runs/r70_speed_grade.rst.
+Figures come from the whole sign-off runs r80 of the layout of run r80 (commit 59579a6 builds it), which the clean
+rebuild r88 of commit 59579a6 made again byte for byte, and from the own checks on that layout, unless the row
+names another run. Each grade has a column of its own, and "same" marks a figure that does not depend on the
+grade. Release 1.6's figures are in runs/r70_speed_grade.rst.
 
 | Target | Specification | 1.0625 GHz | 1.25 GHz | Run |
 |---|---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | same | bench +test=workload, r76 |
-| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | same | bench +test=workload, r76 |
-| Burst from empty, 3-beat and mixed packets | bounds of 549 and 398 beats at 11 contexts, asserted | 576 and 423 beats | same | bench +test=burst, r76 |
-| In-flight count | exact, no wrap; 76 and 142 after the build-ups at 11 contexts | 76 and 142 read and asserted | same | bench +test=flows, r76 |
-| Path on a credit tie | path of flow ID bit 0; the last path while in flight | asserted in 58 directed ties; workload split 102 and 96; six planted tie faults caught | same RTL and bench | bench, r76 (faults) |
-| Setup at SS, 0.63 V, 100 C, with OCV | at least +25 ps (1.0625 GHz); met, aim +10 ps (1.25 GHz) | +178.3 ps clk_core, +193.9 ps clk_div2, +304.6 ps clk_div4 | +41.4 ps, +61.2 ps, +204.7 ps | r76 |
-| Setup in scan shift at SS | met | +6.29 ns | same | r76 |
-| Hold at SS and FF | at least +5 ps in both modes | +34.4 ps at SS, +6.8 ps at FF in both modes | same | r76 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in each mode's constraints, sdc check passed | same | r76 |
-| Port budgets (link, phase strobe, crossbar, register port) | 40%, 55% out and 50% in, 45% of each clock's period | met; port register skew 29.6 ps (limit 47.1) | met; limit 40 | r76 |
-| Insertion delay | 350 ps core, 420 ps divided | 306.9 ps, 287.2 ps, 289.0 ps (latest pin, slow corner) | same | make check-skew on r74's layout |
-| Skew within each clock | 80 ps | 63.4 ps (SRAM pins included; 47.5 ps for the registers), 11.9 ps, 1.5 ps | same | make check-skew on r74's layout |
-| Skew at clk_core to divided-clock register pairs | 80 ps | within -30.6 to 31.6 ps (slow), -30.5 to 29.5 ps (fast) | same | make check-skew on r74's layout |
-| Skew at the clock gates of cross-ratio paths | 80 ps | 516 pairs at the four staging SRAM gates, -57.0 to -30.6 ps (slow), -35.1 to -1.7 ps (fast) | same | make check-skew on r74's layout |
-| Register clock slew | 60 ps at TT (sign-off's limit) | 54.9 ps | same | r76 |
-| SLVT share of cells | at most 32%, on the paths that need them | 0.7% (361 cells; 3.2 uW of the standard cells' 17.5 uW leakage at TT) | same | make check-final-cells, make power-breakdown on r74's layout |
-| Starting utilization | 56%; at most 56.5% in the frozen outline | 56.38%; 58.55% routed without fill | same | r74's layout |
-| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | same | r76 |
-| Pins and abstract | as release 1.5 | every pin where release 1.2 put it; LEF equal to release 1.5's (md5 1075d681) | same | make check-floorplan, make views on r74's layout |
-| Signal routing | M1 to M7 | M2 to M7, no signal above M7, 0 router violations | same | r76 |
-| Global routing | no overflow | none in the flow's route; two gcell edges one track over in the congestion report's fresh route | same | make congestion on r74's layout |
-| Static IR drop | 3% per rail | 0.75% (estimate, block pins on M9) | 0.87% at the scaled SRAM powers | r76 |
-| DRC and LVS | no class beyond a stock block's | passed | same | r76 |
-| Placed cells | about 47,000 (estimate) | 52,676, of which 1,587 are hold cells | same | r74's layout |
-| Hold cells | at most 2,300 | 1,587; 884 on SRAM write data, 53 on scan links, 597 at input ports | same | make hold-report on r74's layout |
-| Power in the workload run, TT | at most 66.0 mW at 1.0625 GHz (estimate); recorded at 1.25 GHz | 49.8 mW, leakage 1.31 mW (2.6%) | 58.4 mW, leakage 1.31 mW (2.2%) | r76 |
-| Scan | 16 chains | 16 chains of 1,294 to 1,295 flops shift clean | same | make check-own in r77 |
-| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | same | make check-own in r77 |
-| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | same | make check-own in r77 |
-| Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL: all 20,715 registers, 1,076 outputs and 1,446 macro inputs | same | r76 (equiv, rtl) |
-| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | same | r76 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | same | r76 (mutants) |
-| Hand-off views | GDS, LEF, netlist, SPEF; Liberty and SDC of each grade and mode | built and held to flat timing within 1.05 ps | same | make views check-views on r74's layout and in r77 |
+| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | same | bench +test=workload, r80 |
+| Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | same | bench +test=workload, r80 |
+| Burst from empty, 3-beat and mixed packets | bounds of 541 and 395 beats at 10 contexts, asserted | 568 and 412 beats | same | bench +test=burst, r80 |
+| In-flight count | exact, no wrap; 75 and 141 after the build-ups at 10 contexts | 75 and 141 read and asserted | same | bench +test=flows, r80 |
+| Path on a credit tie | path of flow ID bit 0; the last path while in flight | asserted in the directed ties; workload split 102 and 96; six planted tie faults caught | same RTL and bench | bench and faults, r80 |
+| Setup at SS, 0.63 V, 100 C, with OCV | at least +25 ps (1.0625 GHz); met, aim +10 ps (1.25 GHz) | +223.3 ps clk_core, +243.2 ps clk_div2, +342.8 ps clk_div4 | +86.3 ps, +110.5 ps, +260.9 ps | r80 |
+| Setup in scan shift at SS | met | +6.19 ns | same | r80 |
+| Hold at SS and FF | at least +5 ps in both modes | +22.5 ps at SS, +8.9 ps at FF in both modes (+10.3 ps at the SRAMs) | same | r80 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in each mode's constraints, sdc check passed | same | r80 |
+| Port budgets (link, phase strobe, crossbar, register port) | 40%, 55% out and 50% in, 45% of each clock's period | met; port register lead 26.4 ps (limit 47.1) | met; limit 40 | r80 |
+| Insertion delay | 350 ps core, 420 ps divided | 303.0 ps, 276.3 ps, 283.8 ps (latest pin, slow corner) | same | make check-skew on r80's layout |
+| Skew within each clock | 80 ps | 54.0 ps (SRAM pins included; 41.1 ps for the registers), 13.5 ps, 2.1 ps | same | make check-skew on r80's layout |
+| Skew at clk_core to divided-clock register pairs | 80 ps | within -25.1 to 18.3 ps (slow), -17.1 to 14.7 ps (fast) | same | make check-skew on r80's layout |
+| Skew at the clock gates of cross-ratio paths | 80 ps | 516 pairs at the four staging SRAM gates, -54.7 to -31.8 ps (slow), -29.7 to -14.2 ps (fast) | same | make check-skew on r80's layout |
+| Register clock slew | 60 ps at TT (sign-off's limit) | 52.4 ps | same | r80 |
+| SLVT share of cells | at most 32%, on the paths that need them | 5.5% (2,830 cells, 1,555 of them port buffers) | same | make check-final-cells on r80's layout |
+| Starting utilization | 56%; at most 56.5% in the frozen outline | 55.32% with the spares (55.01% without); 57.39% routed without fill | same | floorplan stage and make check-floorplan on r80 |
+| Spare cells | planned groups within 25 um of every function cell | 65 groups, 845 cells, 112.8 um2 (0.32% of the core); worst distance 21.52 um | same | make check-final-floorplan on r80's layout |
+| Outline | 1.3:1, taller than wide; die at most 36,950 um2 | core 165.02 x 213.84 um, 1.296:1; die 36,944 um2 | same | r80 |
+| Pins and abstract | as release 1.6 | every pin where release 1.2 put it; LEF equal to release 1.6's (md5 1075d681) | same | make check-floorplan, make views in r88 |
+| Signal routing | M1 to M7 | M2 to M7, no signal above M7, 0 router violations | same | r80 |
+| Global routing | no overflow | none in the flow's route, and no gcell edge over capacity in the congestion report's fresh route; at the staging pin face at least 1 free track on M4 and M6, beside the register port at least 1 on M4 to M7 | same | make congestion on r80's layout |
+| Static IR drop | 3% per rail | 0.81% (estimate, block pins on M9) | 0.95% at the scaled SRAM powers | r80 |
+| DRC and LVS | no class beyond a stock block's | passed | same | r80 |
+| Placed cells | about 47,000 (estimate) | 51,386, of which 1,471 are hold cells and 845 spares | same | r80 |
+| Hold cells | at most 2,300 | 1,471; 555 on SRAM write data, 58 on scan links, 714 at input ports | same | make hold-report on r80's layout |
+| Power in the workload run, TT | at most 66.0 mW at 1.0625 GHz (estimate); recorded at 1.25 GHz | 49.72 mW, leakage 1.337 mW (2.7%), spares 0.001 mW | 58.32 mW, leakage 1.337 mW (2.3%), spares 0.001 mW | r80, make power-breakdown |
+| Scan | 16 chains | 16 chains of 1,222 to 1,223 flops shift clean; 130 unused spare flops outside them | same | make check-own in r88 |
+| Divided clock phase | rise with the root divider from every release | passed in RTL, synthesized and layout netlists | same | make check-own in r88 |
+| No unknown control output after reset | four-state run | passed in RTL, synthesized and layout netlists | same | make check-own in r88 |
+| Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL: all 19,576 registers, 1,076 outputs and 1,446 macro inputs, with the spares in | same | r80 (equiv, rtl) |
+| Coverage | 90% of lines and branches | 99.49% of lines, 99.51% of branches | same | r80 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | same | r80 (mutants) |
+| Testbench at other counts | 6 to 16 contexts accepted | 35 of 36 runs at 6, 10 and 16 pass; +test=burst fails at 6 (listed) | same RTL and bench | make bench-contexts CONTEXTS="6 10 16" |
+| Hand-off views | GDS, LEF, netlist, SPEF; Liberty and SDC of each grade and mode | built and held to flat timing within 1.32 ps; LEF md5 1075d681 | same | make views check-views in r88 |
 
 ## Releases
 
@@ -119,6 +135,7 @@ runs/r62_gate_skew.rst, and release 1.5 timed at 1.25 GHz in runs/r70_speed_grad
 | 1.4 | 301174e (patches, ECO stage and the record of r59); records and notes after it | `make eco1-final` (release 1.3's layout, then the ECO on it), then `make eco1-signoff`; `make signoff` runs both releases | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r59, clean rebuild r60 and release run r61 of ECO 1, but the own skew check fails at the staging SRAM clock gates | ECO 1 on release 1.3's routed database: a credit tie takes the path of flow ID bit 0; 34 cells added |
 | 1.5 | 3efbadd (RTL with ECO 1's rule, clock tree, flow and the record of r67); records and notes after it | `make final`, then `make signoff` | SIGNOFF PASS, sign-off run r67, clean rebuild r68 with every own check passing, and release run r69 | a new implementation in release 1.4's outline, pins and abstract: SRAM clock gates at their SRAMs' clock pins, shift hold repaired by the shift constraints; 1,042 hold cells |
 | 1.6 | cce359b (flow at 1.25 GHz, clock tree delay buffers, both configurations and the records of r76); records and notes after it | `make final`, then `make signoff` (both grades) | SIGNOFF PASS at both grades: record runs r76, clean rebuild r77 with every own check passing, and release runs r78 | two speed grades of one layout in release 1.5's outline, pins and abstract, optimized at 1.25 GHz; 1,587 hold cells, 361 SLVT cells |
+| 1.7 | 59579a6 (spare cells, 10 contexts, the tree stage's skew stop, the SRAM hold uncertainty and the records of r80); records and notes after it | `make final`, then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both grades) | SIGNOFF PASS at both grades: record runs r80, and the clean rebuild r88 with the release bars and every own check passing | release 1.6's design with 65 spare groups in the base layers, at 10 contexts, in release 1.6's outline, pins and abstract; 1,471 hold cells |
 
 To rebuild a release, check out its commit into a new folder, link its `build/` to an empty folder, and run the
 command of its row there (see Building). Every stage and view is made from the committed files of that commit,
@@ -157,16 +174,19 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make views` | `views/`, the hand-off views |
 | `make equivalence` | equivalence of the placed netlist with the RTL, proved in two chained steps |
 | `make early` | the sign-off command's early checks on the placed DEF |
-| `make check-floorplan` | the floorplan and scan targets on the placed layout |
+| `make check-floorplan` | the floorplan, scan and spare cell targets at the start and on the placed layout |
+| `make check-floorplan-spares-bad`, `make check-floorplan-start-bad` | the same check on planted spare cell faults and on a start over the 56.5% ceiling, which must fail |
 | `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
 | `make hold-report` | the hold cells of a stage by endpoint class |
 | `make sram-clocks` | `checks/sram_clocks_slow.txt` and `_fast.txt` under `build/`: each SRAM clock gate's arrivals, place, feed and launches, and the slacks at each SRAM |
 | `make tie-path` | the worst setup path through the credit compare, at the slow corner |
 | `make path-classes PATH_SDC=<constraints>` | `final/reports/path_classes_<name>.txt`: the 20 worst setup paths of each group with their cause and stage delays |
-| `make congestion`, `make picture-congestion` | `congestion/report.txt`: gcell usage of the last database before detailed routing at the staging pin face and in the lookup window; the picture in runs/ |
+| `make congestion`, `make picture-congestion` | `congestion/report.txt`: gcell usage and free tracks of the last database before detailed routing at the staging pin face, in the crossbar channel, in the lookup window and beside the register port; the picture in runs/ |
+| `make picture-spares` | runs/spare_cells.png, the spare groups over the routed cells |
+| `make spare-whatif WHATIF_DB=<routed odb>` | `checks/spare_whatif/report.txt`: one metal-only change of each class timed in memory at 1.25 GHz, with the wire it adds and the slacks it leaves |
 | `make power-breakdown POWER_RUN=<sign-off run folder>` | `final/reports/power_breakdown.txt`, the workload run's power by group and kind, against the sign-off figure |
 | `make proof` | the proof that the lookup window never overflows |
-| `make bench-contexts CONTEXTS="6 14 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
+| `make bench-contexts CONTEXTS="6 10 16"` | the whole testbench on the RTL at other context counts, in `checks/contexts/`; not in CI |
 | `make model` | the Murphi models of the flow-table pipeline and the packet messages |
 | `make check-eco-patch` | `build/eco_patch/`: the ECO patch script on its small case in `tests/cases/`, by a copy of the new logic and by a kept net joined with one gate |
 | `make check-eco-patch-bad` | the same case with a damaged patch, on which the script's self-check must fail |
@@ -180,7 +200,7 @@ small case of its own in every CI run.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on lock, design, testbench,
 coverage and mutants, the flow through global placement, the equivalence check, the early checks, the floorplan
-check, the window proof and the patch script's checks, and fails on an unconstrained endpoint, a constraint that
+check with its spare cell items and its two planted bad cases, the window proof and the patch script's checks, and fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply.
 
 ## Tools
