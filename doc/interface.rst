@@ -354,7 +354,7 @@ An access goes as follows:
 ====================================================  ===================
 access                                                k
 ====================================================  ===================
-STATUS, counters, unmapped addresses                  1
+STATUS read or write, counters, unmapped addresses    1
 FLOW_COUNT, write (ignored)                           1
 ROUTE, read or write                                  2
 FLOW, first slot of its bank free                     2
@@ -403,10 +403,11 @@ Addresses are 16-bit word addresses, and data is 32 bits.
      - in bits 7:0 the number of packets of flow ``reg_addr[8:0]`` in flight, other bits 0
    * - 0x2000
      - STATUS
-     - RO
+     - RO, bit 4 RW
      - bit 0 tables ready (the clear has ended), bit 1 crossbar link in reset, bit 2 phase
        taken from ``phase_zero`` in the last core reset, bit 3 ``phase_zero`` disagreed
-       since the core reset ended (sticky), other bits 0
+       since the core reset ended (sticky), bit 4 ADAPTIVE_OFF (from release 1.8, see
+       `Adaptive selection off`_), other bits 0
    * - 0x2001
      - PACKETS
      - RO
@@ -436,7 +437,7 @@ Addresses are 16-bit word addresses, and data is 32 bits.
      -
      - writes ignored, reads 0
 
-Every access is acknowledged, a write to a read-only register too, which is ignored. The
+Every access is acknowledged, a write to a read-only register or bit too, which is ignored. The
 counters are 32 bits wide, wrap, and are cleared by the core reset. Because no request is
 taken during the clear, a read of STATUS returns bit 0 set.
 
@@ -445,6 +446,39 @@ Bit 3 is cleared only by a core reset, and a write does not clear it, because on
 reset can put the phase back in step. With the strobe running throughout, STATUS reads
 0x0000_0005 after a core reset. A strobe missing during the reset gives bit 2 = 0, and a
 strobe missing, extra or shifted after E sets bit 3.
+
+Adaptive selection off
+~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS bit 4, ADAPTIVE_OFF, makes path selection deterministic for bring-up. It exists from
+release 1.8 on, which is release 1.7's layout with a metal-only change. A block built from
+the sources of release 1.7 lacks it, reads bit 4 as 0 and ignores the write.
+
+A write to STATUS stores ``reg_wdata[4]`` in the bit and ignores every other bit. The bit
+is read back in STATUS bit 4, so with the strobe running STATUS reads 0x0000_0015 after
+you write 1, and 0x0000_0005 after you write 0. While the bit is 0, paths are chosen
+exactly as in release 1.7. While it is 1, path selection changes as follows:
+
+- A packet whose flow has no packets in flight and whose path 0 is valid takes path 0. The
+  credits of the first hops are not compared, and the tie rule does not apply.
+- A packet of a new flow with only path 1 valid takes path 1, and one with no valid path is
+  dropped, as before.
+- A flow with packets in flight keeps its last path whatever the bit, so a flow's packets
+  stay in order when the bit changes.
+- Transit packets are not affected.
+
+The bit is a clk_div4 register. Only the register port reset (``rst_div4_n``) clears it, at
+the clk_div4 edge after the one that first samples ``rst_div4_n`` low, so it is 0 once
+the register port has been reset after power-up. A core reset or a crossbar link reset
+leaves it as it is.
+
+A write of the bit takes effect at the clk_div4 edge at which ``reg_ack`` rises, C + 1 in
+the notation of `Protocol`_, which is clk_core edge C + 4. Path selection reads the bit
+on clk_core in the decision cycle, cycle 5 of the stage table in *Cisticola-FE ingress
+edge*, section Pipeline, over a single-cycle path. A header whose decision cycle begins at
+edge C + 4 or later is selected with the new value. A header whose decision cycle ends at
+edge C + 4, and every header before it, is selected with the old value. A header taken at
+the link after the edge that raises ``reg_ack`` therefore always sees the new value.
 
 The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
 sections Route table and Flow table. A FLOW write stores bits 31:30 and 23:0 as written and
@@ -599,7 +633,8 @@ depend on the phase. Counted in clk_core edges, these are the events for each of
 
 The last row follows from the access engine. It takes the request at E + 257, decodes it at
 E + 258, and ``reg_ack`` rises at the first clk_div4 edge after that, the first edge E + j
-with j at least 259 and p + j a multiple of 4. ``reg_rdata`` then reads 0x0000_0005.
+with j at least 259 and p + j a multiple of 4. ``reg_rdata`` then reads 0x0000_0005, or
+0x0000_0015 from release 1.8 on if ADAPTIVE_OFF was 1, since a core reset leaves that bit.
 
 From then on ``xbar_phase`` is 1 in the clk_div2 cycles that begin with a clk_div4 edge,
 and ``reg_phase`` is 1 in every second clk_div4 cycle, starting with the one that begins at
@@ -617,7 +652,8 @@ edge can be skipped, and the domains enter reset within 5 and 9 cycles. Every pa
 inside the block is lost without being counted. A register access in progress is dropped
 without an acknowledge, unless its acknowledge rises before the clk_div4 domain enters
 reset. The counters, the tables, STATUS bit 3 and every FLOW_COUNT read 0 afterwards, until
-new packets are selected.
+new packets are selected. STATUS bit 4 (ADAPTIVE_OFF) keeps its value, so path selection
+after the reset follows the bit as it was written.
 
 A crossbar link reset alone (``rst_div2_n``) cuts at most one packet, the one that has some
 but not all of its beats at the port when the output register clears. That packet is
@@ -637,7 +673,9 @@ acknowledge. A write that has already passed to the core side completes, so afte
 the written entry holds either its old or its new value, and either is correct. A
 FLOW_COUNT read that has passed to the core side finishes its count there, and its result is
 discarded. The block takes the next request only after that count has ended, as it does
-after a dropped flow-table access. Traffic and counts are not affected, and the divided
+after a dropped flow-table access. ADAPTIVE_OFF is cleared, so adaptive selection resumes
+for the headers whose decision cycle begins at the clearing edge or later, and flows in
+flight keep their paths. Traffic and counts are not affected otherwise, and the divided
 clocks keep running in step. ``reg_phase`` is 0 in reset, goes to 1 one clk_div4 cycle after
 the domain leaves reset and toggles at every clk_div4 edge after that, so its parity follows
 that release.
