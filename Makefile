@@ -347,3 +347,6 @@ FORCE:
 
 # Functional ECO on the routed database
 include flow/functional_eco.mk
+
+# ECO 2 on the routed layout of release 1.7
+include eco/eco2.mk
