@@ -67,6 +67,33 @@ max = 0
 figure = "nets_rerouted"
 max = 25
 
+# Faults on ADAPTIVE_OFF, planted in the patched copy of the RTL, which the patched testbench must catch
+
+[[fault]]
+name = "adaptive_stuck_0"
+build = "sed -i -f tests/cases/eco2_stuck_0.sed build/ingress_edge_eco2/src/rtl/register_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "adaptive_stuck_1"
+build = "sed -i -f tests/cases/eco2_stuck_1.sed build/ingress_edge_eco2/src/rtl/register_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "adaptive_no_readback"
+build = "sed -i -f tests/cases/eco2_no_readback.sed build/ingress_edge_eco2/src/rtl/register_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "adaptive_core_reset"
+build = "sed -i -f tests/cases/eco2_core_reset.sed build/ingress_edge_eco2/src/rtl/register_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "adaptive_one_late"
+build = "sed -i -f tests/cases/eco2_one_late.sed build/ingress_edge_eco2/src/rtl/egress_select.sv"
+fails = "bench"
+
 # Power and drop
 [power]
 mode = "func"
