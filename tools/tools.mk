@@ -22,11 +22,15 @@ LAYOUT_RECOVER = $(LAYOUT_GLOBAL_ROUTE)
 ROUTE_ALLOW = DRT-9910 DRT-9890
 LAYOUT_ROUTE = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_ECO = $(LAYOUT_ROUTE)
-# The functional ECO times both modes in one session. Naming the first mode drops the constraints that the set-up
-# read without a name (STA-3451), and the stage reads them again under that name. It routes again after a pin
-# without access point (DRT-1231), which its hook takes as handled.
-LAYOUT_FUNCTIONAL_ECO = STAGE_HOOK=tools/hooks/functional_eco_checks.tcl RUN_ALLOW="$(ROUTE_ALLOW) STA-3451" \
+# The functional ECO routes again after a pin without access point (DRT-1231), which its hook takes as handled.
+LAYOUT_FUNCTIONAL_ECO = STAGE_HOOK=tools/hooks/functional_eco_checks.tcl RUN_ALLOW="$(ROUTE_ALLOW)" \
     RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
+# The metal-only ECO routes its changed nets in a scratch session that holds every other wire as special wiring.
+# That session ends on no check, since held wires over cells fail the placement check's blocked layers and read
+# as unrouted. The session that takes the routes into the start ends on the layout's checks, and the final stage
+# that follows times it.
+LAYOUT_METAL_ECO = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="" $(LAYOUT)
+LAYOUT_METAL_ECO_LOAD = $(BACKEND_HOOKS) RUN_ALLOW="$(ROUTE_ALLOW)" RUN_CHECKS="placement power_grid routed" $(LAYOUT)
 LAYOUT_FINAL = $(BACKEND_HOOKS) RUN_CHECKS="placement power_grid clocked timed routed" $(LAYOUT)
 LAYOUT_REPORT = $(BACKEND_HOOKS) RUN_CHECKS="placement" $(LAYOUT)
 # The spare cell study times the routed layout once with estimates on every net, to measure their error (STA-9774),
