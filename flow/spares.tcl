@@ -1,14 +1,4 @@
 # Spare cells
-#
-# The block carries groups of spare cells in its base layers, so that a late change can be made in metal alone
-# (specification, section Spare cells). A group is one row piece of SPARE_CELLS, abutted, with a tie-low cell
-# that holds every input of the group. Outputs stay open. Every name starts with SPARE_PREFIX and the group's
-# number: instances <prefix>_g<NNN>_<cell>_<k> and <prefix>_g<NNN>_tie, and the tie net <prefix>_g<NNN>_lo.
-#
-# The floorplan stage creates all groups and places the lattice groups, so that every row lies within
-# SPARE_REACH of a group. The placement stage places the region groups, after global placement, among the cells
-# of the regions that SPARE_REGIONS names. Spares are fixed, kept from every repair, and on no clock tree and no
-# scan chain.
 
 proc spare_env {name} {
     if {![info exists ::env($name)]} {
@@ -19,6 +9,15 @@ proc spare_env {name} {
 
 proc spare_dbu {} {
     [ord::get_db_block] getDbUnitsPerMicron
+}
+
+# Row height, the same in every row
+proc spare_row_height {} {
+    set heights [lsort -unique [lmap row [[ord::get_db_block] getRows] {[$row getSite] getHeight}]]
+    if {[llength $heights] != 1} {
+        error "spares: rows of heights '$heights', the groups need one"
+    }
+    return $heights
 }
 
 # The cells of one group, tie first, and the width of the group in database units
@@ -57,7 +56,8 @@ proc spare_regions {} {
     return $regions
 }
 
-# Create one group's instances and tie net, unplaced
+# Create one group's instances and tie net, unplaced. Keep the specification's names, because other stages and
+# the project's checks find the spares by them.
 proc spare_create_group {number} {
     set block [ord::get_db_block]
     set group [format "%s_g%03d" [spare_env SPARE_PREFIX] $number]
@@ -118,7 +118,7 @@ proc spare_obstacles {} {
 
 # Free spans of each row piece, as {x0 x1 y orient site origin}. Obstacles are sorted into the rows they cross.
 proc spare_free_spans {} {
-    set row_height 270
+    set row_height [spare_row_height]
     set by_row {}
     foreach box [spare_obstacles] {
         lassign $box bx0 by0 bx1 by1
@@ -181,7 +181,7 @@ proc spare_take_spot {spans spot width} {
 proc spare_find_spot {spans x y width reach} {
     set best {}
     set best_distance $reach
-    set row_height 270
+    set row_height [spare_row_height]
     foreach span $spans {
         lassign $span s0 s1 sy orient site origin
         set dy [expr {abs($sy + $row_height / 2 - $y)}]
@@ -266,9 +266,10 @@ proc spares_floorplan {} {
     # the rows and points between those walked
     set margin [expr {$reach - round(1.5 * $dbu)}]
     set step [expr {2 * $dbu}]
+    set row_height [spare_row_height]
     foreach piece [lsort -integer -index 1 [spare_row_pieces]] {
         lassign $piece x0 y0 x1 y1
-        if {($y0 / 270) % 4} continue
+        if {($y0 / $row_height) % 4} continue
         for {set x $x0} {$x <= $x1} {incr x $step} {
             set y [expr {($y0 + $y1) / 2}]
             set near 0
