@@ -1,6 +1,7 @@
 # Functional ECO on the routed database
 
 set ::clock_tree_built 1
+set ::shift_mode 1
 source flow/corners.tcl
 
 set block [ord::get_db_block]
@@ -16,17 +17,6 @@ proc progress {text} {
     puts [format "functional eco: %s (%.1f s)" $text [expr {($now - $::step_start) / 1000.0}]]
     set ::step_start $now
 }
-
-# Time the shift mode by its own constraints beside the functional one, each at both corners. Naming the first
-# mode drops the constraints that the set-up read without a name, so the functional ones are read again.
-read_sdc -mode func $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-set_mode func
 
 # List each signal net's pins, by instance and pin or by port
 proc net_pins {block} {
@@ -143,7 +133,7 @@ proc timing_summary {file} {
     puts $summary [format "%-6s %-9s %-6s %-6s %10s %9s %12s" mode clock check corner "worst ps" "floor ps" \
         "under floor"]
     foreach {mode slow fast} {func slow fast shift shift_slow shift_fast} {
-        set_mode $mode
+        set_scene $slow
         foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             foreach delay {max min min} check {setup hold hold} scene [list $slow $slow $fast] \
                 corner {slow slow fast} floor [list $::setup_floor $::hold_floor $::hold_floor] {
@@ -156,7 +146,7 @@ proc timing_summary {file} {
             }
         }
     }
-    set_mode func
+    set_scene slow
     close $summary
     return $misses
 }
@@ -166,12 +156,12 @@ proc limit_violations {file} {
     set count 0
     set report [open $file w]
     foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
-        set_mode $mode
+        set_scene [lindex $scenes 0]
         with_output_to_variable text [list report_check_types -max_slew -max_capacitance -violators -scenes $scenes]
         puts $report "mode $mode\n$text"
         incr count [regexp -all {\(VIOLATED\)} $text]
     }
-    set_mode func
+    set_scene slow
     close $report
     return $count
 }
