@@ -475,10 +475,11 @@ leaves it as it is.
 A write of the bit takes effect at the clk_div4 edge at which ``reg_ack`` rises, C + 1 in
 the notation of `Protocol`_, which is clk_core edge C + 4. Path selection reads the bit
 on clk_core in the decision cycle, cycle 5 of the stage table in *Cisticola-FE ingress
-edge*, section Pipeline, over a single-cycle path. A header whose decision cycle begins at
-edge C + 4 or later is selected with the new value. A header whose decision cycle ends at
-edge C + 4, and every header before it, is selected with the old value. A header taken at
-the link after the edge that raises ``reg_ack`` therefore always sees the new value.
+edge*, section Pipeline, over a single-cycle path. Decision cycles fall in odd phases, and
+C + 4 begins phase 0. The header whose decision cycle ends at edge C + 4 is therefore the
+last one selected with the old value, and the header whose decision cycle begins at C + 5
+is the first one selected with the new value. A header taken at the link after the edge
+that raises ``reg_ack`` always sees the new value.
 
 The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
 sections Route table and Flow table. A FLOW write stores bits 31:30 and 23:0 as written and
@@ -673,9 +674,9 @@ acknowledge. A write that has already passed to the core side completes, so afte
 the written entry holds either its old or its new value, and either is correct. A
 FLOW_COUNT read that has passed to the core side finishes its count there, and its result is
 discarded. The block takes the next request only after that count has ended, as it does
-after a dropped flow-table access. ADAPTIVE_OFF is cleared, so adaptive selection resumes
-for the headers whose decision cycle begins at the clearing edge or later, and flows in
-flight keep their paths. Traffic and counts are not affected otherwise, and the divided
+after a dropped flow-table access. ADAPTIVE_OFF is cleared at a clk_div4 edge, so
+adaptive selection resumes with the header whose decision cycle begins at the clk_core
+edge after it, and flows in flight keep their paths. Traffic and counts are not affected otherwise, and the divided
 clocks keep running in step. ``reg_phase`` is 0 in reset, goes to 1 one clk_div4 cycle after
 the domain leaves reset and toggles at every clk_div4 edge after that, so its parity follows
 that release.

@@ -65,10 +65,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Eleven new nets and fourteen nets of the start whose pins change (the derivation is in the ECO's run record)
+# Eleven new nets and thirteen nets of the start whose pins change (the derivation is in the ECO's run record)
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 24
 
 # Power and drop
 [power]

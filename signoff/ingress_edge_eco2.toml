@@ -62,10 +62,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Eleven new nets and fourteen nets of the start whose pins change (the derivation is in the ECO's run record)
+# Eleven new nets and thirteen nets of the start whose pins change (the derivation is in the ECO's run record)
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 24
 
 # Faults on ADAPTIVE_OFF, planted in the patched copy of the RTL, which the patched testbench must catch
 
@@ -90,8 +90,8 @@ build = "sed -i -f tests/cases/eco2_core_reset.sed build/ingress_edge_eco2/src/r
 fails = "bench"
 
 [[fault]]
-name = "adaptive_one_late"
-build = "sed -i -f tests/cases/eco2_one_late.sed build/ingress_edge_eco2/src/rtl/egress_select.sv"
+name = "adaptive_two_late"
+build = "sed -i -f tests/cases/eco2_two_late.sed build/ingress_edge_eco2/src/rtl/egress_select.sv"
 fails = "bench"
 
 # Power and drop

@@ -68,7 +68,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=malformed",
+      "+test=malformed +then=adaptive",
       "+test=phases",
       "+test=scrubber",
       "+test=burst"
