@@ -327,7 +327,8 @@ proof:
 	    || { echo "FAIL  a proof did not close or the planted fault was not caught (exit $$status)"; exit 1; }
 	@echo "proof: every task closed, and the planted fault failed, as it should"
 
-# Whole flow to GDS, the sign-off command at both grades, the project's own checks and the hand-off views, outside CI
+# Whole flow to GDS, the sign-off command at both grades, the project's own checks and the hand-off views, outside
+# CI, for release 1.7 and then for ECO 2 on its routed layout
 # SIGNOFF_RUN_OPTIONS=--release judges the release bars in the same runs
 SIGNOFF_RUN_OPTIONS ?=
 signoff: final
@@ -335,10 +336,12 @@ signoff: final
 	    || status=1; done; \
 	    $(MAKE) -k check-own check-own-bad || status=1; \
 	    $(MAKE) views check-views || status=1; \
-	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; exit $$status
+	    $(MAKE) -k check-eco-patch check-eco-patch-bad || status=1; \
+	    $(MAKE) eco2-signoff || status=1; exit $$status
 
 # Continuous integration
-ci: bench place equivalence early check-floorplan check-floorplan-bad check-floorplan-start-bad check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad
+ci: bench eco2-bench place equivalence early check-floorplan check-floorplan-bad check-floorplan-start-bad \
+    check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad
 
 clean:
 	rm -rf $(BUILD)

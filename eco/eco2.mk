@@ -6,7 +6,7 @@ ECO2_PATCHES := $(wildcard eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/test
 ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_SOURCES)/rtl/%,$(RTL_FILES))
 ECO2_NETLIST := $(ECO2)/synth/$(DESIGN).v
 
-.PHONY: eco2-sources eco2-synth eco2-bench
+.PHONY: eco2-sources eco2-synth eco2-bench eco2-mutants
 
 # Patched copies of the sources
 # The RTL, the reference model and the testbench are copied and patched here, and rtl/ and tb/ stay as release
@@ -36,9 +36,15 @@ $(ECO2_NETLIST): $(BUILD)/eco2_synth.key
 	@scripts/count_cells.tcl $@ $(SLVT_SHARE_MAX) > $(@D)/count.txt || { cat $(@D)/count.txt; exit 1; }
 	@cat $(@D)/count.txt
 
-# Lock, design, testbench, coverage and mutants of the patched sources, by the sign-off command
+# Lock, design and testbench of the patched sources in both grades' ECO configurations, by the sign-off command;
+# coverage and mutants outside CI
 eco2-bench: $(ECO2_SOURCES)/patched
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	status=0; for config in signoff/$(DESIGN)_eco2.toml signoff/$(DESIGN)_1250_eco2.toml; do \
+	    $(SIGNOFF) run $$config --only lock,design,bench -j $(THREADS) --out build/signoff/$$(basename $$config .toml)_bench \
+	    || status=1; done; exit $$status
+eco2-mutants: $(ECO2_SOURCES)/patched
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/$(DESIGN)_eco2_mutants
 
 # The start is release 1.7's routed database, as the final stage writes it
 ECO2_START_DB := $(FINAL)/$(DESIGN).odb

@@ -1,6 +1,6 @@
-# The 1.25 GHz speed grade of the same layout: the same design, files, macros and scan chains as the 1.0625 GHz
-# grade, with its own limits and functional constraints. The tie faults are judged in the 1.0625 GHz grade's
-# configuration, since both grades build the same source and run the same testbench.
+# The 1.25 GHz speed grade of ECO 2's layout: the same design, files, macros and scan chains as the 1.0625 GHz
+# grade's ECO configuration, with its own limits and functional constraints. The ADAPTIVE_OFF faults are judged
+# in the 1.0625 GHz grade's ECO configuration, since both grades build the same source and run the same testbench.
 include = "signoff/ingress_edge_1250.limits.toml"
 name = "ingress_edge_1250_eco2"
 design = "eco/eco2/design.json"
@@ -46,7 +46,7 @@ reason = "scan flops are swapped in and chained during layout, and the functiona
 start = "build/ingress_edge/final/ingress_edge.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 except = ["spare_g001_sdfh_0"]
-reason = "ECO 2 is a metal-only change on release 1.7's routed layout; the one excepted cell is the spare flop that joins a clk_div4 leaf of the tree"
+reason = "ECO 2 changes metal alone on release 1.7's routed layout, and the spare flop spare_g001_sdfh_0 joins a clk_div4 leaf of the tree"
 
 # ECO 2 changes metal alone
 [[goal]]

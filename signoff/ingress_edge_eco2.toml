@@ -43,7 +43,7 @@ reason = "scan flops are swapped in and chained during layout, and the functiona
 start = "build/ingress_edge/final/ingress_edge.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 except = ["spare_g001_sdfh_0"]
-reason = "ECO 2 is a metal-only change on release 1.7's routed layout; the one excepted cell is the spare flop that joins a clk_div4 leaf of the tree"
+reason = "ECO 2 changes metal alone on release 1.7's routed layout, and the spare flop spare_g001_sdfh_0 joins a clk_div4 leaf of the tree"
 
 # ECO 2 changes metal alone
 [[goal]]
