@@ -34,6 +34,8 @@ $(CHECKS)/cells/cells_%.v:
 	cat $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v \
 	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 RTL_SOURCES = $(RTL_FILES) $(sort $(wildcard models/*.sv))
+# The RTL file that a bad input changes, taken from the sources that the checks read
+rtl_file = $(or $(filter %/$(1),$(RTL_FILES)),$(error no $(1) in RTL_FILES))
 NETLIST_MODELS = $(sort $(wildcard models/*.sv))
 
 # Clock skew and insertion delay, at the slow and the fast corner
@@ -117,10 +119,10 @@ check-fourstate: $(CELL_MODELS)
 
 check-fourstate-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/bad
-	sed -f tests/cases/four_state_no_reset.sed rtl/register_port.sv > $(CHECKS)/bad/register_port.sv
-	@! cmp -s rtl/register_port.sv $(CHECKS)/bad/register_port.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
+	sed -f tests/cases/four_state_no_reset.sed $(call rtl_file,register_port.sv) > $(CHECKS)/bad/register_port.sv
+	@! cmp -s $(call rtl_file,register_port.sv) $(CHECKS)/bad/register_port.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
 	@$(RUN_CHECK) $(CHECKS)/four_state_bad.txt four-state \
-	    $(call four_state,$(filter-out rtl/register_port.sv,$(RTL_SOURCES)) $(CHECKS)/bad/register_port.sv); \
+	    $(call four_state,$(filter-out $(call rtl_file,register_port.sv),$(RTL_SOURCES)) $(CHECKS)/bad/register_port.sv); \
 	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the four-state check did not fail on its bad input (exit $$status)"; exit 1; }
 	@echo "four-state: failed on the bad input, as it should"
 
@@ -142,10 +144,10 @@ check-phase: $(CELL_MODELS)
 
 check-phase-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/bad
-	sed -f tests/cases/phase_offset.sed rtl/clock_reset.sv > $(CHECKS)/bad/clock_reset.sv
-	@! cmp -s rtl/clock_reset.sv $(CHECKS)/bad/clock_reset.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
+	sed -f tests/cases/phase_offset.sed $(call rtl_file,clock_reset.sv) > $(CHECKS)/bad/clock_reset.sv
+	@! cmp -s $(call rtl_file,clock_reset.sv) $(CHECKS)/bad/clock_reset.sv || { echo "FAIL  the bad input changed nothing"; exit 2; }
 	@$(RUN_CHECK) $(CHECKS)/phase_bad.txt "clock phase" \
-	    $(call clock_phase,$(filter-out rtl/clock_reset.sv,$(RTL_SOURCES)) $(CHECKS)/bad/clock_reset.sv); \
+	    $(call clock_phase,$(filter-out $(call rtl_file,clock_reset.sv),$(RTL_SOURCES)) $(CHECKS)/bad/clock_reset.sv); \
 	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the phase check did not fail on its bad input (exit $$status)"; exit 1; }
 	@echo "clock phase: failed on the bad input, as it should"
 
