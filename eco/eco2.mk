@@ -161,3 +161,14 @@ eco2-picture: runs/layout_eco2.png
 runs/layout_eco2.png: $(ECO2_FINAL)/$(DESIGN).def flow/picture.tcl
 	INPUT_DEF=$< OUTPUT_PICTURE=$(ECO2_FINAL)/layout.png $(PICTURE) flow/picture.tcl > $(ECO2_FINAL)/picture_log.txt 2>&1
 	$(REDUCE_PICTURE) $(ECO2_FINAL)/layout.png -resize 480x -colors 32 $@
+
+# Paths through the ECO's new nets and from its flop, by grade and corner, for the run record
+ECO2_PATHS := $(foreach sdc,func func_1250,$(foreach corner,slow fast,$(ECO2)/paths/$(sdc)_$(corner).txt))
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_PATHS)
+$(ECO2)/paths/%.txt: $(ECO2_FINAL)/$(DESIGN).def $(FAST_MACRO_LIBS) scripts/eco_paths.tcl
+	@mkdir -p $(@D)
+	env CORNER=$(lastword $(subst _, ,$*)) CORNER_LIBS="$(if $(filter %_slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
+	    LAYOUT_DEF=$< LAYOUT_SPEF=$(ECO2_FINAL)/$(DESIGN).spef SDC_FILE=constraints/$(patsubst %_slow,%,$(patsubst %_fast,%,$*)).sdc \
+	    NET_PATTERN="eco2_*" FLOPS=spare_g001_sdfh_0 $(OPENROAD) scripts/eco_paths.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep -E "^(eco2_|from|into)" $@

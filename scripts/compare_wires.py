@@ -82,6 +82,16 @@ def by_mask(found):
     return counts
 
 
+def wire_by_layer(found):
+    # Length in DEF units of the wire pieces, by metal layer
+    lengths = Counter()
+    for masks, kind, *rest in found:
+        if kind == "wire":
+            start, end = rest
+            lengths[masks[0]] += abs(end[0] - start[0]) + abs(end[1] - start[1])
+    return lengths
+
+
 def nets_of(text):
     found = {}
     for name, entry in entries(section(text, "NETS")).items():
@@ -167,10 +177,18 @@ for name in rerouted + new:
     added_shapes |= {(name,) + shape for shape in after - before}
 removed_counts = by_mask(shape[1:] for shape in removed_shapes)
 added_counts = by_mask(shape[1:] for shape in added_shapes)
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", end_text, re.M)
+if not units:
+    sys.exit("compare_wires: no UNITS DISTANCE MICRONS in %s" % args.end)
+micron = float(units.group(1))
+removed_wire = wire_by_layer(shape[1:] for shape in removed_shapes)
+added_wire = wire_by_layer(shape[1:] for shape in added_shapes)
 masks = sorted(set(removed_counts) | set(added_counts), key=lambda mask: (int(mask[1:]), mask[0] == "V"))
-say("%-6s %8s %8s" % ("mask", "out", "in"))
+say("%-6s %8s %8s %10s %10s" % ("mask", "out", "in", "um out", "um in"))
 for mask in masks:
-    say("%-6s %8d %8d" % (mask, removed_counts[mask], added_counts[mask]))
+    wire = ("%10.2f %10.2f" % (removed_wire[mask] / micron, added_wire[mask] / micron)) if mask[0] == "M" else ""
+    say("%-6s %8d %8d %s" % (mask, removed_counts[mask], added_counts[mask], wire))
+say("wire taken out %.2f um, put in %.2f um" % (sum(removed_wire.values()) / micron, sum(added_wire.values()) / micron))
 say("masks that the change touches: %d (%s)" % (len(masks), " ".join(masks)))
 say("nets rerouted or new: %d" % len(rerouted + new))
 report.close()
