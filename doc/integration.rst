@@ -639,7 +639,8 @@ Resets
      - clk_div4
      - south
      - resets the register port: drops the access in progress without an acknowledge, and leaves
-       traffic and tables alone
+       traffic and tables alone; from release 1.8 it also clears STATUS bit 4 (ADAPTIVE_OFF), which
+       no other reset clears
 
 Every reset is synchronous and active low. Drive each from a register of its own clock. A reset of
 a divided domain must be low at one edge of that clock at least. The core reset must be low for 16

@@ -470,7 +470,10 @@ exactly as in release 1.7. While it is 1, path selection changes as follows:
 The bit is a clk_div4 register. Only the register port reset (``rst_div4_n``) clears it, at
 the clk_div4 edge after the one that first samples ``rst_div4_n`` low, so it is 0 once
 the register port has been reset after power-up. A core reset or a crossbar link reset
-leaves it as it is.
+leaves it as it is. Until the first register port reset after power-up the bit is unknown,
+and so is path selection; this is why ``rst_div4_n`` must be asserted at power-up with the
+other two resets (integration notes, section Resets). Release 1.7 cleared every control
+register with the core reset alone.
 
 A write of the bit takes effect at the clk_div4 edge at which ``reg_ack`` rises, C + 1 in
 the notation of `Protocol`_, which is clk_core edge C + 4. Path selection reads the bit
@@ -478,8 +481,11 @@ on clk_core in the decision cycle, cycle 5 of the stage table in *Cisticola-FE i
 edge*, section Pipeline, over a single-cycle path. Decision cycles fall in odd phases, and
 C + 4 begins phase 0. The header whose decision cycle ends at edge C + 4 is therefore the
 last one selected with the old value, and the header whose decision cycle begins at C + 5
-is the first one selected with the new value. A header taken at the link after the edge
-that raises ``reg_ack`` always sees the new value.
+is the first one selected with the new value. Counted by the clk_core edge at which the
+link port takes a header: a header taken at C or later always sees the new value, one taken
+at C - 2 or earlier sees the old one, and one taken at C - 1 sees the new value only if a
+header ahead of it makes it wait a slot, so that its decision cycle begins at C + 5. A
+header taken after the edge that raises ``reg_ack`` therefore always sees the new value.
 
 The route row format and the flow entry format are given in *Cisticola-FE ingress edge*,
 sections Route table and Flow table. A FLOW write stores bits 31:30 and 23:0 as written and
@@ -670,7 +676,10 @@ divided clocks keep running in step, and ``xbar_phase`` has its relation to the 
 again from the edge at which ``xbar_reset_n`` rises.
 
 A register port reset alone (``rst_div4_n``) drops the access in progress without an
-acknowledge. A write that has already passed to the core side completes, so after the reset
+acknowledge, unless the acknowledge rises at the clk_div4 edge at which the domain enters
+reset, the edge after the one that first samples ``rst_div4_n`` low. Such an access is
+acknowledged. A STATUS write acknowledged at that edge leaves ADAPTIVE_OFF at 0, because
+the reset clears the bit at the same edge. A write that has already passed to the core side completes, so after the reset
 the written entry holds either its old or its new value, and either is correct. A
 FLOW_COUNT read that has passed to the core side finishes its count there, and its result is
 discarded. The block takes the next request only after that count has ended, as it does

@@ -180,6 +180,16 @@ The credit of a port is the value of its credit counter in the crossbar port (se
 *Ingress edge interface*, section Crossbar port) in the decision cycle of the stage table.
 A selection writes the flow entry as given in `Flow table`_.
 
+From release 1.8, STATUS bit 4 (ADAPTIVE_OFF) turns the credit compare off for bring-up.
+While it is 1, rule 2 takes path 0 whenever it is valid, without the compare or the tie
+rule, and rules 1, 3 and 4 stay as they are. A flow in flight therefore keeps its path when
+the bit changes. The bit is a clk_div4 register that the register port writes at its
+acknowledge edge and that only the register port reset clears, and path selection reads it
+on clk_core over a single-cycle path. *Ingress edge interface*, section Adaptive selection
+off, gives the first header that sees each value. Release 1.8 makes the bit in metal alone
+from the spare cells of release 1.7 (see `Release history`_), and a build from the sources
+of release 1.7 lacks it.
+
 Ties
 ~~~~
 
@@ -1600,7 +1610,8 @@ divided domain takes its reset value at a clean edge before the domain leaves re
 edges for each offset.
 
 A core reset returns every control register of the block but the phase counter, the
-strobe register, the settle flag and STATUS bit 2 to its initial state, holds both divided
+strobe register, the settle flag, STATUS bit 2 and, from release 1.8, STATUS bit 4
+(ADAPTIVE_OFF) to its initial state, holds both divided
 domains in reset and lowers ``xbar_reset_n``, so the crossbar's buffer for this edge is
 reset with it. Data registers, such as the window slots and the data half of the crossbar
 output register, are not reset. Packets in the block are lost, the counters read 0, STATUS
@@ -1619,8 +1630,12 @@ not counted. Other packets wait in the staging buffer, and sending restarts with
 whole packet once credits return.
 
 A reset of the register port (``rst_div4_n`` alone) drops the access in progress without an
-acknowledge. A table write that has already passed to the core side completes. Traffic and
-tables are not affected.
+acknowledge, unless its acknowledge rises at the edge at which the domain enters reset. A
+table write that has already passed to the core side completes. Traffic and tables are not
+affected, except that from release 1.8 the reset clears STATUS bit 4 (ADAPTIVE_OFF), so path
+selection compares credits again from the header whose decision cycle begins after it (see
+`Path selection`_). A STATUS write acknowledged at the edge at which the domain enters reset
+leaves the bit at 0.
 
 A reset of either divided domain alone leaves the phase counter, the settle flag and both
 divided clocks untouched, because they belong to the clk_core domain. The divided clocks
@@ -2614,3 +2629,9 @@ release 1.0 and 11 from release 1.1 to 1.6. The rest of the RTL is that of relea
 the pipeline, the ports, the registers, the limits and the testbench are unchanged. The
 burst figures, the in-flight counts and the largest number in flight follow the count, as
 given in `Bursts`_ and `In-flight count`_.
+
+Release 1.8 adds STATUS bit 4 (ADAPTIVE_OFF) of `Path selection`_ as a late change (ECO 2) on
+the routed layout of release 1.7, made from its spare cells in metal alone. The change stands
+as patches of the RTL, the reference model and the testbench beside the sources of release
+1.7, which still build release 1.7 exactly. With the bit at 0 the block behaves exactly as
+release 1.7.
