@@ -12,7 +12,9 @@ and their cycle-level behaviour are given in *Ingress edge interface*, and the d
 Every figure below names the run that made it. Releases 1.5 to 1.7 are built by the flow from
 their sources, and their views by ``make views``. Releases 1.6 and 1.7 each come in two speed
 grades, 1.0625 GHz and 1.25 GHz, of one layout (see `Speed grades`_). Release 1.7 carries spare
-cells for later changes in metal alone (see `Spare cells`_). Release 1.4 was ECO 1 on the routed database of release 1.3,
+cells for later changes in metal alone (see `Spare cells`_). Release 1.8 is ECO 2, a change in
+metal alone on the routed layout of release 1.7 at both grades, with views written from the
+ECO's database (see `Changes from release 1.7`_). Release 1.4 was ECO 1 on the routed database of release 1.3,
 with views written from the ECO's database. Sections further down that name runs of release 1.1
 and 1.2 give the figures of those layouts, and each later section says what changed since.
 
@@ -180,11 +182,56 @@ bring to clk_core, and time the block with that grade's functional constraints a
      - +8.9 ps
 
 Setup and hold come from release 1.7's sign-off runs r80 of each grade, and the minimum periods
-from its views, built by ``make views`` in the clean rebuild r88 of the same layout. The models of both grades hold the same arcs, because a model's delays do not depend on the
+from its views, built by ``make views`` in the clean rebuild r88 of the same layout. Release 1.8
+keeps both grades on the ECO layout. Its setup at SS reads +184.2, +243.2 and +290.1 ps at
+1.0625 GHz (run r91) and +47.2, +110.5 and +165.9 ps at 1.25 GHz (run r92), and hold +8.9 ps
+at FF in both modes at both grades; the new paths through the bit cost clk_core and clk_div4
+their margin, and clk_div2 is unchanged. The models of both grades hold the same arcs, because a model's delays do not depend on the
 clock period. They differ in their library name and in the clock pin's minimum period, which counts
 the setup uncertainty of each grade. The two functional constraint sets differ only in periods,
 setup uncertainty and port budgets, and name the same reference registers for the port budgets. Hold
 does not depend on the grade. The shift mode runs at 100 MHz in both.
+
+
+Changes from release 1.7
+========================
+
+Release 1.8 is ECO 2 on the routed layout of release 1.7: STATUS (0x2000) bit 4 becomes
+read-write, named ADAPTIVE_OFF, and while it is 1, new flows whose path 0 is valid take path 0
+without the credit compare (*Ingress edge interface*, sections Register map and Adaptive
+selection off). The bit exists from release 1.8, the ECO layout, on. A build from the sources of
+release 1.7 lacks it, reads bit 4 as 0 and ignores the write. The change was made in metal alone
+from release 1.7's spare cells, so every cell, fill and tap stands where release 1.7 put it, and
+the outline, the pins, the supply straps and the LEF abstract equal release 1.7's byte for byte
+(abstract md5 1075d681, ``make eco2-views``).
+
+- The register bit. It resets to 0 with ``rst_div4_n`` alone, and 0 keeps release 1.7's
+  behaviour in every cycle. A core reset or a crossbar link reset leaves it, so the core
+  reset's STATUS read after E reads 0x0000_0015 if the bit was 1. Until the first
+  ``rst_div4_n`` after power-up it is unknown, so keep asserting all three resets at power-up
+  (see `Resets`_).
+- What software writes. To turn adaptive selection off, write STATUS with bit 4 set, for example
+  0x0000_0010; bits 0 to 3 stay read-only and a write ignores them. STATUS then reads
+  0x0000_0015 with the strobe running. Write 0x0000_0000 to turn it on again. The first header
+  that sees each value is given to the clk_core cycle in *Ingress edge interface*, section
+  Adaptive selection off. Flows in flight keep their path, so a flow's order holds across the
+  change, and transit packets are not affected.
+- The masks changed. The change touches seven masks, M1, V1, M2, V2, M3, V3 and M4: wires on M2
+  to M4 and the vias down to the spare cells' pins, whose landings lie on M1. M5 to M9, the
+  base layers and the power grid are release 1.7's. It adds 11 nets and routes 13 nets of
+  release 1.7 again, among them one clk_div4 leaf; every other clock net keeps its wire (run
+  record of ECO 2).
+- Take the ECO's netlists, SPEF, timing models and standalone constraints (the constraints are
+  release 1.7's) and time the block again. Setup at SS inside the block is +184.2 ps at
+  1.0625 GHz and +47.2 ps at 1.25 GHz on clk_core (see `Speed grades`_), and hold is
+  unchanged. The port budgets and the clock insertion limits are met as before (sign-off's
+  slack and clock checks, runs r91 and r92), and the views' read-back passed at both grades.
+  Power in the workload run is 49.72 mW at 1.0625 GHz and 58.32 mW at 1.25 GHz (estimates,
+  runs r91 and r92), as in release 1.7.
+
+What does not change: the outline, the pins, the LEF abstract, the supply straps, the ports, the
+constraints of both grades and of the shift mode, the port budgets, the clock insertion limits,
+the cells and their threshold voltages, and every register and bit but STATUS bit 4.
 
 
 Changes from release 1.6
@@ -874,10 +921,19 @@ fails the changed layout on that flop as one in no chain, which is intended.
 
 The router may change only the wires and vias of the nets that a change touches, on M2 to M7, and
 the vias that reach the pins of the cells that they join. No wire is drawn on M1, which carries the
-rails and the cells' own pin shapes. Everything else stays as it is: the cells, the spares among
-them, the taps, the fill, the macros, the rails, the power grid and the pins. A change therefore
-leaves the base layers, M1, M8 and M9 as they were, and keeps the outline, the pins and the LEF
-abstract. You take new netlists, SPEF and timing models with it, and time the block again.
+rails and the cells' own pin shapes, but each via down to a pin has its landing on M1, so the M1
+mask changes at those pins (ECO 2 took out 39 such shapes and put in 52). Everything else stays as
+it is: the cells, the spares among them, the taps, the fill, the macros, the rails, the power grid
+and the pins. A change therefore leaves the base layers, M8 and M9 as they were, and keeps the
+outline, the pins and the LEF abstract. You take new netlists, SPEF and timing models with it, and
+time the block again.
+
+ECO 2 (release 1.8) took 12 spares: ten cells of register-port group g001 (its first SDFH on the
+clk_div4 leaf of ``reg_ack``, both NAND2, both NOR2, both INV, the AO22 and the XNOR2), the AO22
+of register-port group g000 for the read-back, and the AO22 of lattice group g018 at path
+selection. Its spare flop joined scan chain 6 between ``reg_ack`` and ``reset_div4``, and the
+chain list of the ECO layout is ``eco/eco2/chains.txt``. Left are 833 of the 845 spare cells,
+129 of the 130 spare flops among them; g001 keeps its second SDFH, its AOI22 and its BUFx2.
 
 
 Estimates

@@ -2300,6 +2300,30 @@ regions. A spare with an input on another net counts as used by a change, and on
 name and placement are judged. The check fails on a copy of the placed layout with a
 planted fault of each kind (``make check-floorplan-spares-bad``, in CI).
 
+ECO 2
+-----
+
+Release 1.8 is the first change made from the spares: STATUS bit 4 (ADAPTIVE_OFF, see `Path
+selection`_), a change of class A on the routed layout of release 1.7. Its form differs from
+class A as described above. The flop holds the bit true: its D is a NOR2 of the hold
+multiplexer's output (the AO22, on complements) and the register port reset, which an INV
+takes from the QN of ``div4_reset_sample``, and a NAND2 with both inputs on QN gives the bit.
+The read-back is the AO22 of a second register-port group, which ORs the bit, qualified by an
+XNOR2 read select, into the old next value of ``reg_rdata[4]``. At the user, the AO22 of a
+lattice group ORs the bit into the complement of the credit compare, so that path 1 loses
+the compare while the bit is 1.
+
+It took 12 spares: ten cells of g001 (one SDFH, both NAND2, both NOR2, both INV, the AO22 and
+the XNOR2), the AO22 of g000 and the AO22 of g018. 833 cells are left, 129 flops among them,
+and g001 keeps one SDFH, its AOI22 and its BUFx2, so a later clk_div4 change takes its flop
+from g001 or from the other register-port groups. The spare flop joined chain 6 between
+``reg_ack`` and ``reset_div4`` (see `Scan of the spares`_). The change routed 24 nets on M2
+to M4, touching seven masks (M1 to M4 and V1 to V3), and every clock net but the clk_div4
+leaf of the flop kept its wire. Its record gives the spares by pin, the wire per layer, the
+timing before and after at both grades, and the study's class A figures beside the routed
+ones: the gate at the user sits on the block's latest path at 1.25 GHz, which the study, which
+gated another term, did not time.
+
 
 Model checking
 ==============
