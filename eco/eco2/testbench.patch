@@ -8,7 +8,22 @@
    int seed = 1;
    longint cycle = 0;
    longint cycle_limit = 20000;
-@@ -281,6 +282,13 @@
+@@ -144,6 +145,8 @@
+   int reg_state = 0;
+   int reg_hold_left = 0;
+   longint reg_grace_until = -1;
++  longint reg_port_entry = -1;
++  bit reg_start_in_port_reset = 0;
+   int reg_latency_max = 0;
+ 
+   localparam int REG_IDLE = 0;
+@@ -276,18 +279,26 @@
+       model.flow_write_started(int'(access.address[8:0]), access.issue_cycle);
+   endfunction
+ 
+-  function automatic void reg_finished(register_access access, bit acked);
++  function automatic void reg_finished(register_access access, bit acked, longint cut_cycle = -1);
+     int dest = int'(access.address[10:2]);
      int path = int'(access.address[1]);
      if (!access.write)
        return;
@@ -22,7 +37,16 @@
      if (access.address < 16'h0800 && access.address[0]) begin
        if (acked)
          model.route_write_settled(dest, path, access.ack_cycle);
-@@ -301,16 +309,21 @@
+       else
+         model.routes[dest * 2 + path].unsure();
+     end else if (is_flow_address(access.address)) begin
+-      model.flow_write_settled(int'(access.address[8:0]), acked ? access.ack_cycle : cycle);
++      model.flow_write_settled(int'(access.address[8:0]),
++                               acked ? access.ack_cycle : cut_cycle >= 0 ? cut_cycle : cycle);
+     end
+   endfunction
+ 
+@@ -301,16 +312,21 @@
    function automatic void reg_check(register_access access);
      logic [15:0] address = access.address;
      logic [31:0] data = access.read_data;
@@ -47,7 +71,7 @@
      if (address < 16'h0800) begin
        route_history history = model.routes[int'(address[10:1])];
        if (!history.pending() && history.settled[history.settled.size() - 1] != NEVER - 1) begin
-@@ -323,8 +336,12 @@
+@@ -323,8 +339,12 @@
      end else if (address == REG_STATUS) begin
        if (!data[0])
          fail($sformatf("STATUS read 0x%08x at cycle %0d shows the tables not ready", data, access.ack_cycle));
@@ -61,15 +85,104 @@
        if (data[3] && !strobe_disturbed)
          fail($sformatf("STATUS read 0x%08x shows a phase_zero disagreement, but the strobe has kept to the root", data));
      end else if (address > REG_STATUS && address <= REG_SEQ_RETIRE) begin
-@@ -654,6 +671,7 @@
+@@ -350,7 +370,11 @@
+   function automatic void register_sample();
+     int limit;
+     if (reg_ack === 1'b1) begin
+-      if (reg_state == REG_WAIT && reg_current != null && cycle <= reg_grace_until && !reg_current.held_through) begin
++      if (reg_state == REG_WAIT && reg_current != null && cycle == reg_port_entry && !reg_current.held_through) begin
++        $display("[%0d] reg_ack of %s rose at the edge at which the register port enters reset", cycle,
++                 reg_current.describe());
++      end else if (reg_state == REG_WAIT && reg_current != null && cycle <= reg_grace_until &&
++                   !reg_current.held_through) begin
+         $display("[%0d] reg_ack of %s rose before the reset reached the register port", cycle,
+                  reg_current.describe());
+       end
+@@ -388,6 +412,11 @@
+       reg_state = REG_IDLE;
+     end
+ 
++    // drop an access that the register port reset caught without an acknowledge
++    if (reg_port_entry >= 0 && cycle >= reg_port_entry && reg_state == REG_WAIT && waiting_access())
++      if (!reg_current.held_through)
++        register_port_drop();
++
+     // time out an access
+     if (reg_state == REG_WAIT && waiting_access() && rst_div4_n && !core_in_reset) begin
+       limit = reg_current.bound;
+@@ -400,8 +429,9 @@
+ 
+   // Start the next access once reg_req has been seen low
+   function automatic void register_start();
+-    bit in_reset = !rst_div4_n || !rst_core_n || core_in_reset;
++    bit in_reset = (!rst_div4_n && !reg_start_in_port_reset) || !rst_core_n || core_in_reset;
+     if (reg_state == REG_IDLE && (!in_reset || (reg_hold_through_reset && rst_core_n)) && reg_queue.size() > 0) begin
++      reg_start_in_port_reset = 0;
+       reg_current = reg_queue.pop_front();
+       reg_current.held_through = in_reset;
+       reg_req = 1;
+@@ -435,6 +465,46 @@
+     reg_state = REG_LOW;
+   endfunction
+ 
++  // Accesses whose acknowledge rises exactly at C + 1 outside a core reset
++  function automatic bit one_cycle_access(register_access access);
++    if (access.address < 16'h0800 || is_flow_address(access.address))
++      return 0;
++    if (is_count_address(access.address) && !access.write)
++      return 0;
++    return !core_in_reset && clear_end_cycle < access.issue_cycle;
++  endfunction
++
++  // The register port reset keeps the access in progress until the edge at which the domain enters reset, because
++  // an acknowledge that rises there or before stands. The request is dropped at that edge if none has risen.
++  function automatic void register_port_reset(longint entry);
++    reg_grace_until = entry;
++    reg_port_entry = entry;
++    if (reg_hold_through_reset && reg_state == REG_WAIT && waiting_access()) begin
++      reg_current.held_through = 1;
++      return;
++    end
++    if (reg_state == REG_HOLD) begin
++      reg_req = 0;
++      reg_state = REG_LOW;
++    end
++  endfunction
++
++  // Drop the access at the entry edge. A dropped STATUS write leaves the bit alone, because the bit is written only
++  // with the acknowledge.
++  function automatic void register_port_drop();
++    if (one_cycle_access(reg_current) && reg_current.issue_cycle + 4 <= reg_port_entry)
++      fail($sformatf("%s captured at cycle %0d got no acknowledge at %0d, at or before the edge at which the register port enters reset (%0d)",
++                     reg_current.describe(), reg_current.issue_cycle, reg_current.issue_cycle + 4, reg_port_entry));
++    $display("[%0d] %s captured at cycle %0d dropped by the register port reset (entered at %0d)", cycle,
++             reg_current.describe(), reg_current.issue_cycle, reg_port_entry);
++    reg_current.aborted = 1;
++    reg_current.done = 1;
++    if (reg_current.address != REG_STATUS)
++      reg_finished(reg_current, 0, div4_reset_cycle);
++    reg_req = 0;
++    reg_state = REG_LOW;
++  endfunction
++
+   // First clk_div4 edge at or after a cycle
+   function automatic longint next_div4_edge(longint from);
+     longint c = from;
+@@ -652,10 +722,12 @@
+         reg_phase_deadline = -1;
+         if (phase_known()) begin
            $display("[%0d] register port reset asserted", cycle);
-           register_abort(cycle + 8);
+-          register_abort(cycle + 8);
++          register_port_reset(cycle + 8);
          end
 +        model.adaptive_clear(cycle + 8);
        end else begin
          div4_release_cycle = cycle;
++        reg_port_entry = -1;
          if (reg_state == REG_WAIT && waiting_access())
-@@ -941,7 +959,7 @@
+           if (reg_current.held_through)
+             reg_current.issue_cycle = cycle + 8;
+@@ -941,7 +1013,7 @@
      $display("FIGURE %singress_beats_per_kcycle %0d", prefix, beats);
      $display("FIGURE %sheaders_per_kcycle %0d", prefix, headers);
      $display("FIGURE %sxbar_beats_per_kcycle %0d", prefix, xbar_beats);
@@ -78,7 +191,7 @@
        if (beats < 1000)
          fail($sformatf("workload takes %0d beats per 1000 cycles, below 1000", beats));
        if (headers < 500)
-@@ -3229,6 +3247,605 @@
+@@ -3229,6 +3301,705 @@
      check_counters("after bursts");
    endtask
  
@@ -484,6 +597,102 @@
 +    write_status(32'h0);
 +  endtask
 +
++  // Write 1 to STATUS with its capture edge placed at offset from the edge R at which the register port enters
++  // reset, R = D + 8 where rst_div4_n falls in cycle D. The write is acknowledged at C + 4 up to R, and a capture
++  // at R or later is dropped. Headers taken at R - 7, R - 5, R - 3 and R - 1 decide in the cycles from R - 3, R - 1,
++  // R + 1 and R + 3, so the first two see a 1 that stood from R - 4 until the clear at R, and the last two see the
++  // clear winning over a write acknowledged at R.
++  task automatic adaptive_reset_write(longint offset);
++    link_packet packets[$];
++    longint taken[$];
++    int old_path[$];
++    int new_path[$];
++    register_access access;
++    longint reset_cycle;
++    longint entry;
++    longint capture;
++    bit acked = offset <= -4;
++    string what;
++    write_status(32'h0);
++    settle_adaptive_ports();
++
++    // place the reset, the write and the headers
++    reset_cycle = div4_edge_after(cycle + 16);
++    entry = reset_cycle + 8;
++    capture = entry + offset;
++    for (int i = 0; i < 4; i++) begin
++      packets.push_back(path1_header(0));
++      taken.push_back(entry - 7 + 2 * i);
++      old_path.push_back(1);
++      new_path.push_back(1);
++    end
++    if (offset == -8) begin
++      new_path[0] = 0;
++      new_path[1] = 0;
++      old_path[2] = 0;
++      old_path[3] = 0;
++    end
++    if (capture >= reset_cycle + 4)
++      reg_start_in_port_reset = 1;
++    fork
++      begin
++        wait_before(reset_cycle);
++        want_rst_div4_n = 0;
++      end
++      status_write_at(32'h10, capture, access);
++      headers_at(packets, taken);
++    join
++    while (!access.done)
++      @(posedge clk_core);
++    reg_start_in_port_reset = 0;
++    progress($sformatf("STATUS write captured at R%s (R = %0d): %s", from_edge(access.issue_cycle, entry), entry,
++                       access.acked ? $sformatf("acknowledged at R%s", from_edge(access.ack_cycle, entry))
++                                    : "dropped without an acknowledge"));
++    if (div4_reset_cycle != reset_cycle)
++      fail($sformatf("the register port reset was applied at cycle %0d, not at %0d", div4_reset_cycle, reset_cycle));
++    if (access.issue_cycle != capture)
++      fail($sformatf("%s meant for capture at cycle %0d was captured at %0d", access.describe(), capture,
++                     access.issue_cycle));
++    if (acked && (!access.acked || access.ack_cycle != capture + 4))
++      fail($sformatf("%s captured at R%s got %s, expected an acknowledge at R%s", access.describe(),
++                     from_edge(capture, entry), access.acked ? $sformatf("its acknowledge at %0d", access.ack_cycle)
++                                                             : "no acknowledge", from_edge(capture + 4, entry)));
++    if (!acked && access.acked)
++      fail($sformatf("%s captured at R%s was acknowledged at cycle %0d, the register port was in reset",
++                     access.describe(), from_edge(capture, entry), access.ack_cycle));
++
++    // release the reset and read the bit back
++    cycles(16);
++    want_rst_div4_n = 1;
++    while (!rst_div4_n)
++      @(posedge clk_core);
++    cycles(8);
++    if (!acked && access.acked)
++      fail($sformatf("the STATUS write dropped by the register port reset was acknowledged at cycle %0d",
++                     access.ack_cycle));
++    expect_status(32'h5, $sformatf("write of 1 captured at R%s", from_edge(capture, entry)));
++
++    if (offset == -8)
++      what = "bit set at R - 4";
++    else
++      what = "bit left at 0 from R - 4";
++    check_edge_headers(packets[0:1], taken[0:1], entry - 4, old_path[0:1], new_path[0:1],
++                       $sformatf("STATUS write captured at R%s, %s", from_edge(capture, entry), what));
++    check_edge_headers(packets[2:3], taken[2:3], entry, old_path[2:3], new_path[2:3],
++                       $sformatf("STATUS write captured at R%s, bit 0 from R", from_edge(capture, entry)));
++    drain("after the write around the register port reset");
++    settle_adaptive_ports();
++
++    // new flows compare credits again
++    for (int tie = 0; tie < 2; tie++) begin
++      link_packet packet = path1_header(tie);
++      send(packet);
++      expect_adaptive_path(packet, 1, $sformatf("new flow after a write of 1 captured at R%s",
++                                                from_edge(capture, entry)));
++      settle_adaptive_ports();
++    end
++  endtask
++
 +  // A core reset in mid-traffic with the bit at 1, a header and a STATUS read held from E, then a crossbar link reset
 +  task automatic adaptive_core_reset();
 +    link_packet first;
@@ -675,6 +884,10 @@
 +    progress("register port reset in mid-traffic with ADAPTIVE_OFF at 1, then a write");
 +    adaptive_port_reset(1);
 +
++    progress("STATUS write of 1 captured around the edge at which the register port enters reset");
++    for (int offset = -8; offset <= 4; offset += 4)
++      adaptive_reset_write(offset);
++
 +    progress("core reset in mid-traffic with ADAPTIVE_OFF at 1");
 +    adaptive_core_reset();
 +    check_counters("after adaptive");
@@ -684,7 +897,7 @@
    // End of a run
    task automatic finish_bench();
      if (bench_finished)
-@@ -3247,26 +3864,22 @@
+@@ -3247,26 +4018,22 @@
      $finish;
    endtask
  
@@ -721,7 +934,7 @@
      case (test_name)
        "workload": test_workload();
        "mixed": test_mixed();
-@@ -3280,9 +3893,41 @@
+@@ -3280,9 +4047,41 @@
        "phases": test_phases();
        "scrubber": test_scrubber();
        "burst": test_burst();
