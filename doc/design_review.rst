@@ -1096,3 +1096,196 @@ average). Sign-off's electrical check of r80 passed with the spares in. It does 
 placement stage's tie repair leaves the 65 tie cells as they are. The stitch stage and the SRAM
 hold report leave the spare flops out by name, and the clock tree stage finds them on no clock
 net.
+
+
+Tenth reading: ECO 2
+====================
+
+Release 1.8 adds STATUS bit 4 (ADAPTIVE_OFF) as a metal-only change on the routed layout of
+release 1.7. The bit is held in the spare flop of register-port group g001, which joins a
+clk_div4 leaf of the tree and scan chain 6, and it gates the credit compare of path selection
+through the AO22 of lattice group g018. The change was read by a reviewer who had no part in
+it: *Ingress edge interface*, sections Register map, Adaptive selection off and Resets, *Cisticola-FE
+ingress edge*, sections Path selection, Pipeline, Resets, Spare cells and Release history, the
+integration notes' section on resets, the RTL, model and testbench patches, the spare pin list,
+the metal-only stage and its make include, the chain list and its generator, the wire
+comparison, both sign-off configurations and the planted faults.
+
+The reviewer read sign-off's logic run of the ECO layout (equivalence, RTL, structure,
+crossings, frozen), its 1.25 GHz timing run (slack, electrical, clocks) and its whole
+1.0625 GHz run, which gave SIGNOFF PASS with the testbench, mutants, faults and netlist
+simulation of ``+test=malformed +then=adaptive``. On the ECO's final layout the reviewer timed
+the new and the changed paths with OpenSTA at SS and FF and at both grades, with sign-off's
+parasitics, and release 1.7's final layout with the flow's parasitics for comparison. The
+reviewer also ran the skew check at the slow corner and the scan check (chain list and shift
+of all 16 chains) with ``eco/eco2/chains.txt``, and a directed simulation of the register port
+alone (R5). The reviewer did not run the equivalence tool, the testbench, the four-state or
+phase checks, the skew check at the fast corner, a flow stage or any sign-off check, and made
+no change to a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 25 28
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - R1
+     - None found. The path from the spare flop (clk_div4) into path selection has no
+       exception in either grade's constraints, so it is timed in one clk_core period. It
+       ends at 58 clk_core registers (``decision_port``, ``decision_hop_count``,
+       ``decision_push_count``, ``decision_push_entries`` and ``write_entry``). Setup is
+       +306.5 ps at SS at 1.25 GHz and +443.5 ps at 1.0625 GHz, and hold is +223.5 ps at SS
+       and +118.5 ps at FF. The skew check reads the flop and lists its 58 pairs into
+       path selection (worst -19.1 ps) and 22 clk_core pairs into it at D (6.3 to 17.7 ps),
+       and passes.
+     - note
+     - None needed.
+     - The reviewer's timing of the ECO layout at both grades. The skew check at the slow
+       corner on the ECO layout.
+   * - R2
+     - The AO22 of g018 sits on the credit compare, the block's latest path at 1.25 GHz. The
+       compare's NAND2 (at 90.8, 57.0 um) now drives 22 um out to the AO22 (103.6, 62.1 um),
+       whose 46.6 ps and return wire precede the AO21 at 87.5, 56.2 um. Sign-off's worst
+       setup becomes this path (``route_port[6]`` to ``write_entry[0][24]``): +47.2 ps at SS
+       at 1.25 GHz against +86.3 ps for release 1.7, and +184.2 ps at 1.0625 GHz against
+       +223.3 ps. With the flow's parasitics the same path reads +101.7 ps on release 1.7
+       and +39.8 ps on the ECO.
+     - moderate
+     - Kept, as a trade-off. The proposed form, the AO22 on the AO21's B input with the
+       compare left on A1, was the stage's first trial (r89): +75.4 ps at SS at 1.25 GHz in
+       the stage's timing against +33.6 ps for the form taken, but its route took
+       ``_19462_`` and ``_35466_`` up to M5 and M6 and touched 11 masks against 7. The
+       form taken meets every target at both grades (+47.2 ps against the aim of +10 ps at
+       1.25 GHz). The record of run r89 gives both trials. A base-layer release that takes
+       the bit into the sources removes the gate from the compare.
+     - Sign-off's slack at both grades. Equivalence of the changed layout.
+   * - R3
+     - None found in the rule. A write takes effect at C + 4, which begins phase 0, and
+       decision cycles begin in odd phases, so the last old decision ends at C + 4 and the
+       first new one begins at C + 5. A header taken at C or later always sees the new value,
+       one taken at C - 2 or earlier the old one, and one taken at C - 1 sees the new value
+       only when a header ahead of it makes it wait a slot. The interface gives the port rule
+       only as "taken after the edge that raises ``reg_ack``", which is true but leaves C to
+       C + 4 and C - 1 to the stage table.
+     - clarity
+     - Fixed: *Ingress edge interface*, section Adaptive selection off, gives the outcome by
+       the edge at which the link port takes the header, as above.
+     - ``+test=adaptive`` (headers at C - 2 to C + 1, alone and in pairs and threes), and
+       the planted fault two cycles late.
+   * - R4
+     - None found. The bit gates only the credit compare, and the in-flight test keeps a
+       flow's last path after it, so flows in flight while the bit goes to 1 and back to 0
+       keep their paths.
+     - note
+     - None needed.
+     - ``+test=adaptive`` (flows held behind a port without credit through both changes).
+   * - R5
+     - A STATUS write of 0x10 captured at clk_div4 edge R + 4, where R is the clk_div4 edge
+       after which ``rst_div4_n`` falls, is acknowledged at R + 8, the edge at which the bit
+       is cleared and the domain enters reset. The clear wins, so the written 1 is lost while
+       ``reg_ack`` rose, and STATUS reads 0x0000_0005 after the reset. The interface says
+       that a register port reset drops the access in progress without an acknowledge. The
+       model takes such a write as cut (either value), so the testbench accepts both.
+     - minor
+     - Text fixed: *Ingress edge interface*, section Each reset alone in mid-traffic, and
+       *Cisticola-FE ingress edge*, section Resets, say that an access acknowledged at the
+       edge at which the register port enters reset is acknowledged, and that a STATUS write
+       acknowledged there leaves bit 4 at 0. Model and test fixed: the reference model lets
+       the clear win at that edge and takes an acknowledge up to it as an acknowledge, and
+       drops a STATUS write without effect when none came. The new case asserts four timings
+       exactly, with the write captured at R - 8 (bit 1 from R - 4, cleared at R), R - 4
+       (acknowledged at R, bit stays 0), R and R + 4 (dropped, no acknowledge), by STATUS
+       read-back and by the paths of headers that decide around R. A patched copy of the RTL
+       in which the write wins at R made it fail with four errors, all in the R - 4 case
+       (this change was not committed). Still open: a STATUS write cut by a core reset is
+       allowed either value, and a route or flow access around the register port reset may
+       be acknowledged or dropped.
+     - ``+test=adaptive`` (case ``adaptive_reset_write``), sign-off's bench and faults of the
+       ECO configuration.
+   * - R6
+     - None found. A core reset alone raises reset_div4 through the hold after it but not
+       ``div4_reset_sample``, so the bit keeps its value. The STATUS select carries
+       ``~reset_div4`` through the next value of ``reg_ack``, so neither a write nor the
+       read-back acts while the domain is in reset, and ``reg_rdata[4]`` is 0 there.
+     - note
+     - None needed.
+     - ``+test=adaptive`` (STATUS held from E reads 0x0000_0015, and new flows still take
+       path 0 after a core reset and a crossbar link reset).
+   * - R7
+     - A core reset alone at power-up cleared every register of release 1.7, because
+       reset_div4 follows the core reset. ADAPTIVE_OFF is now the one control register that
+       it leaves unknown. The integration notes ask for all three resets at power-up, so this
+       holds only while that rule is kept. The four-state check asserts all three and loads
+       a route with path 0 alone valid, so the bit never reaches an output there.
+     - note
+     - Text fixed: *Ingress edge interface*, section Adaptive selection off, says that the bit
+       is unknown until the first register port reset and why ``rst_div4_n`` must be asserted
+       at power-up. Open: the four-state check still loads a route with path 0 alone valid.
+     - None.
+   * - R8
+     - None found in the polarity. The flop's D is the next value (the NOR2 of g001 of the
+       next complement and the port reset), its QN the complement, and the second NAND2 of
+       g001 gives the bit from QN. Equivalence and the RTL comparison proved 19,577 of
+       19,577 next states, the spare flop's included, and the netlist simulation of
+       ``+test=malformed +then=adaptive`` passed. The form is not the plan's class A, in
+       which the flop holds the bit inverted with a NAND2 reset and the read-back uses the
+       AOI22 and an INV (see R13).
+     - note
+     - None needed for the layout.
+     - Sign-off's equivalence and RTL checks and netlist simulation of the ECO layout.
+   * - R9
+     - None found. The chain list puts the spare flop at position 32 of chain 6, between
+       ``reg_ack`` and ``reset_div4`` (1,224 flops). SI is ``reg_ack``'s QN, SE the scan enable
+       net and CLK the clk_div4 leaf of ``reg_ack``. The scan check passed 16 chains with 129
+       unused spare flops left out. ``scripts/eco_chains.py`` trusts the pin list and does not
+       check that the spare's SI is the QN of the flop ahead of it, so only the scan check
+       holds that.
+     - note
+     - None needed.
+     - The scan check on the ECO layout with ``eco/eco2/chains.txt``.
+   * - R10
+     - None found. The new paths keep hold without new cells. At FF: spare D +43.6 ps,
+       ``reg_rdata[4]`` D +49.4 ps, spare to path selection +118.5 ps, spare SI +29.9 ps and
+       ``reset_div4`` SI +22.5 ps. At SS: +101.4, +115.4, +223.5, +78.6 and +56.4 ps. The
+       block's worst hold at FF stays +8.9 ps.
+     - note
+     - None needed.
+     - Sign-off's timing at both grades. The reviewer's timing of the ECO layout.
+   * - R11
+     - None found in the netlist logic. Each gate of the pin list was worked against the RTL
+       patch: the select NAND2 of the next value of ``reg_ack`` and the 0x2000 decode, the
+       write NOR2 with the complement of ``access_write``, the AO22 hold multiplexer on
+       complements, the reset through INV and NOR2 from ``div4_reset_sample``, and the XNOR2
+       read select, which is exact because the select is low whenever the write is high.
+       ``reg_rdata[4]`` has +165.9 ps of setup at SS at 1.25 GHz (+290.1 ps at 1.0625 GHz) at
+       the acknowledge edge, and the port +1,437.7 ps. The change touches seven masks (M1
+       to M4 and V1 to V3) and 24 nets, three of them the tie nets of g000, g001 and g018.
+     - note
+     - None needed. Sign-off reported ``nets_rerouted`` as "24 (at most 25)" where the
+       configuration gives 24. The whole runs r91 and r92 print "24 (at most 24)"; the
+       reading of 25 was not found again.
+     - The wire comparison (PASS) and sign-off's frozen check.
+   * - R12
+     - The interface's sections on ADAPTIVE_OFF are the only description of release 1.8.
+       *Cisticola-FE ingress edge* still gives four rules of path selection, has no release
+       1.8 in its release history and says that a register port reset affects neither
+       traffic nor tables and that a core reset returns every control register to its
+       initial state but the four it names. The integration notes' row for ``rst_div4_n``
+       says the same of traffic.
+     - minor
+     - Fixed: *Cisticola-FE ingress edge*, sections Path selection, Resets and Release
+       history, and the integration notes' row for ``rst_div4_n``.
+     - Text only.
+   * - R13
+     - Section Spare cells describes class A as the flop holding the bit inverted behind a
+       NAND2 reset, read back through the AOI22 and an INV, with a NAND2 or NOR2 at the user.
+       ECO 2 holds the bit true behind an INV and a NOR2, reads it back through the AO22 of
+       g000 and gates the user with the AO22 of g018. The section does not say which groups
+       ECO 2 used or which cells are left.
+     - clarity
+     - Fixed: *Cisticola-FE ingress edge*, section Spare cells, subsection ECO 2, gives its
+       form and the cells taken and left.
+     - Text only.
