@@ -172,6 +172,12 @@ r91 is the whole sign-off run of ``signoff/ingress_edge_eco2.toml`` with ``--rec
    SIGNOFF PASS ingress_edge_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS ingress_edge_1250_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+After r91 and r92 the model and testbench patches took design review row R5: a STATUS write
+around the register port reset is asserted exactly at four timings in ``+test=adaptive``. On
+the new patches, ``--only`` runs of the 1.0625 GHz configuration passed the bench (15 of 15),
+caught all five faults (on the patches before a last change of a comment and a line wrap),
+and gave the coverage and mutant figures of r91. The clean rebuild r93 runs them whole.
+
 Worst setup and hold by grade, mode and corner, sign-off's slack check, release 1.7 (r88) and
 release 1.8 (r91, r92), in ps:
 

@@ -90,3 +90,7 @@ r85,"r81 with the staging SRAM gates also fed from the clock branch of their wri
 r86,"r85's tree change on r80's placement: 1,494 hold cells (608 on SRAM write data) against r80's 1,471 (555); not taken",10,,,55.32 start,,,,77.1 (flow),118.3 (flow),258.8 (flow),0.0,9.7 (flow),0,0,r79_spare_cells.rst
 r87,"clock tree stage's skew estimate on six layouts of release 1.6's placement (SRAM_GATE_SKEW_MAX 20 to 60 ps): within 7.3 ps of the routed clk_core skew with the SRAMs at SS and FF; the stop at 72 ps stopped the three that route over 80 ps and two that route at 73.3 and 79.0 ps; on r80's placement 58.8 ps estimated, 54.0 ps routed, tree unchanged",11,,,56.38 start,,,,,,,,,,,r79_spare_cells.rst
 r88,"clean make signoff SIGNOFF_RUN_OPTIONS=--release of commit 59579a6 on a fresh clone: DEF byte for byte r80's, SIGNOFF PASS at both grades with the release bars, every own check and bad input as it should, views and LEF equal to release 1.6's abstract, exit 0 (63 min)",10,51386,10387.9,55.32 start / 57.39 routed,223.3,243.2,342.8,86.3,110.5,260.9,0.0,8.9,0,0,r79_spare_cells.rst
+r89,"ECO 2 stage, first form: the AO22 on the AO21's B input with the compare kept on A1; 11 masks (routes up to M5 and M6); not taken",10,51386,10387.9,57.39 routed,,,,75.4 (stage),,,0.0,,0,0,r89_eco2.rst
+r90,"ECO 2 stage, form taken: the AO22 of g018 on the credit compare; 24 nets on M2 to M4, 7 masks, 0 cells changed; sign-off's logic checks (--only) PASS",10,51386,10387.9,57.39 routed,,,,33.6 (stage),,,0.0,,0,0,r89_eco2.rst
+r91,"whole sign-off of ingress_edge_eco2 with --record (SIGNOFF PASS, 30 checks, five faults caught)",10,51386,10387.9,57.39 routed,184.2,243.2,290.1,,,,0.0,8.9,0,0,r89_eco2.rst
+r92,"whole sign-off of ingress_edge_1250_eco2 with --record (SIGNOFF PASS, 29 checks)",10,51386,10387.9,57.39 routed,,,,47.2,110.5,165.9,0.0,8.9,0,0,r89_eco2.rst

@@ -9,7 +9,14 @@ differ only in their constraints. The specification is in [doc/specification.rst
 ports and registers in [doc/interface.rst](doc/interface.rst), and what the switch top needs in
 [doc/integration.rst](doc/integration.rst).
 
-The current release, 1.7, is release 1.6's design with 65 groups of spare cells in its base layers, so that the
+The current release, 1.8, is ECO 2: release 1.7's routed layout with one change made in metal alone from its
+spare cells. STATUS bit 4, ADAPTIVE_OFF, is a new read-write register bit; while it is 1, new flows whose path 0
+is valid take path 0 without the credit compare, for bring-up. No cell was added, removed, moved or resized, and
+24 nets were routed on M2 to M4 (seven masks). The change stands as patches in `eco/eco2/` and the ECO's make
+include `eco/eco2.mk`: `make final` still builds release 1.7 byte for byte from the unchanged sources, and
+`make eco2-final` builds release 1.8 on it. Its run record is runs/r89_eco2.rst.
+
+Release 1.7 is release 1.6's design with 65 groups of spare cells in its base layers, so that the
 next change can be made in metal alone. A group is two scan flops and ten gates, tied low by its own tie cell,
 fixed and kept from every repair; every function cell has a group within 25 um. With the spares, 11 contexts
 would start over the 56.5% ceiling of utilization in the frozen outline, so LOOKUP_CONTEXTS is 10. The outline,
@@ -19,7 +26,8 @@ cells.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the routed block of release 1.7 (the layout of run r80, rebuilt byte for byte by r88): the
+The picture shows the routed block of release 1.7 (the layout of run r80, rebuilt byte for byte by r88; release
+1.8's, [runs/layout_eco2.png](runs/layout_eco2.png), differs only in 24 nets): the
 lookup window fills the west and north, the six table SRAMs stand in the south-west corner, the staging column
 runs along the east edge with the crossbar register in the channel beside it, and the register port sits south
 of the centre. [runs/spare_cells.png](runs/spare_cells.png) shows the spare groups over the routed cells (region
@@ -28,32 +36,60 @@ groups yellow, the others red, drawn larger than they are), and
 
 ## Status
 
-| Grade | Configuration | Status |
-|---|---|---|
-| 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
-| 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
+| Release | Grade | Configuration | Status |
+|---|---|---|---|
+| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | signed off: SIGNOFF PASS in the whole run r91 with `--record`; the clean rebuild r93 with the release bars is run on this commit |
+| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | signed off: SIGNOFF PASS in the whole run r92 with `--record`; the clean rebuild r93 with the release bars is run on this commit |
+| 1.7 | 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
+| 1.7 | 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
 
-The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r88 of commit 59579a6, on a fresh clone, rebuilt the
-layout byte for byte as r80's (DEF md5 81bbef5a; the GDS differs only in the time stamps of its library and
-cell records), and the sign-off command's verdict was **SIGNOFF PASS** for both
-configurations with the release bars. Every own check passed and failed on its bad inputs as it should, the views
-check of both grades and the patch script's checks passed, and `make signoff` exited 0 (63 min). The whole sign-off runs
-r80 with `--record` had also passed at both grades. Nothing stands in [signoff/pending](signoff/pending). The
-plan as built, the paths and the runs are in runs/r79_spare_cells.rst.
+Both ECO configurations include their grade's locked limits and add a `[frozen]` table whose start is release
+1.7's routed layout as `make final` builds it. Its ports, pins, pin order, outline, base layers and clock tree
+(but the one spare flop's clock pin) are unchanged, and its goals hold cells added, removed, moved and resized at
+0 and the nets rerouted at 24, the count that the pin list gives before the run; sign-off counted 24. The
+configurations plant five faults in the patched RTL (the bit stuck at 0 and at 1, missing from the read-back,
+cleared by the core reset, and two clk_core cycles late), and the patched testbench caught all five in r91.
+
+The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r93 of this commit, on a fresh clone, builds release 1.7
+and then the ECO, and runs all four configurations, the own checks and the views of both layouts; its result is
+not in this commit. Release 1.7's clean rebuild r88 of commit 59579a6 rebuilt r80's layout byte for byte (DEF md5
+81bbef5a) and ended **SIGNOFF PASS** at both grades with the release bars, every own check passing and failing
+on its bad inputs as it should. Nothing stands in [signoff/pending](signoff/pending).
 
 What is still open or weak:
 
+- ECO 2's gate sits on the credit compare, the block's latest path at 1.25 GHz: setup at SS there fell from
+  +86.3 to +47.2 ps, and at 1.0625 GHz from +223.3 to +184.2 ps. Both meet their targets. Gating the AO21's other
+  input instead kept +75.4 ps in the stage's timing but took its route up to M5 and M6, 11 masks against 7, so it
+  was not taken (runs r89 and r90, design review row R2).
+- A late change one clk_core cycle late is not seen at any port (decision cycles begin in odd phases and the bit
+  changes at phase 0), so the planted late fault is two cycles late; the one-cycle-late fault ran once and was not
+  caught, as it cannot be.
+- The patched testbench allows either value for a STATUS write cut by a core reset, and either an acknowledge or
+  a drop for a route or flow access around a register port reset; a STATUS write around the register port
+  reset is asserted exactly at four timings (review row R5).
+- The four-state check loads a route with path 0 alone valid, so the bit never reaches an output there; the bit
+  is unknown until the first register port reset after power-up, which the interface now says (review row R7).
+- `scripts/eco_chains.py` takes the pin list's word for the spare flop's SI; the chain list check and the shift
+  simulation of the ECO layout are what hold the link.
+- The existing `+test=reg_reset` takes its reset edge as 12 cycles after the sampled reset, where the patched
+  bench's entry edge is 8 cycles after it; this was found and not analysed.
+- Not tested: a STATUS write cut by a core reset at its acknowledge edge; `+test=adaptive` in the project's own
+  netlist runs (sign-off's netlist simulation ran it on the ECO netlists).
+- Power recovery left 1,555 port buffers in SLVT on r80 (12 on r79, same placement), so releases 1.7 and 1.8 have
+  2,830 SLVT cells (5.5%) and the standard cells leak 48 uW at TT (17.5 uW in release 1.6). The cause is found: the
+  flow-only hold uncertainty of 14 ps at the SRAM clock pins is in force while the recovery runs, and it took
+  back every step (0 cells resized on r80, 6,098 on r79). The fix, for the next base-layer release, drops that
+  uncertainty during the recovery and guards the SRAM hold again after it; on r80's placement a trial gave 606
+  SLVT cells and no SLVT port buffer (runs/r89_eco2.rst). A Vt swap changes the base layers, so release 1.8 does
+  not take it. Both grades' power stays far under the target.
+- The spare study's class A estimates missed the routed ECO: 168 um of wire against 230 um, and 2 ps lost at the
+  existing end against 39 ps, since the study gated another term of path selection (runs/r89_eco2.rst, E3).
 - The spare groups' fill walk allows 1.5 um for the points between those it walks, where a point can lie about
-  2.5 um away at a row piece's east end. The floorplan check's reach item holds the layout (worst 21.52 um of
-  25); the corrected walk makes 67 groups, a new layout that release 1.7 does not take (review row SP13).
-- No metal-only change was carried through the router. `make spare-whatif` times one change of each class in
-  memory, with placement estimates on the touched nets, which read 58 ps pessimistic to 7 ps optimistic against
-  the layout's parasitics. A change that uses a spare flop must also join it to a scan chain by metal and write
-  the chain list again, which no script does yet; until then the scan check fails on it.
+  2.5 um away at a row piece's east end, and it counts every fourth row from y = 0. The floorplan check's reach
+  item holds the layout (worst 21.52 um of 25); the corrected walk makes 67 groups, a new layout that neither
+  release takes (review row SP13).
 - The skew check leaves a flop's SI and SE out; the plan forbids a change that gives them a function.
-- Power recovery left 1,555 of the port buffers in SLVT on r80 (12 on r79, whose placement is the same), so the
-  layout has 2,830 SLVT cells (5.5%) and the standard cells leak 48 uW at TT (17.5 uW in release 1.6). The cause
-  was not found. Both grades' power stays far under the target.
 - Against release 1.6 the input ports took 117 more hold cells and the registers 73 more; the port lead bound,
   the netlist at 10 contexts and the placement with spares changed together, and the cause was not separated. A
   tree change that recovered 352 write-data hold cells on release 1.6's layout gave nothing on release 1.7's
@@ -64,15 +100,15 @@ What is still open or weak:
 - At the staging pin face every gcell keeps a free track on M4 and M6, the layers across the face, but some have
   none on M3, M5 and M7; in the crossbar channel beside it 589 gcells have no free M3 track.
 - The flow's own port timing differs from sign-off's by the choice of the reference register of the port budgets.
-  The ECO stage reads the constraints again on the extracted wires for that reason (r67).
-- The functional ECO stage, last used by release 1.4, still changes modes by name.
+  The functional ECO stage reads the constraints again on the extracted wires for that reason (r67).
+- The functional ECO stage, last used by release 1.4, now changes modes by scene, but has not run in that form.
 - The testbench checks only the ties that it can show to be ties (54 of the 198 two-path packets of the workload
   run) and allows either path for the others, within a 6-cycle window that was measured, not specified.
 - Neither the flow nor sign-off checks antennas, because the kit's technology LEF has no antenna rules.
 - At 6 and 7 contexts, the low end of the accepted range, +test=burst fails on the mixed burst (run r44; again
   at 6 contexts on release 1.7's RTL, `make bench-contexts CONTEXTS="6 10 16"`).
-- Two mutants survive: a flow SRAM enable stuck at 1 and a reset value in the flow pipeline. No test at the
-  ports can catch them (runs/r44_testbench_contexts.rst).
+- Two mutants survive, in release 1.7 and in the ECO configurations alike: a flow SRAM enable stuck at 1 and a
+  reset value in the flow pipeline. No test at the ports can catch them (runs/r44_testbench_contexts.rst).
 - The testbench's random draws run in opposite orders in the simulator and in sign-off's Verilator, so the
   figures of the mixed runs and of the workload's path counts differ between the two. The verdicts agree.
 - The netlist simulations ran at the built count only, and the window proof at 3 and 11.
@@ -80,6 +116,39 @@ What is still open or weak:
 - Timing through an SRAM, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
+
+### Release 1.8 (ECO 2)
+
+Figures come from the whole sign-off runs r91 (1.0625 GHz) and r92 (1.25 GHz) of the ECO layout that commit
+this commit builds, and from the own checks on that layout (`make eco2-check-own`, `make eco2-views`), unless
+the row names another run. Release 1.7's figures follow in the next table; runs/r89_eco2.rst gives both side by
+side.
+
+| Target | Specification | 1.0625 GHz | 1.25 GHz | Run |
+|---|---|---|---|---|
+| The change | STATUS bit 4 read-write, path 0 for new flows while 1, by metal alone | bench 15 of 15 items, `+test=malformed +then=adaptive` among them; five planted faults caught | bench 15 of 15 | r91, r92 |
+| Cells added, removed, moved, resized | 0 each (fill included) | 0, 0, 0, 0 (sign-off goals); 500,661 cells in place (wire comparison) | same | r91, r92, make eco2-wires |
+| Nets rerouted | at most the plan's count, 24 | 24: 11 new, 13 of release 1.7 | same | r91, r92 |
+| Clock nets | only the spare flop's leaf changes | 948 of 949 keep their wiring; frozen clock_tree passed with its one exception | same | make eco2-wires, r91 |
+| Masks touched | fewest | 7: M1 (via landings), V1, M2, V2, M3, V3, M4; 230.0 um of wire in, 48.7 um out | same | make eco2-wires |
+| Setup at SS with OCV | at least +25 ps (1.0625 GHz); met, aim +10 ps (1.25 GHz) | +184.2 ps clk_core, +243.2 ps clk_div2, +290.1 ps clk_div4 | +47.2 ps, +110.5 ps, +165.9 ps | r91, r92 |
+| Hold at SS and FF | at least +5 ps in both modes | +22.5 ps at SS, +8.9 ps at FF, both modes | same | r91, r92 |
+| Port budgets, clock slew, capacitance, fanout | as release 1.7 | met; slew 0.306 ns and 13.37 fF at worst (at `hold8412`, as in 1.7); the new nets drive at most 4 pins | same | r91, r92 |
+| Skew, register pairs between clk_core and a divided clock | 80 ps at SS and FF, the new pair listed | the spare flop's pairs: clk_core to it 5.3 to 17.7 ps, it to clk_core -19.1 to 1.1 ps (slow); 2.4 to 5.3 and -12.3 to 0.5 ps (fast) | same | make eco2-check-own |
+| Skew within each clock, with the SRAM pins; insertion | 80 ps; 350 and 420 ps | 54.0, 13.5, 1.7 ps; 303.0, 276.3, 283.8 ps (slow) | same | make eco2-check-own |
+| Gate pairs | 80 ps | 516 pairs, -54.7 to -31.8 ps (slow), -29.7 to -14.2 ps (fast), as in 1.7 | same | make eco2-check-own |
+| SLVT share | at most 32% | 5.5% (2,830 cells), release 1.7's cells | same | make eco2-check-own |
+| Hold cells | unchanged | 1,471, release 1.7's (no cell changed) | same | make eco2-wires |
+| Static IR drop | 3% | 0.81% (estimate) | same layout | r91 |
+| Power in the workload run, TT | at most 66.0 mW at 1.0625 GHz (estimate); recorded at 1.25 GHz | 49.72 mW | 58.32 mW | r91, r92 |
+| DRC and LVS | clean | passed | same | r91 |
+| Equivalence | proved, the spare flop's polarity against the RTL's register | 19,577 of 19,577 registers' next states equal to the patched RTL and to its synthesis | same | r91 (equiv, rtl) |
+| Scan | the spare flop in a chain, shift through every chain | 16 chains shift clean with `eco/eco2/chains.txt`; the spare flop at position 32 of chain 6; 129 unused spare flops outside | same | make eco2-check-own |
+| Four-state and phase | on the ECO's RTL and netlists | passed in RTL, synthesized and layout netlists | same | make eco2-check-own |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.49%, 99.51%; 30 of 30, 18 of 20 | same | r91, r92 |
+| LEF abstract | release 1.7's | byte-equal (md5 1075d681); every view read back | same | make eco2-views |
+
+### Release 1.7
 
 Figures come from the whole sign-off runs r80 of the layout of run r80 (commit 59579a6 builds it), which the clean
 rebuild r88 of commit 59579a6 made again byte for byte, and from the own checks on that layout, unless the row
@@ -136,6 +205,7 @@ grade. Release 1.6's figures are in runs/r70_speed_grade.rst.
 | 1.5 | 3efbadd (RTL with ECO 1's rule, clock tree, flow and the record of r67); records and notes after it | `make final`, then `make signoff` | SIGNOFF PASS, sign-off run r67, clean rebuild r68 with every own check passing, and release run r69 | a new implementation in release 1.4's outline, pins and abstract: SRAM clock gates at their SRAMs' clock pins, shift hold repaired by the shift constraints; 1,042 hold cells |
 | 1.6 | cce359b (flow at 1.25 GHz, clock tree delay buffers, both configurations and the records of r76); records and notes after it | `make final`, then `make signoff` (both grades) | SIGNOFF PASS at both grades: record runs r76, clean rebuild r77 with every own check passing, and release runs r78 | two speed grades of one layout in release 1.5's outline, pins and abstract, optimized at 1.25 GHz; 1,587 hold cells, 361 SLVT cells |
 | 1.7 | 59579a6 (spare cells, 10 contexts, the tree stage's skew stop, the SRAM hold uncertainty and the records of r80); records and notes after it | `make final`, then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both grades) | SIGNOFF PASS at both grades: record runs r80, and the clean rebuild r88 with the release bars and every own check passing | release 1.6's design with 65 spare groups in the base layers, at 10 contexts, in release 1.6's outline, pins and abstract; 1,471 hold cells |
+| 1.8 | this commit (patches, metal-only stage, both ECO configurations and the records of r91 and r92); records and notes after it | `make eco2-final` (release 1.7's layout, then the ECO on it), then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both releases, both grades) | SIGNOFF PASS at both grades: record runs r91 and r92; clean rebuild r93 with the release bars run on it | ECO 2 on release 1.7's routed layout: STATUS bit 4 ADAPTIVE_OFF from 12 spare cells, no cell changed, 24 nets on M2 to M4 |
 
 To rebuild a release, check out its commit into a new folder, link its `build/` to an empty folder, and run the
 command of its row there (see Building). Every stage and view is made from the committed files of that commit,
@@ -149,7 +219,8 @@ abstract, Liberty timing models at the slow and the fast corner (each written wi
 the port drivers), the routed netlist with and without physical cells, the SPEF (the kit's extraction rules have
 one model, which serves both corners) and standalone constraints. One layout serves both speed grades, so the
 models and constraints come in three modes: functional at 1.0625 GHz, functional at 1.25 GHz, and scan shift,
-which serves both grades. `make check-views` holds the abstract to the final DEF and sample port arcs of each
+which serves both grades. `make eco2-views` writes release 1.8's views from the ECO's database into
+`build/ingress_edge_eco2/views/`. `make check-views` holds the abstract to the final DEF and sample port arcs of each
 model to flat timing within 5 ps, and `make check-views-bad` shows that it fails on damaged views. None of the
 views is committed. [doc/integration.rst](doc/integration.rst) says how to use them and lists every timing
 exception of both modes.
@@ -190,7 +261,14 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make model` | the Murphi models of the flow-table pipeline and the packet messages |
 | `make check-eco-patch` | `build/eco_patch/`: the ECO patch script on its small case in `tests/cases/`, by a copy of the new logic and by a kept net joined with one gate |
 | `make check-eco-patch-bad` | the same case with a damaged patch, on which the script's self-check must fail |
-| `make signoff` | the whole flow to GDS, the sign-off command at both grades, the project's own checks, the views and the patch script's checks |
+| `make eco2-sources`, `make eco2-synth` | `build/ingress_edge_eco2/src/`: rtl/ and tb/ with `eco/eco2/*.patch` applied; its synthesis |
+| `make eco2`, `make eco2-final` | `build/ingress_edge_eco2/eco/` and `final/`: ECO 2's metal-only stage on release 1.7's routed database, and its final views |
+| `make eco2-wires`, `make eco2-wires-bad` | the wire and cell comparison of the ECO layout with release 1.7's, and its failure on a moved clock trunk |
+| `make eco2-chains`, `make eco2-chains-update` | the ECO's chain list, checked against or written to `eco/eco2/chains.txt` |
+| `make eco2-paths` | `build/ingress_edge_eco2/paths/`: the paths through the ECO's new nets and its flop, by grade and corner |
+| `make eco2-check-own`, `make eco2-views`, `make eco2-picture` | the own checks and the hand-off views of the ECO layout (its abstract must be release 1.7's), and runs/layout_eco2.png |
+| `make eco2-signoff` | both ECO configurations' sign-off, own checks and views |
+| `make signoff` | the whole flow to GDS, the sign-off command at both grades, the project's own checks, the views and the patch script's checks, then the same for ECO 2 |
 
 The functional ECO stage ([flow/functional_eco.tcl](flow/functional_eco.tcl)) and its patch script
 ([scripts/eco_patch.py](scripts/eco_patch.py)) make a late change on a routed database. They were last used by
@@ -200,14 +278,17 @@ small case of its own in every CI run.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on lock, design, testbench,
 coverage and mutants, the flow through global placement, the equivalence check, the early checks, the floorplan
-check with its spare cell items and its two planted bad cases, the window proof and the patch script's checks, and fails on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply.
+check with its spare cell items and its two planted bad cases, the window proof and the patch script's checks, and
+the sign-off command's lock, design and testbench checks of both ECO configurations on the patched copy, and fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 
 ## Tools
 
 The sign-off command `signoff` must be installed; it judges the design and is configured in
 [signoff/ingress_edge.toml](signoff/ingress_edge.toml) for the 1.0625 GHz grade and in
-[signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) for the 1.25 GHz grade. The ECO patch script needs Python 3. Synthesis, layout,
+[signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) for the 1.25 GHz grade, and release 1.8 in
+[signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) and
+[signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml). Applying the ECO's patches needs GNU patch. The ECO patch script needs Python 3. Synthesis, layout,
 simulation and equivalence tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst). The proof needs SymbiYosys with Yices, the Murphi models the rumur package,
 and `make bench-contexts` Tcl's tcllib, for its JSON reader. Runs and their figures are in [runs/](runs/).
