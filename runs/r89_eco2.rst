@@ -176,7 +176,22 @@ After r91 and r92 the model and testbench patches took design review row R5: a S
 around the register port reset is asserted exactly at four timings in ``+test=adaptive``. On
 the new patches, ``--only`` runs of the 1.0625 GHz configuration passed the bench (15 of 15),
 caught all five faults (on the patches before a last change of a comment and a line wrap),
-and gave the coverage and mutant figures of r91. The clean rebuild r93 runs them whole.
+and gave the coverage and mutant figures of r91. The clean rebuild r93 ran them whole.
+
+r93 is the clean ``make signoff SIGNOFF_RUN_OPTIONS=--release`` of commit 752cf8c in a new clone
+with an empty build folder (126 min, 8 threads). It rebuilt release 1.7 byte for byte (final DEF
+81bbef5a) and the ECO on it (97420b57, as in r91). The sign-off command ended **SIGNOFF PASS**
+on all four configurations with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ingress_edge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ingress_edge_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ingress_edge_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ingress_edge_1250_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on both layouts and failed on its bad input, the wire comparison and
+the chain list of the ECO passed, and the ECO's abstract equals release 1.7's (md5 1075d681).
 
 Worst setup and hold by grade, mode and corner, sign-off's slack check, release 1.7 (r88) and
 release 1.8 (r91, r92), in ps:

@@ -94,3 +94,4 @@ r89,"ECO 2 stage, first form: the AO22 on the AO21's B input with the compare ke
 r90,"ECO 2 stage, form taken: the AO22 of g018 on the credit compare; 24 nets on M2 to M4, 7 masks, 0 cells changed; sign-off's logic checks (--only) PASS",10,51386,10387.9,57.39 routed,,,,33.6 (stage),,,0.0,,0,0,r89_eco2.rst
 r91,"whole sign-off of ingress_edge_eco2 with --record (SIGNOFF PASS, 30 checks, five faults caught)",10,51386,10387.9,57.39 routed,184.2,243.2,290.1,,,,0.0,8.9,0,0,r89_eco2.rst
 r92,"whole sign-off of ingress_edge_1250_eco2 with --record (SIGNOFF PASS, 29 checks)",10,51386,10387.9,57.39 routed,,,,47.2,110.5,165.9,0.0,8.9,0,0,r89_eco2.rst
+r93,"clean make signoff SIGNOFF_RUN_OPTIONS=--release of commit 752cf8c on a fresh clone: release 1.7 byte for byte (DEF 81bbef5a) and ECO 2 on it (DEF 97420b57); SIGNOFF PASS for all four configurations with the release bars, every own check and bad input as it should, ECO abstract equal to release 1.7's, exit 0 (126 min)",10,51386,10387.9,55.32 start / 57.39 routed,184.2,243.2,290.1,47.2,110.5,165.9,0.0,8.9,0,0,r89_eco2.rst

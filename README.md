@@ -38,8 +38,8 @@ groups yellow, the others red, drawn larger than they are), and
 
 | Release | Grade | Configuration | Status |
 |---|---|---|---|
-| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | signed off: SIGNOFF PASS in the whole run r91 with `--record`; the clean rebuild r93 with the release bars is run on this commit |
-| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | signed off: SIGNOFF PASS in the whole run r92 with `--record`; the clean rebuild r93 with the release bars is run on this commit |
+| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | signed off: SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r91 with `--record` |
+| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | signed off: SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r92 with `--record` |
 | 1.7 | 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
 | 1.7 | 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
 
@@ -50,9 +50,13 @@ Both ECO configurations include their grade's locked limits and add a `[frozen]`
 configurations plant five faults in the patched RTL (the bit stuck at 0 and at 1, missing from the read-back,
 cleared by the core reset, and two clk_core cycles late), and the patched testbench caught all five in r91.
 
-The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r93 of this commit, on a fresh clone, builds release 1.7
-and then the ECO, and runs all four configurations, the own checks and the views of both layouts; its result is
-not in this commit. Release 1.7's clean rebuild r88 of commit 59579a6 rebuilt r80's layout byte for byte (DEF md5
+The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r93 of commit 752cf8c, on a fresh clone, built release 1.7
+byte for byte (DEF md5 81bbef5a) and then the ECO on it (DEF md5 97420b57, as in r91), and the sign-off command's
+verdict was **SIGNOFF PASS** for all four configurations with the release bars (30, 29, 31 and 30 checks passed;
+the ECO configurations' records matched those of r91 and r92). The own checks passed on both layouts and failed
+on their bad inputs as they should, the wire comparison and the chain list of the ECO passed, the views of both
+layouts read back, the ECO's abstract equals release 1.7's (md5 1075d681), and `make signoff` exited 0 (126 min).
+CI (`.ci/run` on a clean clone of the same commit, empty HOME) passed in 13 min. Release 1.7's clean rebuild r88 of commit 59579a6 rebuilt r80's layout byte for byte (DEF md5
 81bbef5a) and ended **SIGNOFF PASS** at both grades with the release bars, every own check passing and failing
 on its bad inputs as it should. Nothing stands in [signoff/pending](signoff/pending).
 
@@ -120,7 +124,7 @@ What is still open or weak:
 ### Release 1.8 (ECO 2)
 
 Figures come from the whole sign-off runs r91 (1.0625 GHz) and r92 (1.25 GHz) of the ECO layout that commit
-this commit builds, and from the own checks on that layout (`make eco2-check-own`, `make eco2-views`), unless
+752cf8c builds (rebuilt by r93), and from the own checks on that layout (`make eco2-check-own`, `make eco2-views`), unless
 the row names another run. Release 1.7's figures follow in the next table; runs/r89_eco2.rst gives both side by
 side.
 
@@ -205,7 +209,7 @@ grade. Release 1.6's figures are in runs/r70_speed_grade.rst.
 | 1.5 | 3efbadd (RTL with ECO 1's rule, clock tree, flow and the record of r67); records and notes after it | `make final`, then `make signoff` | SIGNOFF PASS, sign-off run r67, clean rebuild r68 with every own check passing, and release run r69 | a new implementation in release 1.4's outline, pins and abstract: SRAM clock gates at their SRAMs' clock pins, shift hold repaired by the shift constraints; 1,042 hold cells |
 | 1.6 | cce359b (flow at 1.25 GHz, clock tree delay buffers, both configurations and the records of r76); records and notes after it | `make final`, then `make signoff` (both grades) | SIGNOFF PASS at both grades: record runs r76, clean rebuild r77 with every own check passing, and release runs r78 | two speed grades of one layout in release 1.5's outline, pins and abstract, optimized at 1.25 GHz; 1,587 hold cells, 361 SLVT cells |
 | 1.7 | 59579a6 (spare cells, 10 contexts, the tree stage's skew stop, the SRAM hold uncertainty and the records of r80); records and notes after it | `make final`, then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both grades) | SIGNOFF PASS at both grades: record runs r80, and the clean rebuild r88 with the release bars and every own check passing | release 1.6's design with 65 spare groups in the base layers, at 10 contexts, in release 1.6's outline, pins and abstract; 1,471 hold cells |
-| 1.8 | this commit (patches, metal-only stage, both ECO configurations and the records of r91 and r92); records and notes after it | `make eco2-final` (release 1.7's layout, then the ECO on it), then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both releases, both grades) | SIGNOFF PASS at both grades: record runs r91 and r92; clean rebuild r93 with the release bars run on it | ECO 2 on release 1.7's routed layout: STATUS bit 4 ADAPTIVE_OFF from 12 spare cells, no cell changed, 24 nets on M2 to M4 |
+| 1.8 | 752cf8c (patches, metal-only stage, both ECO configurations and the records of r91 and r92); records and notes after it | `make eco2-final` (release 1.7's layout, then the ECO on it), then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both releases, both grades) | SIGNOFF PASS at both grades: record runs r91 and r92, and the clean rebuild r93 with the release bars and every own check passing | ECO 2 on release 1.7's routed layout: STATUS bit 4 ADAPTIVE_OFF from 12 spare cells, no cell changed, 24 nets on M2 to M4 |
 
 To rebuild a release, check out its commit into a new folder, link its `build/` to an empty folder, and run the
 command of its row there (see Building). Every stage and view is made from the committed files of that commit,
