@@ -341,7 +341,7 @@ signoff: final
 
 # Continuous integration
 ci: bench eco2-bench place equivalence early check-floorplan check-floorplan-bad check-floorplan-start-bad \
-    check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad
+    check-floorplan-spares-bad proof check-eco-patch check-eco-patch-bad check-throughput check-throughput-bad
 
 clean:
 	rm -rf $(BUILD)

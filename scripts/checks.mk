@@ -5,12 +5,12 @@ CHECK_DESIGN := build/$(DESIGN)
 RUN_CHECK := scripts/run_check.sh
 
 .PHONY: check-own check-own-bad check-skew check-skew-bad check-scan check-scan-bad check-fourstate \
-    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan bench-contexts \
-    power-breakdown spare-whatif
+    check-fourstate-bad check-phase check-phase-bad check-final-cells check-final-floorplan check-throughput \
+    check-throughput-bad bench-contexts power-breakdown spare-whatif
 
 # Every check, then every check on its bad input. Run it with make -k to see every result past a miss.
-check-own: check-skew check-scan check-fourstate check-phase check-final-cells check-final-floorplan
-check-own-bad: check-skew-bad check-scan-bad check-fourstate-bad check-phase-bad
+check-own: check-skew check-scan check-fourstate check-phase check-final-cells check-final-floorplan check-throughput
+check-own-bad: check-skew-bad check-scan-bad check-fourstate-bad check-phase-bad check-throughput-bad
 
 # Layouts and netlists: the final one, else the latest stage that exists. A stage that is not built yet is
 # not built here, so each check says which one it read.
@@ -150,6 +150,39 @@ check-phase-bad: $(CELL_MODELS)
 	    $(call clock_phase,$(filter-out $(call rtl_file,clock_reset.sv),$(RTL_SOURCES)) $(CHECKS)/bad/clock_reset.sv); \
 	status=$$?; [ $$status -eq 1 ] || { echo "FAIL  the phase check did not fail on its bad input (exit $$status)"; exit 1; }
 	@echo "clock phase: failed on the bad input, as it should"
+
+# Sustained rate of ordinary traffic on the RTL, against requirement 7. A case that misses it must stand in
+# signoff/pending under the key throughput with its figures, and the check is then open, not passed.
+THROUGHPUT_CASES := workload push128 three160 three190 one_flow even_flows
+THROUGHPUT := $(CHECKS)/throughput
+THROUGHPUT_PENDING ?= signoff/pending
+throughput_judge = tclsh scripts/throughput_judge.tcl $(1) $(THROUGHPUT) $(THROUGHPUT_CASES)
+check-throughput: $(CELL_MODELS)
+	@mkdir -p $(THROUGHPUT)
+	@echo "throughput of $(words $(THROUGHPUT_CASES)) traffic cases, three at a time"
+	@printf '%s\n' $(THROUGHPUT_CASES) | xargs -P 3 -I NAME sh -c '\
+	    echo "+case=NAME" > $(THROUGHPUT)/NAME.f; \
+	    $(call simulate,throughput_tb,scripts/throughput_tb.sv $(RTL_SOURCES),$(CELL_MODELS),,$(THROUGHPUT)/NAME.f) \
+	        > $(THROUGHPUT)/NAME.txt 2>&1; \
+	    grep -E "^(RATE|FAIL)|link_ready first fell" $(THROUGHPUT)/NAME.txt; true'
+	@$(call throughput_judge,$(THROUGHPUT_PENDING)) > $(THROUGHPUT)/verdict.txt; \
+	status=$$?; cat $(THROUGHPUT)/verdict.txt; exit $$status
+
+# The judgement on pending lists without the row and with a wrong figure, which must fail
+THROUGHPUT_BAD_CASES := throughput_pending_missing throughput_pending_wrong
+check-throughput-bad:
+	@test -f $(THROUGHPUT)/verdict.txt || { echo "FAIL  run make check-throughput first"; exit 2; }
+	@status=0; \
+	for case in $(THROUGHPUT_BAD_CASES); do \
+	    $(call throughput_judge,tests/cases/$$case) > $(THROUGHPUT)/$$case.txt; \
+	    result=$$?; \
+	    if [ $$result -ne 1 ]; then \
+	        echo "FAIL  the throughput check did not fail with tests/cases/$$case (exit $$result)"; status=1; \
+	    else \
+	        echo "throughput: failed with tests/cases/$$case, as it should"; \
+	    fi; \
+	done; \
+	exit $$status
 
 # SLVT share, utilization and outline of the final layout, by the flow's own scripts
 check-final-cells:
