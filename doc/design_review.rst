@@ -47,12 +47,15 @@ Review of the plan
        beats each, 4 cycles against 2, which gives 500 beats and 250 headers per 1000
        cycles. Any 3-beat packet gives 750 beats.
      - serious
-     - None is possible with these ports. The specification states that full rate holds
-       for packets whose rewritten length fills whole crossbar beats, for example 2-beat
-       packets of at most 122 bytes.
+     - None is possible with these ports, so requirement 7 is missed for this traffic, and
+       the miss stands in the sign-off's pending list. The specification states that full
+       rate holds for packets whose rewritten length fills whole crossbar beats, for example
+       2-beat packets of at most 122 bytes.
      - +test=workload measured 1000 beats and 500 headers per 1000 cycles. +test=mixed
        measured 840 beats and 294 headers for a mixed length distribution and checks the
-       1-beat, 128-byte push and 3-beat rows of the throughput table.
+       1-beat, 128-byte push and 3-beat rows of the throughput table. The throughput check
+       (``make check-throughput``, run r94) measured 500 and 750 beats per 1000 cycles at the
+       ports and fails unless the pending list gives these figures.
    * - R3
      - Headers that all hit flow bank 0 keep it busy in every cycle, so a register access
        to that bank never gets a slot. A register write placed between a header's read and
@@ -84,7 +87,9 @@ Review of the plan
      - serious
      - Entries hold a busy bit and a 24-bit sequence, the clear writes them idle, and a
        scrubber on each bank clears busy on retired entries at least once in 1,024 cycles
-       an entry. A flow whose last path lost its valid first hop is idle.
+       an entry. A flow whose last path lost its valid first hop is idle. On traffic whose
+       headers all use one bank the scrubber blocks one header slot in 512, so that traffic
+       misses requirement 7 by 2 beats in 1,000 (run r94), a miss listed with R2.
      - The flow_pipeline model shows that an idle flow never looks busy at a 4-bit sequence
        (6-bit with ``--full``) and fails at 3 bits. The full-size case of 2^23 packets is
        beyond the testbench. +test=registers invalidates the path of a flow in flight

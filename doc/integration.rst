@@ -263,8 +263,8 @@ standalone constraints with those of release 1.7, since they are written from th
   143. A stream of back-to-back 1-beat packets from an empty block is taken for about 12 beats
   before it is held off, against 14. The testbench's burst bounds are 541 and 395 beats, and it
   measured 568 and 412 (run r79), against bounds of 549 and 398 and 576 and 423 beats measured
-  (run r76). Check your link layer's buffering against these figures. The sustained rates and
-  the latency are unchanged, 1000 beats and 500 headers every 1000 cycles and 12 cycles (run
+  (run r76). Check your link layer's buffering against these figures. The workload run's rates
+  and the latency are unchanged, 1000 beats and 500 headers every 1000 cycles and 12 cycles (run
   r79).
 - The flow keeps the clock of the link port registers at most 29 ps ahead of the mean arrival at
   either corner. That is the 1.25 GHz grade's sign-off limit of 40 ps, less the 6 ps by which
@@ -492,8 +492,8 @@ release 1.0.
 With 11 contexts, FLOW_COUNT reads from 0 to 143 (*Ingress edge interface*, section Register map),
 and a stream of back-to-back 1-beat packets is taken at one beat every cycle for about 14 beats
 before it is held off (*Ingress edge interface*, section Link port). Size your link layer's
-buffering to that. The sustained rates are unchanged. In run r41 the testbench measured 1,000 beats
-and 500 headers every 1,000 cycles and a latency of 12 cycles, as in release 1.0.
+buffering to that. The workload run's rates are unchanged. In run r41 the testbench measured 1,000
+beats and 500 headers every 1,000 cycles and a latency of 12 cycles, as in release 1.0.
 
 The proof of the final netlist against the RTL is complete in sign-off run r41. All 20,705
 registers' next states were proved equal to the RTL, where release 1.0 left 2 of its 74,888
@@ -719,6 +719,14 @@ one every two cycles on average. Size the link layer's buffering to that and to 
 rate that follows (*Ingress edge interface*, section Link port). A crossbar beat that carries one
 link beat (``xbar_bytes`` of 64 or less) is padded, and its upper half, bits 1023:512, is 0
 (*Ingress edge interface*, section Crossbar port).
+
+Note that the sustained rate after a burst reaches requirement 7 only for traffic whose rewritten
+packets fill whole crossbar beats and whose endpoint headers use both flow banks. Back-to-back
+128-byte endpoint packets that grow by a push are taken at half a beat a cycle, 3-beat packets at
+three quarters, and a stream whose headers all fall in one flow bank loses two cycles in every
+1,024. *Cisticola-FE ingress edge*, section Throughput, gives the rule and the rates. Plan the
+link layer and the fabric's load for these rates, because this release does not meet the
+requirement for such traffic.
 
 Order beyond the crossbar
 -------------------------

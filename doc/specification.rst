@@ -331,6 +331,24 @@ packets alternate within what the buffer holds.
      - 4
      - 750
      - 250
+   * - 65 to 122 bytes, every header in one flow bank
+     - 2
+     - 1
+     - 2, and 2 more in every 1,024
+     - 998
+     - 499
+
+Requirement 7 asks for 1000 beats and 500 headers per 1000 cycles. Of the rows above, the
+first meets it and the 1-beat row runs at the required header rate. The other three miss
+it. The 128-byte row can't be met while a crossbar beat carries one packet, and even a
+crossbar beat that carried several would leave the link at about 955 beats per 1000 cycles,
+because 134 bytes leave for every 128 that arrive. That traffic therefore needs a decision
+on the crossbar interface. The 3-beat row is a limit of this design's crossbar port, whose
+beat carries one packet and one output port. A port that could pack the next packet into
+the second half of a beat would carry it. The last row is a limit of the scrubber, which
+needs a slot of its bank (see `Scrubber`_). The project's throughput check measured the last four
+rows at the ports at 6, 10 and 16 contexts (run r94), the 3-beat row with 160-byte and with
+190-byte packets.
 
 The testbench's workload run (+test=workload) sends back-to-back 2-beat packets of 65 to
 122 bytes, endpoint and transit mixed, with credit always available, and then measures the
@@ -712,7 +730,7 @@ layout of run r80, and those at 11 from release 1.6.
    * - in-flight count after the 2-beat and the 1-beat build-up
      - 75 and 141
      - 76 and 142 (run r76)
-   * - sustained rates and latency
+   * - workload run's rates and latency
      - 1000 beats and 500 headers per 1000 cycles, 12 cycles
      - the same (run r76)
    * - cells in the routed layout, without taps and fill

@@ -36,12 +36,35 @@ groups yellow, the others red, drawn larger than they are), and
 
 ## Status
 
+The design is not signed off, because it misses requirement 7 for ordinary traffic. The requirement asks for one
+link beat every cycle and one header every two cycles, sustained, which is 1000 beats and 500 headers per 1000
+cycles. The block meets it only for packets whose rewritten length fills whole crossbar beats and whose endpoint
+headers use both flow banks, such as the workload run's back-to-back 2-beat packets of 65 to 122 bytes. The
+project's own check `make check-throughput` measured these rates on the RTL (run r94, the same at 6, 10 and 16
+contexts):
+
+| Traffic, back to back, credit always available | Beats and headers per 1000 cycles | Cause |
+|---|---|---|
+| 2-beat packets of 65 to 122 bytes, endpoint and transit, endpoint flows alternating between the flow banks | 1000 and 500, met | |
+| 128-byte endpoint packets that grow by a push of 2 to 6 bytes | 500 and 250, missed | A crossbar beat carries one packet, so the rewritten packet of 130 to 134 bytes takes two crossbar beats, 4 cycles for 2 link beats |
+| 3-beat packets of 160 or 190 bytes, endpoint and transit | 750 and 250, missed | The same rule, two crossbar beats for 3 link beats |
+| 2-beat packets of 65 to 122 bytes whose headers all use one flow bank (one flow, or even flow IDs only) | 998 and 499, missed | That bank's scrubber never gets a free slot, so it blocks one header slot in 512 |
+
+The miss stands in [signoff/pending](signoff/pending) under the key `throughput` with these figures, and the
+check fails if a figure changes or a miss is not listed there. The sign-off command does not judge it, because
+the specification's throughput goals read the workload run alone, so the SIGNOFF PASS verdicts below do not cover
+it. The 128-byte case can't be met at the block: even a crossbar beat that carried several packets would leave
+the link at about 955 beats per 1000 cycles, because 134 bytes leave for every 128 that arrive. It needs a
+decision on the crossbar interface of requirement 5. The 3-beat and one-bank cases are limits of this design: its crossbar
+port carries one packet and one output port a beat, and its flow-table scrubber needs a slot of its bank. The
+specification gives the rule in its section Throughput.
+
 | Release | Grade | Configuration | Status |
 |---|---|---|---|
-| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | signed off: SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r91 with `--record` |
-| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | signed off: SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r92 with `--record` |
-| 1.7 | 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
-| 1.7 | 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | signed off: SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
+| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r91 with `--record` |
+| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r92 with `--record` |
+| 1.7 | 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
+| 1.7 | 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
 
 Both ECO configurations include their grade's locked limits and add a `[frozen]` table whose start is release
 1.7's routed layout as `make final` builds it. Its ports, pins, pin order, outline, base layers and clock tree
@@ -58,9 +81,17 @@ on their bad inputs as they should, the wire comparison and the chain list of th
 layouts read back, the ECO's abstract equals release 1.7's (md5 1075d681), and `make signoff` exited 0 (126 min).
 CI (`.ci/run` on a clean clone of the same commit, empty HOME) passed in 13 min. Release 1.7's clean rebuild r88 of commit 59579a6 rebuilt r80's layout byte for byte (DEF md5
 81bbef5a) and ended **SIGNOFF PASS** at both grades with the release bars, every own check passing and failing
-on its bad inputs as it should. Nothing stands in [signoff/pending](signoff/pending).
+on its bad inputs as it should. [signoff/pending](signoff/pending) holds the one row `throughput`, and no row
+names a check of the sign-off command.
 
 What is still open or weak:
+
+- Requirement 7 is missed for ordinary traffic (see the table above): 500 beats and 250 headers per 1000 cycles
+  for 128-byte endpoint packets with a push, 750 and 250 for 3-beat packets, and 998 and 499 for traffic of one
+  flow bank, where 1000 and 500 are required. A crossbar beat carries one packet, so a packet of b link beats
+  that needs c crossbar beats takes max(b, 2c) cycles, and an overdue scrubber blocks one header slot in 512. For
+  the testbench's mixed length distribution the rule gives 839 beats per 1000 cycles (r80). The 128-byte case
+  needs a decision on the crossbar interface (design review row R2).
 
 - ECO 2's gate sits on the credit compare, the block's latest path at 1.25 GHz: setup at SS there fell from
   +86.3 to +47.2 ps, and at 1.0625 GHz from +223.3 to +184.2 ps. Both meet their targets. Gating the AO21's other
@@ -131,6 +162,7 @@ side.
 | Target | Specification | 1.0625 GHz | 1.25 GHz | Run |
 |---|---|---|---|---|
 | The change | STATUS bit 4 read-write, path 0 for new flows while 1, by metal alone | bench 15 of 15 items, `+test=malformed +then=adaptive` among them; five planted faults caught | bench 15 of 15 | r91, r92 |
+| Throughput | 1 beat per cycle, 1 header per 2 cycles (1000 and 500 per kcycle) | as release 1.7: met, 1000 and 500, for the workload traffic; **missed** for 128-byte endpoint packets with a push (500 and 250), 3-beat packets (750 and 250) and headers of one flow bank (998 and 499) | same RTL function | r91, r92 (bench); make check-throughput on the patched RTL, r94 |
 | Cells added, removed, moved, resized | 0 each (fill included) | 0, 0, 0, 0 (sign-off goals); 500,661 cells in place (wire comparison) | same | r91, r92, make eco2-wires |
 | Nets rerouted | at most the plan's count, 24 | 24: 11 new, 13 of release 1.7 | same | r91, r92 |
 | Clock nets | only the spare flop's leaf changes | 948 of 949 keep their wiring; frozen clock_tree passed with its one exception | same | make eco2-wires, r91 |
@@ -161,7 +193,10 @@ grade. Release 1.6's figures are in runs/r70_speed_grade.rst.
 
 | Target | Specification | 1.0625 GHz | 1.25 GHz | Run |
 |---|---|---|---|---|
-| Throughput | 1 beat per cycle, 1 header per 2 cycles | 1000 beats and 500 headers per kcycle | same | bench +test=workload, r80 |
+| Throughput, workload traffic: back-to-back 2-beat packets of 65 to 122 bytes, endpoint flows alternating between the flow banks | 1 beat per cycle, 1 header per 2 cycles (1000 and 500 per kcycle) | 1000 beats and 500 headers per kcycle, met | same | bench +test=workload, r80; make check-throughput, r94 |
+| Throughput, 128-byte endpoint packets with a push of 2 to 6 bytes | same | **missed**: 500 beats and 250 headers per kcycle, two crossbar beats a packet | same | bench +test=mixed, r80; make check-throughput, r94 |
+| Throughput, 3-beat packets of 160 or 190 bytes | same | **missed**: 750 beats and 250 headers per kcycle, two crossbar beats for three link beats | same | bench +test=mixed, r80; make check-throughput, r94 |
+| Throughput, 2-beat packets of 65 to 122 bytes, all headers in one flow bank | same | **missed**: 998 beats and 499 headers per kcycle, one header slot in 512 blocked by the bank's scrubber | same | bench +test=scrubber, r80 (a block every 1,024 cycles); make check-throughput, r94 |
 | Latency, header beat to first crossbar beat | at most 14 cycles | 12 (keep, push and pop) | same | bench +test=workload, r80 |
 | Burst from empty, 3-beat and mixed packets | bounds of 541 and 395 beats at 10 contexts, asserted | 568 and 412 beats | same | bench +test=burst, r80 |
 | In-flight count | exact, no wrap; 75 and 141 after the build-ups at 10 contexts | 75 and 141 read and asserted | same | bench +test=flows, r80 |
@@ -201,15 +236,18 @@ grade. Release 1.6's figures are in runs/r70_speed_grade.rst.
 
 | Release | Commit | Rebuilt by | Sign-off | What it holds |
 |---|---|---|---|---|
-| 1.0 | 9e02366 | `make signoff` | SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
+| 1.0 | 9e02366 | `make signoff` | not signed off, requirement 7 missed (see Status), though the sign-off command gave SIGNOFF PASS, clean rebuild r28 and release run r29 | 14 contexts, outline frozen at 56%, started at 60.56% after the review fixes |
 | 1.1 | 59c1e70 (flow and RTL); records and notes after it | `make signoff` | not signed off: SIGNOFF OPEN in the clean rebuild r42, SIGNOFF FAIL in the release run r43, on the locked testbench's constants of 14 contexts | 11 contexts, 56.35% starting utilization, shift-mode timing models, complete RTL proof |
-| 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | `make signoff` | SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
+| 1.2 | 1822ddf (RTL, testbench and flow); records and notes after it | `make signoff` | not signed off, requirement 7 missed (see Status), though the sign-off command gave SIGNOFF PASS, sign-off run r46, clean rebuild r47 and release run r48 | the layout of 1.1, unchanged, and a testbench that takes the context count from the build |
 | 1.3 | 1b778f5 (RTL, flow and the record of r54); records and notes after it | `make final`, then `make signoff` | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r54, clean rebuild r55 and release run r56, but the own skew check fails at the staging SRAM clock gates (checked since ECO 1, r60) | SRAM clock gates, hold repair of missed ends only, power recovery, pins frozen at 1.2's; 1,234 hold cells and 49.6 mW |
 | 1.4 | 301174e (patches, ECO stage and the record of r59); records and notes after it | `make eco1-final` (release 1.3's layout, then the ECO on it), then `make eco1-signoff`; `make signoff` runs both releases | not signed off: SIGNOFF PASS from the sign-off command in sign-off run r59, clean rebuild r60 and release run r61 of ECO 1, but the own skew check fails at the staging SRAM clock gates | ECO 1 on release 1.3's routed database: a credit tie takes the path of flow ID bit 0; 34 cells added |
-| 1.5 | 3efbadd (RTL with ECO 1's rule, clock tree, flow and the record of r67); records and notes after it | `make final`, then `make signoff` | SIGNOFF PASS, sign-off run r67, clean rebuild r68 with every own check passing, and release run r69 | a new implementation in release 1.4's outline, pins and abstract: SRAM clock gates at their SRAMs' clock pins, shift hold repaired by the shift constraints; 1,042 hold cells |
-| 1.6 | cce359b (flow at 1.25 GHz, clock tree delay buffers, both configurations and the records of r76); records and notes after it | `make final`, then `make signoff` (both grades) | SIGNOFF PASS at both grades: record runs r76, clean rebuild r77 with every own check passing, and release runs r78 | two speed grades of one layout in release 1.5's outline, pins and abstract, optimized at 1.25 GHz; 1,587 hold cells, 361 SLVT cells |
-| 1.7 | 59579a6 (spare cells, 10 contexts, the tree stage's skew stop, the SRAM hold uncertainty and the records of r80); records and notes after it | `make final`, then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both grades) | SIGNOFF PASS at both grades: record runs r80, and the clean rebuild r88 with the release bars and every own check passing | release 1.6's design with 65 spare groups in the base layers, at 10 contexts, in release 1.6's outline, pins and abstract; 1,471 hold cells |
-| 1.8 | 752cf8c (patches, metal-only stage, both ECO configurations and the records of r91 and r92); records and notes after it | `make eco2-final` (release 1.7's layout, then the ECO on it), then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both releases, both grades) | SIGNOFF PASS at both grades: record runs r91 and r92, and the clean rebuild r93 with the release bars and every own check passing | ECO 2 on release 1.7's routed layout: STATUS bit 4 ADAPTIVE_OFF from 12 spare cells, no cell changed, 24 nets on M2 to M4 |
+| 1.5 | 3efbadd (RTL with ECO 1's rule, clock tree, flow and the record of r67); records and notes after it | `make final`, then `make signoff` | not signed off, requirement 7 missed (see Status), though the sign-off command gave SIGNOFF PASS, sign-off run r67, clean rebuild r68 with every own check passing, and release run r69 | a new implementation in release 1.4's outline, pins and abstract: SRAM clock gates at their SRAMs' clock pins, shift hold repaired by the shift constraints; 1,042 hold cells |
+| 1.6 | cce359b (flow at 1.25 GHz, clock tree delay buffers, both configurations and the records of r76); records and notes after it | `make final`, then `make signoff` (both grades) | not signed off, requirement 7 missed (see Status), though the sign-off command gave SIGNOFF PASS at both grades: record runs r76, clean rebuild r77 with every own check passing, and release runs r78 | two speed grades of one layout in release 1.5's outline, pins and abstract, optimized at 1.25 GHz; 1,587 hold cells, 361 SLVT cells |
+| 1.7 | 59579a6 (spare cells, 10 contexts, the tree stage's skew stop, the SRAM hold uncertainty and the records of r80); records and notes after it | `make final`, then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both grades) | not signed off, requirement 7 missed (see Status), though the sign-off command gave SIGNOFF PASS at both grades: record runs r80, and the clean rebuild r88 with the release bars and every own check passing | release 1.6's design with 65 spare groups in the base layers, at 10 contexts, in release 1.6's outline, pins and abstract; 1,471 hold cells |
+| 1.8 | 752cf8c (patches, metal-only stage, both ECO configurations and the records of r91 and r92); records and notes after it | `make eco2-final` (release 1.7's layout, then the ECO on it), then `make signoff SIGNOFF_RUN_OPTIONS=--release` (both releases, both grades) | not signed off, requirement 7 missed (see Status), though the sign-off command gave SIGNOFF PASS at both grades: record runs r91 and r92, and the clean rebuild r93 with the release bars and every own check passing | ECO 2 on release 1.7's routed layout: STATUS bit 4 ADAPTIVE_OFF from 12 spare cells, no cell changed, 24 nets on M2 to M4 |
+
+Every release has the crossbar beat of one packet and the scrubber of release 1.0, so none meets requirement 7
+for the traffic of the Status table, and none is signed off.
 
 To rebuild a release, check out its commit into a new folder, link its `build/` to an empty folder, and run the
 command of its row there (see Building). Every stage and view is made from the committed files of that commit,
@@ -251,7 +289,8 @@ Every step is a make target, and each redoes its work only when the content of i
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make check-floorplan` | the floorplan, scan and spare cell targets at the start and on the placed layout |
 | `make check-floorplan-spares-bad`, `make check-floorplan-start-bad` | the same check on planted spare cell faults and on a start over the 56.5% ceiling, which must fail |
-| `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan |
+| `make check-own` | the project's own checks: clock skew, scan shift, four-state, phase, SLVT share, floorplan, throughput |
+| `make check-throughput`, `make check-throughput-bad` | `checks/throughput/` under `build/`: six traffic cases on the RTL against requirement 7, open while each miss stands in signoff/pending with its figures; the same judgement on a pending list without the row and with a wrong figure, which must fail |
 | `make hold-report` | the hold cells of a stage by endpoint class |
 | `make sram-clocks` | `checks/sram_clocks_slow.txt` and `_fast.txt` under `build/`: each SRAM clock gate's arrivals, place, feed and launches, and the slacks at each SRAM |
 | `make tie-path` | the worst setup path through the credit compare, at the slow corner |
@@ -283,7 +322,8 @@ small case of its own in every CI run.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on lock, design, testbench,
 coverage and mutants, the flow through global placement, the equivalence check, the early checks, the floorplan
 check with its spare cell items and its two planted bad cases, the window proof and the patch script's checks, and
-the sign-off command's lock, design and testbench checks of both ECO configurations on the patched copy, and fails on
+the sign-off command's lock, design and testbench checks of both ECO configurations on the patched copy, the
+throughput check and its two bad pending lists, and fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 
 ## Tools
