@@ -94,6 +94,33 @@ beats for three190, and it failed on both. The README's status, target rows and 
 the specification's section Throughput, the integration notes and design review rows R2 and
 R5 now state the miss.
 
+The clean rebuild r95 of commit 061bb09 (``make signoff SIGNOFF_RUN_OPTIONS=--release`` on a
+fresh clone) ran the check among the own checks of both releases. It was open with the same
+figures on release 1.7's RTL and on ECO 2's patched RTL, and both bad pending lists failed.
+Both layouts were rebuilt byte for byte (DEF md5 81bbef5a and 97420b57), and the sign-off
+command gave SIGNOFF PASS for all four configurations with the release bars, with the row in
+the pending list. ``make signoff`` exited 0 after 131 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before (r93, commit 752cf8c)
+     - after (r95, commit 061bb09)
+   * - throughput target in the README
+     - met, from the workload run
+     - met for workload traffic, missed for three kinds
+   * - signoff/pending
+     - empty
+     - the row ``throughput`` with five figures
+   * - sign-off command, four configurations
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - design signed off
+     - claimed
+     - no
+
 Not run: the cases on the netlists, and a mixed length distribution in this check. For the testbench's
 mixed distribution the rule gives 839 beats per 1000 cycles (sign-off run r80,
 ``bench_mixed_formula_beats_per_kcycle``).

@@ -96,3 +96,4 @@ r91,"whole sign-off of ingress_edge_eco2 with --record (SIGNOFF PASS, 30 checks,
 r92,"whole sign-off of ingress_edge_1250_eco2 with --record (SIGNOFF PASS, 29 checks)",10,51386,10387.9,57.39 routed,,,,47.2,110.5,165.9,0.0,8.9,0,0,r89_eco2.rst
 r93,"clean make signoff SIGNOFF_RUN_OPTIONS=--release of commit 752cf8c on a fresh clone: release 1.7 byte for byte (DEF 81bbef5a) and ECO 2 on it (DEF 97420b57); SIGNOFF PASS for all four configurations with the release bars, every own check and bad input as it should, ECO abstract equal to release 1.7's, exit 0 (126 min)",10,51386,10387.9,55.32 start / 57.39 routed,184.2,243.2,290.1,47.2,110.5,165.9,0.0,8.9,0,0,r89_eco2.rst
 r94,"own throughput check (make check-throughput) on the RTL of commit 061bb09, release 1.7 and ECO 2: workload traffic 1000/500 met; push128 500/250, three160 and three190 750/250, one_flow and even_flows 998/499 beats/headers per kcycle missed, listed in signoff/pending; the same at 6 and 16 contexts",10,,,,,,,,,,,,,,r94_throughput.rst
+r95,"clean make signoff SIGNOFF_RUN_OPTIONS=--release of commit 061bb09 on a fresh clone: release 1.7 and ECO 2 rebuilt byte for byte (DEF 81bbef5a, 97420b57); SIGNOFF PASS for all four configurations with the throughput row pending; own checks pass but throughput, open with the listed figures; exit 0 (131 min)",10,51386,10387.9,55.32 start / 57.39 routed,184.2,,,47.2,,,0.0,8.9,0,0,r94_throughput.rst

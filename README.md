@@ -61,10 +61,10 @@ specification gives the rule in its section Throughput.
 
 | Release | Grade | Configuration | Status |
 |---|---|---|---|
-| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r91 with `--record` |
-| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r93 with the release bars (`--release`), after the whole run r92 with `--record` |
-| 1.7 | 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
-| 1.7 | 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r88 with the release bars (`--release`) |
+| 1.8 | 1.0625 GHz | [signoff/ingress_edge_eco2.toml](signoff/ingress_edge_eco2.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r95 with the release bars (`--release`), as in r93, after the whole run r91 with `--record` |
+| 1.8 | 1.25 GHz | [signoff/ingress_edge_1250_eco2.toml](signoff/ingress_edge_1250_eco2.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuild r95 with the release bars (`--release`), as in r93, after the whole run r92 with `--record` |
+| 1.7 | 1.0625 GHz | [signoff/ingress_edge.toml](signoff/ingress_edge.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuilds r88 and r95 with the release bars (`--release`) |
+| 1.7 | 1.25 GHz | [signoff/ingress_edge_1250.toml](signoff/ingress_edge_1250.toml) | not signed off (requirement 7, pending row `throughput`); the sign-off command's verdict is SIGNOFF PASS in the clean rebuilds r88 and r95 with the release bars (`--release`) |
 
 Both ECO configurations include their grade's locked limits and add a `[frozen]` table whose start is release
 1.7's routed layout as `make final` builds it. Its ports, pins, pin order, outline, base layers and clock tree
@@ -73,16 +73,18 @@ Both ECO configurations include their grade's locked limits and add a `[frozen]`
 configurations plant five faults in the patched RTL (the bit stuck at 0 and at 1, missing from the read-back,
 cleared by the core reset, and two clk_core cycles late), and the patched testbench caught all five in r91.
 
-The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r93 of commit 752cf8c, on a fresh clone, built release 1.7
-byte for byte (DEF md5 81bbef5a) and then the ECO on it (DEF md5 97420b57, as in r91), and the sign-off command's
-verdict was **SIGNOFF PASS** for all four configurations with the release bars (30, 29, 31 and 30 checks passed;
-the ECO configurations' records matched those of r91 and r92). The own checks passed on both layouts and failed
-on their bad inputs as they should, the wire comparison and the chain list of the ECO passed, the views of both
-layouts read back, the ECO's abstract equals release 1.7's (md5 1075d681), and `make signoff` exited 0 (126 min).
-CI (`.ci/run` on a clean clone of the same commit, empty HOME) passed in 13 min. Release 1.7's clean rebuild r88 of commit 59579a6 rebuilt r80's layout byte for byte (DEF md5
-81bbef5a) and ended **SIGNOFF PASS** at both grades with the release bars, every own check passing and failing
-on its bad inputs as it should. [signoff/pending](signoff/pending) holds the one row `throughput`, and no row
-names a check of the sign-off command.
+The clean `make signoff SIGNOFF_RUN_OPTIONS=--release` r95 of commit 061bb09, on a fresh clone, built release 1.7
+byte for byte (DEF md5 81bbef5a) and then the ECO on it (DEF md5 97420b57, as in r91 and r93), and the sign-off
+command's verdict was **SIGNOFF PASS** for all four configurations with the release bars (30, 29, 31 and 30 checks
+passed, with the `throughput` row in the pending list; worst setup at SS +223.3, +86.3, +184.2 and +47.2 ps, hold
++8.9 ps at FF). The own checks passed on both layouts and failed on their bad inputs as they should, but for the
+throughput check, which was open with the listed figures on both releases' RTL. The wire comparison and the chain
+list of the ECO passed, the views of both layouts read back, both abstracts equal release 1.6's (md5 1075d681), and
+`make signoff` exited 0 (131 min). CI (`.ci/run` on a clean clone of commit 4080971, empty HOME) passed in 17 min.
+The commits after 061bb09 change only documents and records. Release 1.7's clean rebuild r88 of commit 59579a6
+first rebuilt r80's layout byte for byte, and r93 of commit 752cf8c gave the same verdicts as r95.
+[signoff/pending](signoff/pending) holds the one row `throughput`, and no row names a check of the sign-off
+command.
 
 What is still open or weak:
 
@@ -155,7 +157,7 @@ What is still open or weak:
 ### Release 1.8 (ECO 2)
 
 Figures come from the whole sign-off runs r91 (1.0625 GHz) and r92 (1.25 GHz) of the ECO layout that commit
-752cf8c builds (rebuilt by r93), and from the own checks on that layout (`make eco2-check-own`, `make eco2-views`), unless
+752cf8c builds (rebuilt by r93 and r95), and from the own checks on that layout (`make eco2-check-own`, `make eco2-views`), unless
 the row names another run. Release 1.7's figures follow in the next table; runs/r89_eco2.rst gives both side by
 side.
 
