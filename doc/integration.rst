@@ -714,8 +714,8 @@ credit loop in 4 clk_div2 cycles and needs a depth of 4 for full rate on one por
 cycle of credit return adds one.
 
 With credit always available, the block takes the link at one beat every cycle from empty until
-its staging buffer and lookup window are full, for any stream whose headers come no faster than
-one every two cycles on average. Size the link layer's buffering to that and to the crossbar's
+its staging buffer and lookup window are full, for any stream whose headers come at least two
+cycles apart. Size the link layer's buffering to that and to the crossbar's
 rate that follows (*Ingress edge interface*, section Link port). A crossbar beat that carries one
 link beat (``xbar_bytes`` of 64 or less) is padded, and its upper half, bits 1023:512, is 0
 (*Ingress edge interface*, section Crossbar port).
@@ -885,12 +885,13 @@ Power and IR drop
 The block takes ``VDD`` and ``VSS`` on its M8 and M9 straps alone. Its limit of 3% static drop on
 each rail counts from those pins to its cells, measured in this block alone. Your grid adds its
 own drop from the supply to the pins, and the two add at every cell, so budget your share so that
-it and the block's stay within the chip's limit. Sign-off run r41 measured a static drop of 1.39%
-on ``VDD`` (9.7 mV) and 1.36% on ``VSS`` in the block, with supplies taken as ideal at the M9 pins
-(estimate), from the workload run's activity and the SRAM powers given in *Cisticola-FE ingress
-edge*, section Power grid. The workload run's power was 68.0 mW at the typical corner in run r41
-(estimate). From release 1.3 it is 49.6 mW and the drop 0.74% on ``VDD`` and 0.76% on ``VSS`` (run
-r54, estimates; see `Changes from release 1.2`_).
+it and the block's stay within the chip's limit. For release 1.8 sign-off measured a static drop of
+0.81% on ``VDD`` (5.7 mV) and 0.79% on ``VSS`` at 1.0625 GHz, with supplies taken as ideal at the
+M9 pins, from the workload run's activity and the SRAM powers given in *Cisticola-FE ingress edge*,
+section Power grid. At 1.25 GHz, with those SRAM powers scaled by 1.18 to the clock, it measured
+0.95% and 0.93% (runs r91 and r92, the rails read in the clean rebuild r95). The workload run's power at the typical corner is 49.72 mW at 1.0625 GHz and 58.32
+mW at 1.25 GHz. All of these are estimates, because the SRAM models are typical only. Release
+1.7's figures are the same.
 
 
 Spare cells

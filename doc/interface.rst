@@ -247,12 +247,12 @@ edge. It is low in these cases:
 - for two cycles, the blocked slot and the cycle after it, each time a flow-table register
   access or an overdue scrubber blocks a header slot, whatever the traffic.
 
-From an empty block with credit always available, a stream whose headers come no faster
-than one every two cycles is taken at one beat every cycle until the staging buffer and the
-window are full. So is the mixed burst of *Cisticola-FE ingress edge*, section Bursts, whose
+From an empty block with credit always available, a stream whose headers come at least two
+cycles apart is taken at one beat every cycle until the staging buffer and the window are
+full. So is the mixed burst of *Cisticola-FE ingress edge*, section Bursts, whose
 runs of three 1-beat packets bring three headers in three cycles, at 8 contexts or more. At
-6 and 7 contexts that burst is held off after 8 and 16 beats. A stream with more headers,
-such as back-to-back 1-beat packets, is held off once the window runs out of contexts,
+6 and 7 contexts that burst is held off after 8 and 16 beats. A stream with headers closer
+together, such as back-to-back 1-beat packets, is held off once the window runs out of contexts,
 after about 2 x ``LOOKUP_CONTEXTS`` - 8 beats (12 at 10 contexts), because each header
 waits for a lookup slot of two cycles. The bursts
 and the figures that the testbench asserts are given in *Cisticola-FE ingress edge*,
@@ -321,7 +321,7 @@ beat that the output register loads at D + 1 is presented while ``xbar_reset_n``
 high. If ``rst_div2_n`` is first sampled high at edge F, and the core is not in reset, the
 domain leaves reset at F + 1 and ``xbar_reset_n`` rises at F + 2.
 
-``xbar_phase`` is 0 while the clk_div2 domain is in reset. From the edge at which
+``xbar_phase`` is 0 while ``xbar_reset_n`` is low. From the edge at which
 ``xbar_reset_n`` rises it is loaded from phase bit 1 at every clk_div2 edge, so it is 1 in
 the clk_div2 cycles that begin with a clk_div4 edge and 0 in the others. It toggles in
 every clk_div2 cycle except at that first edge, where it stays 0 if that edge is not a
@@ -348,7 +348,8 @@ An access goes as follows:
 3. ``reg_ack`` rises at clk_div4 edge C + k and is high for exactly one clk_div4 cycle, with
    ``reg_rdata`` valid in that cycle.
 4. After ``reg_ack`` the block takes no request until it has captured ``reg_req`` low at one
-   edge, so every access runs exactly once. Between two requests ``reg_req`` must be low at
+   edge, so every access runs exactly once unless a register port reset meets it (see `The
+   first cycle after each reset`_). Between two requests ``reg_req`` must be low at
    one clk_div4 edge or more.
 
 ====================================================  ===================
@@ -531,8 +532,9 @@ word       row bits        entries          on a write
 =========  ==============  ===============  ============================================
 
 A read of either word returns that word of the row in the SRAM, never the holding
-register. The holding register is cleared by the core reset, and after a reset of the
-register port alone its content is not defined. For example, a one-hop path 0 to port 5
+register. The holding register is a clk_core register that only the core reset clears, so a
+reset of the register port alone leaves in it the last word 0 write that reached the core
+side. For example, a one-hop path 0 to port 5
 for destination 5 is written as 0x0000_8005 to address 0x0014 and then 0x0000_0000 to
 0x0015.
 
@@ -657,8 +659,8 @@ edge and the clk_div4 domain within 4, and ``xbar_reset_n`` falls one clk_div2 c
 When the reset's first strobe corrects the phase, after power-up or a mismatch, a divided
 edge can be skipped, and the domains enter reset within 5 and 9 cycles. Every packet
 inside the block is lost without being counted. A register access in progress is dropped
-without an acknowledge, unless its acknowledge rises before the clk_div4 domain enters
-reset. The counters, the tables, STATUS bit 3 and every FLOW_COUNT read 0 afterwards, until
+without an acknowledge, unless its acknowledge rises at or before the clk_div4 edge at which
+that domain enters reset. A read acknowledged so returns the value from before the reset. The counters, the tables, STATUS bit 3 and every FLOW_COUNT read 0 afterwards, until
 new packets are selected. STATUS bit 4 (ADAPTIVE_OFF) keeps its value, so path selection
 after the reset follows the bit as it was written.
 
@@ -686,9 +688,10 @@ discarded. The block takes the next request only after that count has ended, as 
 after a dropped flow-table access. ADAPTIVE_OFF is cleared at a clk_div4 edge, so
 adaptive selection resumes with the header whose decision cycle begins at the clk_core
 edge after it, and flows in flight keep their paths. Traffic and counts are not affected otherwise, and the divided
-clocks keep running in step. ``reg_phase`` is 0 in reset, goes to 1 one clk_div4 cycle after
-the domain leaves reset and toggles at every clk_div4 edge after that, so its parity follows
-that release.
+clocks keep running in step. Let F be the clk_div4 edge that first samples ``rst_div4_n`` high,
+and count in clk_div4 edges. The domain leaves reset at F + 1, a held request is captured
+first at F + 2, and ``reg_phase``, which is 0 in reset, goes to 1 at F + 2 and toggles at
+every clk_div4 edge after that, so its parity follows that release.
 
 The first cycle after each reset
 --------------------------------
@@ -704,7 +707,9 @@ The first cycle after each reset
   leaves as soon as its port has a credit.
 - After a register port reset, a request that is high in the first clk_div4 cycle after the
   domain leaves reset, or that you held through the reset, is taken exactly once. A request
-  whose access the reset dropped runs again if you still hold it.
+  whose access the reset dropped runs again if you still hold it. A request that is still
+  high after its acknowledge when the register port reset begins is taken again after the
+  reset, as a new access.
 
 
 Requests that meet
@@ -791,11 +796,15 @@ order is free, either order is correct, and the result is always that of one ord
        slot. Each blocked slot holds ``link_ready`` low for two cycles.
    * - a counter read and the events it counts
      - The read returns the counter at one instant between C and ``reg_ack``. For events
-       in that window the order is free.
+       in that window the order is free. A packet is counted in PACKETS or DROP_NO_PATH at
+       the edge that ends its cycle 6 of the stage table in *Cisticola-FE ingress edge*,
+       section Pipeline, the edge after its decision cycle, and in DROP_MALFORMED at the
+       edge that ends its cycle 3.
    * - a STATUS read and a crossbar link reset
      - Bit 1 shows the clk_div2 domain's reset at one instant between C and ``reg_ack``.
    * - a core reset and a register access
-     - The access is dropped without an acknowledge, and the tables are cleared.
+     - The access is acknowledged or dropped as `Each reset alone in mid-traffic`_ gives, and
+       the tables are cleared.
    * - the end of a core reset and a strobe
      - Let A be the edge at which reset_core is asserted. A strobe captured by the
        boundary register at any edge from A to E - 1 sets the phase at the next edge. A
