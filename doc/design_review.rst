@@ -273,8 +273,8 @@ the documents before the RTL was written.
        when the window runs out of contexts, while the link port section said that the
        link is taken at full rate until the buffer is full whatever the lengths.
      - moderate
-     - The link port section now limits full-rate bursts to streams with at most one
-       header every two cycles on average, and gives the context limit of the others.
+     - The link port section now limits full-rate bursts to a stream whose headers come
+       at least two cycles apart, and gives the context limit of the others.
      - +test=mixed asserts that back-to-back 1-beat packets are taken for at least 12 beats
        before ``link_ready`` falls. +test=burst asserts the full-rate bursts.
    * - T4

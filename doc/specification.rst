@@ -346,17 +346,18 @@ because 134 bytes leave for every 128 that arrive. That traffic therefore needs 
 on the crossbar interface. The 3-beat row is a limit of this design's crossbar port, whose
 beat carries one packet and one output port. A port that could pack the next packet into
 the second half of a beat would carry it. The last row is a limit of the scrubber, which
-needs a slot of its bank (see `Scrubber`_). The project's throughput check measured the last four
-rows at the ports at 6, 10 and 16 contexts (run r94), the 3-beat row with 160-byte and with
-190-byte packets.
+needs a slot of its bank (see `Scrubber`_). The project's throughput check measured the first,
+128-byte, 3-beat and one-bank rows at the ports at 6, 10 and 16 contexts (run r94), the 3-beat
+row with 160-byte and with 190-byte packets. It counts the one-bank row, whose stream never
+fills the block, over 8,192 cycles from 1,000 cycles after its first beat.
 
 The testbench's workload run (+test=workload) sends back-to-back 2-beat packets of 65 to
 122 bytes, endpoint and transit mixed, with credit always available, and then measures the
 latency of each packet kind entering an empty pipeline. The mixed run (+test=mixed) sends a
 mixed length distribution over the same routes. Of its packets 25% are 8 to 64 bytes long,
 25% are 65 to 128, 22% are 129 to 256 and 15% are 257 to 512, and 13% take one of 14
-lengths on the 64-byte and 128-byte beat boundaries. The mixed run also checks the last
-three rows of the table above, each to within 2%.
+lengths on the 64-byte and 128-byte beat boundaries. The mixed run also checks the 1-beat,
+128-byte and 3-beat rows of the table above, each to within 2%.
 
 The figures below were printed by both runs at 11 contexts in sign-off's testbench run r45
 of release 1.2, which repeats those of run r31 of release 1.1. At 10 contexts the workload run
@@ -364,7 +365,7 @@ printed the same three figures in run r79. The window of each rate starts once t
 absorption (review case S5) the mixed run exceeds the rule's figure, because the staging
 buffer lets the link run ahead of the crossbar. Its window is 1,500 cycles from the 50th
 header, which the buffer's absorption still covers, so its figures are not a sustained
-rate. The last three rows of the table above are
+rate. The 1-beat, 128-byte and 3-beat rows of the table above are
 measured in a window that opens 800 cycles after ``link_ready`` first falls, once the
 staging buffer is full. A packet that grows by a push leaves the rewriter in more beats
 than it came in, so for such packets the window of the lookup fills, and ``link_ready``
